@@ -48,4 +48,7 @@ package vbi_pkg;
     crc32_nibble = next;
   endfunction
 
+  // link receiver, cycles from the first status chip at the pin to sync, beyond the 96 of the header
+  localparam int LINK_RX_FIXED = 0;
+
 endpackage

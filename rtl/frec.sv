@@ -1,0 +1,181 @@
+// Fault recorder
+
+module frec (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        rec_we,
+  input  logic [2:0]  rec_macro,
+  input  logic [7:0]  rec_addr,
+  input  logic [63:0] rec_wdata,
+  input  logic        rec_freeze_p,
+  input  logic [7:0]  rec_cycle,
+  input  logic        fault_clear_p,
+  output logic        frozen,
+  output logic [7:0]  frozen_cycle,
+
+  input  logic        mem_req,
+  input  logic [3:0]  mem_region,
+  input  logic [7:0]  mem_addr,
+  input  logic        mem_we,
+  input  logic [63:0] mem_wdata,
+  output logic        mem_ack,
+  output logic [63:0] mem_rdata
+);
+
+  typedef enum logic [1:0] {
+    WINDOW_IDLE,
+    WINDOW_READ,
+    WINDOW_DROP
+  } window_t;
+
+  logic        frozen_q;
+  logic [7:0]  frozen_cycle_q;
+  logic        record_write;
+  logic        window_want;
+  logic        window_pick;
+  window_t     window_q;
+
+  logic [7:0]  en_q;
+  logic        we_q;
+  logic [7:0]  addr_q;
+  logic [63:0] wdata_q;
+  logic [7:0]  read1_q;
+  logic [7:0]  read2_q;
+  logic [7:0]  read3_q;
+  logic [63:0] rdata [8];
+  logic [63:0] captured [8];
+  logic [63:0] read_word;
+
+  // freeze once the trip cycle's writes are issued
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frozen_q <= 1'b0;
+      frozen_cycle_q <= 8'd0;
+    end else if (fault_clear_p) begin
+      frozen_q <= 1'b0;
+    end else if (rec_freeze_p && !frozen_q) begin
+      frozen_q <= 1'b1;
+      frozen_cycle_q <= rec_cycle;
+    end
+  end
+
+  assign frozen = frozen_q;
+  assign frozen_cycle = frozen_cycle_q;
+
+  // give the port to the gather, then to the memory window
+  assign record_write = rec_we && !frozen_q;
+  assign window_want = (window_q == WINDOW_IDLE) && mem_req && mem_region[3];
+  assign window_pick = window_want && !record_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      en_q <= 8'd0;
+      we_q <= 1'b0;
+      addr_q <= 8'h00;
+      wdata_q <= 64'd0;
+      read1_q <= 8'd0;
+    end else if (record_write) begin
+      en_q <= 8'd1 << rec_macro;
+      we_q <= 1'b1;
+      addr_q <= rec_addr;
+      wdata_q <= rec_wdata;
+      read1_q <= 8'd0;
+    end else if (window_pick) begin
+      en_q <= 8'd1 << mem_region[2:0];
+      we_q <= mem_we;
+      addr_q <= mem_addr;
+      wdata_q <= mem_wdata;
+      read1_q <= mem_we ? 8'd0 : (8'd1 << mem_region[2:0]);
+    end else begin
+      en_q <= 8'd0;
+      we_q <= 1'b0;
+      read1_q <= 8'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read2_q <= 8'd0;
+      read3_q <= 8'd0;
+    end else begin
+      read2_q <= read1_q;
+      read3_q <= read2_q;
+    end
+  end
+
+  // clock each macro and its capture register only while it is used
+  for (genvar k = 0; k < 8; k++) begin : g_rec
+    logic        gclk;
+    logic [63:0] capture_q;
+
+    cg_cell u_cg (
+      .clk         (clk),
+      .enable      (en_q[k] || read2_q[k]),
+      .test_enable (scan_en),
+      .gclk        (gclk)
+    );
+
+    sram_sp_256x64 u_ram (
+      .clk   (gclk),
+      .en    (en_q[k]),
+      .we    (we_q),
+      .addr  (addr_q),
+      .wdata (wdata_q),
+      .rdata (rdata[k])
+    );
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        capture_q <= 64'd0;
+      end else begin
+        capture_q <= rdata[k];
+      end
+    end
+
+    assign captured[k] = capture_q;
+  end
+
+  always_comb begin
+    read_word = captured[0];
+    for (int k = 1; k < 8; k++) begin
+      if (read3_q[k]) begin
+        read_word = captured[k];
+      end
+    end
+  end
+
+  // answer the memory window, then wait for its request to drop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_q <= WINDOW_IDLE;
+      mem_ack <= 1'b0;
+      mem_rdata <= 64'd0;
+    end else begin
+      mem_ack <= 1'b0;
+      mem_rdata <= 64'd0;
+      case (window_q)
+        WINDOW_IDLE: begin
+          if (window_pick) begin
+            window_q <= mem_we ? WINDOW_DROP : WINDOW_READ;
+            mem_ack <= mem_we;
+          end
+        end
+        WINDOW_READ: begin
+          if (|read3_q) begin
+            window_q <= WINDOW_DROP;
+            mem_ack <= 1'b1;
+            mem_rdata <= read_word;
+          end
+        end
+        default: begin
+          if (!mem_req) begin
+            window_q <= WINDOW_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule
