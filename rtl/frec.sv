@@ -45,7 +45,6 @@ module frec (
   logic [7:0]  read2_q;
   logic [7:0]  read3_q;
   logic [63:0] rdata [8];
-  logic [63:0] captured [8];
   logic [63:0] read_word;
 
   // freeze once the trip cycle's writes are issued
@@ -105,14 +104,13 @@ module frec (
     end
   end
 
-  // clock each macro and its capture register only while it is used
+  // clock each macro only while it is used
   for (genvar k = 0; k < 8; k++) begin : g_rec
-    logic        gclk;
-    logic [63:0] capture_q;
+    logic gclk;
 
     cg_cell u_cg (
       .clk         (clk),
-      .enable      (en_q[k] || read2_q[k]),
+      .enable      (en_q[k]),
       .test_enable (scan_en),
       .gclk        (gclk)
     );
@@ -125,26 +123,27 @@ module frec (
       .wdata (wdata_q),
       .rdata (rdata[k])
     );
-
-    always_ff @(posedge gclk or negedge rst_n) begin
-      if (!rst_n) begin
-        capture_q <= 64'd0;
-      end else begin
-        capture_q <= rdata[k];
-      end
-    end
-
-    assign captured[k] = capture_q;
   end
 
+  // select the read macro's output
   always_comb begin
-    read_word = captured[0];
-    for (int k = 1; k < 8; k++) begin
+    read_word = 64'd0;
+    for (int k = 0; k < 8; k++) begin
       if (read3_q[k]) begin
-        read_word = captured[k];
+        read_word = rdata[k];
       end
     end
   end
+
+  // The eight macros share mem_rdata as their capture register, loaded three
+  // edges after the read is issued, so the path from the macro pins is a
+  // two-cycle multicycle path. Nothing else reads a macro in between and a
+  // write never changes its outputs, so the data holds for both cycles.
+  property read_holds;
+    @(posedge clk) disable iff (!rst_n)
+      (|read3_q) |-> ($past(read1_q, 2) == read3_q) && ($past(read1_q) == 8'd0);
+  endproperty
+  assert property (read_holds);
 
   // answer the memory window, then wait for its request to drop
   always_ff @(posedge clk or negedge rst_n) begin
