@@ -1,0 +1,1489 @@
+===========================
+Petrolina-VBI specification
+===========================
+
+Petrolina-VBI is the submodule link controller of an HVDC valve-base line
+card. One chip serves up to 32 submodules of a modular multilevel converter
+over Manchester-coded fibers and talks to the arm controller over a 4-bit
+upstream link, so a 400-submodule arm uses thirteen chips. In every control
+cycle of 50 us the chip takes one block of commands from the arm controller,
+sends each submodule its command so that all of them receive it at the same
+instant, gathers and calibrates their status frames, reissues what was lost,
+and returns one status record.
+
+The chip is built in IHP SG13G2 as one flat level, ``petrolina_vbi``, which
+holds the pad ring and ``vbi_core``. The core runs at 150 MHz in mode A (50
+Mbaud submodules) and at 120 MHz in mode B (40 Mbaud legacy submodules). The
+number of link front ends is the parameter ``LINKS`` (16 to 32), while every
+memory map keeps room for 32 modules.
+
+The ports, the SPI frames and the exact register fields are given in
+`Petrolina-VBI interface <interface.rst>`_. The notes for the line card are in
+`Petrolina-VBI integration notes <integration.rst>`_.
+
+
+Units
+=====
+
+.. code-block:: text
+
+                 up_clk                          core_clk
+   up_rx_d/v --> uplink rx --> receive buffer --> copier --> command queue
+                                                                 |
+                                                               sched
+                                                                 |
+                                                 command, launch, window
+                                                                 v
+   lnk_rx, lnk_tx <------------------------> lnk_fe x LINKS, 8 per lnk_grp
+                                                                 |
+                                                       frame, 128 bits
+                                                                 v
+                                    calibration -------------> gather
+                                                                 |
+                                          status bank 0 and 1 <--+--> frec
+                                                  |
+   up_tx_d/v <-- uplink tx <-- transmit buffer <--+ record copy
+
+   spi_* <--> spi_regs --> registers, memory window to every macro
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Unit
+     - Module
+     - Contents
+   * - Clock and reset
+     - ``vbi_clkrst``
+     - Glitch-free select of clk_a and clk_b, test muxes on the roots,
+       reset synchronizers for each domain, reset bypass in test_mode
+   * - Link front end
+     - ``lnk_fe``
+     - Manchester receiver at 3 samples per chip, frame sync, CRC-16,
+       128-bit frame register, receive window, 64-bit command transmitter,
+       round-trip counter, launch-offset counter, link health
+   * - Link group
+     - ``lnk_grp``
+     - Up to 8 link front ends behind one clock gate, the registered 8:1
+       gather stage, the registered command and launch broadcast
+   * - Command scheduler
+     - ``sched``
+     - Cycle start from a command block or the flywheel, command copy and
+       fetch, launch strobes, retry decision, command queue
+   * - Status gather
+     - ``gather``
+     - Round-robin arbiter, 4:1 stage, calibration read, two-stage 16x16
+       multiplier, limit checks, arm voltage sum, fault summary, no-reply
+       pass, status banks, calibration memory
+   * - Fault recorder
+     - ``frec``
+     - 8 recorder macros behind their own clock gates, freeze on a trip
+   * - Upstream link
+     - ``uplink``
+     - Nibble receiver and transmitter on up_clk, framing, CRC-32, commit and
+       rewind of the receive buffer, forwarded clock, command copy source,
+       status record reader
+   * - Register port
+     - ``spi_regs``
+     - SPI slave on spi_clk, register file and memory window on core_clk
+
+SRAMs, clock gates, synchronizers, the test muxes and the transmit delay
+element are kept behind wrappers (``sram_sp_256x64``, ``sram_sp_64x64``,
+``sram_tp_256x32``, ``cg_cell``, ``vbi_sync``, ``vbi_rst_sync``, ``clk_mux``,
+``dly_elem``).
+
+
+Normal operation
+================
+
+Software sets up the chip through SPI: the calibration memory, TRIP_MASK,
+LINK_EN and the timing registers for the rate in use. It then sets CTRL.run.
+From then on every control cycle runs without software.
+
+#. The arm controller sends a command block upstream. The receiver writes it
+   into the free slot of the receive buffer and checks length, header type
+   and CRC-32. Only a good block advances the good-block count that crosses
+   to core_clk.
+#. The upstream unit sees the new count and offers the block to the
+   scheduler. If no cycle is running the scheduler accepts it. The upstream
+   unit copies its commands into the command queue slot (accepted blocks
+   mod 8), and the scheduler loads each enabled link's transmitter with its
+   command.
+#. Exactly TIMING0.launch_delay core cycles after the acceptance the
+   scheduler raises the launch strobe for attempt 0 and the cycle number
+   advances. Every link waits its own launch offset and then sends its
+   command frame. The link with the longest fiber has the shortest offset,
+   so every submodule receives the end of its command at the same instant.
+#. When a link has sent the last chip of its frame it opens its receive
+   window for TIMING1.timeout cycles. The submodule replies 1.0 us after the
+   end of the command frame. The link accepts one status frame per attempt.
+   A good frame waits in the link's frame register until the gather takes
+   it.
+#. The gather takes one ready frame every four core cycles in round-robin
+   order. It reads the module's calibration words, calibrates the voltage,
+   checks the limits, adds the module once to the arm voltage sum, and
+   writes the raw and processed words to the active status bank and the raw
+   words to the fault recorder.
+#. When every launched link has reported done, the scheduler launches
+   attempt 1 for every enabled link without a good reply. The retry is
+   skipped if there is none.
+#. When attempt 1 is done the gather writes a no-reply word for every
+   module still without a good frame, then the link records and the cycle
+   summary. The upstream link copies the status record from the
+   finished bank into the transmit buffer and sends it.
+
+The active status bank is ``cycle[0]``, so the bank of the previous cycle
+stays readable over SPI while the next one fills. Clearing CTRL.run lets the
+running cycle finish, and STATUS.idle then reads 1.
+
+Launch alignment
+----------------
+
+Each link measures its round trip in every attempt 0 that brings a good
+reply. The round trip ``rtt`` counts core cycles from the window opening,
+just after the last chip of the command frame leaves the transmit flop, to
+the receiver's sync on the status frame. It stays valid until CTRL.rtt_clear,
+link_reset or a reset. The link derives its one-way delay and its launch
+offset from it:
+
+.. code-block:: text
+
+   oneway = (rtt - turnaround - 96 - RX_FIXED) / 2
+   offset = max(0, arrive - oneway)          while rtt is valid
+   offset = 0                                while rtt is not valid
+
+``turnaround`` and ``arrive`` are TIMING0.turnaround and TIMING1.arrive. The
+96 cycles are the 16 bits of preamble and delimiter, and ``RX_FIXED`` is the
+receiver's further delay to its sync, which is 0 in this design. Every command
+frame therefore reaches its submodule ``arrive`` cycles after the launch
+strobe, plus the fixed latency of 5 cycles that all links share, to within one
+chip. Because ``arrive`` is common to all chips of the arm and the launch
+strobe follows the command block by a fixed delay, the submodules of the whole
+arm are aligned, not only those of one chip. You must set ``arrive`` to at
+least the longest one-way delay of the arm in core cycles (150 in mode A and
+120 in mode B for the 1.0 us that the design assumes). A link whose one-way
+delay exceeds ``arrive`` launches at offset 0 and arrives late.
+
+
+Frame formats
+=============
+
+Fiber line code
+---------------
+
+Both fiber frames are Manchester coded with the IEEE 802.3 convention. A 0
+is sent as the chips (1, 0) and a 1 as (0, 1), so the bit value is the
+second chip. The line idles at 0. A chip lasts 3 core cycles and a bit 6
+core cycles in both modes (20 ns and 40 ns in mode A, 25 ns and 50 ns in
+mode B). Fields are sent in the order of the tables, each most significant
+bit first. The receiver takes sync when the last 12 decoded bits are
+``1010_1010_1011``.
+
+Both frames carry a CRC-16 with polynomial 0x1021, initial value 0xFFFF, no
+reflection and no final inversion (CRC-16/CCITT-FALSE), computed over the
+payload only.
+
+Command frame, chip to submodule (96 bits, 576 core cycles)
+-----------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 12 58
+
+   * - Line bits
+     - Field
+     - Payload bits
+     - Content
+   * - 0-7
+     - preamble
+     -
+     - 0xAA
+   * - 8-15
+     - delimiter
+     -
+     - 0xAB
+   * - 16-23
+     - cycle
+     - 63:56
+     - cycle number of the control cycle
+   * - 24
+     - attempt
+     - 55
+     - 0 for the first attempt, 1 for the retry
+   * - 25
+     - stale
+     - 54
+     - 1 when no good command block started this cycle. The data then
+       repeats the command of the last good block
+   * - 26
+     - reserved
+     - 53
+     - 0
+   * - 27-31
+     - link
+     - 52:48
+     - link index
+   * - 32-79
+     - data
+     - 47:0
+     - bits 47:0 of the module's command word from the command block
+   * - 80-95
+     - CRC-16
+     -
+     - over payload bits 63:0
+
+Status frame, submodule to chip (160 bits, 960 core cycles)
+-----------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 12 56
+
+   * - Line bits
+     - Field
+     - Payload bits
+     - Content
+   * - 0-7
+     - preamble
+     -
+     - 0xAA
+   * - 8-15
+     - delimiter
+     -
+     - 0xAB
+   * - 16-23
+     - cycle echo
+     - 127:120
+     - must equal the current cycle number
+   * - 24
+     - attempt echo
+     - 119
+     - must equal the current attempt
+   * - 25-31
+     - fault flags
+     - 118:112
+     - seven submodule fault flags
+   * - 32-47
+     - voltage
+     - 111:96
+     - raw capacitor voltage, unsigned
+   * - 48-63
+     - temperature
+     - 95:80
+     - raw temperature, unsigned
+   * - 64-143
+     - other status
+     - 79:0
+     - carried raw to the status bank and the recorder
+   * - 144-159
+     - CRC-16
+     -
+     - over payload bits 127:0
+
+The submodule starts the first chip of its status frame 1.0 us after the last
+chip of the command frame reaches it, to within one chip. TIMING0.turnaround
+holds this figure in core cycles.
+
+Upstream words
+--------------
+
+The upstream carries 32-bit words as 8 nibbles, most significant nibble
+first, one nibble per up_clk cycle with valid high. A frame is one unbroken
+run of valid cycles, and valid stays low for at least 2 cycles between
+frames. Both frames end with a CRC-32 with polynomial 0x04C11DB7, initial
+value 0xFFFFFFFF, no reflection and no final inversion (CRC-32/MPEG-2),
+computed over every word before it, header included.
+
+Command block, arm controller to chip (66 words, 2112 bits, 5.28 us):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Word
+     - Content
+   * - 0
+     - header: [31:24] type 0xC3, [23:16] seq, [15:0] 0
+   * - 1 + 2m
+     - command of module m, bits 63:32 (m = 0 to 31)
+   * - 2 + 2m
+     - command of module m, bits 31:0
+   * - 65
+     - CRC-32
+
+Only bits 47:0 of a command are sent on the fiber. The chip replaces bits
+63:48 with its own cycle, attempt, stale and link fields. Commands for
+modules at or above LINKS are ignored. A block is good when it has exactly
+66 words, type 0xC3 and a good CRC-32.
+
+Status record, chip to arm controller (68 words, 2176 bits, 5.44 us):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Word
+     - Content
+   * - 0
+     - header: [31:24] type 0x5A, [23:16] cycle, [15:8] seq, [7:0] flags
+   * - 1
+     - [31:24] count of modules summed, [23:0] arm voltage sum
+   * - 2
+     - fault_mask, bit m for module m
+   * - 3 + 2m
+     - processed word 0 of module m, bits 63:32 (m = 0 to 31)
+   * - 4 + 2m
+     - processed word 0 of module m, bits 31:0
+   * - 67
+     - CRC-32
+
+The flags are ``{5'b0, tripped, flywheel, stale}``. ``flywheel`` is set when
+the cycle was started by the flywheel and ``stale`` when no good block
+supplied its commands. The processed words of modules at or above LINKS are
+zero.
+
+
+Control-cycle timeline
+======================
+
+All link timing counts core cycles. The figures below use LINKS = 32, at most
+1.0 us of one-way fiber and transceiver delay, and the register values of
+each rate given under Rate change (turnaround, arrive and timeout are 150,
+150 and 600 in mode A, and 120, 120 and 480 in mode B).
+
+Attempt
+-------
+
+Every launched link waits its offset ``arrive - d``, where ``d`` is its
+one-way delay in cycles, and then sends its command frame. The submodule
+receives the end of the frame ``arrive + 576`` cycles after the launch, plus 5
+cycles of fixed latency that every link shares (the group register and the
+link's offset steps, from the launch strobe to the first chip). The receive
+window opens when the last chip has been sent and stays open for ``timeout``
+cycles or until a frame syncs. A frame that syncs in the window is received to
+its end. A link is done when its window has closed and its frame, if any, has
+ended. The attempt ends when every launched link is done.
+
+.. code-block:: text
+
+   one link, cycles after the first chip could leave (5 cycles after the
+   launch strobe at the group)
+
+                    mode A (1 cycle = 6.666 ns)   mode B (1 cycle = 8.333 ns)
+   offset, d = 1.0 us          0                            0
+   command frame sent          0 to 576                     0 to 576
+   end reaches submodule       726                          696
+   status frame starts         876                          816
+   status frame at the pin     1026 to 1986                 936 to 1896
+   sync at the receiver        1122                         1032
+   window open                 576 to 1176                  576 to 1056
+   done, good reply            1986                         1896
+   done, no reply              1176                         1056
+   done, sync at window end    2040 + offset                1920 + offset
+
+The latest sync of a conforming reply comes ``2d + turnaround + 96`` cycles
+after the window opens (546 in mode A, 456 in mode B). The timeouts leave 54
+and 24 cycles beyond that, several chips of margin for the turnaround
+tolerance of one chip. The receiver's own sync delay is folded into the 96
+cycles of preamble and delimiter (``RX_FIXED`` is 0).
+
+An attempt therefore lasts
+
+.. code-block:: text
+
+   conforming replies:   arrive + d + 576 + turnaround + 960
+   late replies:         arrive + 576 + timeout + 864
+
+because a frame that syncs in the last cycle of its window still takes its
+remaining 144 bits (864 cycles). The first line is 1986 cycles in mode A and
+1896 in mode B, and the second 2190 and 2040.
+
+Budget
+------
+
+The table corrects the budget of the architecture plan (Control-cycle budget)
+for the design's timeouts and its retry rule, under which attempt 1 starts
+only when every link of attempt 0 is done.
+Column "conforming" is the longest case with replies on time: every fiber
+1.0 us, every first reply corrupted and every link retried once. Column
+"late" has every frame of both attempts sync in the last cycle of its window.
+The cycle counts after the attempts are derived from the RTL at LINKS = 32,
+not measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 12 12 12 12
+
+   * - Step
+     - Cycles
+     - A conforming (us)
+     - A late (us)
+     - B conforming (us)
+     - B late (us)
+   * - command block on the upstream
+     - 528 up_clk
+     - 5.28
+     - 5.28
+     - 5.28
+     - 5.28
+   * - CRC check, commit, count crossing, header read
+     - about 10
+     - 0.07
+     - 0.07
+     - 0.08
+     - 0.08
+   * - command copy and fetch, within launch_delay
+     - 135
+     - 0.90
+     - 0.90
+     - 1.12
+     - 1.12
+   * - attempt 0
+     - see Attempt
+     - 13.24
+     - 14.60
+     - 15.80
+     - 17.00
+   * - retry decision
+     - about 4
+     - 0.03
+     - 0.03
+     - 0.03
+     - 0.03
+   * - attempt 1
+     - see Attempt
+     - 13.24
+     - 14.60
+     - 15.80
+     - 17.00
+   * - gather of the last 32 frames
+     - 4 per frame
+     - 0.85
+     - 0.85
+     - 1.07
+     - 1.07
+   * - no-reply pass, link records, summary
+     - 5 per link, plus 2
+     - 1.08
+     - 1.08
+     - 1.35
+     - 1.35
+   * - record copy into the transmit buffer
+     - 4 x (2 + LINKS) + 2 x (32 - LINKS) + 6
+     - 0.95
+     - 0.95
+     - 1.18
+     - 1.18
+   * - count crossing and first read
+     - about 5 up_clk
+     - 0.05
+     - 0.05
+     - 0.05
+     - 0.05
+   * - status record on the upstream
+     - 544 up_clk
+     - 5.44
+     - 5.44
+     - 5.44
+     - 5.44
+   * - total
+     -
+     - 41.12
+     - 43.84
+     - 47.21
+     - 49.61
+
+Both cases fit 50 us in both modes. The tightest is the late case in mode B,
+with 0.39 us to spare at LINKS = 32. It needs submodules that reply more than
+24 cycles later than the turnaround allows, in both attempts.
+
+The testbench runs ``test=workload_a`` and ``test=workload_b`` print
+``FIGURE cycle_a_ns`` and ``FIGURE cycle_b_ns``. They leave attempt 0
+unanswered, so that attempt ends at the timeout (1176 cycles in mode A, 1056
+in mode B). The same derivation gives 35.72 us and 40.21 us for them at
+LINKS = 32, and 35.13 us and 39.48 us at LINKS = 24. The locked limit on both
+figures is 50,000 ns.
+
+The scheduler is busy from the cycle start (acceptance or flywheel) until the
+status record is in the transmit buffer, at most 33.0 us in mode A and
+38.8 us in mode B in the late case. A block sent on time, 50 us after the
+last, therefore never meets a running cycle.
+
+
+Units and latencies
+===================
+
+Link front end
+--------------
+
+The receive pin passes a two-flop synchronizer and is sampled 3 times per
+chip. The receiver decodes each bit from its mid-bit transition, keeps the
+last 12 bits for sync, and checks code errors and the CRC-16. A good frame
+raises ``frame_ready`` and holds the 128 payload bits until the gather takes
+them. The transmitter drives ``lnk_tx`` straight from a flop.
+
+A link accepts a status frame only if it syncs while the window is open (at
+most ``timeout`` cycles after the window opens), its CRC-16 is good, it has no
+code error, and its cycle and attempt echoes match. The window closes at the
+first sync, whatever that frame turns out to be, so an attempt keeps at most
+one frame. Without a sync the link is done ``timeout`` cycles after the window
+opens. A frame with a CRC or code error, truncated frames included, counts as
+a CRC error in the link record. Every other frame that the link does not keep
+counts as dropped: a sync outside the window, after the one frame, or while
+the link is disabled, and a good frame with a wrong echo. Both counts saturate
+at 31 and restart at every attempt-0 launch. The round trip is taken only from
+a good frame of attempt 0, and it saturates at 4095 cycles. ``RX_FIXED`` is 0
+because the receiver's sync comes 96 cycles after the first chip of the frame
+reaches the pin.
+
+link_up is set after TIMING1.health_up consecutive attempts with a good reply
+and cleared after TIMING1.health_down consecutive attempts without one. It is
+for information only and changes nothing in the scheduling.
+
+A disabled link (LINK_EN bit 0) is not launched, reads as done, never
+requests the gather, and its lnk_tx stays 0. A link disabled during a cycle
+stops at once, drops its frame, and gets a no-reply word at the end of the
+cycle.
+
+Scheduler
+---------
+
+A cycle starts at the edge that registers the acceptance of a block or the
+flywheel start. At that edge the cycle number advances, the cycle's stale,
+flywheel and seq values are set, and LINK_EN is latched for the whole cycle,
+so a LINK_EN write during a cycle acts from the next cycle. The block's
+commands go to queue slot (accepted blocks mod 8), the first block to slot 0.
+The launch strobe of attempt 0 is registered exactly TIMING0.launch_delay
+edges after the cycle start, provided the copy and the fetch are done, and
+right after the fetch otherwise. The fetch reads one command per cycle for
+links 0 to LINKS - 1 and takes about LINKS + 3 cycles after the copy, which
+takes about 70, so 135 cycles cover LINKS = 32.
+
+The scheduler registers done and good from the links and trusts them 6
+cycles after each launch strobe. When every link is done it launches attempt
+1 for the links of the cycle without a good reply, or starts the no-reply
+pass if there are none. The cycle ends when the gather reports the record in
+the transmit buffer.
+
+A block that is offered while a cycle runs is dropped, counted in COUNT0, and
+restarts the flywheel count. A block offered while CTRL.run is 0 is dropped
+without counting, and a block offered while CTRL.link_reset is set waits until
+the bit is cleared. The flywheel counts from the last cycle start or counted
+drop and starts a cycle ``flywheel_len + flywheel_margin + 1`` edges later, if
+a block has been accepted and copied since CTRL.run was last set. It uses the
+commands of the last slot whose copy finished, keeps the last seq and sets
+stale and flywheel. A block and a flywheel start in the same cycle give a
+block start.
+
+Status gather
+-------------
+
+The arbiter grants one ready link every four core cycles at most, in
+round-robin order, and grants an uncontended frame at the edge after its
+``frame_ready`` rises. The frame passes the registered 8:1 stage of its link
+group and the registered 4:1 stage of the gather. The two calibration words
+of the module are read from the grant on, in parallel with the two mux
+stages.
+
+.. code-block:: text
+
+   v_cal   = saturate_u16(((v_raw * gain) >> 14) + offset)
+   over    = v_cal > v_max          under = v_cal < v_min
+   hot     = t_raw > t_max          smf   = OR of the 7 fault flags
+   fault   = over | under | hot | smf
+
+The product is 32 bits unsigned and is formed in two pipeline stages. Gain is
+unsigned with 1.0 = 0x4000, and offset is signed. Every module is added to the
+24-bit arm voltage sum at most once per cycle, and ``count`` is the number of
+modules summed. A second frame of a module in one cycle is taken from its
+link and dropped.
+
+.. list-table:: Gather pipeline of an uncontended frame
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Action
+   * - 0
+     - ``frame_ready`` rises in the link
+   * - 1
+     - grant registered, calibration address 2m
+   * - 2
+     - 8:1 stage in the group, calibration address 2m + 1
+   * - 3
+     - 4:1 stage, calibration word 2m captured at the macro pins
+   * - 4
+     - multiplier stage 1, word 2m + 1 captured
+   * - 5
+     - multiplier stage 2, temperature compare, raw word 2m written
+   * - 6
+     - offset and saturation, raw word 2m + 1 written
+   * - 7
+     - limits, fault, arm sum and trip, processed word 1 written
+   * - 8
+     - processed word 0 written
+
+The status latency is 8 cycles for an isolated frame and up to 11 when the
+frame has to wait out the four-cycle spacing of the previous grant, against
+the limit of 12. The LAT_MAX register holds the largest figure over frames
+that were the only request from their rise to their grant, and the testbench
+prints it as ``FIGURE status_latency_cycles``. The grant path from
+``frame_ready`` through the round robin is the tightest path of trial
+synthesis. If the layout misses it, the grant is taken from a registered
+``frame_ready``, which adds one cycle (9 and 12).
+
+At the end of the cycle the gather waits until no frame is ready and the
+pipeline is empty, then runs the no-reply pass over modules 0 to LINKS - 1 in
+5 cycles each, and writes the two summary words.
+
+Trip
+----
+
+The chip trips when a gathered module has a fault, its TRIP_MASK bit is set
+and CTRL.trip_en is set. STATUS.tripped is set at edge 7 of that frame, and
+``fault_n`` goes low. The fault recorder freezes after the last write of the
+trip cycle, which is the last no-reply pattern of the pass, and STATUS holds
+the trip cycle's number. The control cycles go on running, because the arm
+controller, not this chip, acts on a trip. CTRL.fault_clear clears the trip,
+unfreezes the recorder and cancels a freeze still pending in the current
+cycle. The first freeze holds until it is cleared.
+
+
+Memories
+========
+
+All 14 macros keep their full size whatever LINKS is. Every read port but
+those of the recorder feeds a capture flop beside its pins with no logic in
+between, because the macros' clock-to-data of up to 5.3 ns leaves no room for
+it. The recorder macros are read only through the SPI window. Their eight
+outputs share one capture register behind an AND-OR, loaded two cycles after
+the read edge under a two-cycle multicycle path. An assertion in the
+recorder (``read_holds``) shows that no other read of that macro comes in
+between. A_DLY and B_DLY are
+tied to 1, the BIST inputs are inactive and the byte masks are all ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 34 38
+
+   * - Use
+     - Count
+     - Macro
+     - Clocks
+   * - status banks (ping-pong)
+     - 2
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - core_clk
+   * - command queue
+     - 1
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - core_clk
+   * - fault recorder
+     - 8
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - core_clk, each behind a clock gate
+   * - calibration and limits
+     - 1
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - core_clk
+   * - upstream receive and transmit buffers
+     - 2
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - up_clk on one port, core_clk on the other
+
+Status bank (bank = cycle[0])
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Address
+     - Content
+   * - 2m
+     - raw payload bits 127:64 of module m
+   * - 2m + 1
+     - raw payload bits 63:0 of module m
+   * - 0x40 + 2m
+     - processed word 0 (below)
+   * - 0x41 + 2m
+     - processed word 1: [63:48] 0, [47:32] v_raw, [31:0] product (zero for
+       a no-reply)
+   * - 0x80 + m
+     - link record of link m (below)
+   * - 0xA0
+     - cycle summary 0 (below)
+   * - 0xA1
+     - [63:32] noreply_mask, [31:0] fault_mask
+
+Processed word 0 is ``{valid, retry, over, under, hot, smf, 2'b00,
+cycle[7:0], v_cal[15:0], t_raw[15:0], 9'h0, flags[6:0]}``. ``retry`` is set
+when the frame came from attempt 1. A no-reply word is ``{1'b0, 7'h0,
+cycle[7:0], 48'h0}``. For a module without a frame the gather writes the
+no-reply word, and zero to the raw words and to processed word 1.
+
+The link record and summary 0 packings are set by the gather's RTL and are
+given in the interface document under Status bank.
+
+Command queue
+-------------
+
+The queue holds eight cycles of commands. The command of module m from the
+block accepted in slot s is at ``32s + m``, where s is the count of accepted
+blocks mod 8. Each word is the 64-bit command as received.
+
+Fault recorder
+--------------
+
+Recorder macro k holds the cycles whose number is k mod 8, four of them, so
+only one macro is written in a cycle and the other seven are clock-gated. The
+two raw words of module m in cycle c are at address ``((c >> 3) & 3) * 64 + 2m
++ w`` of macro ``c & 7`` (w = 0 for payload bits 127:64). Together the macros
+hold the last 32 cycles. For every module below LINKS without a frame the
+no-reply pattern ``{~c[7:0], 1'b1, 55'h0}`` and ``64'h0`` is written, so an
+old frame is never mistaken for a current one.
+
+Calibration
+-----------
+
+Word 2m is ``{gain[15:0], offset[15:0], v_max[15:0], v_min[15:0]}`` and word
+2m + 1 is ``{t_max[15:0], 48'h0}``. Words of modules at or above LINKS are
+unused.
+
+Upstream buffers
+----------------
+
+Each two-port buffer holds two slots of 128 words of 32 bits. The receive
+slot is the good-block count mod 2 and the transmit slot the record count mod
+2. A receive slot holds the 66 words of a command block, CRC included. A
+transmit slot holds words 0 to 66 of the status record, and the transmitter
+computes and appends the CRC-32 itself.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 16 40
+
+   * - Clock
+     - Source
+     - Period
+     - Loads
+   * - clk_a
+     - pad, north-west corner
+     - 6.666 ns
+     - the select flops on its side
+   * - clk_b
+     - pad, north-west corner
+     - 8.333 ns
+     - the select flops on its side
+   * - core_clk
+     - clock select, then the test mux
+     - 6.666 or 8.333 ns
+     - links, scheduler, gather, recorder, register file, 12 single-port
+       macros and one port of each two-port macro
+   * - up_clk
+     - pad, north
+     - 10 ns
+     - nibble interfaces and the other port of each two-port macro
+   * - up_tx_clk
+     - up_clk passed to its output pad
+     - 10 ns
+     - reference of the upstream transmit outputs
+   * - spi_clk
+     - pad, west
+     - 40 ns
+     - SPI slave, and every flop in shift
+
+The chip has three modes:
+
+* ``func_a``: core_clk from clk_a at 150 MHz, test_mode and scan_en at 0.
+* ``func_b``: core_clk from clk_b at 120 MHz, test_mode and scan_en at 0.
+* ``shift``: test_mode at 1, spi_clk reaches every flop through the test
+  muxes at 25 MHz and the resets are bypassed. scan_en opens every clock gate
+  while it is 1. For timing, scan_en is left free in this mode, so both the
+  shift paths and the capture paths between the former clock domains are
+  timed at 25 MHz, and no crossing exception applies.
+
+The glitch-free select has one side for each source. Each side has a
+two-flop synchronizer that receives CTRL.clk_sel and the other side's state,
+and a latch-based gate (``u_gate_a``, ``u_gate_b``). The two gated clocks are
+ORed into core_clk. A side enables its gate only after the other side's gate
+is off, so core_clk never has a pulse shorter than the shorter half period of
+its sources. The timing modes put their case analysis on the gate enable
+pins, because a constant on CTRL.clk_sel does not pass the synchronizers in
+timing. After reset the select chooses clk_a.
+
+The core_clk tree is one tree for both modes, with at most 3.5 ns of
+insertion delay from the clk_a or clk_b pad and 0.6 ns of skew. The up_clk
+tree has at most 0.5 ns of skew and is kept short because upstream receive
+hold is the tight side.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - Crossing
+     - From, to
+     - Scheme
+   * - lnk_rx pins
+     - asynchronous, core_clk
+     - two-flop synchronizer before the oversampler, the line code tolerates
+       one sample of uncertainty
+   * - rst_n
+     - asynchronous, each domain
+     - asynchronous assertion, release through a two-flop reset synchronizer
+       (clk_a side, clk_b side, core_clk, up_clk). SPI flops reset straight
+       from rst_n
+   * - CTRL.clk_sel
+     - core_clk, clk_a and clk_b sides
+     - the select's own two-flop synchronizers with the feedback of the
+       other side
+   * - command block commit
+     - up_clk, core_clk
+     - 3-bit Gray count of good blocks, advanced by one per block, through a
+       two-flop synchronizer. Block data sits in fixed 128-word slots that
+       are written before the count advances
+   * - bad block count
+     - up_clk, core_clk
+     - toggle per bad block through a two-flop synchronizer
+   * - status record hand-over
+     - core_clk, up_clk
+     - 3-bit Gray count of records, the same scheme in the other direction
+   * - sent record count
+     - up_clk, core_clk
+     - 3-bit Gray count of records sent, frees the transmit slot
+   * - CTRL.up_reset
+     - core_clk, up_clk
+     - reset synchronizer in up_clk
+   * - SPI request
+     - spi_clk, core_clk
+     - toggle through a two-flop synchronizer, with address, opcode and data
+       held until the next frame
+   * - SPI response
+     - core_clk, spi_clk
+     - answer toggle through a two-flop synchronizer, with the data held in
+       core_clk flops until the next answer, sampled on edge 88 of the frame
+   * - fault_n
+     - core_clk, board
+     - level output from the trip flop
+   * - test_mode, scan_en
+     - static in func_a and func_b
+     - case analysis
+
+Every crossing is bounded by a maximum delay of one clk_a period (6.666 ns)
+in func_a and func_b, lnk_rx by one core_clk period and fault_n by 20 ns. In
+shift every flop runs on spi_clk and these paths are timed as ordinary paths.
+The Gray count of the receive buffer advances by one per good
+block, not by the block length, so only one bit changes per step and the
+synchronized count is always a value that the writer has held.
+
+
+Register map
+============
+
+Registers are 64 bits wide and sit in region 0 of the SPI address space.
+Their fields, reset values and side effects are listed in the interface
+document under Registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 62
+
+   * - Index
+     - Name
+     - Access
+     - Purpose
+   * - 0x00
+     - ID
+     - RO
+     - chip code, version and LINKS
+   * - 0x01
+     - CTRL
+     - RW
+     - run, clock select, trip enable, soft resets, command pulses
+   * - 0x02
+     - STATUS
+     - RO
+     - idle, active clock, trip and freeze state, cycle numbers
+   * - 0x03
+     - TIMING0
+     - RW
+     - flywheel length and margin, launch delay, turnaround
+   * - 0x04
+     - TIMING1
+     - RW
+     - reply timeout, arrival delay, health thresholds
+   * - 0x05
+     - LINK_EN
+     - RW
+     - link enables
+   * - 0x06
+     - LINK_STATE
+     - RO
+     - link_up and rtt_valid of each link
+   * - 0x07
+     - COUNT0
+     - RO
+     - cycles started, blocks accepted, blocks dropped, flywheel starts
+   * - 0x08
+     - COUNT1
+     - RO
+     - bad blocks, records sent, LAT_MAX
+   * - 0x09
+     - ARM
+     - RO
+     - last arm sum, count and fault mask
+   * - 0x0A
+     - TRIP_MASK
+     - RW
+     - modules whose fault trips the chip
+
+
+Resets
+======
+
+Each reset below acts alone. No port accepts a transfer while the logic
+behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - What it clears
+     - What it leaves
+   * - rst_n
+     - every flop of every domain, through the reset synchronizers of clk_a
+       side, clk_b side, core_clk and up_clk, and directly in the SPI slave.
+       The select returns to clk_a, all registers take their reset values,
+       the recorder unfreezes and the trip clears
+     - memory contents
+   * - CTRL.link_reset
+     - link groups and front ends (frames, windows, round trips, health),
+       the scheduler's cycle, fetch and flywheel, and the gather's
+       arbiter, pipeline, pass and cycle sums. A frame being sent is cut
+       short and ``lnk_tx`` returns to 0 at once. The running cycle is
+       abandoned. No block is accepted, no launch or grant happens while it
+       is set
+     - registers, counters, cycle number, LAT_MAX, the trip, the recorder
+       freeze, the upstream unit and every memory
+   * - CTRL.up_reset
+     - the upstream unit on both sides: nibble receiver and transmitter,
+       CRC state, slot counts and the Gray counts. A block being received
+       is lost and a record being sent is cut short with valid low
+     - buffer contents, the scheduler, registers
+   * - spi_cs_n high
+     - the SPI frame logic (bit counter and shift registers)
+     - the held request, the register file and an access already crossing
+       to core_clk
+
+Minimum lengths
+---------------
+
+The interface document lists the resulting rules under Reset timing. They are
+derived as follows.
+
+rst_n
+   Every flop is reset asynchronously, so assertion needs no clock edge.
+   While rst_n is low both gates of the clock select are closed and core_clk
+   stops. The gate that was open closes at the next falling edge of its
+   source, at most half a clk_b period (4.2 ns) after assertion, and the reset
+   net has a transition of up to 2.5 ns at the slow corner. The minimum of
+   20 ns leaves more than twice that. After rst_n rises, the clk_a side of the
+   select leaves reset on the second clk_a edge and opens its gate on the
+   third, so core_clk starts on the fourth clk_a edge. The core leaves reset
+   on the second core_clk edge and takes its first request from the sixth
+   clk_a edge, within 40 ns of the rise. The up_clk domain leaves reset on the
+   second up_clk edge.
+
+SPI release
+   The SPI flops are reset straight from rst_n, with no release synchronizer,
+   so that the first frame after reset loses no spi_clk edge. Their release
+   is therefore asynchronous to spi_clk. spi_cs_n must be high and spi_clk
+   stopped from 40 ns (one spi_clk period) before to 40 ns after the rise of
+   rst_n, so that no SPI flop sees a clock edge near its release. spi_cs_n
+   high also holds the frame logic in reset. The first frame may then start,
+   because its first request comes 24 edges later, long after the core has
+   left reset.
+
+CTRL.up_reset
+   The up_clk side is reset asynchronously at once. Its good-block, bad-block
+   and sent-record counts then take two core_clk edges to reach the core
+   side, which reloads its copies while up_reset is set. The logic therefore
+   needs at least 3 core cycles. Software holds the bit for at least 1 us,
+   and a set and clear over SPI can never be closer than one write frame
+   and its gap (about 5.5 us at 25 MHz). After the clear, the up_clk side
+   leaves reset on the second up_clk edge.
+
+CTRL.link_reset
+   The bit resets the link groups asynchronously at once, and the scheduler
+   and the gather clear their state at the next core_clk edge. Its release
+   is a core_clk flop output, so it is timed like any other path. The logic
+   therefore needs 1 core cycle. Software holds the bit for at least 1 us,
+   which the SPI frames ensure as for up_reset.
+
+spi_cs_n
+   spi_cs_n resets the frame logic asynchronously, so any high time resets
+   it. It must stay high for at least 2 us between frames, because a write is
+   served after its last edge. The core needs the request synchronizer
+   (3 core cycles), up to 128 core cycles of waiting at a status bank during
+   a gather burst, and about 9 cycles to decode, access and answer, 140
+   core cycles in all (1.17 us in mode B). After 2 us the core is idle when
+   the next frame issues its request.
+
+
+Rate change
+===========
+
+The rate is changed with traffic halted. The round trips count core cycles,
+so they are measured again before compensated launches resume.
+
+#. Clear CTRL.run and wait until STATUS.idle reads 1. The arm controller
+   may go on sending blocks, which are dropped without counting.
+#. Write CTRL.clk_sel (1 for clk_b) with run still 0. Wait until
+   STATUS.clk_b_active shows the new source. The source to be selected must
+   be running.
+#. Write TIMING0 and TIMING1 for the new rate (table below) and pulse
+   CTRL.rtt_clear.
+#. Set CTRL.run. The next good block starts a cycle, and the flywheel stays
+   off until one has been accepted. The first cycle launches at offset 0 on
+   every link and measures the round trips, and compensated launches resume
+   in the next cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Field
+     - Mode A
+     - Mode B
+   * - TIMING0.flywheel_len
+     - 7500
+     - 6000
+   * - TIMING0.flywheel_margin
+     - 75
+     - 60
+   * - TIMING0.launch_delay
+     - 135
+     - 135
+   * - TIMING0.turnaround
+     - 150
+     - 120
+   * - TIMING1.timeout
+     - 600
+     - 480
+   * - TIMING1.arrive
+     - 150
+     - 120
+
+The select closes the old gate at a falling edge of the old source and opens
+the new one at a falling edge of the new source, so core_clk has no pulse
+shorter than half a clk_a period. It pauses for up to about four periods of
+the new source, because the new side needs two synchronizer edges to see the
+old gate closed, one edge to set its gate flop and one for its first pulse.
+The testbench run ``test=rate_switch`` halts traffic, switches A to B and
+back, resumes traffic, and checks the shortest pulse and that no frame is lost
+or corrupted. Run on the routed netlist, it is the rate-switch result of the
+hand-off. It has not yet run on a netlist.
+
+
+Error cases
+===========
+
+Bad command block
+   A block with the wrong length (not 66 whole words), type or CRC-32 is
+   rewound in the receive buffer and counted in COUNT1.bad_blocks. None of
+   its commands reaches the queue or a fiber. A block already running when
+   the upstream receiver leaves reset is ignored without a count.
+
+Missing command block
+   The flywheel starts the cycle with the commands of the last slot whose copy
+   finished, as set out under Scheduler. Every command frame of that cycle has
+   stale = 1, and the record has the flywheel and stale flags set.
+
+Block during a running cycle
+   The block is dropped and counted, and the flywheel count restarts from
+   it, so a flywheel start and a block start never compete. When blocks
+   return at another phase, the first one may fall inside a flywheel cycle
+   and is dropped. The next one, a period later, finds the chip idle and is
+   accepted, so at most one block in a row is dropped.
+
+Late or extra status frame
+   A frame that syncs outside its link's window, or after the one frame of
+   the attempt, is dropped and counted in the link record. A frame with a
+   wrong cycle or attempt echo is dropped and counted the same way.
+
+CRC or code error
+   The frame is counted in the link record and the attempt has no good
+   reply, so the link is retried.
+
+Both attempts failing
+   The gather writes the no-reply word (valid clear) to the status bank and
+   the no-reply pattern to the recorder, sets the module's noreply_mask
+   bit, and leaves it out of the arm sum and count.
+
+Upstream transmitter stalled
+   When both slots of the transmit buffer still wait to be sent, as when
+   up_clk stops, a new status record is dropped without a count and the
+   cycle ends normally. COUNT1.records_sent counts the records whose last
+   nibble has left the chip.
+
+Trip and freeze
+   See Trip under Units and latencies. A fault_clear during a trip cycle is
+   handled as stated in the interface document.
+
+
+Protocol model
+==============
+
+The command, reply and retry rules, the upstream receive buffer and the
+gather's no-reply pass were model-checked in Murphi before the scheduler and
+the receive window were written. The models, what they leave out and their
+counterexamples are described in `Protocol models <protocol_model.rst>`_. The
+rules that they settled, each of which fails in the model when it is taken
+out, are these:
+
+* The scheduler is busy from the cycle start, acceptance or flywheel
+  expiry, including the launch delay, until the record is in the transmit
+  buffer. A block seen while busy is dropped, counted and restarts the
+  flywheel count. Without the launch delay in the busy time a second cycle
+  could start on top of the first.
+* A flywheel expiry is a cycle start like an acceptance. A block and an
+  expiry in the same cycle give a block start.
+* flywheel_margin must exceed the drift of one period. With no margin and
+  core_clk 100 ppm fast, the flywheel expires first, the block is dropped,
+  and this repeats every period. With the margin, a block that follows an
+  accepted block is never dropped, and two blocks are never dropped in a
+  row.
+* The flywheel can only expire while idle if launch delay, busy time, margin
+  and drift together stay below flywheel_len. The busy time of about 30 us
+  in mode A and 35 us in mode B leaves ample room.
+* LINK_EN is latched at the cycle start.
+* The copier takes the newest good block, from slot ``(g - 1) mod 2`` where
+  g is the synchronized good-block count. Slot ``g mod 2`` would send the
+  commands of a rewound bad block.
+* The no-reply pass writes the no-reply word for every module below LINKS
+  without a gathered frame, enabled or not. Otherwise a disabled module keeps
+  a two-cycle-old valid word in the record. A disabled module also gets the
+  recorder's no-reply pattern and its noreply_mask bit, and LINK_EN tells
+  it apart from a silent one.
+* The 8-bit cycle echo rejects frames up to 255 cycles old (12.75 ms). One
+  bit would do while a frame outlives at most one cycle start.
+* A frame that syncs in an open window closes it, even when its echo or CRC
+  is wrong. A stale frame of attempt 0 that lands in the retry window then
+  costs the module its retry, but no frame of another attempt or cycle is
+  ever gathered and no module is summed twice.
+
+The pipeline model adds four rules of the gather: the no-reply pass starts
+only when no link is ready and the pipeline is empty, a link reports done no
+earlier than frame_ready of its good frame, a frame dropped outside the
+window never changes a held frame, and the freeze follows the trip cycle's
+last recorder write.
+
+
+Floorplan
+=========
+
+The die is 2645 um square (6.996 mm2, inside the 7 mm2 limit). From the die
+edge inwards, the seal ring takes 70 um, the bond pads 70 um and the pad cells
+180 um, so the pad cells end 320 um from the edge. Each pad row spans
+2645 - 2 x 320 = 2005 um between the corner cells, which holds 25 sites of
+80 um (2000 um) with 5 um to spare. The core starts 40 um inside the pad
+cells, at 360 um, and is 1924.8 um wide (4010 sites of 0.48 um) and
+1924.02 um high (509 rows of 3.78 um), 3.703 mm2. The 40 um between pad
+cells and core hold the core ring (4 um offset, two 10 um rings with 5 um
+between them, 29 um in all) and 11 um of clearance.
+
+North holds clk_a and clk_b at its west end, then the 12 upstream pads and
+fault_n, then links. East and south hold links. West holds the last links,
+then rst_n, the test pads and the SPI pads, with spi_clk next to the
+north-west corner. The links run clockwise from the east end of the north
+side, each receive pad beside its transmit pad. The 26 other signal pads and
+2 x LINKS link pads leave ``100 - 26 - 2 x LINKS`` sites for supply pads
+(26 at LINKS = 24). The exact order and the supply counts are given in the
+integration notes under Pad ring and pin order.
+
+Macros
+------
+
+The 14 macros stand in two columns and seven rows. Their pins lie along one
+long edge on Metal2, and each row is turned (R0 or MX) so that its pins face
+the channel that it shares with the next row, while the backs of two rows
+abut across a 10 um gap that is closed to cells. The columns start 120 um
+from the west core edge and are 784.48 um wide with a 40 um gap between them,
+which carries the north-south wiring over the macro area, so the east strip
+is 195.8 um wide. The figures below are the floorplan script's, in um above
+the south core edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 12 34
+
+   * - Row, west and east
+     - Orientation
+     - Bottom
+     - Top
+     - Pins face
+   * - south strip
+     -
+     - 0
+     - 540.5
+     - gather, scheduler, recorder control, 4:1 stage, south links
+   * - status banks 0 and 1
+     - MX
+     - 540.54
+     - 659.32
+     - north, 150 um channel
+   * - command queue, calibration
+     - R0
+     - 812.70
+     - 931.48
+     - south, the same channel
+   * - recorder 0 and 1
+     - MX
+     - 945.00
+     - 1063.78
+     - north, 80 um channel
+   * - recorder 2 and 3
+     - R0
+     - 1145.34
+     - 1264.12
+     - south
+   * - recorder 4 and 5
+     - MX
+     - 1277.64
+     - 1396.42
+     - north, 80 um channel
+   * - recorder 6 and 7
+     - R0
+     - 1477.98
+     - 1596.76
+     - south
+   * - receive and transmit buffers
+     - MX
+     - 1610.28
+     - 1747.25
+     - north, to the upstream logic
+   * - north strip
+     -
+     - 1747.25
+     - 1924.02
+     - upstream logic, clock select, north links
+
+The status banks, queue and calibration sit nearest the gather in the south
+strip, and the two-port buffers face the upstream pads. The 150 um channel
+holds the capture flops of the banks, queue and calibration, which must sit
+at their pins, and the 80 um channels hold the recorder's port logic. Every
+macro has a 10 um halo. Link groups are
+held near their own pads by placement regions at least 180 um deep.
+
+.. code-block:: text
+
+    +----------------------------------------------------------+
+    | clkrst  uplink, under the upstream pads       N links    |  1747 to 1924
+    |  W   +-----------------------+------------------------+ E |
+    | links|  rx buffer            |  tx buffer             | l |  1610
+    |  SPI |  recorder 6           |  recorder 7            | i |
+    | regs |  recorder 4           |  recorder 5            | n |
+    | test |  recorder 2           |  recorder 3            | k |
+    |      |  recorder 0           |  recorder 1            | s |
+    |      |  command queue        |  calibration           |   |
+    |      |  status bank 0        |  status bank 1         |   |  540
+    |      +-----------------------+------------------------+   |
+    |  gather, scheduler, recorder control, 4:1, S links       |  0 to 540
+    +----------------------------------------------------------+
+      0     120                 905  945                  1729 1925
+
+Power grid
+----------
+
+Signals route on Metal2 to Metal5, and clocks on Metal3 to Metal5. The core
+ring is on TopMetal1 and TopMetal2, 10 um wide with 5 um spacing, and is tied
+to the pad ring. The core mesh has 10 um lines on TopMetal1 and TopMetal2 at
+a pitch of 75.6 um (20 rows), VDD and VSS half a pitch apart, so lines of the
+mesh are 27.8 um apart and those of the ring 5 um, as the kit's rule TM2.bR
+asks for lines over 5 um wide. Metal1 follows the rows. Over the macros,
+Metal5 straps of 3 um at a 20 um pitch cross the macros' Metal4 supply pins
+and connect up to TopMetal1.
+
+The static IR drop allowed is 3 % per rail. Run R002 solved the grid on the
+placed trial netlist of R001 at 128 mW and found the worst VDD drop 17.1 mV
+(1.6 % of 1.08 V) at a 151.2 um pitch and 9.5 mV (0.9 %) at 75.6 um, which
+is why the pitch is 75.6 um. The drop is set by the via stacks from Metal1 up
+and the rail length between them, not by the mesh lines, and the supply pad
+count follows the free sites, not the drop. VSS, the chip's own workload
+power and the routed layout are not yet judged, and the sign-off ir check on
+the routed layout gives the figure.
+
+The chip is one level. The die is pad-limited at its area target, and a
+hardened partition would need its own ring and channels.
+
+
+Area budget
+===========
+
+At 62 % starting utilization the 3.703 mm2 core holds 2.296 mm2 of cells and
+macros. The macros take 1.268 mm2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 25 25
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 11
+     - 784.48 x 118.78
+     - 1,024,980
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 1
+     - 784.48 x 64.36
+     - 50,489
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 2
+     - 702.83 x 136.97
+     - 192,535
+   * - total
+     - 14
+     -
+     - 1,268,004
+
+That leaves 1.028 mm2 for standard cells after scan insertion. A flop is
+49.0 um2 and its scan version 63.5 um2. One link front end has about 280
+flops, so LINKS is what sets the utilization. LINKS is chosen from the first
+synthesis's count within 16 to 32, as near the requirements' estimate of
+100,000 cells as 62 % allows, and the figure that limits it is recorded here.
+
+The table below takes the per-unit counts of the first synthesis of the
+whole chip, with the run that made them. It stays open until that run is
+recorded.
+
+.. list-table:: First synthesis, cells and area by unit (not yet run)
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Unit
+     - Cells
+     - Area (um2)
+     - Run
+   * - lnk_fe (each)
+     - open
+     - open
+     - open
+   * - lnk_grp (8:1 stage, each)
+     - open
+     - open
+     - open
+   * - sched
+     - open
+     - open
+     - open
+   * - gather
+     - open
+     - open
+     - open
+   * - frec
+     - open
+     - open
+     - open
+   * - uplink
+     - open
+     - open
+     - open
+   * - spi_regs
+     - open
+     - open
+     - open
+   * - vbi_clkrst
+     - open
+     - open
+     - open
+   * - total, with LINKS and the limiting figure
+     - open
+     - open
+     - open
+
+
+Timing budgets
+==============
+
+All figures are for the slow corner (1.08 V, 125 C) with 5 % OCV unless
+stated. Setup uncertainty is 3 % of each period (0.20 ns, 0.25 ns, 0.30 ns
+and 1.20 ns) and hold uncertainty 50 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Path
+     - Budget
+   * - SRAM read
+     - Clock-to-data of 5.15 ns to 5.30 ns leaves about 0.6 ns of the
+       6.666 ns period after setup and uncertainty. The capture flop sits at
+       the pins, and the macro clock pins tap the tree ahead of their capture
+       flops. The recorder's shared read register has two cycles.
+   * - gather bus
+     - Two registered stages, the 8:1 in the link group near its pads and
+       the 4:1 at the gather, so no path crosses more than half the die in
+       one cycle.
+   * - multiplier
+     - Two pipeline stages and no multicycle path.
+   * - link transmit
+     - The last flop drives a 16 mA pad directly. About 3.5 ns of tree and
+       4.3 ns of pad into 10 pF use about 8 ns of the 12 ns. On the hold side
+       lnk_tx must not change sooner than 2.0 ns after the clock pad's edge.
+   * - upstream receive
+     - Rising-edge capture with hold the tight side. Data changes no sooner
+       than 1.0 ns after up_clk at the pins, so the up_clk tree stays under
+       0.8 ns at the fast corner.
+   * - upstream transmit
+     - Data must change between 1.0 ns and 5.7 ns after the forwarded edge
+       at the pins, and the pads' rise and fall differ by 0.5 ns at the fast
+       corner. A chain of 6 delay cells (about 3.5, 2.3 and 1.6 ns at the
+       slow, typical and fast corners, from Liberty) puts the change near
+       4.0 to 4.4 ns, 2.7 ns and 1.8 to 2.0 ns, with about 0.8 ns of margin
+       at both ends. A passive chain cannot hold one delay at every corner,
+       so 6 cells balance the margins. The routed output setup and hold
+       checks decide the count.
+   * - SPI
+     - MOSI is launched by the master on a rising edge and sampled on the
+       next one. MISO is launched on a rising edge and sampled by the master
+       on the next one, because a 50 % output delay leaves no room for a
+       falling-edge launch.
+   * - status latency
+     - At most 12 core cycles from CRC-good to the last status-bank write.
+
+Hold buffers stay under 2 % of the cell area.
+
+The constraints hold these exceptions, each with its reason:
+
+* A maximum delay of one clk_a period on every clock-domain crossing, one
+  core_clk period on lnk_rx and 20 ns on fault_n, in func_a and func_b.
+* A two-cycle multicycle path from the recorder macros to the recorder's
+  read register, in func_a and func_b. The assertion ``read_holds`` shows
+  that no other read of that macro comes in between.
+* The scan data pins of the scan flops are not timed in func_a and func_b,
+  where scan_en is 0, because their checks would time a chain hop between
+  clock trees as an unbounded crossing. The shift mode times them.
+* Case analysis on the gate enable pins of the clock select, and on
+  test_mode and scan_en, in func_a and func_b. In shift only test_mode is
+  set.
+
+
+Test
+====
+
+Scan is full, with two chains of about equal length stitched by location
+after the first global placement, and lockup latches where a chain passes
+from one clock tree to another. No chain ends on the first stage of a
+synchronizer. The clock gates of the link groups, the recorder macros, the
+multiplier and the upstream transmitter open on scan_en. The memories are
+tested through the SPI memory window.
