@@ -1,0 +1,107 @@
+# Placement
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
+
+# Load the floorplan
+read_design_views
+read_db $pnr_dir/1_floorplan.odb
+read_constraints
+source $rc_script
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_dont_use $dont_use
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
+# Hold the high-fanout nets as they are until their trees are built: scan_en, the
+# resets and the selects that fan out to every link
+source [file join [file dirname [info script]] fanout_trees.tcl]
+set tree_nets [high_fanout_nets $fanout_tree_limit]
+foreach net $tree_nets {
+  $net setDoNotTouch 1
+}
+puts "place: [llength $tree_nets] nets of more than $fanout_tree_limit loads wait for their trees"
+
+# Place once, timing driven, to learn where the flops land
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+report_utilization global
+
+# Stitch the scan chains by location
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Build a balanced buffer tree on each high-fanout net
+set tree_buffer [[ord::get_db] findMaster $fanout_tree_buffer]
+set index 0
+foreach net $tree_nets {
+  set name [$net getName]
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  lassign [build_fanout_tree $net $tree_buffer fanout_tree_$index] removed buffers levels
+  puts "place: tree on [plain_name $name], $loads loads, $buffers buffers in $levels levels, $removed buffers taken out"
+  incr index
+}
+
+# Settle the lockup latches and the trees, and buffer the long nets
+global_placement -incremental -density $place_density -random_seed $place_seed
+estimate_parasitics -placement
+repair_design
+
+# Report the scan enable tree
+set level_nets [list [[[[ord::get_db_block] findInst u_pad_scan_en] findITerm p2c] getNet]]
+set levels 0
+set tree_buffers 0
+set scan_pins 0
+while {[llength $level_nets] > 0} {
+  set next_nets {}
+  set widest 0
+  foreach net $level_nets {
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    set widest [expr {max($widest, $loads)}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
+        incr tree_buffers
+        lappend next_nets [[$inst getFirstOutput] getNet]
+      } else {
+        incr scan_pins
+      }
+    }
+  }
+  incr levels
+  puts "place: scan_en level $levels, [llength $level_nets] nets, widest fanout $widest"
+  set level_nets $next_nets
+}
+puts "place: scan_en tree of $tree_buffers buffers in $levels levels reaches $scan_pins pins"
+
+# Legalize
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the placed design
+set reports $pnr_dir/reports
+file mkdir $reports
+report_utilization place
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -group_path_count 10 -format end > $reports/2_place_setup_ends.rpt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/2_place_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/2_place_electrical.rpt
+report_design_area
+
+# Route globally once to measure the routing demand of this placement; the routes are not kept
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -allow_congestion -congestion_report_file $reports/2_place_congestion.rpt
+puts "place: global route done, congestion report in $reports/2_place_congestion.rpt"
+
+# Save the stage
+write_db $pnr_dir/2_place.odb
+write_def $pnr_dir/2_place.def
+write_verilog $pnr_dir/2_place.v
+puts "place: done"

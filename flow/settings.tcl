@@ -1,0 +1,99 @@
+# Flow settings by stage
+
+set flow_root [file normalize [file join [file dirname [info script]] ..]]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$flow_root/build"}]
+set pnr_dir $build_dir/pnr
+
+# Kit
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+# The layout reads the flow platform's technology and cell views, as sign-off does. The
+# kit's own technology LEF has via rules that the platform's lacks, and a DEF written
+# with them cannot be read back against the platform's.
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lefs [list \
+  $platform/lef/sg13g2_stdcell.lef \
+  $platform/lef/sg13g2_io.lef \
+  $platform/lef/bondpad_70x70.lef \
+  $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+  $platform/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+  $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef]
+set slow_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
+set site CoreSite
+set rc_script $platform/setRC.tcl
+set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Netlist and constraints
+set design petrolina_vbi
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth/petrolina_vbi.v"}]
+set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : ""}]
+set core_period 6.666
+
+# Floorplan
+set die_size 2645.0
+set seal_offset 70.0
+set bond_size 70.0
+set pad_depth 180.0
+set pad_width 80.0
+set sites_per_side 25
+set link_sides {east south west}
+set core_margin 40.0
+set target_utilization 0.62
+set routing_layers Metal1-Metal5
+set clock_layers Metal3-Metal5
+
+# Macro rows, south to north. Each row holds the macros named, west first, and an
+# orientation that turns their pin edge towards the channel it shares with the next row.
+set macro_west_margin 60.0
+set macro_column_gap 40.0
+set macro_rows {
+  {MX {*u_bank0?u_macro *u_bank1?u_macro} 150.0}
+  {R0 {*u_queue?u_macro *u_cal?u_macro} 10.0}
+  {MX {*g_rec?0??u_ram?u_macro *g_rec?1??u_ram?u_macro} 80.0}
+  {R0 {*g_rec?2??u_ram?u_macro *g_rec?3??u_ram?u_macro} 10.0}
+  {MX {*g_rec?4??u_ram?u_macro *g_rec?5??u_ram?u_macro} 80.0}
+  {R0 {*g_rec?6??u_ram?u_macro *g_rec?7??u_ram?u_macro} 10.0}
+  {MX {*u_rxbuf?u_macro *u_txbuf?u_macro} 0.0}
+}
+set macro_south_strip 540.0
+set macro_halo 10.0
+
+# Link group regions
+set region_depth_min 180.0
+set region_reach 60.0
+
+# Power grid
+set ring_width 10.0
+set ring_spacing 5.0
+set ring_offset 4.0
+set tm1_width 4.0
+set tm2_width 10.0
+set mesh_pitch 50.4
+set macro_strap_width 3.0
+set macro_strap_pitch 20.0
+
+# Scan
+set scan_chains 2
+set scan_lockup_cell sg13g2_dllrq_1
+set scan_port_prefix u_scan_out_gate_
+set scan_sync_pattern {*u_*sync*.sync_q*}
+
+# Placement
+set fanout_tree_limit 64
+set fanout_tree_buffer sg13g2_buf_4
+set place_density 0.70
+set place_seed 1
+set setup_margin 0.0
+
+# Clock tree
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_diameter 60
+set cts_buffer_distance 150
+set cts_max_skew 0.3
+set hold_margin 0.1
