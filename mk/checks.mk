@@ -1,0 +1,191 @@
+# Checks of the targets that the sign-off command does not measure
+
+# Layout stage, views and reports that the checks read
+CHECK_STAGE ?= 5_final
+CHECK_DEF ?= build/pnr/$(CHECK_STAGE).def
+CHECK_GDS ?= build/pnr/$(CHECK_STAGE).gds
+CHECK_NETLIST ?= build/pnr/$(CHECK_STAGE).v
+CHECK_SPEF_DIR ?= build/signoff/petrolina_vbi/parasitics
+CHECK_SDC := constraints/petrolina_vbi.sdc
+SCAN_REPORT ?= build/pnr/2_place.log
+CHECK_DIR := build/checks
+CHECK_THREADS := 3
+
+# Targets from the requirements (Targets, Risks) and the kit's rule TM2.bR
+CLOCK_INSERTION_NS := 3.5
+CORE_SKEW_NS := 0.6
+UP_SKEW_NS := 0.5
+HOLD_LIMIT_PCT := 2.0
+# The resizer names each hold buffer hold<N>
+HOLD_PREFIX ?= hold
+TM2_WIDTH_UM := 5.0
+TM2_SPACE_UM := 5.0
+TM2_RUN_UM := 50.0
+SCAN_CHAINS := 2
+
+CHECK_MODES := func_a func_b shift
+CHECK_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_KIT_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(CHECK_KIT)/sg13g2_io/verilog/sg13g2_io.v \
+	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+CHECK_BENCH_MODELS := tb/vbi_tb_pkg.sv tb/submodule_model.sv tb/arm_model.sv tb/spi_master.sv
+
+# $(call check_layout,SCRIPT,LOG): run a layout script on the layout tool, its output in LOG
+check_layout = $(PNR_TOOL) -threads $(CHECK_THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1
+
+# $(call check_files,NAME,NETLIST,TESTBENCH FILES): write the file list of a netlist simulation.
+# The cells' specify blocks are left out, so the netlist runs on zero-delay models.
+check_files = mkdir -p $(CHECK_DIR)/$(1) && \
+	{ echo "+nospecify"; for file in $(CHECK_KIT_MODELS) $(2) tests/netlist/bondpad_70x70.v $(3); do echo $$file; done; } \
+	> $(CHECK_DIR)/$(1)/files.f
+
+# $(call check_input,FILE,CHECK): stop when an input is missing
+check_input = test -s $(1) || { echo "$(2): FAIL $(1) is missing"; exit 1; }
+
+# $(call expect_fault,CHECK,LOG,STATUS,WORDS): pass when the check failed on its bad input and said so
+expect_fault = if [ $(3) -ne 0 ] && grep -q '$(4)' $(2); then echo "$(1)-selftest: the check failed on its bad input, as it must"; \
+	else echo "$(1)-selftest: FAIL the check did not catch its bad input (exit $(3)), see $(2)"; exit 1; fi
+
+.PHONY: checks checks-selftest check-clock-tree check-hold-buffers check-tm2-spacing check-scan-shift check-xprop \
+	check-rate-switch check-clock-tree-selftest check-hold-buffers-selftest check-tm2-spacing-selftest \
+	check-scan-shift-selftest check-xprop-selftest check-rate-switch-selftest ci-netlist-checks
+
+CHECKS := check-clock-tree check-hold-buffers check-tm2-spacing check-scan-shift check-xprop check-rate-switch
+SIGNOFF_SCRIPTS += $(CHECKS) $(CHECKS:%=%-selftest)
+CI_EXTRA += ci-netlist-checks
+
+checks: $(CHECKS)
+
+checks-selftest: $(CHECKS:%=%-selftest)
+
+# ---------------------------------------------------------------------------
+# Clock trees: insertion delay, skew and clock-path transition, each mode and corner
+
+CLOCK_ENV = CHECK_DEF=$(CURDIR)/$(CHECK_DEF) CHECK_SDC=$(CURDIR)/$(CHECK_SDC) CHECK_INSERTION_NS=$(CLOCK_INSERTION_NS) \
+	CHECK_CORE_SKEW_NS=$(CORE_SKEW_NS) CHECK_UP_SKEW_NS=$(UP_SKEW_NS)
+
+check-clock-tree:
+	@$(call check_input,$(CHECK_DEF),$@)
+	@mkdir -p $(CHECK_DIR)/clock_tree
+	@status=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+		log=$(CHECK_DIR)/clock_tree/$${mode}_$$corner.log; \
+		echo "$@: $$mode at $$corner"; \
+		$(CLOCK_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SPEF=$(CURDIR)/$(CHECK_SPEF_DIR)/$$corner.spef \
+			$(call check_layout,scripts/clock_tree_check.tcl,$$log) || status=1; \
+		grep -E '^clock_tree:' $$log || { echo "$@: FAIL no result in $$log"; tail -5 $$log; status=1; }; \
+	done; done; \
+	if [ $$status -ne 0 ]; then echo "$@: FAIL"; exit 1; fi; echo "$@: PASS"
+
+check-clock-tree-selftest:
+	@$(call check_input,$(CHECK_DEF),$@)
+	@mkdir -p $(CHECK_DIR)/clock_tree
+	@log=$(CHECK_DIR)/clock_tree/selftest_detour.log; status=0; \
+	$(CLOCK_ENV) CHECK_MODE=func_a CHECK_CORNER=slow_1p08V_125C CHECK_SPEF= CHECK_EDIT=$(CURDIR)/tests/faults/clock_tree_detour.tcl \
+		$(call check_layout,scripts/clock_tree_check.tcl,$$log) || status=$$?; \
+	$(call expect_fault,check-clock-tree,$$log,$$status,FAIL core_clk \(skew\|insertion\))
+	@log=$(CHECK_DIR)/clock_tree/selftest_slew.log; status=0; \
+	$(CLOCK_ENV) CHECK_SDC=$(CURDIR)/tests/faults/clock_slew_limit.sdc CHECK_MODE=func_b CHECK_CORNER=slow_1p08V_125C \
+		CHECK_SPEF=$(CURDIR)/$(CHECK_SPEF_DIR)/slow_1p08V_125C.spef \
+		$(call check_layout,scripts/clock_tree_check.tcl,$$log) || status=$$?; \
+	$(call expect_fault,check-clock-tree,$$log,$$status,FAIL transition)
+
+# ---------------------------------------------------------------------------
+# Hold buffers: the cells that hold repair added, against the standard-cell area
+
+HOLD_ENV = CHECK_DEF=$(CURDIR)/$(CHECK_DEF) CHECK_HOLD_PREFIX=$(HOLD_PREFIX) CHECK_HOLD_LIMIT_PCT=$(HOLD_LIMIT_PCT)
+
+check-hold-buffers:
+	@$(call check_input,$(CHECK_DEF),$@)
+	@mkdir -p $(CHECK_DIR)/hold
+	@status=0; $(HOLD_ENV) $(call check_layout,scripts/hold_buffer_check.tcl,$(CHECK_DIR)/hold/check.log) || status=1; \
+	grep -E '^hold_buffers:' $(CHECK_DIR)/hold/check.log || { echo "$@: FAIL no result"; status=1; }; \
+	if [ $$status -ne 0 ]; then echo "$@: FAIL"; exit 1; fi; echo "$@: PASS"
+
+check-hold-buffers-selftest:
+	@$(call check_input,$(CHECK_DEF),$@)
+	@mkdir -p $(CHECK_DIR)/hold
+	@log=$(CHECK_DIR)/hold/selftest.log; status=0; \
+	$(HOLD_ENV) CHECK_EDIT=$(CURDIR)/tests/faults/hold_buffer_flood.tcl \
+		$(call check_layout,scripts/hold_buffer_check.tcl,$$log) || status=$$?; \
+	$(call expect_fault,check-hold-buffers,$$log,$$status,FAIL hold buffers take)
+
+# ---------------------------------------------------------------------------
+# TopMetal2 spacing beside wide lines, on the final GDS
+
+CHECK_PYTHON := $(or $(PYTHON_EXE),python3)
+TM2_ARGS = --width $(TM2_WIDTH_UM) --space $(TM2_SPACE_UM) --run $(TM2_RUN_UM)
+
+check-tm2-spacing:
+	@$(call check_input,$(CHECK_GDS),$@)
+	@mkdir -p $(CHECK_DIR)/tm2
+	@status=0; $(CHECK_PYTHON) scripts/tm2_spacing_check.py $(TM2_ARGS) --top petrolina_vbi $(CHECK_GDS) \
+		> $(CHECK_DIR)/tm2/check.log 2>&1 || status=1; \
+	grep -E '^tm2_spacing:' $(CHECK_DIR)/tm2/check.log | head -40; \
+	grep -q '^tm2_spacing: \(PASS\|FAIL\)' $(CHECK_DIR)/tm2/check.log || { tail -5 $(CHECK_DIR)/tm2/check.log; status=1; }; \
+	if [ $$status -ne 0 ]; then echo "$@: FAIL"; exit 1; fi; echo "$@: PASS"
+
+check-tm2-spacing-selftest:
+	@mkdir -p $(CHECK_DIR)/tm2
+	@$(CHECK_PYTHON) tests/faults/tm2_close_straps.py $(CHECK_DIR)/tm2/close_straps.gds
+	@log=$(CHECK_DIR)/tm2/selftest.log; status=0; \
+	$(CHECK_PYTHON) scripts/tm2_spacing_check.py $(TM2_ARGS) $(CHECK_DIR)/tm2/close_straps.gds > $$log 2>&1 || status=$$?; \
+	$(call expect_fault,check-tm2-spacing,$$log,$$status,FAIL gap 4.000 um)
+
+# ---------------------------------------------------------------------------
+# Netlist simulations: scan shift, four-state reset, rate switch
+
+# $(call check_sim,NAME,TOP,NETLIST,TESTBENCH FILES,PLUSARGS,LINES SHOWN,VERDICT): simulate, show the result
+# lines and pass on the testbench's verdict with a clean exit
+check_sim = test -n '$(value run_sim)' || { echo "$(1): FAIL the tools include defines no run_sim"; exit 1; }; \
+	$(call check_input,$(3),$(1)); \
+	$(call check_files,$(1),$(3),$(4)); \
+	echo "$(1): $(2) on $(3)"; status=0; \
+	$(call run_sim,$(CHECK_DIR)/$(1)/files.f,$(2),1,$(5),$(CHECK_DIR)/$(1)/run.log) || status=$$?; \
+	grep -E '$(6)' $(CHECK_DIR)/$(1)/run.log | head -40; \
+	if [ $$status -ne 0 ] || ! grep -q '^$(7)' $(CHECK_DIR)/$(1)/run.log; then \
+		echo "$(1): FAIL (exit $$status), see $(CHECK_DIR)/$(1)/run.log"; exit 1; fi; echo "$(1): PASS"
+
+# Chain lengths as stitched, one +lengthN a chain
+scan_lengths = $$(sed -n 's/^scan: chain \([0-9]*\) has \([0-9]*\) flops.*/+length\1=\2/p' $(SCAN_REPORT))
+check_scan_report = $(call check_input,$(SCAN_REPORT),$(1)); \
+	test $$(echo $(scan_lengths) | wc -w) -eq $(SCAN_CHAINS) || \
+	{ echo "$(1): FAIL $(SCAN_REPORT) gives no length for each of $(SCAN_CHAINS) chains"; exit 1; }
+
+check-scan-shift:
+	@$(call check_scan_report,$@); \
+	$(call check_sim,$@,scan_shift_tb,$(CHECK_NETLIST),tests/netlist/scan_shift_tb.sv,$(scan_lengths),^[0-9.]* ns: scan: (chain|clock)|^SCAN,SCAN PASS)
+
+check-xprop:
+	@$(call check_sim,$@,xprop_tb,$(CHECK_NETLIST),tests/netlist/xprop_tb.sv,,^XPROP,XPROP PASS)
+
+check-rate-switch:
+	@$(call check_sim,$@,rate_switch_tb,$(CHECK_NETLIST),$(CHECK_BENCH_MODELS) tests/netlist/rate_switch_tb.sv,,rate: cycle .* checked|phases measured|^RATE,RATE SWITCH PASS)
+
+# $(call sim_fault,NAME,TOP,SED FAULT,TESTBENCH FILES,PLUSARGS,MISS WORDS): simulate a spoilt copy of the netlist
+sim_fault = test -n '$(value run_sim)' || { echo "$(1): FAIL the tools include defines no run_sim"; exit 1; }; \
+	$(call check_input,$(CHECK_NETLIST),$(1)); \
+	mkdir -p $(CHECK_DIR)/$(1) && sed -f $(3) $(CHECK_NETLIST) > $(CHECK_DIR)/$(1)/netlist.v; \
+	if cmp -s $(CHECK_NETLIST) $(CHECK_DIR)/$(1)/netlist.v; then echo "$(1): FAIL $(3) changed nothing in $(CHECK_NETLIST)"; exit 1; fi; \
+	$(call check_files,$(1),$(CHECK_DIR)/$(1)/netlist.v,$(4)); \
+	status=0; $(call run_sim,$(CHECK_DIR)/$(1)/files.f,$(2),1,$(5),$(CHECK_DIR)/$(1)/run.log) || status=$$?; \
+	$(call expect_fault,$(patsubst %-selftest,%,$(1)),$(CHECK_DIR)/$(1)/run.log,$$status,$(6))
+
+check-scan-shift-selftest:
+	@$(call check_scan_report,$@); \
+	$(call sim_fault,$@,scan_shift_tb,tests/faults/scan_cut_chain.sed,tests/netlist/scan_shift_tb.sv,$(scan_lengths),SCAN MISS)
+
+check-xprop-selftest:
+	@$(call sim_fault,$@,xprop_tb,tests/faults/xprop_open_fault_pad.sed,tests/netlist/xprop_tb.sv,,XPROP MISS)
+
+check-rate-switch-selftest:
+	@$(call sim_fault,$@,rate_switch_tb,tests/faults/rate_switch_gate_open.sed,$(CHECK_BENCH_MODELS) tests/netlist/rate_switch_tb.sv,,RATE MISS core_clk)
+
+# In CI, the four-state and rate-switch simulations run on the synthesized netlist
+ci-netlist-checks: ci-synth
+	@$(call target,check-xprop check-rate-switch CHECK_NETLIST=$(SYNTH_NETLIST))
