@@ -18,3 +18,7 @@ run_pnr = PNR_HOOKS=$(CURDIR)/tools/pnr_hooks.tcl $(PNR_TOOL) -threads $(FLOW_TH
 
 # Pictures, which the layout tool does not draw: $(call run_view,SCRIPT,LOG)
 run_view = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_splash -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+
+# Simulation, four-state, at most three threads: $(call run_sim,FILE_LIST,TOP,SEED,PLUSARGS,LOG)
+SIM_TOOL ?= poppy
+run_sim = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) $(4) > $(5) 2>&1
