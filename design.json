@@ -27,6 +27,7 @@
     "rtl/uplink.sv",
     "rtl/vbi_clkrst.sv",
     "rtl/vbi_core.sv",
+    "rtl/vbi_rst_pipe.sv",
     "rtl/vbi_rst_sync.sv",
     "rtl/vbi_sync.sv"
   ],

@@ -98,6 +98,10 @@ module gather #(
   logic [31:0] gathered_q;
   logic [31:0] fault_q;
   logic [23:0] sum_q;
+  logic [12:0] sum_low;
+  logic        sum_carry_q;
+  logic [3:0]  sum_high_q;
+  logic        sum_late_q;
   logic [7:0]  count_q;
   logic        trip_cycle_q;
   logic [31:0] noreply_mask;
@@ -107,20 +111,21 @@ module gather #(
   logic             arb_pending;
   logic             grant;
   logic [4:0]       grant_link;
-  logic [LINKS-1:0] grant_onehot;
-  logic             grant_alone;
-  logic [7:0]       grant_stamp;
+  logic             granted_alone;
+  logic [7:0]       granted_stamp;
   logic             s1_fresh;
 
   // frame pipeline, stage n holds a frame n cycles after its grant
-  logic        s1_valid_q, s2_valid_q, s3_valid_q, s4_valid_q, s5_valid_q, s6_valid_q;
-  logic [4:0]  s1_link_q, s2_link_q, s3_link_q, s4_link_q, s5_link_q, s6_link_q;
-  logic        s1_measure_q, s2_measure_q, s3_measure_q, s4_measure_q, s5_measure_q, s6_measure_q;
-  logic [7:0]  s1_stamp_q, s2_stamp_q, s3_stamp_q, s4_stamp_q, s5_stamp_q, s6_stamp_q;
+  logic        s1_valid_q, s2_valid_q, s3_valid_q, s4_valid_q, s5_valid_q, s6_valid_q, s7_valid_q;
+  logic [4:0]  s1_link_q, s2_link_q, s3_link_q, s4_link_q, s5_link_q, s6_link_q, s7_link_q;
+  logic        s2_measure_q, s3_measure_q, s4_measure_q, s5_measure_q, s6_measure_q, s7_measure_q;
+  logic [7:0]  s2_stamp_q, s3_stamp_q, s4_stamp_q, s5_stamp_q, s6_stamp_q, s7_stamp_q;
   logic [1:0]  group1_q;
   logic [1:0]  group2_q;
+  logic [1:0]  group3_q;
   logic        stats1_q;
   logic        stats2_q;
+  logic        stats3_q;
   logic [127:0] frame_q;
   logic [127:0] group_word;
   logic        pipe_busy;
@@ -134,25 +139,25 @@ module gather #(
   logic        cal_window_pick;
   logic        cal_tag1_q, cal_tag2_q, cal_tag3_q;
 
-  // stage 4 and 5 context
-  logic [15:0] offset4_q, offset5_q;
-  logic [15:0] vmax4_q, vmax5_q, vmax6_q;
-  logic [15:0] vmin4_q, vmin5_q, vmin6_q;
-  logic [15:0] traw4_q, traw5_q, traw6_q;
-  logic [15:0] vraw4_q, vraw5_q;
-  logic [6:0]  flags4_q, flags5_q, flags6_q;
-  logic        retry4_q, retry5_q, retry6_q;
-  logic        hot5_q, hot6_q;
+  // stage 5 and 6 context
+  logic [15:0] offset5_q, offset6_q;
+  logic [15:0] vmax5_q, vmax6_q, vmax7_q;
+  logic [15:0] vmin5_q, vmin6_q, vmin7_q;
+  logic [15:0] traw5_q, traw6_q, traw7_q;
+  logic [15:0] vraw5_q, vraw6_q;
+  logic [6:0]  flags5_q, flags6_q, flags7_q;
+  logic        retry5_q, retry6_q, retry7_q;
+  logic        hot6_q, hot7_q;
   logic [31:0] product;
   logic [19:0] offset_sum;
   logic [15:0] vcal_next;
-  logic [15:0] vcal6_q;
-  logic        over6;
-  logic        under6;
-  logic        smf6;
-  logic        fault6;
+  logic [15:0] vcal7_q;
+  logic        over7;
+  logic        under7;
+  logic        smf7;
+  logic        fault7;
   logic [63:0] processed0;
-  logic [7:0]  latency6;
+  logic [7:0]  latency7;
 
   // pass over the modules after the retry window
   pass_t       pass_q;
@@ -227,30 +232,22 @@ module gather #(
   gather_arb #(
     .LINKS (LINKS)
   ) u_arb (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .clear        (link_reset),
-    .ready        (frame_ready),
-    .allow        (arb_allow),
-    .now          (now_q),
-    .pending      (arb_pending),
-    .grant        (grant),
-    .grant_link   (grant_link),
-    .grant_onehot (grant_onehot),
-    .grant_alone  (grant_alone),
-    .grant_stamp  (grant_stamp)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .clear         (link_reset),
+    .ready         (frame_ready),
+    .allow         (arb_allow),
+    .now           (now_q),
+    .pending       (arb_pending),
+    .grant         (grant),
+    .grant_link    (grant_link),
+    .take_p        (frame_take_p),
+    .granted_alone (granted_alone),
+    .granted_stamp (granted_stamp)
   );
 
   // drop a second frame of a module in one cycle
   assign s1_fresh = s1_valid_q && !gathered_q[s1_link_q];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_take_p <= '0;
-    end else begin
-      frame_take_p <= grant_onehot;
-    end
-  end
 
   // select the frame or the link record in the groups
   always_ff @(posedge clk or negedge rst_n) begin
@@ -276,13 +273,18 @@ module gather #(
     end
   end
 
+  // follow the select through the group's register and its 8:1 stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       group2_q <= 2'd0;
+      group3_q <= 2'd0;
       stats2_q <= 1'b0;
+      stats3_q <= 1'b0;
     end else begin
       group2_q <= group1_q;
+      group3_q <= group2_q;
       stats2_q <= stats1_q && !link_reset;
+      stats3_q <= stats2_q && !link_reset;
     end
   end
 
@@ -295,6 +297,7 @@ module gather #(
       s4_valid_q <= 1'b0;
       s5_valid_q <= 1'b0;
       s6_valid_q <= 1'b0;
+      s7_valid_q <= 1'b0;
     end else if (link_reset) begin
       s1_valid_q <= 1'b0;
       s2_valid_q <= 1'b0;
@@ -302,6 +305,7 @@ module gather #(
       s4_valid_q <= 1'b0;
       s5_valid_q <= 1'b0;
       s6_valid_q <= 1'b0;
+      s7_valid_q <= 1'b0;
     end else begin
       s1_valid_q <= grant;
       s2_valid_q <= s1_fresh;
@@ -309,6 +313,7 @@ module gather #(
       s4_valid_q <= s3_valid_q;
       s5_valid_q <= s4_valid_q;
       s6_valid_q <= s5_valid_q;
+      s7_valid_q <= s6_valid_q;
     end
   end
 
@@ -320,39 +325,41 @@ module gather #(
       s4_link_q <= 5'd0;
       s5_link_q <= 5'd0;
       s6_link_q <= 5'd0;
-      s1_measure_q <= 1'b0;
+      s7_link_q <= 5'd0;
       s2_measure_q <= 1'b0;
       s3_measure_q <= 1'b0;
       s4_measure_q <= 1'b0;
       s5_measure_q <= 1'b0;
       s6_measure_q <= 1'b0;
-      s1_stamp_q <= 8'd0;
+      s7_measure_q <= 1'b0;
       s2_stamp_q <= 8'd0;
       s3_stamp_q <= 8'd0;
       s4_stamp_q <= 8'd0;
       s5_stamp_q <= 8'd0;
       s6_stamp_q <= 8'd0;
+      s7_stamp_q <= 8'd0;
     end else begin
       if (grant) begin
         s1_link_q <= grant_link;
-        s1_measure_q <= grant_alone;
-        s1_stamp_q <= grant_stamp;
       end
       s2_link_q <= s1_link_q;
       s3_link_q <= s2_link_q;
       s4_link_q <= s3_link_q;
       s5_link_q <= s4_link_q;
       s6_link_q <= s5_link_q;
-      s2_measure_q <= s1_measure_q;
+      s7_link_q <= s6_link_q;
+      s2_measure_q <= granted_alone;
       s3_measure_q <= s2_measure_q;
       s4_measure_q <= s3_measure_q;
       s5_measure_q <= s4_measure_q;
       s6_measure_q <= s5_measure_q;
-      s2_stamp_q <= s1_stamp_q;
+      s7_measure_q <= s6_measure_q;
+      s2_stamp_q <= granted_stamp;
       s3_stamp_q <= s2_stamp_q;
       s4_stamp_q <= s3_stamp_q;
       s5_stamp_q <= s4_stamp_q;
       s6_stamp_q <= s5_stamp_q;
+      s7_stamp_q <= s6_stamp_q;
     end
   end
 
@@ -360,7 +367,7 @@ module gather #(
   always_comb begin
     group_word = grp_data[127:0];
     for (int g = 1; g < NGRP; g++) begin
-      if (group2_q == 2'(g)) begin
+      if (group3_q == 2'(g)) begin
         group_word = grp_data[g*128 +: 128];
       end
     end
@@ -369,13 +376,13 @@ module gather #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_q <= '0;
-    end else if (s2_valid_q || stats2_q) begin
+    end else if (s3_valid_q || stats3_q) begin
       frame_q <= group_word;
     end
   end
 
-  // read both calibration words from the grant on
-  assign cal_window_pick = window_want_cal && !grant && !s1_valid_q;
+  // read both calibration words a cycle after the grant, so that word 0 arrives with the frame
+  assign cal_window_pick = window_want_cal && !s1_valid_q && !s2_valid_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -383,15 +390,15 @@ module gather #(
       cal_we_q <= 1'b0;
       cal_addr_q <= 6'd0;
       cal_tag1_q <= 1'b0;
-    end else if (grant) begin
-      cal_en_q <= 1'b1;
-      cal_we_q <= 1'b0;
-      cal_addr_q <= {grant_link, 1'b0};
-      cal_tag1_q <= 1'b0;
     end else if (s1_valid_q) begin
       cal_en_q <= 1'b1;
       cal_we_q <= 1'b0;
-      cal_addr_q <= {s1_link_q, 1'b1};
+      cal_addr_q <= {s1_link_q, 1'b0};
+      cal_tag1_q <= 1'b0;
+    end else if (s2_valid_q) begin
+      cal_en_q <= 1'b1;
+      cal_we_q <= 1'b0;
+      cal_addr_q <= {s2_link_q, 1'b1};
       cal_tag1_q <= 1'b0;
     end else if (cal_window_pick) begin
       cal_en_q <= 1'b1;
@@ -433,34 +440,13 @@ module gather #(
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .enable       (s3_valid_q || s4_valid_q),
+    .enable       (s4_valid_q || s5_valid_q),
     .multiplicand (frame_q[111:96]),
     .multiplier   (cal_q[63:48]),
     .product      (product)
   );
 
   // keep calibration word 0 and the frame fields beside the multiplier
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      offset4_q <= 16'd0;
-      vmax4_q <= 16'd0;
-      vmin4_q <= 16'd0;
-      traw4_q <= 16'd0;
-      vraw4_q <= 16'd0;
-      flags4_q <= 7'd0;
-      retry4_q <= 1'b0;
-    end else if (s3_valid_q) begin
-      offset4_q <= cal_q[47:32];
-      vmax4_q <= cal_q[31:16];
-      vmin4_q <= cal_q[15:0];
-      traw4_q <= frame_q[95:80];
-      vraw4_q <= frame_q[111:96];
-      flags4_q <= frame_q[118:112];
-      retry4_q <= frame_q[119];
-    end
-  end
-
-  // compare the temperature with word 1
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       offset5_q <= 16'd0;
@@ -470,21 +456,42 @@ module gather #(
       vraw5_q <= 16'd0;
       flags5_q <= 7'd0;
       retry5_q <= 1'b0;
-      hot5_q <= 1'b0;
     end else if (s4_valid_q) begin
-      offset5_q <= offset4_q;
-      vmax5_q <= vmax4_q;
-      vmin5_q <= vmin4_q;
-      traw5_q <= traw4_q;
-      vraw5_q <= vraw4_q;
-      flags5_q <= flags4_q;
-      retry5_q <= retry4_q;
-      hot5_q <= traw4_q > cal_q[63:48];
+      offset5_q <= cal_q[47:32];
+      vmax5_q <= cal_q[31:16];
+      vmin5_q <= cal_q[15:0];
+      traw5_q <= frame_q[95:80];
+      vraw5_q <= frame_q[111:96];
+      flags5_q <= frame_q[118:112];
+      retry5_q <= frame_q[119];
+    end
+  end
+
+  // compare the temperature with word 1
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset6_q <= 16'd0;
+      vmax6_q <= 16'd0;
+      vmin6_q <= 16'd0;
+      traw6_q <= 16'd0;
+      vraw6_q <= 16'd0;
+      flags6_q <= 7'd0;
+      retry6_q <= 1'b0;
+      hot6_q <= 1'b0;
+    end else if (s5_valid_q) begin
+      offset6_q <= offset5_q;
+      vmax6_q <= vmax5_q;
+      vmin6_q <= vmin5_q;
+      traw6_q <= traw5_q;
+      vraw6_q <= vraw5_q;
+      flags6_q <= flags5_q;
+      retry6_q <= retry5_q;
+      hot6_q <= traw5_q > cal_q[63:48];
     end
   end
 
   // add the offset and saturate to 16 bits
-  assign offset_sum = {2'b00, product[31:14]} + {{4{offset5_q[15]}}, offset5_q};
+  assign offset_sum = {2'b00, product[31:14]} + {{4{offset6_q[15]}}, offset6_q};
 
   always_comb begin
     if (offset_sum[19]) begin
@@ -498,30 +505,34 @@ module gather #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      vcal6_q <= 16'd0;
-      vmax6_q <= 16'd0;
-      vmin6_q <= 16'd0;
-      traw6_q <= 16'd0;
-      flags6_q <= 7'd0;
-      retry6_q <= 1'b0;
-      hot6_q <= 1'b0;
-    end else if (s5_valid_q) begin
-      vcal6_q <= vcal_next;
-      vmax6_q <= vmax5_q;
-      vmin6_q <= vmin5_q;
-      traw6_q <= traw5_q;
-      flags6_q <= flags5_q;
-      retry6_q <= retry5_q;
-      hot6_q <= hot5_q;
+      vcal7_q <= 16'd0;
+      vmax7_q <= 16'd0;
+      vmin7_q <= 16'd0;
+      traw7_q <= 16'd0;
+      flags7_q <= 7'd0;
+      retry7_q <= 1'b0;
+      hot7_q <= 1'b0;
+    end else if (s6_valid_q) begin
+      vcal7_q <= vcal_next;
+      vmax7_q <= vmax6_q;
+      vmin7_q <= vmin6_q;
+      traw7_q <= traw6_q;
+      flags7_q <= flags6_q;
+      retry7_q <= retry6_q;
+      hot7_q <= hot6_q;
     end
   end
 
   // check the limits and form processed word 0
-  assign over6 = vcal6_q > vmax6_q;
-  assign under6 = vcal6_q < vmin6_q;
-  assign smf6 = |flags6_q;
-  assign fault6 = over6 || under6 || hot6_q || smf6;
-  assign processed0 = {1'b1, retry6_q, over6, under6, hot6_q, smf6, 2'b00, cycle_q, vcal6_q, traw6_q, 9'h000, flags6_q};
+  assign over7 = vcal7_q > vmax7_q;
+  assign under7 = vcal7_q < vmin7_q;
+  assign smf7 = |flags7_q;
+  assign fault7 = over7 || under7 || hot7_q || smf7;
+  assign processed0 = {1'b1, retry7_q, over7, under7, hot7_q, smf7, 2'b00, cycle_q, vcal7_q, traw7_q, 9'h000, flags7_q};
+
+  // Add the module to the arm sum in two halves on successive edges, which frames
+  // four cycles apart allow. The upper half is complete long before the summary.
+  assign sum_low = {1'b0, sum_q[11:0]} + {1'b0, vcal7_q[11:0]};
 
   // count the module once in the arm sum, fault mask and trip
   always_ff @(posedge clk or negedge rst_n) begin
@@ -529,12 +540,18 @@ module gather #(
       gathered_q <= 32'd0;
       fault_q <= 32'd0;
       sum_q <= 24'd0;
+      sum_carry_q <= 1'b0;
+      sum_high_q <= 4'd0;
+      sum_late_q <= 1'b0;
       count_q <= 8'd0;
       trip_cycle_q <= 1'b0;
     end else if (cycle_start_p || link_reset) begin
       gathered_q <= 32'd0;
       fault_q <= 32'd0;
       sum_q <= 24'd0;
+      sum_carry_q <= 1'b0;
+      sum_high_q <= 4'd0;
+      sum_late_q <= 1'b0;
       count_q <= 8'd0;
       trip_cycle_q <= 1'b0;
     end else begin
@@ -544,11 +561,17 @@ module gather #(
       if (s1_valid_q) begin
         gathered_q[s1_link_q] <= 1'b1;
       end
-      if (s6_valid_q) begin
-        fault_q[s6_link_q] <= fault6;
-        sum_q <= sum_q + {8'd0, vcal6_q};
+      sum_late_q <= s7_valid_q;
+      if (sum_late_q) begin
+        sum_q[23:12] <= sum_q[23:12] + {8'd0, sum_high_q} + {11'd0, sum_carry_q};
+      end
+      if (s7_valid_q) begin
+        fault_q[s7_link_q] <= fault7;
+        sum_q[11:0] <= sum_low[11:0];
+        sum_carry_q <= sum_low[12];
+        sum_high_q <= vcal7_q[15:12];
         count_q <= count_q + 8'd1;
-        if (fault6 && trip_en && trip_mask[s6_link_q]) begin
+        if (fault7 && trip_en && trip_mask[s7_link_q]) begin
           trip_cycle_q <= 1'b1;
         end
       end
@@ -558,29 +581,30 @@ module gather #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tripped <= 1'b0;
-    end else if (s6_valid_q && fault6 && trip_en && trip_mask[s6_link_q] && !link_reset) begin
+    end else if (s7_valid_q && fault7 && trip_en && trip_mask[s7_link_q] && !link_reset) begin
       tripped <= 1'b1;
     end else if (fault_clear_p) begin
       tripped <= 1'b0;
     end
   end
 
-  // The port register is loaded at the end of this cycle and the macro writes one edge later.
-  assign latency6 = now_q - s6_stamp_q + 8'd2;
+  // The port register is loaded at the end of this cycle and the macro writes one edge
+  // later. The stamps are taken a cycle late, so 3 is added, not 2.
+  assign latency7 = now_q - s7_stamp_q + 8'd3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lat_max <= 8'd0;
     end else if (lat_clear_p) begin
       lat_max <= 8'd0;
-    end else if (s6_valid_q && s6_measure_q && (latency6 > lat_max)) begin
-      lat_max <= latency6;
+    end else if (s7_valid_q && s7_measure_q && (latency7 > lat_max)) begin
+      lat_max <= latency7;
     end
   end
 
   // run the no-reply pass once the pipeline is empty
-  assign pipe_busy = s1_valid_q || s2_valid_q || s3_valid_q || s4_valid_q || s5_valid_q || s6_valid_q;
-  assign pass_quiet = !arb_pending && !grant && !pipe_busy;
+  assign pipe_busy = s1_valid_q || s2_valid_q || s3_valid_q || s4_valid_q || s5_valid_q || s6_valid_q || s7_valid_q;
+  assign pass_quiet = !arb_pending && !pipe_busy;
   assign pass_missing = !gathered_q[pass_link_q];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -642,21 +666,21 @@ module gather #(
     write_valid = 1'b0;
     write_addr = 8'h00;
     write_data = 64'd0;
-    if (s3_valid_q) begin
+    if (s4_valid_q) begin
       write_valid = 1'b1;
-      write_addr = {2'b00, s3_link_q, 1'b0};
+      write_addr = {2'b00, s4_link_q, 1'b0};
       write_data = frame_q[127:64];
-    end else if (s4_valid_q) begin
-      write_valid = 1'b1;
-      write_addr = {2'b00, s4_link_q, 1'b1};
-      write_data = frame_q[63:0];
     end else if (s5_valid_q) begin
       write_valid = 1'b1;
-      write_addr = {2'b01, s5_link_q, 1'b1};
-      write_data = {16'h0000, vraw5_q, product};
+      write_addr = {2'b00, s5_link_q, 1'b1};
+      write_data = frame_q[63:0];
     end else if (s6_valid_q) begin
       write_valid = 1'b1;
-      write_addr = {2'b01, s6_link_q, 1'b0};
+      write_addr = {2'b01, s6_link_q, 1'b1};
+      write_data = {16'h0000, vraw6_q, product};
+    end else if (s7_valid_q) begin
+      write_valid = 1'b1;
+      write_addr = {2'b01, s7_link_q, 1'b0};
       write_data = processed0;
     end else if (pass_q == PASS_MODULE) begin
       case (pass_slot_q)
@@ -674,13 +698,14 @@ module gather #(
           write_data = {8'h00, cycle_q, 48'd0};
         end
         3'd3: begin
+          write_valid = pass_missing;
+          write_addr = {2'b01, pass_link_q, 1'b1};
+        end
+        default: begin
+          // the link record reaches frame_q four cycles after slot 0 selects it
           write_valid = 1'b1;
           write_addr = {3'b100, pass_link_q};
           write_data = frame_q[63:0];
-        end
-        default: begin
-          write_valid = pass_missing;
-          write_addr = {2'b01, pass_link_q, 1'b1};
         end
       endcase
     end else if (pass_q == PASS_SUMMARY) begin
@@ -699,13 +724,13 @@ module gather #(
     record_valid = 1'b0;
     record_addr = 8'h00;
     record_data = 64'd0;
-    if (s3_valid_q) begin
+    if (s4_valid_q) begin
       record_valid = 1'b1;
-      record_addr = {cycle_q[4:3], s3_link_q, 1'b0};
+      record_addr = {cycle_q[4:3], s4_link_q, 1'b0};
       record_data = frame_q[127:64];
-    end else if (s4_valid_q) begin
+    end else if (s5_valid_q) begin
       record_valid = 1'b1;
-      record_addr = {cycle_q[4:3], s4_link_q, 1'b1};
+      record_addr = {cycle_q[4:3], s5_link_q, 1'b1};
       record_data = frame_q[63:0];
     end else if ((pass_q == PASS_MODULE) && (pass_slot_q == 3'd0)) begin
       record_valid = pass_missing;

@@ -11,7 +11,8 @@ module lnk_fe
   output logic         tx,
 
   input  logic         enable,
-  input  logic [15:0]  turnaround,
+  input  logic [16:0]  span_base,
+  input  logic [17:0]  offset_limit,
   input  logic [15:0]  arrive,
   input  logic [15:0]  timeout,
   input  logic [7:0]   health_up,
@@ -38,19 +39,18 @@ module lnk_fe
   output logic         rtt_valid
 );
 
+  // fixed codes, 2 unused
   typedef enum logic [2:0] {
-    IDLE,
-    OFFSET_ONEWAY,
-    OFFSET_LEAD,
-    WAIT,
-    SEND,
-    WINDOW,
-    RECEIVE
+    IDLE = 3'd0,
+    OFFSET = 3'd1,
+    WAIT = 3'd3,
+    SEND = 3'd4,
+    WINDOW = 3'd5,
+    RECEIVE = 3'd6
   } state_t;
 
   localparam logic [6:0] CRC_FIRST_BIT = 7'd80;
   localparam logic [6:0] FRAME_BITS = 7'd96;
-  localparam logic [16:0] RTT_BASE = 17'(96 + LINK_RX_FIXED);
 
   state_t         state_q;
   logic [15:0]    timer_q;
@@ -66,6 +66,9 @@ module lnk_fe
   logic           good_q;
   logic [11:0]    rtt_q;
   logic           rtt_valid_q;
+  logic           offset_arrive_q;
+  logic           offset_zero_q;
+  logic [15:0]    offset_half_q;
   logic [4:0]     crc_errors_q;
   logic [4:0]     dropped_q;
   logic           retried_q;
@@ -82,9 +85,10 @@ module lnk_fe
   logic           launched;
   logic           running;
   logic           new_cycle;
-  logic [16:0]    span;
-  logic [15:0]    oneway;
-  logic [16:0]    lead;
+  logic [18:0]    offset_span;
+  logic [15:0]    timer_plus_one;
+  logic [15:0]    timer_next_bit;
+  logic [15:0]    offset;
   logic           window_sync;
   logic           window_end;
   logic           frame_end;
@@ -129,10 +133,25 @@ module lnk_fe
   assign dropped_inc = (rx_sync && !window_sync) || (frame_end && !crc_fail && !accepted);
   assign crc_error_inc = frame_end && crc_fail;
 
-  // derive the launch offset, oneway = (rtt - turnaround - RTT_BASE) / 2
-  assign span = {5'd0, rtt_q} - {1'b0, turnaround} - RTT_BASE;
-  assign oneway = span[16] ? 16'd0 : span[16:1];
-  assign lead = {1'b0, timer_q} - {1'b0, arrive};
+  // The launch offset is max(0, arrive - oneway) with oneway = max(0, rtt - span_base) / 2.
+  // Below span_base it is arrive, and from there on max(0, offset_limit - rtt) / 2, so one
+  // subtraction serves. Its terms are registered, so that a launch only selects among them.
+  // They follow the round trip one edge later and TIMING0 and TIMING1 three edges later.
+  assign offset_span = {1'b0, offset_limit} - {7'd0, rtt_q};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset_arrive_q <= 1'b0;
+      offset_zero_q <= 1'b1;
+      offset_half_q <= 16'd0;
+    end else begin
+      offset_arrive_q <= rtt_valid_q && ({5'd0, rtt_q} < span_base);
+      offset_zero_q <= !rtt_valid_q || offset_span[18];
+      offset_half_q <= offset_span[16:1];
+    end
+  end
+
+  assign offset = offset_arrive_q ? arrive : (offset_zero_q ? 16'd0 : offset_half_q);
 
   // pick the transmit bit and chip
   assign phase = timer_q[2:0];
@@ -149,6 +168,11 @@ module lnk_fe
   assign tx_bit = (tx_index < CRC_FIRST_BIT) ? stream[tx_index] : crc_q[15];
   assign tx_chip = (phase < 3'd3) ? ~tx_bit : tx_bit;
 
+  // Form both timer steps from the register alone, so that the state only picks
+  // one at the end. A bit takes six counts, so phase 5 steps to the next bit.
+  assign timer_plus_one = timer_q + 16'd1;
+  assign timer_next_bit = {timer_q[15:3] + 13'd1, 3'b000};
+
   // step the attempt and the shared timer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -157,23 +181,19 @@ module lnk_fe
     end else if (!enable) begin
       state_q <= IDLE;
     end else if (launch_p) begin
-      state_q <= launched ? OFFSET_ONEWAY : IDLE;
+      state_q <= launched ? OFFSET : IDLE;
     end else begin
       case (state_q)
-        OFFSET_ONEWAY: begin
-          state_q <= OFFSET_LEAD;
-          timer_q <= oneway;
-        end
-        OFFSET_LEAD: begin
+        OFFSET: begin
           state_q <= WAIT;
-          // count up from minus the offset
-          timer_q <= (rtt_valid_q && lead[16]) ? lead[15:0] : 16'd0;
+          // count up from minus the offset, less one, to 0
+          timer_q <= ~offset;
         end
         WAIT: begin
           if (timer_q == 16'd0) begin
             state_q <= SEND;
           end else begin
-            timer_q <= timer_q + 16'd1;
+            timer_q <= timer_plus_one;
           end
         end
         SEND: begin
@@ -181,9 +201,9 @@ module lnk_fe
             state_q <= WINDOW;
             timer_q <= 16'd1;
           end else if (phase == 3'd5) begin
-            timer_q <= timer_q + 16'd3;
+            timer_q <= timer_next_bit;
           end else begin
-            timer_q <= timer_q + 16'd1;
+            timer_q <= timer_plus_one;
           end
         end
         WINDOW: begin
@@ -192,7 +212,7 @@ module lnk_fe
           end else if (timer_q == timeout) begin
             state_q <= IDLE;
           end else begin
-            timer_q <= timer_q + 16'd1;
+            timer_q <= timer_plus_one;
           end
         end
         RECEIVE: begin
@@ -223,7 +243,7 @@ module lnk_fe
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       crc_q <= 16'hFFFF;
-    end else if (state_q == OFFSET_ONEWAY) begin
+    end else if (state_q == OFFSET) begin
       crc_q <= 16'hFFFF;
     end else if ((state_q == SEND) && (phase == 3'd5) && (tx_index >= 7'd16)) begin
       if (tx_index < CRC_FIRST_BIT) begin

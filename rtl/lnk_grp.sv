@@ -1,6 +1,8 @@
 // Link group
 
-module lnk_grp #(
+module lnk_grp
+  import vbi_pkg::*;
+#(
   parameter int BASE = 0,
   parameter int COUNT = 8
 ) (
@@ -40,6 +42,8 @@ module lnk_grp #(
   output logic [127:0]       sel_data
 );
 
+  localparam logic [16:0] RTT_BASE = 17'(96 + LINK_RX_FIXED);
+
   logic [COUNT-1:0] enable_q;
   logic [15:0]      turnaround_q;
   logic [15:0]      arrive_q;
@@ -55,6 +59,10 @@ module lnk_grp #(
   logic [COUNT-1:0] launch_en_q;
   logic [7:0]       cycle_q;
   logic             attempt_q;
+  logic [16:0]      span_base_q;
+  logic [17:0]      offset_limit_q;
+  logic [2:0]       sel_q;
+  logic             sel_stats_q;
   logic [127:0]     sel_data_q;
   logic             any_enabled_q;
 
@@ -100,6 +108,18 @@ module lnk_grp #(
     end
   end
 
+  // Derive the offset terms that every link of the group shares: the round trip
+  // of a fiber of no length (span_base) and 2 * arrive + span_base + 1 (offset_limit).
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      span_base_q <= 17'd0;
+      offset_limit_q <= 18'd0;
+    end else begin
+      span_base_q <= {1'b0, turnaround_q} + RTT_BASE;
+      offset_limit_q <= {1'b0, arrive_q, 1'b0} + {2'b00, turnaround_q} + {1'b0, RTT_BASE} + 18'd1;
+    end
+  end
+
   // Keep the gate open one edge after the last link is disabled, so that
   // every link sees enable low once and parks idle with its line at 0.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -128,7 +148,8 @@ module lnk_grp #(
       .rx_async     (rx_async[i]),
       .tx           (tx[i]),
       .enable       (enable_q[i]),
-      .turnaround   (turnaround_q),
+      .span_base    (span_base_q),
+      .offset_limit (offset_limit_q),
       .arrive       (arrive_q),
       .timeout      (timeout_q),
       .health_up    (health_up_q),
@@ -158,8 +179,20 @@ module lnk_grp #(
     assign stats[i] = 64'd0;
   end
 
+  // Register the gather's select beside the mux, so that the select bus crosses
+  // the die in a cycle of its own.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sel_q <= 3'd0;
+      sel_stats_q <= 1'b0;
+    end else begin
+      sel_q <= sel;
+      sel_stats_q <= sel_stats;
+    end
+  end
+
   // select a frame or a link record
-  assign selected = sel_stats ? {64'd0, stats[sel]} : frame[sel];
+  assign selected = sel_stats_q ? {64'd0, stats[sel_q]} : frame[sel_q];
 
   // register the 8:1 stage on the ungated clock
   always_ff @(posedge clk or negedge rst_n) begin

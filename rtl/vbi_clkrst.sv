@@ -60,6 +60,7 @@ module vbi_clkrst (
   vbi_rst_sync u_rst_a (
     .clk        (clk_a_root),
     .rst_n      (rst_n),
+    .pin_rst_n  (rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (rst_a_n)
   );
@@ -67,6 +68,7 @@ module vbi_clkrst (
   vbi_rst_sync u_rst_b (
     .clk        (clk_b_root),
     .rst_n      (rst_n),
+    .pin_rst_n  (rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (rst_b_n)
   );
@@ -141,6 +143,7 @@ module vbi_clkrst (
   vbi_rst_sync u_rst_core (
     .clk        (core_clk),
     .rst_n      (rst_n),
+    .pin_rst_n  (rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (core_rst_n)
   );
@@ -155,6 +158,7 @@ module vbi_clkrst (
   vbi_rst_sync u_rst_up (
     .clk        (up_clk_root),
     .rst_n      (up_reset_in_n),
+    .pin_rst_n  (rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (up_rst_n)
   );

@@ -25,6 +25,10 @@ module vbi_core #(
 
   localparam int NGRP = (LINKS + 7) / 8;
 
+  // Every branch of the core reset leaves reset this many edges after the
+  // synchronizer, so that no release path crosses more than part of the die.
+  localparam int RELEASE_STAGES = 2;
+
   // clocks and resets
   logic core_clk;
   logic up_clk_root;
@@ -32,6 +36,11 @@ module vbi_core #(
   logic link_rst_n;
   logic up_rst_n;
   logic clk_b_active;
+  logic sched_rst_n;
+  logic gather_rst_n;
+  logic frec_rst_n;
+  logic uplink_rst_n;
+  logic regs_rst_n;
 
   // registers
   logic             run;
@@ -155,17 +164,81 @@ module vbi_core #(
     .clk_b_active (clk_b_active)
   );
 
+  // release the reset of each large unit through its own pipeline
+  vbi_rst_pipe #(
+    .STAGES (RELEASE_STAGES)
+  ) u_rst_sched (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .pin_rst_n (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (sched_rst_n)
+  );
+
+  vbi_rst_pipe #(
+    .STAGES (RELEASE_STAGES)
+  ) u_rst_gather (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .pin_rst_n (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (gather_rst_n)
+  );
+
+  vbi_rst_pipe #(
+    .STAGES (RELEASE_STAGES)
+  ) u_rst_frec (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .pin_rst_n (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (frec_rst_n)
+  );
+
+  vbi_rst_pipe #(
+    .STAGES (RELEASE_STAGES)
+  ) u_rst_uplink (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .pin_rst_n (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (uplink_rst_n)
+  );
+
+  vbi_rst_pipe #(
+    .STAGES (RELEASE_STAGES)
+  ) u_rst_regs (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .pin_rst_n (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (regs_rst_n)
+  );
+
   // build the link groups
   for (genvar g = 0; g < NGRP; g++) begin : g_grp
     localparam int BASE = 8 * g;
     localparam int COUNT = (LINKS - BASE < 8) ? (LINKS - BASE) : 8;
+
+    logic group_rst_n;
+
+    // Release the group from inside its own block, which the floorplan keeps beside its pads.
+    vbi_rst_pipe #(
+      .STAGES (RELEASE_STAGES)
+    ) u_rst_group (
+      .clk       (core_clk),
+      .rst_n     (link_rst_n),
+      .pin_rst_n (rst_n),
+      .test_mode (test_mode),
+      .rst_out_n (group_rst_n)
+    );
 
     lnk_grp #(
       .BASE  (BASE),
       .COUNT (COUNT)
     ) u_grp (
       .clk          (core_clk),
-      .rst_n        (link_rst_n),
+      .rst_n        (group_rst_n),
       .scan_en      (scan_en),
       .rx_async     (lnk_rx[BASE +: COUNT]),
       .tx           (lnk_tx[BASE +: COUNT]),
@@ -201,7 +274,7 @@ module vbi_core #(
     .LINKS (LINKS)
   ) u_sched (
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (sched_rst_n),
     .link_reset      (link_reset),
     .up_reset        (up_reset),
     .run             (run),
@@ -254,7 +327,7 @@ module vbi_core #(
     .LINKS (LINKS)
   ) u_gather (
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (gather_rst_n),
     .scan_en         (scan_en),
     .link_reset      (link_reset),
     .frame_ready     (frame_ready),
@@ -303,7 +376,7 @@ module vbi_core #(
   // fault recorder
   frec u_frec (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (frec_rst_n),
     .scan_en       (scan_en),
     .rec_we        (rec_we),
     .rec_macro     (rec_macro),
@@ -330,7 +403,7 @@ module vbi_core #(
     .up_clk       (up_clk_root),
     .up_rst_n     (up_rst_n),
     .clk          (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (uplink_rst_n),
     .up_reset     (up_reset),
     .scan_en      (scan_en),
     .up_rx_d      (up_rx_d),
@@ -377,7 +450,7 @@ module vbi_core #(
     .spi_mosi        (spi_mosi),
     .spi_miso        (spi_miso),
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (regs_rst_n),
     .mem_req         (mem_req),
     .mem_region      (mem_region),
     .mem_addr        (mem_addr),

@@ -3,6 +3,7 @@
 module vbi_rst_sync (
   input  logic clk,
   input  logic rst_n,
+  input  logic pin_rst_n,
   input  logic test_mode,
   output logic rst_sync_n
 );
@@ -18,7 +19,14 @@ module vbi_rst_sync (
     end
   end
 
-  // hand the reset pin to scan in test mode
-  assign rst_sync_n = test_mode ? rst_n : sync_q[1];
+  // Hand the reset pin to scan in test mode. The bypass is a kit mux, so that
+  // synthesis cannot fold the pin into the reset logic behind it, and it takes
+  // the pin itself, so that no soft reset reaches the output through it.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (sync_q[1]),
+    .A1 (pin_rst_n),
+    .S  (test_mode),
+    .X  (rst_sync_n)
+  );
 
 endmodule
