@@ -52,7 +52,7 @@ if {$sdc ne "-"} {
   create_clock -name spi_clk -period 40.0 [get_ports spi_clk]
 }
 
-synthesize
+synthesize -stages $out_dir/stages
 write_netlist -flat -paths $out_dir/petrolina_vbi.v
 
 # Report cells and area, in all and by unit

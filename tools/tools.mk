@@ -22,3 +22,47 @@ run_view = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_splash -exit $(1) > $(2) 2
 # Simulation, four-state, at most three threads: $(call run_sim,FILE_LIST,TOP,SEED,PLUSARGS,LOG)
 SIM_TOOL ?= poppy
 run_sim = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) $(4) > $(5) 2>&1
+
+# Equivalence of the flow's last netlist with the RTL. eqcheck refuses paths through the
+# build link and inputs in its working folder, so it runs in the link's real folder with
+# its inputs one folder below.
+EQ_DIR = $(realpath build)/eqcheck
+EQ_NETLIST = $(firstword $(wildcard build/pnr/5_final.v build/pnr/4_route.v build/pnr/3_cts.v build/pnr/2_place.v) \
+	$(SYNTH_NETLIST))
+EQ_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+EQ_LIBS = $(EQ_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(EQ_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
+		$(EQ_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+comma := ,
+
+.PHONY: eqcheck
+eqcheck: $(SYNTH_NETLIST)
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	@echo "eqcheck: $(EQ_NETLIST) against the RTL"
+	@$(SYNTH_TOOL) ref --top petrolina_vbi $(addprefix --lib ,$(EQ_LIBS)) -G LINKS=$(LINKS) --remove-port scan_out \
+		-o $(EQ_DIR)/in/reference.v --findings $(EQ_DIR)/in/findings.txt $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || \
+		{ tail -5 $(EQ_DIR)/ref.log; exit 1; }
+	@tclsh tools/eqcheck_prepare.tcl golden $(EQ_DIR)/in/reference.v $(EQ_DIR)/in/golden.v
+	@cp $(EQ_DIR)/in/reference.v.boxes $(EQ_DIR)/in/golden.v.boxes
+	@tclsh tools/eqcheck_prepare.tcl candidate $(EQ_NETLIST) $(EQ_DIR)/in/candidate.v
+	@cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	@{ echo "input_paths:"; \
+		echo "  - ['in/golden.v', 'in/golden.v.boxes']"; \
+		echo "  - ['in/candidate.v', 'in/golden.v.boxes']"; \
+		echo "verilog_design1_top: 'petrolina_vbi'"; \
+		echo "verilog_design2_top: 'petrolina_vbi'"; \
+		echo "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]"; \
+		echo "mode: replace"; \
+		echo "golden_x: free"; \
+		echo "coarse_cells: true"; \
+		echo "clock: ['clk_a', 'clk_b', 'up_clk', 'spi_clk']"; \
+		echo "control_rule: off"; \
+		echo "constants: {scan_en: 0}"; \
+		echo "ignored_cells: ['sg13g2_Corner', 'sg13g2_Filler200', 'sg13g2_Filler400', 'sg13g2_Filler1000', 'sg13g2_Filler2000', 'sg13g2_Filler4000', 'sg13g2_Filler10000']"; \
+		echo "hints: ['in/stages']"; \
+		echo "budget_wall_s: 1500"; \
+		echo "threads: $(FLOW_THREADS)"; \
+		echo "report_json: 'report.json'"; \
+		echo "log_file: 'eqcheck.log'"; } > $(EQ_DIR)/job.yaml
+	@cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; grep -E "Verdict" $(EQ_DIR)/run.log; exit $$status
