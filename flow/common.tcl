@@ -93,3 +93,35 @@ proc report_utilization {stage} {
     $stage $cells $cell_area $macro_area $core_area $utilization]
   return $utilization
 }
+
+# Put each cell that an earlier step added inside a link group's region into that group,
+# so that legalization keeps it where it stands instead of pushing it out of the region
+proc adopt_region_cells {} {
+  set block [ord::get_db_block]
+  set regions {}
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {[llength $groups] == 0} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend regions [list [lindex $groups 0] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set adopted 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![[$inst getMaster] isCore] || [$inst isFixed]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach entry $regions {
+      lassign $entry group x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr adopted
+        break
+      }
+    }
+  }
+  puts "regions: $adopted added cells joined the group of the region they stand in"
+}

@@ -77,6 +77,7 @@ while {[llength $level_nets] > 0} {
 puts "place: scan_en tree of $tree_buffers buffers in $levels levels reaches $scan_pins pins"
 
 # Legalize
+adopt_region_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

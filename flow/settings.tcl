@@ -65,6 +65,7 @@ set macro_halo 10.0
 
 # Link group regions
 set region_depth_min 180.0
+set region_fill 0.62
 set region_reach 60.0
 
 # Power grid
@@ -94,6 +95,6 @@ set setup_margin 0.0
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_diameter 60
-set cts_buffer_distance 150
-set cts_max_skew 0.3
+set cts_buffer_distance 500
+set cts_max_skew 0.5
 set hold_margin 0.1

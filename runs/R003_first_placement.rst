@@ -10,12 +10,10 @@ Cause
 -----
 
 The first placement started at 66.4 % utilization (target 62 %) and ended at 69.5 %.
-The layout tool's global route, with the layer adjustments of ``flow/place.tcl``
-(Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15), reported::
-
-  [WARNING GRT-9012] 27% of the die asks for more than detailed routing can fill, up to
-  1113% near (1915.2, 2073.6) um. With 152414 tracks over 115% and 57534 gcell edges
-  short of free tracks ...
+A global route with the layer adjustments of ``flow/place.tcl`` (Metal2 0.65, Metal3
+0.5, Metal4 and Metal5 0.15) found 27 % of the die asking for more tracks than detailed
+routing can fill, 152,414 tracks over 115 % and up to 11 times the capacity at
+(1915, 2074) um. The router's message is kept with the tool notes.
 
 The worst spot was the north-east corner, where link group 0 was split between the two
 link pads at the east end of the north side and the east side, beside the transmit
