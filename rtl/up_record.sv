@@ -275,4 +275,7 @@ module up_record
 
   assign mem_rdata = {32'h0, window_rdata_q};
 
+  // The record count crosses to up_clk bit by bit: one Gray step per edge at most
+  assert property (@(posedge clk) disable iff (!rst_n || up_reset) !$past(up_reset) |-> $countones(record_gray ^ $past(record_gray)) <= 1);
+
 endmodule

@@ -140,4 +140,8 @@ module up_rx
     end
   end
 
+  // The count crosses to core_clk bit by bit, which is safe only while it
+  // moves one Gray step per edge.
+  assert property (@(posedge clk) disable iff (!rst_n) $countones(good_gray ^ $past(good_gray)) <= 1);
+
 endmodule

@@ -162,4 +162,7 @@ module up_tx
     end
   end
 
+  // The sent count crosses to core_clk bit by bit: one Gray step per edge at most
+  assert property (@(posedge clk) disable iff (!rst_n) $countones(sent_gray ^ $past(sent_gray)) <= 1);
+
 endmodule
