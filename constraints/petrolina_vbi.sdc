@@ -68,9 +68,12 @@ if {$functional} {
         -combinational [inner pins $clkrst.u_clk_or/X]
 }
 
-# Create the forwarded upstream clock
+# Create the forwarded upstream clock. In shift the pin forwards spi_clk instead.
 if {$functional} {
     create_generated_clock -name up_tx_clk -source [get_ports up_clk] -master_clock up_clk \
+        -combinational [get_ports up_tx_clk]
+} else {
+    create_generated_clock -name up_tx_clk -source [get_ports spi_clk] -master_clock spi_clk \
         -combinational [get_ports up_tx_clk]
 }
 
@@ -143,6 +146,9 @@ if {$functional} {
     set_clock_uncertainty -setup [setup_uncertainty $up_period] [get_clocks {up_clk up_tx_clk}]
 }
 set_clock_uncertainty -setup [setup_uncertainty $spi_period] [get_clocks spi_clk]
+if {$mode eq "shift"} {
+    set_clock_uncertainty -setup [setup_uncertainty $spi_period] [get_clocks up_tx_clk]
+}
 if {$mode eq "flow"} {
     set_clock_uncertainty -setup [setup_uncertainty $spi_period] [get_clocks scan_clk]
 }
@@ -179,8 +185,8 @@ if {$functional} {
     set_output_delay -clock up_tx_clk -min -1.0 $up_outputs
 
     # Count link transmit from the clock pad, so the select's own delay lies inside the 12 ns.
-    # The hold side is -2.0 because the timer counts the budget from core_clk's source, which
-    # lies that delay after the pad, and there it must stay at or below 0.
+    # The hold side sits 2 ns early, since sign-off restates it from core_clk's source, which lies
+    # about 1.3 ns after the pad at the slow corner, and there it must not exceed 0.
     set_output_delay -clock $core_master -max [expr {$core_period - 12.0}] [get_ports {lnk_tx[*]}]
     set_output_delay -clock $core_master -min -2.0 [get_ports {lnk_tx[*]}]
 }
@@ -200,7 +206,7 @@ set_output_delay -clock spi_clk -min 0.0 [get_ports spi_miso]
 if {$mode eq "shift"} {
     set test_clock spi_clk
     set test_inputs [get_ports {rst_n lnk_rx[*] up_rx_d[*] up_rx_v scan_en scan_in[*]}]
-    set test_outputs [get_ports {lnk_tx[*] up_tx_clk up_tx_d[*] up_tx_v fault_n scan_out[*]}]
+    set test_outputs [get_ports {lnk_tx[*] up_tx_d[*] up_tx_v fault_n scan_out[*]}]
 } elseif {$mode eq "flow"} {
     set test_clock scan_clk
     set test_inputs [get_ports {rst_n lnk_rx[*] up_rx_d[*] up_rx_v scan_en scan_in[*]}]
@@ -229,11 +235,16 @@ if {$mode in {func_a func_b}} {
     set_max_delay $core_period -ignore_clock_latency -from [get_ports {lnk_rx[*]}]
     set_false_path -hold -from [get_ports {lnk_rx[*]}]
 
-    # Bound the reset release into the reset synchronizers and the SPI slave, which take it asynchronously
-    set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
+    # Bound the reset release into the reset synchronizers. Their registers are named by clock, since
+    # rst_n also reaches the test bypass muxes, which the case analysis closes.
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks {clk_a clk_b core_clk up_clk}]
+
+    # Bound the reset release into the SPI slave, which takes it without a synchronizer, to the
+    # 40 ns in which spi_clk stays stopped after rst_n rises
+    set_max_delay $spi_period -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks spi_clk]
     set_false_path -hold -from [get_ports rst_n]
 
-    # fault_n is a level that the board reads asynchronously. Bound it to three core cycles from the trip register.
+    # fault_n is a level that the board reads asynchronously. Bound it to three clk_a periods from the trip register.
     set_max_delay [expr {3 * $clk_a_period}] -ignore_clock_latency -to [get_ports fault_n]
     set_false_path -hold -to [get_ports fault_n]
 }
@@ -255,8 +266,8 @@ if {$functional} {
     set_false_path -hold -from [get_clocks core_clk] -to [inner cells u_core.u_uplink.u_tx.u_sync.*]
 
     # Upstream soft reset, core_clk into the up_clk reset synchronizer
-    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [inner cells $clkrst.u_rst_up.*]
-    set_false_path -hold -from [get_clocks core_clk] -to [inner cells $clkrst.u_rst_up.*]
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [inner cells $clkrst.u_rst_up.sync_q*]
+    set_false_path -hold -from [get_clocks core_clk] -to [inner cells $clkrst.u_rst_up.sync_q*]
 
     # SPI request toggle, spi_clk into core_clk
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks spi_clk] -to [inner cells u_core.u_spi.u_regs.u_sync.*]

@@ -1,3 +1,5 @@
+# Petrolina-VBI sign-off configuration
+
 include = "signoff/petrolina_vbi.limits.toml"
 design = "design.json"
 
