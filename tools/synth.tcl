@@ -52,7 +52,9 @@ if {$sdc ne "-"} {
   create_clock -name spi_clk -period 40.0 [get_ports spi_clk]
 }
 
-synthesize -stages $out_dir/stages
+# Build for speed. At the default goal the multiplier's and the offset's adders come out
+# as ripple chains whose estimate the placed design then misses by up to 0.9 ns.
+synthesize -goal speed -stages $out_dir/stages
 write_netlist -flat -paths $out_dir/petrolina_vbi.v
 
 # Report cells and area, in all and by unit
