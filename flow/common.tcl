@@ -125,3 +125,92 @@ proc adopt_region_cells {} {
   }
   puts "regions: $adopted added cells joined the group of the region they stand in"
 }
+
+# Put each flop that a macro output drives alone beside that output's pin, on the first
+# rows outside the macro's halo, and fix it there. The read path leaves under 0.6 ns after
+# the macro's clock-to-data, so these flops must not drift towards their loads.
+proc place_capture_flops {halo} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set rows [$block getRows]
+  set row_height [expr {[[[lindex $rows 0] getSite] getHeight] / $dbu}]
+  set site_width [expr {[[[lindex $rows 0] getSite] getWidth] / $dbu}]
+  set core_y0 [expr {[[$block getCoreArea] yMin] / $dbu}]
+  set core_x0 [expr {[[$block getCoreArea] xMin] / $dbu}]
+  set placed 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set box [$macro getBBox]
+    set macro_y0 [expr {[$box yMin] / $dbu}]
+    set macro_y1 [expr {[$box yMax] / $dbu}]
+
+    # find the flops behind the outputs, by pin position along the edge
+    set captures {}
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      # until the chains are stitched, a scan flop also reads its D net on SCD
+      set loads {}
+      set pins {}
+      foreach other [[$iterm getNet] getITerms] {
+        if {$other ne $iterm} {
+          lappend loads [$other getInst]
+          lappend pins [[$other getMTerm] getName]
+        }
+      }
+      set flop [lindex $loads 0]
+      if {[llength [lsort -unique $loads]] != 1 || "D" ni $pins ||
+          ![regexp {^sg13g2_s?df} [[$flop getMaster] getName]]} {
+        continue
+      }
+      set pin_box [$iterm getBBox]
+      set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+      set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+      set side [expr {$pin_y - $macro_y0 > $macro_y1 - $pin_y ? "north" : "south"}]
+      lappend captures [list $pin_x $flop $side]
+    }
+
+    # stack them in up to four rows, each flop as near its pin as the row allows
+    set row_ends [dict create]
+    foreach capture [lsort -real -index 0 $captures] {
+      lassign $capture pin_x flop side
+      set width [expr {[[$flop getMaster] getWidth] / $dbu}]
+      set x [expr {$core_x0 + round(($pin_x - $width / 2.0 - $core_x0) / $site_width) * $site_width}]
+      for {set level 0} {$level < 4} {incr level} {
+        if {![dict exists $row_ends $side,$level] || [dict get $row_ends $side,$level] <= $x + 1e-6} {
+          break
+        }
+      }
+      if {$level == 4} {
+        set level 0
+        set x [dict get $row_ends $side,0]
+      }
+      if {$side eq "north"} {
+        set y [expr {$core_y0 + (ceil(($macro_y1 + $halo - $core_y0) / $row_height - 1e-6) + $level) * $row_height}]
+      } else {
+        set y [expr {$core_y0 + (floor(($macro_y0 - $halo - $core_y0) / $row_height + 1e-6) - 1 - $level) * $row_height}]
+      }
+      set orient ""
+      foreach row $rows {
+        set row_box [$row getBBox]
+        if {abs([$row_box yMin] / $dbu - $y) < 1e-3 && [$row_box xMin] / $dbu <= $x + 1e-6 &&
+            [$row_box xMax] / $dbu >= $x + $width - 1e-6} {
+          set orient [$row getOrient]
+          break
+        }
+      }
+      if {$orient eq ""} {
+        continue
+      }
+      $flop setOrient $orient
+      $flop setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $flop setPlacementStatus FIRM
+      dict set row_ends $side,$level [expr {$x + $width}]
+      incr placed
+    }
+  }
+  puts "floorplan: $placed read capture flops fixed beside their macro pins"
+}

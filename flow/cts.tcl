@@ -2,44 +2,481 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
 
-# Load the placement
-read_design_views
+# Load the placement at both corners
+read_corner_views
 read_db $pnr_dir/2_place.odb
 read_constraints
 source $rc_script
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_dont_use $dont_use
+set flow_stage cts
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
 
-# Build the trees. The library's fanout limit of 8 binds clock nets too, so leaf
-# clusters hold at most eight sinks.
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+# Return the instances whose names match any of the patterns
+proc find_insts {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [plain_name [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Return the mean location of instances, in microns
+proc mean_location {insts} {
+  global dbu
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x}]
+    set y [expr {$y + $inst_y}]
+  }
+  set count [llength $insts]
+  return [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
+}
+
+# Return the clock pins that a net reaches, through clock gates, as instances
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match *lgcp* [[$inst getMaster] getName]]} {
+      lappend loads {*}[clock_loads [[$inst findITerm GCLK] getNet]]
+    } else {
+      lappend loads $inst
+    }
+  }
+  return $loads
+}
+
+# Move the clock select and its synchronizers beside the clock pads, so that clk_a and
+# clk_b reach the select over a short wire and the trunk starts at the corner
+set select_cells [find_insts $cts_select_cells]
+foreach mux [find_insts $cts_select_muxes] {
+  foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+    if {[lsearch -exact $select_cells [$iterm getInst]] < 0} {
+      lappend select_cells [$iterm getInst]
+    }
+  }
+}
+lassign [mean_location $select_cells] select_x select_y
+set select_dx [expr {round(([$core xMin] / $dbu + $cts_select_offset - $select_x) * $dbu)}]
+set select_dy [expr {round(([$core yMax] / $dbu - $cts_select_offset - $select_y) * $dbu)}]
+foreach inst $select_cells {
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $select_dx}] [expr {$y + $select_dy}]
+}
+puts "cts: [llength $select_cells] select cells moved by [expr {$select_dx / $dbu}] [expr {$select_dy / $dbu}] um"
+
+# Place each clock gate at the middle of its registers. A gate of one macro stays by it.
+foreach gate [find_insts {*u_cg.u_icg}] {
+  set loads [clock_loads [[$gate findITerm GCLK] getNet]]
+  if {[llength $loads] < 2} {
+    continue
+  }
+  lassign [mean_location $loads] x y
+  $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  puts [format "cts: gate %s at %.0f %.0f for %d loads" [plain_name [$gate getName]] $x $y [llength $loads]]
+}
+detailed_placement
+
+# Give the select flops on clk_a and clk_b a buffer of their own, so that each test mux
+# drives its clock gate alone
+foreach mux [find_insts $cts_select_muxes] {
+  set pins {}
+  foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && ![string match *lgcp* [[$inst getMaster] getName]]} {
+      lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  lassign [mean_location [list $mux]] x y
+  insert_buffer -load_pins $pins -buffer_cell $cts_select_buffer -location [list $x $y] \
+    -buffer_name select_clock -net_name select_clock
+}
+
+# Put a strong buffer beside each clock gate of registers, so that the gate drives a
+# short wire and its tree starts at the gate
+foreach gate [find_insts {*u_cg.u_icg}] {
+  if {[llength [clock_loads [[$gate findITerm GCLK] getNet]]] < 2} {
+    continue
+  }
+  lassign [mean_location [list $gate]] x y
+  insert_buffer -net [[[$gate findITerm GCLK] getNet] getName] -buffer_cell $cts_root_buffer \
+    -location [list $x $y] -buffer_name gated_clock_root -net_name gated_clock_root
+}
+
+# Find the channel between the two macro columns. The trunk runs east along the north
+# edge to the channel, then south down it to the level of the registers and macros that
+# no link group gates.
+set west_bank [find_one_inst $cts_west_bank]
+set east_bank [find_one_inst $cts_east_bank]
+set trunk_x [expr {([[$west_bank getBBox] xMax] + [[$east_bank getBBox] xMin]) / 2.0 / $dbu}]
+set core_mux [find_one_inst $cts_core_mux]
+set tap_gates [find_insts $cts_branch_gates]
+set free_loads {}
+foreach iterm [[[$core_mux findITerm X] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isOutputSignal] && [lsearch -exact $tap_gates $inst] < 0} {
+    lappend free_loads $inst
+  }
+}
+set trunk_end_y [lindex [mean_location $free_loads] 1]
+lassign [mean_location [list $core_mux]] start_x start_y
+set trunk_points [list [list $start_x $start_y] [list $start_x $start_y] [list $trunk_x $start_y] [list $trunk_x $trunk_end_y]]
+
+# Lay buffers along a path of points, each after the driver of the net, which keeps its
+# name and its loads. The first point is where the driver stands.
+proc lay_buffers {net points name} {
+  global block cts_trunk_buffer cts_trunk_spacing
+  set count 0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$length < 1.0} {
+      continue
+    }
+    set steps [expr {max(1, int(ceil($length / $cts_trunk_spacing - 0.01)))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+      set x [expr {$x0 + ($x1 - $x0) * $step / $steps}]
+      set y [expr {$y0 + ($y1 - $y0) * $step / $steps}]
+      insert_buffer -net [$net getName] -buffer_cell $cts_trunk_buffer -location [list $x $y] \
+        -buffer_name ${name}_$count -net_name ${name}_$count
+      incr count
+    }
+  }
+  return $count
+}
+
+# Build the trunk, with a buffer beside the select
+set trunk_net [[$core_mux findITerm X] getNet]
+insert_buffer -net [$trunk_net getName] -buffer_cell $cts_trunk_buffer -location [list $start_x $start_y] \
+  -buffer_name core_clk_root -net_name core_clk_root
+set count [lay_buffers $trunk_net $trunk_points core_clk_trunk]
+puts [format "cts: core_clk trunk of %d buffers to %.0f %.0f" [expr {$count + 1}] $trunk_x $trunk_end_y]
+
+set trunk_buffers [find_insts {core_clk_root* core_clk_trunk_*}]
+
+# Hang loads on the trunk: a buffer beside the trunk buffer that gives them the shortest
+# way from the select, then a branch of buffers to their middle. Return the net that
+# drives the loads.
+proc branch {pins x y name} {
+  global block trunk_buffers start_x start_y cts_trunk_buffer
+  set nearest ""
+  foreach buffer $trunk_buffers {
+    lassign [mean_location [list $buffer]] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $start_x) + abs($buffer_y - $start_y) + abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance - 1.0} {
+      set nearest $buffer
+      set nearest_distance $distance
+    }
+  }
+  lassign [mean_location [list $nearest]] tap_x tap_y
+  set split [insert_buffer -load_pins $pins -buffer_cell $cts_trunk_buffer -location [list $tap_x $tap_y] \
+    -buffer_name $name -net_name $name]
+  set split [$block findInst [get_full_name $split]]
+  set input [$split findITerm A]
+  $input disconnect
+  $input connect [[$nearest findITerm X] getNet]
+  set corner [list $x $tap_y]
+  if {abs($tap_x - $start_x) < 1.0} {
+    set corner [list $tap_x $y]
+  }
+  set net [[$split findITerm X] getNet]
+  set count [lay_buffers $net [list [list $tap_x $tap_y] $corner [list $x $y]] $name]
+  puts [format "cts: branch %s of %d buffers from %s to %.0f %.0f" $name [expr {$count + 1}] [$nearest getName] $x $y]
+  return $net
+}
+
+# Branch to each link group's clock gate
+set index 0
+foreach gate $tap_gates {
+  lassign [mean_location [list $gate]] gate_x gate_y
+  branch [get_pins "[$gate getName]/CLK"] $gate_x $gate_y core_clk_branch_$index
+  incr index
+}
+
+# Group the registers and macros that no link group gates by location, starting from
+# the middles of the core's quarters, and give each group a branch of its own
+set free_loads {}
+foreach iterm [$trunk_net getITerms] {
+  if {![$iterm isOutputSignal] && ![string match core_clk_* [[$iterm getInst] getName]]} {
+    lappend free_loads $iterm
+  }
+}
+set centers {}
+foreach {u v} {0.25 0.25 0.75 0.25 0.25 0.75 0.75 0.75} {
+  lappend centers [list [expr {([$core xMin] + $u * [$core dx]) / $dbu}] [expr {([$core yMin] + $v * [$core dy]) / $dbu}]]
+}
+for {set pass 0} {$pass < 20} {incr pass} {
+  set members [lrepeat [llength $centers] {}]
+  foreach iterm $free_loads {
+    lassign [mean_location [list [$iterm getInst]]] x y
+    set best 0
+    set best_distance 1e12
+    for {set k 0} {$k < [llength $centers]} {incr k} {
+      lassign [lindex $centers $k] center_x center_y
+      set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+      if {$distance < $best_distance} {
+        set best $k
+        set best_distance $distance
+      }
+    }
+    lset members $best [concat [lindex $members $best] [list $iterm]]
+  }
+  set moved_centers {}
+  foreach group $members center $centers {
+    if {[llength $group] == 0} {
+      lappend moved_centers $center
+      continue
+    }
+    set insts {}
+    foreach iterm $group {
+      lappend insts [$iterm getInst]
+    }
+    lappend moved_centers [mean_location $insts]
+  }
+  set centers $moved_centers
+}
+set tap_nets {}
+set index 0
+foreach group $members center $centers {
+  if {[llength $group] == 0} {
+    continue
+  }
+  set pins {}
+  foreach iterm $group {
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  lassign $center x y
+  lappend tap_nets [branch $pins $x $y core_clk_tap_$index]
+  incr index
+}
+
+# Drive the upstream transmitter's gate from the up_clk root through a buffer of its own,
+# so that its registers end with the rest of up_clk
+set up_mux [find_one_inst $cts_up_mux]
+lassign [mean_location [list $up_mux]] x y
+foreach gate [find_insts $cts_up_gates] {
+  insert_buffer -load_pins [get_pins "[$gate getName]/CLK"] -buffer_cell $cts_trunk_buffer -location [list $x $y] \
+    -buffer_name up_clk_branch -net_name up_clk_branch
+}
+
+# List the nets that get trees: the taps, every gated branch and the other clocks' roots
+set tree_nets $tap_nets
+foreach gate [find_insts {*u_cg.u_icg}] {
+  set net [[$gate findITerm GCLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[string match gated_clock_root* [[$iterm getInst] getName]]} {
+      set net [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+  lappend tree_nets $net
+}
+foreach pattern $cts_other_roots {
+  lassign $pattern inst_pattern pin
+  foreach inst [find_insts [list $inst_pattern]] {
+    lappend tree_nets [[$inst findITerm $pin] getNet]
+  }
+}
+set tree_names {}
+foreach net $tree_nets {
+  lappend tree_names [$net getName]
+}
+puts "cts: trees on [llength $tree_names] nets"
+
+# Build the trees below the trunk
+clock_tree_synthesis -clk_nets $tree_names -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size 8 -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew
+adopt_region_cells
+detailed_placement
+
+# Walk a clock net down through buffers. Return the register clock pins that it reaches
+# directly, and the clock gates and macros that it reaches.
+proc walk_tree {net} {
+  set registers {}
+  set gates {}
+  set macros {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        lappend macros $iterm
+      } elseif {[string match *lgcp* [$master getName]]} {
+        lappend gates $inst
+      } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+        lappend pending [[$inst getFirstOutput] getNet]
+      } else {
+        lappend registers $iterm
+      }
+    }
+  }
+  return [list $registers $gates $macros]
+}
+
+# Return the latest arrival over clock pins
+proc latest_arrival {iterms} {
+  set latest -1e9
+  foreach iterm $iterms {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+# Move a clock pin one buffer up the tree, so that it is clocked one stage earlier
+proc pull_up {iterm} {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  set upper [[[$driver getInst] findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $upper
+  return 1
+}
+
+# Balance the branches of core_clk. A tap or a link group's gate that ends early gets a
+# buffer ahead of it, and another gate that ends last is moved up its tree, until the
+# latest registers of every branch lie within one stage.
+for {set round 1} {$round <= $cts_balance_rounds} {incr round} {
+  estimate_parasitics -placement
+  set ends {}
+  foreach net $tap_nets {
+    lassign [walk_tree $net] registers gates
+    lappend ends [list tap $net [latest_arrival $registers]]
+    foreach gate $gates {
+      lassign [walk_tree [[$gate findITerm GCLK] getNet]] gate_registers
+      if {[llength $gate_registers] > 0} {
+        lappend ends [list gate $gate [latest_arrival $gate_registers]]
+      }
+    }
+  }
+  foreach gate $tap_gates {
+    lassign [walk_tree [[$gate findITerm GCLK] getNet]] gate_registers
+    lappend ends [list branch $gate [latest_arrival $gate_registers]]
+  }
+  set ends [lsort -real -decreasing -index 2 $ends]
+  lassign [lindex $ends 0] latest_kind latest_object latest_arrival
+  set next_arrival [lindex $ends 1 2]
+  set changes 0
+  foreach end $ends {
+    lassign $end kind object arrival
+    if {$round == 1} {
+      set name [expr {$kind eq "tap" ? [$object getName] : [plain_name [$object getName]]}]
+      puts [format "cts: %s %s ends at %.3f ns" $kind $name $arrival]
+    }
+    if {$kind eq "gate" && $object eq $latest_object && $arrival > $next_arrival + 0.05} {
+      incr changes [pull_up [$object findITerm CLK]]
+    } elseif {$kind eq "branch" && $arrival < $latest_arrival - $cts_balance_step} {
+      lassign [mean_location [list $object]] x y
+      insert_buffer -load_pins [get_pins "[$object getName]/CLK"] -buffer_cell $cts_trunk_buffer \
+        -location [list $x $y] -buffer_name core_clk_delay -net_name core_clk_delay
+      incr changes
+    } elseif {$kind eq "tap" && $arrival < $latest_arrival - $cts_balance_step} {
+      lassign [mean_location [list [[$object getFirstOutput] getInst]]] x y
+      insert_buffer -net [$object getName] -buffer_cell $cts_trunk_buffer -location [list $x $y] \
+        -buffer_name core_clk_delay -net_name core_clk_delay
+      incr changes
+    }
+  }
+  set name [expr {$latest_kind eq "tap" ? [$latest_object getName] : [plain_name [$latest_object getName]]}]
+  puts [format "cts: balance round %d, %s ends last at %.3f ns" $round $name $latest_arrival]
+  if {$changes == 0} {
+    break
+  }
+}
+
+# Clock each SRAM a stage ahead of its capture flops, because its read path is tight.
+# A gate that clocks a macro alone is moved up its tree as well.
+foreach gate [find_insts {*u_cg.u_icg}] {
+  lassign [walk_tree [[$gate findITerm GCLK] getNet]] gate_registers
+  if {[llength $gate_registers] == 0} {
+    for {set level 0} {$level < $cts_gate_lead} {incr level} {
+      pull_up [$gate findITerm CLK]
+    }
+  }
+}
+foreach macro [find_insts $cts_early_macros] {
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isClocked] || [string match *CLK [[$iterm getMTerm] getName]]} {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "POWER"} {
+        for {set level 0} {$level < $cts_macro_lead} {incr level} {
+          pull_up $iterm
+        }
+      }
+    }
+  }
+}
+adopt_region_cells
+detailed_placement
+
+# Read the constraints again now that the tree stands, so that port budgets follow it
+set ::clock_tree_built 1
+read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup, then hold with a margin for the SRAM inputs
+# Report the trees before repair
+set reports $pnr_dir/reports
+file mkdir $reports
+report_clock_latency -include_internal_latency > $reports/3_cts_latency.rpt
+puts "cts: before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Repair setup at the slow corner, then hold at both, with a margin for the SRAM inputs.
+# The tree's cells are held as built, so that repair cannot trade its balance for slack.
+set tree_cells [get_cells {core_clk_* up_clk_* select_clock* gated_clock_root* clkbuf_* *u_cg.u_icg}]
+set_dont_touch $tree_cells
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch $tree_cells
+adopt_region_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# Report the trees and the slack
-set reports $pnr_dir/reports
-file mkdir $reports
-report_clock_skew > $reports/3_cts_skew.rpt
-report_clock_latency -include_internal_latency > $reports/3_cts_latency.rpt
+# Report the slack and the area
 report_utilization cts
+puts "cts: after repair"
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
+report_tns -min -digits 3
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/3_cts_setup.rpt
 report_checks -path_delay min -group_path_count 3 -digits 3 > $reports/3_cts_hold.rpt
+
+# Join the new cells to the supplies
+global_connect
 
 # Save the stage
 write_db $pnr_dir/3_cts.odb

@@ -69,9 +69,14 @@ proc build_fanout_tree {root_net buffer_master prefix} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && ![$inst isDoNotTouch] &&
-          [[$inst getFirstOutput] getNet] ne "NULL"} {
-        lappend nets [[$inst getFirstOutput] getNet]
+      set out_net NULL
+      if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        set out_net [[$inst getFirstOutput] getNet]
+      }
+
+      # a buffer that drives another waiting net is a load here, since that net gets its own tree
+      if {$out_net ne "NULL" && ![$out_net isDoNotTouch]} {
+        lappend nets $out_net
         lappend doomed $inst
       } else {
         lassign [$inst getLocation] x y

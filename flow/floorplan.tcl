@@ -19,11 +19,13 @@ foreach library [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site_master getWidth] / 1000.0}]
 set row_height [expr {[$site_master getHeight] / 1000.0}]
-set core_width [expr {floor(($die_size - 2.0 * $core_low) / $site_width) * $site_width}]
-set core_height [expr {floor(($die_size - 2.0 * $core_low) / $row_height) * $row_height}]
+set core_x0 [expr {ceil($core_low / $site_width - 1e-6) * $site_width}]
+set core_y0 [expr {ceil($core_low / $row_height - 1e-6) * $row_height}]
+set core_width [expr {floor(($die_size - $core_low - $core_x0) / $site_width + 1e-6) * $site_width}]
+set core_height [expr {floor(($die_size - $core_low - $core_y0) / $row_height + 1e-6) * $row_height}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_size $die_size] \
-  -core_area [list $core_low $core_low [expr {$core_low + $core_width}] [expr {$core_low + $core_height}]]
+  -core_area [list $core_x0 $core_y0 [expr {$core_x0 + $core_width}] [expr {$core_y0 + $core_height}]]
 puts "floorplan: die $die_size um, core [format %.2f $core_width] x [format %.2f $core_height] um"
 
 # Make tracks on the cells' grid
@@ -57,8 +59,8 @@ foreach row $macro_rows {
     } else {
       set x [expr {$column_split + $macro_column_gap / 2.0}]
     }
-    set x [snap_up [expr {$x - $core_low}] $site_width $core_low]
-    set y [snap_up [expr {$row_y - $core_low}] $row_height $core_low]
+    set x [snap_up [expr {$x - $core_x0}] $site_width $core_x0]
+    set y [snap_up [expr {$row_y - $core_y0}] $row_height $core_y0]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     lappend placed_macros $inst
@@ -77,7 +79,7 @@ foreach row $macro_rows {
   set row_y [expr {$row_top + $channel}]
 }
 set macro_top $row_y
-if {$macro_top > $core_low + $core_height - 100.0} {
+if {$macro_top > $core_y0 + $core_height - 100.0} {
   error "floorplan: the macro rows reach $macro_top um, too close to the north edge"
 }
 
@@ -88,10 +90,31 @@ foreach inst $placed_macros {
     [expr {[$box xMin] / double($dbu) - $macro_halo}] [expr {[$box yMin] / double($dbu) - $macro_halo}] \
     [expr {[$box xMax] / double($dbu) + $macro_halo}] [expr {[$box yMax] / double($dbu) + $macro_halo}]]
 }
+
+# Keep the gap between the columns free of cells over the height of the rows, since it
+# is the one way through the middle of the rows for the wiring on Metal2 and Metal4
+create_blockage -region [list \
+  [expr {$column_split - $macro_column_gap / 2.0}] [expr {$core_low + $macro_south_strip - $macro_halo}] \
+  [expr {$column_split + $macro_column_gap / 2.0}] [expr {$macro_top + $macro_halo}]]
+
+# Thin the cells in the passages beside the bank and calibration rows, where the buses of
+# the south and east link groups climb to the gather
+set stack_x0 [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 0}]]
+set stack_x1 [tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 2}]]
+set passage_y0 [expr {[lindex $macro_boxes 0 1] - $macro_halo}]
+set passage_y1 [expr {max([lindex $macro_boxes 2 3], [lindex $macro_boxes 3 3]) + $macro_halo}]
+set passage_width [expr {$stack_x0 - $macro_halo - $core_x0}]
+create_blockage -region [list $core_x0 $passage_y0 [expr {$stack_x0 - $macro_halo}] $passage_y1] \
+  -max_density $passage_density
+create_blockage -region [list [expr {$stack_x1 + $macro_halo}] $passage_y0 \
+  [expr {$stack_x1 + $macro_halo + $passage_width}] $passage_y1] -max_density $passage_density
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 20
 
 # Swap the flops for scan flops before the grid is built and the groups are formed
 source [file join [file dirname [info script]] scan_insert.tcl]
+
+# Fix the read capture flops at their macro pins
+place_capture_flops $macro_halo
 
 # Hold each link group near its pads
 source [file join [file dirname [info script]] regions.tcl]

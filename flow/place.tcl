@@ -79,6 +79,15 @@ puts "place: scan_en tree of $tree_buffers buffers in $levels levels reaches $sc
 # Legalize
 adopt_region_cells
 detailed_placement
+estimate_parasitics -placement
+
+# Repair setup with ideal clocks, then legalize the cells that the repair added. The
+# repair keeps the fanout trees' buffers and makes no cell smaller. Taking the buffers out
+# left nets of thousands of loads, and the downsizing of the first pass ended 1.6 ns worse
+# in full timing, so each time the whole repair was taken back.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_size_down
+adopt_region_cells
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -199,3 +199,66 @@ foreach group [lsort -integer [dict keys $group_insts]] {
   puts [format "regions: group %d holds %d cells, %.0f um2, depth %.0f um, %.0f um2 free" \
     $group [llength $insts] $cell_area $depth $free]
 }
+
+# Hold the gather in the channel where the status banks' pins face the calibration
+# macro's, so that its datapath never straddles the bank row
+set banks [list [find_one_inst *u_bank0?u_macro] [find_one_inst *u_bank1?u_macro]]
+set calibration [find_one_inst *u_cal?u_macro]
+set channel_x0 $core_x1
+set channel_x1 $core_x0
+set channel_y0 $core_y0
+foreach inst $banks {
+  set box [$inst getBBox]
+  set channel_x0 [expr {min($channel_x0, [$box xMin] / $dbu)}]
+  set channel_x1 [expr {max($channel_x1, [$box xMax] / $dbu)}]
+  set channel_y0 [expr {max($channel_y0, [$box yMax] / $dbu + $macro_halo)}]
+}
+set channel_y1 [expr {[[$calibration getBBox] yMin] / $dbu - $macro_halo}]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box yMin] / $dbu - $macro_halo > $channel_y0} {
+    set channel_y1 [expr {min($channel_y1, [$box yMin] / $dbu - $macro_halo)}]
+  }
+}
+
+# Keep clear of the link groups' boxes beside the channel
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    set x0 [expr {[$box xMin] / $dbu}]
+    set x1 [expr {[$box xMax] / $dbu}]
+    if {[$box yMax] / $dbu <= $channel_y0 || [$box yMin] / $dbu >= $channel_y1} {
+      continue
+    }
+    if {$x1 < ($channel_x0 + $channel_x1) / 2.0} {
+      set channel_x0 [expr {max($channel_x0, $x1)}]
+    } else {
+      set channel_x1 [expr {min($channel_x1, $x0)}]
+    }
+  }
+}
+
+set gather_insts {}
+set gather_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match u_core.u_gather.* [plain_name [$inst getName]]] && ![$master isBlock] && ![$inst isFixed]} {
+    lappend gather_insts $inst
+    set gather_area [expr {$gather_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set channel_area [expr {($channel_x1 - $channel_x0) * ($channel_y1 - $channel_y0)}]
+if {$gather_area > $region_fill * $channel_area} {
+  error [format "regions: the gather needs %.0f um2 at the planned fill and its channel holds %.0f um2" \
+    [expr {$gather_area / $region_fill}] $channel_area]
+}
+set region [odb::dbRegion_create $block gather]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($channel_x0 * $dbu)}] [expr {round($channel_y0 * $dbu)}] \
+  [expr {round($channel_x1 * $dbu)}] [expr {round($channel_y1 * $dbu)}]
+set members [odb::dbGroup_create $region gather]
+foreach inst $gather_insts {
+  $members addInst $inst
+}
+puts [format "regions: gather box (%.0f %.0f) (%.0f %.0f) holds %d cells, %.0f um2, fill %.0f %%" \
+  $channel_x0 $channel_y0 $channel_x1 $channel_y1 [llength $gather_insts] $gather_area \
+  [expr {100.0 * $gather_area / $channel_area}]]

@@ -42,26 +42,29 @@ set pad_depth 180.0
 set pad_width 80.0
 set sites_per_side 25
 set link_sides {east south west}
-set core_margin 40.0
+# The core reaches to 10 um from the pad cells' inner edge, which leaves the router room
+# to reach their Metal2 and Metal3 signal pins. The core ring lies over the rows.
+set core_margin 10.0
 set target_utilization 0.62
 set routing_layers Metal1-Metal5
 set clock_layers Metal3-Metal5
 
 # Macro rows, south to north. Each row holds the macros named, west first, and an
 # orientation that turns their pin edge towards the channel it shares with the next row.
-set macro_west_margin 60.0
+set macro_west_margin 95.0
 set macro_column_gap 40.0
 set macro_rows {
-  {MX {*u_bank0?u_macro *u_bank1?u_macro} 150.0}
+  {MX {*u_bank0?u_macro *u_bank1?u_macro} 200.0}
   {R0 {*u_queue?u_macro *u_cal?u_macro} 10.0}
-  {MX {*g_rec?0??u_ram?u_macro *g_rec?1??u_ram?u_macro} 80.0}
+  {MX {*g_rec?0??u_ram?u_macro *g_rec?1??u_ram?u_macro} 110.0}
   {R0 {*g_rec?2??u_ram?u_macro *g_rec?3??u_ram?u_macro} 10.0}
-  {MX {*g_rec?4??u_ram?u_macro *g_rec?5??u_ram?u_macro} 80.0}
+  {MX {*g_rec?4??u_ram?u_macro *g_rec?5??u_ram?u_macro} 110.0}
   {R0 {*g_rec?6??u_ram?u_macro *g_rec?7??u_ram?u_macro} 10.0}
   {MX {*u_rxbuf?u_macro *u_txbuf?u_macro} 0.0}
 }
 set macro_south_strip 540.0
 set macro_halo 10.0
+set passage_density 50
 
 # Link group regions
 set region_depth_min 180.0
@@ -71,7 +74,7 @@ set region_reach 60.0
 # Power grid
 set ring_width 10.0
 set ring_spacing 5.0
-set ring_offset 4.0
+set ring_inset 2.0
 set tm1_width 4.0
 set tm2_width 10.0
 set mesh_pitch 50.4
@@ -92,9 +95,49 @@ set place_seed 1
 set setup_margin 0.0
 
 # Clock tree
+set corner_libs [dict create \
+  slow $slow_libs \
+  fast [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]]
+set cts_select_cells {
+  *u_clkrst.u_clka_tmux.u_mux *u_clkrst.u_clkb_tmux.u_mux *u_clkrst.u_core_tmux.u_mux
+  *u_clkrst.u_gate_a *u_clkrst.u_gate_b *u_clkrst.u_clk_or *u_clkrst.gate_?_q*
+  *u_clkrst.u_sync_a.* *u_clkrst.u_sync_b.* *u_clkrst.u_rst_a.* *u_clkrst.u_rst_b.*}
+set cts_select_muxes {*u_clkrst.u_clka_tmux.u_mux *u_clkrst.u_clkb_tmux.u_mux}
+set cts_select_offset 40.0
+set cts_select_buffer sg13g2_buf_4
+set cts_core_mux *u_clkrst.u_core_tmux.u_mux
+set cts_west_bank *u_gather.u_bank0.u_macro
+set cts_east_bank *u_gather.u_bank1.u_macro
+set cts_trunk_buffer sg13g2_buf_16
+set cts_trunk_spacing 900.0
+set cts_branch_gates {*g_grp*.u_cg.u_icg *u_gather.u_mult.u_cg.u_icg}
+set cts_up_mux *u_clkrst.u_upclk_tmux.u_mux
+set cts_up_gates {*u_uplink.u_tx.u_cg.u_icg}
+set cts_balance_rounds 8
+set cts_balance_step 0.15
+set cts_early_macros {*u_macro}
+set cts_macro_lead 1
+set cts_gate_lead 3
+set cts_other_roots {{u_pad_spi_clk p2c} {*u_clkrst.u_upclk_tmux.u_mux X}}
 set cts_root_buffer sg13g2_buf_16
-set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_diameter 60
 set cts_buffer_distance 500
 set cts_max_skew 0.5
 set hold_margin 0.1
+
+# Routing
+set route_layer_adjustments {Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_congestion_iterations 100
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set route_end_iterations 64
+set route_threads 6
+
+# Finish
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -75,9 +75,65 @@ timing-place: $(PLACED_DEF)
 cts: $(PNR_DIR)/3_cts.def
 
 $(PNR_DIR)/3_cts.sha256: $(PLACED_DEF) flow-hashes
-	@$(call input_hash,$@,$(PLACED_DEF) $(FLOW_SDC) flow/cts.tcl $(FLOW_COMMON),)
+	@$(call input_hash,$@,$(PLACED_DEF) $(FLOW_SDC) flow/cts.tcl flow/corners.tcl $(FLOW_COMMON),)
 
 $(PNR_DIR)/3_cts.def: $(PNR_DIR)/3_cts.sha256
 	@echo "cts: start"
 	@$(FLOW_ENV) $(call run_pnr,flow/cts.tcl,$(PNR_DIR)/3_cts.log)
-	@grep -E "^(cts|utilization):|^worst slack|^tns" $(PNR_DIR)/3_cts.log
+	@grep -E "^(cts: (core|branch|after)|utilization:)|^worst slack|^tns" $(PNR_DIR)/3_cts.log
+
+# Global and detailed routing, which stops after global routing while it overflows
+.PHONY: route finish gds
+route: $(PNR_DIR)/4_route.def
+
+$(PNR_DIR)/4_route.sha256: $(PNR_DIR)/3_cts.def flow-hashes
+	@$(call input_hash,$@,$(PNR_DIR)/3_cts.def $(FLOW_SDC) flow/route.tcl flow/corners.tcl $(FLOW_COMMON),)
+
+$(PNR_DIR)/4_route.def: $(PNR_DIR)/4_route.sha256
+	@echo "route: start"
+	@$(FLOW_ENV) $(call run_pnr,flow/route.tcl,$(PNR_DIR)/4_route.log)
+	@grep -E "^route:|^worst slack|^tns" $(PNR_DIR)/4_route.log
+
+# Filler cells
+finish: $(FINAL_DEF)
+
+$(FINAL_DEF): $(PNR_DIR)/4_route.def flow/finish.tcl
+	@echo "finish: start"
+	@$(FLOW_ENV) $(call run_pnr,flow/finish.tcl,$(PNR_DIR)/5_final.log)
+	@grep -E "^(finish|utilization):" $(PNR_DIR)/5_final.log
+
+# Merge the kit's cell, pad and SRAM layouts into the routed design, then add the seal
+# ring around the die
+KLAYOUT ?= klayout
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+GDS_LEFS := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef $(FLOW_PLATFORM)/lef/sg13g2_io.lef \
+	$(FLOW_PLATFORM)/lef/bondpad_70x70.lef $(FLOW_PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	$(FLOW_PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_io/gds/sg13g2_io.gds \
+	$(FLOW_PLATFORM)/gds/bondpad_70x70.gds \
+	$(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
+		$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
+
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FINAL_DEF) flow/gds_merge.py
+	@echo "gds: merge"
+	@$(KLAYOUT) -zz -r flow/gds_merge.py -rd def_file=$(FINAL_DEF) -rd output=$(PNR_DIR)/5_final_core.gds \
+		-rd lefs="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd map_file=$(FLOW_PLATFORM)/sg13g2.map \
+		-rd top=petrolina_vbi > $(PNR_DIR)/5_final_gds.log 2>&1 || { tail -5 $(PNR_DIR)/5_final_gds.log; exit 1; }
+	@grep "^gds_merge:" $(PNR_DIR)/5_final_gds.log
+	@echo "gds: seal ring"
+	@die=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000; exit}' $(FINAL_DEF)); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+		-rd width=$$die -rd height=$$die -rd input=$(PNR_DIR)/5_final_core.gds -rd output=$@ \
+		>> $(PNR_DIR)/5_final_gds.log 2>&1 && test -s $@ || { tail -5 $(PNR_DIR)/5_final_gds.log; rm -f $@; exit 1; }
+	@rm -f $(PNR_DIR)/5_final_core.gds
+	@echo "gds: wrote $@"
+
+# Picture of the final layout for the README
+$(PNR_DIR)/5_final.png: $(FINAL_GDS) flow/layout_picture.py
+	@$(KLAYOUT) -zz -r flow/layout_picture.py -rd gds_file=$(FINAL_GDS) -rd layer_file=$(FLOW_PLATFORM)/sg13g2.lyp \
+		-rd output=$@ -rd size=1000 > $(PNR_DIR)/5_final_picture.log 2>&1 || { tail -5 $(PNR_DIR)/5_final_picture.log; exit 1; }
+	@grep "^layout_picture:" $(PNR_DIR)/5_final_picture.log

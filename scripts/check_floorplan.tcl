@@ -57,6 +57,22 @@ verdict start_utilization [expr {abs($start_utilization - $target) <= 2.0}] \
   "[format %.1f $start_utilization] % at the start of placement, target [format %.0f $target] % within 2 points"
 puts "check_floorplan: placed utilization [format %.1f $placed_utilization] %"
 
+# Check that the core reaches the planned margin from the pad cells on every side
+set pad_inner [expr {$seal_offset + $bond_size + $pad_depth}]
+set core [$block getCoreArea]
+set margins [list \
+  [expr {[$core xMin] / $dbu - $pad_inner}] [expr {[$core yMin] / $dbu - $pad_inner}] \
+  [expr {$die_size - $pad_inner - [$core xMax] / $dbu}] [expr {$die_size - $pad_inner - [$core yMax] / $dbu}]]
+set margin_ok 1
+foreach margin $margins {
+  if {$margin < $core_margin - 0.01 || $margin > $core_margin + 4.0} {
+    set margin_ok 0
+  }
+}
+verdict core_margin $margin_ok \
+  "core [format %.2f [expr {[$core dx] / $dbu}]] x [format %.2f [expr {[$core dy] / $dbu}]] um,\
+ [join [lmap margin $margins {format %.2f $margin}] { }] um from the pads (west south east north), planned $core_margin"
+
 # Check macro orientation and keep-outs
 set macros {}
 foreach inst [$block getInsts] {
@@ -94,6 +110,36 @@ foreach inst [$block getInsts] {
 }
 verdict macro_keepout [expr {$intruders == 0}] \
   "$intruders cells within $macro_halo um of a macro[expr {$intruders ? " (e.g. $example)" : ""}]"
+
+# Check that every member of a region's group stands inside one of its boxes
+set region_faults {}
+set region_names {}
+foreach region [$block getRegions] {
+  set boxes [$region getBoundaries]
+  foreach group [$region getGroups] {
+    lappend region_names [$group getName]
+    set outside 0
+    foreach inst [$group getInsts] {
+      set location [$inst getLocation]
+      lassign $location x y
+      set inside 0
+      foreach box $boxes {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        incr outside
+      }
+    }
+    if {$outside > 0} {
+      lappend region_faults "[$group getName] has $outside cells outside"
+    }
+  }
+}
+verdict regions [expr {[llength $region_faults] == 0 && "gather" in $region_names && [llength $region_names] >= 3}] \
+  "groups [join $region_names {, }]; faults: [expr {[llength $region_faults] ? [join $region_faults {; }] : {none}}]"
 
 # Check pin sides: each pad's side, from its place on the die
 proc pad_side {inst} {
@@ -224,6 +270,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set net [[$gate findITerm A] getNet]
   set length 0
   set last ""
+  set inversions 0
   for {set step 0} {$step < 1000000 && $net ne "NULL"} {incr step} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -245,10 +292,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       }
       dict set seen [$driver getName] $chain
       incr length
+      if {$inversions % 2} {
+        lappend chain_faults "chain $chain inverts after [plain_name [$driver getName]]"
+      }
+      set inversions 0
       set net [[$driver findITerm SCD] getNet]
     } elseif {$master eq $scan_lockup_cell} {
       set net [[$driver findITerm D] getNet]
     } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[regexp {^sg13g2_inv_} $master]} {
+      incr inversions
       set net [[$driver findITerm A] getNet]
     } elseif {[string match sg13g2_IOPad* $master]} {
       break
@@ -339,6 +393,64 @@ foreach first $lines {
 }
 verdict topmetal2_spacing [expr {$spacing_faults == 0 && [llength $lines] > 0}] \
   "[llength $lines] TopMetal2 lines, [expr {$spacing_faults / 2}] pairs closer than 5 um over 50 um"
+
+# Check the grid's ties: on every side the ring reaches into the pad row, whose core rails
+# join all the pads by abutment, on both supplies; every macro has Metal5 straps of both
+set tie_faults {}
+set pad_inner [expr {($seal_offset + $bond_size + $pad_depth) * $dbu}]
+set pad_outer [expr {$die_size * $dbu - $pad_inner}]
+set tie_counts {}
+foreach net_name {VDD VSS} {
+  set sides [dict create north 0 east 0 south 0 west 0]
+  set strap_shapes {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [[$shape getTechLayer] getName]
+      if {$layer eq "Metal5"} {
+        lappend strap_shapes $shape
+      }
+      if {$layer ni {TopMetal1 TopMetal2}} {
+        continue
+      }
+      if {[$shape yMax] > $pad_outer && [$shape yMin] < $pad_outer} {
+        dict incr sides north
+      }
+      if {[$shape yMin] < $pad_inner && [$shape yMax] > $pad_inner} {
+        dict incr sides south
+      }
+      if {[$shape xMax] > $pad_outer && [$shape xMin] < $pad_outer} {
+        dict incr sides east
+      }
+      if {[$shape xMin] < $pad_inner && [$shape xMax] > $pad_inner} {
+        dict incr sides west
+      }
+    }
+  }
+  dict for {side count} $sides {
+    if {$count < 4} {
+      lappend tie_faults "$count $net_name straps into the $side pad row"
+    }
+  }
+  lappend tie_counts "$net_name [join [dict values $sides] /]"
+  foreach macro $macros {
+    set box [$macro getBBox]
+    set straps 0
+    foreach shape $strap_shapes {
+      if {[$shape xMin] < [$box xMax] && [$shape xMax] > [$box xMin] &&
+          [$shape yMin] < [$box yMax] && [$shape yMax] > [$box yMin]} {
+        incr straps
+      }
+    }
+    if {$straps == 0} {
+      lappend tie_faults "no $net_name straps over [plain_name [$macro getName]]"
+    }
+  }
+}
+verdict grid_ties [expr {[llength $tie_faults] == 0}] \
+  "ring straps into the pad rows (north/east/south/west) [join $tie_counts {, }]; faults: [expr {[llength $tie_faults] ? [join $tie_faults {; }] : {none}}]"
 
 if {$failures > 0} {
   puts "check_floorplan: $failures checks failed"
