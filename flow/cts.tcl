@@ -111,12 +111,9 @@ foreach mux [find_insts $cts_select_muxes] {
     -buffer_name select_clock -net_name select_clock
 }
 
-# Put a strong buffer beside each clock gate of registers, so that the gate drives a
-# short wire and its tree starts at the gate
-foreach gate [find_insts {*u_cg.u_icg}] {
-  if {[llength [clock_loads [[$gate findITerm GCLK] getNet]]] < 2} {
-    continue
-  }
+# Put a strong buffer beside each clock gate that branches off the trunk, so that the gate
+# drives a short wire and its tree starts at the gate
+foreach gate [find_insts $cts_branch_gates] {
   lassign [mean_location [list $gate]] x y
   insert_buffer -net [[[$gate findITerm GCLK] getNet] getName] -buffer_cell $cts_root_buffer \
     -location [list $x $y] -buffer_name gated_clock_root -net_name gated_clock_root
@@ -270,15 +267,6 @@ foreach group $members center $centers {
   incr index
 }
 
-# Drive the upstream transmitter's gate from the up_clk root through a buffer of its own,
-# so that its registers end with the rest of up_clk
-set up_mux [find_one_inst $cts_up_mux]
-lassign [mean_location [list $up_mux]] x y
-foreach gate [find_insts $cts_up_gates] {
-  insert_buffer -load_pins [get_pins "[$gate getName]/CLK"] -buffer_cell $cts_trunk_buffer -location [list $x $y] \
-    -buffer_name up_clk_branch -net_name up_clk_branch
-}
-
 # List the nets that get trees: the taps, every gated branch and the other clocks' roots
 set tree_nets $tap_nets
 foreach gate [find_insts {*u_cg.u_icg}] {
@@ -411,6 +399,26 @@ for {set round 1} {$round <= $cts_balance_rounds} {incr round} {
   set name [expr {$latest_kind eq "tap" ? [$latest_object getName] : [plain_name [$latest_object getName]]}]
   puts [format "cts: balance round %d, %s ends last at %.3f ns" $round $name $latest_arrival]
   if {$changes == 0} {
+    break
+  }
+}
+
+# Move the upstream transmitter's gate up the up_clk tree while its registers end last
+set up_root [[[find_one_inst $cts_up_mux] findITerm X] getNet]
+for {set round 1} {$round <= $cts_balance_rounds} {incr round} {
+  estimate_parasitics -placement
+  lassign [walk_tree $up_root] registers gates
+  set tree_end [latest_arrival $registers]
+  set moved 0
+  foreach gate $gates {
+    lassign [walk_tree [[$gate findITerm GCLK] getNet]] gate_registers
+    set gate_end [latest_arrival $gate_registers]
+    if {$gate_end > $tree_end + $cts_balance_step / 2} {
+      incr moved [pull_up [$gate findITerm CLK]]
+    }
+  }
+  puts [format "cts: up_clk round %d, registers end at %.3f ns, gated registers at %.3f ns" $round $tree_end $gate_end]
+  if {$moved == 0} {
     break
   }
 }

@@ -117,7 +117,6 @@ set cts_trunk_buffer sg13g2_buf_16
 set cts_trunk_spacing 900.0
 set cts_branch_gates {*g_grp*.u_cg.u_icg *u_gather.u_mult.u_cg.u_icg}
 set cts_up_mux *u_clkrst.u_upclk_tmux.u_mux
-set cts_up_gates {*u_uplink.u_tx.u_cg.u_icg}
 set cts_balance_rounds 8
 set cts_balance_step 0.15
 set cts_early_macros {*u_macro}

@@ -23,9 +23,9 @@ several times, each time through a cell of the smallest size. The recorder's wri
 from ``frozen_q`` (-3.52 ns) and the scheduler's ``launch_en`` (-3.26 ns) were chains
 of the same small cells on long wires. Placement ran no setup repair at all.
 
-Once the gather was held together, the worst paths were the macro reads: the read
-flops had drifted towards their loads, up to several hundred micrometres from the
-macro pins, where the plan leaves about 0.6 ns after the macros' 5.5 ns of
+Once the gather was held together, the worst paths were the macro reads. The read
+flops had drifted towards their loads, and a bank output drove 0.24 pF of wire through
+two small buffers, where the plan leaves about 0.6 ns after the macros' 5.5 ns of
 clock-to-data::
 
   u_core.u_gather.u_bank1.u_macro/A_DOUT[0]    5.508 ns
@@ -36,17 +36,23 @@ clock-to-data::
 Fixes
 -----
 
-* Synthesis builds for speed (``synthesize -goal speed``). Its own estimate of the
-  period went from 6.81 ns to 5.97 ns, for 0.8 % more logic area.
+* Synthesis builds for speed instead of its balanced default (see the tool notes).
+  Its own estimate of the period went from 6.81 ns to 5.97 ns, for 0.8 % more logic
+  area. At the default the multiplier's and the offset's adders came out as ripple
+  chains.
 * The gather is held in the channel where the banks' pins face the calibration
-  macro's, by a placement region (``flow/regions.tcl``), and the channel is 220 um
-  deep, where it was 150 um. The gather fills 55 % of it.
+  macro's, by a placement region (``flow/regions.tcl``), and the channel is 200 um
+  deep, where it was 150 um. The gather fills 56 % of it.
 * Every flop that a macro output drives alone (352 of them: banks, calibration,
   queue and both upstream buffers) is fixed at its pin on the first rows outside the
   halo before global placement (``place_capture_flops``).
-* Placement repairs setup after legalization. The repair keeps the buffers of the
-  fanout trees: the first try took 2,795 of them out and full timing rejected the
-  result (WNS -5.44 ns), so the repair was taken back.
+* Placement repairs setup after legalization. Full timing took the whole repair back
+  twice. The first try took 2,795 fanout-tree buffers out and was rejected at WNS
+  -5.44 ns, and the next run, which kept them, held its repair. On the floorplan of
+  R009 it was rejected again, at -1.60 ns. The repair alone on a copy of that
+  placement, saved just before it, was rejected in the same way with the downsizing of
+  its first pass (6,171 cells) and held at +0.29 ns without it. The repair now keeps
+  the trees' buffers and makes no cell smaller.
 
 Results
 -------
@@ -57,24 +63,26 @@ Timing at the slow corner with 5 % OCV, ideal clocks, scan flops and clock gates
 ====================================  =============  ============  ==============
 Placement                             R004           gather held   R008
 ====================================  =============  ============  ==============
-worst setup slack, func_a             -3.689 ns      -1.181 ns     -0.023 ns
-total negative slack, func_a          -271.7 ns      -23.3 ns      -0.25 ns
-worst setup slack, func_b             not run        not run       +0.471 ns
+worst setup slack, func_a             -3.689 ns      -1.181 ns     +0.215 ns
+total negative slack, func_a          -271.7 ns      -23.3 ns      0
+worst setup slack, func_b             not run        not run       +0.446 ns
 worst hold slack (not repaired)       -0.649 ns      -0.654 ns     -0.663 ns
 start utilization                     64.6 %         60.9 %        60.9 %
-placed utilization                    67.7 %         63.6 %        64.1 %
-die over routing capacity             7 %            4 %           9 %
-tracks over 115 %                     21,262         11,034        33,757
+placed utilization                    67.7 %         63.6 %        64.2 %
+die over routing capacity             7 %            4 %           7 %
+tracks over 115 %                     21,262         11,034        18,269
 ====================================  =============  ============  ==============
 
 The middle column had the speed goal, the new core (R007) and the gather region, but
-not the fixed read flops, and its repair was taken back. The remaining func_a misses
-are the recovery of the gather's flops from its reset release (-0.023 ns), which the
-clock tree stage meets with real latencies.
+not the fixed read flops, and its repair was taken back. In R008 the repair added
+1,575 buffers and sized 1,568 cells (0.7 % of the cell area). The worst func_a
+endpoints are now in the link front ends' CRC registers (+0.215 ns), and the SPI
+register read into ``ack_rdata``, which started the repair at -1.11 ns, is met. The
+routing figures of R008 include the floorplan changes of R009.
 
 Open
 ----
 
-Routing demand rose with the repair (4,002 buffers, 9,767 cells resized), and 9 % of
-the die asks for more than detailed routing can fill; R009 follows it. Hold is not
-repaired at placement.
+Hold is not repaired at placement (ideal clocks). The figures are at the placement
+stage with ideal clocks, so they do not yet hold for the clock tree's real latencies
+and skew.

@@ -10,3 +10,10 @@ R004,RTL LINKS=24,place,-3.69,-272,-0.65,7% of die; 21262 tracks over 115%,,1233
 R005a,RTL LINKS=24,cts,-2.17,-211,0.016,,,1309064,69.7,first clock tree; core_clk latency 5.76-7.30 ns skew 1.54 ns (flow mode)
 R005b,RTL LINKS=24,cts,-3.85,-347,0.103,,,,,buffers 500 um apart; core_clk latency 3.33-4.70 ns skew 1.37 ns (flow mode)
 R006,RTL LINKS=24,cts,,,,,,,,equivalence: placed and clock-tree netlists equivalent with scan_en 0; stitched netlist failed until the scan_en pad was opened
+R007,RTL LINKS=24,floorplan,,,,,,1126617,60.9,core 10 um from the pads (1984.32 x 1980.72 um); ring over the outer rows; straps to the north and south pad rails added
+R008a,RTL LINKS=24,place,-1.181,-23.3,-0.654,4% of die; 11034 tracks over 115%,,1230829,63.6,speed goal; new core; gather region; setup repair taken back (func_a at slow corner)
+R008b,RTL LINKS=24,place,-0.023,-0.246,-0.663,9% of die; 33757 tracks over 115%,,1251941,64.1,read flops fixed at the macro pins; setup repair kept (func_a at slow corner)
+R009a,RTL LINKS=24,place,-0.742,-30.56,-0.706,8% of die; 26912 tracks over 115%,,1259094,64.3,column gap 100 um kept clear; west margin 60 um (flow mode)
+R009b,RTL LINKS=24,place,0.460,0,-0.668,8% of die; 25333 tracks over 115%,,1251203,64.1,gap 40 um kept clear; recorder channels 110 um; gather channel 200 um (flow mode)
+R009c,RTL LINKS=24,place,-1.046,-6.524,-0.660,7% of die; 16411 tracks over 115%,,1236777,63.7,passages beside the bank rows at most 50 % full; setup repair taken back (flow mode)
+R009d,RTL LINKS=24,place,0.215,0,-0.663,7% of die; 18269 tracks over 115%,,1254540,64.2,repair without downsizing; func_b +0.446 ns (func_a at slow corner)
