@@ -5,22 +5,33 @@ Design review
 The plan of Petrolina-VBI was reviewed against the requirements before design
 work started, by working concrete cases through it. The first table holds
 the eleven findings of that review and how each was closed. The second holds
-six further cases found in a second review of the corrected plan. The
-testbench runs are named as ``test=NAME``, and sign-off checks by their check
-name.
+six further cases found in a second review of the corrected plan.
+
+The last column names the test or run that covers each case and its present
+result. Testbench runs are named as ``test=NAME``, layout runs by their
+number, and sign-off checks by their check name. All ten testbench runs pass
+on the RTL, and the sign-off lock, design and bench checks pass (16 of 16).
+No testbench run has been made on a netlist yet. The project's netlist checks
+(scan shift through every chain, the four-state simulation and the rate
+switch) pass on a placed netlist. Timing, IR drop and crossings have not been
+checked on a routed layout, because the layout has not been routed.
+
+The bench does not yet reach its mutant bar. It catches 17 of 30 mutants
+(56.7 %, against 85 %), and the survivors need sharper bench checks. The
+control mutants pass (70 %, against 70 %).
 
 First review
 ============
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 9 30 23
+   :widths: 5 30 8 27 30
 
    * - Id
      - Failing case
      - Severity
      - Fix, or reason for none
-     - Covered by
+     - Covered by, and result
    * - R1
      - At 62 % utilization the core holds 1.03 mm2 of cells beside the
        macros. 32 links of about 340 scan flops need 0.69 mm2 of flops
@@ -29,8 +40,11 @@ First review
      - LINKS is set from the first synthesis count within 16 to 32, after
        the flop count and pad ring are reworked, and the limiting figure is
        recorded.
-     - size check, and ``make check-floorplan`` (placed utilization) in
-       CI. Neither has judged the full chip yet
+     - LINKS = 24 from the first whole-chip synthesis (61,908 cells). The
+       core was grown to the pads (R007) and placement starts at 60.9 %.
+       ``make check-floorplan`` passes on the placement of R008. The figure
+       that limits LINKS is the routing demand, 7 % of the die over
+       capacity (R009). The sign-off size check has not run
    * - R2
      - Upstream transmit hold fails at the fast corner. The pads' rise and
        fall differ by 0.5 ns into 10 pF, and data trails the forwarded edge
@@ -40,18 +54,22 @@ First review
        3.3 ns inside the 1.0 ns to 5.7 ns window. The up_clk tree stays
        under 0.8 ns at the fast corner.
      - slack check, output setup and hold of up_tx_d and up_tx_v in func_a
-       and func_b at slow and fast (not run yet)
+       and func_b at slow and fast. Not run yet, since it needs the routed
+       layout
    * - R3
      - The plan allowed 5 % static IR drop where 3 % per rail is required.
      - medium
      - The limit is 3 % and free pad sites become supply pads.
-     - ir check (not run yet). Run R002 gave 0.9 % on a trial netlist
+     - ir check, not run yet. The grid solver gave 8.1 mV (0.75 %) of VDD
+       drop at 163 mW on a placed trial (R003), not measured since the core
+       grew (R007)
    * - R4
      - Setup uncertainty was 0.25 ns on every clock, under 3 % of the up_clk
        and spi_clk periods, and hold uncertainty 0.10 ns instead of 50 ps.
      - medium
      - 3 % of each period (1.20 ns for every clock in shift) and 50 ps.
-     - sdc check (not run yet)
+     - sdc check. Passes in all three modes in the early sign-off run on a
+       placed layout before R008 (32 of 32). Not run on the final layout
    * - R5
      - A cell ceiling of 200,000 lets synthesis reach 300,000 cells before
        the size check fails.
@@ -59,7 +77,8 @@ First review
      - Not adopted. The 100,000 cells are an estimate, and the ceiling is
        twice that. Die area, 62 % utilization and macro area bound the real
        size.
-     - size check and goals
+     - size check and goals, not run yet. The netlist placed in R008 has
+       56,149 cells
    * - R6
      - A free-running timebase against the asynchronous upstream makes a
        block just after the strobe wait 49.9 us, and at 100 ppm the phase
@@ -68,7 +87,7 @@ First review
      - A cycle starts a fixed delay after the block's CRC-good. The length
        register drives only a flywheel for missing blocks.
      - ``test=block_errors``, with blocks at random phase, up_clk 100 ppm
-       off and blocks missing (passes on the RTL, not yet run on a netlist)
+       off and blocks missing. Passes on the RTL
    * - R7
      - SPI relied on spi_clk edges outside a frame, and read data was due one
        bit after the address while a status bank can be busy for 128 core
@@ -77,16 +96,17 @@ First review
      - SPI frame logic reset while spi_cs_n is high, requests cross as a
        toggle with address and data held, and the read frame has a 64-clock
        gap.
-     - ``test=spi`` and ``test=resets`` (pass on the RTL, not yet run on a
-       netlist)
+     - ``test=spi`` and ``test=resets``. Pass on the RTL
    * - R8
      - Turnarounds of 0.2 us and 1.0 us on equal fibers give round trips
        0.8 us apart, so compensation misplaces a launch by 0.4 us.
      - high
      - The submodule turnaround is fixed at 1.0 us within one chip, so the
        round trip gives the fiber delay.
-     - ``test=alignment``, and ``test=rate_switch`` for mode B (pass
-       on the RTL, not yet run on a netlist)
+     - ``test=alignment``, and ``test=rate_switch`` for mode B. Pass on the
+       RTL. The turnaround errors stay within a quarter chip, because with
+       half a chip and the one-cycle resolution of the round trip the worst
+       case reaches 7/6 chip, beyond the one-chip check
    * - R9
      - A reply just after the timeout and the retry's reply were both
        gathered, adding the module twice. A module without a good frame kept
@@ -96,7 +116,7 @@ First review
        echoed, other frames dropped and counted, each module summed once,
        and a no-reply word after the retry.
      - ``test=reply_errors`` and ``test=protocol`` with the protocol
-       model's counterexamples (pass on the RTL, not yet run on a netlist)
+       model's counterexamples. Pass on the RTL
    * - R10
      - A command block with a bad CRC-32 was in the queue before the check,
        so a corrupted command reached a submodule with a fresh CRC-16.
@@ -104,7 +124,7 @@ First review
      - The receive buffer is committed only at CRC-good and rewound
        otherwise. A cycle without a good block sends the last good commands
        flagged stale.
-     - ``test=block_errors`` (passes on the RTL, not yet run on a netlist)
+     - ``test=block_errors``. Passes on the RTL
    * - R11
      - In shift core_clk passed the glitch-free select, so a 1 shifted into
        the select stopped core_clk for two pulses, and sign-off saw a live
@@ -112,8 +132,9 @@ First review
      - high
      - A test mux at the core_clk root after the select, case analysis on
        the gate enable pins, and the select flops kept in the chains.
-     - scan shift simulation through every chain (not built yet), and the
-       crossings and slack checks in shift (not run yet)
+     - The scan shift check passes through both chains on a placed netlist.
+       The crossings check passed in all three modes in a trial on the
+       synthesized netlist. Slack in shift has not run on a routed layout
 
 
 Second review
@@ -121,30 +142,37 @@ Second review
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 36 14 26 20
+   :widths: 4 30 9 27 30
 
    * - No.
      - Case
      - Outcome
      - How
-     - Covered by
+     - Covered by, and result
    * - 1
      - The receive write pointer jumps a whole block when the CRC passes, so
        several bits of its Gray code change at once and the synchronized
        value can be one that was never written.
      - fixed
-     - A 3-bit Gray count of good blocks crosses instead, advancing by one per
-       block, and each block has a fixed 128-word slot.
-     - crossings check (not run yet), ``test=block_errors`` (passes on the
-       RTL)
+     - A 3-bit Gray count of good blocks crosses instead, advancing by one
+       per block, and each block has a fixed 128-word slot. Assertions in
+       the upstream unit hold the good-block, record and sent counts to one
+       Gray step per edge.
+     - The assertions fired in ``test=workload_a`` on a count published in
+       binary on purpose, and hold on the design in ``test=workload_a`` and
+       ``test=resets``. ``test=block_errors`` passes on the RTL. The
+       crossings check passed in a trial on the synthesized netlist and has
+       not run on the final layout
    * - 2
      - A flywheel start and a block-timed start can fall close together, and
        the chip may then keep starting on the flywheel and never realign.
      - fixed
-     - The flywheel fires at length plus margin. A block during a running
-       cycle is dropped, counted and restarts the flywheel count.
-     - ``test=block_errors``, ``test=protocol`` (pass on the RTL, not yet
-       run on a netlist)
+     - The flywheel fires at length plus margin, the margin exceeds the
+       drift of one period, and a block during a running cycle is dropped,
+       counted and restarts the flywheel count.
+     - ``test=block_errors`` passes on the RTL, and the protocol model holds
+       the rule and fails without the margin. The cases of 20 periods at
+       100 ppm and of a sweep of resume points are not run, for run time
    * - 3
      - Launch offsets align the submodules of one chip, not those of the 13
        chips of the arm.
@@ -152,7 +180,7 @@ Second review
      - A common arrival delay (TIMING1.arrive). Each link launches at that
        delay minus its one-way delay.
      - ``test=alignment``, which checks that the arrival stays fixed after
-       the block (passes on the RTL, not yet run on a netlist)
+       the block. Passes on the RTL
    * - 4
      - The fault recorder shows 32-cycle-old frames as current for modules
        that did not reply.
@@ -160,19 +188,21 @@ Second review
      - The no-reply pattern is written for every module below LINKS that has
        no frame, disabled ones included, and the freeze follows the trip
        cycle's last write.
-     - ``test=trip`` (passes on the RTL, not yet run on a netlist)
+     - ``test=trip`` passes on the RTL. The pipeline model holds the freeze
+       rule and the messages model the no-reply rule, and each fails
+       without its rule
    * - 5
      - Scan capture between the former clock domains, all on spi_clk in
        test, is never timed.
-     - fixed
+     - fixed in the constraints
      - The shift mode sets only test_mode. scan_en is left free, so the
        capture paths between the former domains are timed at 25 MHz with the
        shift paths, and no crossing exception applies in that mode.
-     - slack check in shift (not run yet)
+     - slack check in shift. Not yet timed on a routed layout
    * - 6
      - The SPI reset synchronizer consumes the first clock edges of the
        first frame after reset.
      - fixed
      - The SPI flops reset straight from rst_n. spi_cs_n stays high and
        spi_clk stopped from 40 ns before to 40 ns after the release.
-     - ``test=resets`` (passes on the RTL, not yet run on a netlist)
+     - ``test=resets`` and ``test=spi``. Pass on the RTL

@@ -17,8 +17,9 @@ Pad ring and pin order
 Each side has 25 pad sites of 80 um between corner cells of 180 um, 100 sites
 in all. The 26 pads that are not links and the 2 x LINKS link pads are
 placed in the order below, and every site left over carries a supply pad.
-The supply pads are spread evenly between the signal pads of each side, and
-two supply pads never abut without an I/O filler between them.
+The links use the east, south and west sides only. The supply pads are
+spread evenly between the signal pads of each side, and two supply pads
+never abut without an I/O filler between them.
 
 .. list-table::
    :header-rows: 1
@@ -29,22 +30,26 @@ two supply pads never abut without an I/O filler between them.
      - Signal pads in order
    * - north
      - west to east
-     - clk_a, clk_b, up_clk, up_rx_v, up_rx_d[3:0], fault_n, up_tx_clk,
-       up_tx_v, up_tx_d[3:0], then the first links
+     - clk_a, clk_b, up_clk, up_rx_v, up_rx_d[3], up_rx_d[2], up_rx_d[1],
+       up_rx_d[0], fault_n, up_tx_clk, up_tx_v, up_tx_d[3], up_tx_d[2],
+       up_tx_d[1], up_tx_d[0]
    * - east
      - north to south
-     - links
+     - the first links (0 to 9 at LINKS = 24)
    * - south
      - east to west
-     - links
+     - the next links (10 to 19)
    * - west
      - south to north
-     - the last links, then rst_n, scan_out[1], scan_in[1], scan_out[0],
-       scan_in[0], scan_en, test_mode, spi_miso, spi_mosi, spi_cs_n,
-       spi_clk
+     - the last links (20 to 23), then rst_n, scan_out[1], scan_in[1],
+       scan_out[0], scan_in[0], scan_en, test_mode, spi_miso, spi_mosi,
+       spi_cs_n, spi_clk
 
-The links run clockwise from the east end of the north side, link 0 first,
-with the receive pad of a link followed by its transmit pad. The clock pads
+The links run clockwise from the north end of the east side, link 0 first,
+with the receive pad of a link followed by its transmit pad. The layout
+shares them between the three sides so that each keeps about the same number
+of free sites. At LINKS = 24 the north side carries 10 supply pads, east and
+south 5 each and west 6. The clock pads
 sit at the north-west corner, as on the previous card. Route each fiber
 transceiver to its own pair of pads. Link m of the die is module m of the
 command block and of the status record.
@@ -75,9 +80,12 @@ command block and of the status record.
      - 4
 
 IOVDD and IOVSS take a fifth of the free sites each (at least 2), and VDD and
-VSS share the rest. One VDD and one VSS on every side and two of each pad
-supply take 12 sites, so the ring holds at most 31 links under this rule.
-The site of every pad is listed in the floorplan report of the layout run.
+VSS share the rest. Every side must carry at least one VDD and one VSS pad.
+East, south and west have 75 sites, of which the west side's fixed pads take
+11 and one VDD and one VSS pad on each of the three sides take 6, which leaves
+58 sites, so the ring holds at most 29 links. The layout scripts check only
+that 8 sites are free in all, so they do not enforce this limit. The site of every pad is listed in the floorplan report of the layout
+run.
 
 
 Supplies
@@ -223,4 +231,6 @@ Hand-off views
 
 The Makefile of the repository builds every view from a clean checkout. The
 layout has not yet been routed, so none of these views exists yet, and the
-die is not signed off.
+die is not signed off. The global route of the present placement still finds
+7 % of the die over routing capacity (R009), so the floorplan may change
+before the views are made.

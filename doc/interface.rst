@@ -156,11 +156,17 @@ Reset timing
        after rst_n rises
    * - CTRL.link_reset and CTRL.up_reset
      - set for at least 1 us
+   * - link front ends after CTRL.link_reset clears
+     - out of reset 2 core cycles after the bit clears
+   * - TIMING0.turnaround, TIMING1.arrive and CTRL.rtt_clear
+     - written at least 3 core cycles before a launch strobe
 
-The specification derives these figures under Resets. While rst_n is low
-core_clk is stopped. The core takes its first request 40 ns after rst_n
-rises. A command block already running on up_rx_v when the upstream
-receiver leaves reset is ignored, because its start was not seen.
+The specification derives these figures under Resets and Launch alignment.
+While rst_n is low core_clk is stopped. The core takes its first request
+within 54 ns after rst_n rises. A frame that starts 40 ns after the rise
+issues its first request on edge 24, long after that. A command block already
+running on up_rx_v when the upstream receiver leaves reset is ignored,
+because its start was not seen.
 
 
 SPI
@@ -696,8 +702,15 @@ Requests that meet
      - The memory window is not reset by link_reset, and the access is
        served.
    * - rtt_clear during a cycle
-     - rtt_valid clears at once. A link launched after the clear uses
-       offset 0, and its next good attempt 0 measures the round trip again.
+     - rtt_valid clears two core cycles after the write lands. A link
+       launched 3 or more core cycles after the clear uses offset 0, and its
+       next good attempt 0 measures the round trip again.
+   * - TIMING0.turnaround, TIMING1.arrive or CTRL.rtt_clear less than 3
+       core cycles before a launch strobe
+     - The offset of that launch may be formed from old and new values
+       together, so that link's command can arrive off the common instant
+       in that attempt. Every later launch uses the new values. Make these
+       writes with traffic halted.
    * - lat_clear in the cycle that LAT_MAX would rise
      - The clear wins.
    * - SPI write to the command queue while the scheduler fetches

@@ -117,8 +117,8 @@ may carry a fault that trips the chip.
 The pipe follows the plan's stages: the grant in cycle G, the 8:1 register in
 G+1, the 4:1 register and the calibration word in G+2, then the two
 multiplier stages, the offset and the limits. The table gives the status-bank
-write slots that the model uses and that the gather implements. The macro
-takes each write at the end of the cycle given.
+write slots that the model uses. The macro takes each write at the end of the
+cycle given.
 
 .. list-table:: Status-bank write slots
    :header-rows: 1
@@ -145,6 +145,13 @@ CRC-good, against the limit of 12 in the requirements, Targets. A frame that
 only waits for the grant gap of the frame before it lands by the 11th edge.
 The model checks the limit of 12 for every frame that waited less than one
 grant gap, and the variant ``latency_limit_ten`` shows that 11 is reached.
+
+The gather has since moved every stage one cycle later, because each link
+group now registers the select beside its 8:1 mux. Its bank writes fall in
+G+4 to G+7 in the terms above, still distinct modulo 4, and its latency is 9
+cycles for an isolated frame and 12 for one that waits for the grant gap,
+which the specification gives under Status gather. The model keeps the
+earlier slots and has not been run with the shifted ones.
 
 The model checks these properties:
 
@@ -266,8 +273,10 @@ is the smallest rule that passes the models.
   therefore uses up the retry, and the module ends the cycle with a no-reply
   word. The models show that this is safe.
 * gathered is set at the grant, and frame_take_p is high in the grant cycle.
-  The link clears frame_ready on the next edge, the edge at which the 8:1
-  stage captures the frame.
+  The link clears frame_ready on the next edge. In the model that is the
+  edge at which the 8:1 stage captures the frame. In the gather the capture
+  comes one edge later, which is safe because the frame register can only be
+  written again after a new launch and window.
 
 Timing condition for realignment
 --------------------------------

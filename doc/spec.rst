@@ -56,7 +56,9 @@ Units
    * - Clock and reset
      - ``vbi_clkrst``
      - Glitch-free select of clk_a and clk_b, test muxes on the roots,
-       reset synchronizers for each domain, reset bypass in test_mode
+       reset synchronizers for each domain, reset bypass in test_mode.
+       A two-flop release pipeline (``vbi_rst_pipe``) in the core for each
+       unit and each link group
    * - Link front end
      - ``lnk_fe``
      - Manchester receiver at 3 samples per chip, frame sync, CRC-16,
@@ -64,8 +66,9 @@ Units
        round-trip counter, launch-offset counter, link health
    * - Link group
      - ``lnk_grp``
-     - Up to 8 link front ends behind one clock gate, the registered 8:1
-       gather stage, the registered command and launch broadcast
+     - Up to 8 link front ends behind one clock gate, the select register
+       and the registered 8:1 gather stage, the registered command and
+       launch broadcast, and the turnaround terms of the launch offset
    * - Command scheduler
      - ``sched``
      - Cycle start from a command block or the flywheel, command copy and
@@ -128,9 +131,9 @@ From then on every control cycle runs without software.
    attempt 1 for every enabled link without a good reply. The retry is
    skipped if there is none.
 #. When attempt 1 is done the gather writes a no-reply word for every
-   module still without a good frame, then the link records and the cycle
-   summary. The upstream link copies the status record from the
-   finished bank into the transmit buffer and sends it.
+   module below LINKS still without a good frame, enabled or not, then the
+   link records and the cycle summary. The upstream link copies the status
+   record from the finished bank into the transmit buffer and sends it.
 
 The active status bank is ``cycle[0]``, so the bank of the previous cycle
 stays readable over SPI while the next one fills. Clearing CTRL.run lets the
@@ -148,7 +151,7 @@ offset from it:
 
 .. code-block:: text
 
-   oneway = (rtt - turnaround - 96 - RX_FIXED) / 2
+   oneway = max(0, rtt - turnaround - 96 - RX_FIXED) / 2
    offset = max(0, arrive - oneway)          while rtt is valid
    offset = 0                                while rtt is not valid
 
@@ -163,6 +166,17 @@ arm are aligned, not only those of one chip. You must set ``arrive`` to at
 least the longest one-way delay of the arm in core cycles (150 in mode A and
 120 in mode B for the 1.0 us that the design assumes). A link whose one-way
 delay exceeds ``arrive`` launches at offset 0 and arrives late.
+
+The division rounds down. The link group precomputes the two terms that its
+links share, ``span_base = turnaround + 96 + RX_FIXED`` and ``offset_limit =
+2 x arrive + span_base + 1``, and each link registers its offset as
+``arrive`` below ``span_base`` and as ``max(0, offset_limit - rtt) / 2``
+from there on, which is the formula above for every turnaround. The offset
+follows a new round trip one edge later and a write of TIMING0.turnaround or
+TIMING1.arrive three edges later. Such writes and CTRL.rtt_clear must
+therefore land at least 3 core cycles before a launch strobe. They are made
+with traffic halted, as under Rate change, which keeps them far from any
+launch.
 
 
 Frame formats
@@ -580,10 +594,12 @@ Status gather
 
 The arbiter grants one ready link every four core cycles at most, in
 round-robin order, and grants an uncontended frame at the edge after its
-``frame_ready`` rises. The frame passes the registered 8:1 stage of its link
+``frame_ready`` rises. The select goes to every group as one shared bus, and
+each group registers it beside its own 8:1 mux, so that the wire from the
+gather to a far group and the mux fall in different cycles. The frame then passes the registered 8:1 stage of its link
 group and the registered 4:1 stage of the gather. The two calibration words
-of the module are read from the grant on, in parallel with the two mux
-stages.
+of the module are read in the two cycles after the grant, in parallel with
+the mux stages.
 
 .. code-block:: text
 
@@ -607,40 +623,47 @@ link and dropped.
    * - 0
      - ``frame_ready`` rises in the link
    * - 1
-     - grant registered, calibration address 2m
+     - grant registered, ``frame_take_p`` and the select to the groups
    * - 2
-     - 8:1 stage in the group, calibration address 2m + 1
+     - select registered in the group, calibration address 2m
    * - 3
-     - 4:1 stage, calibration word 2m captured at the macro pins
+     - 8:1 stage in the group, calibration address 2m + 1
    * - 4
-     - multiplier stage 1, word 2m + 1 captured
+     - 4:1 stage, calibration word 2m captured at the macro pins
    * - 5
-     - multiplier stage 2, temperature compare, raw word 2m written
+     - multiplier stage 1, word 2m + 1 captured
    * - 6
-     - offset and saturation, raw word 2m + 1 written
+     - multiplier stage 2, temperature compare, raw word 2m written
    * - 7
-     - limits, fault, arm sum and trip, processed word 1 written
+     - offset and saturation, raw word 2m + 1 written
    * - 8
+     - limits, fault, arm sum and trip, processed word 1 written
+   * - 9
      - processed word 0 written
 
-The status latency is 8 cycles for an isolated frame and up to 11 when the
+The status latency is 9 cycles for an isolated frame and up to 12 when the
 frame has to wait out the four-cycle spacing of the previous grant, against
-the limit of 12. The LAT_MAX register holds the largest figure over frames
-that were the only request from their rise to their grant, and the testbench
-prints it as ``FIGURE status_latency_cycles``. The grant path from
-``frame_ready`` through the round robin is the tightest path of trial
-synthesis. If the layout misses it, the grant is taken from a registered
-``frame_ready``, which adds one cycle (9 and 12).
+the limit of 12, so no cycle is left in hand. The four bank writes of a frame
+fall in cycles that differ modulo 4, so frames granted four cycles apart never
+meet at the bank port. The LAT_MAX register holds the largest figure over
+frames that were the only request from their rise to their grant, and the
+testbench prints it as ``FIGURE status_latency_cycles``. Run
+``test=workload_a`` gives 9. The grant is formed from ``frame_ready``
+directly. A registered ``frame_ready`` would add a cycle and break the limit,
+so the grant path must close as it is.
 
 At the end of the cycle the gather waits until no frame is ready and the
 pipeline is empty, then runs the no-reply pass over modules 0 to LINKS - 1 in
-5 cycles each, and writes the two summary words.
+5 cycles each, and writes the two summary words. Every module without a
+gathered frame, enabled or not, gets zero in its raw words and processed
+word 1, the no-reply word, the recorder's no-reply pattern and its
+noreply_mask bit.
 
 Trip
 ----
 
 The chip trips when a gathered module has a fault, its TRIP_MASK bit is set
-and CTRL.trip_en is set. STATUS.tripped is set at edge 7 of that frame, and
+and CTRL.trip_en is set. STATUS.tripped is set at edge 8 of that frame, and
 ``fault_n`` goes low. The fault recorder freezes after the last write of the
 trip cycle, which is the last no-reply pattern of the pass, and STATUS holds
 the trip cycle's number. The control cycles go on running, because the arm
@@ -817,7 +840,8 @@ pins, because a constant on CTRL.clk_sel does not pass the synchronizers in
 timing. After reset the select chooses clk_a.
 
 The core_clk tree is one tree for both modes, with at most 3.5 ns of
-insertion delay from the clk_a or clk_b pad and 0.6 ns of skew. The up_clk
+insertion delay from the clk_a or clk_b pad and 0.6 ns of skew. The first
+trial tree missed both (see Results so far). The up_clk
 tree has at most 0.5 ns of skew and is kept short because upstream receive
 hold is the tight side.
 
@@ -838,8 +862,10 @@ Crossings
    * - rst_n
      - asynchronous, each domain
      - asynchronous assertion, release through a two-flop reset synchronizer
-       (clk_a side, clk_b side, core_clk, up_clk). SPI flops reset straight
-       from rst_n
+       (clk_a side, clk_b side, core_clk, up_clk). In core_clk the release
+       then passes a two-flop pipeline for each unit and link group. SPI
+       flops reset straight from rst_n. In test_mode a kit mux at the end of
+       each synchronizer and pipeline hands the pin to scan
    * - CTRL.clk_sel
      - core_clk, clk_a and clk_b sides
      - the select's own two-flop synchronizers with the feedback of the
@@ -960,7 +986,8 @@ behind it is in reset.
      - What it leaves
    * - rst_n
      - every flop of every domain, through the reset synchronizers of clk_a
-       side, clk_b side, core_clk and up_clk, and directly in the SPI slave.
+       side, clk_b side, core_clk and up_clk and the release pipelines of
+       the core, and directly in the SPI slave.
        The select returns to clk_a, all registers take their reset values,
        the recorder unfreezes and the trip clears
      - memory contents
@@ -997,10 +1024,13 @@ rst_n
    net has a transition of up to 2.5 ns at the slow corner. The minimum of
    20 ns leaves more than twice that. After rst_n rises, the clk_a side of the
    select leaves reset on the second clk_a edge and opens its gate on the
-   third, so core_clk starts on the fourth clk_a edge. The core leaves reset
-   on the second core_clk edge and takes its first request from the sixth
-   clk_a edge, within 40 ns of the rise. The up_clk domain leaves reset on the
-   second up_clk edge.
+   third, so core_clk starts on the fourth clk_a edge. The core_clk
+   synchronizer releases on the second core_clk edge, and each unit's and
+   link group's two-flop release pipeline two edges later, so the units
+   leave reset after the fourth core_clk edge. The release thus crosses the
+   die in several cycles rather than in one. The core takes its first
+   request from the eighth clk_a edge, within 54 ns of the rise. The up_clk
+   domain leaves reset on the second up_clk edge.
 
 SPI release
    The SPI flops are reset straight from rst_n, with no release synchronizer,
@@ -1023,10 +1053,14 @@ CTRL.up_reset
 
 CTRL.link_reset
    The bit resets the link groups asynchronously at once, and the scheduler
-   and the gather clear their state at the next core_clk edge. Its release
-   is a core_clk flop output, so it is timed like any other path. The logic
-   therefore needs 1 core cycle. Software holds the bit for at least 1 us,
-   which the SPI frames ensure as for up_reset.
+   and the gather clear their state at the next core_clk edge. The link
+   groups leave reset two core_clk edges after the bit clears, through
+   their release pipelines, while the scheduler and the gather see the
+   level at once. That is safe, because no fetch or launch comes within 60
+   cycles of a release. The release is a core_clk flop output, so it is
+   timed like any other path. The logic therefore needs 1 core cycle.
+   Software holds the bit for at least 1 us, which the SPI frames ensure as
+   for up_reset.
 
 spi_cs_n
    spi_cs_n resets the frame logic asynchronously, so any high time resets
@@ -1089,8 +1123,12 @@ the new source, because the new side needs two synchronizer edges to see the
 old gate closed, one edge to set its gate flop and one for its first pulse.
 The testbench run ``test=rate_switch`` halts traffic, switches A to B and
 back, resumes traffic, and checks the shortest pulse and that no frame is lost
-or corrupted. Run on the routed netlist, it is the rate-switch result of the
-hand-off. It has not yet run on a netlist.
+or corrupted. It passes on the RTL. The project's own rate-switch check runs
+the same sequence on a netlist with zero delays. On a placed netlist before
+R008 it switched A, B and A over 6 cycles with 288 frames, none lost, and the
+shortest core_clk phase was 3.333 ns, half a clk_a period. It has not run on
+the present placement or on a routed netlist, and only the routed netlist
+gives the rate-switch result of the hand-off.
 
 
 Error cases
@@ -1124,9 +1162,10 @@ CRC or code error
    reply, so the link is retried.
 
 Both attempts failing
-   The gather writes the no-reply word (valid clear) to the status bank and
-   the no-reply pattern to the recorder, sets the module's noreply_mask
-   bit, and leaves it out of the arm sum and count.
+   The gather writes zero to the raw words and to processed word 1, the
+   no-reply word (valid clear) to processed word 0 and the no-reply pattern
+   to the recorder, sets the module's noreply_mask bit, and leaves it out of
+   the arm sum and count. A disabled module is treated the same way.
 
 Upstream transmitter stalled
    When both slots of the transmit buffer still wait to be sent, as when
@@ -1194,20 +1233,66 @@ The die is 2645 um square (6.996 mm2, inside the 7 mm2 limit). From the die
 edge inwards, the seal ring takes 70 um, the bond pads 70 um and the pad cells
 180 um, so the pad cells end 320 um from the edge. Each pad row spans
 2645 - 2 x 320 = 2005 um between the corner cells, which holds 25 sites of
-80 um (2000 um) with 5 um to spare. The core starts 40 um inside the pad
-cells, at 360 um, and is 1924.8 um wide (4010 sites of 0.48 um) and
-1924.02 um high (509 rows of 3.78 um), 3.703 mm2. The 40 um between pad
-cells and core hold the core ring (4 um offset, two 10 um rings with 5 um
-between them, 29 um in all) and 11 um of clearance.
+80 um (2000 um) with 5 um to spare.
 
-North holds clk_a and clk_b at its west end, then the 12 upstream pads and
-fault_n, then links. East and south hold links. West holds the last links,
-then rst_n, the test pads and the SPI pads, with spi_clk next to the
-north-west corner. The links run clockwise from the east end of the north
-side, each receive pad beside its transmit pad. The 26 other signal pads and
-2 x LINKS link pads leave ``100 - 26 - 2 x LINKS`` sites for supply pads
-(26 at LINKS = 24). The exact order and the supply counts are given in the
-integration notes under Pad ring and pin order.
+The core reaches to 10 um from the pad cells. Its lower corner is rounded up
+to the site grid (0.48 um) and the row grid (3.78 um) and its size down, so it
+starts at (330.24, 332.64) um and is 1984.32 um wide (4134 sites) and
+1980.72 um high (524 rows), 3.930 mm2, with 10.2 um to 12.6 um left to the
+pads. The pads' core-side signal pins (``p2c`` and ``c2p``) are Metal2 and
+Metal3 stubs on their inner edge, which the router reaches across that margin
+and over the outer rows. The core ring lies over the outer rows, because
+TopMetal1 and TopMetal2 carry no signals. Run R007 made this change from a
+core held 40 um inside the pads (1924.80 x 1920.24 um, 3.696 mm2), and it
+lowered the start utilization from 64.6 % to 60.9 %.
+
+Pad ring
+--------
+
+The links use the east, south and west sides only. Run R003 moved them off
+the north side, because link group 0, split between the east end of the north
+side and the east side, made the worst routing spot of the die. North holds
+clk_a and clk_b at its west end, then the 12 upstream pads and fault_n, and
+supply pads. The links run clockwise from the north end of the east side, each
+receive pad beside its transmit pad. West holds the last links, then rst_n,
+the test pads and the SPI pads, with spi_clk next to the north-west corner.
+
+The 26 other signal pads and the 2 x LINKS link pads leave
+``100 - 26 - 2 x LINKS`` sites for supply pads, 26 at LINKS = 24: 8 VDD,
+8 VSS, 5 IOVDD and 5 IOVSS. The pad script shares the links between the three
+sides so that each keeps about the same number of free sites, and deals the
+supply pads so that every side gets a VDD and a VSS pad before any side gets a
+second one.
+
+.. list-table:: Pad ring at LINKS = 24 (floorplan of R007)
+   :header-rows: 1
+   :widths: 14 50 18 18
+
+   * - Side
+     - Signal pads
+     - Links
+     - Supply pads
+   * - north
+     - clk_a, clk_b, up_clk, up_rx_v, up_rx_d[3:0], fault_n, up_tx_clk,
+       up_tx_v, up_tx_d[3:0]
+     - none
+     - 10
+   * - east
+     - links only
+     - 0 to 9
+     - 5
+   * - south
+     - links only
+     - 10 to 19
+     - 5
+   * - west
+     - links, rst_n, scan_out[1], scan_in[1], scan_out[0], scan_in[0],
+       scan_en, test_mode, spi_miso, spi_mosi, spi_cs_n, spi_clk
+     - 20 to 23
+     - 6
+
+The exact order is given in the integration notes under Pad ring and pin
+order.
 
 Macros
 ------
@@ -1215,11 +1300,12 @@ Macros
 The 14 macros stand in two columns and seven rows. Their pins lie along one
 long edge on Metal2, and each row is turned (R0 or MX) so that its pins face
 the channel that it shares with the next row, while the backs of two rows
-abut across a 10 um gap that is closed to cells. The columns start 120 um
-from the west core edge and are 784.48 um wide with a 40 um gap between them,
-which carries the north-south wiring over the macro area, so the east strip
-is 195.8 um wide. The figures below are the floorplan script's, in um above
-the south core edge.
+abut across a 10 um gap that is closed to cells. The west column starts
+95.04 um from the west core edge, and both columns are 784.48 um wide with a
+40 um gap between them, so the east strip is 280.16 um wide. The gap is a
+placement blockage over the height of the macro rows and carries wires only.
+The figures below are those of the placement of R009, in um above the south
+core edge.
 
 .. list-table::
    :header-rows: 1
@@ -1233,93 +1319,120 @@ the south core edge.
    * - south strip
      -
      - 0
-     - 540.5
-     - gather, scheduler, recorder control, 4:1 stage, south links
+     - 540.54
+     - south link groups and shared logic
    * - status banks 0 and 1
      - MX
      - 540.54
      - 659.32
-     - north, 150 um channel
+     - north, 200 um channel that holds the gather
    * - command queue, calibration
      - R0
-     - 812.70
-     - 931.48
+     - 861.84
+     - 980.62
      - south, the same channel
    * - recorder 0 and 1
      - MX
-     - 945.00
-     - 1063.78
-     - north, 80 um channel
+     - 994.14
+     - 1112.92
+     - north, 110 um channel
    * - recorder 2 and 3
      - R0
-     - 1145.34
-     - 1264.12
+     - 1224.72
+     - 1343.50
      - south
    * - recorder 4 and 5
      - MX
-     - 1277.64
-     - 1396.42
-     - north, 80 um channel
+     - 1357.02
+     - 1475.80
+     - north, 110 um channel
    * - recorder 6 and 7
      - R0
-     - 1477.98
-     - 1596.76
+     - 1587.60
+     - 1706.38
      - south
    * - receive and transmit buffers
      - MX
-     - 1610.28
-     - 1747.25
+     - 1719.90
+     - 1856.87
      - north, to the upstream logic
    * - north strip
      -
-     - 1747.25
-     - 1924.02
-     - upstream logic, clock select, north links
+     - 1856.87
+     - 1980.72
+     - upstream logic and clock select
 
-The status banks, queue and calibration sit nearest the gather in the south
-strip, and the two-port buffers face the upstream pads. The 150 um channel
-holds the capture flops of the banks, queue and calibration, which must sit
-at their pins, and the 80 um channels hold the recorder's port logic. Every
-macro has a 10 um halo. Link groups are
-held near their own pads by placement regions at least 180 um deep.
+The calibration macro is 64.36 um high, and the receive buffer (702.83 um
+wide) sits against the column gap. The status banks, queue and calibration
+face each other across the channel that holds the gather, which a placement
+region keeps there (R008). The 352 flops that a macro output drives alone
+(banks, calibration, queue and both upstream buffers) are fixed at their pins
+on the first rows outside the halo before global placement, because the read
+path has about 0.6 ns to spare. The 110 um channels hold the recorder's port
+logic. Every macro has a 10 um halo. Link groups are held near their own pads
+by placement regions at least 180 um deep. The passages west and east of the
+bank and calibration rows hold cells at no more than 50 % density, because
+the buses of the south and east groups climb through them to the gather
+(R009).
 
 .. code-block:: text
 
-    +----------------------------------------------------------+
-    | clkrst  uplink, under the upstream pads       N links    |  1747 to 1924
-    |  W   +-----------------------+------------------------+ E |
-    | links|  rx buffer            |  tx buffer             | l |  1610
-    |  SPI |  recorder 6           |  recorder 7            | i |
-    | regs |  recorder 4           |  recorder 5            | n |
-    | test |  recorder 2           |  recorder 3            | k |
-    |      |  recorder 0           |  recorder 1            | s |
-    |      |  command queue        |  calibration           |   |
-    |      |  status bank 0        |  status bank 1         |   |  540
-    |      +-----------------------+------------------------+   |
-    |  gather, scheduler, recorder control, 4:1, S links       |  0 to 540
-    +----------------------------------------------------------+
-      0     120                 905  945                  1729 1925
+    +-------------------------------------------------------------+
+    | N pads: clocks, upstream, fault_n   uplink, clock select    |  1857 to 1981
+    |     +-----------------------+-----------------------+       |
+    | W   |  rx buffer            |  tx buffer            | E     |  1720
+    |links|  recorder 6           |  recorder 7           | links |
+    | SPI |  recorder 4           |  recorder 5           | 0 to 9|
+    | regs|  recorder 2           |  recorder 3           |       |
+    | test|  recorder 0           |  recorder 1           |       |
+    |     |  command queue        |  calibration          |       |
+    |     |  channel: gather      |  channel: gather      |       |
+    |     |  status bank 0        |  status bank 1        |       |  541
+    |     +-----------------------+-----------------------+       |
+    | S links 10 to 19                                            |  0 to 541
+    +-------------------------------------------------------------+
+    0    95                      880  920                  1704  1984
+
+Routing demand
+--------------
+
+The global route at the end of placement still finds 7 % of the die over what
+detailed routing can fill (18,269 tracks over 115 %, worst spot 224 %, R009).
+The demand lies in the three ways past the bank row: the west passage, the
+column gap and the east end beside link group 0. A floorplan in which the
+south groups' buses need not cross the bank row to reach the gather has not
+been tried, and detailed routing has not been run. This floorplan is
+therefore not final.
 
 Power grid
 ----------
 
-Signals route on Metal2 to Metal5, and clocks on Metal3 to Metal5. The core
-ring is on TopMetal1 and TopMetal2, 10 um wide with 5 um spacing, and is tied
-to the pad ring. The core mesh has 10 um lines on TopMetal1 and TopMetal2 at
-a pitch of 75.6 um (20 rows), VDD and VSS half a pitch apart, so lines of the
-mesh are 27.8 um apart and those of the ring 5 um, as the kit's rule TM2.bR
-asks for lines over 5 um wide. Metal1 follows the rows. Over the macros,
-Metal5 straps of 3 um at a 20 um pitch cross the macros' Metal4 supply pins
-and connect up to TopMetal1.
+Signals route on Metal1 to Metal5, and clocks on Metal3 to Metal5. The core
+ring is on TopMetal1 and TopMetal2, 10 um lines 5 um apart, 12 um from the
+pads and so over the outer rows. The layout tool ties the ring to the pads'
+supply rails on the east and west sides. The grid script adds a TopMetal2
+strap from the VDD ring line and a TopMetal1 strap from the VSS ring line at
+every signal pad of the north and south sides, which gives 15, 24, 20 and 23
+VDD straps and 15, 24, 20 and 24 VSS straps on the north, east, south and
+west sides (R007). These straps have not been through the kit's DRC.
 
-The static IR drop allowed is 3 % per rail. Run R002 solved the grid on the
-placed trial netlist of R001 at 128 mW and found the worst VDD drop 17.1 mV
-(1.6 % of 1.08 V) at a 151.2 um pitch and 9.5 mV (0.9 %) at 75.6 um, which
-is why the pitch is 75.6 um. The drop is set by the via stacks from Metal1 up
-and the rail length between them, not by the mesh lines, and the supply pad
-count follows the free sites, not the drop. VSS, the chip's own workload
-power and the routed layout are not yet judged, and the sign-off ir check on
-the routed layout gives the figure.
+The core mesh has 4 um lines on TopMetal1 and 10 um lines on TopMetal2, each
+net every 50.4 um, with VDD and VSS half a pitch apart. The mesh starts 5 um
+inside the ring, so that every TopMetal2 line wider than 5 um keeps 5 um to
+its neighbours, as the kit's rule TM2.bR asks. TopMetal1 lines stay narrow
+because the via stacks under them close the Metal2 and Metal4 tracks across
+their width (R003). Metal1 follows the rows. Over the macros, Metal5 straps of
+3 um at a 20 um pitch cross the macros' Metal4 supply pins and connect up to
+TopMetal1.
+
+The static IR drop allowed is 3 % per rail (32.4 mV at 1.08 V). Run R002
+showed that the drop is set by the via stacks from Metal1 up and the rail
+length between them, not by the mesh lines (17.1 mV at a 151.2 um pitch and
+9.5 mV at 75.6 um, 128 mW), so the supply pad count follows the free sites,
+not the drop. With the present mesh the grid solver gave 8.1 mV of VDD drop
+at the 99.9th percentile and 5.8 mV at the median, at 163 mW (R003). The drop
+has not been measured since the core grew (R007), VSS has not been judged,
+and the sign-off ir check on the routed layout has not been run.
 
 The chip is one level. The die is pad-limited at its area target, and a
 hardened partition would need its own ring and channels.
@@ -1328,7 +1441,7 @@ hardened partition would need its own ring and channels.
 Area budget
 ===========
 
-At 62 % starting utilization the 3.703 mm2 core holds 2.296 mm2 of cells and
+At 62 % starting utilization the 3.930 mm2 core holds 2.437 mm2 of cells and
 macros. The macros take 1.268 mm2:
 
 .. list-table::
@@ -1356,60 +1469,122 @@ macros. The macros take 1.268 mm2:
      -
      - 1,268,004
 
-That leaves 1.028 mm2 for standard cells after scan insertion. A flop is
-49.0 um2 and its scan version 63.5 um2. One link front end has about 280
-flops, so LINKS is what sets the utilization. LINKS is chosen from the first
-synthesis's count within 16 to 32, as near the requirements' estimate of
-100,000 cells as 62 % allows, and the figure that limits it is recorded here.
+That leaves 1.169 mm2 for standard cells after scan insertion. A flop is
+49.0 um2 and its scan version 63.5 um2. The table gives the first synthesis
+of the whole chip at LINKS = 24 (the first RTL of every unit, slow corner,
+before scan) and the synthesis whose netlist R008 and R009 place. Logic area
+leaves out pads and macros.
 
-The table below takes the per-unit counts of the first synthesis of the
-whole chip, with the run that made them. It stays open until that run is
-recorded.
-
-.. list-table:: First synthesis, cells and area by unit (not yet run)
-   :header-rows: 1
-   :widths: 30 20 20 30
+.. list-table:: Cells, flops and logic area by unit at LINKS = 24
+   :header-rows: 2
+   :widths: 22 13 13 13 13 13 13
 
    * - Unit
+     - First synthesis
+     -
+     -
+     - Synthesis of R008
+     -
+     -
+   * -
      - Cells
+     - Flops
      - Area (um2)
-     - Run
-   * - lnk_fe (each)
-     - open
-     - open
-     - open
-   * - lnk_grp (8:1 stage, each)
-     - open
-     - open
-     - open
-   * - sched
-     - open
-     - open
-     - open
-   * - gather
-     - open
-     - open
-     - open
-   * - frec
-     - open
-     - open
-     - open
-   * - uplink
-     - open
-     - open
-     - open
-   * - spi_regs
-     - open
-     - open
-     - open
+     - Cells
+     - Flops
+     - Area (um2)
+   * - chip top, outside the core
+     - 141
+     - 0
+     - 1,450
+     - 139
+     - 0
+     - 1,452
+   * - core top and release pipelines
+     -
+     -
+     -
+     - 24
+     - 16
+     - 928
    * - vbi_clkrst
-     - open
-     - open
-     - open
-   * - total, with LINKS and the limiting figure
-     - open
-     - open
-     - open
+     - 43
+     - 20
+     - 1,290
+     - 39
+     - 20
+     - 1,268
+   * - lnk_grp (3 groups, without their links)
+     - 10,201
+     - 825
+     - 120,132
+     - 4,746
+     - 942
+     - 84,412
+   * - lnk_fe (24 links)
+     - 35,814
+     - 6,552
+     - 584,481
+     - 35,656
+     - 6,984
+     - 596,565
+   * - frec
+     - 1,821
+     - 693
+     - 44,168
+     - 1,303
+     - 181
+     - 19,281
+   * - gather
+     - 7,040
+     - 1,358
+     - 117,297
+     - 7,385
+     - 1,423
+     - 123,242
+   * - sched
+     - 1,613
+     - 468
+     - 33,370
+     - 1,654
+     - 468
+     - 33,834
+   * - uplink
+     - 3,073
+     - 816
+     - 60,327
+     - 3,038
+     - 816
+     - 60,022
+   * - spi_regs
+     - 2,162
+     - 516
+     - 40,296
+     - 2,165
+     - 516
+     - 40,225
+   * - total
+     - 61,908
+     - 11,248
+     - 1,002,810
+     - 56,149
+     - 11,366
+     - 961,231
+
+Between the two, the recorder's eight capture registers became one, the
+link groups register the gather's select beside their 8:1 muxes in place of
+a die-wide unregistered select, the link timer takes precomputed terms, the
+reset release gained its pipelines, and synthesis builds for speed (0.8 %
+more logic area). After the scan swap the cells take 1.127 mm2, so placement
+starts at 60.9 % (R007).
+
+LINKS is 24, three full groups of 8. A link costs 291 flops and 24,860 um2
+before scan, about 29,100 um2 with it, and a group's own logic 314 flops and
+about 32,700 um2 with scan. A 25th link needs a fourth group and would start
+placement at about 62.5 %. The figure that limits LINKS, however, is the
+routing demand, since 7 % of the die is already over capacity at LINKS = 24
+(R009). The requirements' estimate of 100,000 cells is far beyond what this
+die holds at 62 %, and the design is neither padded nor cut to meet it.
 
 
 Timing budgets
@@ -1460,6 +1635,8 @@ and 1.20 ns) and hold uncertainty 50 ps.
        falling-edge launch.
    * - status latency
      - At most 12 core cycles from CRC-good to the last status-bank write.
+       The pipeline takes 9 for an isolated frame and 12 for one that waits
+       for the grant spacing, so no cycle is spare (see Status gather).
 
 Hold buffers stay under 2 % of the cell area.
 
@@ -1467,6 +1644,8 @@ The constraints hold these exceptions, each with its reason:
 
 * A maximum delay of one clk_a period on every clock-domain crossing, one
   core_clk period on lnk_rx and 20 ns on fault_n, in func_a and func_b.
+  rst_n is held to one clk_a period to the functional clocks and one
+  spi_clk period to the SPI slave, whose flops it resets directly.
 * A two-cycle multicycle path from the recorder macros to the recorder's
   read register, in func_a and func_b. The assertion ``read_holds`` shows
   that no other read of that macro comes in between.
@@ -1477,6 +1656,66 @@ The constraints hold these exceptions, each with its reason:
   test_mode and scan_en, in func_a and func_b. In shift only test_mode is
   set.
 
+Results so far
+--------------
+
+The layout has been placed, and a clock tree has been tried once. Hold
+repair, routing and sign-off have not been done, so no figure below is final.
+Every timing figure is at the slow corner with 5 % OCV and the full
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 24 14
+
+   * - Figure
+     - Target
+     - Result
+     - Run
+   * - start utilization
+     - 62 %, within 2 points
+     - 60.9 %
+     - R007
+   * - placed utilization
+     -
+     - 64.2 %
+     - R008
+   * - setup, func_a, placement, ideal clocks
+     - 0 ns
+     - +0.215 ns, TNS 0
+     - R008
+   * - setup, func_b, placement, ideal clocks
+     - 0 ns
+     - +0.446 ns, TNS 0
+     - R008
+   * - hold at placement, ideal clocks, not repaired
+     - 0 ns
+     - -0.663 ns
+     - R008
+   * - die over routing capacity, global route
+     -
+     - 7 %, 18,269 tracks over 115 %
+     - R009
+   * - core_clk insertion delay, trial tree
+     - at most 3.5 ns
+     - 3.33 ns to 4.70 ns
+     - R005
+   * - core_clk skew, trial tree
+     - at most 0.6 ns
+     - 1.37 ns
+     - R005
+   * - up_clk skew, hold buffers, setup and hold on the routed layout, IR
+       drop, DRC, LVS
+     - see above
+     - not measured yet
+     -
+
+The trial tree of R005 was built on the placement of R004, before the core
+grew, in the flow mode of the constraints. It missed both limits, and the
+next step planned there is a trunk of strong buffers from the clock select
+to the middle of the core, with the group clock gates at the middle of their
+regions. No tree of the present placement has been recorded as a run.
+
 
 Test
 ====
@@ -1486,4 +1725,6 @@ after the first global placement, and lockup latches where a chain passes
 from one clock tree to another. No chain ends on the first stage of a
 synchronizer. The clock gates of the link groups, the recorder macros, the
 multiplier and the upstream transmitter open on scan_en. The memories are
-tested through the SPI memory window.
+tested through the SPI memory window. The placement of R008 has two chains of
+5,683 flops, and the second passes four lockup latches on its way through the
+up_clk, spi_clk, clk_a and clk_b trees.
