@@ -214,3 +214,45 @@ proc place_capture_flops {halo} {
   }
   puts "floorplan: $placed read capture flops fixed beside their macro pins"
 }
+
+# Put each buffer or gate that an earlier step added into the group that all its loads
+# belong to, level by level up a tree. Left alone, the placer spreads such cells into the
+# free macro channels, away from loads that their region holds, and their nets then
+# cross the macro rows.
+proc adopt_load_groups {} {
+  set block [ord::get_db_block]
+  set adopted 0
+  while {1} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || ![[$inst getMaster] isCore] || [$inst isFixed]} {
+        continue
+      }
+      set output [$inst getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set group ""
+      foreach iterm [[$output getNet] getITerms] {
+        if {$iterm eq $output} {
+          continue
+        }
+        set load_group [[$iterm getInst] getGroup]
+        if {$load_group eq "NULL" || ($group ne "" && $load_group ne $group)} {
+          set group ""
+          break
+        }
+        set group $load_group
+      }
+      if {$group ne ""} {
+        $group addInst $inst
+        incr changed
+      }
+    }
+    incr adopted $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  puts "regions: $adopted added cells joined the group of their loads"
+}

@@ -211,7 +211,7 @@ foreach gate $tap_gates {
 }
 
 # Group the registers and macros that no link group gates by location, starting from
-# the middles of the core's quarters, and give each group a branch of its own
+# points spread over the core, and give each group a branch of its own
 set free_loads {}
 foreach iterm [$trunk_net getITerms] {
   if {![$iterm isOutputSignal] && ![string match core_clk_* [[$iterm getInst] getName]]} {
@@ -219,7 +219,7 @@ foreach iterm [$trunk_net getITerms] {
   }
 }
 set centers {}
-foreach {u v} {0.25 0.25 0.75 0.25 0.25 0.75 0.75 0.75} {
+foreach {u v} $cts_tap_starts {
   lappend centers [list [expr {([$core xMin] + $u * [$core dx]) / $dbu}] [expr {([$core yMin] + $v * [$core dy]) / $dbu}]]
 }
 for {set pass 0} {$pass < 20} {incr pass} {
@@ -294,6 +294,7 @@ puts "cts: trees on [llength $tree_names] nets"
 clock_tree_synthesis -clk_nets $tree_names -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size 8 -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew
+adopt_load_groups
 adopt_region_cells
 detailed_placement
 
@@ -424,7 +425,7 @@ for {set round 1} {$round <= $cts_balance_rounds} {incr round} {
 }
 
 # Clock each SRAM a stage ahead of its capture flops, because its read path is tight.
-# A gate that clocks a macro alone is moved up its tree as well.
+# A gate that clocks a macro alone is moved up its tree as far as it goes.
 foreach gate [find_insts {*u_cg.u_icg}] {
   lassign [walk_tree [[$gate findITerm GCLK] getNet]] gate_registers
   if {[llength $gate_registers] == 0} {
@@ -444,6 +445,7 @@ foreach macro [find_insts $cts_early_macros] {
     }
   }
 }
+adopt_load_groups
 adopt_region_cells
 detailed_placement
 
@@ -467,7 +469,9 @@ set tree_cells [get_cells {core_clk_* up_clk_* select_clock* gated_clock_root* c
 set_dont_touch $tree_cells
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup
 unset_dont_touch $tree_cells
+adopt_load_groups
 adopt_region_cells
 detailed_placement
 check_placement -verbose

@@ -38,12 +38,13 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # Place the pad ring
 source [file join [file dirname [info script]] pads.tcl]
 
-# Place the macros in rows from the south strip up. The columns meet at a gap that
-# carries the north-south wiring, since the macros block Metal1 to Metal4.
+# Place the macros in two columns against the west and east edges of the core, row by
+# row from the south strip up. The macros block Metal1 to Metal4, so the north-south
+# wiring runs in the channel that the columns leave between them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set column_split [expr {$core_low + $macro_west_margin + 784.48 + $macro_column_gap / 2.0}]
-set row_y [expr {$core_low + $macro_south_strip}]
+set core_x1 [expr {$core_x0 + $core_width}]
+set row_y [expr {$core_y0 + $macro_south_strip}]
 set placed_macros {}
 set macro_boxes {}
 foreach row $macro_rows {
@@ -55,11 +56,10 @@ foreach row $macro_rows {
     set width [expr {[$master getWidth] / double($dbu)}]
     set height [expr {[$master getHeight] / double($dbu)}]
     if {$column eq "west"} {
-      set x [expr {$column_split - $macro_column_gap / 2.0 - $width}]
+      set x [snap_up $macro_edge_margin $site_width $core_x0]
     } else {
-      set x [expr {$column_split + $macro_column_gap / 2.0}]
+      set x [format %.3f [expr {$core_x0 + floor(($core_width - $macro_edge_margin - $width) / $site_width + 1e-6) * $site_width}]]
     }
-    set x [snap_up [expr {$x - $core_x0}] $site_width $core_x0]
     set y [snap_up [expr {$row_y - $core_y0}] $row_height $core_y0]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
@@ -79,35 +79,30 @@ foreach row $macro_rows {
   set row_y [expr {$row_top + $channel}]
 }
 set macro_top $row_y
-if {$macro_top > $core_y0 + $core_height - 100.0} {
-  error "floorplan: the macro rows reach $macro_top um, too close to the north edge"
+if {$macro_top > $core_y0 + $core_height - $macro_north_strip} {
+  error "floorplan: the macro rows reach $macro_top um, which leaves less than $macro_north_strip um to the north edge"
 }
 
-# Keep cells off the macro edges, and out of the narrow gaps between macro backs
+# Keep cells off the macro edges, and out of the narrow gaps between macro backs and
+# between the columns and the core edge
 foreach inst $placed_macros {
   set box [$inst getBBox]
-  create_blockage -region [list \
-    [expr {[$box xMin] / double($dbu) - $macro_halo}] [expr {[$box yMin] / double($dbu) - $macro_halo}] \
-    [expr {[$box xMax] / double($dbu) + $macro_halo}] [expr {[$box yMax] / double($dbu) + $macro_halo}]]
+  set x0 [expr {[$box xMin] / double($dbu) - $macro_halo}]
+  set x1 [expr {[$box xMax] / double($dbu) + $macro_halo}]
+  if {$x0 - $core_x0 < 2.0 * $macro_halo} {
+    set x0 $core_x0
+  }
+  if {$core_x1 - $x1 < 2.0 * $macro_halo} {
+    set x1 $core_x1
+  }
+  create_blockage -region [list $x0 [expr {[$box yMin] / double($dbu) - $macro_halo}] \
+    $x1 [expr {[$box yMax] / double($dbu) + $macro_halo}]]
 }
+set channel_x0 [expr {max([lindex $macro_boxes 0 2], [lindex $macro_boxes 2 2]) + $macro_halo}]
+set channel_x1 [expr {min([lindex $macro_boxes 1 0], [lindex $macro_boxes 3 0]) - $macro_halo}]
+puts [format "floorplan: central channel x %.1f to %.1f (%.1f um), macro rows y %.1f to %.1f" \
+  $channel_x0 $channel_x1 [expr {$channel_x1 - $channel_x0}] [expr {$core_y0 + $macro_south_strip}] $macro_top]
 
-# Keep the gap between the columns free of cells over the height of the rows, since it
-# is the one way through the middle of the rows for the wiring on Metal2 and Metal4
-create_blockage -region [list \
-  [expr {$column_split - $macro_column_gap / 2.0}] [expr {$core_low + $macro_south_strip - $macro_halo}] \
-  [expr {$column_split + $macro_column_gap / 2.0}] [expr {$macro_top + $macro_halo}]]
-
-# Thin the cells in the passages beside the bank and calibration rows, where the buses of
-# the south and east link groups climb to the gather
-set stack_x0 [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 0}]]
-set stack_x1 [tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 2}]]
-set passage_y0 [expr {[lindex $macro_boxes 0 1] - $macro_halo}]
-set passage_y1 [expr {max([lindex $macro_boxes 2 3], [lindex $macro_boxes 3 3]) + $macro_halo}]
-set passage_width [expr {$stack_x0 - $macro_halo - $core_x0}]
-create_blockage -region [list $core_x0 $passage_y0 [expr {$stack_x0 - $macro_halo}] $passage_y1] \
-  -max_density $passage_density
-create_blockage -region [list [expr {$stack_x1 + $macro_halo}] $passage_y0 \
-  [expr {$stack_x1 + $macro_halo + $passage_width}] $passage_y1] -max_density $passage_density
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 20
 
 # Swap the flops for scan flops before the grid is built and the groups are formed

@@ -42,6 +42,7 @@ foreach net $tree_nets {
 }
 
 # Settle the lockup latches and the trees, and buffer the long nets
+adopt_load_groups
 global_placement -incremental -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
 repair_design
@@ -77,6 +78,7 @@ while {[llength $level_nets] > 0} {
 puts "place: scan_en tree of $tree_buffers buffers in $levels levels reaches $scan_pins pins"
 
 # Legalize
+adopt_load_groups
 adopt_region_cells
 detailed_placement
 estimate_parasitics -placement
@@ -86,6 +88,7 @@ estimate_parasitics -placement
 # left nets of thousands of loads, and the downsizing of the first pass ended 1.6 ns worse
 # in full timing, so each time the whole repair was taken back.
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_size_down
+adopt_load_groups
 adopt_region_cells
 detailed_placement
 check_placement -verbose

@@ -51,25 +51,25 @@ set clock_layers Metal3-Metal5
 
 # Macro rows, south to north. Each row holds the macros named, west first, and an
 # orientation that turns their pin edge towards the channel it shares with the next row.
-set macro_west_margin 95.0
-set macro_column_gap 40.0
+# The columns stand against the west and east edges of the core and leave a central
+# channel of about 395 um for the north-south wiring. The south strip holds the link
+# groups and the north strip the upstream logic.
+set macro_edge_margin 10.0
 set macro_rows {
-  {MX {*u_bank0?u_macro *u_bank1?u_macro} 200.0}
+  {MX {*u_bank0?u_macro *u_bank1?u_macro} 100.0}
   {R0 {*u_queue?u_macro *u_cal?u_macro} 10.0}
-  {MX {*g_rec?0??u_ram?u_macro *g_rec?1??u_ram?u_macro} 110.0}
+  {MX {*g_rec?0??u_ram?u_macro *g_rec?1??u_ram?u_macro} 100.0}
   {R0 {*g_rec?2??u_ram?u_macro *g_rec?3??u_ram?u_macro} 10.0}
-  {MX {*g_rec?4??u_ram?u_macro *g_rec?5??u_ram?u_macro} 110.0}
+  {MX {*g_rec?4??u_ram?u_macro *g_rec?5??u_ram?u_macro} 100.0}
   {R0 {*g_rec?6??u_ram?u_macro *g_rec?7??u_ram?u_macro} 10.0}
   {MX {*u_rxbuf?u_macro *u_txbuf?u_macro} 0.0}
 }
-set macro_south_strip 540.0
+set macro_south_strip 680.0
+set macro_north_strip 100.0
 set macro_halo 10.0
-set passage_density 50
 
-# Link group regions
-set region_depth_min 180.0
+# Link group and gather regions
 set region_fill 0.62
-set region_reach 60.0
 
 # Power grid
 set ring_width 10.0
@@ -116,12 +116,13 @@ set cts_east_bank *u_gather.u_bank1.u_macro
 set cts_trunk_buffer sg13g2_buf_16
 set cts_trunk_spacing 900.0
 set cts_branch_gates {*g_grp*.u_cg.u_icg *u_gather.u_mult.u_cg.u_icg}
+set cts_tap_starts {0.17 0.17 0.5 0.17 0.83 0.17 0.17 0.5 0.5 0.5 0.83 0.5 0.17 0.83 0.5 0.83 0.83 0.83}
 set cts_up_mux *u_clkrst.u_upclk_tmux.u_mux
-set cts_balance_rounds 8
+set cts_balance_rounds 16
 set cts_balance_step 0.15
 set cts_early_macros {*u_macro}
 set cts_macro_lead 1
-set cts_gate_lead 3
+set cts_gate_lead 8
 set cts_other_roots {{u_pad_spi_clk p2c} {*u_clkrst.u_upclk_tmux.u_mux X}}
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}

@@ -17,3 +17,4 @@ R009a,RTL LINKS=24,place,-0.742,-30.56,-0.706,8% of die; 26912 tracks over 115%,
 R009b,RTL LINKS=24,place,0.460,0,-0.668,8% of die; 25333 tracks over 115%,,1251203,64.1,gap 40 um kept clear; recorder channels 110 um; gather channel 200 um (flow mode)
 R009c,RTL LINKS=24,place,-1.046,-6.524,-0.660,7% of die; 16411 tracks over 115%,,1236777,63.7,passages beside the bank rows at most 50 % full; setup repair taken back (flow mode)
 R009d,RTL LINKS=24,place,0.215,0,-0.663,7% of die; 18269 tracks over 115%,,1254540,64.2,repair without downsizing; func_b +0.446 ns (func_a at slow corner)
+R010,RTL LINKS=24,place,0.295,0,-0.670,none over capacity at placement; 6308 gcell edges over adjusted capacity by 10976 tracks (all with free tracks),,1218186,63.3,macro columns at the core edges; groups in the south strip; added buffers join their loads group (func_a at slow corner; func_b +0.332)

@@ -1,0 +1,93 @@
+R020 Clock trunk, branches and taps
+===================================
+
+The tree builder's own trees (R005) reached the far link groups 4.2 to 4.8 ns after
+the clk_a pad, against the limit of 3.5 ns, with 0.6 ns of skew between the free and
+the gated branches. ``flow/cts.tcl`` now builds the top of the core_clk tree itself
+and leaves only the trees below the taps to the tree builder.
+
+Structure
+---------
+
+* The clock select (test muxes, select gates, OR gate and the flops on the clk_a and
+  clk_b sides, with every other load of those two test muxes) is moved beside the
+  clock pads at the north-west corner. The placement had it 400 to 700 um further
+  south. The select flops get a buffer of their own, so that each test mux drives
+  only its gate.
+* A trunk of ``sg13g2_buf_16`` at most 900 um apart runs east along the north edge to
+  the gap between the macro columns and down it.
+* Each link group's clock gate and the multiplier's gate are placed at the middle of
+  their registers, with a ``sg13g2_buf_16`` beside them, and each gets a branch from
+  the trunk buffer that gives it the shortest way from the select.
+* The other registers and the 14 macros are split by location into nine groups
+  (k-means from a 3 by 3 grid over the core), each with a branch of its own.
+* The tree builder runs with ``-clk_nets`` on the nine taps, on every gated net and on
+  the spi_clk and up_clk roots.
+* A balancing loop then adds a buffer at the root of every tap or branch whose latest
+  register ends more than 0.15 ns before the latest one, until none does. The
+  upstream transmitter's gate is moved up the up_clk tree while its registers end
+  last. Each SRAM clock pin is moved one buffer up its tree, and each recorder gate,
+  which clocks one macro, as far up as it goes.
+* Setup and hold repair follow with the tree's cells held as built.
+
+Trials
+------
+
+The first four rows ran on the placement of R004. Figures are the project's clock-tree
+check in func_a at the slow corner, on the placement estimate.
+
+=================================================  ===============  =========  ==============
+Tree                                               insertion (ns)   skew (ns)  up_clk (ns)
+=================================================  ===============  =========  ==============
+R005, tree builder alone, 500 um                   4.23 to 4.84     0.61       1.50 to 1.64
+trunk to the middle of the loads, one tap          4.19 to 6.23     2.04       1.43 to 2.27
+trunk, three group branches, one tap for the rest  3.75 to 4.54     0.78       1.80 to 1.92
+and four regional taps, balanced                   3.75 to 4.25     0.51       1.86 to 1.95
+and 900 um stages, buffers at the gates            3.35 to 3.91     0.56       1.49 to 1.56
+same, placement of R009, four taps                 3.35 to 4.43     1.08       2.13 to 2.27
+same, placement of R009, nine taps                 see below
+=================================================  ===============  =========  ==============
+
+Letting the tree builder copy the gates (``-clone_clock_gates``, with the branch nets
+listed in place of the gated nets) left the gated nets without a tree (50 ns) and was
+dropped. A tighter ``-max_skew`` (0.25 ns) and ``-no_timing`` each made the taps'
+own skew worse, and ``repair_clock_tree`` changed nothing.
+
+Results
+-------
+
+RESULTS_TABLE
+
+Cause of the miss
+-----------------
+
+On the R004 placement, the latest register was clocked 3.91 ns after the clk_a pad::
+
+     0.128  clk_a pad
+     0.841  select (test mux, gate, OR gate, core test mux)
+     1.055  root buffer
+     1.785  four branch buffers, 900 um apart
+     2.118  balancing buffer and the group's clock gate
+     2.288  buffer beside the gate
+     3.166  five levels below the gate (2,328 registers)
+
+The select takes 0.84 ns before the trunk starts, the branches to the south-west and
+south-east groups are about 2,000 um long, and a link group's gate clocks 2,328
+registers spread over its region. The tree builder leaves 0.3 to 0.6 ns of skew inside
+some taps, which the balancing at the taps' roots cannot remove.
+
+The check estimates every clock wire with one resistance (2.5 ohm/um, from the
+platform's ``set_wire_rc -clock``), where the trunk and branches run on Metal3 to
+Metal5 (0.6 to 1.5 ohm/um). With those layers the same trees measure 2.97 to 3.34 ns
+on the R004 placement. The routed and extracted layout decides.
+
+Open
+----
+
+* The insertion limit is missed on the check's estimate, and on the R009 placement the
+  skew limit is missed too. Three structures were tried (R005, the single tap, the
+  branches and taps).
+* Shift-mode hold: ``u_core.u_spi.u_regs.u_sync.sync_q[0]/D`` misses by 1.68 ns (SPI
+  request toggle on the direct spi_clk tree into the core tree). The flow mode does not
+  time that path, so repair cannot see it.
+* Nothing here was routed: the global route overflows (R021).
