@@ -113,6 +113,10 @@ module petrolina_tb;
   longint      last_cycle_ns;
   bit          background;
   bit          flywheel_long;
+  logic [7:0]  health_up;
+  logic [7:0]  health_down;
+  logic [63:0] timing0;
+  logic [63:0] timing1;
 
   genvar gi;
 
@@ -219,9 +223,10 @@ module petrolina_tb;
       u_spi.write(spi_address(region, word), data);
     endtask
 
-    task automatic mem_read(input logic [3:0] region, input int word, output logic [63:0] data);
+    task automatic mem_read(input logic [3:0] region, input int word, output logic [63:0] data,
+                            input int clocks = 160);
       logic ready;
-      u_spi.read(spi_address(region, word), data, ready);
+      u_spi.read(spi_address(region, word), data, ready, clocks);
       if (ready !== 1'b1)
         fail($sformatf("region %0d word %03h read without ready", region, word));
     endtask
@@ -381,13 +386,15 @@ module petrolina_tb;
       logic [31:0] flywheel;
       if (mode_b) begin
         flywheel = flywheel_long ? 32'hFFFF_FFFF : {16'd60, 16'd6000};
-        reg_write(REG_TIMING0, {16'd120, 16'd135, flywheel});
-        reg_write(REG_TIMING1, {16'h0, 8'd5, 8'd15, 16'd120, 16'd480});
+        timing0 = {16'd120, 16'd135, flywheel};
+        timing1 = {16'h0, health_down, health_up, 16'd120, 16'd480};
       end else begin
         flywheel = flywheel_long ? 32'hFFFF_FFFF : {16'd75, 16'd7500};
-        reg_write(REG_TIMING0, {16'd150, 16'd135, flywheel});
-        reg_write(REG_TIMING1, {16'h0, 8'd5, 8'd15, 16'd150, 16'd600});
+        timing0 = {16'd150, 16'd135, flywheel};
+        timing1 = {16'h0, health_down, health_up, 16'd150, 16'd600};
       end
+      reg_write(REG_TIMING0, timing0);
+      reg_write(REG_TIMING1, timing1);
       chip_ps = mode_b ? int'(3000.0 * clk_b_ns) : int'(3000.0 * clk_a_ns);
     endtask
 
@@ -665,10 +672,11 @@ module petrolina_tb;
       end
     endtask
 
-    // Check a link record's counters in the finished bank
+    // Check a link record's counters in the finished bank. The frame ends after bit 24,
+    // the last one needed.
     task automatic check_link_record(input int m, input bit retried, input int crc_errors, input int dropped);
       logic [63:0] data;
-      mem_read(finished_bank(), 8'h80 + m, data);
+      mem_read(finished_bank(), 8'h80 + m, data, 136);
       if (data[39] !== retried || data[36:32] !== crc_errors[4:0] || data[28:24] !== dropped[4:0])
         fail($sformatf("cycle %0d link %0d record %h: retried %0d, crc %0d, dropped %0d expected", last_cycle, m,
                        data, retried, crc_errors, dropped));
@@ -757,11 +765,15 @@ module petrolina_tb;
 
     // Sustained traffic on every link, each retried once; the power workload
     task automatic run_workload(input bit in_mode_b);
+      bit received;
       longint worst;
       logic [63:0] data;
       int lat_max;
 
+      // one good attempt sets link_up, and two failed ones in a row clear it
       flywheel_long = 1'b0;
+      health_up = 8'd1;
+      health_down = 8'd2;
       bring_up(in_mode_b, 32'hFFFF_FFFF);
       set_fibers(1000000);
       start_traffic();
@@ -770,8 +782,11 @@ module petrolina_tb;
         spi_background();
       join_none
 
-      note("cycle 1 measures the round trips");
+      // All links but link 0 reply at once, so most of their frames still wait at
+      // the gather when link 0's retry is launched.
+      note("cycle 1 measures the round trips, and link 0 is retried");
       set_plans(REPLY_GOOD, REPLY_GOOD);
+      plan0[0] = REPLY_NONE;
       block_cycle(0);
 
       // The background reads stop during the second cycle, so that the next block
@@ -782,18 +797,34 @@ module petrolina_tb;
       for (int c = 1; c <= 2; c++) begin
         if (c == 2)
           background = 1'b0;
-        block_cycle(c);
+        prepare_cycle(c);
+        fork
+          send_good_block();
+        join_none
+
+        // Read LINK_STATE between the failed attempt 0 and the end of the retry's
+        // reply, 8 us after link 0's command has left the chip.
+        if (c == 2) begin
+          wait (cmd_count[0] != cmd_snap[0]);
+          #(8000.0);
+          reg_read(REG_LINK_STATE, data);
+          if (data[31:0] !== link_en)
+            fail($sformatf("link_up %h after one failed attempt, expected %h", data[31:0], link_en));
+        end
+        finish_cycle(1'b0, 1'b0, 80.0, received);
         if (last_cycle_ns > worst)
           worst = last_cycle_ns;
       end
       $display("FIGURE cycle_%s_ns %0d", in_mode_b ? "b" : "a", worst);
 
-      // the first cycle after rtt_clear launches at offset 0, so replies come back 2 * 1 us / LINKS apart
+      // The first cycle after rtt_clear launches at offset 0, so replies come back
+      // 1.5 us / LINKS apart. The longest fiber is 0.75 us, so that every link has
+      // a launch offset of at least 30 cycles in the cycles after.
       note("fibers spread so that no two replies meet at the gather");
       background_stop();
       ctrl_write((64'h1 << CTRL_RTT_CLEAR) | (64'h1 << CTRL_LAT_CLEAR));
       for (int m = 0; m < MODULES; m++) begin
-        fiber_ps[m] = 1000000 * m / links;
+        fiber_ps[m] = 750000 * m / links;
         rtt_ok[m] = 1'b0;
       end
       set_plans(REPLY_GOOD, REPLY_GOOD);
@@ -806,6 +837,19 @@ module petrolina_tb;
       reg_read(REG_ARM, data);
       if (data[31:0] !== u_arm.rec_words[rec_snap % 16][1] || data[63:32] !== u_arm.rec_words[rec_snap % 16][2])
         fail($sformatf("ARM register %h does not match the last record", data));
+
+      // Mode B only, so that the power workload keeps its activity. The round trips of
+      // cycle 4 are valid, so every link launches at its own offset. Both replies fail,
+      // the first by a stall inside a frame whose bits are right. The links are disabled
+      // for the read-out, which shortens the simulation.
+      if (in_mode_b) begin
+        note("every link at its offset, a stalled reply to attempt 0 and a CRC error on the retry");
+        set_plans(REPLY_STALL, REPLY_CRC);
+        block_cycle(4);
+        reg_write(REG_LINK_EN, 64'h0);
+        for (int m = 0; m < links; m++)
+          check_link_record(m, 1'b1, 2, 0);
+      end
     endtask
 
     // Unequal fibers on every eighth link and three more, and turnarounds off by up to a quarter chip
@@ -977,6 +1021,7 @@ module petrolina_tb;
     // Unequal fibers and turnarounds, commands end together at the submodules
     task automatic run_alignment();
       longint arrive_ps [3];
+      longint shift_ps;
       logic [63:0] data;
 
       bring_up(1'b0, 32'h0F0F_0F0F);
@@ -984,10 +1029,15 @@ module petrolina_tb;
       submodule_ppm = ($urandom % 2) ? 100 : -100;
       start_traffic();
       set_plans(REPLY_GOOD, REPLY_GOOD);
+      // The third cycle launches 25 cycles sooner. Its launch delay of 110 cycles
+      // still covers the copy and the fetch, which take about 96.
       for (int c = 0; c < 3; c++) begin
-        if (c == 2)
+        if (c == 2) begin
           for (int m = 0; m < MODULES; m++)
             plan0[m] = (m % 2) ? REPLY_NONE : REPLY_GOOD;
+          timing0[47:32] = 16'd110;
+          reg_write(REG_TIMING0, timing0);
+        end
         block_cycle(c);
         arrive_ps[c] = cmd_end_ps[0][cmd_snap[0] % 8] - u_arm.block_end_ps;
         if (c == 0) begin
@@ -997,9 +1047,11 @@ module petrolina_tb;
         end
       end
 
-      // the arrival follows the block by a fixed time, so every chip of an arm agrees
-      if (arrive_ps[2] - arrive_ps[1] > chip_ps || arrive_ps[1] - arrive_ps[2] > chip_ps)
-        fail($sformatf("arrival after the block moved from %0d ps to %0d ps", arrive_ps[1], arrive_ps[2]));
+      // the arrival follows the block by the launch delay and a fixed time, so every chip of an arm agrees
+      shift_ps = longint'(25.0 * clk_a_ns * 1000.0);
+      if (arrive_ps[2] + shift_ps - arrive_ps[1] > chip_ps || arrive_ps[1] - arrive_ps[2] - shift_ps > chip_ps)
+        fail($sformatf("arrival after the block moved from %0d ps to %0d ps, expected %0d ps sooner",
+                       arrive_ps[1], arrive_ps[2], shift_ps));
       check_round_trips();
     endtask
 
@@ -1008,8 +1060,8 @@ module petrolina_tb;
       bit received;
       logic [63:0] data;
       logic [63:0] pattern;
-      logic [3:0] regions [14];
-      int words [14];
+      logic [3:0] regions [22];
+      int words [22];
       int early_count;
       int late_count;
 
@@ -1029,19 +1081,34 @@ module petrolina_tb;
       mem_write(REGION_CAL, 12'h040, 64'hFFFF_FFFF_FFFF_FFFF);
       expect_mem(REGION_CAL, 12'h040, 64'h0, "calibration word 0x40");
 
+      // the timing registers as bring-up wrote them
+      reg_read(REG_TIMING0, data);
+      if (data !== timing0)
+        fail($sformatf("TIMING0 reads %h, written %h", data, timing0));
+      reg_read(REG_TIMING1, data);
+      if (data !== timing1)
+        fail($sformatf("TIMING1 reads %h, written %h", data, timing1));
+
+      // Each recorder macro gets a second word that differs from its first in one
+      // address bit, a different bit in each macro. It is written after the first,
+      // so an address line held at either level shows when the first is read back.
       note("a pattern through the window into every macro");
       regions = '{REGION_BANK0, REGION_BANK1, REGION_QUEUE, REGION_CAL, REGION_RXBUF, REGION_TXBUF,
+                  4'd8, 4'd9, 4'd10, 4'd11, 4'd12, 4'd13, 4'd14, 4'd15,
                   4'd8, 4'd9, 4'd10, 4'd11, 4'd12, 4'd13, 4'd14, 4'd15};
-      words = '{'hF3, 'hE5, 'hFF, 'h3F, 'h7E, 'hFD, 'hF8, 'h79, 'hFA, 'h7B, 'hFC, 'h7D, 'hFE, 'h7F};
+      words = '{'hF3, 'hE5, 'hFF, 'h3F, 'h7E, 'hFD, 'hF8, 'h79, 'hFA, 'h7B, 'hFC, 'h7D, 'hFE, 'h7F,
+                'hF0, 'h69, 'hDA, 'h3B, 'h7C, 'h7C, 'hFC, 'h7B};
       for (int pass = 0; pass < 2; pass++) begin
-        for (int k = 0; k < 14; k++) begin
+        for (int k = 0; k < 22; k++) begin
           pattern = (k % 2) ? 64'h5A5A_0F0F_3C3C_9669 : 64'hA5A5_F0F0_C3C3_6996;
+          if (k >= 14)
+            pattern = ~pattern;
           pattern[63:56] = pattern[63:56] ^ {regions[k], 4'h0};
           if (regions[k] == REGION_RXBUF || regions[k] == REGION_TXBUF)
             pattern[63:32] = 32'h0;
           if (pass == 0)
             mem_write(regions[k], words[k], pattern);
-          else
+          else if (k < 14)
             expect_mem(regions[k], words[k], pattern, "window pattern");
         end
       end
@@ -1145,11 +1212,23 @@ module petrolina_tb;
       check_recorder_module(last_cycle, 2, 1'b1, gathered_payload(2));
     endtask
 
+    // Command frames cut by a reset reach no submodule whole
+    task automatic check_cut_commands(input int whole_before [MODULES], input int cut_before [MODULES],
+                                      input string what);
+      for (int m = 0; m < links; m++)
+        if (link_en[m] && (cmd_count[m] != whole_before[m] || cmd_bad[m] != cut_before[m] + 1))
+          fail($sformatf("%s: link %0d sent %0d whole and %0d cut command frames, expected 0 and 1", what, m,
+                         cmd_count[m] - whole_before[m], cmd_bad[m] - cut_before[m]));
+    endtask
+
     // Each reset alone in mid-traffic, then all of them at their minimum lengths
     task automatic run_resets();
       bit received;
       logic [63:0] data;
       int nibbles;
+      int whole_before [MODULES];
+      int cut_before [MODULES];
+      logic [31:0] enable;
 
       // start from whatever state the flops have, with rst_n at its minimum
       note("rst_n for 20 ns from the start state");
@@ -1157,7 +1236,10 @@ module petrolina_tb;
       identify();
       mode_b = 1'b0;
       write_timing();
-      link_en = 32'h0000_000F;
+
+      // links in every group, so that each group's reset is seen on the fibers
+      enable = 32'h0001_010F;
+      link_en = enable;
       reg_write(REG_LINK_EN, {32'h0, link_en});
       load_calibration();
       set_fibers(1000000);
@@ -1169,6 +1251,8 @@ module petrolina_tb;
       // is timed to end as the reset is released.
       note("CTRL.link_reset during the command frames");
       prepare_cycle(1);
+      whole_before = cmd_count;
+      cut_before = cmd_bad;
       send_good_block();
       fork
         begin
@@ -1183,6 +1267,7 @@ module petrolina_tb;
       ctrl_set(CTRL_LINK_RESET, 1'b1);
       expect_links_quiet("link_reset");
       ctrl_set(CTRL_LINK_RESET, 1'b0);
+      check_cut_commands(whole_before, cut_before, "link_reset");
       for (int m = 0; m < MODULES; m++)
         rtt_ok[m] = 1'b0;
       wait (cmd_count[0] != cmd_snap[0]);
@@ -1217,15 +1302,25 @@ module petrolina_tb;
       ctrl_set(CTRL_UP_RESET, 1'b0);
       finish_cycle(1'b0, 1'b0, 60.0, received);
 
-      note("a block cut by up_reset is lost");
+      // The second block is on up_rx_v when the receiver leaves reset.
+      note("a block cut by up_reset is lost, and one that runs as up_reset ends is ignored");
       prepare_cycle(5);
       fork
         send_unused_block(0);
       join_none
       #(1000.0);
       ctrl_set(CTRL_UP_RESET, 1'b1);
+      fork
+        begin
+          #(1000.0);
+          send_unused_block(0);
+        end
+      join_none
       ctrl_set(CTRL_UP_RESET, 1'b0);
       block_cycle(5);
+      reg_read(REG_COUNT1, data);
+      if (data[31:0] !== {16'd1, 16'd0})
+        fail($sformatf("COUNT1 %h, expected one record sent and no bad block since up_reset", data));
 
       note("spi_cs_n ends frames early");
       u_spi.cut_write({REGION_REGS, REG_TRIP_MASK}, 64'h0000_0000_FFFF_FFFF, 87);
@@ -1240,7 +1335,7 @@ module petrolina_tb;
       #(1500.0);
       chip_reset(20.0, 1'b1);
       identify();
-      link_en = 32'h0000_000F;
+      link_en = enable;
       reg_read(REG_CTRL, data);
       if (data !== 64'h0)
         fail($sformatf("CTRL %h after rst_n", data));
@@ -1251,6 +1346,7 @@ module petrolina_tb;
       if (data[15:0] !== 16'h0001)
         fail($sformatf("STATUS %h after rst_n", data));
       expect_mem(REGION_CAL, 0, cal_cases[0][127:64], "calibration kept over rst_n");
+      check_cut_commands(cmd_snap, bad_snap, "rst_n");
       write_timing();
       reg_write(REG_LINK_EN, {32'h0, link_en});
       settle(10.0);
@@ -1266,7 +1362,7 @@ module petrolina_tb;
       expect_links_quiet("both soft resets");
       chip_reset(20.0, 1'b1);
       identify();
-      link_en = 32'h0000_000F;
+      link_en = enable;
       write_timing();
       reg_write(REG_LINK_EN, {32'h0, link_en});
       settle(10.0);
@@ -1274,20 +1370,26 @@ module petrolina_tb;
       block_cycle(2);
     endtask
 
-    // Protocol cases PC6, PC10, PC11 and PC13
+    // Protocol cases PC6, PC10, PC11 and PC13, and the latency of a frame behind a grant
     task automatic run_protocol();
       bit received;
       logic [63:0] data;
       int late_cycles;
 
-      bring_up(1'b0, 32'h0000_003F);
+      bring_up(1'b0, 32'h0000_603F);
       set_fibers(1000000);
       reg_write(REG_TIMING1, {16'h0, 8'd1, 8'd1, 16'd150, 16'd600});
       start_traffic();
 
-      // Every link replies at once, and links 3 and 4 send a second, different frame two
+      // Links 13 and 14 have shorter fibers, so their frames come alone, long before
+      // the others. Link 14's round trip is one core cycle longer, so its frame rises
+      // in the cycle after link 13's grant and waits out the grant spacing.
+      fiber_ps[13] = 500000;
+      fiber_ps[14] = 500000 + int'(clk_a_ns * 500.0);
+
+      // Links 0 to 5 reply at once, and links 3 and 4 send a second, different frame two
       // bits later. Link 0 is retried, so that the duplicates arrive while the cycle runs.
-      note("PC11, PC13: every link at once, with two duplicates");
+      note("PC11, PC13: links 0 to 5 at once, with two duplicates");
       set_plans(REPLY_GOOD, REPLY_GOOD);
       plan0[0] = REPLY_NONE;
       plan0[3] = REPLY_EXTRA;
@@ -1299,6 +1401,9 @@ module petrolina_tb;
       check_bank_module(4, 1'b0);
       check_link_record(4, 1'b0, 0, 1);
       check_recorder_module(last_cycle, 3, 1'b1, gathered_payload(3));
+      reg_read(REG_COUNT1, data);
+      if (data[39:32] !== 8'd12)
+        fail($sformatf("LAT_MAX %0d, expected 12 from link 14's frame", data[39:32]));
 
       // with both health thresholds at 1, one good attempt sets link_up
       reg_read(REG_LINK_STATE, data);
@@ -1313,6 +1418,7 @@ module petrolina_tb;
 
       note("PC6: link 1 disabled for two cycles, and link 2 fails both attempts");
       link_en[1] = 1'b0;
+      link_en[14:13] = 2'b00;
       reg_write(REG_LINK_EN, {32'h0, link_en});
       set_plans(REPLY_GOOD, REPLY_GOOD);
       plan0[2] = REPLY_NONE;
@@ -1428,6 +1534,8 @@ module petrolina_tb;
     ctrl_value = 64'h0;
     background = 1'b0;
     flywheel_long = 1'b1;
+    health_up = 8'd15;
+    health_down = 8'd5;
     trip_sticky = 1'b0;
     for (int m = 0; m < MODULES; m++) begin
       active[m] = 1'b0;

@@ -89,9 +89,11 @@ module spi_master
       gap_errors++;
   endtask
 
-  task automatic read(input logic [15:0] address, output logic [63:0] data, output logic ready);
+  // A read may end early, after the data bits it needs
+  task automatic read(input logic [15:0] address, output logic [63:0] data, output logic ready,
+                      input int clocks = READ_CLOCKS);
     logic [159:0] in_bits;
-    transfer(READ_CLOCKS, {8'h03, address, 136'h0}, in_bits);
+    transfer(clocks, {8'h03, address, 136'h0}, in_bits);
     if (in_bits[159:72] !== '0)
       gap_errors++;
     ready = (in_bits[71:65] === 7'h0) ? in_bits[64] : 1'b0;

@@ -56,7 +56,9 @@ module submodule_model
 
   // Send one status frame on the return fiber, one chip at a time. A code error
   // holds the line for four chips from the second chip of bit code_error_bit + 1.
-  task automatic send_status(input logic [159:0] frame, input int code_error_bit);
+  // A stall holds the second chip of bit stall_bit for two more chips, so that the
+  // next mid-bit transition comes four chips late but every bit keeps its value.
+  task automatic send_status(input logic [159:0] frame, input int code_error_bit, input int stall_bit);
     real submodule_chip_ns;
     logic [319:0] chips;
     submodule_chip_ns = chip_ns * (1.0 + ppm * 1.0e-6);
@@ -68,6 +70,8 @@ module submodule_model
     for (int c = 2 * STATUS_BITS - 1; c >= 0; c--) begin
       rx_pin = chips[c];
       #(submodule_chip_ns);
+      if (stall_bit > 0 && c == 2 * stall_bit)
+        #(2.0 * submodule_chip_ns);
     end
     rx_pin = 1'b0;
   endtask
@@ -79,6 +83,7 @@ module submodule_model
     logic [159:0] frame;
     real start_ns;
     int code_error_bit;
+    int stall_bit;
 
     plan = command[55] ? plan1 : plan0;
     if (plan == REPLY_NONE)
@@ -93,9 +98,10 @@ module submodule_model
     if (plan == REPLY_ATTEMPT)
       payload[119] = ~command[55];
     // A spoilt frame must not hold the sync pattern, so that a receiver hunting
-    // after the fault does not find a second frame in it.
+    // after the fault does not find a second frame in it. A stalled frame keeps
+    // its sync, so it is left as it is.
     frame = status_frame(payload);
-    if (plan != REPLY_GOOD && plan != REPLY_EXTRA) begin
+    if (plan != REPLY_GOOD && plan != REPLY_EXTRA && plan != REPLY_STALL) begin
       for (int tries = 0; tries < 100 && has_sync(frame); tries++) begin
         payload[$urandom % 80] ^= 1'b1;
         frame = status_frame(payload);
@@ -112,15 +118,23 @@ module submodule_model
         code_error_bit++;
     end
 
+    // stall at a bit whose successor differs, so that no transition falls in the stall
+    stall_bit = -1;
+    if (plan == REPLY_STALL) begin
+      stall_bit = 60;
+      while (frame[stall_bit] == frame[stall_bit - 1])
+        stall_bit++;
+    end
+
     start_ns = end_ns + 2.0 * fiber_ps / 1000.0 + TURNAROUND_NS * (1.0 + ppm * 1.0e-6) + turn_error_ps / 1000.0;
     if (!command[55])
       start_ns += late_ps / 1000.0;
     if (start_ns < line_free_ns)
       start_ns = line_free_ns;
-    line_free_ns = start_ns + 2.0 * STATUS_BITS * chip_ns * 1.01;
+    line_free_ns = start_ns + (2.0 * STATUS_BITS + ((stall_bit > 0) ? 2.0 : 0.0)) * chip_ns * 1.01;
 
     #(start_ns - $realtime);
-    send_status(frame, code_error_bit);
+    send_status(frame, code_error_bit, stall_bit);
 
     // Send a second good frame after the gap. It differs from the first in its
     // last status byte, so that a capture of the wrong frame shows in the bank.
@@ -128,7 +142,7 @@ module submodule_model
       payload[7:0] = ~payload[7:0];
       #(extra_gap_ps / 1000.0);
       line_free_ns = $realtime + 2.0 * STATUS_BITS * chip_ns * 1.01;
-      send_status(status_frame(payload), -1);
+      send_status(status_frame(payload), -1, -1);
     end
   endtask
 

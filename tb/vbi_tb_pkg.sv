@@ -60,6 +60,7 @@ package vbi_tb_pkg;
   localparam logic [3:0] REPLY_EXTRA = 4'd5;
   localparam logic [3:0] REPLY_CYCLE = 4'd6;
   localparam logic [3:0] REPLY_ATTEMPT = 4'd7;
+  localparam logic [3:0] REPLY_STALL = 4'd8;
 
   // A good frame from an attempt that the chip accepts.
   function automatic bit reply_accepted(input logic [3:0] plan);
