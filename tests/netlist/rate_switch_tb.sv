@@ -75,7 +75,6 @@ module rate_switch_tb;
   logic [7:0][63:0]  cmd_end_ps [MODULES];
   int                chip_measured_ps [MODULES];
   int                reply_count [MODULES];
-  longint            reply_start_ps [MODULES];
 
   logic up_clock_on;
   logic up_listen;
@@ -105,6 +104,7 @@ module rate_switch_tb;
         .fiber_ps         (fiber_ps[gi]),
         .turn_error_ps    (turn_error_ps[gi]),
         .late_ps          (late_ps),
+        .extra_gap_ps     (0),
         .ppm              (submodule_ppm),
         .plan0            (plan0[gi]),
         .plan1            (plan1[gi]),
@@ -114,8 +114,7 @@ module rate_switch_tb;
         .cmd_log          (cmd_log[gi]),
         .cmd_end_ps       (cmd_end_ps[gi]),
         .chip_measured_ps (chip_measured_ps[gi]),
-        .reply_count      (reply_count[gi]),
-        .reply_start_ps   (reply_start_ps[gi])
+        .reply_count      (reply_count[gi])
       );
     end
   endgenerate

@@ -57,8 +57,8 @@ module scan_shift_tb;
   localparam int  SEARCH = 40;
 
   // Clock-select registers: the select flop and the gate flop of each side, which the pattern must pass through
-  wire [2:0] select_q = {dut.\u_core.u_spi.u_regs.clk_sel$_DFFE_PN0P_ .Q, dut.\u_core.u_clkrst.gate_b_q$_DFF_PP0_ .Q,
-                         dut.\u_core.u_clkrst.gate_a_q$_DFF_PP0_ .Q};
+  wire [2:0] select_q = {dut.\u_core.u_spi.u_regs.clk_sel$_DFFE_PN0P_ .Q, dut.\u_core.u_clkrst.gate_b_q$_DFF_PN0_ .Q,
+                         dut.\u_core.u_clkrst.gate_a_q$_DFF_PN0_ .Q};
   int select_toggles [3];
   bit shifting;
 
