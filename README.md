@@ -1,0 +1,98 @@
+# Petrolina-VBI
+
+Petrolina-VBI is the submodule link controller of an HVDC valve-base line card, a full chip in
+IHP SG13G2. It drives up to 24 Manchester-coded submodule fibers of a modular multilevel
+converter and talks to the arm controller over a 4-bit upstream link. In every 50 us control
+cycle it takes a block of commands, launches each submodule's command so that all of them
+receive it at the same instant, gathers and calibrates their 128-bit status frames, reissues
+what was lost, and returns one status record. The core runs at 150 MHz (mode A, 50 Mbaud
+submodules) or 120 MHz (mode B, 40 Mbaud), with 14 SRAM macros, full scan and clock gating,
+on a 2645 um square die with a pad ring.
+
+![Placed layout](doc/images/petrolina_vbi_layout.png)
+
+The design is **not signed off**. The table and the open items below say where it stands.
+
+## Status
+
+| Target (requirements) | Limit | Measured | Where |
+|---|---|---|---|
+| Die | square, within 7 mm2 | 2645 x 2645 um, 6.996 mm2 | floorplan check, R007 |
+| Starting utilization | 62 % | 60.9 % at LINKS = 24 | floorplan check, R010 |
+| SRAM macros | 14, 1.268 mm2 | 14, 1,268,008 um2 | floorplan check |
+| Cells (estimate 100,000, ceiling 200,000) | estimate | 56,149 synthesized, 11,366 of them scan flops after the swap | synthesis |
+| Setup, func_a, core_clk 150 MHz, up_clk, spi_clk | >= 0 at slow with 5 % OCV | +0.295 ns at placement, ideal clocks | R010 |
+| Setup, func_b, core_clk 120 MHz | >= 0 | +0.332 ns at placement, ideal clocks | R010 |
+| Setup, shift at 25 MHz | >= 0 | not measured on a placed or routed layout | open |
+| Hold, slow and fast, all three modes | >= 0 | not repaired at placement (-0.670 ns); not measured after routing | open |
+| Setup uncertainty 3 %, hold 50 ps | as locked | in the constraints; sign-off `sdc` check passes (early run) | early run |
+| core_clk insertion delay from its pad | <= 3.5 ns | 3.35 to 3.91 ns on a trial tree (estimate, earlier placement) | R020, open |
+| Skew, core_clk / up_clk | <= 0.6 / 0.5 ns | 0.56 / 0.07 ns on the trial tree (estimate); not yet measured on R010 | R020, open |
+| Status latency, CRC-good to status bank | <= 12 cycles | 9 (lone frame), 12 for a frame behind the grant gap | test=workload_a, test=protocol |
+| Control cycle, mode A | <= 50 us | 35,258 ns | test=workload_a |
+| Control cycle, mode B | <= 50 us | 39,608 ns | test=workload_b |
+| Hold buffers | < 2 % of cell area | 1.64 % on a trial tree (earlier placement) | R020, open |
+| Static IR drop | <= 3 % per rail | 8.1 mV (0.7 %) of VDD drop, 99.9th percentile, from the grid solver at 163 mW on an earlier grid; sign-off `ir` not run | R003, open |
+| Rate-switch netlist simulation | no core_clk pulse < 3.333 ns, no frame lost | shortest phase 3.333 ns, 288 frames right, on the placed netlist | check-rate-switch on R010 |
+| Scan | full scan, two chains | 2 chains of 5,683 flops, shift simulation passes on the placed netlist | check-scan-shift on R010 |
+| Testbench | every run passes | 10 of 10 runs, `signoff run --only lock,design,bench` PASS | sign-off |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30, 16 of 20 | sign-off |
+| Equivalence | netlist equal to the RTL | placed and clock-tree netlists proved (scan_en held at 0) | R006 |
+| Routing, DRC, LVS, full sign-off | SIGNOFF PASS | not reached: global route after the clock tree still overflows | open |
+
+Figures come from commit 8b3e677 and the runs named in the last column (records in
+`runs/`). The layout has been placed on its second floorplan (R010) with setup met at the
+slow corner in both functional modes, and a clock tree has been tried; it has not been
+routed, so no sign-off run on a final layout exists yet.
+
+### Open items
+
+- Routing. Global route after the clock tree still overflows where the gather's region spans
+  the bank and queue rows (about 4 % of the die over capacity in a trial on R010). Detailed
+  routing, antenna repair, fill, the seal ring and the GDS have not run on this design.
+- Clock tree. The trunk, branches and taps of R020 reach 3.35 to 3.91 ns of insertion delay
+  on their estimate, against 3.5 ns, and the skew limit was missed on the placement before
+  R010. Hold has not been repaired on the final placement.
+- Sign-off. Timing with extracted parasitics in the three modes at both corners, crossings,
+  power, IR drop, DRC and LVS wait for a routed layout. `signoff/pending` lists what CI runs
+  and misses.
+- Testbench. Protocol cases PC2, PC4 and PC14 are not run (they do not fit the 40 s bench
+  budget), PC3 and PC13 run in reduced form, and turnaround errors are exercised only within a
+  quarter of a chip. The rate switch is simulated on the netlist without cell delays.
+- Netlist simulations (scan shift, four-state reset, rate switch) ran on the placed netlist,
+  not on a routed one.
+
+## Build and test
+
+The test command is `make ci`, which `.ci/run` calls on a clean clone. It runs the sign-off
+command's lock, design, bench and mutant checks, synthesis, the early constraint checks on the
+synthesized and placed design, the layout flow as far as it goes, the equivalence check of the
+last netlist against the RTL, and the floorplan and scan check.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the CI run above |
+| `make bench` | every testbench run in the simulator (`test=workload_a` and nine more) |
+| `make model` | the two protocol models and their broken variants (outside CI, needs rumur) |
+| `make synth`, `make floorplan`, `make place`, `make cts` | the layout flow stage by stage, under `build/` |
+| `make signoff` | rebuilds from a clean checkout to GDS, runs `signoff run signoff/petrolina_vbi.toml` and the project's own scripts |
+
+The build needs the machine's `signoff` command (sign-off, version 1.6d), the IHP SG13G2 PDK
+under `$PDK_ROOT`, OpenROAD and KLayout, and the synthesis, layout, simulation and
+equivalence tools that `tools/README.rst` names with their versions. Everything that names one
+of those tools lies in `tools/`. `build/` holds every output and is never committed.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, top `petrolina_vbi` |
+| `tb/`, `ref/`, `tests/` | testbench, reference model, vectors and cases, netlist benches, deliberate faults |
+| `model/` | Murphi models of the protocol and the gather pipeline |
+| `constraints/` | the SDC for the modes func_a, func_b, shift and the flow |
+| `flow/` | the layout stages in Tcl, from floorplan to GDS |
+| `scripts/` | the project's own checks |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `doc/` | specification, interface, integration notes, design review, protocol model |
+| `runs/` | the run table and a record of each run that decided something |
+| `tools/` | tool commands, synthesis script, versions, log excerpts |
