@@ -136,7 +136,7 @@ foreach iterm [[[$core_mux findITerm X] getNet] getITerms] {
 }
 set trunk_end_y [lindex [mean_location $free_loads] 1]
 lassign [mean_location [list $core_mux]] start_x start_y
-set trunk_points [list [list $start_x $start_y] [list $start_x $start_y] [list $trunk_x $start_y] [list $trunk_x $trunk_end_y]]
+set trunk_points [list [list $start_x $start_y] [list $trunk_x $start_y] [list $trunk_x $trunk_end_y]]
 
 # Lay buffers along a path of points, each after the driver of the net, which keeps its
 # name and its loads. The first point is where the driver stands.
@@ -290,13 +290,30 @@ foreach net $tree_nets {
 }
 puts "cts: trees on [llength $tree_names] nets"
 
+# Put the cells that the last steps added into the groups of their loads or regions, and
+# legalize. The trunk, branch and tap buffers stay out of the groups, because a branch
+# that ends at a link group's gate would otherwise be drawn into that group's region.
+proc legalize_added_cells {} {
+  set held {}
+  foreach inst [find_insts {core_clk_* select_clock*}] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  adopt_load_groups
+  adopt_region_cells
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+}
+
 # Build the trees below the trunk
 clock_tree_synthesis -clk_nets $tree_names -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size 8 -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew
-adopt_load_groups
-adopt_region_cells
-detailed_placement
+legalize_added_cells
 
 # Walk a clock net down through buffers. Return the register clock pins that it reaches
 # directly, and the clock gates and macros that it reaches.
@@ -445,9 +462,7 @@ foreach macro [find_insts $cts_early_macros] {
     }
   }
 }
-adopt_load_groups
-adopt_region_cells
-detailed_placement
+legalize_added_cells
 
 # Read the constraints again now that the tree stands, so that port budgets follow it
 set ::clock_tree_built 1
@@ -471,9 +486,7 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup
 unset_dont_touch $tree_cells
-adopt_load_groups
-adopt_region_cells
-detailed_placement
+legalize_added_cells
 check_placement -verbose
 estimate_parasitics -placement
 

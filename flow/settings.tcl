@@ -132,7 +132,7 @@ set cts_max_skew 0.5
 set hold_margin 0.1
 
 # Routing
-set route_layer_adjustments {Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_congestion_iterations 100
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10

@@ -33,7 +33,7 @@ Structure
 Trials
 ------
 
-The first four rows ran on the placement of R004. Figures are the project's clock-tree
+The first five rows ran on the placement of R004. Figures are the project's clock-tree
 check in func_a at the slow corner, on the placement estimate.
 
 =================================================  ===============  =========  ==============
@@ -45,18 +45,48 @@ trunk, three group branches, one tap for the rest  3.75 to 4.54     0.78       1
 and four regional taps, balanced                   3.75 to 4.25     0.51       1.86 to 1.95
 and 900 um stages, buffers at the gates            3.35 to 3.91     0.56       1.49 to 1.56
 same, placement of R009, four taps                 3.35 to 4.43     1.08       2.13 to 2.27
-same, placement of R009, nine taps                 see below
+same, placement of R009, nine taps                 3.32 to 4.40     1.08       1.50 to 1.67
 =================================================  ===============  =========  ==============
 
-Letting the tree builder copy the gates (``-clone_clock_gates``, with the branch nets
-listed in place of the gated nets) left the gated nets without a tree (50 ns) and was
-dropped. A tighter ``-max_skew`` (0.25 ns) and ``-no_timing`` each made the taps'
-own skew worse, and ``repair_clock_tree`` changed nothing.
+Letting the tree builder copy the gates, with the branch nets listed in place of the
+gated nets, left the gated nets without a tree (50 ns) and was dropped. A tighter skew
+limit for the tree builder (0.25 ns) and trees built without regard to the data paths
+each made the taps' own skew worse, and the layout tool's own tree repair changed
+nothing.
 
 Results
 -------
 
-RESULTS_TABLE
+``make cts`` ran on the placements of R009 and R010 (``build/pnr/3_cts`` holds the
+latter). Placement estimate, slow corner unless stated. The clock figures come from the
+project's clock-tree check. The columns marked "layers" give the same trees with the
+clock wires priced on Metal3 to Metal5, as the flow prices them.
+
+=========================================  ================  ================  ================  ================
+Figure                                     R009, check       R009, layers      R010, check       R010, layers
+=========================================  ================  ================  ================  ================
+core_clk insertion, func_a                 3.32 to 4.40 ns   3.01 to 3.66 ns   3.51 to 4.99 ns   3.36 to 3.69 ns
+core_clk skew, func_a                      1.08 ns           0.66 ns           1.48 ns           0.34 ns
+core_clk insertion, func_b                 3.33 to 4.41 ns   3.02 to 3.68 ns   3.53 to 5.01 ns
+core_clk skew, fast                        0.82 ns                             1.41 ns
+SRAM clock pins, func_a                    2.67 to 3.56 ns   0.90 to 3.34 ns   up to 3.63 ns     1.05 to 3.38 ns
+up_clk insertion                           1.50 to 1.67 ns   1.38 to 1.47 ns   1.74 to 1.98 ns   1.55 to 1.72 ns
+up_clk insertion, fast                     0.72 to 0.86 ns                     0.84 to 1.00 ns
+up_clk skew                                0.16 ns           0.10 ns           0.23 ns           0.17 ns
+=========================================  ================  ================  ================  ================
+
+Timing after repair, the flow constraints read in each sign-off mode, both corners:
+
+=========================  =====================  =====================
+Mode                       R009                   R010
+=========================  =====================  =====================
+func_a setup, worst / TNS  +0.194 ns / 0          -0.125 ns / -0.15 ns
+func_b setup, worst / TNS  +0.236 ns / 0          +0.032 ns / 0
+func_a and func_b hold     +0.086 ns              +0.100 ns
+shift hold, worst / TNS    -2.350 ns / -16.6 ns   -2.307 ns / -7.6 ns
+hold buffers (check)       1.86 %                 1.76 %
+cells, utilization         70,967, 65.3 %         70,524, 65.4 %
+=========================  =====================  =====================
 
 Cause of the miss
 -----------------
@@ -84,10 +114,15 @@ on the R004 placement. The routed and extracted layout decides.
 Open
 ----
 
-* The insertion limit is missed on the check's estimate, and on the R009 placement the
-  skew limit is missed too. Three structures were tried (R005, the single tap, the
-  branches and taps).
-* Shift-mode hold: ``u_core.u_spi.u_regs.u_sync.sync_q[0]/D`` misses by 1.68 ns (SPI
-  request toggle on the direct spi_clk tree into the core tree). The flow mode does not
-  time that path, so repair cannot see it.
+* The insertion limit is missed on the check's estimate, and on the R009 and R010
+  placements the skew limit too. Three structures were tried (R005, the single tap, the
+  branches and taps). On R010 the link groups sit in the south strip, up to 3,200 um of
+  branch from the select, which is where the two estimates part most.
+* Shift-mode hold misses that the flow mode does not time, so repair cannot see them:
+  ``u_core.u_spi.u_regs.u_sync.sync_q[0]/D`` by 2.35 ns (the SPI request toggle, on the
+  direct spi_clk tree, into the core tree), the upstream receive flops
+  ``u_core.u_uplink.u_rx.in_*_q`` by 0.5 ns, and removal at the SPI slave's request
+  registers by 0.4 ns.
+* The hold buffers take 1.76 to 1.86 % of the area, close to the 2 % limit.
+* On R010, func_a misses setup by 0.125 ns after repair (flow mode read +0.010 ns).
 * Nothing here was routed: the global route overflows (R021).

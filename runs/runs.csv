@@ -18,3 +18,9 @@ R009b,RTL LINKS=24,place,0.460,0,-0.668,8% of die; 25333 tracks over 115%,,12512
 R009c,RTL LINKS=24,place,-1.046,-6.524,-0.660,7% of die; 16411 tracks over 115%,,1236777,63.7,passages beside the bank rows at most 50 % full; setup repair taken back (flow mode)
 R009d,RTL LINKS=24,place,0.215,0,-0.663,7% of die; 18269 tracks over 115%,,1254540,64.2,repair without downsizing; func_b +0.446 ns (func_a at slow corner)
 R010,RTL LINKS=24,place,0.295,0,-0.670,none over capacity at placement; 6308 gcell edges over adjusted capacity by 10976 tracks (all with free tracks),,1218186,63.3,macro columns at the core edges; groups in the south strip; added buffers join their loads group (func_a at slow corner; func_b +0.332)
+R020a,RTL LINKS=24,cts,0.028,0,0.099,,,1289734,69.2,R004 placement; trunk with group branches and four taps; core_clk 3.35-3.91 ns skew 0.56 ns (func_a slow); hold buffers 1.36 %
+R020b,RTL LINKS=24,cts,0.194,0,0.086,,,1298181,65.3,R009 placement; nine taps; core_clk 3.32-4.40 ns skew 1.08 ns (3.01-3.66 ns skew 0.66 ns with clock layers); shift hold -2.35 ns; hold buffers 1.86 %
+R021a,RTL LINKS=24,route,-4.610,-52.7,-0.236,8% of die; 22600 tracks over 115%,,,,global route of R020a; stopped before detailed routing
+R021b,RTL LINKS=24,route,-6.723,-128.3,-0.806,8% of die; 23806 tracks over 115%,,,,global route of R020b; 2431 nets across the bank rows over 1539 tracks; stopped before detailed routing
+R020c,RTL LINKS=24,cts,-0.125,-0.146,0.100,,,1302160,65.4,R010 placement; core_clk 3.51-4.99 ns skew 1.48 ns (3.36-3.69 ns skew 0.34 ns with clock layers); func_b +0.032; shift hold -2.31 ns; hold buffers 1.76 %
+R021c,RTL LINKS=24,route,-1.228,-6.210,-0.494,4% of die; 14669 tracks over 115%,,,,global route of R020c; 1675 nets across y 1238 um over 1346 tracks; placement alone routes; stopped before detailed routing

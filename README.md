@@ -24,14 +24,14 @@ The design is **not signed off**. The table and the open items below say where i
 | Setup, func_a, core_clk 150 MHz, up_clk, spi_clk | >= 0 at slow with 5 % OCV | +0.295 ns at placement, ideal clocks | R010 |
 | Setup, func_b, core_clk 120 MHz | >= 0 | +0.332 ns at placement, ideal clocks | R010 |
 | Setup, shift at 25 MHz | >= 0 | not measured on a placed or routed layout | open |
-| Hold, slow and fast, all three modes | >= 0 | not repaired at placement (-0.670 ns); not measured after routing | open |
+| Hold, slow and fast, all three modes | >= 0 | +0.100 ns in the flow mode after the tree (R020c); shift mode -2.31 ns, where the SPI request toggle enters the core tree; not measured after routing | R020c, open |
 | Setup uncertainty 3 %, hold 50 ps | as locked | in the constraints; sign-off `sdc` check passes (early run) | early run |
-| core_clk insertion delay from its pad | <= 3.5 ns | 3.35 to 3.91 ns on a trial tree (estimate, earlier placement) | R020, open |
-| Skew, core_clk / up_clk | <= 0.6 / 0.5 ns | 0.56 / 0.07 ns on the trial tree (estimate); not yet measured on R010 | R020, open |
+| core_clk insertion delay from its pad | <= 3.5 ns | 3.36 to 3.69 ns with the clock layers' resistance, 3.51 to 4.99 ns on the flow's single wire estimate, after the tree on R010 | R020c, open |
+| Skew, core_clk / up_clk | <= 0.6 / 0.5 ns | core_clk 0.34 ns with the clock layers' resistance, 1.48 ns on the single estimate; up_clk not yet measured on R010 | R020c, open |
 | Status latency, CRC-good to status bank | <= 12 cycles | 9 (lone frame), 12 for a frame behind the grant gap | test=workload_a, test=protocol |
 | Control cycle, mode A | <= 50 us | 35,258 ns | test=workload_a |
 | Control cycle, mode B | <= 50 us | 39,608 ns | test=workload_b |
-| Hold buffers | < 2 % of cell area | 1.64 % on a trial tree (earlier placement) | R020, open |
+| Hold buffers | < 2 % of cell area | 1.76 % after the tree on R010 | R020c |
 | Static IR drop | <= 3 % per rail | 8.1 mV (0.7 %) of VDD drop, 99.9th percentile, from the grid solver at 163 mW on an earlier grid; sign-off `ir` not run | R003, open |
 | Rate-switch netlist simulation | no core_clk pulse < 3.333 ns, no frame lost | shortest phase 3.333 ns, 288 frames right, on the placed netlist | check-rate-switch on R010 |
 | Scan | full scan, two chains | 2 chains of 5,683 flops, shift simulation passes on the placed netlist | check-scan-shift on R010 |
@@ -47,12 +47,18 @@ routed, so no sign-off run on a final layout exists yet.
 
 ### Open items
 
-- Routing. Global route after the clock tree still overflows where the gather's region spans
-  the bank and queue rows (about 4 % of the die over capacity in a trial on R010). Detailed
-  routing, antenna repair, fill, the seal ring and the GDS have not run on this design.
-- Clock tree. The trunk, branches and taps of R020 reach 3.35 to 3.91 ns of insertion delay
-  on their estimate, against 3.5 ns, and the skew limit was missed on the placement before
-  R010. Hold has not been repaired on the final placement.
+- Routing. Global route after the clock tree overflows: 4 % of the die over capacity, with
+  1,675 nets that must cross the central channel at the bank and queue rows over 1,346
+  tracks (R021). Placement alone routes globally (R010), so the clock tree's and repair's
+  buffers tip it. Detailed routing, antenna repair, the DRC count and the GDS of this design
+  have not run; the finish and GDS scripts were proved only on a copy of an older global
+  route.
+- Clock tree. The trunk, branches and taps of R020 reach 3.36 to 3.69 ns of insertion delay
+  on R010 with the clock layers' resistance, against 3.5 ns, and only the routed and
+  extracted layout can decide. Setup after the tree is -0.125 ns in func_a and +0.032 ns in
+  func_b in the flow's estimate. Shift-mode hold misses by 2.31 ns where the SPI request
+  toggle crosses from the spi_clk tree into the core tree, a path the flow mode does not
+  time, so repair has not seen it.
 - Sign-off. Timing with extracted parasitics in the three modes at both corners, crossings,
   power, IR drop, DRC and LVS wait for a routed layout. `signoff/pending` lists what CI runs
   and misses.
