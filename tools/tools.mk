@@ -36,8 +36,8 @@ EQ_LIBS = $(EQ_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 		$(EQ_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 comma := ,
 
-.PHONY: eqcheck
-eqcheck: $(SYNTH_NETLIST)
+.PHONY: equivalence
+equivalence: $(SYNTH_NETLIST)
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	@echo "eqcheck: $(EQ_NETLIST) against the RTL"
 	@$(SYNTH_TOOL) ref --top petrolina_vbi $(addprefix --lib ,$(EQ_LIBS)) -G LINKS=$(LINKS) --remove-port scan_out \
@@ -66,3 +66,11 @@ eqcheck: $(SYNTH_NETLIST)
 		echo "report_json: 'report.json'"; \
 		echo "log_file: 'eqcheck.log'"; } > $(EQ_DIR)/job.yaml
 	@cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; grep -E "Verdict" $(EQ_DIR)/run.log; exit $$status
+
+# Commands that every build needs, checked before CI starts
+TOOL_COMMANDS = signoff $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) eqcheck $(VIEW_TOOL) yosys
+.PHONY: check-tools
+check-tools:
+	@for tool in $(TOOL_COMMANDS); do \
+		command -v $$tool > /dev/null || { echo "check-tools: $$tool is not installed"; exit 1; }; \
+	done
