@@ -57,7 +57,7 @@ layout-check: $(FINAL_DEF)
 # for what the sign-off command does not judge (flow stages, equivalence, the floorplan script), because
 # its own items are listed under their own keys.
 CI_STEPS := ci-lock ci-rtl ci-mutants ci-synth ci-early-synth ci-place ci-early-place ci-route ci-layout \
-	ci-eqcheck ci-floorplan $(CI_EXTRA)
+	ci-equivalence ci-floorplan $(CI_EXTRA)
 
 # $(call step,TARGET,NEEDED STEP): run a target, unless the step it needs was a listed miss
 step = name=$(@:ci-%=%); \
@@ -111,8 +111,8 @@ ci-layout: ci-route
 	@$(call step,layout-check,ci-route)
 
 # on the last netlist that the flow reached
-ci-eqcheck: ci-synth
-	@$(call step,eqcheck,ci-synth)
+ci-equivalence: ci-synth
+	@$(call step,equivalence,ci-synth)
 
 ci-floorplan: ci-place
 	@$(call step,check-floorplan,ci-place)
