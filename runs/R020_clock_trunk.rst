@@ -29,6 +29,10 @@ Structure
   last. Each SRAM clock pin is moved one buffer up its tree, and each recorder gate,
   which clocks one macro, as far up as it goes.
 * Setup and hold repair follow with the tree's cells held as built.
+* Cells that the steps add join the group of their loads before each legalization, as
+  in placement, except the trunk, branch and tap buffers. A branch ends at a link
+  group's gate, so the whole chain would otherwise be drawn into that group's region
+  (2,545 um at most on R010).
 
 Trials
 ------
@@ -65,11 +69,11 @@ clock wires priced on Metal3 to Metal5, as the flow prices them.
 =========================================  ================  ================  ================  ================
 Figure                                     R009, check       R009, layers      R010, check       R010, layers
 =========================================  ================  ================  ================  ================
-core_clk insertion, func_a                 3.32 to 4.40 ns   3.01 to 3.66 ns   3.51 to 4.99 ns   3.36 to 3.69 ns
-core_clk skew, func_a                      1.08 ns           0.66 ns           1.48 ns           0.34 ns
-core_clk insertion, func_b                 3.33 to 4.41 ns   3.02 to 3.68 ns   3.53 to 5.01 ns
-core_clk skew, fast                        0.82 ns                             1.41 ns
-SRAM clock pins, func_a                    2.67 to 3.56 ns   0.90 to 3.34 ns   up to 3.63 ns     1.05 to 3.38 ns
+core_clk insertion, func_a                 3.32 to 4.40 ns   3.01 to 3.66 ns   3.53 to 4.32 ns   3.24 to 3.68 ns
+core_clk skew, func_a                      1.08 ns           0.66 ns           0.79 ns           0.44 ns
+core_clk insertion, func_b                 3.33 to 4.41 ns   3.02 to 3.68 ns   3.55 to 4.34 ns
+core_clk skew, fast                        0.82 ns                             0.79 ns
+SRAM clock pins, func_a                    2.67 to 3.56 ns   0.90 to 3.34 ns   up to 3.55 ns     1.05 to 3.27 ns
 up_clk insertion                           1.50 to 1.67 ns   1.38 to 1.47 ns   1.74 to 1.98 ns   1.55 to 1.72 ns
 up_clk insertion, fast                     0.72 to 0.86 ns                     0.84 to 1.00 ns
 up_clk skew                                0.16 ns           0.10 ns           0.23 ns           0.17 ns
@@ -80,12 +84,12 @@ Timing after repair, the flow constraints read in each sign-off mode, both corne
 =========================  =====================  =====================
 Mode                       R009                   R010
 =========================  =====================  =====================
-func_a setup, worst / TNS  +0.194 ns / 0          -0.125 ns / -0.15 ns
+func_a setup, worst / TNS  +0.194 ns / 0          +0.014 ns / 0
 func_b setup, worst / TNS  +0.236 ns / 0          +0.032 ns / 0
-func_a and func_b hold     +0.086 ns              +0.100 ns
-shift hold, worst / TNS    -2.350 ns / -16.6 ns   -2.307 ns / -7.6 ns
-hold buffers (check)       1.86 %                 1.76 %
-cells, utilization         70,967, 65.3 %         70,524, 65.4 %
+func_a and func_b hold     +0.086 ns              +0.099 ns
+shift hold, worst / TNS    -2.350 ns / -16.6 ns   -2.192 ns / -7.7 ns
+hold buffers (check)       1.86 %                 1.60 %
+cells, utilization         70,967, 65.3 %         70,217, 65.2 %
 =========================  =====================  =====================
 
 Cause of the miss
@@ -123,6 +127,5 @@ Open
   direct spi_clk tree, into the core tree), the upstream receive flops
   ``u_core.u_uplink.u_rx.in_*_q`` by 0.5 ns, and removal at the SPI slave's request
   registers by 0.4 ns.
-* The hold buffers take 1.76 to 1.86 % of the area, close to the 2 % limit.
-* On R010, func_a misses setup by 0.125 ns after repair (flow mode read +0.010 ns).
+* The hold buffers take 1.60 to 1.86 % of the area, close to the 2 % limit.
 * Nothing here was routed: the global route overflows (R021).

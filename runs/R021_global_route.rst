@@ -20,16 +20,17 @@ over 1,539 tracks.
 Global route (flow mode, slow)    R004             R009             R010
 ================================  ===============  ===============  ===============
 die over routing capacity         8 %              8 %              4 %
-tracks over 115 %                 22,600           23,806           14,669
-worst spot                        238 %            475 %            218 %
-worst setup slack                 -4.610 ns        -6.723 ns        -1.228 ns
-total negative slack              -52.7 ns         -128.3 ns        -6.2 ns
-worst hold slack                  -0.236 ns        -0.806 ns        -0.494 ns
+tracks over 115 %                 22,600           23,806           14,414
+worst spot                        238 %            475 %            219 %
+worst setup slack                 -4.610 ns        -6.723 ns        -2.339 ns
+total negative slack              -52.7 ns         -128.3 ns        -15.9 ns
+worst hold slack                  -0.236 ns        -0.806 ns        -0.559 ns
 ================================  ===============  ===============  ===============
 
 The R010 column has Metal1 at its full capacity. With Metal1 also held back by 0.65 it
-was the same (4 %, 14,957 tracks), and with Metal2 at 0.35, Metal3 at 0.3 and the upper
-layers at 0.1 it was still 4 % (14,149 tracks).
+was the same (4 %, 14,957 tracks), with Metal2 at 0.35, Metal3 at 0.3 and the upper
+layers at 0.1 it was still 4 % (14,149 tracks), and with the clock nets allowed down to
+Metal1 also 4 %.
 
 Cause
 -----
@@ -48,11 +49,14 @@ past the macro rows, or place the logic so that fewer buses cross them (R009).
 
 R010 opened one central channel, and its placement routes globally with the same
 settings (5,925 gcell edges over the adjusted capacity, all with free tracks). After
-the clock tree it overflows again: 1,675 nets must cross y = 1238 um over 1,346 tracks,
-with the worst spot at the north-east corner of the gather's region (1526, 1584 um).
-The tree stage adds about 2,600 clock buffers, 1,580 hold buffers and the setup repair's
-buffers, and a 200 um square at that spot went from 40 % to 49 % cell density. Which of
-these tips the route over was not found.
+the clock tree it overflows again: 1,690 nets must cross y = 1238 um over 1,346 tracks,
+where 1,071 did after placement, with the worst spot beside the gather's region
+(1526, 1238 um). The legalization after the tree moves about 1,700 cells by more than
+50 um (scheduler 443, SPI 309, gather 216), and about 500 of them across that line. It
+follows the step in which some 1,750 new clock buffers join the groups of their loads,
+which moves cells by 386,000 um in all. Keeping the trunk and branch buffers out of the
+groups cut the largest move from 2,545 um to 585 um but not the overflow. Which of the
+remaining moves can be avoided was not found.
 
 Not run
 -------

@@ -22,5 +22,5 @@ R020a,RTL LINKS=24,cts,0.028,0,0.099,,,1289734,69.2,R004 placement; trunk with g
 R020b,RTL LINKS=24,cts,0.194,0,0.086,,,1298181,65.3,R009 placement; nine taps; core_clk 3.32-4.40 ns skew 1.08 ns (3.01-3.66 ns skew 0.66 ns with clock layers); shift hold -2.35 ns; hold buffers 1.86 %
 R021a,RTL LINKS=24,route,-4.610,-52.7,-0.236,8% of die; 22600 tracks over 115%,,,,global route of R020a; stopped before detailed routing
 R021b,RTL LINKS=24,route,-6.723,-128.3,-0.806,8% of die; 23806 tracks over 115%,,,,global route of R020b; 2431 nets across the bank rows over 1539 tracks; stopped before detailed routing
-R020c,RTL LINKS=24,cts,-0.125,-0.146,0.100,,,1302160,65.4,R010 placement; core_clk 3.51-4.99 ns skew 1.48 ns (3.36-3.69 ns skew 0.34 ns with clock layers); func_b +0.032; shift hold -2.31 ns; hold buffers 1.76 %
-R021c,RTL LINKS=24,route,-1.228,-6.210,-0.494,4% of die; 14669 tracks over 115%,,,,global route of R020c; 1675 nets across y 1238 um over 1346 tracks; placement alone routes; stopped before detailed routing
+R020c,RTL LINKS=24,cts,0.014,0,0.099,,,1293224,65.2,R010 placement; core_clk 3.53-4.32 ns skew 0.79 ns (3.24-3.68 ns skew 0.44 ns with clock layers); func_b +0.032; shift hold -2.19 ns; hold buffers 1.60 %
+R021c,RTL LINKS=24,route,-2.339,-15.945,-0.559,4% of die; 14414 tracks over 115%,,,,global route of R020c; 1690 nets across y 1238 um over 1346 tracks (1071 after placement); stopped before detailed routing

@@ -21,17 +21,17 @@ The design is **not signed off**. The table and the open items below say where i
 | Starting utilization | 62 % | 60.9 % at LINKS = 24 | floorplan check, R010 |
 | SRAM macros | 14, 1.268 mm2 | 14, 1,268,008 um2 | floorplan check |
 | Cells (estimate 100,000, ceiling 200,000) | estimate | 56,149 synthesized, 11,366 of them scan flops after the swap | synthesis |
-| Setup, func_a, core_clk 150 MHz, up_clk, spi_clk | >= 0 at slow with 5 % OCV | +0.295 ns at placement, ideal clocks | R010 |
-| Setup, func_b, core_clk 120 MHz | >= 0 | +0.332 ns at placement, ideal clocks | R010 |
+| Setup, func_a, core_clk 150 MHz, up_clk, spi_clk | >= 0 at slow with 5 % OCV | +0.295 ns at placement (ideal clocks), +0.014 ns after the tree | R010, R020c |
+| Setup, func_b, core_clk 120 MHz | >= 0 | +0.332 ns at placement (ideal clocks), +0.032 ns after the tree | R010, R020c |
 | Setup, shift at 25 MHz | >= 0 | not measured on a placed or routed layout | open |
-| Hold, slow and fast, all three modes | >= 0 | +0.100 ns in the flow mode after the tree (R020c); shift mode -2.31 ns, where the SPI request toggle enters the core tree; not measured after routing | R020c, open |
+| Hold, slow and fast, all three modes | >= 0 | +0.099 ns in func_a and func_b after the tree; shift -2.19 ns, where the SPI request enters the core tree; not measured after routing | R020c, open |
 | Setup uncertainty 3 %, hold 50 ps | as locked | in the constraints; sign-off `sdc` check passes (early run) | early run |
-| core_clk insertion delay from its pad | <= 3.5 ns | 3.36 to 3.69 ns with the clock layers' resistance, 3.51 to 4.99 ns on the flow's single wire estimate, after the tree on R010 | R020c, open |
-| Skew, core_clk / up_clk | <= 0.6 / 0.5 ns | core_clk 0.34 ns with the clock layers' resistance, 1.48 ns on the single estimate; up_clk not yet measured on R010 | R020c, open |
+| core_clk insertion delay from its pad | <= 3.5 ns | 3.24 to 3.68 ns with clock wires priced on Metal3 to Metal5, 3.53 to 4.32 ns on the check's single wire estimate, after the tree on R010 | R020c, open |
+| Skew, core_clk / up_clk | <= 0.6 / 0.5 ns | core_clk 0.44 ns (layers) and 0.79 ns (single estimate); up_clk 0.17 to 0.23 ns | R020c, open |
 | Status latency, CRC-good to status bank | <= 12 cycles | 9 (lone frame), 12 for a frame behind the grant gap | test=workload_a, test=protocol |
 | Control cycle, mode A | <= 50 us | 35,258 ns | test=workload_a |
 | Control cycle, mode B | <= 50 us | 39,608 ns | test=workload_b |
-| Hold buffers | < 2 % of cell area | 1.76 % after the tree on R010 | R020c |
+| Hold buffers | < 2 % of cell area | 1.60 % after the tree on R010 | R020c |
 | Static IR drop | <= 3 % per rail | 8.1 mV (0.7 %) of VDD drop, 99.9th percentile, from the grid solver at 163 mW on an earlier grid; sign-off `ir` not run | R003, open |
 | Rate-switch netlist simulation | no core_clk pulse < 3.333 ns, no frame lost | shortest phase 3.333 ns, 288 frames right, on the placed netlist | check-rate-switch on R010 |
 | Scan | full scan, two chains | 2 chains of 5,683 flops, shift simulation passes on the placed netlist | check-scan-shift on R010 |
@@ -53,12 +53,14 @@ routed, so no sign-off run on a final layout exists yet.
   buffers tip it. Detailed routing, antenna repair, the DRC count and the GDS of this design
   have not run; the finish and GDS scripts were proved only on a copy of an older global
   route.
-- Clock tree. The trunk, branches and taps of R020 reach 3.36 to 3.69 ns of insertion delay
-  on R010 with the clock layers' resistance, against 3.5 ns, and only the routed and
-  extracted layout can decide. Setup after the tree is -0.125 ns in func_a and +0.032 ns in
-  func_b in the flow's estimate. Shift-mode hold misses by 2.31 ns where the SPI request
-  toggle crosses from the spi_clk tree into the core tree, a path the flow mode does not
-  time, so repair has not seen it.
+- Clock tree. The trunk, branches and taps of R020 give core_clk 3.24 to 3.68 ns of
+  insertion delay on R010 with the clock wires priced on their layers, against 3.5 ns, and
+  the up_clk tree is 0.84 to 1.00 ns at the fast corner where the plan keeps it under 0.8 ns.
+  The select logic takes 0.84 ns before the trunk starts and the branches to the far link
+  groups run 2,000 to 3,200 um. Only the routed, extracted layout can settle these figures.
+  Shift-mode hold misses by 2.19 ns where the SPI request crosses from the spi_clk tree into
+  the core tree (and by about 0.5 ns at the upstream receive flops), paths that the flow
+  mode does not time, so repair has not seen them.
 - Sign-off. Timing with extracted parasitics in the three modes at both corners, crossings,
   power, IR drop, DRC and LVS wait for a routed layout. `signoff/pending` lists what CI runs
   and misses.
