@@ -252,26 +252,31 @@ if {$mode in {func_a func_b}} {
 # ---------------------------------------------------------------------------
 # Crossings, functional modes
 
+# The flow keeps hold on the synchronizer inputs. In shift one clock drives both sides of each
+# crossing through trees of different depth, so repair must see these hold paths; the sign-off
+# modes cut them, because there the two sides are asynchronous.
+set cut_crossing_hold [expr {$mode in {func_a func_b}}]
+
 if {$functional} {
     # Gray-coded good-block count and bad-block toggle, up_clk into core_clk
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks up_clk] -to [inner cells u_core.u_uplink.u_copier.u_sync.*]
-    set_false_path -hold -from [get_clocks up_clk] -to [inner cells u_core.u_uplink.u_copier.u_sync.*]
+    if {$cut_crossing_hold} { set_false_path -hold -from [get_clocks up_clk] -to [inner cells u_core.u_uplink.u_copier.u_sync.*] }
 
     # Gray-coded sent-record count, up_clk into core_clk
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks up_clk] -to [inner cells u_core.u_uplink.u_record.u_sync.*]
-    set_false_path -hold -from [get_clocks up_clk] -to [inner cells u_core.u_uplink.u_record.u_sync.*]
+    if {$cut_crossing_hold} { set_false_path -hold -from [get_clocks up_clk] -to [inner cells u_core.u_uplink.u_record.u_sync.*] }
 
     # Gray-coded record count, core_clk into up_clk
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [inner cells u_core.u_uplink.u_tx.u_sync.*]
-    set_false_path -hold -from [get_clocks core_clk] -to [inner cells u_core.u_uplink.u_tx.u_sync.*]
+    if {$cut_crossing_hold} { set_false_path -hold -from [get_clocks core_clk] -to [inner cells u_core.u_uplink.u_tx.u_sync.*] }
 
     # Upstream soft reset, core_clk into the up_clk reset synchronizer
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [inner cells $clkrst.u_rst_up.sync_q*]
-    set_false_path -hold -from [get_clocks core_clk] -to [inner cells $clkrst.u_rst_up.sync_q*]
+    if {$cut_crossing_hold} { set_false_path -hold -from [get_clocks core_clk] -to [inner cells $clkrst.u_rst_up.sync_q*] }
 
     # SPI request toggle, spi_clk into core_clk
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks spi_clk] -to [inner cells u_core.u_spi.u_regs.u_sync.*]
-    set_false_path -hold -from [get_clocks spi_clk] -to [inner cells u_core.u_spi.u_regs.u_sync.*]
+    if {$cut_crossing_hold} { set_false_path -hold -from [get_clocks spi_clk] -to [inner cells u_core.u_spi.u_regs.u_sync.*] }
 
     # SPI request word, held on spi_clk from its toggle until the next frame
     set spi_request {}
@@ -283,7 +288,7 @@ if {$functional} {
 
     # SPI answer toggle, core_clk into spi_clk
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [inner cells u_core.u_spi.u_slave.u_sync.*]
-    set_false_path -hold -from [get_clocks core_clk] -to [inner cells u_core.u_spi.u_slave.u_sync.*]
+    if {$cut_crossing_hold} { set_false_path -hold -from [get_clocks core_clk] -to [inner cells u_core.u_spi.u_slave.u_sync.*] }
 
     # SPI answer word, held on core_clk from its toggle until the next request
     set spi_answer [inner cells u_core.u_spi.u_regs.ack_rdata*]
@@ -293,15 +298,15 @@ if {$functional} {
     # Select register and clk_b gate into the clk_a side of the select. The select can move in
     # either mode, so its synchronizers are crossings even where the timer relates their clocks.
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks {clk_b core_clk}] -to [inner cells $clkrst.u_sync_a.*]
-    set_false_path -hold -from [get_clocks {clk_b core_clk}] -to [inner cells $clkrst.u_sync_a.*]
+    if {$cut_crossing_hold} { set_false_path -hold -from [get_clocks {clk_b core_clk}] -to [inner cells $clkrst.u_sync_a.*] }
 
     # Select register and clk_a gate into the clk_b side of the select
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks {clk_a core_clk}] -to [inner cells $clkrst.u_sync_b.*]
-    set_false_path -hold -from [get_clocks {clk_a core_clk}] -to [inner cells $clkrst.u_sync_b.*]
+    if {$cut_crossing_hold} { set_false_path -hold -from [get_clocks {clk_a core_clk}] -to [inner cells $clkrst.u_sync_b.*] }
 
     # clk_b gate into core_clk for the status register
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_b] -to [inner cells $clkrst.u_sync_status.*]
-    set_false_path -hold -from [get_clocks clk_b] -to [inner cells $clkrst.u_sync_status.*]
+    if {$cut_crossing_hold} { set_false_path -hold -from [get_clocks clk_b] -to [inner cells $clkrst.u_sync_status.*] }
 }
 
 # ---------------------------------------------------------------------------

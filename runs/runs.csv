@@ -24,3 +24,4 @@ R021a,RTL LINKS=24,route,-4.610,-52.7,-0.236,8% of die; 22600 tracks over 115%,,
 R021b,RTL LINKS=24,route,-6.723,-128.3,-0.806,8% of die; 23806 tracks over 115%,,,,global route of R020b; 2431 nets across the bank rows over 1539 tracks; stopped before detailed routing
 R020c,RTL LINKS=24,cts,0.014,0,0.099,,,1293224,65.2,R010 placement; core_clk 3.53-4.32 ns skew 0.79 ns (3.24-3.68 ns skew 0.44 ns with clock layers); func_b +0.032; shift hold -2.19 ns; hold buffers 1.60 %
 R021c,RTL LINKS=24,route,-2.339,-15.945,-0.559,4% of die; 14414 tracks over 115%,,,,global route of R020c; 1690 nets across y 1238 um over 1346 tracks (1071 after placement); stopped before detailed routing
+R022,RTL LINKS=24,cts,0.014,0,0.099,,,1293428,65.2,flow mode keeps hold on the synchronizer inputs; shift hold -2.19 to -0.484 ns (TNS -6.6 ns, up_rx input flops and sched reset removal); hold buffers 1.61 %
