@@ -24,7 +24,7 @@ The design is **not signed off**. The table and the open items below say where i
 | Setup, func_a, core_clk 150 MHz, up_clk, spi_clk | >= 0 at slow with 5 % OCV | +0.295 ns at placement (ideal clocks), +0.014 ns after the tree | R010, R020c |
 | Setup, func_b, core_clk 120 MHz | >= 0 | +0.332 ns at placement (ideal clocks), +0.032 ns after the tree | R010, R020c |
 | Setup, shift at 25 MHz | >= 0 | not measured on a placed or routed layout | open |
-| Hold, slow and fast, all three modes | >= 0 | +0.099 ns in func_a and func_b after the tree; shift -2.19 ns, where the SPI request enters the core tree; not measured after routing | R020c, open |
+| Hold, slow and fast, all three modes | >= 0 | +0.099 ns in func_a and func_b after the tree; shift -0.484 ns at the upstream receive input flops; not measured after routing | R022, open |
 | Setup uncertainty 3 %, hold 50 ps | as locked | in the constraints; sign-off `sdc` check passes (early run) | early run |
 | core_clk insertion delay from its pad | <= 3.5 ns | 3.24 to 3.68 ns with clock wires priced on Metal3 to Metal5, 3.53 to 4.32 ns on the check's single wire estimate, after the tree on R010 | R020c, open |
 | Skew, core_clk / up_clk | <= 0.6 / 0.5 ns | core_clk 0.44 ns (layers) and 0.79 ns (single estimate); up_clk 0.17 to 0.23 ns | R020c, open |
@@ -40,7 +40,7 @@ The design is **not signed off**. The table and the open items below say where i
 | Equivalence | netlist equal to the RTL | placed and clock-tree netlists proved (scan_en held at 0) | R006 |
 | Routing, DRC, LVS, full sign-off | SIGNOFF PASS | not reached: global route after the clock tree still overflows | open |
 
-Figures come from commit 8b3e677 and the runs named in the last column (records in
+Figures come from commit 6468c9c and the runs named in the last column (records in
 `runs/`). The layout has been placed on its second floorplan (R010) with setup met at the
 slow corner in both functional modes, and a clock tree has been tried; it has not been
 routed, so no sign-off run on a final layout exists yet.
@@ -58,9 +58,8 @@ routed, so no sign-off run on a final layout exists yet.
   the up_clk tree is 0.84 to 1.00 ns at the fast corner where the plan keeps it under 0.8 ns.
   The select logic takes 0.84 ns before the trunk starts and the branches to the far link
   groups run 2,000 to 3,200 um. Only the routed, extracted layout can settle these figures.
-  Shift-mode hold misses by 2.19 ns where the SPI request crosses from the spi_clk tree into
-  the core tree (and by about 0.5 ns at the upstream receive flops), paths that the flow
-  mode does not time, so repair has not seen them.
+  Shift-mode hold, which the flow did not see until R022, now misses by 0.484 ns at the
+  upstream receive input flops and by 0.03 ns at the scheduler's reset removal.
 - Sign-off. Timing with extracted parasitics in the three modes at both corners, crossings,
   power, IR drop, DRC and LVS wait for a routed layout. `signoff/pending` lists what CI runs
   and misses.
