@@ -13,12 +13,12 @@ number, and sign-off checks by their check name. All ten testbench runs pass
 on the RTL, and the sign-off lock, design and bench checks pass (16 of 16).
 No testbench run has been made on a netlist yet. The project's netlist checks
 (scan shift through every chain, the four-state simulation and the rate
-switch) pass on a placed netlist. Timing, IR drop and crossings have not been
-checked on a routed layout, because the layout has not been routed.
+switch) pass on the placed netlist of R010. Timing, IR drop and crossings have
+not been checked on a routed layout, because the layout has not been routed.
 
-The bench does not yet reach its mutant bar. It catches 17 of 30 mutants
-(56.7 %, against 85 %), and the survivors need sharper bench checks. The
-control mutants pass (70 %, against 70 %).
+The bench reaches its mutant bars. The sign-off mutant check catches 26 of 30
+mutants over all modules (the bar is 26) and 16 of 20 in the control logic
+(the bar is 14).
 
 First review
 ============
@@ -42,9 +42,10 @@ First review
        recorded.
      - LINKS = 24 from the first whole-chip synthesis (61,908 cells). The
        core was grown to the pads (R007) and placement starts at 60.9 %.
-       ``make check-floorplan`` passes on the placement of R008. The figure
-       that limits LINKS is the routing demand, 7 % of the die over
-       capacity (R009). The sign-off size check has not run
+       ``make check-floorplan`` passes on the placement of R010. The figure
+       that limits LINKS is the routing demand. The global route after the
+       clock tree leaves 4 % of the die over capacity (R021c). The sign-off
+       size check has not run
    * - R2
      - Upstream transmit hold fails at the fast corner. The pads' rise and
        fall differ by 0.5 ns into 10 pF, and data trails the forwarded edge
@@ -55,7 +56,8 @@ First review
        under 0.8 ns at the fast corner.
      - slack check, output setup and hold of up_tx_d and up_tx_v in func_a
        and func_b at slow and fast. Not run yet, since it needs the routed
-       layout
+       layout. On the placement estimate the up_clk tree is 0.84 to 1.00 ns
+       at the fast corner, over the 0.8 ns planned (R020c)
    * - R3
      - The plan allowed 5 % static IR drop where 3 % per rail is required.
      - medium
@@ -68,8 +70,9 @@ First review
        and spi_clk periods, and hold uncertainty 0.10 ns instead of 50 ps.
      - medium
      - 3 % of each period (1.20 ns for every clock in shift) and 50 ps.
-     - sdc check. Passes in all three modes in the early sign-off run on a
-       placed layout before R008 (32 of 32). Not run on the final layout
+     - sdc check. Passes in all three modes in the early sign-off run on the
+       synthesized netlist with the constraints of R022. Not run on the final
+       layout
    * - R5
      - A cell ceiling of 200,000 lets synthesis reach 300,000 cells before
        the size check fails.
@@ -77,8 +80,8 @@ First review
      - Not adopted. The 100,000 cells are an estimate, and the ceiling is
        twice that. Die area, 62 % utilization and macro area bound the real
        size.
-     - size check and goals, not run yet. The netlist placed in R008 has
-       56,149 cells
+     - size check and goals, not run yet. The synthesized netlist has
+       56,149 cells, and the layout after the clock tree 70,217 (R020c)
    * - R6
      - A free-running timebase against the asynchronous upstream makes a
        block just after the strobe wait 49.9 us, and at 100 ppm the phase
@@ -134,7 +137,9 @@ First review
        the gate enable pins, and the select flops kept in the chains.
      - The scan shift check passes through both chains on a placed netlist.
        The crossings check passed in all three modes in a trial on the
-       synthesized netlist. Slack in shift has not run on a routed layout
+       synthesized netlist. After the clock tree, hold in shift misses by
+       0.484 ns at the upstream receive input flops (R022). Slack in shift
+       has not run on a routed layout
 
 
 Second review
@@ -198,7 +203,11 @@ Second review
      - The shift mode sets only test_mode. scan_en is left free, so the
        capture paths between the former domains are timed at 25 MHz with the
        shift paths, and no crossing exception applies in that mode.
-     - slack check in shift. Not yet timed on a routed layout
+     - slack check in shift. The flow mode keeps hold on the synchronizer
+       inputs, so that repair sees these paths (R022). After the clock tree,
+       hold in shift misses by 0.484 ns at the upstream receive input flops
+       and by 0.03 ns at the scheduler's reset removal (R022). Not yet timed
+       on a routed layout
    * - 6
      - The SPI reset synchronizer consumes the first clock edges of the
        first frame after reset.

@@ -3,12 +3,12 @@ Petrolina-VBI integration notes
 ===============================
 
 Petrolina-VBI is a bare die of 2645 um square in IHP SG13G2 with its own
-pad ring. You place one die for every 32 submodule fibers of the line card.
-The die needs a 1.2 V core supply, a 3.3 V pad supply, two oscillators, the
-forwarded upstream clock of the arm controller and an SPI master. This note
-gives what the line card must provide. The function is described in the
-`Petrolina-VBI specification <spec.rst>`_ and the pins and registers in
-`Petrolina-VBI interface <interface.rst>`_.
+pad ring. You place one die for every 24 submodule fibers of the line card
+(LINKS = 24). The die needs a 1.2 V core supply, a 3.3 V pad supply, two
+oscillators, the forwarded upstream clock of the arm controller and an SPI
+master. This note gives what the line card must provide. The function is
+described in the `Petrolina-VBI specification <spec.rst>`_ and the pins and
+registers in `Petrolina-VBI interface <interface.rst>`_.
 
 
 Pad ring and pin order
@@ -230,7 +230,7 @@ Hand-off views
        reason.
 
 The Makefile of the repository builds every view from a clean checkout. The
-layout has not yet been routed, so none of these views exists yet, and the
-die is not signed off. The global route of the present placement still finds
-7 % of the die over routing capacity (R009), so the floorplan may change
-before the views are made.
+layout has been placed and given a clock tree, but not routed, so none of
+these views exists yet, and the die is not signed off. The global route after
+the clock tree still finds 4 % of the die over routing capacity (R021c), so
+the floorplan may change before the views are made.

@@ -840,8 +840,10 @@ pins, because a constant on CTRL.clk_sel does not pass the synchronizers in
 timing. After reset the select chooses clk_a.
 
 The core_clk tree is one tree for both modes, with at most 3.5 ns of
-insertion delay from the clk_a or clk_b pad and 0.6 ns of skew. The first
-trial tree missed both (see Results so far). The up_clk
+insertion delay from the clk_a or clk_b pad and 0.6 ns of skew. On the
+placement estimate the present tree misses the insertion limit, and it meets
+the skew limit only with its wires priced on their layers (see Results so
+far). The up_clk
 tree has at most 0.5 ns of skew and is kept short because upstream receive
 hold is the tight side.
 
@@ -1124,11 +1126,10 @@ old gate closed, one edge to set its gate flop and one for its first pulse.
 The testbench run ``test=rate_switch`` halts traffic, switches A to B and
 back, resumes traffic, and checks the shortest pulse and that no frame is lost
 or corrupted. It passes on the RTL. The project's own rate-switch check runs
-the same sequence on a netlist with zero delays. On a placed netlist before
-R008 it switched A, B and A over 6 cycles with 288 frames, none lost, and the
-shortest core_clk phase was 3.333 ns, half a clk_a period. It has not run on
-the present placement or on a routed netlist, and only the routed netlist
-gives the rate-switch result of the hand-off.
+the same sequence on a netlist with zero delays. On the placed netlist of
+R010 it passed 288 frames, none lost, and the shortest core_clk phase was
+3.333 ns, half a clk_a period. It has not run on a routed netlist, and only
+the routed netlist gives the rate-switch result of the hand-off.
 
 
 Error cases
@@ -1297,17 +1298,26 @@ order.
 Macros
 ------
 
-The 14 macros stand in two columns and seven rows. Their pins lie along one
-long edge on Metal2, and each row is turned (R0 or MX) so that its pins face
-the channel that it shares with the next row, while the backs of two rows
-abut across a 10 um gap that is closed to cells. The west column starts
-95.04 um from the west core edge, and both columns are 784.48 um wide with a
-40 um gap between them, so the east strip is 280.16 um wide. The gap is a
-placement blockage over the height of the macro rows and carries wires only.
-The figures below are those of the placement of R009, in um above the south
-core edge.
+The 14 macros stand in two columns of seven rows, one against the west edge
+of the core and one against the east edge. Each column is 10 um inside the
+core (10.08 um on the west and 10.40 um on the east after rounding to the
+site grid), and the space between a column and the core edge is closed to
+cells. The single-port macros are 784.48 um wide, which leaves a central channel of
+1984.32 - 2 x 784.48 - 10.08 - 10.40 = 394.88 um (374.88 um between the
+halos) over the full height of the rows. The SRAMs block Metal1 to Metal4
+over their whole area and Metal5 runs east to west, so this channel carries
+every north-south wire past the rows. The two-port buffers of the top row
+are 702.83 um wide and stand at the same edges, so the channel widens to
+558 um beside them.
 
-.. list-table::
+The macro pins lie along one long edge on Metal2. Each row is turned (R0 or
+MX) so that its pins face those of the next row across a shared channel of
+100.46 um (100 um rounded up to the row grid, 80 um between the halos). The
+other rows stand back to back 13.52 um apart, which their halos close to
+cells. The first row starts 680.40 um above the south edge of the core. The
+table gives the floorplan of R010 in die coordinates.
+
+.. list-table:: Macro rows (floorplan of R010, um)
    :header-rows: 1
    :widths: 30 12 12 12 34
 
@@ -1318,91 +1328,174 @@ core edge.
      - Pins face
    * - south strip
      -
-     - 0
-     - 540.54
-     - south link groups and shared logic
+     - 332.64
+     - 1013.04
+     - link groups
    * - status banks 0 and 1
      - MX
-     - 540.54
-     - 659.32
-     - north, 200 um channel that holds the gather
+     - 1013.04
+     - 1131.82
+     - north, bank channel
    * - command queue, calibration
      - R0
-     - 861.84
-     - 980.62
-     - south, the same channel
+     - 1232.28
+     - 1351.06
+     - south, bank channel
    * - recorder 0 and 1
      - MX
-     - 994.14
-     - 1112.92
-     - north, 110 um channel
+     - 1364.58
+     - 1483.36
+     - north, first recorder channel
    * - recorder 2 and 3
      - R0
-     - 1224.72
-     - 1343.50
-     - south
+     - 1583.82
+     - 1702.60
+     - south, first recorder channel
    * - recorder 4 and 5
      - MX
-     - 1357.02
-     - 1475.80
-     - north, 110 um channel
+     - 1716.12
+     - 1834.90
+     - north, second recorder channel
    * - recorder 6 and 7
      - R0
-     - 1587.60
-     - 1706.38
-     - south
+     - 1935.36
+     - 2054.14
+     - south, second recorder channel
    * - receive and transmit buffers
      - MX
-     - 1719.90
-     - 1856.87
+     - 2067.66
+     - 2204.63
      - north, to the upstream logic
    * - north strip
      -
-     - 1856.87
-     - 1980.72
+     - 2204.63
+     - 2313.36
      - upstream logic and clock select
 
-The calibration macro is 64.36 um high, and the receive buffer (702.83 um
-wide) sits against the column gap. The status banks, queue and calibration
-face each other across the channel that holds the gather, which a placement
-region keeps there (R008). The 352 flops that a macro output drives alone
-(banks, calibration, queue and both upstream buffers) are fixed at their pins
-on the first rows outside the halo before global placement, because the read
-path has about 0.6 ns to spare. The 110 um channels hold the recorder's port
-logic. Every macro has a 10 um halo. Link groups are held near their own pads
-by placement regions at least 180 um deep. The passages west and east of the
-bank and calibration rows hold cells at no more than 50 % density, because
-the buses of the south and east groups climb through them to the gather
-(R009).
+The rows end 108.73 um below the north edge of the core, so the upstream
+buffers face the upstream logic under the north pads. The calibration macro
+is 64.36 um high, and the space behind it up to the top of its row is closed
+to cells. Every macro has a 10 um halo. The 352 flops that a macro output
+drives alone (banks, calibration, queue and both upstream buffers) are fixed
+at their pins on the first rows outside the halo before global placement,
+because the read path has about 0.6 ns to spare (R008).
+
+Placement regions
+-----------------
+
+The three link groups and the gather are held by placement regions, and the
+other units are placed freely. All three groups share the south strip below
+the rows, which is 670.40 um high from the core's south edge to the halo of
+the bank row. The strip is divided along x in proportion to each group's
+cells, in the order of the mean x of the group's pads, so that each group
+lies as near its pads as the strip allows. Each group holds about
+0.60 x 661 x 670 = 266,000 um2 of cells, so the three groups need
+3 x 266,000 / 0.62 = 1.29 mm2 at the planned fill of 62 %, which is a strip
+649 um high across the core. The gather is held in the foot of the central
+channel, from the top of the strip up to the height that its cells need at
+62 %.
+
+.. list-table:: Placement regions (floorplan of R010)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Fill at the start of placement
+   * - link group 2 (links 16 to 23)
+     - 330 to 992
+     - 333 to 1003
+     - 60 %
+   * - link group 1 (links 8 to 15)
+     - 992 to 1653
+     - 333 to 1003
+     - 60 %
+   * - link group 0 (links 0 to 7)
+     - 1653 to 2315
+     - 333 to 1003
+     - 60 %
+   * - gather
+     - 1135 to 1510
+     - 1003 to 1570
+     - 62 %
+
+The gather's region thus lies beside the bank, queue and first recorder
+rows and reaches into the first recorder channel. Link group
+0's pads on the east side are up to about 1.25 mm from its region. Each link
+has only two pad nets, and the worst ``lnk_tx`` output in func_a keeps
+4.99 ns of slack at placement with ideal clocks (R010), from which the clock
+tree's latency still has to come off.
+
+The buffers of the fanout trees and of timing repair, and the cells that the
+clock tree stage adds, belong to no unit's region. Before each legalization,
+every such cell whose loads all lie in one group joins that group, level by
+level up a tree. Without this step global placement spread them into the
+free macro channels, and every such net crossed a macro row (R010). The
+trunk, branch and tap buffers of the clock tree stay outside the groups,
+because a branch that ends at a group's clock gate would otherwise be drawn
+into that group's region (R020).
 
 .. code-block:: text
 
-    +-------------------------------------------------------------+
-    | N pads: clocks, upstream, fault_n   uplink, clock select    |  1857 to 1981
-    |     +-----------------------+-----------------------+       |
-    | W   |  rx buffer            |  tx buffer            | E     |  1720
-    |links|  recorder 6           |  recorder 7           | links |
-    | SPI |  recorder 4           |  recorder 5           | 0 to 9|
-    | regs|  recorder 2           |  recorder 3           |       |
-    | test|  recorder 0           |  recorder 1           |       |
-    |     |  command queue        |  calibration          |       |
-    |     |  channel: gather      |  channel: gather      |       |
-    |     |  status bank 0        |  status bank 1        |       |  541
-    |     +-----------------------+-----------------------+       |
-    | S links 10 to 19                                            |  0 to 541
-    +-------------------------------------------------------------+
-    0    95                      880  920                  1704  1984
+    +---------------------------------------------------------------+
+    | north strip: upstream logic, clock select                     |  2205 to 2313
+    |  +----------------+                       +----------------+  |
+    |  | rx buffer      |                       |      tx buffer |  |  2068
+    |  | recorder 6     |                       |     recorder 7 |  |  1935
+    |  | recorder 4     |                       |     recorder 5 |  |  1716
+    |  | recorder 2     |    central channel    |     recorder 3 |  |  1584
+    |  |                |.......................|                |  |  1570
+    |  | recorder 0     |                       |     recorder 1 |  |  1365
+    |  | command queue  |        gather         |    calibration |  |  1232
+    |  | status bank 0  |                       |  status bank 1 |  |  1013
+    |  +----------------+.......................+----------------+  |  1003
+    |    link group 2      |    link group 1     |    link group 0  |  333 to 1003
+    +---------------------------------------------------------------+
+    330 340           1125 1135             1510 1520          2304 2315
+
+The columns stand at x = 340 to 1125 um and 1520 to 2304 um, and the link
+groups part at x = 992 and 1653 um. The figures on the right are the bottom
+edges of the rows in um, and the pads lie as given under Pad ring.
 
 Routing demand
 --------------
 
-The global route at the end of placement still finds 7 % of the die over what
-detailed routing can fill (18,269 tracks over 115 %, worst spot 224 %, R009).
-The demand lies in the three ways past the bank row: the west passage, the
-column gap and the east end beside link group 0. A floorplan in which the
-south groups' buses need not cross the bank row to reach the gather has not
-been tried, and detailed routing has not been run. This floorplan is
-therefore not final.
+At the end of placement the global route finds no area over capacity
+(6,308 gcell edges over the adjusted capacity, all with free tracks, R010).
+After the clock tree it overflows again:
+
+.. list-table:: Global route after the clock tree (flow mode, slow corner)
+   :header-rows: 1
+   :widths: 60 25 15
+
+   * - Figure
+     - Result
+     - Run
+   * - die over routing capacity
+     - 4 %
+     - R021c
+   * - tracks over 115 %
+     - 14,414
+     - R021c
+   * - worst spot
+     - 219 %
+     - R021c
+   * - nets that must cross y = 1238 um, and the router's tracks there
+     - 1,690 over 1,346 (1,071 nets after placement)
+     - R021c
+
+The line y = 1238 um runs at the foot of the queue and calibration row. In
+the clock-tree trial of R010,
+552 of the 1,556 nets across y = 1245 um were driven by the gather, whose
+region reaches across the bank and queue rows. The legalization after the
+tree moves about 1,700 cells by more than 50 um, about 500 of them across
+that line (R021). Other capacity adjustments on the layers, and clock nets
+allowed down to Metal1, left 4 % of the die over capacity in every trial
+(R021). A gather held below the
+lowest macro row, and the register port and scheduler on the side of the
+rows where most of their loads are, have not been tried. Detailed routing has
+not been run, so this floorplan is not final.
 
 Power grid
 ----------
@@ -1472,7 +1565,7 @@ macros. The macros take 1.268 mm2:
 That leaves 1.169 mm2 for standard cells after scan insertion. A flop is
 49.0 um2 and its scan version 63.5 um2. The table gives the first synthesis
 of the whole chip at LINKS = 24 (the first RTL of every unit, slow corner,
-before scan) and the synthesis whose netlist R008 and R009 place. Logic area
+before scan) and the synthesis whose netlist R008 to R010 place. Logic area
 leaves out pads and macros.
 
 .. list-table:: Cells, flops and logic area by unit at LINKS = 24
@@ -1582,8 +1675,8 @@ LINKS is 24, three full groups of 8. A link costs 291 flops and 24,860 um2
 before scan, about 29,100 um2 with it, and a group's own logic 314 flops and
 about 32,700 um2 with scan. A 25th link needs a fourth group and would start
 placement at about 62.5 %. The figure that limits LINKS, however, is the
-routing demand, since 7 % of the die is already over capacity at LINKS = 24
-(R009). The requirements' estimate of 100,000 cells is far beyond what this
+routing demand, since the global route after the clock tree already leaves
+4 % of the die over capacity at LINKS = 24 (R021c). The requirements' estimate of 100,000 cells is far beyond what this
 die holds at 62 %, and the design is neither padded nor cut to meet it.
 
 
@@ -1659,10 +1752,12 @@ The constraints hold these exceptions, each with its reason:
 Results so far
 --------------
 
-The layout has been placed, and a clock tree has been tried once. Hold
-repair, routing and sign-off have not been done, so no figure below is final.
-Every timing figure is at the slow corner with 5 % OCV and the full
-uncertainty.
+The layout has been placed on the floorplan above (R010) and given a clock
+tree (R020c, rerun in R022 with the flow constraints that keep hold on the
+synchronizer inputs). The global route after the tree overflows, so detailed
+routing, the GDS and sign-off have not run, and no figure below is final.
+Setup figures are at the slow corner and hold figures at the slow and fast
+corners, with 5 % OCV, the full uncertainty and placement parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -1675,46 +1770,97 @@ uncertainty.
    * - start utilization
      - 62 %, within 2 points
      - 60.9 %
-     - R007
+     - R010
    * - placed utilization
      -
-     - 64.2 %
-     - R008
+     - 63.3 % (66,489 cells)
+     - R010
    * - setup, func_a, placement, ideal clocks
      - 0 ns
-     - +0.215 ns, TNS 0
-     - R008
+     - +0.295 ns, TNS 0
+     - R010
    * - setup, func_b, placement, ideal clocks
      - 0 ns
-     - +0.446 ns, TNS 0
-     - R008
+     - +0.332 ns
+     - R010
    * - hold at placement, ideal clocks, not repaired
      - 0 ns
-     - -0.663 ns
-     - R008
-   * - die over routing capacity, global route
-     -
-     - 7 %, 18,269 tracks over 115 %
-     - R009
-   * - core_clk insertion delay, trial tree
+     - -0.670 ns
+     - R010
+   * - global route at placement
+     - no area over capacity
+     - none over capacity
+     - R010
+   * - core_clk insertion delay from its pad, func_a
      - at most 3.5 ns
-     - 3.33 ns to 4.70 ns
-     - R005
-   * - core_clk skew, trial tree
+     - 3.24 to 3.68 ns with the clock wires on their layers, 3.53 to
+       4.32 ns on the check's single wire estimate
+     - R020c
+   * - core_clk skew, func_a
      - at most 0.6 ns
-     - 1.37 ns
-     - R005
-   * - up_clk skew, hold buffers, setup and hold on the routed layout, IR
-       drop, DRC, LVS
+     - 0.44 ns on the layers, 0.79 ns on the check's estimate
+     - R020c
+   * - up_clk skew
+     - at most 0.5 ns
+     - 0.17 ns on the layers, 0.23 ns on the check's estimate
+     - R020c
+   * - up_clk insertion delay, fast corner
+     - under 0.8 ns
+     - 0.84 to 1.00 ns on the check's estimate
+     - R020c
+   * - setup, func_a, after the tree
+     - 0 ns
+     - +0.014 ns, TNS 0
+     - R022
+   * - setup, func_b, after the tree
+     - 0 ns
+     - +0.032 ns, TNS 0
+     - R022
+   * - hold, func_a and func_b, after the tree
+     - 0 ns
+     - +0.099 ns
+     - R022
+   * - hold, shift, after the tree
+     - 0 ns
+     - -0.484 ns, TNS -6.58 ns
+     - R022
+   * - hold buffers
+     - under 2 % of the cell area
+     - 1.61 %
+     - R022
+   * - cells and utilization after the tree
+     -
+     - 70,217 cells, 65.2 %
+     - R020c
+   * - global route after the tree
+     - no area over capacity
+     - 4 % of the die over capacity, 14,414 tracks over 115 %
+     - R021c
+   * - worst setup and hold slack at that global route, flow mode
+     - 0 ns
+     - -2.339 ns (TNS -15.9 ns) and -0.559 ns
+     - R021c
+   * - setup in shift, setup and hold with extracted parasitics, IR drop
+       on the present grid, DRC, LVS
      - see above
      - not measured yet
      -
 
-The trial tree of R005 was built on the placement of R004, before the core
-grew, in the flow mode of the constraints. It missed both limits, and the
-next step planned there is a trunk of strong buffers from the clock select
-to the middle of the core, with the group clock gates at the middle of their
-regions. No tree of the present placement has been recorded as a run.
+The insertion delay misses its limit on both estimates. The select takes
+0.84 ns before the trunk starts, and the branches to the link groups in the
+south strip run 2,000 to 3,200 um from the select (R020). The check prices
+every clock wire at one resistance (2.5 ohm/um), where the trunk and branches
+run on Metal3 to Metal5 (0.6 to 1.5 ohm/um), so the two estimates part most
+on these branches. Three tree structures have been tried (the tree builder
+alone in R005, one tap, and the trunk with branches and taps of R020), and
+only the routed and extracted layout settles the figure. The up_clk tree is
+longer at the fast corner than the upstream receive budget plans.
+
+In shift, the remaining hold misses are at the upstream receive input flops
+(-0.484 ns), whose pins carry a minimum input delay of 0 against spi_clk
+while the up_clk tree is about 1.7 ns deep, and at the scheduler's reset
+removal (-0.03 ns). They are not repaired yet (R022). The global route after
+the tree is described under Routing demand.
 
 
 Test
@@ -1725,6 +1871,7 @@ after the first global placement, and lockup latches where a chain passes
 from one clock tree to another. No chain ends on the first stage of a
 synchronizer. The clock gates of the link groups, the recorder macros, the
 multiplier and the upstream transmitter open on scan_en. The memories are
-tested through the SPI memory window. The placement of R008 has two chains of
-5,683 flops, and the second passes four lockup latches on its way through the
-up_clk, spi_clk, clk_a and clk_b trees.
+tested through the SPI memory window. The placement of R010 has two chains of
+5,683 flops, and the shift simulation passes through both on the placed
+netlist. On the placement of R008 the second chain passed four lockup latches
+on its way through the up_clk, spi_clk, clk_a and clk_b trees.

@@ -31,7 +31,7 @@ The design is **not signed off**. The table and the open items below say where i
 | Status latency, CRC-good to status bank | <= 12 cycles | 9 (lone frame), 12 for a frame behind the grant gap | test=workload_a, test=protocol |
 | Control cycle, mode A | <= 50 us | 35,258 ns | test=workload_a |
 | Control cycle, mode B | <= 50 us | 39,608 ns | test=workload_b |
-| Hold buffers | < 2 % of cell area | 1.60 % after the tree on R010 | R020c |
+| Hold buffers | < 2 % of cell area | 1.61 % after the tree on R010 | R022 |
 | Static IR drop | <= 3 % per rail | 8.1 mV (0.7 %) of VDD drop, 99.9th percentile, from the grid solver at 163 mW on an earlier grid; sign-off `ir` not run | R003, open |
 | Rate-switch netlist simulation | no core_clk pulse < 3.333 ns, no frame lost | shortest phase 3.333 ns, 288 frames right, on the placed netlist | check-rate-switch on R010 |
 | Scan | full scan, two chains | 2 chains of 5,683 flops, shift simulation passes on the placed netlist | check-scan-shift on R010 |
