@@ -48,7 +48,7 @@ routed, so no sign-off run on a final layout exists yet.
 ### Open items
 
 - Routing. Global route after the clock tree overflows: 4 % of the die over capacity, with
-  1,675 nets that must cross the central channel at the bank and queue rows over 1,346
+  1,690 nets that must cross the central channel at the bank and queue rows over 1,346
   tracks (R021). Placement alone routes globally (R010), so the clock tree's and repair's
   buffers tip it. Detailed routing, antenna repair, the DRC count and the GDS of this design
   have not run; the finish and GDS scripts were proved only on a copy of an older global
