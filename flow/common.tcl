@@ -95,9 +95,13 @@ proc report_utilization {stage} {
 }
 
 # Put each cell that an earlier step added inside a link group's region into that group,
-# so that legalization keeps it where it stands instead of pushing it out of the region
+# so that legalization keeps it where it stands instead of pushing it out of the region.
+# A cell in the halo of a macro within one halo of a region joins it too. Such cells are
+# mostly tie cells of the macros' pins, which legalization would otherwise move past the
+# next macro row, because no cell outside a group may stand in a region.
 proc adopt_region_cells {} {
   set block [ord::get_db_block]
+  set reach [expr {round($::macro_halo * [$block getDbUnitsPerMicron])}]
   set regions {}
   foreach region [$block getRegions] {
     set groups [$region getGroups]
@@ -114,11 +118,18 @@ proc adopt_region_cells {} {
       continue
     }
     lassign [$inst getLocation] x y
-    foreach entry $regions {
-      lassign $entry group x0 y0 x1 y1
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        $group addInst $inst
-        incr adopted
+    foreach margin [list 0 $reach] {
+      set found 0
+      foreach entry $regions {
+        lassign $entry group x0 y0 x1 y1
+        if {$x >= $x0 - $margin && $x < $x1 + $margin && $y >= $y0 - $margin && $y < $y1 + $margin} {
+          $group addInst $inst
+          incr adopted
+          set found 1
+          break
+        }
+      }
+      if {$found} {
         break
       }
     }
@@ -126,9 +137,6 @@ proc adopt_region_cells {} {
   puts "regions: $adopted added cells joined the group of the region they stand in"
 }
 
-# Put each flop that a macro output drives alone beside that output's pin, on the first
-# rows outside the macro's halo, and fix it there. The read path leaves under 0.6 ns after
-# the macro's clock-to-data, so these flops must not drift towards their loads.
 proc place_capture_flops {halo} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -221,6 +229,16 @@ proc place_capture_flops {halo} {
 # cross the macro rows.
 proc adopt_load_groups {} {
   set block [ord::get_db_block]
+  set reach [expr {round($::macro_halo * [$block getDbUnitsPerMicron])}]
+  set regions {}
+  foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+      foreach box [$region getBoundaries] {
+        lappend regions [list $group [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+      }
+    }
+  }
   set adopted 0
   while {1} {
     set changed 0
@@ -238,6 +256,20 @@ proc adopt_load_groups {} {
           continue
         }
         set load_group [[$iterm getInst] getGroup]
+
+        # Count a macro pin as a load of the region that it faces
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set pin_box [$iterm getBBox]
+          set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+          set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+          foreach entry $regions {
+            lassign $entry region_group x0 y0 x1 y1
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+              set load_group $region_group
+              break
+            }
+          }
+        }
         if {$load_group eq "NULL" || ($group ne "" && $load_group ne $group)} {
           set group ""
           break

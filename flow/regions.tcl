@@ -18,7 +18,7 @@ if {[dict size $group_insts] == 0} {
   error "regions: no link group instances (u_core.g_grp\[N\].*) were found"
 }
 
-# Find the south strip below the macro rows and the central channel between the columns
+# Find the south strip below the macro rows
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -39,6 +39,80 @@ foreach box $macro_boxes {
     set channel_x1 [expr {min($channel_x1, $x0 - $macro_halo)}]
   }
 }
+
+# Collect the gather's cells and the control logic (scheduler and register port). Both
+# talk mostly to the link groups, so they stay below the second macro row with them.
+proc movable_area {pattern} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set insts {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$inst isFixed] && [regexp $pattern [plain_name [$inst getName]]]} {
+      lappend insts $inst
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+    }
+  }
+  return [list $insts $area]
+}
+lassign [movable_area {^u_core\.u_gather\.}] gather_insts gather_area
+lassign [movable_area {^u_core\.u_(sched|spi)\.}] control_insts control_area
+
+# Find the free area of a box, less the macro blockages and the fixed cells in it
+proc free_area {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set width [expr {min($x1, [$box xMax] / $dbu) - max($x0, [$box xMin] / $dbu)}]
+    set height [expr {min($y1, [$box yMax] / $dbu) - max($y0, [$box yMin] / $dbu)}]
+    if {$width > 0 && $height > 0} {
+      set area [expr {$area - $width * $height}]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] && [[$inst getMaster] isCore]} {
+      lassign [$inst getLocation] x y
+      set x [expr {$x / $dbu}]
+      set y [expr {$y / $dbu}]
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        set master [$inst getMaster]
+        set area [expr {$area - [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+      }
+    }
+  }
+  return $area
+}
+
+# The gather takes the foot of the central channel, up to the halo of the second macro
+# row, and a band across the top of the strip. Its top is that row's halo, so that no
+# net of the gather, the scheduler or the register port has to pass the row in the
+# central channel. The channels between the lowest two rows hold only the read capture
+# flops: the gather's logic spread along them asked for more wires than their mouths
+# into the central channel carry.
+set row_bottoms [lsort -real -unique [lmap box $macro_boxes {format %.2f [lindex $box 1]}]]
+set gather_y1 [expr {[lindex $row_bottoms 1] - $macro_halo}]
+set foot_free [free_area $channel_x0 $strip_y1 $channel_x1 $gather_y1]
+
+# Fill the strip, the channel and the foot evenly
+set group_area 0.0
+foreach group [dict keys $group_insts] {
+  foreach inst [dict get $group_insts $group] {
+    set master [$inst getMaster]
+    set group_area [expr {$group_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set strip_width [expr {$core_x1 - $core_x0}]
+set strip_free [expr {$strip_width * ($strip_y1 - $core_y0)}]
+set fill [expr {($group_area + $gather_area + $control_area) / ($strip_free + $foot_free)}]
+if {$fill > $region_fill} {
+  error [format "regions: the link groups, gather and control logic fill %.1f %% of the strip and the channel foot, more than the planned %.0f %%" \
+    [expr {100.0 * $fill}] [expr {100.0 * $region_fill}]]
+}
+set gather_y0 [expr {$strip_y1 - max(0.0, $gather_area / $fill - $foot_free) / $strip_width}]
+set control_y0 [expr {$gather_y0 - $control_area / $fill / $strip_width}]
 
 # Order the groups along the strip by the mean x of their pads, so that each group
 # lies as near its pads as the strip allows
@@ -65,49 +139,44 @@ foreach group [lsort -integer [dict keys $group_insts]] {
 }
 set group_order [lsort -real -index 1 $group_order]
 
-# Share the strip's width between the groups in proportion to their cells
+# Make a region of one or more boxes and its group of cells
+proc make_region {name boxes insts} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
+  set members [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $members addInst $inst
+  }
+}
+
+# Share the strip below the control band between the groups in proportion to their cells
 set x0 $core_x0
 foreach entry $group_order {
   lassign $entry group pad_mean cell_area
-  set x1 [expr {$x0 + ($core_x1 - $core_x0) * $cell_area / $total_area}]
-  set box_area [expr {($x1 - $x0) * ($strip_y1 - $core_y0)}]
-  if {$cell_area > $region_fill * $box_area} {
-    error [format "regions: group %d needs %.0f um2 at the planned fill and its part of the strip holds %.0f um2" \
-      $group [expr {$cell_area / $region_fill}] $box_area]
-  }
-  set region [odb::dbRegion_create $block link_group_$group]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($strip_y1 * $dbu)}]
-  set members [odb::dbGroup_create $region link_group_$group]
-  foreach inst [dict get $group_insts $group] {
-    $members addInst $inst
-  }
+  set x1 [expr {$x0 + $strip_width * $cell_area / $total_area}]
+  make_region link_group_$group [list [list $x0 $core_y0 $x1 $control_y0]] [dict get $group_insts $group]
   puts [format "regions: group %d box (%.0f %.0f) (%.0f %.0f) holds %d cells, %.0f um2, fill %.0f %%, pads at mean x %.0f" \
-    $group $x0 $core_y0 $x1 $strip_y1 [llength [dict get $group_insts $group]] $cell_area \
-    [expr {100.0 * $cell_area / $box_area}] $pad_mean]
+    $group $x0 $core_y0 $x1 $control_y0 [llength [dict get $group_insts $group]] $cell_area \
+    [expr {100.0 * $cell_area / ($x1 - $x0) / ($control_y0 - $core_y0)}] $pad_mean]
   set x0 $x1
 }
 
-# Hold the gather in the foot of the central channel, just above the strip, between the
-# status banks and the calibration macro, tall enough for its cells at the planned fill
-set gather_insts {}
-set gather_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[string match u_core.u_gather.* [plain_name [$inst getName]]] && ![$master isBlock] && ![$inst isFixed]} {
-    lappend gather_insts $inst
-    set gather_area [expr {$gather_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
-  }
-}
-set channel_y1 [expr {$strip_y1 + $gather_area / $region_fill / ($channel_x1 - $channel_x0)}]
-set region [odb::dbRegion_create $block gather]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($channel_x0 * $dbu)}] [expr {round($strip_y1 * $dbu)}] \
-  [expr {round($channel_x1 * $dbu)}] [expr {round($channel_y1 * $dbu)}]
-set members [odb::dbGroup_create $region gather]
-foreach inst $gather_insts {
-  $members addInst $inst
-}
-puts [format "regions: gather box (%.0f %.0f) (%.0f %.0f) holds %d cells, %.0f um2, fill %.0f %%" \
-  $channel_x0 $strip_y1 $channel_x1 $channel_y1 [llength $gather_insts] $gather_area [expr {100.0 * $region_fill}]]
+# Hold the scheduler and the register port in a band across the top of the strip, next
+# to every group
+make_region control [list [list $core_x0 $control_y0 $core_x1 $gather_y0]] $control_insts
+puts [format "regions: control box (%.0f %.0f) (%.0f %.0f) holds %d cells, %.0f um2, fill %.0f %%" \
+  $core_x0 $control_y0 $core_x1 $gather_y0 [llength $control_insts] $control_area [expr {100.0 * $fill}]]
+
+# Hold the gather in the channel foot and the band above the control logic
+make_region gather [list [list $channel_x0 $strip_y1 $channel_x1 $gather_y1] \
+  [list $core_x0 $gather_y0 $core_x1 $strip_y1]] $gather_insts
+puts [format "regions: gather boxes (%.0f %.0f) (%.0f %.0f) and (%.0f %.0f) (%.0f %.0f) hold %d cells, %.0f um2, fill %.0f %%" \
+  $channel_x0 $strip_y1 $channel_x1 $gather_y1 $core_x0 $gather_y0 $core_x1 $strip_y1 \
+  [llength $gather_insts] $gather_area [expr {100.0 * $fill}]]

@@ -69,7 +69,7 @@ set macro_north_strip 100.0
 set macro_halo 10.0
 
 # Link group and gather regions
-set region_fill 0.62
+set region_fill 0.72
 
 # Power grid
 set ring_width 10.0
