@@ -1436,6 +1436,16 @@ trunk, branch and tap buffers of the clock tree stay outside the groups,
 because a branch that ends at a group's clock gate would otherwise be drawn
 into that group's region (R020).
 
+The regions now in the flow are those of R011. The gather keeps the foot of
+the central channel and also takes a band along the top of the south strip,
+and the scheduler and the register port share a band below it, so that
+their nets to the link groups no longer cross the bank row. The link groups
+start at 72 % in the rest of the strip. A macro pin counts as a load of the
+region it lies in, so the SRAM test-pin ties join a group. With these
+regions the global route after the clock tree leaves 3 % of the die over
+capacity, against 4 % with those of R010, and about 1,700 nets still cross
+one of the two cuts past the lowest macro rows in every arrangement tried.
+
 .. code-block:: text
 
     +---------------------------------------------------------------+
