@@ -1751,7 +1751,9 @@ The constraints hold these exceptions, each with its reason:
   spi_clk period to the SPI slave, whose flops it resets directly.
 * A two-cycle multicycle path from the recorder macros to the recorder's
   read register, in func_a and func_b. The assertion ``read_holds`` shows
-  that no other read of that macro comes in between.
+  that no other read of that macro comes in between. It runs in every
+  testbench run, and it fired in test=spi on a copy of the recorder that
+  captured one cycle early.
 * The scan data pins of the scan flops are not timed in func_a and func_b,
   where scan_en is 0, because their checks would time a chain hop between
   clock trees as an unbounded crossing. The shift mode times them.
