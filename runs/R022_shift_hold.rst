@@ -39,6 +39,7 @@ Figure                         R020c           R022
 func_a setup / hold            +0.014 / +0.099 +0.014 / +0.099
 func_b setup / hold            +0.032 / +0.099 +0.032 / +0.099
 shift hold, worst / TNS        -2.19 / -7.7    -0.484 / -6.58
+shift setup, worst             not read        +4.403
 hold buffers                   1.60 %          1.61 %
 =============================  ==============  ==============
 

@@ -23,7 +23,7 @@ The design is **not signed off**. The table and the open items below say where i
 | Cells (estimate 100,000, ceiling 200,000) | estimate | 56,149 synthesized, 11,366 of them scan flops after the swap | synthesis |
 | Setup, func_a, core_clk 150 MHz, up_clk, spi_clk | >= 0 at slow with 5 % OCV | +0.349 ns at placement (ideal clocks, R011), +0.014 ns after the tree (R010 placement) | R011, R020c |
 | Setup, func_b, core_clk 120 MHz | >= 0 | +0.349 ns at placement (ideal clocks, R011), +0.032 ns after the tree (R010 placement) | R011, R020c |
-| Setup, shift at 25 MHz | >= 0 | not measured on a placed or routed layout | open |
+| Setup, shift at 25 MHz | >= 0 | +4.403 ns after the tree, placement parasitics | R022 |
 | Hold, slow and fast, all three modes | >= 0 | +0.099 ns in func_a and func_b after the tree; shift -0.484 ns at the upstream receive input flops; not measured after routing | R022, open |
 | Setup uncertainty 3 %, hold 50 ps | as locked | in the constraints; sign-off `sdc` check passes (early run) | early run |
 | core_clk insertion delay from its pad | <= 3.5 ns | 3.24 to 3.68 ns with clock wires priced on Metal3 to Metal5, 3.53 to 4.32 ns on the check's single wire estimate, after the tree on R010 | R020c, open |
@@ -41,8 +41,8 @@ The design is **not signed off**. The table and the open items below say where i
 | Routing, DRC, LVS, full sign-off | SIGNOFF PASS | not reached: global route after the clock tree still overflows | open |
 
 Figures come from commit e755b82 and the runs named in the last column (records in
-`runs/`). The layout has been placed on its second floorplan (R010, with the regions of R011) with setup met at the
-slow corner in both functional modes, and a clock tree has been tried; it has not been
+`runs/`). The layout has been placed on its second floorplan (R010, with the regions of R011),
+with setup met at the slow corner in both functional modes, and a clock tree has been tried; it has not been
 routed, so no sign-off run on a final layout exists yet.
 
 ### Open items
@@ -51,8 +51,8 @@ routed, so no sign-off run on a final layout exists yet.
   1,740 nets that must cross the central channel at the bank row over 1,346 tracks (R011;
   4 % on R010, R021). Placement alone routes globally (R010, R011). Every arrangement of
   the logic tried so far leaves about 1,700 nets across one of the two cuts past the
-  lowest macro rows, so the next step is a second north-south channel through them. Detailed routing, antenna repair, the DRC count and the GDS of this design
-  have not run; the finish and GDS scripts were proved only on a copy of an older global
+  lowest macro rows, so the next step is a second north-south channel through them.
+  Detailed routing, antenna repair, the DRC count and the GDS of this design have not run; the finish and GDS scripts were proved only on a copy of an older global
   route.
 - Clock tree. The trunk, branches and taps of R020 give core_clk 3.24 to 3.68 ns of
   insertion delay on R010 with the clock wires priced on their layers, against 3.5 ns, and
