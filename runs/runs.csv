@@ -26,3 +26,4 @@ R020c,RTL LINKS=24,cts,0.014,0,0.099,,,1293224,65.2,R010 placement; core_clk 3.5
 R021c,RTL LINKS=24,route,-2.339,-15.945,-0.559,4% of die; 14414 tracks over 115%,,,,global route of R020c; 1690 nets across y 1238 um over 1346 tracks (1071 after placement); stopped before detailed routing
 R022,RTL LINKS=24,cts,0.014,0,0.099,,,1293428,65.2,flow mode keeps hold on the synchronizer inputs; shift hold -2.19 to -0.484 ns (TNS -6.6 ns, up_rx input flops and sched reset removal); hold buffers 1.61 %
 R011,RTL LINKS=24,place,0.349,0,-0.656,none over capacity at placement; after the tree 3% of die 8903 tracks over 115% (1740 nets across y 1015 um over 1346 tracks),,1218014,63.3,gather in the channel foot and a band on the strip; scheduler and register port below it; groups at 72 %; after the tree +0.006/+0.100 (func_a and func_b at placement +0.349)
+R023,RTL LINKS=24,route,,,,4% of die (global route of R022),11338,,,probe outside the flow: detailed route past the overflow stopped after 7 passes (9032 shorts 2268 spacing); extraction refused
