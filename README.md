@@ -52,7 +52,8 @@ routed, so no sign-off run on a final layout exists yet.
   4 % on R010, R021). Placement alone routes globally (R010, R011). Every arrangement of
   the logic tried so far leaves about 1,700 nets across one of the two cuts past the
   lowest macro rows, so the next step is a second north-south channel through them.
-  Detailed routing, antenna repair, the DRC count and the GDS of this design have not run; the finish and GDS scripts were proved only on a copy of an older global
+  A detailed-route probe past the overflow ended with 11,338 violations on both sides of
+  the channel (R023); the flow's own detailed routing, the DRC deck and the GDS have not run; the finish and GDS scripts were proved only on a copy of an older global
   route.
 - Clock tree. The trunk, branches and taps of R020 give core_clk 3.24 to 3.68 ns of
   insertion delay on R010 with the clock wires priced on their layers, against 3.5 ns, and
