@@ -53,8 +53,8 @@ routed, so no sign-off run on a final layout exists yet.
   the logic tried so far leaves about 1,700 nets across one of the two cuts past the
   lowest macro rows, so the next step is a second north-south channel through them.
   A detailed-route probe past the overflow ended with 11,338 violations on both sides of
-  the channel (R023); the flow's own detailed routing, the DRC deck and the GDS have not run; the finish and GDS scripts were proved only on a copy of an older global
-  route.
+  the channel (R023). The flow's own detailed routing, the DRC deck and the GDS have not
+  run, and the finish and GDS scripts were proved only on a copy of an older global route.
 - Clock tree. The trunk, branches and taps of R020 give core_clk 3.24 to 3.68 ns of
   insertion delay on R010 with the clock wires priced on their layers, against 3.5 ns, and
   the up_clk tree is 0.84 to 1.00 ns at the fast corner where the plan keeps it under 0.8 ns.
