@@ -88,7 +88,9 @@
       "+test=spi",
       "+test=trip",
       "+test=resets",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=expiry_race",
+      "+test=tx_stall"
     ]
   },
   "spec": "doc/spec.rst",

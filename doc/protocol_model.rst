@@ -296,7 +296,11 @@ starts at most one period plus one busy time after the previous start.
 
 The margin must be larger than the drift over one period. At 100 ppm the
 drift is 0.75 core cycles per 7500, so the default margin of 75 cycles leaves
-a factor of 100.
+a factor of 100. The model counts time in whole periods and so drops every
+block once the margin is 0. The chip accepts a block up to
+flywheel_len + flywheel_margin + 1 core cycles after the last start, because
+the block wins the tie with the registered expiry, so with margin 0 it drops
+blocks only when the drift is over one core cycle a period (test=drift).
 
 The 8-bit cycle echo rejects a frame up to 255 cycles (12.75 ms) old. A frame
 cannot stay on a fiber for even one cycle, so the width leaves a wide margin,

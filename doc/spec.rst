@@ -1196,11 +1196,15 @@ out, are these:
   could start on top of the first.
 * A flywheel expiry is a cycle start like an acceptance. A block and an
   expiry in the same cycle give a block start.
-* flywheel_margin must exceed the drift of one period. With no margin and
-  core_clk 100 ppm fast, the flywheel expires first, the block is dropped,
-  and this repeats every period. With the margin, a block that follows an
-  accepted block is never dropped, and two blocks are never dropped in a
-  row.
+* flywheel_margin must exceed the drift of one period. A block is accepted
+  when it starts at most flywheel_len + flywheel_margin + 1 core cycles after
+  the last cycle start or counted drop, because the flywheel compare is
+  registered and a block wins the tie. With no margin, a period longer than
+  flywheel_len + 1 core cycles (a drift above one cycle a period, 133 ppm at
+  7500) lets the flywheel expire first, so the block is dropped, and this
+  repeats every period. At 100 ppm the period is 7500.75 cycles and every
+  block still wins. With the margin, a block that follows an accepted block
+  is never dropped, and two blocks are never dropped in a row.
 * The flywheel can only expire while idle if launch delay, busy time, margin
   and drift together stay below flywheel_len. The busy time of about 30 us
   in mode A and 35 us in mode B leaves ample room.

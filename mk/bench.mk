@@ -1,6 +1,10 @@
 # Testbench runs and reference vectors
 
-BENCH_RUNS := workload_a workload_b rate_switch reply_errors block_errors alignment spi trip resets protocol
+# The sign-off command runs the first list (design.json). The long runs do not fit its 40 s
+# budget, so only make bench and make signoff run them.
+BENCH_RUNS := workload_a workload_b rate_switch reply_errors block_errors alignment spi trip resets protocol \
+	expiry_race tx_stall
+LONG_RUNS := all_links drift phase_sweep
 BENCH_DIR := build/bench
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS := 6.666
@@ -17,11 +21,13 @@ KIT_MODELS := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_LIBS)/sg13g2
 VECTORS := tests/cases/cal_cases.hex tests/cases/frame_cases.hex tests/cases/crc16_cases.hex \
 	tests/cases/crc32_cases.hex
 
-.PHONY: bench vectors bench-files $(BENCH_RUNS:%=bench-%)
+.PHONY: bench vectors bench-files $(BENCH_RUNS:%=bench-%) $(LONG_RUNS:%=bench-%)
+
+SIGNOFF_SCRIPTS += bench
 
 # Run every testbench run; make -j3 bench runs three at a time
-bench: $(BENCH_RUNS:%=bench-%)
-	@echo "bench: $(words $(BENCH_RUNS)) runs passed"
+bench: $(BENCH_RUNS:%=bench-%) $(LONG_RUNS:%=bench-%)
+	@echo "bench: $(words $(BENCH_RUNS) $(LONG_RUNS)) runs passed"
 
 bench-files:
 	@mkdir -p $(BENCH_DIR)
@@ -30,7 +36,7 @@ bench-files:
 
 # A run passes when the simulator exits 0 and the testbench's verdict is BENCH PASS. The
 # simulator may print its own summary after the verdict.
-$(BENCH_RUNS:%=bench-%): bench-%: bench-files
+$(BENCH_RUNS:%=bench-%) $(LONG_RUNS:%=bench-%): bench-%: bench-files
 	@test -n '$(value run_sim)' || { echo "bench: the tools include defines no run_sim"; exit 1; }
 	@echo "bench: $* started"
 	@status=0; $(call run_sim,$(BENCH_DIR)/files.f,petrolina_tb,$(BENCH_SEED),+test=$* +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DIR)/$*.log) \

@@ -25,9 +25,17 @@ module arm_model
   longint      block_end_ps;
   int          blocks_sent;
 
+  // Clock period in ps where it is not 10 ns and ppm, and the count of rising edges.
+  // A block may be asked to start at a given edge.
+  int          period_ps;
+  longint      edges;
+  longint      request_edge;
+  longint      block_start_edge;
+
   // records received
   logic [31:0] rec_words [RING][RECORD_WORDS];
   int          rec_length [RING];
+  longint      rec_start_ps [RING];
   longint      rec_end_ps [RING];
   int          rec_count;
   int          rec_unknown;
@@ -46,13 +54,23 @@ module arm_model
     current_nibbles = 0;
     block_start_ps = 0;
     block_end_ps = 0;
+    period_ps = 0;
+    edges = 0;
+    request_edge = 0;
+    block_start_edge = 0;
   end
 
-  // forwarded clock, 100 MHz with the given offset
+  // Forwarded clock, 100 MHz with the given offset. An odd period in ps puts the
+  // extra ps into the high phase.
   always begin
     wait (clock_on === 1'b1);
-    #(5.0 * (1.0 + ppm * 1.0e-6));
+    if (period_ps != 0)
+      #(((up_clk === 1'b1) ? period_ps - period_ps / 2 : period_ps / 2) / 1000.0);
+    else
+      #(5.0 * (1.0 + ppm * 1.0e-6));
     up_clk = ~up_clk;
+    if (up_clk)
+      edges++;
   end
 
   // Put one nibble on the bus after the rising edge
@@ -84,13 +102,17 @@ module arm_model
     count = BLOCK_WORDS + ((fault == 2) ? -1 : (fault == 4) ? 1 : 0);
 
     // at least two idle cycles, then the words, most significant nibble first
+    while (request_edge != 0 && edges < request_edge - 3)
+      @(posedge up_clk);
     drive(1'b0, 4'h0);
     drive(1'b0, 4'h0);
     for (int w = 0; w < count; w++) begin
       for (int n = 7; n >= 0; n--) begin
         drive(1'b1, words[w][4 * n +: 4]);
-        if (w == 0 && n == 7)
+        if (w == 0 && n == 7) begin
           block_start_ps = longint'($realtime * 1000.0);
+          block_start_edge = edges;
+        end
       end
     end
     drive(1'b0, 4'h0);
@@ -111,8 +133,9 @@ module arm_model
     blocks_sent++;
   end
 
-  task automatic send_block(input logic [7:0] seq, input int fault);
+  task automatic send_block(input logic [7:0] seq, input int fault, input longint start_edge = 0);
     wait (block_requests == blocks_sent);
+    request_edge = start_edge;
     request_seq = seq;
     request_fault = fault;
     block_requests++;
@@ -123,6 +146,8 @@ module arm_model
   always @(negedge up_tx_clk) begin
     if (listen === 1'b1) begin
       if (up_tx_v === 1'b1) begin
+        if (current_nibbles == 0)
+          rec_start_ps[rec_count % RING] = longint'($realtime * 1000.0);
         if (current_nibbles < 8 * RECORD_WORDS)
           current_words[current_nibbles / 8][31 - 4 * (current_nibbles % 8) -: 4] = up_tx_d;
         current_nibbles++;

@@ -118,6 +118,19 @@ module petrolina_tb;
   logic [63:0] timing0;
   logic [63:0] timing1;
 
+  // Records built for comparison, and the frames each link used in the last check
+  logic [31:0] record_expected [RECORD_WORDS];
+  bit          frames_by_cycle;
+  int          frames_used [MODULES];
+  logic [31:0] stall_records [2][RECORD_WORDS];
+
+  // Resume sweep: the last cycle start, its busy end and a block's delay to its start
+  longint      sweep_start_ps;
+  longint      sweep_busy_end_ps;
+  longint      sweep_latency_ps;
+  longint      sweep_longest_ps;
+  bit          resume_sent;
+
   genvar gi;
 
   // Submodules, one per fiber
@@ -459,25 +472,28 @@ module petrolina_tb;
 
     // Control cycles
 
-    task automatic prepare_cycle(input int set);
+    // With keep_frames the frames that the last check left for this cycle stay counted
+    task automatic prepare_cycle(input int set, input bit keep_frames = 1'b0);
       frame_set = set;
       for (int m = 0; m < MODULES; m++) begin
         status_in[m] = frame_cases[MODULES * set + m][255:128];
-        cmd_snap[m] = cmd_count[m];
+        cmd_snap[m] = keep_frames ? cmd_snap[m] + frames_used[m] : cmd_count[m];
         bad_snap[m] = cmd_bad[m];
       end
       rec_snap = u_arm.rec_count;
     endtask
 
-    // Send a good block with fresh commands
-    task automatic send_good_block();
+    // Send a good block with fresh commands, at once or from the given up_clk edge
+    task automatic send_good_block(input longint start_edge = 0);
       for (int m = 0; m < MODULES; m++) begin
         u_arm.block_cmd[m] = {$urandom, $urandom};
         pending_cmd[m] = u_arm.block_cmd[m];
       end
       pending_seq = next_seq;
       next_seq++;
-      u_arm.send_block(pending_seq, 0);
+      u_arm.send_block(pending_seq, 0, start_edge);
+      if (start_edge != 0 && u_arm.block_start_edge != start_edge)
+        fail($sformatf("block started at up_clk edge %0d, asked for %0d", u_arm.block_start_edge, start_edge));
     endtask
 
     // Send a block whose commands must never reach a fiber, bad or dropped
@@ -499,8 +515,27 @@ module petrolina_tb;
       return 0;
     endfunction
 
-    // Wait for the next record, then check it and the cycle's command frames
-    task automatic finish_cycle(input bit stale, input bit flywheel, input real limit_us, output bit received);
+    // Compare a received record word by word
+    task automatic compare_record(input int slot, input logic [7:0] cycle, input logic [31:0] expected [RECORD_WORDS]);
+      int mismatches;
+      if (u_arm.rec_length[slot] != 8 * RECORD_WORDS)
+        fail($sformatf("cycle %0d: record of %0d nibbles", cycle, u_arm.rec_length[slot]));
+      mismatches = 0;
+      for (int w = 0; w < RECORD_WORDS; w++) begin
+        if (u_arm.rec_words[slot][w] !== expected[w]) begin
+          mismatches++;
+          if (mismatches <= 4)
+            fail($sformatf("cycle %0d: record word %0d is %h, expected %h", cycle, w,
+                           u_arm.rec_words[slot][w], expected[w]));
+        end
+      end
+    endtask
+
+    // Wait for the next record, then check it and the cycle's command frames. A cycle whose
+    // record cannot leave the chip yet is checked with stalled set, and its expected record
+    // is left in record_expected.
+    task automatic finish_cycle(input bit stale, input bit flywheel, input real limit_us, output bit received,
+                                input bit stalled = 1'b0);
       logic [31:0] expected [RECORD_WORDS];
       logic [31:0] crc;
       logic [63:0] word0;
@@ -513,7 +548,6 @@ module petrolina_tb;
       int          slot;
       int          wanted;
       int          got;
-      int          mismatches;
       real         start_us;
       longint      first_end;
       longint      last_end;
@@ -521,15 +555,15 @@ module petrolina_tb;
 
       // wait for the record
       start_us = now_us();
-      while (u_arm.rec_count == rec_snap && now_us() - start_us < limit_us)
+      while (!stalled && u_arm.rec_count == rec_snap && now_us() - start_us < limit_us)
         #(100.0);
-      received = (u_arm.rec_count != rec_snap);
+      received = stalled || (u_arm.rec_count != rec_snap);
       if (!received) begin
         fail($sformatf("no status record within %0.0f us", limit_us));
         return;
       end
       slot = rec_snap % 16;
-      if (u_arm.rec_count != rec_snap + 1)
+      if (!stalled && u_arm.rec_count != rec_snap + 1)
         fail($sformatf("%0d records where one was expected", u_arm.rec_count - rec_snap));
 
       if (!stale) begin
@@ -575,23 +609,21 @@ module petrolina_tb;
       expected[RECORD_WORDS - 1] = crc;
 
       // compare the record word by word
-      if (u_arm.rec_length[slot] != 8 * RECORD_WORDS)
-        fail($sformatf("cycle %0d: record of %0d nibbles", cycle, u_arm.rec_length[slot]));
-      mismatches = 0;
-      for (int w = 0; w < RECORD_WORDS; w++) begin
-        if (u_arm.rec_words[slot][w] !== expected[w]) begin
-          mismatches++;
-          if (mismatches <= 4)
-            fail($sformatf("cycle %0d: record word %0d is %h, expected %h", cycle, w,
-                           u_arm.rec_words[slot][w], expected[w]));
-        end
+      record_expected = expected;
+      if (!stalled) begin
+        compare_record(slot, cycle, expected);
+        last_cycle_ns = (u_arm.rec_end_ps[slot] - u_arm.block_start_ps) / 1000;
       end
-      last_cycle_ns = (u_arm.rec_end_ps[slot] - u_arm.block_start_ps) / 1000;
 
       // each enabled link got attempt 0, and attempt 1 exactly when attempt 0 failed
       for (int m = 0; m < links; m++) begin
         wanted = !link_en[m] ? 0 : reply_accepted(plan0[m]) ? 1 : 2;
         got = cmd_count[m] - cmd_snap[m];
+        // leave frames of the next cycle, which may end before this record does
+        if (frames_by_cycle)
+          while (got > 0 && cmd_log[m][(cmd_snap[m] + got - 1) % 8][63:56] == cycle + 8'd1)
+            got--;
+        frames_used[m] = got;
         if (got != wanted) begin
           fail($sformatf("cycle %0d: link %0d received %0d command frames, expected %0d", cycle, m, got, wanted));
           continue;
@@ -609,7 +641,7 @@ module petrolina_tb;
         first_end = 0;
         last_end = 0;
         for (int m = 0; m < links; m++) begin
-          if (!rtt_ok[m] || !link_en[m] || cmd_count[m] - cmd_snap[m] <= k)
+          if (!rtt_ok[m] || !link_en[m] || frames_used[m] <= k)
             continue;
           end_ps = cmd_end_ps[m][(cmd_snap[m] + k) % 8];
           if (first_end == 0 || end_ps < first_end)
@@ -627,8 +659,9 @@ module petrolina_tb;
         if (link_en[m] && reply_accepted(plan0[m]))
           rtt_ok[m] = 1'b1;
 
-      note($sformatf("cycle %0d: record checked, %0d modules summed, %0.0f ns from block%s%s", cycle, count,
-                     real'(last_cycle_ns), stale ? ", stale" : "", flywheel ? ", flywheel" : ""));
+      note($sformatf("cycle %0d: %s, %0d modules summed, %0.0f ns from block%s%s", cycle,
+                     stalled ? "commands checked" : "record checked", count, real'(last_cycle_ns),
+                     stale ? ", stale" : "", flywheel ? ", flywheel" : ""));
       for (int m = 0; m < MODULES; m++)
         bad_snap[m] = cmd_bad[m];
     endtask
@@ -1445,6 +1478,466 @@ module petrolina_tb;
       link_en = 32'hFFFF_FFFF >> (32 - links);
     endtask
 
+    // Cycle starts at the pins
+
+    // End of link 0's attempt-0 command of the cycle last checked, at the chip's pin. It
+    // follows the cycle start by a fixed time while the launch delay and the offset stay.
+    function automatic longint launch_ps();
+      return cmd_end_ps[0][cmd_snap[0] % 8] - fiber_ps[0];
+    endfunction
+
+    function automatic int core_edges(input longint from_ps, input longint to_ps);
+      return int'((to_ps - from_ps) / (1000.0 * clk_a_ns));
+    endfunction
+
+    task automatic expect_count0(input int cycles, input int accepted, input int dropped, input int flywheel,
+                                 input string what);
+      logic [63:0] count0;
+      reg_read(REG_COUNT0, count0);
+      if (count0 !== {flywheel[15:0], dropped[15:0], accepted[15:0], cycles[15:0]})
+        fail($sformatf("%s: COUNT0 %h, expected %0d cycles, %0d accepted, %0d dropped, %0d flywheel starts", what,
+                       count0, cycles, accepted, dropped, flywheel));
+    endtask
+
+    // A block and a flywheel expiry within three core cycles of each other (PC4). up_clk
+    // runs at exactly 1.5 core cycles, so blocks an even number of up_clk edges apart
+    // reach the core in the same phase, and their cycles start exactly 1.5 times that
+    // many core cycles apart. The expiry is moved by the margin, one core cycle a step.
+    task automatic run_expiry_race();
+      localparam int BLOCK_EDGES = 3600;
+      localparam int CORE_SPACING = 5400;
+      localparam int FLYWHEEL_LEN = CORE_SPACING - 75;
+      bit received;
+      bit by_block;
+      longint anchor_ps;
+      longint next_edge;
+      int margin;
+      int spacing;
+      int expected;
+      int cycles;
+      int accepted;
+      int flywheel;
+
+      u_arm.period_ps = int'(1500.0 * clk_a_ns);
+      flywheel_long = 1'b0;
+      bring_up(1'b0, 32'h0000_000F);
+      set_fibers(1000000);
+      set_plans(REPLY_GOOD, REPLY_GOOD);
+      timing0 = {16'd150, 16'd135, 16'd75, 16'(FLYWHEEL_LEN)};
+      reg_write(REG_TIMING0, timing0);
+      start_traffic();
+
+      // the second block is the first anchor
+      note($sformatf("up_clk at %0d ps, blocks %0d up_clk edges apart", u_arm.period_ps, BLOCK_EDGES));
+      next_edge = u_arm.edges + 10;
+      for (int c = 0; c < 2; c++) begin
+        prepare_cycle(c);
+        send_good_block(next_edge);
+        finish_cycle(1'b0, 1'b0, 40.0, received);
+        next_edge += BLOCK_EDGES;
+      end
+      anchor_ps = launch_ps();
+      cycles = 2;
+      accepted = 2;
+      flywheel = 0;
+
+      // Step d is the block's start less the expiry, in core cycles. The block starts
+      // CORE_SPACING cycles after the anchor, and the flywheel len + margin + 1 cycles.
+      for (int d = -3; d <= 3; d++) begin
+        margin = CORE_SPACING - FLYWHEEL_LEN - 1 - d;
+        timing0[31:16] = 16'(margin);
+        reg_write(REG_TIMING0, timing0);
+        by_block = (d <= 0);
+        note($sformatf("PC4: margin %0d, block %0d core cycles %s the expiry, expect a %s start", margin,
+                       (d < 0) ? -d : d, (d <= 0) ? "before" : "after", by_block ? "block" : "flywheel"));
+        prepare_cycle(2 + (d + 3) % 6);
+        send_good_block(next_edge);
+        next_edge += BLOCK_EDGES;
+        finish_cycle(!by_block, !by_block, 40.0, received);
+        if (!received)
+          break;
+        cycles++;
+        spacing = core_edges(anchor_ps, launch_ps());
+        expected = by_block ? CORE_SPACING : FLYWHEEL_LEN + margin + 1;
+        if (spacing != expected)
+          fail($sformatf("cycle %0d started %0d core cycles after the last, expected %0d", last_cycle, spacing,
+                         expected));
+        if (by_block) begin
+          accepted++;
+          anchor_ps = launch_ps();
+          continue;
+        end
+
+        // The dropped block restarted the count, so a block one period after it is
+        // accepted with the reset margin. It is the next anchor.
+        flywheel++;
+        timing0[31:16] = 16'd75;
+        reg_write(REG_TIMING0, timing0);
+        prepare_cycle(1);
+        send_good_block(next_edge);
+        next_edge += BLOCK_EDGES;
+        finish_cycle(1'b0, 1'b0, 40.0, received);
+        cycles++;
+        accepted++;
+        anchor_ps = launch_ps();
+      end
+
+      expect_count0(cycles, accepted, flywheel, flywheel, "after the sweep");
+    endtask
+
+    // Blocks every 50.000 us with the core clock 100 ppm fast (PC2). A block is accepted
+    // when it starts at most len + margin + 1 core cycles after the last cycle start or
+    // counted drop, so the tie goes to the block.
+    task automatic drift_blocks(input int flywheel_len, input int margin, input int blocks, input bit drops,
+                                input string what);
+      localparam int BLOCK_EDGES = 5000;
+      bit received;
+      longint last_ps;
+      longint next_edge;
+      int spacing;
+      int ties;
+      int base [4];
+      logic [63:0] count0;
+
+      ctrl_set(CTRL_RUN, 1'b0);
+      wait_status(64'h1, 64'h1, 100.0, "idle");
+      timing0 = {16'd150, 16'd135, 16'(margin), 16'(flywheel_len)};
+      reg_write(REG_TIMING0, timing0);
+      reg_read(REG_COUNT0, count0);
+      for (int k = 0; k < 4; k++)
+        base[k] = int'(count0[16 * k +: 16]);
+      start_traffic();
+      note($sformatf("PC2, %s: flywheel_len %0d, margin %0d, %0d blocks", what, flywheel_len, margin, blocks));
+
+      ties = 0;
+      next_edge = u_arm.edges + 10;
+      for (int b = 0; b < blocks; b++) begin
+        prepare_cycle(b % FRAME_SETS);
+        send_good_block(next_edge);
+        next_edge += BLOCK_EDGES;
+        finish_cycle(b > 0 && drops, b > 0 && drops, 60.0, received);
+        if (!received)
+          break;
+        if (b == 0) begin
+          last_ps = launch_ps();
+          continue;
+        end
+
+        // After a drop the next flywheel start follows the dropped block, not its own count.
+        spacing = core_edges(last_ps, launch_ps());
+        last_ps = launch_ps();
+        if (drops && b == 1 && spacing != flywheel_len + margin + 1)
+          fail($sformatf("first flywheel start %0d core cycles after the block, expected %0d", spacing,
+                         flywheel_len + margin + 1));
+        else if ((!drops || b > 1) && spacing != 7500 && spacing != 7501)
+          fail($sformatf("cycle %0d started %0d core cycles after the last, expected 7500 or 7501", last_cycle,
+                         spacing));
+        if (!drops && spacing == flywheel_len + margin + 1)
+          ties++;
+      end
+
+      // a block that met the expiry in its own core cycle still started the cycle
+      if (!drops)
+        note($sformatf("%0d of %0d blocks came in the core cycle of the expiry", ties, blocks - 1));
+      if (!drops && margin == 0 && ties == 0)
+        fail("no block met the expiry in its own core cycle");
+      expect_count0(base[0] + blocks, base[1] + (drops ? 1 : blocks), base[2] + (drops ? blocks - 1 : 0),
+                    base[3] + (drops ? blocks - 1 : 0), what);
+    endtask
+
+    task automatic run_drift();
+      flywheel_long = 1'b0;
+      // 6.666 ns is 150.015 MHz, 100 ppm above the nominal 150 MHz
+      note($sformatf("clk_a at %0.3f MHz", 1000.0 / clk_a_ns));
+      if (clk_a_ns != 6.666)
+        fail("PC2 needs clk_a at 6.666 ns");
+      bring_up(1'b0, 32'h0000_000F);
+      set_fibers(1000000);
+      set_plans(REPLY_GOOD, REPLY_GOOD);
+
+      // The margin of 0 still leaves the one core cycle of the registered compare,
+      // which covers the 0.75 cycles of drift per period. A flywheel 1.75 cycles
+      // shorter than the period drops every block after the first.
+      drift_blocks(7500, 75, 20, 1'b0, "reset margin");
+      drift_blocks(7500, 0, 20, 1'b0, "margin 0");
+      drift_blocks(7498, 0, 8, 1'b1, "flywheel short of the period");
+    endtask
+
+    // Every link replies to attempt 0 at once, then link 0 alone (PC13)
+    task automatic run_all_links();
+      logic [63:0] data;
+
+      bring_up(1'b0, 32'hFFFF_FFFF);
+      set_fibers(1000000);
+      start_traffic();
+
+      // The first cycle after reset launches every link at offset 0, so with equal
+      // fibers every frame_ready rises within a few core cycles.
+      note("PC13: every link replies to attempt 0 at once");
+      set_plans(REPLY_GOOD, REPLY_GOOD);
+      block_cycle(0);
+
+      // The links are disabled while the words are read, which shortens the simulation.
+      note("reading every module's raw and processed words");
+      reg_write(REG_LINK_EN, 64'h0);
+      for (int m = 0; m < links; m++)
+        check_bank_module(m, 1'b1);
+      check_noreply_mask();
+      reg_write(REG_LINK_EN, {32'h0, link_en});
+
+      note("PC13: link 0 alone");
+      ctrl_write(64'h1 << CTRL_LAT_CLEAR);
+      set_plans(REPLY_NONE, REPLY_NONE);
+      plan0[0] = REPLY_GOOD;
+      block_cycle(1);
+      reg_read(REG_COUNT1, data);
+      $display("FIGURE lone_latency_cycles %0d", data[39:32]);
+      if (data[39:32] !== 8'd9)
+        fail($sformatf("LAT_MAX %0d after a lone frame, expected 9", data[39:32]));
+      check_bank_module(0, 1'b1);
+      check_noreply_mask();
+    endtask
+
+    // up_clk stopped while cycles run, so that both transmit slots fill (PC14)
+    task automatic run_tx_stall();
+      bit received;
+      logic [63:0] data;
+      logic [63:0] raw_words [4];
+      logic [3:0] raw_bank;
+      longint last_ps;
+      int spacing;
+      int records_before;
+      logic [7:0] stalled_cycle [2];
+
+      flywheel_long = 1'b0;
+      bring_up(1'b0, 32'h0000_000F);
+      set_fibers(1000000);
+      set_plans(REPLY_GOOD, REPLY_GOOD);
+      start_traffic();
+      block_cycle(0);
+      records_before = u_arm.rec_count;
+
+      note("PC14: up_clk stops once the block of the next cycle is in");
+      prepare_cycle(1);
+      send_good_block();
+      #(1000.0);
+      up_clock_on = 1'b0;
+      wait (cmd_count[0] != cmd_snap[0]);
+      #(25000.0);
+      finish_cycle(1'b0, 1'b0, 0.0, received, 1'b1);
+      stall_records[0] = record_expected;
+      stalled_cycle[0] = last_cycle;
+      last_ps = launch_ps();
+      raw_bank = finished_bank();
+      for (int k = 0; k < 4; k++) begin
+        raw_words[k] = gathered_payload(k / 2) >> (64 * (1 - k % 2));
+        if (last_outcome[k / 2] == 0)
+          raw_words[k] = '0;
+      end
+
+      // read while this cycle's frames are gathered into the other bank
+      note("flywheel cycle, with the raw words of the stalled cycle read from its bank");
+      prepare_cycle(2);
+      wait (cmd_count[0] != cmd_snap[0]);
+      #(6000.0);
+      for (int k = 0; k < 4; k++)
+        expect_mem(raw_bank, k, raw_words[k], $sformatf("cycle %0d raw word %0d of module %0d during the next cycle",
+                                                        stalled_cycle[0], k % 2, k / 2));
+      finish_cycle(1'b1, 1'b1, 0.0, received, 1'b1);
+      stall_records[1] = record_expected;
+      stalled_cycle[1] = last_cycle;
+      spacing = core_edges(last_ps, launch_ps());
+      last_ps = launch_ps();
+      if (spacing != 7576)
+        fail($sformatf("flywheel cycle %0d started %0d core cycles after the last, expected 7576", last_cycle, spacing));
+
+      note("flywheel cycle whose record finds both transmit slots waiting");
+      prepare_cycle(3);
+      wait (cmd_count[0] != cmd_snap[0]);
+      #(20000.0);
+      finish_cycle(1'b1, 1'b1, 0.0, received, 1'b1);
+      spacing = core_edges(last_ps, launch_ps());
+      if (spacing != 7576)
+        fail($sformatf("flywheel cycle %0d started %0d core cycles after the last, expected 7576", last_cycle, spacing));
+      wait_status(64'h1, 64'h1, 20.0, "idle after a cycle whose record was not placed");
+      if (u_arm.rec_count != records_before)
+        fail($sformatf("%0d records left the chip while up_clk was stopped", u_arm.rec_count - records_before));
+
+      // The two waiting records go out first. The block's cycle then carries the
+      // current number, one past the cycle whose record was dropped.
+      note("up_clk runs again");
+      prepare_cycle(4);
+      up_clock_on = 1'b1;
+      send_good_block();
+      wait (u_arm.rec_count >= rec_snap + 2);
+      for (int k = 0; k < 2; k++)
+        compare_record((rec_snap + k) % 16, stalled_cycle[k], stall_records[k]);
+      rec_snap += 2;
+      finish_cycle(1'b0, 1'b0, 40.0, received);
+
+      expect_count0(5, 3, 0, 2, "after the stall");
+      reg_read(REG_COUNT1, data);
+      if (data[31:0] !== {16'd4, 16'd0})
+        fail($sformatf("COUNT1 %h, expected 4 records sent and no bad block", data));
+    endtask
+
+    // Check the cycle just ended against the last start. A flywheel start comes exactly
+    // len + margin + 1 core cycles after it, and no cycle starts later than one period
+    // plus the busy time of the cycle before.
+    task automatic sweep_finish(input bit stale);
+      bit received;
+      longint start_ps;
+      longint gap_ps;
+      int spacing;
+
+      finish_cycle(stale, stale, 80.0, received);
+      if (!received)
+        return;
+      // back from the command's end by the launch delay, the fixed latency and the frame
+      start_ps = launch_ps() - longint'((135 + 5 + 576) * 1000.0 * clk_a_ns);
+      if (sweep_start_ps != 0) begin
+        gap_ps = start_ps - sweep_start_ps;
+        spacing = core_edges(sweep_start_ps, start_ps);
+        if (stale && spacing != 7576)
+          fail($sformatf("flywheel cycle %0d started %0d core cycles after the last, expected 7576", last_cycle,
+                         spacing));
+
+        // 0.2 us allows for the busy end, which is taken from the record's first nibble
+        if (gap_ps > 50000000 + (sweep_busy_end_ps - sweep_start_ps) + 200000)
+          fail($sformatf("cycle %0d started %0.2f us after the last, which was busy for %0.2f us", last_cycle,
+                         gap_ps / 1.0e6, (sweep_busy_end_ps - sweep_start_ps) / 1.0e6));
+        if (gap_ps > sweep_longest_ps)
+          sweep_longest_ps = gap_ps;
+      end
+      sweep_start_ps = start_ps;
+      sweep_busy_end_ps = u_arm.rec_start_ps[rec_snap % 16] - 100000;
+      if (!stale)
+        sweep_latency_ps = start_ps - u_arm.block_end_ps;
+    endtask
+
+    // Blocks that return at every phase of a flywheel cycle (PC3). A block that ends
+    // within 0.3 us of a cycle start or end may go either way.
+    task automatic run_phase_sweep();
+      localparam int BLOCK_EDGES = 5000;
+      localparam longint GUARD_PS = 300000;
+      longint next_edge;
+      longint resume_edge;
+      longint target_ps;
+      longint avail_ps;
+      longint expiry_ps;
+      longint flywheel_start_ps;
+      longint flywheel_busy_ps;
+      int fresh;
+      int cycles;
+      int accepted;
+      int dropped;
+      int flywheel;
+      int near;
+      bit taken;
+      bit by_flywheel;
+      bit met_cycle;
+      bit met_idle;
+
+      flywheel_long = 1'b0;
+      bring_up(1'b0, 32'h0000_000F);
+      set_fibers(1000000);
+      set_plans(REPLY_GOOD, REPLY_GOOD);
+      start_traffic();
+      frames_by_cycle = 1'b1;
+      sweep_start_ps = 0;
+      sweep_longest_ps = 0;
+
+      note("PC3: five blocks one period apart");
+      next_edge = u_arm.edges + 10;
+      for (int b = 0; b < 5; b++) begin
+        prepare_cycle(b, b > 0);
+        send_good_block(next_edge);
+        next_edge += BLOCK_EDGES;
+        sweep_finish(1'b0);
+      end
+
+      note("PC3: no blocks, flywheel cycles");
+      for (int c = 0; c < 5; c++) begin
+        prepare_cycle(c, 1'b1);
+        sweep_finish(1'b1);
+      end
+      cycles = 10;
+      accepted = 5;
+      dropped = 0;
+      flywheel = 5;
+      near = 0;
+
+      // Each resume point follows a flywheel cycle F, which starts len + margin + 1
+      // core cycles after the last block's cycle.
+      for (int k = 0; k < 50; k++) begin
+        prepare_cycle(k % FRAME_SETS, 1'b1);
+        flywheel_start_ps = sweep_start_ps + longint'(7576 * 1000.0 * clk_a_ns);
+        target_ps = flywheel_start_ps + 10000000 + 1000000 * longint'(k);
+        resume_edge = u_arm.edges + longint'((target_ps / 1000.0 - 5270.0 - $realtime) / 10.0);
+        resume_sent = 1'b0;
+        fork
+          begin
+            send_good_block(resume_edge);
+            resume_sent = 1'b1;
+          end
+        join_none
+        sweep_finish(1'b1);
+        flywheel++;
+        cycles++;
+        flywheel_busy_ps = sweep_busy_end_ps - sweep_start_ps;
+        wait (resume_sent);
+
+        // A block taken starts a cycle with stale clear; a flywheel start that came
+        // first shows as a stale frame.
+        if ((u_arm.block_end_ps + 8000000) / 1000.0 > $realtime)
+          #((u_arm.block_end_ps + 8000000) / 1000.0 - $realtime);
+        fresh = cmd_count[0] - cmd_snap[0] - frames_used[0];
+        by_flywheel = fresh > 0 && cmd_log[0][(cmd_snap[0] + frames_used[0]) % 8][54];
+        taken = fresh > 0 && !by_flywheel;
+
+        // where the block met the chip: inside F, after it, or inside the next flywheel cycle
+        avail_ps = u_arm.block_end_ps + sweep_latency_ps;
+        expiry_ps = sweep_start_ps + longint'(7576 * 1000.0 * clk_a_ns);
+        met_cycle = (avail_ps > sweep_start_ps + GUARD_PS && avail_ps < sweep_busy_end_ps - GUARD_PS)
+                 || (avail_ps > expiry_ps + GUARD_PS && avail_ps < expiry_ps + flywheel_busy_ps - GUARD_PS);
+        met_idle = avail_ps > sweep_busy_end_ps + GUARD_PS && avail_ps < expiry_ps - GUARD_PS;
+        note($sformatf("PC3: block %0.2f us after the flywheel start %s", (avail_ps - sweep_start_ps) / 1.0e6,
+                       taken ? "accepted" : by_flywheel ? "dropped in the next flywheel cycle" : "dropped"));
+        if (met_cycle && taken)
+          fail("a block that came while a cycle ran started a cycle");
+        if (met_idle && !taken)
+          fail("a block that came while no cycle ran was dropped");
+        if (!met_cycle && !met_idle)
+          near++;
+
+        if (taken) begin
+          prepare_cycle(k % FRAME_SETS, 1'b1);
+          sweep_finish(1'b0);
+          accepted++;
+          cycles++;
+        end else begin
+          dropped++;
+        end
+        if (by_flywheel) begin
+          prepare_cycle(k % FRAME_SETS, 1'b1);
+          sweep_finish(1'b1);
+          flywheel++;
+          cycles++;
+        end
+
+        // the next block, one period later, is always accepted
+        prepare_cycle(k % FRAME_SETS, 1'b1);
+        send_good_block(u_arm.block_start_edge + BLOCK_EDGES);
+        sweep_finish(1'b0);
+        accepted++;
+        cycles++;
+      end
+
+      note($sformatf("PC3: %0d resume points dropped, %0d near a cycle's start or end; longest time between cycle starts %0.2f us",
+                     dropped, near, sweep_longest_ps / 1.0e6));
+      expect_count0(cycles, accepted, dropped, flywheel, "after the sweep");
+    endtask
+
     task automatic run_test();
       case (test)
         "workload_a": run_workload(1'b0);
@@ -1457,6 +1950,11 @@ module petrolina_tb;
         "trip": run_trip();
         "resets": run_resets();
         "protocol": run_protocol();
+        "expiry_race": run_expiry_race();
+        "drift": run_drift();
+        "all_links": run_all_links();
+        "tx_stall": run_tx_stall();
+        "phase_sweep": run_phase_sweep();
         default: fail($sformatf("unknown test %s", test));
       endcase
     endtask
@@ -1533,6 +2031,7 @@ module petrolina_tb;
     good_seq = 8'h00;
     ctrl_value = 64'h0;
     background = 1'b0;
+    frames_by_cycle = 1'b0;
     flywheel_long = 1'b1;
     health_up = 8'd15;
     health_down = 8'd5;
@@ -1548,6 +2047,7 @@ module petrolina_tb;
       status_in[m] = '0;
       rtt_ok[m] = 1'b0;
       bad_snap[m] = 0;
+      frames_used[m] = 0;
     end
 
     if (!$value$plusargs("test=%s", test))
@@ -1559,6 +2059,14 @@ module petrolina_tb;
     clk_b_ns = 8.333;
     watchdog_us = 1500.0;
     clk_b_running = (test == "workload_a" || test == "workload_b" || test == "rate_switch");
+
+    // the long runs
+    if (test == "all_links")
+      watchdog_us = 2000.0;
+    if (test == "drift")
+      watchdog_us = 4000.0;
+    if (test == "phase_sweep")
+      watchdog_us = 10000.0;
     void'($urandom(seed));
     chip_ps = int'(3000.0 * clk_a_ns);
     tests = new();
