@@ -126,39 +126,5 @@ ci-floorplan: ci-place
 signoff:
 	rm -rf build/synth build/pnr
 	$(MAKE) --no-print-directory $(FINAL_GDS)
-	$(SIGNOFF_RUN); status=$$?; \
+	$(SIGNOFF_RUN) --record; status=$$?; \
 	$(if $(SIGNOFF_SCRIPTS),$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) || status=1;) exit $$status
-
-# ---------------------------------------------------------------------------
-# Hand-off views, from the signed-off layout
-
-HANDOFF_DIR := build/handoff
-FINAL_LAYOUT := build/pnr/5_final
-VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-SIGNOFF_SPEF_DIR := build/signoff/petrolina_vbi/parasitics
-RATE_SWITCH_LOG := build/checks/check-rate-switch/run.log
-VIEWS_ENV := VIEWS_LAYOUT=$(FINAL_LAYOUT) VIEWS_DIR=$(HANDOFF_DIR) VIEWS_SDC=constraints/petrolina_vbi.sdc
-
-.PHONY: handoff
-
-# GDS, netlist and parasitics as built and extracted, the rest written from the final database
-handoff:
-	@for file in $(FINAL_LAYOUT).gds $(FINAL_LAYOUT).odb $(FINAL_LAYOUT).v $(RATE_SWITCH_LOG) \
-		$(VIEW_CORNERS:%=$(SIGNOFF_SPEF_DIR)/%.spef); do \
-		test -s $$file || { echo "handoff: $$file is missing (make signoff builds it)"; exit 1; }; done
-	@grep -q '^RATE SWITCH PASS' $(RATE_SWITCH_LOG) || { echo "handoff: the rate-switch simulation did not pass"; exit 1; }
-	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp $(FINAL_LAYOUT).gds $(HANDOFF_DIR)/petrolina_vbi.gds
-	cp $(FINAL_LAYOUT).v $(HANDOFF_DIR)/petrolina_vbi.v
-	cp constraints/petrolina_vbi.sdc $(HANDOFF_DIR)/petrolina_vbi_modes.sdc
-	cp $(RATE_SWITCH_LOG) $(HANDOFF_DIR)/rate_switch.log
-	@for corner in $(VIEW_CORNERS); do cp $(SIGNOFF_SPEF_DIR)/$$corner.spef $(HANDOFF_DIR)/petrolina_vbi_$$corner.spef; done
-	@echo "handoff: abstract and pin order"
-	@$(VIEWS_ENV) VIEWS_KIND=lef $(call run_pnr,scripts/write_views.tcl,$(HANDOFF_DIR)/lef.log)
-	@for mode in func_a func_b shift; do for corner in $(VIEW_CORNERS); do \
-		if [ $$mode = shift ] && [ $$corner != typ_1p20V_25C ]; then continue; fi; \
-		echo "handoff: $$mode at $$corner"; \
-		$(VIEWS_ENV) VIEWS_KIND=timing VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
-			VIEWS_SPEF=$(SIGNOFF_SPEF_DIR)/$$corner.spef $(call run_pnr,scripts/write_views.tcl,$(HANDOFF_DIR)/$${mode}_$$corner.log) || exit 1; \
-	done; done
-	@ls $(HANDOFF_DIR)

@@ -2,80 +2,245 @@
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
-set layout $::env(VIEWS_LAYOUT)
-set out_dir $::env(VIEWS_DIR)
 set view $::env(VIEWS_KIND)
+set out_dir $::env(VIEWS_DIR)
 file mkdir $out_dir
+set failures 0
 
-# Read the technology and cells that the layout was built with
+proc verdict {name ok detail} {
+  global failures
+  if {$ok} {
+    puts "views: PASS $name: $detail"
+  } else {
+    puts "views: FAIL $name: $detail"
+    incr failures
+  }
+}
+
+# Return the Liberty files of one corner, slow_1p08V_125C or fast_1p32V_m40C
+proc corner_views {corner} {
+  global corner_libs
+  set key [lindex [split $corner _] 0]
+  if {![dict exists $corner_libs $key]} {
+    error "views: no libraries for corner $corner"
+  }
+  return [dict get $corner_libs $key]
+}
+
+# Read the technology and the cell, pad and SRAM abstracts
 read_lef $tech_lef
 foreach lef $cell_lefs {
-    read_lef $lef
+  read_lef $lef
 }
 
-# Read one corner's timing
+# ---------------------------------------------------------------------------
+# Written by the layout tool from the final database
+
+# Abstract and netlists
+if {$view eq "abstract"} {
+  read_db $::env(VIEWS_DB)
+  write_abstract_lef -bloat_occupied_layers $out_dir/petrolina_vbi.lef
+  write_verilog $out_dir/petrolina_vbi.v
+  write_verilog -include_pwr_gnd $out_dir/petrolina_vbi_pg.v
+  puts "views: wrote petrolina_vbi.lef, petrolina_vbi.v, petrolina_vbi_pg.v"
+}
+
+# Parasitics. The platform's rules hold one nominal model, so the slow corner takes its
+# capacitance times 1.12 (max RC) and the fast corner times 0.88 (min RC), the spread that
+# sign-off times the layout with.
+if {$view eq "spef"} {
+  read_db $::env(VIEWS_DB)
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  set nominal $out_dir/petrolina_vbi_nominal.spef
+  write_spef $nominal
+  if {[catch {exec grep -m 1 -c {^\*D_NET} $nominal}]} {
+    error "views: $nominal holds no net, so the layout has no routed wires"
+  }
+  foreach {corner scale} {slow_1p08V_125C 1.12 fast_1p32V_m40C 0.88} {
+    set source [open $nominal]
+    set target [open $out_dir/petrolina_vbi_$corner.spef w]
+    set scaled 0
+    while {!$scaled && [gets $source line] >= 0} {
+      if {[regexp {^\*C_UNIT 1 PF} $line]} {
+        set line "*C_UNIT $scale PF"
+        set scaled 1
+      }
+      puts $target $line
+    }
+    fcopy $source $target
+    close $source
+    close $target
+    if {!$scaled} {
+      error "views: $nominal has no *C_UNIT 1 PF line to scale"
+    }
+    puts "views: wrote petrolina_vbi_$corner.spef, capacitance times $scale"
+  }
+  file delete $nominal
+}
+
+# Timing model and constraints of one mode at one corner, with only that corner's
+# libraries loaded. With both loaded, the fast model takes the slow clock-to-output.
 if {$view eq "timing"} {
-    set corner $::env(VIEWS_CORNER)
-    set pad_corner [dict get {slow_1p08V_125C slow_1p08V_3p0V_125C typ_1p20V_25C typ_1p2V_3p3V_25C
-        fast_1p32V_m40C fast_1p32V_3p6V_m40C} $corner]
-    set memory_corner [dict get {slow_1p08V_125C slow_1p08V_125C typ_1p20V_25C typ_1p20V_25C
-        fast_1p32V_m40C fast_1p32V_m55C} $corner]
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-    read_liberty $kit/sg13g2_io/lib/sg13g2_io_$pad_corner.lib
-    foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
-        read_liberty $kit/sg13g2_sram/lib/${macro}_$memory_corner.lib
+  set mode $::env(VIEWS_MODE)
+  set corner $::env(VIEWS_CORNER)
+  foreach lib [corner_views $corner] {
+    read_liberty $lib
+  }
+  read_db $::env(VIEWS_DB)
+
+  # Refuse a driving cell, which names one corner's library and adds its delay to every arc
+  set sdc_file [open $::env(VIEWS_SDC)]
+  set sdc_text [read $sdc_file]
+  close $sdc_file
+  if {[regexp -line {^\s*set_driving_cell} $sdc_text]} {
+    error "views: $::env(VIEWS_SDC) sets a driving cell"
+  }
+
+  # Read the mode and the corner's parasitics
+  set ::env(SDC_MODE) $mode
+  read_sdc $::env(VIEWS_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(VIEWS_SPEF)
+
+  # Write the mode's constraints once, from the slow corner. write_sdc names the library of
+  # each cell that it lists, so widen that to any library, or the file would not read at
+  # the fast corner.
+  if {[string match slow* $corner]} {
+    set sdc_path $out_dir/petrolina_vbi_$mode.sdc
+    write_sdc -map_hpins $sdc_path
+    set sdc_file [open $sdc_path]
+    set sdc_text [read $sdc_file]
+    close $sdc_file
+    set names {}
+    foreach library [get_libs *] {
+      lappend names "[get_name $library]/" "*/"
     }
+    set sdc_text [string map $names $sdc_text]
+    set sdc_file [open $sdc_path w]
+    puts -nonewline $sdc_file $sdc_text
+    close $sdc_file
+    puts "views: wrote petrolina_vbi_$mode.sdc"
+  }
+  if {$mode ne "shift"} {
+    write_timing_model -library_name petrolina_vbi_${mode}_$corner $out_dir/petrolina_vbi_${mode}_$corner.lib
+    puts "views: wrote petrolina_vbi_${mode}_$corner.lib"
+  }
 }
 
-read_db $layout.odb
+# ---------------------------------------------------------------------------
+# Read back by the tools that use them
 
-# Write the abstract and the pin order
-if {$view eq "lef"} {
-    write_abstract_lef -bloat_occupied_layers $out_dir/petrolina_vbi.lef
-    puts "views: $out_dir/petrolina_vbi.lef"
-
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set die [$block getDieArea]
-    set rows {}
-    foreach term [$block getBTerms] {
-        foreach pin [$term getBPins] {
-            set box [$pin getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-            set distances [dict create \
-                north [expr {[$die yMax] / double($dbu) - $y}] south [expr {$y - [$die yMin] / double($dbu)}] \
-                east [expr {[$die xMax] / double($dbu) - $x}] west [expr {$x - [$die xMin] / double($dbu)}]]
-            set side [lindex [lsort -real -stride 2 -index 1 $distances] 0]
-            set along [expr {$side in {north south} ? $x : $y}]
-            lappend rows [list $side $along [$term getName] $x $y]
-        }
+# Abstract: one macro of the die's size with its signal and supply pins
+proc read_abstract {} {
+  global out_dir die_size
+  read_lef $out_dir/petrolina_vbi.lef
+  set macro [[ord::get_db] findMaster petrolina_vbi]
+  verdict lef [expr {$macro ne "NULL"}] "petrolina_vbi.lef gives macro petrolina_vbi"
+  if {$macro eq "NULL"} {
+    return {}
+  }
+  set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set width [expr {[$macro getWidth] / $dbu}]
+  set height [expr {[$macro getHeight] / $dbu}]
+  verdict lef_size [expr {abs($width - $die_size) < 0.01 && abs($height - $die_size) < 0.01}] \
+    "[format %.2f $width] x [format %.2f $height] um, die $die_size um"
+  set pins {}
+  set supplies {}
+  foreach mterm [$macro getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      lappend supplies [$mterm getName]
+    } else {
+      lappend pins [list [$mterm getName] [string tolower [$mterm getIoType]]]
     }
-    set order [open $out_dir/pin_order.csv w]
-    puts $order "side,position_um,port,x_um,y_um"
-    foreach side {north east south west} {
-        foreach row [lsort -real -index 1 [lsearch -all -inline -index 0 $rows $side]] {
-            lassign $row side along name x y
-            puts $order [format "%s,%.1f,%s,%.1f,%.1f" $side $along $name $x $y]
-        }
-    }
-    close $order
-    puts "views: $out_dir/pin_order.csv, [llength $rows] pins"
+  }
+  verdict lef_pins [expr {[llength $pins] > 0 && [lsort $supplies] eq {IOVDD IOVSS VDD VSS}}] \
+    "[llength $pins] signal pins, supplies [lsort $supplies]"
+  return [lsort -index 0 $pins]
 }
 
-# Write one mode's constraints as the timer reads them, and its Liberty model at this corner
-if {$view eq "timing"} {
-    set mode $::env(VIEWS_MODE)
-    set ::env(SDC_MODE) $mode
-    read_spef $::env(VIEWS_SPEF)
-    read_sdc $::env(VIEWS_SDC)
-    set_propagated_clock [all_clocks]
-    if {$corner eq "typ_1p20V_25C"} {
-        write_sdc -map_hpins $out_dir/petrolina_vbi_$mode.sdc
-        puts "views: $out_dir/petrolina_vbi_$mode.sdc"
+if {$view eq "read_abstract"} {
+  read_abstract
+}
+
+# Timing model of one mode at one corner: the same pins as the abstract. Each model is
+# read alone, because models of one cell read together are taken for corners of each
+# other and warned about where their arcs differ.
+if {$view eq "read_model"} {
+  set lef_pins [read_abstract]
+  set library petrolina_vbi_$::env(VIEWS_MODE)_$::env(VIEWS_CORNER)
+  read_liberty $out_dir/$library.lib
+  set lib_pins {}
+  foreach port [get_lib_pins $library/petrolina_vbi/*] {
+    if {![$port is_bus]} {
+      lappend lib_pins [list [get_name $port] [get_property $port direction]]
     }
-    if {$mode ne "shift"} {
-        write_timing_model -library_name petrolina_vbi_${mode}_$corner $out_dir/petrolina_vbi_${mode}_$corner.lib
-        puts "views: $out_dir/petrolina_vbi_${mode}_$corner.lib"
+  }
+  set lib_pins [lsort -index 0 $lib_pins]
+  verdict liberty [expr {[llength $lib_pins] > 0 && $lib_pins eq $lef_pins}] \
+    "$library.lib, [llength $lib_pins] pins, [expr {$lib_pins eq $lef_pins ? "as in" : "unlike"}] the abstract"
+}
+
+# Netlist with supplies, against the cell abstracts: every supply pin joined
+if {$view eq "read_supplies"} {
+  read_verilog $out_dir/petrolina_vbi_pg.v
+  link_design petrolina_vbi
+  set block [ord::get_db_block]
+  set joined 0
+  set open_pins {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm getNet] eq "NULL"} {
+        lappend open_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      } else {
+        incr joined
+      }
     }
+  }
+  verdict netlist_supplies [expr {$joined > 0 && [llength $open_pins] == 0}] \
+    "[llength [$block getInsts]] instances, $joined supply pins joined, [llength $open_pins] open[expr {[llength $open_pins] ? ", first [lrange $open_pins 0 4]" : ""}]"
+}
+
+# Netlist, constraints and parasitics of one mode at one corner
+if {$view eq "read_timing"} {
+  set mode $::env(VIEWS_MODE)
+  set corner $::env(VIEWS_CORNER)
+  foreach lib [corner_views $corner] {
+    read_liberty $lib
+  }
+  read_verilog $out_dir/petrolina_vbi.v
+  link_design petrolina_vbi
+  verdict netlist 1 "[llength [get_cells *]] instances, [llength [get_ports *]] ports"
+
+  read_sdc $out_dir/petrolina_vbi_$mode.sdc
+  set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+  verdict sdc_$mode [expr {[llength $clocks] > 0}] "clocks $clocks"
+
+  read_spef $out_dir/petrolina_vbi_$corner.spef
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set unannotated -1
+  set partial -1
+  regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+  regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+  verdict spef_$corner [expr {$unannotated == 0 && $partial == 0}] \
+    "$unannotated drivers unannotated, $partial in part"
+  if {$unannotated != 0 || $partial != 0} {
+    puts [join [lrange [split $annotation \n] 0 20] \n]
+  }
+
+  puts "views: $mode at $corner"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
+
+if {[string match read_* $view]} {
+  if {$failures > 0} {
+    puts "views: FAIL $failures checks in $view"
+    exit 1
+  }
+  puts "views: PASS $view"
 }
