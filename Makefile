@@ -110,8 +110,8 @@ ci-route: ci-place
 ci-layout: ci-route
 	@$(call step,layout-check,ci-route)
 
-# on the last netlist that the flow reached
-ci-equivalence: ci-synth
+# on the last netlist that the flow reached, so after the route step however it ended
+ci-equivalence: ci-synth ci-route
 	@$(call step,equivalence,ci-synth)
 
 ci-floorplan: ci-place

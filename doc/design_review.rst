@@ -5,16 +5,14 @@ Design review
 The plan of Petrolina-VBI was reviewed against the requirements before design
 work started, by working concrete cases through it. The first table holds
 the eleven findings of that review and how each was closed. The second holds
-six further cases found in a second review of the corrected plan.
+six further cases found in a second review of the corrected plan, and the
+third the review of floorplan three, which changed the plan's floorplan.
 
 The last column names the test or run that covers each case and its present
 result. Testbench runs are named as ``test=NAME``, layout runs by their
-number, and sign-off checks by their check name. All ten testbench runs pass
-on the RTL, and the sign-off lock, design and bench checks pass (16 of 16).
-No testbench run has been made on a netlist yet. The project's netlist checks
-(scan shift through every chain, the four-state simulation and the rate
-switch) pass on the placed netlist of R010. Timing, IR drop and crossings have
-not been checked on a routed layout, because the layout has not been routed.
+number, and sign-off checks by their check name. All fifteen testbench runs
+pass on the RTL, and the sign-off lock, design and bench checks pass (18 of
+18). The sign-off command also runs the bench on the routed netlist (R032).
 
 The bench reaches its mutant bars. The sign-off mutant check catches 26 of 30
 mutants over all modules (the bar is 26) and 16 of 20 in the control logic
@@ -215,3 +213,83 @@ Second review
      - The SPI flops reset straight from rst_n. spi_cs_n stays high and
        spi_clk stopped from 40 ns before to 40 ns after the release.
      - ``test=resets`` and ``test=spi``. Pass on the RTL
+
+
+Floorplan three
+===============
+
+Floorplan three (R030) was reviewed from the requirements, the plan, the
+connectivity and cut tables, the floorplan and the clock-tree log by working
+concrete cases through them. The review took place after the first route of
+that floorplan (R031), not before its first run, and it also read that run's
+reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 27 26
+
+   * - No.
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Run
+   * - 1
+     - Cells of the uplink (567) and the register port (555) stood in the
+       bank channel, which then had 673 nets leaving by its west end against
+       346 tracks. The cut lines do not run along a channel and miss this.
+     - high
+     - Regions for the register port and the uplink and a 25 % density cap
+       in the channels were tried and made the global route overflow (R033),
+       so they were taken back. The channels route in detail with no
+       violation (R031, R034). The cut table now states that it does not
+       cover the channels.
+     - R033, R034
+   * - 2
+     - core_clk skew 2.48 ns in the latency report, with the recorder clock
+       gates pulled 8 stages up the tree although the recorder read is a
+       two-cycle path.
+     - medium
+     - The project's clock-tree check measures skew over register clock pins
+       and lists macro pins apart. The 8-stage lead is kept for hold into the
+       recorder macros, and its cost to the write path is in the slack of
+       each run.
+     - check-clock-tree on R034
+   * - 3
+     - up_clk skew 1.33 ns at the slow corner, from the receive buffer's
+       clock pin to a synchronizer under the transmit buffer 1.6 mm from the
+       up_clk pad.
+     - medium
+     - Open. Measured on the routed layout by the clock-tree check.
+     - check-clock-tree on R034
+   * - 4
+     - The tree's balance loop read the latest arrival of any clock, which
+       in the flow's mode is the scan clock.
+     - low
+     - Holding test_mode at 0 during the loop was tried in R033 and left
+       hold in the flow's mode unrepairable, so it was taken back. The
+       insertion delay is judged by the clock-tree check on the routed
+       layout, not by the loop.
+     - check-clock-tree on R034
+   * - 5
+     - Link group 1's gather bus runs up to 2,326 um, beyond the plan's half
+       die, to the gather in the west strip.
+     - low
+     - None. The paths meet setup after routing, and the plan's half-die
+       statement is replaced by the measured slack.
+     - slack check on R034
+   * - 6
+     - Links 20 to 23 sit on the west side while the east and south sides
+       keep five supply pads each.
+     - low
+     - Open. The supply pads of every side feed the core ring, and the pad
+       order has not been changed in this pass.
+     - pin order check
+   * - 7
+     - Recorders 6 and 7 face a south strip that is all link-group region,
+       so their logic stands up to 933 um away, and eight link pads under
+       each reach the core through 12.6 um.
+     - low
+     - None. The recorder read is a two-cycle path and the link pads route
+       in detail with no violation.
+     - R031, R034
+

@@ -1299,217 +1299,246 @@ second one.
 The exact order is given in the integration notes under Pad ring and pin
 order.
 
+Each signal port is declared on its bond pad's Metal5 shape. The bond pad cell
+carries the stack up to TopMetal2 for the bond wire, and no signal of the chip
+is routed above Metal5.
+
+Connectivity
+------------
+
+The floorplan follows from the nets between blocks, which the project's
+connectivity script measures on the placed netlist (``make connectivity``).
+The full table is in the Block connectivity document. Its largest entries:
+
+.. list-table:: Nets between blocks (placement of R034)
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Blocks
+     - Nets
+     - Where they meet
+   * - scheduler and register port
+     - 299
+     - over the column, west strip to east strip
+   * - gather and status banks
+     - 276
+     - bank channel, west end
+   * - gather and register port
+     - 260
+     - west strip
+   * - uplink and upstream buffers
+     - 230
+     - north strip and under the corner macro
+   * - recorder control and each recorder pair
+     - 203
+     - in the pair's channel
+   * - scheduler and queue with calibration
+     - 202
+     - top channel, east end
+   * - gather and each link group
+     - 157
+     - link groups 0 and 1 over the column
+   * - link groups, shared by all three
+     - 135
+     - broadcast
+
+Each link group has 343 nets to other blocks, 135 of them broadcast to all
+three groups. A 256x64 macro has 139 signal nets on its pins (64 data in, 64
+data out, 8 address and 3 control) and 206 tied test pins, whose tie cells
+stand at the pins. The recorder pairs share their 73 write nets, so a recorder
+channel carries 205 nets and the other channels 278.
+
 Macros
 ------
 
-The 14 macros stand in two columns of seven rows, one against the west edge
-of the core and one against the east edge. Each column is 10 um inside the
-core (10.08 um on the west and 10.40 um on the east after rounding to the
-site grid), and the space between a column and the core edge is closed to
-cells. The single-port macros are 784.48 um wide, which leaves a central channel of
-1984.32 - 2 x 784.48 - 10.08 - 10.40 = 394.88 um (374.88 um between the
-halos) over the full height of the rows. The SRAMs block Metal1 to Metal4
-over their whole area and Metal5 runs east to west, so this channel carries
-every north-south wire past the rows. The two-port buffers of the top row
-are 702.83 um wide and stand at the same edges, so the channel widens to
-558 um beside them.
+Metal2 and Metal4 are the only layers that run north-south, and the macros
+block Metal1 to Metal4 over their whole area, so every macro that a horizontal
+line crosses takes its width from that line's capacity. Floorplan two had two
+784 um macros in every row and left at most 415 um, which about 1,700 nets had
+to cross (R011, R023). Floorplan three lets no two macros share a horizontal
+line except at the south edge, below which only pads lie, and in the top band
+beside the corner macro, above which only the north strip lies. Every line
+through the column keeps 1,984 - 784 - 20 = 1,180 um, or 2,949 tracks at the
+global route's adjustments.
 
-The macro pins lie along one long edge on Metal2. Each row is turned (R0 or
-MX) so that its pins face those of the next row across a shared channel of
-100.46 um (100 um rounded up to the row grid, 80 um between the halos). The
-other rows stand back to back 13.52 um apart, which their halos close to
-cells. The first row starts 680.40 um above the south edge of the core. The
-table gives the floorplan of R010 in die coordinates.
+The macros stay in R0 or MX. Their pins lie along one long edge on Metal2, and
+a quarter turn would put those Metal2 pins across their own layer's direction,
+so each macro is only mirrored to face its channel.
 
-.. list-table:: Macro rows (floorplan of R010, um)
+.. list-table:: Macros (floorplan of R030f and R034, die coordinates, um)
    :header-rows: 1
-   :widths: 30 12 12 12 34
+   :widths: 34 10 14 14 28
 
-   * - Row, west and east
-     - Orientation
+   * - Macros, lower then upper
+     - x
      - Bottom
      - Top
      - Pins face
-   * - south strip
-     -
-     - 332.64
-     - 1013.04
-     - link groups
-   * - status banks 0 and 1
-     - MX
-     - 1013.04
-     - 1131.82
-     - north, bank channel
-   * - command queue, calibration
-     - R0
-     - 1232.28
-     - 1351.06
-     - south, bank channel
-   * - recorder 0 and 1
-     - MX
-     - 1364.58
-     - 1483.36
-     - north, first recorder channel
-   * - recorder 2 and 3
-     - R0
-     - 1583.82
-     - 1702.60
-     - south, first recorder channel
-   * - recorder 4 and 5
-     - MX
-     - 1716.12
-     - 1834.90
-     - north, second recorder channel
-   * - recorder 6 and 7
-     - R0
-     - 1935.36
-     - 2054.14
-     - south, second recorder channel
-   * - receive and transmit buffers
-     - MX
-     - 2067.66
-     - 2204.63
-     - north, to the upstream logic
-   * - north strip
-     -
-     - 2204.63
-     - 2313.36
-     - upstream logic and clock select
+   * - recorder 6 (west), recorder 7 (east)
+     - 330, 1530
+     - 332.6
+     - 451.4
+     - up, south strip
+   * - recorder 4, recorder 5
+     - 820
+     - 533.0
+     - 840.8
+     - channel of 70.2 um
+   * - recorder 2, recorder 3
+     - 820
+     - 842.9
+     - 1150.7
+     - channel of 70.2 um
+   * - recorder 0, recorder 1
+     - 820
+     - 1152.9
+     - 1472.0
+     - channel of 81.6 um
+   * - status bank 0, status bank 1
+     - 820
+     - 1474.2
+     - 1819.8
+     - channel of 108.0 um
+   * - calibration, command queue
+     - 820
+     - 1822.0
+     - 2103.3
+     - channel of 98.2 um
+   * - receive buffer
+     - 820
+     - 2105.5
+     - 2242.4
+     - up, north strip
+   * - transmit buffer
+     - 1611
+     - 2173.5
+     - 2310.5
+     - down, east strip
 
-The rows end 108.73 um below the north edge of the core, so the upstream
-buffers face the upstream logic under the north pads. The calibration macro
-is 64.36 um high, and the space behind it up to the top of its row is closed
-to cells. Every macro has a 10 um halo. The 352 flops that a macro output
-drives alone (banks, calibration, queue and both upstream buffers) are fixed
-at their pins on the first rows outside the halo before global placement,
-because the read path has about 0.6 ns to spare (R008).
+In each pair the lower macro is MX and the upper R0, so both face their
+channel, and the pairs stand back to back. The column starts 80 um above the
+south row and ends 70 um below the north edge, and the channels share what is
+left in proportion to their nets (weights 205, 205, 250, 330 and 290). Every
+channel opens at both ends, the west one into the west strip (x 330 to
+810 um) and the east one into the east strip (x 1615 to 2315 um). The receive
+buffer stands 88 um west of the transmit buffer, so the top band leaves
+480 + 88 = 568 um for the few nets of the north strip. Every macro has a 10 um
+halo, the 351 read capture flops are fixed at their pins, and the cell density
+is held to 50 % for 40 um outside each channel end.
+
+.. code-block:: text
+
+    +------------------------------------------------------------+
+    | north strip: upstream receiver, clock select | tx buffer   |  2243 to 2313
+    |             +--------------------+           +-------------+  2173
+    |   gather    | rx buffer          |   east    |             |  2106
+    |             | queue / cal        |   strip   | link group 0|  1822
+    |             | bank 1 / bank 0    |           |             |  1474
+    |  west strip | recorder 1 / 0     | scheduler |             |  1153
+    |             | recorder 3 / 2     |           | link group 1|   843
+    | link grp 2  | recorder 5 / 4     |           |             |   533
+    |------------ +--------------------+ ---------------------------|   461
+    | south strip: link groups 2 and 1                            |
+    | recorder 6     |                       |        recorder 7 |   333
+    +------------------------------------------------------------+
+    330           810 820           1605 1615                  2315
+
+Cuts
+----
+
+The connectivity script also counts the nets across lines through each macro
+and at the quarters of the core, against the tracks that cross each line at
+the global route's adjustments (Metal2 0.65, Metal3 0.5, Metal4 and Metal5
+0.15, Metal5 over the macros less the share of the macro straps). The full
+table is in the Cut lines document.
+
+.. list-table:: Worst cuts (placement of R034)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Line
+     - Nets
+     - Tracks
+     - Ratio
+     - Floorplan two
+   * - y = 1760 um, through status bank 1
+     - 1,676
+     - 2,949
+     - 0.57
+     - 1.85 (R011, y = 1015 um)
+   * - y = 1534 um, through status bank 0
+     - 1,632
+     - 2,949
+     - 0.55
+     -
+   * - x = 826 um, along the column's west edge
+     - 1,881
+     - 3,702
+     - 0.51
+     -
+   * - y = 392 um, through the south row
+     - 21
+     - 988
+     - 0.02
+     -
+
+The lines run across the whole core, so they do not see the channels, whose
+cross-section carries every net of its pair that leaves by that end. A
+channel of h um offers about 2.8 h tracks to the global router, so the
+channel heights were set from the overflow that R030e showed in each channel.
 
 Placement regions
 -----------------
 
-The three link groups and the gather are held by placement regions, and the
-other units are placed freely. All three groups share the south strip below
-the rows, which is 670.40 um high from the core's south edge to the halo of
-the bank row. The strip is divided along x in proportion to each group's
-cells, in the order of the mean x of the group's pads, so that each group
-lies as near its pads as the strip allows. Each group holds about
-0.60 x 661 x 670 = 266,000 um2 of cells, so the three groups need
-3 x 266,000 / 0.62 = 1.29 mm2 at the planned fill of 62 %, which is a strip
-649 um high across the core. The gather is held in the foot of the central
-channel, from the top of the strip up to the height that its cells need at
-62 %.
+Link group 0, whose pads lie on the upper east side, takes the top of the east
+strip. Link groups 1 and 2, whose pads lie around the south-east and
+south-west corners, each take their half of the south strip and the foot of
+the strip on their side, as high as their cells need at 65 %. The scheduler
+takes the east strip between groups 0 and 1, and the gather the top of the
+west strip at 50 %, each with its reset pipeline. The register port, the
+recorder control and the uplink are placed freely.
 
-.. list-table:: Placement regions (floorplan of R010)
+.. list-table:: Placement regions (floorplan of R034)
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 28 36 18
 
    * - Region
-     - x (um)
-     - y (um)
-     - Fill at the start of placement
-   * - link group 2 (links 16 to 23)
-     - 330 to 992
-     - 333 to 1003
-     - 60 %
-   * - link group 1 (links 8 to 15)
-     - 992 to 1653
-     - 333 to 1003
-     - 60 %
+     - Boxes, die coordinates (um)
+     - Fill
    * - link group 0 (links 0 to 7)
-     - 1653 to 2315
-     - 333 to 1003
-     - 60 %
+     - (1615, 1499) to (2315, 2084)
+     - 65 %
+   * - link group 1 (links 8 to 15)
+     - (1322, 461) to (2315, 523), (1615, 523) to (2315, 1019)
+     - 65 %
+   * - link group 2 (links 16 to 23)
+     - (330, 461) to (1322, 523), (330, 523) to (810, 1247)
+     - 65 %
+   * - scheduler
+     - (1615, 1019) to (2315, 1499)
+     - 11 %
    * - gather
-     - 1135 to 1510
-     - 1003 to 1570
-     - 62 %
-
-The gather's region thus lies beside the bank, queue and first recorder
-rows and reaches into the first recorder channel. Link group
-0's pads on the east side are up to about 1.25 mm from its region. Each link
-has only two pad nets, and the worst ``lnk_tx`` output in func_a keeps
-4.99 ns of slack at placement with ideal clocks (R010), from which the clock
-tree's latency still has to come off.
+     - (330, 1614) to (810, 2164)
+     - 50 %
 
 The buffers of the fanout trees and of timing repair, and the cells that the
 clock tree stage adds, belong to no unit's region. Before each legalization,
 every such cell whose loads all lie in one group joins that group, level by
-level up a tree. Without this step global placement spread them into the
-free macro channels, and every such net crossed a macro row (R010). The
-trunk, branch and tap buffers of the clock tree stay outside the groups,
-because a branch that ends at a group's clock gate would otherwise be drawn
-into that group's region (R020).
+level up a tree. The trunk, branch and tap buffers of the clock tree stay
+outside the groups.
 
-The regions now in the flow are those of R011. The gather keeps the foot of
-the central channel and also takes a band along the top of the south strip,
-and the scheduler and the register port share a band below it, so that
-their nets to the link groups no longer cross the bank row. The link groups
-start at 72 % in the rest of the strip. A macro pin counts as a load of the
-region it lies in, so the SRAM test-pin ties join a group. With these
-regions the global route after the clock tree leaves 3 % of the die over
-capacity, against 4 % with those of R010, and about 1,700 nets still cross
-one of the two cuts past the lowest macro rows in every arrangement tried.
-
-.. code-block:: text
-
-    +---------------------------------------------------------------+
-    | north strip: upstream logic, clock select                     |  2205 to 2313
-    |  +----------------+                       +----------------+  |
-    |  | rx buffer      |                       |      tx buffer |  |  2068
-    |  | recorder 6     |                       |     recorder 7 |  |  1935
-    |  | recorder 4     |                       |     recorder 5 |  |  1716
-    |  | recorder 2     |    central channel    |     recorder 3 |  |  1584
-    |  |                |.......................|                |  |  1570
-    |  | recorder 0     |                       |     recorder 1 |  |  1365
-    |  | command queue  |        gather         |    calibration |  |  1232
-    |  | status bank 0  |                       |  status bank 1 |  |  1013
-    |  +----------------+.......................+----------------+  |  1003
-    |    link group 2      |    link group 1     |    link group 0  |  333 to 1003
-    +---------------------------------------------------------------+
-    330 340           1125 1135             1510 1520          2304 2315
-
-The columns stand at x = 340 to 1125 um and 1520 to 2304 um, and the link
-groups part at x = 992 and 1653 um. The figures on the right are the bottom
-edges of the rows in um, and the pads lie as given under Pad ring.
+Holding the register port and the uplink in regions of their own, and the
+channels' middles to 25 % density, was tried in R033. The global route then
+overflowed and the recorder control's read path missed by 0.9 ns, so that
+change was taken back.
 
 Routing demand
 --------------
 
-At the end of placement the global route finds no area over capacity
-(6,308 gcell edges over the adjusted capacity, all with free tracks, R010).
-After the clock tree it overflows again:
-
-.. list-table:: Global route after the clock tree (flow mode, slow corner)
-   :header-rows: 1
-   :widths: 60 25 15
-
-   * - Figure
-     - Result
-     - Run
-   * - die over routing capacity
-     - 4 %
-     - R021c
-   * - tracks over 115 %
-     - 14,414
-     - R021c
-   * - worst spot
-     - 219 %
-     - R021c
-   * - nets that must cross y = 1238 um, and the router's tracks there
-     - 1,690 over 1,346 (1,071 nets after placement)
-     - R021c
-
-The line y = 1238 um runs at the foot of the queue and calibration row. In
-the clock-tree trial of R010,
-552 of the 1,556 nets across y = 1245 um were driven by the gather, whose
-region reaches across the bank and queue rows. The legalization after the
-tree moves about 1,700 cells by more than 50 um, about 500 of them across
-that line (R021). Other capacity adjustments on the layers, and clock nets
-allowed down to Metal1, left 4 % of the die over capacity in every trial
-(R021). A gather held below the
-lowest macro row, and the register port and scheduler on the side of the
-rows where most of their loads are, have not been tried. Detailed routing has
-not been run, so this floorplan is not final.
+With this floorplan the global route after the clock tree has no overflow,
+and the detailed route ends with no violation, in 11 minutes on 6 threads in
+R031 and in 15 minutes in R034. The routed figures of the present flow are in
+Results so far.
 
 Power grid
 ----------

@@ -108,7 +108,7 @@ foreach mux [find_insts $cts_select_muxes] {
   }
   lassign [mean_location [list $mux]] x y
   insert_buffer -load_pins $pins -buffer_cell $cts_select_buffer -location [list $x $y] \
-    -buffer_name select_clock -net_name select_clock
+    -buffer_name select_clock -net_name select_clock_net
 }
 
 # Put a strong buffer beside each clock gate that branches off the trunk, so that the gate
@@ -116,15 +116,33 @@ foreach mux [find_insts $cts_select_muxes] {
 foreach gate [find_insts $cts_branch_gates] {
   lassign [mean_location [list $gate]] x y
   insert_buffer -net [[[$gate findITerm GCLK] getNet] getName] -buffer_cell $cts_root_buffer \
-    -location [list $x $y] -buffer_name gated_clock_root -net_name gated_clock_root
+    -location [list $x $y] -buffer_name gated_clock_root -net_name gated_clock_root_net
 }
 
-# Find the channel between the two macro columns. The trunk runs east along the north
-# edge to the channel, then south down it to the level of the registers and macros that
-# no link group gates.
-set west_bank [find_one_inst $cts_west_bank]
-set east_bank [find_one_inst $cts_east_bank]
-set trunk_x [expr {([[$west_bank getBBox] xMax] + [[$east_bank getBBox] xMin]) / 2.0 / $dbu}]
+# Find the macro column and its channels. The trunk runs down the west strip from the
+# select to the channel nearest the middle of the registers and macros that no link group
+# gates, then east along that channel to the east strip, since the column blocks the
+# north-south layers.
+set column {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] - [$core yMin] > 1000 && [$core yMax] - [$box yMax] > 4000} {
+    lappend column [list [expr {[$box yMin] / $dbu}] [expr {[$box yMax] / $dbu}] \
+      [expr {[$box xMin] / $dbu}] [expr {[$box xMax] / $dbu}]]
+  }
+}
+set column [lsort -real -index 0 $column]
+set column_x0 [tcl::mathfunc::min {*}[lmap box $column {lindex $box 2}]]
+set column_x1 [tcl::mathfunc::max {*}[lmap box $column {lindex $box 3}]]
+set channel_mids {}
+foreach lower [lrange $column 0 end-1] upper [lrange $column 1 end] {
+  if {[lindex $upper 0] - [lindex $lower 1] > 2.0 * $macro_halo} {
+    lappend channel_mids [expr {([lindex $upper 0] + [lindex $lower 1]) / 2.0}]
+  }
+}
 set core_mux [find_one_inst $cts_core_mux]
 set tap_gates [find_insts $cts_branch_gates]
 set free_loads {}
@@ -134,9 +152,15 @@ foreach iterm [[[$core_mux findITerm X] getNet] getITerms] {
     lappend free_loads $inst
   }
 }
-set trunk_end_y [lindex [mean_location $free_loads] 1]
+set load_y [lindex [mean_location $free_loads] 1]
+set trunk_y [lindex [lsort -real -command {apply {{a b} {
+  upvar 1 load_y load_y
+  expr {abs($a - $load_y) < abs($b - $load_y) ? -1 : 1}
+}}} $channel_mids] 0]
+set west_x [expr {([$core xMin] / $dbu + $column_x0) / 2.0}]
+set east_x [expr {($column_x1 + [$core xMax] / $dbu) / 2.0}]
 lassign [mean_location [list $core_mux]] start_x start_y
-set trunk_points [list [list $start_x $start_y] [list $trunk_x $start_y] [list $trunk_x $trunk_end_y]]
+set trunk_points [list [list $start_x $start_y] [list $west_x $start_y] [list $west_x $trunk_y] [list $east_x $trunk_y]]
 
 # Lay buffers along a path of points, each after the driver of the net, which keeps its
 # name and its loads. The first point is where the driver stands.
@@ -155,7 +179,7 @@ proc lay_buffers {net points name} {
       set x [expr {$x0 + ($x1 - $x0) * $step / $steps}]
       set y [expr {$y0 + ($y1 - $y0) * $step / $steps}]
       insert_buffer -net [$net getName] -buffer_cell $cts_trunk_buffer -location [list $x $y] \
-        -buffer_name ${name}_$count -net_name ${name}_$count
+        -buffer_name ${name}_$count -net_name ${name}_${count}_net
       incr count
     }
   }
@@ -165,19 +189,23 @@ proc lay_buffers {net points name} {
 # Build the trunk, with a buffer beside the select
 set trunk_net [[$core_mux findITerm X] getNet]
 insert_buffer -net [$trunk_net getName] -buffer_cell $cts_trunk_buffer -location [list $start_x $start_y] \
-  -buffer_name core_clk_root -net_name core_clk_root
+  -buffer_name core_clk_root -net_name core_clk_root_net
 set count [lay_buffers $trunk_net $trunk_points core_clk_trunk]
-puts [format "cts: core_clk trunk of %d buffers to %.0f %.0f" [expr {$count + 1}] $trunk_x $trunk_end_y]
+puts [format "cts: core_clk trunk of %d buffers down x %.0f and along y %.0f to x %.0f" [expr {$count + 1}] $west_x $trunk_y $east_x]
 
 set trunk_buffers [find_insts {core_clk_root* core_clk_trunk_*}]
 
 # Hang loads on the trunk: a buffer beside the trunk buffer that gives them the shortest
-# way from the select, then a branch of buffers to their middle. Return the net that
-# drives the loads.
+# way from the select, then a branch of buffers to their middle. A trunk buffer that drives
+# eight loads takes no more, because the kit's fanout limit binds the tree too. Return the
+# net that drives the loads.
 proc branch {pins x y name} {
   global block trunk_buffers start_x start_y cts_trunk_buffer
   set nearest ""
   foreach buffer $trunk_buffers {
+    if {[llength [[[$buffer findITerm X] getNet] getITerms]] > 8} {
+      continue
+    }
     lassign [mean_location [list $buffer]] buffer_x buffer_y
     set distance [expr {abs($buffer_x - $start_x) + abs($buffer_y - $start_y) + abs($buffer_x - $x) + abs($buffer_y - $y)}]
     if {$nearest eq "" || $distance < $nearest_distance - 1.0} {
@@ -187,7 +215,7 @@ proc branch {pins x y name} {
   }
   lassign [mean_location [list $nearest]] tap_x tap_y
   set split [insert_buffer -load_pins $pins -buffer_cell $cts_trunk_buffer -location [list $tap_x $tap_y] \
-    -buffer_name $name -net_name $name]
+    -buffer_name $name -net_name ${name}_net]
   set split [$block findInst [get_full_name $split]]
   set input [$split findITerm A]
   $input disconnect
@@ -405,12 +433,12 @@ for {set round 1} {$round <= $cts_balance_rounds} {incr round} {
     } elseif {$kind eq "branch" && $arrival < $latest_arrival - $cts_balance_step} {
       lassign [mean_location [list $object]] x y
       insert_buffer -load_pins [get_pins "[$object getName]/CLK"] -buffer_cell $cts_trunk_buffer \
-        -location [list $x $y] -buffer_name core_clk_delay -net_name core_clk_delay
+        -location [list $x $y] -buffer_name core_clk_delay -net_name core_clk_delay_net
       incr changes
     } elseif {$kind eq "tap" && $arrival < $latest_arrival - $cts_balance_step} {
       lassign [mean_location [list [[$object getFirstOutput] getInst]]] x y
       insert_buffer -net [$object getName] -buffer_cell $cts_trunk_buffer -location [list $x $y] \
-        -buffer_name core_clk_delay -net_name core_clk_delay
+        -buffer_name core_clk_delay -net_name core_clk_delay_net
       incr changes
     }
   }
@@ -478,10 +506,14 @@ puts "cts: before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Repair setup at the slow corner, then hold at both, with a margin for the SRAM inputs.
+# Repair slew and capacitance, which the moves of the tree's gates and their legalization
+# make worse, then setup at the slow corner and hold at both, with a margin for the SRAM
+# inputs. Without the first step the setup repair ended worse than it began and was taken
+# back.
 # The tree's cells are held as built, so that repair cannot trade its balance for slack.
 set tree_cells [get_cells {core_clk_* up_clk_* select_clock* gated_clock_root* clkbuf_* *u_cg.u_icg}]
 set_dont_touch $tree_cells
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup
@@ -503,8 +535,6 @@ report_checks -path_delay min -group_path_count 3 -digits 3 > $reports/3_cts_hol
 # Join the new cells to the supplies
 global_connect
 
-# Save the stage
-write_db $pnr_dir/3_cts.odb
-write_def $pnr_dir/3_cts.def
-write_verilog $pnr_dir/3_cts.v
+# Save the stage for the shift-mode hold repair
+write_db $pnr_dir/3_cts_flow.odb
 puts "cts: done"

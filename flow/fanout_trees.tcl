@@ -105,7 +105,7 @@ proc build_fanout_tree {root_net buffer_master prefix} {
     foreach group [split_by_place $sinks 8] {
       set name ${prefix}_${level}_$index
       set buffer [odb::dbInst_create $block $buffer_master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       [$buffer findITerm X] connect $net
       set x_sum 0
       set y_sum 0

@@ -202,4 +202,27 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 global_connect
 connect_by_abutment
 place_bondpad -bond bondpad_70x70 u_pad_* -offset [list 5.0 [expr {-$bond_size}]]
+
+# Declare each signal port on its bond pad's Metal5 shape. The bond pad carries the stack up
+# to TopMetal2 for the bond wire, but no signal of the chip is routed above Metal5, and
+# the ports count as signal shapes.
+set block [ord::get_db_block]
+set port_layer [[[ord::get_db] getTech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  foreach box $boxes {
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $port_layer {*}$box
+    $bpin setPlacementStatus FIRM
+  }
+}
 remove_io_rows

@@ -6,6 +6,8 @@ set core [$block getCoreArea]
 set core_box [list [expr {[$core xMin] / $dbu}] [expr {[$core yMin] / $dbu}] \
   [expr {[$core xMax] / $dbu}] [expr {[$core yMax] / $dbu}]]
 lassign $core_box core_x0 core_y0 core_x1 core_y1
+set middle_x [expr {($core_x0 + $core_x1) / 2.0}]
+set middle_y [expr {($core_y0 + $core_y1) / 2.0}]
 
 # Collect the instances of each group by name
 set group_insts [dict create]
@@ -18,126 +20,37 @@ if {[dict size $group_insts] == 0} {
   error "regions: no link group instances (u_core.g_grp\[N\].*) were found"
 }
 
-# Find the south strip below the macro rows
-set macro_boxes {}
+# Find the south row, the column and the corner macro
+set south_top $core_y0
+set column_x0 $core_x1
+set column_x1 $core_x0
+set column_y0 $core_y1
+set corner_y0 $core_y1
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
-      [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lassign [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+    [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]] x0 y0 x1 y1
+  if {$y0 - $core_y0 < 1.0} {
+    set south_top [expr {max($south_top, $y1)}]
+  } elseif {$core_y1 - $y1 < 4.0} {
+    set corner_y0 [expr {min($corner_y0, $y0)}]
+  } else {
+    set column_x0 [expr {min($column_x0, $x0)}]
+    set column_x1 [expr {max($column_x1, $x1)}]
+    set column_y0 [expr {min($column_y0, $y0)}]
   }
 }
-set strip_y1 [expr {[tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 1}]] - $macro_halo}]
-set middle [expr {($core_x0 + $core_x1) / 2.0}]
-set channel_x0 $core_x0
-set channel_x1 $core_x1
-foreach box $macro_boxes {
-  lassign $box x0 y0 x1 y1
-  if {$x1 < $middle} {
-    set channel_x0 [expr {max($channel_x0, $x1 + $macro_halo)}]
-  } elseif {$x0 > $middle} {
-    set channel_x1 [expr {min($channel_x1, $x0 - $macro_halo)}]
-  }
-}
-
-# Collect the gather's cells and the control logic (scheduler and register port). Both
-# talk mostly to the link groups, so they stay below the second macro row with them.
-proc movable_area {pattern} {
-  set block [ord::get_db_block]
-  set dbu [expr {double([$block getDbUnitsPerMicron])}]
-  set insts {}
-  set area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] && ![$inst isFixed] && [regexp $pattern [plain_name [$inst getName]]]} {
-      lappend insts $inst
-      set area [expr {$area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
-    }
-  }
-  return [list $insts $area]
-}
-lassign [movable_area {^u_core\.u_gather\.}] gather_insts gather_area
-lassign [movable_area {^u_core\.u_(sched|spi)\.}] control_insts control_area
-
-# Find the free area of a box, less the macro blockages and the fixed cells in it
-proc free_area {x0 y0 x1 y1} {
-  set block [ord::get_db_block]
-  set dbu [expr {double([$block getDbUnitsPerMicron])}]
-  set area [expr {($x1 - $x0) * ($y1 - $y0)}]
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    set width [expr {min($x1, [$box xMax] / $dbu) - max($x0, [$box xMin] / $dbu)}]
-    set height [expr {min($y1, [$box yMax] / $dbu) - max($y0, [$box yMin] / $dbu)}]
-    if {$width > 0 && $height > 0} {
-      set area [expr {$area - $width * $height}]
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {[$inst isFixed] && [[$inst getMaster] isCore]} {
-      lassign [$inst getLocation] x y
-      set x [expr {$x / $dbu}]
-      set y [expr {$y / $dbu}]
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        set master [$inst getMaster]
-        set area [expr {$area - [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
-      }
-    }
-  }
-  return $area
-}
-
-# The gather takes the foot of the central channel, up to the halo of the second macro
-# row, and a band across the top of the strip. Its top is that row's halo, so that no
-# net of the gather, the scheduler or the register port has to pass the row in the
-# central channel. The channels between the lowest two rows hold only the read capture
-# flops: the gather's logic spread along them asked for more wires than their mouths
-# into the central channel carry.
-set row_bottoms [lsort -real -unique [lmap box $macro_boxes {format %.2f [lindex $box 1]}]]
-set gather_y1 [expr {[lindex $row_bottoms 1] - $macro_halo}]
-set foot_free [free_area $channel_x0 $strip_y1 $channel_x1 $gather_y1]
-
-# Fill the strip, the channel and the foot evenly
-set group_area 0.0
-foreach group [dict keys $group_insts] {
-  foreach inst [dict get $group_insts $group] {
-    set master [$inst getMaster]
-    set group_area [expr {$group_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
-  }
-}
-set strip_width [expr {$core_x1 - $core_x0}]
-set strip_free [expr {$strip_width * ($strip_y1 - $core_y0)}]
-set fill [expr {($group_area + $gather_area + $control_area) / ($strip_free + $foot_free)}]
-if {$fill > $region_fill} {
-  error [format "regions: the link groups, gather and control logic fill %.1f %% of the strip and the channel foot, more than the planned %.0f %%" \
-    [expr {100.0 * $fill}] [expr {100.0 * $region_fill}]]
-}
-set gather_y0 [expr {$strip_y1 - max(0.0, $gather_area / $fill - $foot_free) / $strip_width}]
-set control_y0 [expr {$gather_y0 - $control_area / $fill / $strip_width}]
-
-# Order the groups along the strip by the mean x of their pads, so that each group
-# lies as near its pads as the strip allows
-set group_order {}
-set total_area 0.0
-foreach group [lsort -integer [dict keys $group_insts]] {
-  set pad_x {}
-  for {set link [expr {8 * $group}]} {$link < 8 * $group + 8} {incr link} {
-    foreach port {lnk_rx lnk_tx} {
-      set pad [find_pad $port $link]
-      if {$pad ne "NULL"} {
-        set box [$pad getBBox]
-        lappend pad_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      }
-    }
-  }
-  set cell_area 0.0
-  foreach inst [dict get $group_insts $group] {
-    set master [$inst getMaster]
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
-  }
-  set total_area [expr {$total_area + $cell_area}]
-  lappend group_order [list $group [expr {[tcl::mathop::+ {*}$pad_x] / [llength $pad_x]}] $cell_area]
-}
-set group_order [lsort -real -index 1 $group_order]
+set strip_y0 [expr {$south_top + $macro_halo}]
+set strip_y1 [expr {$column_y0 - $macro_halo}]
+set west_x1 [expr {$column_x0 - $macro_halo}]
+set east_x0 [expr {$column_x1 + $macro_halo}]
+set east_y1 [expr {$corner_y0 - $macro_halo - $corner_reserve}]
+set west_top $strip_y1
+puts [format "regions: south strip y %.0f to %.0f, west strip to x %.0f, east strip from x %.0f up to y %.0f" \
+  $strip_y0 $strip_y1 $west_x1 $east_x0 $east_y1]
 
 # Make a region of one or more boxes and its group of cells
 proc make_region {name boxes insts} {
@@ -156,27 +69,88 @@ proc make_region {name boxes insts} {
   }
 }
 
-# Share the strip below the control band between the groups in proportion to their cells
-set x0 $core_x0
-foreach entry $group_order {
-  lassign $entry group pad_mean cell_area
-  set x1 [expr {$x0 + $strip_width * $cell_area / $total_area}]
-  make_region link_group_$group [list [list $x0 $core_y0 $x1 $control_y0]] [dict get $group_insts $group]
-  puts [format "regions: group %d box (%.0f %.0f) (%.0f %.0f) holds %d cells, %.0f um2, fill %.0f %%, pads at mean x %.0f" \
-    $group $x0 $core_y0 $x1 $control_y0 [llength [dict get $group_insts $group]] $cell_area \
-    [expr {100.0 * $cell_area / ($x1 - $x0) / ($control_y0 - $core_y0)}] $pad_mean]
-  set x0 $x1
+# Give each group the edge strips next to its pads. A group whose pads lie on the upper
+# east side takes the top of the east strip. A group in a south corner takes its half of
+# the south strip and the foot of the strip on that side, as high as its cells need.
+set strip_height [expr {$strip_y1 - $strip_y0}]
+set east_free_y0 $strip_y1
+set east_free_y1 $east_y1
+foreach group [lsort -integer [dict keys $group_insts]] {
+  set pad_x {}
+  set pad_y {}
+  for {set link [expr {8 * $group}]} {$link < 8 * $group + 8} {incr link} {
+    foreach port {lnk_rx lnk_tx} {
+      set pad [find_pad $port $link]
+      if {$pad ne "NULL"} {
+        set box [$pad getBBox]
+        lappend pad_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        lappend pad_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+  set mean_x [expr {[tcl::mathop::+ {*}$pad_x] / [llength $pad_x]}]
+  set mean_y [expr {[tcl::mathop::+ {*}$pad_y] / [llength $pad_y]}]
+  set cell_area 0.0
+  foreach inst [dict get $group_insts $group] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  }
+  set need [expr {$cell_area / $region_fill}]
+
+  if {$mean_x > $middle_x && $mean_y > $middle_y} {
+    set y0 [expr {$east_y1 - $need / ($core_x1 - $east_x0)}]
+    set boxes [list [list $east_x0 $y0 $core_x1 $east_y1]]
+    set east_free_y1 $y0
+  } elseif {$mean_x > $middle_x} {
+    set foot [expr {$strip_y1 + ($need - ($core_x1 - $middle_x) * $strip_height) / ($core_x1 - $east_x0)}]
+    set boxes [list [list $middle_x $strip_y0 $core_x1 $strip_y1] [list $east_x0 $strip_y1 $core_x1 $foot]]
+    set east_free_y0 $foot
+  } else {
+    set foot [expr {$strip_y1 + ($need - ($middle_x - $core_x0) * $strip_height) / ($west_x1 - $core_x0)}]
+    set boxes [list [list $core_x0 $strip_y0 $middle_x $strip_y1] [list $core_x0 $strip_y1 $west_x1 $foot]]
+    set west_top $foot
+  }
+  make_region link_group_$group $boxes [dict get $group_insts $group]
+  set box_text [join [lmap box $boxes {format "(%.0f %.0f) (%.0f %.0f)" {*}$box}] " and "]
+  puts [format "regions: group %d holds %d cells, %.0f um2, in %s, pads at mean (%.0f %.0f)" \
+    $group [llength [dict get $group_insts $group]] $cell_area $box_text $mean_x $mean_y]
 }
 
-# Hold the scheduler and the register port in a band across the top of the strip, next
-# to every group
-make_region control [list [list $core_x0 $control_y0 $core_x1 $gather_y0]] $control_insts
-puts [format "regions: control box (%.0f %.0f) (%.0f %.0f) holds %d cells, %.0f um2, fill %.0f %%" \
-  $core_x0 $control_y0 $core_x1 $gather_y0 [llength $control_insts] $control_area [expr {100.0 * $fill}]]
+# Collect the movable cells whose names match a pattern, and their area
+proc region_cells {pattern} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set insts {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$inst isFixed] && [regexp $pattern [plain_name [$inst getName]]]} {
+      lappend insts $inst
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+    }
+  }
+  return [list $insts $area]
+}
 
-# Hold the gather in the channel foot and the band above the control logic
-make_region gather [list [list $channel_x0 $strip_y1 $channel_x1 $gather_y1] \
-  [list $core_x0 $gather_y0 $core_x1 $strip_y1]] $gather_insts
-puts [format "regions: gather boxes (%.0f %.0f) (%.0f %.0f) and (%.0f %.0f) (%.0f %.0f) hold %d cells, %.0f um2, fill %.0f %%" \
-  $channel_x0 $strip_y1 $channel_x1 $gather_y1 $core_x0 $gather_y0 $core_x1 $strip_y1 \
-  [llength $gather_insts] $gather_area [expr {100.0 * $fill}]]
+# Hold the scheduler and its reset pipeline in the east strip between the groups, next to
+# the two groups there and the east ends of the column's channels. Left free, the placer
+# spread it across the column, and its launch decode then drove wires of over a millimetre.
+lassign [region_cells {^u_core\.(u_sched|u_rst_sched)\.}] sched_insts sched_area
+set sched_fill [expr {$sched_area / ($core_x1 - $east_x0) / ($east_free_y1 - $east_free_y0)}]
+make_region scheduler [list [list $east_x0 $east_free_y0 $core_x1 $east_free_y1]] $sched_insts
+puts [format "regions: scheduler holds %d cells, %.0f um2, in (%.0f %.0f) (%.0f %.0f), fill %.0f %%" \
+  [llength $sched_insts] $sched_area $east_x0 $east_free_y0 $core_x1 $east_free_y1 [expr {100.0 * $sched_fill}]]
+
+# Hold the gather and its reset pipeline in the west strip above the south-west group,
+# facing the west ends of the channels. The status banks and the calibration memory are
+# written and read there, while the record reader, the command queue's reader and the
+# scheduler take the east ends, so that each channel's wiring leaves by both ends.
+lassign [region_cells {^u_core\.(u_gather|u_rst_gather)\.}] gather_insts gather_area
+set gather_y1 [expr {$corner_y0 - $macro_halo}]
+set gather_y0 [expr {$gather_y1 - $gather_area / $gather_fill / ($west_x1 - $core_x0)}]
+if {$gather_y0 < $west_top} {
+  error [format "regions: the gather reaches y %.0f, into the south-west group's region" $gather_y0]
+}
+make_region gather [list [list $core_x0 $gather_y0 $west_x1 $gather_y1]] $gather_insts
+puts [format "regions: gather holds %d cells, %.0f um2, in (%.0f %.0f) (%.0f %.0f), fill %.0f %%" \
+  [llength $gather_insts] $gather_area $core_x0 $gather_y0 $west_x1 $gather_y1 [expr {100.0 * $gather_fill}]]

@@ -67,8 +67,10 @@ write_db $pnr_dir/4_route.odb
 write_def $pnr_dir/4_route.def
 write_verilog $pnr_dir/4_route.v
 
-# Report timing on the extracted wires
+# Report timing on the extracted wires, read back from the SPEF
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $pnr_dir/4_route.spef
+read_spef $pnr_dir/4_route.spef
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3

@@ -49,27 +49,39 @@ set target_utilization 0.62
 set routing_layers Metal1-Metal5
 set clock_layers Metal3-Metal5
 
-# Macro rows, south to north. Each row holds the macros named, west first, and an
-# orientation that turns their pin edge towards the channel it shares with the next row.
-# The columns stand against the west and east edges of the core and leave a central
-# channel of about 395 um for the north-south wiring. The south strip holds the link
-# groups and the north strip the upstream logic.
-set macro_edge_margin 10.0
-set macro_rows {
-  {MX {*u_bank0?u_macro *u_bank1?u_macro} 100.0}
-  {R0 {*u_queue?u_macro *u_cal?u_macro} 10.0}
-  {MX {*g_rec?0??u_ram?u_macro *g_rec?1??u_ram?u_macro} 100.0}
-  {R0 {*g_rec?2??u_ram?u_macro *g_rec?3??u_ram?u_macro} 10.0}
-  {MX {*g_rec?4??u_ram?u_macro *g_rec?5??u_ram?u_macro} 100.0}
-  {R0 {*g_rec?6??u_ram?u_macro *g_rec?7??u_ram?u_macro} 10.0}
-  {MX {*u_rxbuf?u_macro *u_txbuf?u_macro} 0.0}
+# Macros. No two macros share a horizontal line across the core, except in the south
+# row, below which only pads lie, and the top band, where the receive buffer beside the
+# transmit buffer leaves 578 um for the few nets of the north strip. Eleven macros stand
+# in one column with 490 um of logic to the west and 710 um to the east. Its pairs face
+# channels that open at both ends, each as high as the signal nets on its pair's pins ask
+# (the recorder pairs share their write bus), and the receive buffer on top faces the
+# upstream receiver under its pads. The transmit buffer takes the north-east corner and
+# two recorder macros the south corners.
+set macro_corner *u_txbuf?u_macro
+set macro_south_row {*g_rec?6??u_ram?u_macro *g_rec?7??u_ram?u_macro}
+set macro_south_strip 80.0
+set macro_column_x 490.0
+set macro_column_pairs {
+  {*g_rec?4??u_ram?u_macro *g_rec?5??u_ram?u_macro 205}
+  {*g_rec?2??u_ram?u_macro *g_rec?3??u_ram?u_macro 205}
+  {*g_rec?0??u_ram?u_macro *g_rec?1??u_ram?u_macro 250}
+  {*u_bank0?u_macro *u_bank1?u_macro 330}
+  {*u_cal?u_macro *u_queue?u_macro 290}
 }
-set macro_south_strip 680.0
-set macro_north_strip 100.0
+set macro_column_top *u_rxbuf?u_macro
+# The north strip holds the upstream receiver under its pads and the receive buffer's
+# logic. The column stands clear of the corner macro's x range, so that the top macro can
+# reach up beside it and leave its height to the channels.
+set macro_north_strip 70.0
+set channel_density 50
+set channel_mouth 40.0
 set macro_halo 10.0
 
-# Link group and gather regions
-set region_fill 0.72
+# Link group regions
+set region_fill 0.65
+set gather_fill 0.50
+# Room under the transmit buffer for its read and write logic
+set corner_reserve 80.0
 
 # Power grid
 set ring_width 10.0
@@ -111,8 +123,6 @@ set cts_select_muxes {*u_clkrst.u_clka_tmux.u_mux *u_clkrst.u_clkb_tmux.u_mux}
 set cts_select_offset 40.0
 set cts_select_buffer sg13g2_buf_4
 set cts_core_mux *u_clkrst.u_core_tmux.u_mux
-set cts_west_bank *u_gather.u_bank0.u_macro
-set cts_east_bank *u_gather.u_bank1.u_macro
 set cts_trunk_buffer sg13g2_buf_16
 set cts_trunk_spacing 900.0
 set cts_branch_gates {*g_grp*.u_cg.u_icg *u_gather.u_mult.u_cg.u_icg}

@@ -62,6 +62,16 @@ check-floorplan: $(PLACED_DEF)
 	@CHECK_DEF=$(CURDIR)/$(PLACED_DEF) $(FLOW_ENV) $(call run_pnr,scripts/check_floorplan.tcl,$(PNR_DIR)/check_floorplan.log); \
 		status=$$?; grep -E "^check_floorplan:" $(PNR_DIR)/check_floorplan.log; exit $$status
 
+# Nets between the blocks and across cut lines of the placed design, or of the database
+# that CONNECTIVITY_DB names, written to CONNECTIVITY_REPORTS
+CONNECTIVITY_REPORTS ?= $(PNR_DIR)/reports
+.PHONY: connectivity
+connectivity:
+	@mkdir -p $(CONNECTIVITY_REPORTS)
+	@CONNECTIVITY_REPORTS=$(abspath $(CONNECTIVITY_REPORTS)) $(FLOW_ENV) \
+		$(call run_pnr,scripts/connectivity.tcl,$(CONNECTIVITY_REPORTS)/connectivity.log)
+	@grep -E "^connectivity: (cut|worst|wrote)" $(CONNECTIVITY_REPORTS)/connectivity.log
+
 flow-hashes:
 
 # Slack of the placed design in one sign-off mode: make timing-place TIMING_MODE=func_a
@@ -75,12 +85,15 @@ timing-place: $(PLACED_DEF)
 cts: $(PNR_DIR)/3_cts.def
 
 $(PNR_DIR)/3_cts.sha256: $(PLACED_DEF) flow-hashes
-	@$(call input_hash,$@,$(PLACED_DEF) $(FLOW_SDC) flow/cts.tcl flow/corners.tcl $(FLOW_COMMON),)
+	@$(call input_hash,$@,$(PLACED_DEF) $(FLOW_SDC) flow/cts.tcl flow/shift_hold.tcl flow/corners.tcl $(FLOW_COMMON),)
 
 $(PNR_DIR)/3_cts.def: $(PNR_DIR)/3_cts.sha256
 	@echo "cts: start"
 	@$(FLOW_ENV) $(call run_pnr,flow/cts.tcl,$(PNR_DIR)/3_cts.log)
 	@grep -E "^(cts: (core|branch|after)|utilization:)|^worst slack|^tns" $(PNR_DIR)/3_cts.log
+	@echo "shift_hold: start"
+	@$(FLOW_ENV) $(call run_pnr,flow/shift_hold.tcl,$(PNR_DIR)/3_cts_shift.log)
+	@grep -E "^(shift_hold: (before|after)|utilization:)|^worst slack|^tns" $(PNR_DIR)/3_cts_shift.log
 
 # Global and detailed routing, which stops after global routing while it overflows
 .PHONY: route finish gds

@@ -27,3 +27,13 @@ R021c,RTL LINKS=24,route,-2.339,-15.945,-0.559,4% of die; 14414 tracks over 115%
 R022,RTL LINKS=24,cts,0.014,0,0.099,,,1293428,65.2,flow mode keeps hold on the synchronizer inputs; shift hold -2.19 to -0.484 ns (TNS -6.6 ns, up_rx input flops and sched reset removal); hold buffers 1.61 %
 R011,RTL LINKS=24,place,0.349,0,-0.656,none over capacity at placement; after the tree 3% of die 8903 tracks over 115% (1740 nets across y 1015 um over 1346 tracks),,1218014,63.3,gather in the channel foot and a band on the strip; scheduler and register port below it; groups at 72 %; after the tree +0.006/+0.100 (func_a and func_b at placement +0.349)
 R023,RTL LINKS=24,route,,,,4% of die (global route of R022),11338,,,probe outside the flow: detailed route past the overflow stopped after 7 passes (9032 shorts 2268 spacing); extraction refused
+R030a,RTL LINKS=24,place,-2.284,-63.8,-0.653,3% of die; 6917 tracks over 115%,,1219554,63.3,floorplan three: one macro column; scheduler spread across the column
+R030b,RTL LINKS=24,place,0.034,0,-0.665,hot spots at the channels' east ends,,1229603,63.5,gather and scheduler held in the east strip
+R030c,RTL LINKS=24,place,0.230,0,-0.634,2% of die; 3210 tracks over 115%,,,,gather in the west strip and scheduler in the east
+R030d,RTL LINKS=24,place,-0.222,-0.557,-0.662,2% of die; 3331 tracks over 115%,,,,column at 580 um; channel heights by pin nets
+R030e,RTL LINKS=24,place,-0.203,-0.318,-0.648,channels over by 9169 tracks,,,,lane under the corner macro; density caps at the channel ends
+R030f,RTL LINKS=24,place,0.068,0,-0.656,channels 70 to 108 um,,,,receive buffer beside the corner macro; north strip 70 um
+R031,RTL LINKS=24,route,-0.580,-14.6,-0.072,no overflow,0,1298230,65.3,first detailed route; flow mode at global route; 11 min
+R032,RTL LINKS=24,signoff,-0.671,,-0.827,,0,,,sign-off on R031: setup func_a slow; hold shift slow; parasitics names; ports on TopMetal2
+R033,RTL LINKS=24,route,-2.123,-30.4,-0.381,overflow,,,,regions for register port and uplink; taken back
+R034,RTL LINKS=24,route,-0.683,-4.0,-0.103,no overflow,0,1318976,65.8,flow of this commit; shift hold stage; flow mode after extraction
