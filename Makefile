@@ -30,7 +30,7 @@ lock:
 	signoff lock
 
 rtl-check:
-	$(SIGNOFF_RUN) --only lock,design,bench --out build/signoff/rtl
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage --out build/signoff/rtl
 
 mutants:
 	$(SIGNOFF_RUN) --only mutants --out build/signoff/mutants

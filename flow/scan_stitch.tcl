@@ -199,7 +199,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     if {$previous ne "" && $flop_root($previous) ne $flop_root($inst)} {
       set latch [odb::dbInst_create $block $latch_master scan_lockup_${chain}_$chain_lockups]
       set tie [odb::dbInst_create $block $tie_high scan_lockup_tie_${chain}_$chain_lockups]
-      set tie_net [odb::dbNet_create $block scan_lockup_tie_${chain}_$chain_lockups]
+      set tie_net [odb::dbNet_create $block scan_lockup_tie_net_${chain}_$chain_lockups]
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm D] connect $previous_net
