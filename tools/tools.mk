@@ -23,6 +23,21 @@ run_view = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_splash -exit $(1) > $(2) 2
 SIM_TOOL ?= poppy
 run_sim = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) $(4) > $(5) 2>&1
 
+# Simulation with SDF delays and timing checks, each violation a row of VIOLATIONS:
+# $(call run_sim_sdf,FILE_LIST,TOP,SEED,SDF,SCOPE,MIN_TYP_MAX,VIOLATIONS,LOG).
+# Negative limits stay in force, because the kit's flops carry delayed copies of clock and data for them.
+# The simulator only reports a violation and leaves the flop's value alone, so the testbench verdict
+# does not see one.
+run_sim_sdf = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) +neg_tchk -sdf_mtm $(6) -sdf $(5)=$(4) \
+	-tchk_report $(7) > $(8) 2>&1
+
+# The simulator's annotation summary, and whether every cell of the SDF was found and read
+sim_sdf_summary = grep -E '^\[sdf\]' $(1)
+sim_sdf_complete = grep -qE '^\[sdf\].* \(0 not found, 0 CELLTYPE mismatch\);.* parse errors 0;' $(1)
+
+# Timing-check violations from the simulator's closing summary, empty where the summary is missing
+sim_tchk_count = sed -n 's/^\[tchk\] timing checks ([^)]*): \([0-9][0-9]*\) violation(s).*/\1/p' $(1) | tail -1
+
 # Equivalence of the flow's last netlist with the RTL. eqcheck refuses paths through the
 # build link and inputs in its working folder, so it runs in the link's real folder with
 # its inputs one folder below.
