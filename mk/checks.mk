@@ -189,3 +189,56 @@ check-rate-switch-selftest:
 # In CI, the four-state and rate-switch simulations run on the synthesized netlist
 ci-netlist-checks: ci-synth
 	@$(call target,check-xprop check-rate-switch CHECK_NETLIST=$(SYNTH_NETLIST))
+
+# ---------------------------------------------------------------------------
+# Rate switch with the routed layout's delays, slow and fast
+
+RATE_CORNER_slow := slow_1p08V_125C
+RATE_CORNER_fast := fast_1p32V_m40C
+RATE_TRIPLE_slow := max
+RATE_TRIPLE_fast := min
+RATE_TIMED := check-rate-switch-slow check-rate-switch-fast
+
+.PHONY: $(RATE_TIMED)
+SIGNOFF_SCRIPTS += $(RATE_TIMED)
+
+# $(call check_files_timed,NAME,NETLIST,TESTBENCH FILES): the file list of a netlist simulation with the
+# cells' specify blocks in force
+check_files_timed = mkdir -p $(CHECK_DIR)/$(1) && \
+	for file in $(CHECK_KIT_MODELS) $(2) tests/netlist/bondpad_70x70.v $(3); do echo $$file; done \
+	> $(CHECK_DIR)/$(1)/files.f
+
+# Write the corner's SDF, then run the rate-switch testbench on it. The verdict is the testbench's, and
+# every timing-check violation is counted and the first ones shown.
+$(RATE_TIMED): check-rate-switch-%:
+	@test -n '$(value run_sim_sdf)' || { echo "$@: FAIL the tools include defines no run_sim_sdf"; exit 1; }
+	@$(call check_input,$(CHECK_DEF),$@)
+	@$(call check_input,$(CHECK_NETLIST),$@)
+	@$(call check_input,$(CHECK_SPEF_DIR)/$(RATE_CORNER_$*).spef,$@)
+	@test $(CHECK_SPEF_DIR)/$(RATE_CORNER_$*).spef -nt $(CHECK_DEF) || \
+		{ echo "$@: FAIL $(CHECK_SPEF_DIR)/$(RATE_CORNER_$*).spef is older than $(CHECK_DEF)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/$@ && rm -f $(CHECK_DIR)/$@/*.sdf $(CHECK_DIR)/$@/violations.txt
+	@log=$(CHECK_DIR)/$@/write_sdf.log; start=$$(date +%s); status=0; \
+	echo "$@: SDF of $(CHECK_DEF) at $(RATE_CORNER_$*)"; \
+	SDF_CORNER=$(RATE_CORNER_$*) SDF_DEF=$(CURDIR)/$(CHECK_DEF) SDF_SPEF=$(CURDIR)/$(CHECK_SPEF_DIR)/$(RATE_CORNER_$*).spef \
+		SDF_FILE=$(CURDIR)/$(CHECK_DIR)/$@/$(RATE_CORNER_$*).sdf \
+		$(call check_layout,scripts/write_sdf.tcl,$$log) || status=$$?; \
+	grep -E '^write_sdf:' $$log; \
+	if [ $$status -ne 0 ] || ! test -s $(CHECK_DIR)/$@/$(RATE_CORNER_$*).sdf; then \
+		echo "$@: FAIL no SDF (exit $$status), see $$log"; exit 1; fi; \
+	echo "$@: SDF written in $$(( $$(date +%s) - start )) s"
+	@$(call check_files_timed,$@,$(CHECK_NETLIST),$(CHECK_BENCH_MODELS) tests/netlist/rate_switch_tb.sv)
+	@dir=$(CHECK_DIR)/$@; start=$$(date +%s); status=0; \
+	echo "$@: rate_switch_tb on $(CHECK_NETLIST), $(RATE_TRIPLE_$*) delays of $(RATE_CORNER_$*)"; \
+	$(call run_sim_sdf,$$dir/files.f,rate_switch_tb,1,$$dir/$(RATE_CORNER_$*).sdf,rate_switch_tb.dut,$(RATE_TRIPLE_$*),$$dir/violations.txt,$$dir/run.log) \
+		|| status=$$?; \
+	echo "$@: simulated in $$(( $$(date +%s) - start )) s"; \
+	$(call sim_sdf_summary,$$dir/run.log); \
+	grep -E 'rate: cycle .* checked|phases measured|^RATE' $$dir/run.log | head -40; \
+	violations=$$($(call sim_tchk_count,$$dir/run.log)); \
+	if [ -z "$$violations" ]; then echo "$@: FAIL the run gives no count of timing-check violations"; exit 1; fi; \
+	echo "$@: $$violations timing-check violations"; \
+	if [ "$$violations" -gt 0 ]; then head -6 $$dir/violations.txt; fi; \
+	if ! $(call sim_sdf_complete,$$dir/run.log); then echo "$@: FAIL the SDF was not annotated in full"; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q '^RATE SWITCH PASS' $$dir/run.log; then \
+		echo "$@: FAIL (exit $$status), see $$dir/run.log"; exit 1; fi; echo "$@: PASS"
