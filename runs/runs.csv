@@ -37,3 +37,5 @@ R031,RTL LINKS=24,route,-0.580,-14.6,-0.072,no overflow,0,1298230,65.3,first det
 R032,RTL LINKS=24,signoff,-0.671,,-0.827,,0,,,sign-off on R031: setup func_a slow; hold shift slow; parasitics names; ports on TopMetal2
 R033,RTL LINKS=24,route,-2.123,-30.4,-0.381,overflow,,,,regions for register port and uplink; taken back
 R034,RTL LINKS=24,route,-0.683,-4.0,-0.103,no overflow,0,1318976,65.8,flow of this commit; shift hold stage; flow mode after extraction
+R035,RTL LINKS=24,signoff,-0.894,-11.21,-0.427,no overflow,0,1318976,65.8,full sign-off of commit 7424e0d: setup func_a slow; hold shift fast; recovery -0.577
+R036,RTL LINKS=24,eco,-1.215,-7.8,-0.181,,0,,,routed ECO trial; 9978 nets rerouted; not kept

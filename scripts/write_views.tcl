@@ -226,8 +226,29 @@ if {$view eq "read_timing"} {
   set partial -1
   regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
   regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+
+  # Count apart the drivers that load nothing, such as a clock buffer whose last load the
+  # tree's balancing moved up a level; they have no wire to annotate
+  set unloaded 0
+  foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {![regexp {^\S+/\S+$} $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 0 &&
+          [llength [get_ports -quiet -of_objects $net]] == 0} {
+        incr unloaded
+      }
+    }
+  }
+  if {$unannotated > 0} {
+    set unannotated [expr {$unannotated - $unloaded}]
+  }
   verdict spef_$corner [expr {$unannotated == 0 && $partial == 0}] \
-    "$unannotated drivers unannotated, $partial in part"
+    "$unannotated loaded drivers unannotated, $partial in part, $unloaded drivers with no load"
   if {$unannotated != 0 || $partial != 0} {
     puts [join [lrange [split $annotation \n] 0 20] \n]
   }

@@ -64,6 +64,12 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = ["*u_pad_lnk_tx*/pad", "*u_pad_up_tx*/pad", "*u_pad_spi_miso/pad", "*u_pad_fault_n/pad", "*u_pad_scan_out*/pad"]
 reason = "the board load of 10 pF lies above the output pads' max_capacitance, and within their delay tables"
 
+# Scan lockup latches, where a chain passes from one clock tree to the next
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1) that the scan stitching puts where a chain passes from one clock tree to another"
+
 # Scan, added by the layout flow
 [[inserted]]
 hold = { scan_en = 0 }
