@@ -1566,9 +1566,9 @@ showed that the drop is set by the via stacks from Metal1 up and the rail
 length between them, not by the mesh lines (17.1 mV at a 151.2 um pitch and
 9.5 mV at 75.6 um, 128 mW), so the supply pad count follows the free sites,
 not the drop. With the present mesh the grid solver gave 8.1 mV of VDD drop
-at the 99.9th percentile and 5.8 mV at the median, at 163 mW (R003). The drop
-has not been measured since the core grew (R007), VSS has not been judged,
-and the sign-off ir check on the routed layout has not been run.
+at the 99.9th percentile and 5.8 mV at the median, at 163 mW (R003). On the
+routed chip the sign-off ir check, fed at the supply pads, gives a worst drop
+of 8.4 mV (0.70 %) on VDD and 5.7 mV (0.48 %) on VSS (R035).
 
 The chip is one level. The die is pad-limited at its area target, and a
 hardened partition would need its own ring and channels.
@@ -1797,12 +1797,9 @@ The constraints hold these exceptions, each with its reason:
 Results so far
 --------------
 
-The layout has been placed on the floorplan above (R010) and given a clock
-tree (R020c, rerun in R022 with the flow constraints that keep hold on the
-synchronizer inputs). The global route after the tree overflows, so detailed
-routing, the GDS and sign-off have not run, and no figure below is final.
-Setup figures are at the slow corner and hold figures at the slow and fast
-corners, with 5 % OCV, the full uncertainty and placement parasitics.
+The chip has been routed on floorplan three and judged by the full sign-off run
+(R035), whose failing items stand in the pending list. Setup is at the slow
+corner with 5 % OCV and hold at every corner, on the sign-off extraction.
 
 .. list-table::
    :header-rows: 1
@@ -1812,101 +1809,50 @@ corners, with 5 % OCV, the full uncertainty and placement parasitics.
      - Target
      - Result
      - Run
-   * - start utilization
-     - 62 %, within 2 points
-     - 60.9 %
-     - R010
-   * - placed utilization
-     -
-     - 63.3 % (66,489 cells)
-     - R010
-   * - setup, func_a, placement, ideal clocks
-     - 0 ns
-     - +0.295 ns, TNS 0
-     - R010
-   * - setup, func_b, placement, ideal clocks
-     - 0 ns
-     - +0.332 ns
-     - R010
-   * - hold at placement, ideal clocks, not repaired
-     - 0 ns
-     - -0.670 ns
-     - R010
-   * - global route at placement
-     - no area over capacity
-     - none over capacity
-     - R010
-   * - core_clk insertion delay from its pad, func_a
-     - at most 3.5 ns
-     - 3.24 to 3.68 ns with the clock wires on their layers, 3.53 to
-       4.32 ns on the check's single wire estimate
-     - R020c
-   * - core_clk skew, func_a
-     - at most 0.6 ns
-     - 0.44 ns on the layers, 0.79 ns on the check's estimate
-     - R020c
-   * - up_clk skew
-     - at most 0.5 ns
-     - 0.17 ns on the layers, 0.23 ns on the check's estimate
-     - R020c
-   * - up_clk insertion delay, fast corner
-     - under 0.8 ns
-     - 0.84 to 1.00 ns on the check's estimate
-     - R020c
-   * - setup, func_a, after the tree
-     - 0 ns
-     - +0.014 ns, TNS 0
-     - R022
-   * - setup, func_b, after the tree
-     - 0 ns
-     - +0.032 ns, TNS 0
-     - R022
-   * - hold, func_a and func_b, after the tree
-     - 0 ns
-     - +0.099 ns
-     - R022
-   * - hold, shift, after the tree
-     - 0 ns
-     - -0.484 ns, TNS -6.58 ns
-     - R022
+   * - router violations
+     - 0
+     - 0
+     - R035
+   * - setup, func_a
+     - >= 0
+     - -0.894 ns (39 endpoints, register port)
+     - R035
+   * - setup, func_b and shift
+     - >= 0
+     - met
+     - R035
+   * - recovery, func_a and func_b
+     - >= 0
+     - -0.577 ns and -0.395 ns
+     - R035
+   * - hold, func_a and func_b
+     - >= 0
+     - -0.077 ns at fast, -0.004 ns at typical
+     - R035
+   * - hold, shift
+     - >= 0
+     - -0.227 ns at slow, -0.427 ns at fast
+     - R035
+   * - core_clk insertion and skew, slow
+     - 3.5 ns, 0.6 ns
+     - 3.17 to 3.96 ns, 0.788 ns
+     - R035
+   * - up_clk skew, slow; tree at fast
+     - 0.5 ns; 0.8 ns
+     - 0.28 ns; 0.67 to 0.81 ns
+     - R035
+   * - static IR drop, VDD and VSS
+     - 3 %
+     - 0.70 % and 0.48 %
+     - R035
    * - hold buffers
-     - under 2 % of the cell area
-     - 1.61 %
-     - R022
-   * - cells and utilization after the tree
-     -
-     - 70,217 cells, 65.2 %
-     - R020c
-   * - global route after the tree
-     - no area over capacity
-     - 4 % of the die over capacity, 14,414 tracks over 115 %
-     - R021c
-   * - worst setup and hold slack at that global route, flow mode
-     - 0 ns
-     - -2.339 ns (TNS -15.9 ns) and -0.559 ns
-     - R021c
-   * - setup in shift, setup and hold with extracted parasitics, IR drop
-       on the present grid, DRC, LVS
-     - see above
-     - not measured yet
-     -
-
-The insertion delay misses its limit on both estimates. The select takes
-0.84 ns before the trunk starts, and the branches to the link groups in the
-south strip run 2,000 to 3,200 um from the select (R020). The check prices
-every clock wire at one resistance (2.5 ohm/um), where the trunk and branches
-run on Metal3 to Metal5 (0.6 to 1.5 ohm/um), so the two estimates part most
-on these branches. Three tree structures have been tried (the tree builder
-alone in R005, one tap, and the trunk with branches and taps of R020), and
-only the routed and extracted layout settles the figure. The up_clk tree is
-longer at the fast corner than the upstream receive budget plans.
-
-In shift, the remaining hold misses are at the upstream receive input flops
-(-0.484 ns), whose pins carry a minimum input delay of 0 against spi_clk
-while the up_clk tree is about 1.7 ns deep, and at the scheduler's reset
-removal (-0.03 ns). They are not repaired yet (R022). The global route after
-the tree is described under Routing demand.
-
+     - < 2 %
+     - 1.849 %
+     - R035
+   * - equivalence, routed netlist
+     - equal
+     - proved
+     - R035
 
 Test
 ====

@@ -115,8 +115,8 @@ $(FINAL_DEF): $(PNR_DIR)/4_route.def flow/finish.tcl
 	@$(FLOW_ENV) $(call run_pnr,flow/finish.tcl,$(PNR_DIR)/5_final.log)
 	@grep -E "^(finish|utilization):" $(PNR_DIR)/5_final.log
 
-# Merge the kit's cell, pad and SRAM layouts into the routed design, then add the seal
-# ring around the die
+# Merge the kit's cell, pad and SRAM layouts into the routed design, add the seal ring
+# around the die, then fill every layer to the density rules
 KLAYOUT ?= klayout
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
@@ -131,7 +131,7 @@ GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_
 
 gds: $(FINAL_GDS)
 
-$(FINAL_GDS): $(FINAL_DEF) flow/gds_merge.py
+$(FINAL_GDS): $(FINAL_DEF) flow/gds_merge.py flow/fill.py
 	@echo "gds: merge"
 	@$(KLAYOUT) -zz -r flow/gds_merge.py -rd def_file=$(FINAL_DEF) -rd output=$(PNR_DIR)/5_final_core.gds \
 		-rd lefs="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd map_file=$(FLOW_PLATFORM)/sg13g2.map \
@@ -140,9 +140,14 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds_merge.py
 	@echo "gds: seal ring"
 	@die=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000; exit}' $(FINAL_DEF)); \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-		-rd width=$$die -rd height=$$die -rd input=$(PNR_DIR)/5_final_core.gds -rd output=$@ \
-		>> $(PNR_DIR)/5_final_gds.log 2>&1 && test -s $@ || { tail -5 $(PNR_DIR)/5_final_gds.log; rm -f $@; exit 1; }
+		-rd width=$$die -rd height=$$die -rd input=$(PNR_DIR)/5_final_core.gds -rd output=$(PNR_DIR)/5_final_seal.gds \
+		>> $(PNR_DIR)/5_final_gds.log 2>&1 && test -s $(PNR_DIR)/5_final_seal.gds || { tail -5 $(PNR_DIR)/5_final_gds.log; exit 1; }
 	@rm -f $(PNR_DIR)/5_final_core.gds
+	@echo "gds: fill"
+	@$(KLAYOUT) -zz -r flow/fill.py -rd input=$(PNR_DIR)/5_final_seal.gds -rd output=$@ -rd threads=4 \
+		>> $(PNR_DIR)/5_final_gds.log 2>&1 && test -s $@ || { tail -5 $(PNR_DIR)/5_final_gds.log; rm -f $@; exit 1; }
+	@grep "^fill:" $(PNR_DIR)/5_final_gds.log
+	@rm -f $(PNR_DIR)/5_final_seal.gds
 	@echo "gds: wrote $@"
 
 # Picture of the final layout for the README

@@ -39,3 +39,4 @@ R033,RTL LINKS=24,route,-2.123,-30.4,-0.381,overflow,,,,regions for register por
 R034,RTL LINKS=24,route,-0.683,-4.0,-0.103,no overflow,0,1318976,65.8,flow of this commit; shift hold stage; flow mode after extraction
 R035,RTL LINKS=24,signoff,-0.894,-11.21,-0.427,no overflow,0,1318976,65.8,full sign-off of commit 7424e0d: setup func_a slow; hold shift fast; recovery -0.577
 R036,RTL LINKS=24,eco,-1.215,-7.8,-0.181,,0,,,routed ECO trial; 9978 nets rerouted; not kept
+R037,RTL LINKS=24,gds,,,,,,,,Activ and metal fill after the seal ring; kit density deck passes but Metal2 (31.5 %)

@@ -13,8 +13,9 @@ on a 2645 um square die with a pad ring.
 
 The chip is placed, routed with no router violation, filled and streamed to GDS with its pad
 ring and seal ring, and the full sign-off run has been made on that layout. It is **not signed
-off**: the run ends SIGNOFF FAIL, and every failing item stands in `signoff/pending` with its
-figure and cause. The table and the open items below say where it stands.
+off**: the run ends SIGNOFF FAIL (24 checks pass; structure, drc, slack, clocks and
+electrical fail), and every failing item stands in `signoff/pending` with its figure and
+cause. The table and the open items below say where it stands.
 
 ## Status
 
@@ -46,8 +47,8 @@ same layout, unless the last column names another run.
 | Control cycle, mode A / mode B | <= 50 us | 35,258 ns / 39,608 ns | met |
 | Hold buffers | < 2 % of cell area | 1.849 % | met |
 | TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | 0 pairs too close | met |
-| DRC and LVS | no waiver, with fill | LVS passes; DRC: see R035 below | open |
-| Static IR drop | <= 3 % per rail | see R035 below | |
+| DRC and LVS | no waiver, with fill | LVS passes (23 of 23); DRC fails density only (Activ, GatPoly, Metal1, Metal2 and Metal4 cover), R035 having metal fill only; the fill of R037 leaves only Metal2 short (31.5 % against 35 %) | open |
+| Static IR drop | <= 3 % per rail | VDD 0.70 %, VSS 0.48 %, at 139.7 mW | met |
 | Rate switch, routed netlist | no core_clk pulse < 3.333 ns, no frame lost | passes without delays (288 frames, shortest phase 3.333 ns); fails with the layout's delays (shortest low phase 2.07 ns at slow, 2.41 ns at fast) | open |
 | Scan | full scan, two chains | 2 chains of 5,683 flops, 4 lockup latches; shift simulation of the routed netlist passes | met |
 | Four-state reset | no control output unknown | passes on the routed netlist | met |
@@ -76,8 +77,9 @@ timing is the flat timing.
   buffered on estimates before routing.
 - spi_clk port skew in shift, between the clock select's flops at the north-west corner and
   the core_clk tree.
-- DRC density: the flow fills metal only, and the previous layout failed the kit's Activ,
-  GatPoly and Metal density rules (R032).
+- DRC density. R035 failed only the kit's density rules. The Active and metal fill that
+  now follows the seal ring (R037) passes them on a copy of that layout except Metal2, and
+  the sign-off DRC has not yet judged it.
 - The floorplan review's open cases (doc/design_review.rst, Floorplan three).
 
 `signoff/pending` lists every failing sign-off item with its figure, and CI fails on any
