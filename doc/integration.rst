@@ -12,9 +12,9 @@ software must provide, and how the views for your own layout and timing are
 built. The function is described in the Petrolina-VBI specification, and
 every pin and register in the Petrolina-VBI interface.
 
-The design is not signed off yet. The layout has been placed and given a
-clock tree but not routed, so the figures that depend on the final layout
-are listed under Figures from the final run and will be filled from that run.
+The design is not signed off yet. The chip is routed and has been through
+the full sign-off run (R035), and the figures that depend on the layout are
+listed under Figures from the final run, with the items that still miss.
 
 
 Supplies
@@ -243,7 +243,12 @@ to each other, and the die assumes at most 100 ppm between any two
 oscillators of the arm, the arm controller's included. Every input is timed
 with a transition of 1.0 ns at the pad, so the board must give edges at
 least that fast. Every clock is timed with a 50 % duty cycle, and every
-output with a board load of 10 pF.
+output with a board load of 10 pF. Note that at the board's 1.0 ns input
+transition the input pads delay a falling edge by 1.217 ns and a rising edge
+by 0.105 ns at the slow corner (0.912 ns and 0.042 ns at fast), so every clock
+loses about 1.1 ns of its low phase inside the die. The rate-switch simulation
+with the layout's delays shows core_clk low phases of 2.07 ns at slow and
+2.41 ns at fast, and is open.
 
 core_clk is selected from clk_a or clk_b inside the die and reaches the
 registers through one tree for both modes, with at most 3.5 ns of insertion
@@ -441,8 +446,8 @@ through the SPI memory window, not through the chains.
 
 The chains are stitched by location after placement, with lockup latches
 where a chain passes from one clock tree to another. On the placement of
-R010 both chains held 5,683 flops. The lengths of the final layout are
-printed by the placement stage (``scan: chain N has M flops``).
+R035 both chains hold 5,683 flops, and chain 1 has four lockup latches.
+The placement stage prints the lengths (``scan: chain N has M flops``).
 
 
 Hand-off views
@@ -517,8 +522,8 @@ Note these properties of the views:
 Figures from the final run
 ==========================
 
-These figures depend on the routed layout. They will be filled from the
-final run, and until then only the estimates named here exist.
+These figures come from the routed layout of R035, with the sign-off
+extraction at each corner.
 
 .. list-table::
    :header-rows: 1
@@ -529,30 +534,30 @@ final run, and until then only the estimates named here exist.
      - Result
    * - core_clk insertion delay from its pad
      - at most 3.5 ns
-     - to be filled from the final run (3.24 to 3.68 ns estimated after
-       the clock tree, R020c)
+     - 3.17 to 3.96 ns at slow, 1.38 to 1.87 ns at fast (misses at slow)
    * - core_clk skew
      - at most 0.6 ns
-     - to be filled from the final run
+     - 0.788 ns at slow, 0.606 ns typical, 0.489 ns fast (misses)
    * - up_clk skew, and insertion delay at the fast corner
      - at most 0.5 ns, under 0.8 ns
-     - to be filled from the final run
+     - 0.28 ns at slow; 0.67 to 0.81 ns at fast
    * - setup and hold slack in func_a, func_b and shift, both corners,
        extracted parasitics
      - at least 0
-     - to be filled from the final run (shift hold misses by 0.484 ns
-       after the clock tree, R022)
+     - setup misses by 0.894 ns in func_a at slow; hold misses by 0.077 ns
+       at fast in func_a and func_b and by 0.427 ns in shift; reset
+       recovery misses by 0.577 ns. The rest is met (the pending list)
    * - lnk_tx after the rising edge at the clock pad, slow and fast
        corners, from the timing models
      - 2.0 ns to 12 ns
-     - to be filled from the final run
+     - met in func_a and func_b at every corner (sign-off port budgets)
    * - up_tx_d and up_tx_v after the rising edge of up_tx_clk, slow and
        fast corners, from the timing models
      - 1.0 ns to 5.7 ns
-     - to be filled from the final run
+     - met at every corner (sign-off port budgets)
    * - static IR drop, VDD and VSS
      - at most 3 % of each rail
-     - to be filled from the final run
+     - VDD 0.70 %, VSS 0.48 % at 139.7 mW
    * - scan chain lengths
      -
-     - to be filled from the final run (5,683 flops each, R010)
+     - 5,683 and 5,683 flops, 4 lockup latches
