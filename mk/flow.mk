@@ -10,9 +10,11 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl tools/tools.mk tools/pnr_hooks.
 FLOW_ENV := BUILD_DIR=$(CURDIR)/$(FLOW_BUILD) NETLIST=$(CURDIR)/$(SYNTH_NETLIST) FLOW_SDC=$(if $(FLOW_SDC),$(CURDIR)/$(FLOW_SDC)) SDC_MODE=flow
 
 # $(call input_hash,HASH_FILE,FILES,WORDS): rewrite the hash file only when the content of the
-# files or the words change, so that a stage is redone on content, never on dates.
-input_hash = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3) $(TOOL_VERSIONS)'; } | sha256sum > $(1).new && \
-	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+# files or the words change, so that a stage is redone on content, never on dates. The
+# temporary file carries the shell's process number, because CI's parallel steps can hash
+# the same stage at once.
+input_hash = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3) $(TOOL_VERSIONS)'; } | sha256sum > $(1).new.$$$$ && \
+	if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); echo "$(1): inputs changed"; fi
 
 .PHONY: synth floorplan place cts pictures check-floorplan timing-place flow-hashes
 
