@@ -23,6 +23,11 @@ time, synthesis to GDS                    about 25 minutes
 Sign-off
 --------
 
+The run ended::
+
+    SIGNOFF FAIL petrolina_vbi (not signed off): 24 passed; failed: structure, drc,
+    slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
 Passed: lock, design, size, bench (18 of 18), placement, antenna, grid, crossings,
 coverage, equiv, parasitics, corners, macros, exceptions, constrained, sdc, gatesim (the
 bench on the routed netlist, 24 of 24), power, routing, ir and rtl. Failed:
@@ -55,3 +60,108 @@ check-rate-switch                      PASS without delays, 288 frames
 check-rate-switch-slow, -fast          FAIL, shortest low phase 2.07 and 2.41 ns
 equivalence                            EQUIVALENT, routed netlist against the RTL
 =====================================  ==============================================
+
+Worst paths
+-----------
+
+The worst setup and hold path of each mode and corner, from the sign-off report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 10 64
+
+   * - Mode
+     - Corner
+     - Check
+     - Slack (ns)
+     - Path
+   * - func_a
+     - fast
+     - hold
+     - -0.077
+     - ``u_core.g_grp[1].u_grp.cmd_data_q[29]/Q to u_core.g_grp[1].u_grp.g_link[7].u_link.command_q[29]/D``
+   * - func_a
+     - fast
+     - setup
+     - +3.005
+     - ``up_rx_d[2] to u_core.u_uplink.u_rx.in_d_q[2]/D``
+   * - func_a
+     - slow
+     - hold
+     - +0.140
+     - ``u_core.g_grp[1].u_grp.offset_limit_q[13]/Q to u_core.g_grp[1].u_grp.g_link[6].u_link.offset_half_q[12]/D``
+   * - func_a
+     - slow
+     - setup
+     - -0.894
+     - ``u_core.u_spi.u_regs.word_q[5]/Q to u_core.u_spi.u_regs.clk_sel/D``
+   * - func_a
+     - typ
+     - hold
+     - -0.004
+     - ``u_core.g_grp[1].u_grp.offset_limit_q[13]/Q to u_core.g_grp[1].u_grp.g_link[6].u_link.offset_half_q[12]/D``
+   * - func_a
+     - typ
+     - setup
+     - +1.788
+     - ``lnk_rx[9] to u_core.g_grp[1].u_grp.g_link[1].u_link.u_rx.u_sync.sync_q[0]/D``
+   * - func_b
+     - fast
+     - hold
+     - -0.077
+     - ``u_core.g_grp[1].u_grp.cmd_data_q[29]/Q to u_core.g_grp[1].u_grp.g_link[7].u_link.command_q[29]/D``
+   * - func_b
+     - fast
+     - setup
+     - +3.005
+     - ``up_rx_d[2] to u_core.u_uplink.u_rx.in_d_q[2]/D``
+   * - func_b
+     - slow
+     - hold
+     - +0.140
+     - ``u_core.g_grp[1].u_grp.offset_limit_q[13]/Q to u_core.g_grp[1].u_grp.g_link[6].u_link.offset_half_q[12]/D``
+   * - func_b
+     - slow
+     - setup
+     - +0.723
+     - ``u_core.u_spi.u_regs.word_q[5]/Q to u_core.u_spi.u_regs.clk_sel/D``
+   * - func_b
+     - typ
+     - hold
+     - -0.004
+     - ``u_core.g_grp[1].u_grp.offset_limit_q[13]/Q to u_core.g_grp[1].u_grp.g_link[6].u_link.offset_half_q[12]/D``
+   * - func_b
+     - typ
+     - setup
+     - +2.243
+     - ``up_rx_d[2] to u_core.u_uplink.u_rx.in_d_q[2]/D``
+   * - shift
+     - fast
+     - hold
+     - -0.427
+     - ``scan_in[0] to u_core.g_grp[1].u_grp.g_link[2].u_link.u_rx.u_sync.sync_q[0]/SCD``
+   * - shift
+     - fast
+     - setup
+     - +16.315
+     - ``scan_lockup_1_0/Q to u_core.u_uplink.u_tx.sent_q[0]/SCD``
+   * - shift
+     - slow
+     - hold
+     - -0.227
+     - ``scan_in[0] to u_core.g_grp[1].u_grp.g_link[2].u_link.u_rx.u_sync.sync_q[0]/SCD``
+   * - shift
+     - slow
+     - setup
+     - +13.843
+     - ``scan_lockup_1_0/Q to u_core.u_uplink.u_tx.sent_q[0]/SCD``
+   * - shift
+     - typ
+     - hold
+     - -0.372
+     - ``scan_in[0] to u_core.g_grp[1].u_grp.g_link[2].u_link.u_rx.u_sync.sync_q[0]/SCD``
+   * - shift
+     - typ
+     - setup
+     - +15.383
+     - ``scan_lockup_1_0/Q to u_core.u_uplink.u_tx.sent_q[0]/SCD``

@@ -101,7 +101,7 @@ detailed routing, fill and GDS, the sign-off command's placement, routing and ti
 that layout (failing on any item that `signoff/pending` does not list), the equivalence of the
 flow's last netlist with the RTL, the floorplan and scan check, the pin order, and the
 netlist simulations. The layout runs on 8 threads, the count of the recorded runs, because
-placement differs between counts. It takes about an hour.
+placement differs between counts. On this machine it takes about 40 minutes.
 
 CI runs the twelve testbench runs that `design.json` lists, which are the sign-off command's
 bench list and must stay within its budget of 40 s together. Three further runs take too long
