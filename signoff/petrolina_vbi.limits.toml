@@ -111,7 +111,10 @@ load_ff = 10000.0               # board loads up to 10 pF
 
 [[goal]]
 figure = "die_area_um2"
-max = 7000000.0                 # die within 7 mm2
+max = 6900000.0                 # the outline at RTL freeze: the frozen netlist's 1.127 mm2 of cells after the scan
+                                # swap and 1.268 mm2 of macros at 62 % starting utilization need a 3.863 mm2 core
+                                # (1965.5 um square); with 330 um from the die edge to the core on each side the die
+                                # is 2625.5 um square, 6.893 mm2. Within the requirements' 7 mm2.
 
 [[goal]]
 figure = "die_squareness_um"
