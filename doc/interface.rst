@@ -163,8 +163,9 @@ Reset timing
 
 The specification derives these figures under Resets and Launch alignment.
 While rst_n is low core_clk is stopped. The core takes its first request
-within 54 ns after rst_n rises. A frame that starts 40 ns after the rise
-issues its first request on edge 24, long after that. A command block already
+within 54 ns after rst_n rises, and every unit is out of reset within
+67 ns. A frame that starts 40 ns after the rise issues its first request on
+edge 24, long after that. A command block already
 running on up_rx_v when the upstream receiver leaves reset is ignored,
 because its start was not seen.
 

@@ -997,7 +997,8 @@ behind it is in reset.
      - link groups and front ends (frames, windows, round trips, health),
        the scheduler's cycle, fetch and flywheel, and the gather's
        arbiter, pipeline, pass and cycle sums. A frame being sent is cut
-       short and ``lnk_tx`` returns to 0 at once. The running cycle is
+       short and ``lnk_tx`` returns to 0 after the next core_clk edge. The
+       running cycle is
        abandoned. No block is accepted, no launch or grant happens while it
        is set
      - registers, counters, cycle number, LAT_MAX, the trip, the recorder
@@ -1012,6 +1013,86 @@ behind it is in reset.
      - the held request, the register file and an access already crossing
        to core_clk
 
+Release distribution
+--------------------
+
+The core_clk reset synchronizer sits at the north-west corner beside the
+clock select, and the units it releases lie up to 2 mm away. The
+synchronized release therefore travels to each region through release hops,
+single core_clk flops that are asserted asynchronously by the stage before
+them and released one edge after it. Each unit and link group then has its
+own two-flop release pipeline (``vbi_rst_pipe``) inside its region. No release
+net has to cross more than about a third of the die in one cycle. In
+test_mode every hop and pipeline passes the rst_n pin through its bypass mux,
+as the synchronizers do.
+
+CTRL.link_reset enters at the link groups' pipelines as a synchronous clear,
+so the register never gates an asynchronous reset net. The hops have the
+instance names below, and the placement must keep each one in its region.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 34 12
+
+   * - Instance
+     - Reset from
+     - Region
+     - Released at core_clk edge
+   * - ``u_core.u_clkrst.u_rst_core``
+     - rst_n
+     - north-west corner, beside the clock select
+     - 2
+   * - ``u_core.u_rst_hop_north``
+     - the synchronizer
+     - north strip, middle, under the upstream pads
+     - 3
+   * - ``u_core.u_rst_hop_north_east``
+     - ``u_rst_hop_north``
+     - link group 0's region, top of the east strip
+     - 4
+   * - ``u_core.u_rst_hop_east``
+     - ``u_rst_hop_north_east``
+     - the scheduler's region, middle of the east strip
+     - 5
+   * - ``u_core.u_rst_hop_west``
+     - the synchronizer
+     - west strip, halfway between the corner and link group 2, below the
+       gather
+     - 3
+
+The unit pipelines take their reset as follows, and each unit leaves reset
+two edges after its source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Pipeline
+     - Reset from
+     - Unit leaves reset after core_clk edge
+   * - ``u_core.u_rst_regs``
+     - the synchronizer
+     - 4
+   * - ``u_core.u_rst_uplink``
+     - ``u_rst_hop_north``
+     - 5
+   * - ``u_core.u_rst_gather``, ``u_core.u_rst_frec``
+     - ``u_rst_hop_west``
+     - 5
+   * - ``u_core.g_grp[2].u_rst_group``
+     - ``u_rst_hop_west``
+     - 5
+   * - ``u_core.g_grp[0].u_rst_group``
+     - ``u_rst_hop_north_east``
+     - 6
+   * - ``u_core.u_rst_sched``, ``u_core.g_grp[1].u_rst_group``
+     - ``u_rst_hop_east``
+     - 7
+
+The units leave reset on different edges. That is safe, because no unit
+starts work without an SPI write or a command block, and neither can arrive
+within a microsecond of the release.
+
 Minimum lengths
 ---------------
 
@@ -1024,15 +1105,20 @@ rst_n
    stops. The gate that was open closes at the next falling edge of its
    source, at most half a clk_b period (4.2 ns) after assertion, and the reset
    net has a transition of up to 2.5 ns at the slow corner. The minimum of
-   20 ns leaves more than twice that. After rst_n rises, the clk_a side of the
+   20 ns leaves more than twice that. Each release hop and pipeline stage is
+   cleared by the stage before it through its own reset pin and holds the
+   reset until core_clk runs again, so only the core_clk synchronizer must
+   see the pin low. After rst_n rises, the clk_a side of the
    select leaves reset on the second clk_a edge and opens its gate on the
    third, so core_clk starts on the fourth clk_a edge. The core_clk
-   synchronizer releases on the second core_clk edge, and each unit's and
-   link group's two-flop release pipeline two edges later, so the units
-   leave reset after the fourth core_clk edge. The release thus crosses the
-   die in several cycles rather than in one. The core takes its first
-   request from the eighth clk_a edge, within 54 ns of the rise. The up_clk
-   domain leaves reset on the second up_clk edge.
+   synchronizer releases on the second core_clk edge. The release then
+   travels through the hops of the table under Release distribution, one
+   core_clk edge each, and through each unit's two-flop pipeline, so the
+   register port leaves reset after the fourth core_clk edge and the
+   scheduler and link group 1, the last units, after the seventh. The core
+   takes its first request from the eighth clk_a edge, within 54 ns of the
+   rise, and the whole core is out of reset from the tenth, within 67 ns.
+   The up_clk domain leaves reset on the second up_clk edge.
 
 SPI release
    The SPI flops are reset straight from rst_n, with no release synchronizer,
@@ -1054,11 +1140,11 @@ CTRL.up_reset
    leaves reset on the second up_clk edge.
 
 CTRL.link_reset
-   The bit resets the link groups asynchronously at once, and the scheduler
-   and the gather clear their state at the next core_clk edge. The link
-   groups leave reset two core_clk edges after the bit clears, through
-   their release pipelines, while the scheduler and the gather see the
-   level at once. That is safe, because no fetch or launch comes within 60
+   The bit clears each link group's release pipeline at the next core_clk
+   edge, which resets the group asynchronously, and the scheduler and the
+   gather clear their state at the same edge. The link groups leave reset
+   two core_clk edges after the bit clears, through their release
+   pipelines, while the scheduler and the gather see the level at once. That is safe, because no fetch or launch comes within 60
    cycles of a release. The release is a core_clk flop output, so it is
    timed like any other path. The logic therefore needs 1 core cycle.
    Software holds the bit for at least 1 us, which the SPI frames ensure as

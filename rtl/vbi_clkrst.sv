@@ -9,11 +9,9 @@ module vbi_clkrst (
   input  logic test_mode,
   input  logic clk_sel,
   input  logic up_reset,
-  input  logic link_reset,
   output logic core_clk,
   output logic up_clk_root,
   output logic core_rst_n,
-  output logic link_rst_n,
   output logic up_rst_n,
   output logic clk_b_active
 );
@@ -147,9 +145,6 @@ module vbi_clkrst (
     .test_mode  (test_mode),
     .rst_sync_n (core_rst_n)
   );
-
-  // Reset the links from the register as well, except in test mode where scan must control every reset.
-  assign link_rst_n = test_mode ? core_rst_n : (core_rst_n & ~link_reset);
 
   // Keep the soft reset off the synchronizer in test mode, so scan data never resets the upstream flops.
   assign up_request_n = rst_n & ~up_reset;

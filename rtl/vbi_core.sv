@@ -25,15 +25,17 @@ module vbi_core #(
 
   localparam int NGRP = (LINKS + 7) / 8;
 
-  // Every branch of the core reset leaves reset this many edges after the
-  // synchronizer, so that no release path crosses more than part of the die.
+  // Every unit's release pipeline has this many stages after its last hop
   localparam int RELEASE_STAGES = 2;
 
   // clocks and resets
   logic core_clk;
   logic up_clk_root;
   logic core_rst_n;
-  logic link_rst_n;
+  logic hop_north_rst_n;
+  logic hop_north_east_rst_n;
+  logic hop_east_rst_n;
+  logic hop_west_rst_n;
   logic up_rst_n;
   logic clk_b_active;
   logic sched_rst_n;
@@ -155,13 +157,58 @@ module vbi_core #(
     .test_mode    (test_mode),
     .clk_sel      (clk_sel),
     .up_reset     (up_reset),
-    .link_reset   (link_reset),
     .core_clk     (core_clk),
     .up_clk_root  (up_clk_root),
     .core_rst_n   (core_rst_n),
-    .link_rst_n   (link_rst_n),
     .up_rst_n     (up_rst_n),
     .clk_b_active (clk_b_active)
+  );
+
+  // Carry the synchronized release from the north-west corner to the far regions one
+  // hop per core_clk edge, so that no release net spans more than about a third of the
+  // die. Each hop is asserted at once by the one before it.
+  vbi_rst_pipe #(
+    .STAGES (1)
+  ) u_rst_hop_north (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .clear     (1'b0),
+    .pin_rst_n (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (hop_north_rst_n)
+  );
+
+  vbi_rst_pipe #(
+    .STAGES (1)
+  ) u_rst_hop_north_east (
+    .clk       (core_clk),
+    .rst_n     (hop_north_rst_n),
+    .clear     (1'b0),
+    .pin_rst_n (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (hop_north_east_rst_n)
+  );
+
+  vbi_rst_pipe #(
+    .STAGES (1)
+  ) u_rst_hop_east (
+    .clk       (core_clk),
+    .rst_n     (hop_north_east_rst_n),
+    .clear     (1'b0),
+    .pin_rst_n (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (hop_east_rst_n)
+  );
+
+  vbi_rst_pipe #(
+    .STAGES (1)
+  ) u_rst_hop_west (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .clear     (1'b0),
+    .pin_rst_n (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (hop_west_rst_n)
   );
 
   // release the reset of each large unit through its own pipeline
@@ -169,7 +216,8 @@ module vbi_core #(
     .STAGES (RELEASE_STAGES)
   ) u_rst_sched (
     .clk       (core_clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (hop_east_rst_n),
+    .clear     (1'b0),
     .pin_rst_n (rst_n),
     .test_mode (test_mode),
     .rst_out_n (sched_rst_n)
@@ -179,7 +227,8 @@ module vbi_core #(
     .STAGES (RELEASE_STAGES)
   ) u_rst_gather (
     .clk       (core_clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (hop_west_rst_n),
+    .clear     (1'b0),
     .pin_rst_n (rst_n),
     .test_mode (test_mode),
     .rst_out_n (gather_rst_n)
@@ -189,7 +238,8 @@ module vbi_core #(
     .STAGES (RELEASE_STAGES)
   ) u_rst_frec (
     .clk       (core_clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (hop_west_rst_n),
+    .clear     (1'b0),
     .pin_rst_n (rst_n),
     .test_mode (test_mode),
     .rst_out_n (frec_rst_n)
@@ -199,7 +249,8 @@ module vbi_core #(
     .STAGES (RELEASE_STAGES)
   ) u_rst_uplink (
     .clk       (core_clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (hop_north_rst_n),
+    .clear     (1'b0),
     .pin_rst_n (rst_n),
     .test_mode (test_mode),
     .rst_out_n (uplink_rst_n)
@@ -210,6 +261,7 @@ module vbi_core #(
   ) u_rst_regs (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
+    .clear     (1'b0),
     .pin_rst_n (rst_n),
     .test_mode (test_mode),
     .rst_out_n (regs_rst_n)
@@ -220,14 +272,27 @@ module vbi_core #(
     localparam int BASE = 8 * g;
     localparam int COUNT = (LINKS - BASE < 8) ? (LINKS - BASE) : 8;
 
+    logic hop_rst_n;
     logic group_rst_n;
 
-    // Release the group from inside its own block, which the floorplan keeps beside its pads.
+    // take the hop of the group's region
+    if (g == 0) begin : g_hop_north_east
+      assign hop_rst_n = hop_north_east_rst_n;
+    end else if (g == 1) begin : g_hop_east
+      assign hop_rst_n = hop_east_rst_n;
+    end else begin : g_hop_west
+      assign hop_rst_n = hop_west_rst_n;
+    end
+
+    // Release the group from inside its own block, which the floorplan keeps beside its
+    // pads. CTRL.link_reset clears the pipeline at the next edge as a plain data input, so
+    // no register output gates the asynchronous reset net.
     vbi_rst_pipe #(
       .STAGES (RELEASE_STAGES)
     ) u_rst_group (
       .clk       (core_clk),
-      .rst_n     (link_rst_n),
+      .rst_n     (hop_rst_n),
+      .clear     (link_reset),
       .pin_rst_n (rst_n),
       .test_mode (test_mode),
       .rst_out_n (group_rst_n)

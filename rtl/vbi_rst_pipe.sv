@@ -5,6 +5,7 @@ module vbi_rst_pipe #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic clear,
   input  logic pin_rst_n,
   input  logic test_mode,
   output logic rst_out_n
@@ -12,9 +13,11 @@ module vbi_rst_pipe #(
 
   logic [STAGES-1:0] release_q;
 
-  // assert at once, release one stage per edge
+  // assert at once, release one stage per edge, restart on a clear
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      release_q <= '0;
+    end else if (clear) begin
       release_q <= '0;
     end else begin
       release_q <= STAGES'({release_q, 1'b1});
