@@ -1320,22 +1320,31 @@ last recorder write.
 Floorplan
 =========
 
-The die is 2645 um square (6.996 mm2, inside the 7 mm2 limit). From the die
-edge inwards, the seal ring takes 70 um, the bond pads 70 um and the pad cells
-180 um, so the pad cells end 320 um from the edge. Each pad row spans
-2645 - 2 x 320 = 2005 um between the corner cells, which holds 25 sites of
-80 um (2000 um) with 5 um to spare.
+The die is the freeze outline, 2625.5 um square (6.893 mm2). It follows from
+the frozen netlist and the 62 % starting utilization. After the scan swap the
+cells take 1.127 mm2 and the 14 macros 1.268 mm2, so a core of 3.863 mm2 is
+needed, 1965.5 um square. From the die edge inwards, the seal ring takes
+70 um, the bond pads 70 um, the pad cells 180 um and the margin to the core
+10 um, 330 um on each side, so the die is 1965.5 + 2 x 330 = 2625.5 um
+square. The locked limits hold the die area to at most 6,900,000 um2.
+
+The pad cells end 320 um from the edge, so each pad row spans
+2625.5 - 2 x 320 = 1985.5 um between the corner cells. That holds 24 sites of
+80 um (1920 um) with 65.5 um to spare, 96 sites in all.
 
 The core reaches to 10 um from the pad cells. Its lower corner is rounded up
 to the site grid (0.48 um) and the row grid (3.78 um) and its size down, so it
-starts at (330.24, 332.64) um and is 1984.32 um wide (4134 sites) and
-1980.72 um high (524 rows), 3.930 mm2, with 10.2 um to 12.6 um left to the
-pads. The pads' core-side signal pins (``p2c`` and ``c2p``) are Metal2 and
-Metal3 stubs on their inner edge, which the router reaches across that margin
-and over the outer rows. The core ring lies over the outer rows, because
-TopMetal1 and TopMetal2 carry no signals. Run R007 made this change from a
-core held 40 um inside the pads (1924.80 x 1920.24 um, 3.696 mm2), and it
-lowered the start utilization from 64.6 % to 60.9 %.
+starts at (330.24, 332.64) um and is 1965.12 um wide (4094 sites) and
+1961.82 um high (519 rows), 3.855 mm2, with 10.1 um to 12.6 um left to the
+pads. The frozen netlist then starts placement at 62.1 % (R041). The pads'
+core-side signal pins (``p2c`` and ``c2p``) are Metal2 and Metal3 stubs on
+their inner edge, which the router reaches across that margin and over the
+outer rows. The core ring lies over the outer rows, because TopMetal1 and
+TopMetal2 carry no signals (R007).
+
+The first routed floorplans used a 2645 um die (6.996 mm2) with 25 sites a
+side, which started placement at 60.9 % and carried 26 supply pads (R007 to
+R035). R041 moved to the freeze outline.
 
 Pad ring
 --------
@@ -1345,19 +1354,25 @@ the north side, because link group 0, split between the east end of the north
 side and the east side, made the worst routing spot of the die. North holds
 clk_a and clk_b at its west end, then the 12 upstream pads and fault_n, and
 supply pads. The links run clockwise from the north end of the east side, each
-receive pad beside its transmit pad. West holds the last links, then rst_n,
-the test pads and the SPI pads, with spi_clk next to the north-west corner.
+receive pad beside its transmit pad. West holds the last links, then the test
+pads and the SPI pads, and rst_n at its north end. rst_n stands there because
+the clock select and the reset synchronizers sit in the north-west corner,
+and its bound to them is one clk_a period (see Clocks and modes). R035 had
+rst_n at the south end of the test pads, and the release reached the core_clk
+synchronizer 0.395 ns late in func_b.
 
 The 26 other signal pads and the 2 x LINKS link pads leave
-``100 - 26 - 2 x LINKS`` sites for supply pads, 26 at LINKS = 24: 8 VDD,
-8 VSS, 5 IOVDD and 5 IOVSS. The pad script shares the links between the three
+``96 - 26 - 2 x LINKS`` sites for supply pads, 22 at LINKS = 24: 7 VDD,
+7 VSS, 4 IOVDD and 4 IOVSS. The pad script shares the links between the three
 sides so that each keeps about the same number of free sites, and deals the
 supply pads so that every side gets a VDD and a VSS pad before any side gets a
-second one.
+second one. Supply pads are spread between the signal pads, and where two
+abut the script puts a 1 um I/O filler between them. At LINKS = 24 no two
+abut.
 
-.. list-table:: Pad ring at LINKS = 24 (floorplan of R007)
+.. list-table:: Pad ring at LINKS = 24 (floorplan of R041)
    :header-rows: 1
-   :widths: 14 50 18 18
+   :widths: 14 46 14 26
 
    * - Side
      - Signal pads
@@ -1367,20 +1382,24 @@ second one.
      - clk_a, clk_b, up_clk, up_rx_v, up_rx_d[3:0], fault_n, up_tx_clk,
        up_tx_v, up_tx_d[3:0]
      - none
-     - 10
+     - 9 (3 VDD, 4 VSS, 1 IOVDD, 1 IOVSS)
    * - east
      - links only
      - 0 to 9
-     - 5
+     - 4 (one of each)
    * - south
      - links only
      - 10 to 19
-     - 5
+     - 4 (one of each)
    * - west
-     - links, rst_n, scan_out[1], scan_in[1], scan_out[0], scan_in[0],
-       scan_en, test_mode, spi_miso, spi_mosi, spi_cs_n, spi_clk
+     - links, scan_out[1], scan_in[1], scan_out[0], scan_in[0], scan_en,
+       test_mode, spi_miso, spi_mosi, spi_cs_n, spi_clk, rst_n
      - 20 to 23
-     - 6
+     - 5 (2 VDD, 1 VSS, 1 IOVDD, 1 IOVSS)
+
+Every side holds exactly 24 pads. The supply pad count is set in the chip top
+from the free sites, so a netlist whose count does not match the outline
+stops the pad script.
 
 The exact order is given in the integration notes under Pad ring and pin
 order.
@@ -1396,7 +1415,7 @@ The floorplan follows from the nets between blocks, which the project's
 connectivity script measures on the placed netlist (``make connectivity``).
 The full table is in the Block connectivity document. Its largest entries:
 
-.. list-table:: Nets between blocks (placement of R034)
+.. list-table:: Nets between blocks (placement of R041)
    :header-rows: 1
    :widths: 50 15 35
 
@@ -1444,14 +1463,14 @@ line crosses takes its width from that line's capacity. Floorplan two had two
 to cross (R011, R023). Floorplan three lets no two macros share a horizontal
 line except at the south edge, below which only pads lie, and in the top band
 beside the corner macro, above which only the north strip lies. Every line
-through the column keeps 1,984 - 784 - 20 = 1,180 um, or 2,949 tracks at the
+through the column keeps 1,965 - 784 - 20 = 1,161 um, or 2,901 tracks at the
 global route's adjustments.
 
 The macros stay in R0 or MX. Their pins lie along one long edge on Metal2, and
 a quarter turn would put those Metal2 pins across their own layer's direction,
 so each macro is only mirrored to face its channel.
 
-.. list-table:: Macros (floorplan of R030f and R034, die coordinates, um)
+.. list-table:: Macros (floorplan of R041, die coordinates, um)
    :header-rows: 1
    :widths: 34 10 14 14 28
 
@@ -1461,44 +1480,44 @@ so each macro is only mirrored to face its channel.
      - Top
      - Pins face
    * - recorder 6 (west), recorder 7 (east)
-     - 330, 1530
+     - 330, 1511
      - 332.6
      - 451.4
      - up, south strip
    * - recorder 4, recorder 5
      - 820
      - 533.0
-     - 840.8
-     - channel of 70.2 um
+     - 837.0
+     - channel of 66.4 um
    * - recorder 2, recorder 3
      - 820
-     - 842.9
-     - 1150.7
-     - channel of 70.2 um
+     - 839.2
+     - 1143.2
+     - channel of 66.4 um
    * - recorder 0, recorder 1
      - 820
-     - 1152.9
-     - 1472.0
+     - 1145.3
+     - 1464.5
      - channel of 81.6 um
    * - status bank 0, status bank 1
      - 820
-     - 1474.2
-     - 1819.8
-     - channel of 108.0 um
+     - 1466.6
+     - 1808.4
+     - channel of 104.2 um
    * - calibration, command queue
      - 820
-     - 1822.0
-     - 2103.3
-     - channel of 98.2 um
+     - 1810.6
+     - 2084.4
+     - channel of 90.6 um
    * - receive buffer
      - 820
-     - 2105.5
-     - 2242.4
+     - 2086.6
+     - 2223.5
      - up, north strip
    * - transmit buffer
-     - 1611
-     - 2173.5
-     - 2310.5
+     - 1592
+     - 2154.6
+     - 2291.6
      - down, east strip
 
 In each pair the lower macro is MX and the upper R0, so both face their
@@ -1506,28 +1525,31 @@ channel, and the pairs stand back to back. The column starts 80 um above the
 south row and ends 70 um below the north edge, and the channels share what is
 left in proportion to their nets (weights 205, 205, 250, 330 and 290). Every
 channel opens at both ends, the west one into the west strip (x 330 to
-810 um) and the east one into the east strip (x 1615 to 2315 um). The receive
-buffer stands 88 um west of the transmit buffer, so the top band leaves
-480 + 88 = 568 um for the few nets of the north strip. Every macro has a 10 um
+810 um) and the east one into the east strip (x 1615 to 2295 um). The receive
+buffer stands 69 um west of the transmit buffer, so the top band leaves
+480 + 69 = 549 um for the few nets of the north strip. On the 2645 um die the
+channels were 70 to 108 um and the gap 88 um. The smaller core takes 19 um
+from the channels, about 4 um each, and 19 um from the east strip. Every
+macro has a 10 um
 halo, the 351 read capture flops are fixed at their pins, and the cell density
 is held to 50 % for 40 um outside each channel end.
 
 .. code-block:: text
 
     +------------------------------------------------------------+
-    | north strip: upstream receiver, clock select | tx buffer   |  2243 to 2313
-    |             +--------------------+           +-------------+  2173
-    |   gather    | rx buffer          |   east    |             |  2106
-    |             | queue / cal        |   strip   | link group 0|  1822
-    |             | bank 1 / bank 0    |           |             |  1474
-    |  west strip | recorder 1 / 0     | scheduler |             |  1153
-    |             | recorder 3 / 2     |           | link group 1|   843
+    | north strip: upstream receiver, clock select | tx buffer   |  2224 to 2294
+    |             +--------------------+           +-------------+  2155
+    |   gather    | rx buffer          |   east    |             |  2087
+    |             | queue / cal        |   strip   | link group 0|  1811
+    |             | bank 1 / bank 0    |           |             |  1467
+    |  west strip | recorder 1 / 0     | scheduler |             |  1145
+    |             | recorder 3 / 2     |           | link group 1|   839
     | link grp 2  | recorder 5 / 4     |           |             |   533
     |------------ +--------------------+ ---------------------------|   461
     | south strip: link groups 2 and 1                            |
     | recorder 6     |                       |        recorder 7 |   333
     +------------------------------------------------------------+
-    330           810 820           1605 1615                  2315
+    330           810 820           1605 1615                  2295
 
 Cuts
 ----
@@ -1538,7 +1560,7 @@ the global route's adjustments (Metal2 0.65, Metal3 0.5, Metal4 and Metal5
 0.15, Metal5 over the macros less the share of the macro straps). The full
 table is in the Cut lines document.
 
-.. list-table:: Worst cuts (placement of R034)
+.. list-table:: Worst cuts (placement of R041)
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -1546,25 +1568,27 @@ table is in the Cut lines document.
      - Nets
      - Tracks
      - Ratio
-     - Floorplan two
-   * - y = 1760 um, through status bank 1
-     - 1,676
-     - 2,949
-     - 0.57
-     - 1.85 (R011, y = 1015 um)
-   * - y = 1534 um, through status bank 0
-     - 1,632
-     - 2,949
+     - R034, 2645 um die
+   * - y = 1526 um, through status bank 0
+     - 1,629
+     - 2,901
+     - 0.56
      - 0.55
-     -
-   * - x = 826 um, along the column's west edge
-     - 1,881
-     - 3,702
+   * - y = 1749 um, through status bank 1
+     - 1,585
+     - 2,901
+     - 0.55
+     - 0.57
+   * - x = 822 um, along the column's west edge
+     - 1,781
+     - 3,641
+     - 0.49
      - 0.51
      -
    * - y = 392 um, through the south row
      - 21
-     - 988
+     - 940
+     - 0.02
      - 0.02
      -
 
@@ -1584,7 +1608,7 @@ takes the east strip between groups 0 and 1, and the gather the top of the
 west strip at 50 %, each with its reset pipeline. The register port, the
 recorder control and the uplink are placed freely.
 
-.. list-table:: Placement regions (floorplan of R034)
+.. list-table:: Placement regions (floorplan of R041)
    :header-rows: 1
    :widths: 28 36 18
 
@@ -1592,19 +1616,19 @@ recorder control and the uplink are placed freely.
      - Boxes, die coordinates (um)
      - Fill
    * - link group 0 (links 0 to 7)
-     - (1615, 1499) to (2315, 2084)
+     - (1615, 1464) to (2295, 2065)
      - 65 %
    * - link group 1 (links 8 to 15)
-     - (1322, 461) to (2315, 523), (1615, 523) to (2315, 1019)
+     - (1313, 461) to (2295, 523), (1615, 523) to (2295, 1034)
      - 65 %
    * - link group 2 (links 16 to 23)
-     - (330, 461) to (1322, 523), (330, 523) to (810, 1247)
+     - (330, 461) to (1313, 523), (330, 523) to (810, 1248)
      - 65 %
    * - scheduler
-     - (1615, 1019) to (2315, 1499)
-     - 11 %
+     - (1615, 1034) to (2295, 1464)
+     - 13 %
    * - gather
-     - (330, 1614) to (810, 2164)
+     - (330, 1595) to (810, 2145)
      - 50 %
 
 The buffers of the fanout trees and of timing repair, and the cells that the
@@ -1621,10 +1645,13 @@ change was taken back.
 Routing demand
 --------------
 
-With this floorplan the global route after the clock tree has no overflow,
-and the detailed route ends with no violation, in 11 minutes on 6 threads in
-R031 and in 15 minutes in R034. The routed figures of the present flow are in
-Results so far.
+On the 2645 um die this floorplan's global route after the clock tree had no
+overflow, and the detailed route ended with no violation, in 11 minutes on 6
+threads in R031 and in 15 minutes in R034. On the freeze outline the global
+route that placement runs leaves 5,153 gcell edges over their adjusted
+capacity, by 15,763 tracks in all, where the placement of R035 left 6,309 and
+18,037 (R041). The outline has not yet been routed. The routed figures of the
+present flow are in Results so far.
 
 Power grid
 ----------
@@ -1636,7 +1663,8 @@ supply rails on the east and west sides. The grid script adds a TopMetal2
 strap from the VDD ring line and a TopMetal1 strap from the VSS ring line at
 every signal pad of the north and south sides, which gives 15, 24, 20 and 23
 VDD straps and 15, 24, 20 and 24 VSS straps on the north, east, south and
-west sides (R007). These straps have not been through the kit's DRC.
+west sides (R007, and the same on the freeze outline in R041). These straps
+have not been through the kit's DRC.
 
 The core mesh has 4 um lines on TopMetal1 and 10 um lines on TopMetal2, each
 net every 50.4 um, with VDD and VSS half a pitch apart. The mesh starts 5 um
@@ -1653,8 +1681,10 @@ length between them, not by the mesh lines (17.1 mV at a 151.2 um pitch and
 9.5 mV at 75.6 um, 128 mW), so the supply pad count follows the free sites,
 not the drop. With the present mesh the grid solver gave 8.1 mV of VDD drop
 at the 99.9th percentile and 5.8 mV at the median, at 163 mW (R003). On the
-routed chip the sign-off ir check, fed at the supply pads, gives a worst drop
-of 8.4 mV (0.70 %) on VDD and 5.7 mV (0.48 %) on VSS (R035).
+routed chip of R035, with 8 VDD and 8 VSS pads, the sign-off ir check, fed at
+the supply pads, gives a worst drop of 8.4 mV (0.70 %) on VDD and 5.7 mV
+(0.48 %) on VSS. The freeze outline has 7 of each and a 19 um smaller core.
+Its drop has not yet been measured, and it needs a routed layout.
 
 The chip is one level. The die is pad-limited at its area target, and a
 hardened partition would need its own ring and channels.
@@ -1663,8 +1693,8 @@ hardened partition would need its own ring and channels.
 Area budget
 ===========
 
-At 62 % starting utilization the 3.930 mm2 core holds 2.437 mm2 of cells and
-macros. The macros take 1.268 mm2:
+At 62 % starting utilization the 3.855 mm2 core of the freeze outline holds
+2.390 mm2 of cells and macros. The macros take 1.268 mm2:
 
 .. list-table::
    :header-rows: 1
@@ -1691,7 +1721,7 @@ macros. The macros take 1.268 mm2:
      -
      - 1,268,004
 
-That leaves 1.169 mm2 for standard cells after scan insertion. A flop is
+That leaves 1.122 mm2 for standard cells after scan insertion. A flop is
 49.0 um2 and its scan version 63.5 um2. The table gives the first synthesis
 of the whole chip at LINKS = 24 (the first RTL of every unit, slow corner,
 before scan) and the synthesis whose netlist R008 to R010 place. Logic area
@@ -1703,8 +1733,6 @@ leaves out pads and macros.
 
    * - Unit
      - First synthesis
-     -
-     -
      - Synthesis of R008
      -
      -
@@ -1746,6 +1774,17 @@ leaves out pads and macros.
    * - lnk_fe (24 links)
      - 35,814
      - 6,552
+The reset release hops (see Resets) are held by the region script, which
+finds each one by its instance name, ``u_core.<hop>.*``. ``u_rst_hop_north_east``
+joins link group 0's region and ``u_rst_hop_east`` the scheduler's.
+``u_rst_hop_north`` gets a region of its own, 40 um wide, from the top of the
+receive buffer's halo to the core edge, centered under the middle of the
+upstream pads. ``u_rst_hop_west`` gets a 40 um high region across the west
+strip, halfway between the top of link group 2's region and the foot of the
+gather's. The unit pipelines ``u_rst_sched``, ``u_rst_gather`` and
+``u_core.g_grp[N].u_rst_group`` stand in their units' regions. The frozen
+netlist of R041 has no hops, and the script says so for each.
+
      - 584,481
      - 35,656
      - 6,984
@@ -1798,7 +1837,8 @@ link groups register the gather's select beside their 8:1 muxes in place of
 a die-wide unregistered select, the link timer takes precomputed terms, the
 reset release gained its pipelines, and synthesis builds for speed (0.8 %
 more logic area). After the scan swap the cells take 1.127 mm2, so placement
-starts at 60.9 % (R007).
+starts at 62.1 % on the freeze outline (R041), and started at 60.9 % on the
+2645 um die (R007).
 
 LINKS is 24, three full groups of 8. A link costs 291 flops and 24,860 um2
 before scan, about 29,100 um2 with it, and a group's own logic 314 flops and

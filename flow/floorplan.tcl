@@ -41,7 +41,7 @@ source [file join [file dirname [info script]] pads.tcl]
 # Place the macros so that no two of them share a horizontal line across the core, apart
 # from the south row, below which only pads lie. The macros block Metal1 to Metal4, and
 # Metal2 and Metal4 are the only layers that run north-south, so every horizontal line
-# keeps at least 1,200 um of the core's width for that wiring. Each macro's pin edge faces
+# keeps about 1,160 um of the core's width for that wiring. Each macro's pin edge faces
 # a channel or strip that is open to the logic at both ends.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

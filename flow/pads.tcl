@@ -35,10 +35,12 @@ set north_fixed [list \
   [pad_of up_clk] [pad_of up_rx_v] [pad_of up_rx_d 3] [pad_of up_rx_d 2] [pad_of up_rx_d 1] [pad_of up_rx_d 0] \
   [pad_of fault_n] \
   [pad_of up_tx_clk] [pad_of up_tx_v] [pad_of up_tx_d 3] [pad_of up_tx_d 2] [pad_of up_tx_d 1] [pad_of up_tx_d 0]]
+# rst_n takes the north end of the west side, beside the clock select and the reset
+# synchronizers in the north-west corner, so that its path to them stays short
 set west_fixed [list \
-  [pad_of rst_n] \
   [pad_of scan_out 1] [pad_of scan_in 1] [pad_of scan_out 0] [pad_of scan_in 0] [pad_of scan_en] [pad_of test_mode] \
-  [pad_of spi_miso] [pad_of spi_mosi] [pad_of spi_cs_n] [pad_of spi_clk]]
+  [pad_of spi_miso] [pad_of spi_mosi] [pad_of spi_cs_n] [pad_of spi_clk] \
+  [pad_of rst_n]]
 
 # Share the links between the sides in link_sides, so that each of them keeps about the
 # same number of free sites for supply pads. A side without links gives all its free

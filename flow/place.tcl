@@ -41,6 +41,48 @@ foreach net $tree_nets {
   incr index
 }
 
+# Feed the reset synchronizers from a buffer of their own beside the rst_n pad. Behind the
+# fanout tree their release crossed the die and back, and missed its bound to them.
+set reset_pad [find_pad rst_n]
+set reset_net [[$reset_pad findITerm p2c] getNet]
+set reset_pins {}
+set pending [list $reset_net 0]
+while {[llength $pending] > 0} {
+  lassign $pending net inverted
+  set pending [lrange $pending 2 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_buf_} $master]} {
+      lappend pending [[$inst getFirstOutput] getNet] $inverted
+    } elseif {[regexp {^sg13g2_inv_} $master]} {
+      lappend pending [[$inst getFirstOutput] getNet] [expr {!$inverted}]
+    } elseif {!$inverted && [string match $reset_sync_flops [plain_name [$inst getName]]] &&
+              [[$iterm getMTerm] getName] eq "RESET_B"} {
+      lappend reset_pins $iterm
+    }
+  }
+}
+set pad_box [$reset_pad getBBox]
+set reset_buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $reset_branch_buffer] reset_sync_root]
+set reset_branch [odb::dbNet_create [ord::get_db_block] reset_sync_net]
+[$reset_buffer findITerm A] connect $reset_net
+[$reset_buffer findITerm X] connect $reset_branch
+foreach pin $reset_pins {
+  $pin disconnect
+  $pin connect $reset_branch
+}
+set core_box [[ord::get_db_block] getCoreArea]
+set inset [expr {round(2.0 * $core_margin * [[ord::get_db_block] getDbUnitsPerMicron])}]
+set x [expr {min(max(([$pad_box xMin] + [$pad_box xMax]) / 2, [$core_box xMin] + $inset), [$core_box xMax] - $inset)}]
+set y [expr {min(max(([$pad_box yMin] + [$pad_box yMax]) / 2, [$core_box yMin] + $inset), [$core_box yMax] - $inset)}]
+$reset_buffer setLocation $x $y
+$reset_buffer setPlacementStatus PLACED
+puts "place: [llength $reset_pins] reset synchronizer pins fed from reset_sync_root beside [plain_name [$reset_pad getName]]"
+
 # Settle the lockup latches and the trees, and buffer the long nets
 adopt_load_groups
 global_placement -incremental -density $place_density -random_seed $place_seed

@@ -25,6 +25,7 @@ set south_top $core_y0
 set column_x0 $core_x1
 set column_x1 $core_x0
 set column_y0 $core_y1
+set column_y1 $core_y0
 set corner_y0 $core_y1
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -41,6 +42,7 @@ foreach inst [$block getInsts] {
     set column_x0 [expr {min($column_x0, $x0)}]
     set column_x1 [expr {max($column_x1, $x1)}]
     set column_y0 [expr {min($column_y0, $y0)}]
+    set column_y1 [expr {max($column_y1, $y1)}]
   }
 }
 set strip_y0 [expr {$south_top + $macro_halo}]
@@ -154,3 +156,46 @@ if {$gather_y0 < $west_top} {
 make_region gather [list [list $core_x0 $gather_y0 $west_x1 $gather_y1]] $gather_insts
 puts [format "regions: gather holds %d cells, %.0f um2, in (%.0f %.0f) (%.0f %.0f), fill %.0f %%" \
   [llength $gather_insts] $gather_area $core_x0 $gather_y0 $west_x1 $gather_y1 [expr {100.0 * $gather_fill}]]
+
+# Hold each reset release hop in its region. A hop in a unit's region joins that group;
+# the north and west hops get small regions of their own, one in the north strip under
+# the middle of the upstream pads and one in the west strip halfway between the gather
+# and link group 2.
+set upstream_x {}
+foreach port {up_clk up_rx_v up_tx_clk up_tx_v} {
+  set box [[find_pad $port] getBBox]
+  lappend upstream_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+set upstream_mid [expr {[tcl::mathop::+ {*}$upstream_x] / [llength $upstream_x]}]
+set hop_half [expr {$reset_hop_box / 2.0}]
+set north_y0 [expr {$column_y1 + $macro_halo}]
+set west_mid [expr {($west_top + $gather_y0) / 2.0}]
+foreach hop $reset_hops {
+  lassign $hop name place
+  lassign [region_cells "^u_core\\.$name\\."] hop_insts hop_area
+  if {[llength $hop_insts] == 0} {
+    puts "regions: reset hop $name is not in the netlist"
+    continue
+  }
+  switch $place {
+    north {
+      set box [list [expr {$upstream_mid - $hop_half}] $north_y0 [expr {$upstream_mid + $hop_half}] $core_y1]
+    }
+    west {
+      set box [list $core_x0 [expr {$west_mid - $hop_half}] $west_x1 [expr {$west_mid + $hop_half}]]
+    }
+    default {
+      set group [$block findGroup $place]
+      if {$group eq "NULL"} {
+        error "regions: reset hop $name names no region $place"
+      }
+      foreach inst $hop_insts {
+        $group addInst $inst
+      }
+      puts "regions: reset hop $name, [llength $hop_insts] cells, joins $place"
+      continue
+    }
+  }
+  make_region $name [list $box] $hop_insts
+  puts [format "regions: reset hop %s, %d cells, in (%.0f %.0f) (%.0f %.0f)" $name [llength $hop_insts] {*}$box]
+}

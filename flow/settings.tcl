@@ -35,12 +35,12 @@ set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : ""}]
 set core_period 6.666
 
 # Floorplan
-set die_size 2645.0
+set die_size 2625.5
 set seal_offset 70.0
 set bond_size 70.0
 set pad_depth 180.0
 set pad_width 80.0
-set sites_per_side 25
+set sites_per_side 24
 set link_sides {east south west}
 # The core reaches to 10 um from the pad cells' inner edge, which leaves the router room
 # to reach their Metal2 and Metal3 signal pins. The core ring lies over the rows.
@@ -51,8 +51,8 @@ set clock_layers Metal3-Metal5
 
 # Macros. No two macros share a horizontal line across the core, except in the south
 # row, below which only pads lie, and the top band, where the receive buffer beside the
-# transmit buffer leaves 578 um for the few nets of the north strip. Eleven macros stand
-# in one column with 490 um of logic to the west and 710 um to the east. Its pairs face
+# transmit buffer leaves 549 um for the few nets of the north strip. Eleven macros stand
+# in one column with 490 um of logic to the west and 680 um to the east. Its pairs face
 # channels that open at both ends, each as high as the signal nets on its pair's pins ask
 # (the recorder pairs share their write bus), and the receive buffer on top faces the
 # upstream receiver under its pads. The transmit buffer takes the north-east corner and
@@ -82,6 +82,15 @@ set region_fill 0.65
 set gather_fill 0.50
 # Room under the transmit buffer for its read and write logic
 set corner_reserve 80.0
+# Reset release hops and where each one stands: a unit's region, or a box of its own in
+# the north or the west strip
+set reset_hops {
+  {u_rst_hop_north north}
+  {u_rst_hop_north_east link_group_0}
+  {u_rst_hop_east scheduler}
+  {u_rst_hop_west west}
+}
+set reset_hop_box 40.0
 
 # Power grid
 set ring_width 10.0
@@ -104,6 +113,8 @@ set fanout_tree_limit 64
 set fanout_tree_buffer sg13g2_buf_4
 set place_density 0.70
 set place_seed 1
+set reset_sync_flops {*u_clkrst.u_rst_*.sync_q*}
+set reset_branch_buffer sg13g2_buf_4
 set setup_margin 0.0
 
 # Clock tree

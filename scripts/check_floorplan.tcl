@@ -244,6 +244,24 @@ foreach first $supply_boxes {
 if {$abutting > 0} {
   lappend wrong "[expr {$abutting / 2}] pairs of supply pads abut"
 }
+
+# Count the pads of each side against its sites, since every free site takes a supply pad
+set pad_counts [dict create north 0 east 0 south 0 west 0]
+foreach inst [$block getInsts] {
+  if {[regexp {^sg13g2_IOPad} [[$inst getMaster] getName]]} {
+    dict incr pad_counts [lindex [pad_side $inst] 0]
+  }
+}
+set site_faults {}
+dict for {side count} $pad_counts {
+  if {$count != $sites_per_side} {
+    lappend site_faults "$side holds $count pads"
+  }
+}
+verdict pad_sites [expr {[llength $site_faults] == 0}] \
+  "north/east/south/west [join [dict values $pad_counts] /] pads on $sites_per_side sites a side;\
+ faults: [expr {[llength $site_faults] ? [join $site_faults {; }] : {none}}]"
+
 verdict pin_sides [expr {[llength $wrong] == 0 && $links >= 16}] \
   "$links links, $east_west_links of them east and south; faults: [expr {[llength $wrong] ? [join $wrong {; }] : {none}}]"
 

@@ -435,6 +435,9 @@ foreach first $order {
   lappend matrix_rows $row
 }
 set source [string map [list $flow_root/ ""] $database]
+if {[info exists ::env(CONNECTIVITY_RUN)]} {
+  set source "the placement of $::env(CONNECTIVITY_RUN) ($source)"
+}
 set left_out_rows {}
 foreach {kind words} {
   clock {reach a clock pin (CLK, GATE_N, [AB]_CLK, [AB]_BIST_CLK) or are marked as clocks}
