@@ -233,7 +233,7 @@ The chip drives the bit that the master samples on edge k right after edge
 k - 1. The request is issued on edge 24 and the answer is taken on edge 88.
 ``ready`` is 1 when the core answered in time, and the data is then the
 addressed word. When ``ready`` is 0 the data bits are 0. The core answers a
-register within about 6 core cycles and a memory word within about 140 core
+register within about 8 core cycles and a memory word within about 140 core
 cycles (1.17 us in mode B), which includes the longest wait at a status bank.
 The answer has 62 spi_clk periods from edge 24 to reach the SPI side (2.48 us
 at 25 MHz), so ``ready`` is 1 whenever the frame rules are kept.

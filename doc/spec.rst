@@ -919,6 +919,48 @@ Registers are 64 bits wide and sit in region 0 of the SPI address space.
 Their fields, reset values and side effects are listed in the interface
 document under Registers.
 
+The registers lie beside the units that they control, so the register port
+reaches them through registered stages, and no path from the address decode
+to a register or from a register to the answer crosses the die in one cycle.
+A request is served in these steps, one core_clk edge each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - Edge
+     - State
+     - Action
+   * - 1
+     - idle
+     - the crossed request toggle loads the held opcode, address and data
+   * - 2
+     - decode
+     - a memory word raises mem_req and waits for its unit. A register
+       write sets one write strobe per register (``write_ctrl_q``,
+       ``write_timing0_q``, ``write_timing1_q``, ``write_link_en_q``,
+       ``write_trip_mask_q``), a register read sets one bit of
+       ``read_select_q``
+   * - 3
+     - select
+     - the written register loads from the held data. Each unit group
+       registers its field of the selected register (``read_config_q``,
+       ``read_sched_q``, ``read_gather_q``, ``read_uplink_q``,
+       ``read_link_up_q`` and ``read_rtt_valid_q``)
+   * - 4
+     - collect
+     - ``ack_rdata`` loads the OR of the group registers, or 0 for a write
+       and an unmapped word
+   * - 5
+     - answer
+     - the answer toggle flips and crosses to spi_clk
+
+A register access is answered 5 edges after the request toggle is seen, 2 more
+than with a single decode stage. A memory word is answered in the edge after
+its unit's acknowledge, as before, at most about 140 core cycles after the
+request (see Resets). The read frame allows 62 spi_clk periods (2.48 us) from
+edge 24 to edge 88, so the gap still covers both. No multicycle path is used.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 18 10 62

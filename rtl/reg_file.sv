@@ -74,9 +74,13 @@ module reg_file
   localparam logic [7:0] REG_ARM = 8'h09;
   localparam logic [7:0] REG_TRIP_MASK = 8'h0A;
 
-  typedef enum logic [1:0] {
+  localparam int REGS = 11;
+
+  typedef enum logic [2:0] {
     S_IDLE,
     S_DECODE,
+    S_SELECT,
+    S_COLLECT,
     S_WAIT,
     S_ANSWER
   } state_t;
@@ -90,11 +94,27 @@ module reg_file
   logic [63:0] wdata_q;
   logic        reg_hit;
   logic        mem_hit;
-  logic        reg_write;
-  logic [63:0] reg_rdata;
+  logic [REGS-1:0] word_decode;
+
+  // write and read stages
+  logic        write_ctrl_q;
+  logic        write_timing0_q;
+  logic        write_timing1_q;
+  logic        write_link_en_q;
+  logic        write_trip_mask_q;
+  logic [REGS-1:0] read_select_q;
+  logic [63:0] config_word;
+  logic [63:0] sched_word;
+  logic [63:0] gather_word;
+  logic [31:0] uplink_word;
+  logic [63:0] read_config_q;
+  logic [63:0] read_sched_q;
+  logic [63:0] read_gather_q;
+  logic [31:0] read_uplink_q;
+  logic [LINKS-1:0] read_link_up_q;
+  logic [LINKS-1:0] read_rtt_valid_q;
+  logic [63:0] read_word;
   logic [31:0] link_en_word;
-  logic [31:0] link_up_word;
-  logic [31:0] rtt_valid_word;
 
   // synchronize the request toggle
   vbi_sync #(
@@ -123,6 +143,14 @@ module reg_file
     endcase
   end
 
+  // decode the register word
+  always_comb begin
+    word_decode = '0;
+    for (int k = 0; k < REGS; k++) begin
+      word_decode[k] = reg_hit & (word_q[7:0] == 8'(k));
+    end
+  end
+
   // Take the held request once the toggle has crossed, since the SPI side keeps it still until the next frame.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -148,16 +176,19 @@ module reg_file
           end
         end
         S_DECODE: begin
-          ack_rdata <= 64'h0;
-          if (reg_hit) begin
-            ack_rdata <= we_q ? 64'h0 : reg_rdata;
-            state_q <= S_ANSWER;
-          end else if (mem_hit) begin
+          if (mem_hit) begin
             mem_req <= 1'b1;
             state_q <= S_WAIT;
           end else begin
-            state_q <= S_ANSWER;
+            state_q <= S_SELECT;
           end
+        end
+        S_SELECT: begin
+          state_q <= S_COLLECT;
+        end
+        S_COLLECT: begin
+          ack_rdata <= read_word;
+          state_q <= S_ANSWER;
         end
         S_WAIT: begin
           if (mem_ack) begin
@@ -183,7 +214,26 @@ module reg_file
   assign mem_we = we_q;
   assign mem_wdata = wdata_q;
 
-  assign reg_write = (state_q == S_DECODE) & reg_hit & we_q;
+  // Register the decoded strobes, so that only the load mux follows the wires to
+  // registers that lie beside their units across the die. wdata_q holds still
+  // until the next request, so it needs no second copy.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ctrl_q <= 1'b0;
+      write_timing0_q <= 1'b0;
+      write_timing1_q <= 1'b0;
+      write_link_en_q <= 1'b0;
+      write_trip_mask_q <= 1'b0;
+      read_select_q <= '0;
+    end else begin
+      write_ctrl_q <= (state_q == S_DECODE) & we_q & word_decode[REG_CTRL];
+      write_timing0_q <= (state_q == S_DECODE) & we_q & word_decode[REG_TIMING0];
+      write_timing1_q <= (state_q == S_DECODE) & we_q & word_decode[REG_TIMING1];
+      write_link_en_q <= (state_q == S_DECODE) & we_q & word_decode[REG_LINK_EN];
+      write_trip_mask_q <= (state_q == S_DECODE) & we_q & word_decode[REG_TRIP_MASK];
+      read_select_q <= ((state_q == S_DECODE) & !we_q) ? word_decode : '0;
+    end
+  end
 
   // update the writable registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -210,89 +260,110 @@ module reg_file
       rtt_clear_p <= 1'b0;
       fault_clear_p <= 1'b0;
       lat_clear_p <= 1'b0;
-      if (reg_write) begin
-        case (word_q[7:0])
-          REG_CTRL: begin
-            run <= wdata_q[0];
-            clk_sel <= wdata_q[1];
-            trip_en <= wdata_q[2];
-            link_reset <= wdata_q[3];
-            up_reset <= wdata_q[4];
-            rtt_clear_p <= wdata_q[8];
-            fault_clear_p <= wdata_q[9];
-            lat_clear_p <= wdata_q[10];
-          end
-          REG_TIMING0: begin
-            flywheel_len <= wdata_q[15:0];
-            flywheel_margin <= wdata_q[31:16];
-            launch_delay <= wdata_q[47:32];
-            turnaround <= wdata_q[63:48];
-          end
-          REG_TIMING1: begin
-            timeout <= wdata_q[15:0];
-            arrive <= wdata_q[31:16];
-            health_up <= wdata_q[39:32];
-            health_down <= wdata_q[47:40];
-          end
-          REG_LINK_EN: begin
-            link_en <= wdata_q[LINKS-1:0];
-          end
-          REG_TRIP_MASK: begin
-            trip_mask <= wdata_q[31:0];
-          end
-          default: begin
-          end
-        endcase
+      if (write_ctrl_q) begin
+        run <= wdata_q[0];
+        clk_sel <= wdata_q[1];
+        trip_en <= wdata_q[2];
+        link_reset <= wdata_q[3];
+        up_reset <= wdata_q[4];
+        rtt_clear_p <= wdata_q[8];
+        fault_clear_p <= wdata_q[9];
+        lat_clear_p <= wdata_q[10];
+      end
+      if (write_timing0_q) begin
+        flywheel_len <= wdata_q[15:0];
+        flywheel_margin <= wdata_q[31:16];
+        launch_delay <= wdata_q[47:32];
+        turnaround <= wdata_q[63:48];
+      end
+      if (write_timing1_q) begin
+        timeout <= wdata_q[15:0];
+        arrive <= wdata_q[31:16];
+        health_up <= wdata_q[39:32];
+        health_down <= wdata_q[47:40];
+      end
+      if (write_link_en_q) begin
+        link_en <= wdata_q[LINKS-1:0];
+      end
+      if (write_trip_mask_q) begin
+        trip_mask <= wdata_q[31:0];
       end
     end
   end
 
-  // widen the per-link fields
+  // pick each unit group's field of the selected register
   assign link_en_word = 32'(link_en);
-  assign link_up_word = 32'(link_up);
-  assign rtt_valid_word = 32'(rtt_valid);
 
-  // select the read word
   always_comb begin
-    reg_rdata = 64'h0;
-    case (word_q[7:0])
-      REG_ID: begin
-        reg_rdata = {ID_CODE, 32'h0, VERSION, 2'b00, 6'(LINKS)};
-      end
-      REG_CTRL: begin
-        reg_rdata = {59'h0, up_reset, link_reset, trip_en, clk_sel, run};
-      end
-      REG_STATUS: begin
-        reg_rdata = {32'h0, last_seq, frozen_cycle, cycle, 4'h0, frozen, tripped, clk_b_active, idle};
-      end
-      REG_TIMING0: begin
-        reg_rdata = {turnaround, launch_delay, flywheel_margin, flywheel_len};
-      end
-      REG_TIMING1: begin
-        reg_rdata = {16'h0, health_down, health_up, arrive, timeout};
-      end
-      REG_LINK_EN: begin
-        reg_rdata = {32'h0, link_en_word};
-      end
-      REG_LINK_STATE: begin
-        reg_rdata = {rtt_valid_word, link_up_word};
-      end
-      REG_COUNT0: begin
-        reg_rdata = {flywheel_starts, blocks_dropped, blocks_accepted, cycles_started};
-      end
-      REG_COUNT1: begin
-        reg_rdata = {24'h0, lat_max, records_sent, bad_blocks};
-      end
-      REG_ARM: begin
-        reg_rdata = {fault_mask, arm_count, arm_sum};
-      end
-      REG_TRIP_MASK: begin
-        reg_rdata = {32'h0, trip_mask};
-      end
-      default: begin
-        reg_rdata = 64'h0;
-      end
-    endcase
+    config_word = 64'h0;
+    if (read_select_q[REG_ID]) begin
+      config_word = {ID_CODE, 32'h0, VERSION, 2'b00, 6'(LINKS)};
+    end
+    if (read_select_q[REG_CTRL]) begin
+      config_word = {59'h0, up_reset, link_reset, trip_en, clk_sel, run};
+    end
+    if (read_select_q[REG_STATUS]) begin
+      config_word = {62'h0, clk_b_active, 1'b0};
+    end
+    if (read_select_q[REG_TIMING0]) begin
+      config_word = {turnaround, launch_delay, flywheel_margin, flywheel_len};
+    end
+    if (read_select_q[REG_TIMING1]) begin
+      config_word = {16'h0, health_down, health_up, arrive, timeout};
+    end
+    if (read_select_q[REG_LINK_EN]) begin
+      config_word = {32'h0, link_en_word};
+    end
+    if (read_select_q[REG_TRIP_MASK]) begin
+      config_word = {32'h0, trip_mask};
+    end
   end
+
+  always_comb begin
+    sched_word = 64'h0;
+    if (read_select_q[REG_STATUS]) begin
+      sched_word = {32'h0, last_seq, 8'h0, cycle, 7'h0, idle};
+    end
+    if (read_select_q[REG_COUNT0]) begin
+      sched_word = {flywheel_starts, blocks_dropped, blocks_accepted, cycles_started};
+    end
+  end
+
+  always_comb begin
+    gather_word = 64'h0;
+    if (read_select_q[REG_STATUS]) begin
+      gather_word = {40'h0, frozen_cycle, 12'h0, frozen, tripped, 2'b00};
+    end
+    if (read_select_q[REG_COUNT1]) begin
+      gather_word = {24'h0, lat_max, 32'h0};
+    end
+    if (read_select_q[REG_ARM]) begin
+      gather_word = {fault_mask, arm_count, arm_sum};
+    end
+  end
+
+  assign uplink_word = read_select_q[REG_COUNT1] ? {records_sent, bad_blocks} : 32'h0;
+
+  // register each group's field, then merge the groups
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_config_q <= 64'h0;
+      read_sched_q <= 64'h0;
+      read_gather_q <= 64'h0;
+      read_uplink_q <= 32'h0;
+      read_link_up_q <= '0;
+      read_rtt_valid_q <= '0;
+    end else begin
+      read_config_q <= config_word;
+      read_sched_q <= sched_word;
+      read_gather_q <= gather_word;
+      read_uplink_q <= uplink_word;
+      read_link_up_q <= read_select_q[REG_LINK_STATE] ? link_up : '0;
+      read_rtt_valid_q <= read_select_q[REG_LINK_STATE] ? rtt_valid : '0;
+    end
+  end
+
+  assign read_word = read_config_q | read_sched_q | read_gather_q | {32'h0, read_uplink_q}
+    | {32'(read_rtt_valid_q), 32'(read_link_up_q)};
 
 endmodule

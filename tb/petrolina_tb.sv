@@ -1121,6 +1121,9 @@ module petrolina_tb;
       reg_read(REG_TIMING1, data);
       if (data !== timing1)
         fail($sformatf("TIMING1 reads %h, written %h", data, timing1));
+      reg_read(REG_LINK_EN, data);
+      if (data !== {32'h0, link_en})
+        fail($sformatf("LINK_EN reads %h, written %h", data, link_en));
 
       // Each recorder macro gets a second word that differs from its first in one
       // address bit, a different bit in each macro. It is written after the first,
