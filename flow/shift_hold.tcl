@@ -26,14 +26,70 @@ puts "shift_hold: before repair"
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
-# Repair hold in shift, with the tree held as built
-set tree_cells [get_cells {core_clk_* up_clk_* select_clock* gated_clock_root* clkbuf_* *u_cg.u_icg}]
-set_dont_touch $tree_cells
-repair_timing -hold -hold_margin $hold_margin
-unset_dont_touch $tree_cells
+# Return the worst slack of the paths from a port, or nothing where none is timed
+proc port_slack {port kind} {
+  set paths [find_timing_paths -from $port -path_delay $kind -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Delay the scan inputs and scan_en at their roots, behind the pad and ahead of the chain
+# or the buffer tree, until every path from the pin meets hold with the margin. One delay
+# at the root serves all loads of a tree, where a repair at each end would pad every scan
+# flop. The functional inputs that shift also times are left to the repair below, since
+# their setup in the functional modes has nothing to give.
+set root_inputs [get_ports {scan_in[*] scan_en}]
+set root_delay_cell sg13g2_dlygate4sd3_1
+set root_delay_limit 8
+set root_setup_reserve 2.0
+set block [ord::get_db_block]
+set root_delays 0
+hold_clock_networks 1
+foreach port $root_inputs {
+  set name [get_full_name $port]
+  set bterm [$block findBTerm $name]
+  set root_net ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} {
+      set root_net [[[$iterm getInst] getFirstOutput] getNet]
+      set pad_box [[$iterm getInst] getBBox]
+    }
+  }
+  if {$root_net eq ""} {
+    error "shift_hold: no pad found behind port $name"
+  }
+  for {set count 0} {$count < $root_delay_limit} {incr count} {
+    estimate_parasitics -placement
+    set hold [port_slack $port min]
+    set setup [port_slack $port max]
+    if {$hold eq "" || $hold >= $hold_margin || $setup < $root_setup_reserve} {
+      break
+    }
+    set x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set label [regsub -all {[^A-Za-z0-9]+} $name _]
+    insert_buffer -net [$root_net getName] -buffer_cell $root_delay_cell -location [list $x $y] \
+      -buffer_name hold_root_${label}_$count -net_name hold_root_${label}_${count}_net
+    incr root_delays
+  }
+  puts [format "shift_hold: %s has %d root delays, hold %s ns, setup %s ns" $name $count $hold $setup]
+}
+puts "shift_hold: $root_delays root delays"
 adopt_load_groups
 adopt_region_cells
 detailed_placement
+estimate_parasitics -placement
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+# Repair the remaining ends in shift, with the clock networks held as built
+repair_timing -hold -hold_margin $hold_margin
+adopt_load_groups
+adopt_region_cells
+detailed_placement
+hold_clock_networks 0
 check_placement -verbose
 estimate_parasitics -placement
 puts "shift_hold: after repair"
