@@ -766,6 +766,41 @@ hold the last 32 cycles. For every module below LINKS without a frame the
 no-reply pattern ``{~c[7:0], 1'b1, 55'h0}`` and ``64'h0`` is written, so an
 old frame is never mistaken for a current one.
 
+Writes and window accesses are arbitrated once in the recorder, and the chosen
+access is registered in one of five write register sets, each beside its
+macros, so that no macro pin is driven by a bus along the whole column. The
+sets take the place of the recorder's single access register, so a write
+still reaches its macro on the edge after it is issued. The order of writes
+and reads, the trip freeze after the trip cycle's last write and the
+two-cycle read are therefore as before. The placement must keep each set in
+its region:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 18 44
+
+   * - Registers
+     - Macros
+     - Region
+   * - ``u_core.u_frec.g_write[0].*``
+     - 0 and 1
+     - the channel of the pair g_rec[0] and g_rec[1]
+   * - ``u_core.u_frec.g_write[1].*``
+     - 2 and 3
+     - the channel of the pair g_rec[2] and g_rec[3]
+   * - ``u_core.u_frec.g_write[2].*``
+     - 4 and 5
+     - the channel of the pair g_rec[4] and g_rec[5]
+   * - ``u_core.u_frec.g_write[3].*``
+     - 6
+     - beside g_rec[6] in the south-west corner
+   * - ``u_core.u_frec.g_write[4].*``
+     - 7
+     - beside g_rec[7] in the south-east corner
+
+Each set holds ``en_q`` (one bit per macro), ``we_q``, ``addr_q`` and
+``wdata_q``.
+
 Calibration
 -----------
 

@@ -37,10 +37,19 @@ module frec (
   logic        window_pick;
   window_t     window_q;
 
-  logic [7:0]  en_q;
-  logic        we_q;
-  logic [7:0]  addr_q;
-  logic [63:0] wdata_q;
+  // Macros 0 to 5 stand in pairs along the macro column, and 6 and 7 in the two
+  // south corners, so the write registers come in five sets.
+  localparam int SETS = 5;
+
+  logic        load;
+  logic [7:0]  next_en;
+  logic        next_we;
+  logic [7:0]  next_addr;
+  logic [63:0] next_wdata;
+  logic [7:0]  macro_en;
+  logic        set_we [SETS];
+  logic [7:0]  set_addr [SETS];
+  logic [63:0] set_wdata [SETS];
   logic [7:0]  read1_q;
   logic [7:0]  read2_q;
   logic [7:0]  read3_q;
@@ -68,29 +77,50 @@ module frec (
   assign window_want = (window_q == WINDOW_IDLE) && mem_req && mem_region[3];
   assign window_pick = window_want && !record_write;
 
+  assign load = record_write || window_pick;
+  assign next_en = record_write ? (8'd1 << rec_macro) : (window_pick ? (8'd1 << mem_region[2:0]) : 8'd0);
+  assign next_we = record_write || (window_pick && mem_we);
+  assign next_addr = record_write ? rec_addr : mem_addr;
+  assign next_wdata = record_write ? rec_wdata : mem_wdata;
+
+  // Register each access at its macros, so that every macro's pins are driven from
+  // flops beside it rather than by one bus along the column.
+  for (genvar w = 0; w < SETS; w++) begin : g_write
+    localparam int FIRST = (w < 3) ? 2 * w : w + 3;
+    localparam int COUNT = (w < 3) ? 2 : 1;
+
+    logic [COUNT-1:0] en_q;
+    logic             we_q;
+    logic [7:0]       addr_q;
+    logic [63:0]      wdata_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        en_q <= '0;
+        we_q <= 1'b0;
+        addr_q <= 8'h00;
+        wdata_q <= 64'd0;
+      end else begin
+        en_q <= next_en[FIRST +: COUNT];
+        we_q <= next_we && |next_en[FIRST +: COUNT];
+        if (load && |next_en[FIRST +: COUNT]) begin
+          addr_q <= next_addr;
+          wdata_q <= next_wdata;
+        end
+      end
+    end
+
+    assign macro_en[FIRST +: COUNT] = en_q;
+    assign set_we[w] = we_q;
+    assign set_addr[w] = addr_q;
+    assign set_wdata[w] = wdata_q;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      en_q <= 8'd0;
-      we_q <= 1'b0;
-      addr_q <= 8'h00;
-      wdata_q <= 64'd0;
       read1_q <= 8'd0;
-    end else if (record_write) begin
-      en_q <= 8'd1 << rec_macro;
-      we_q <= 1'b1;
-      addr_q <= rec_addr;
-      wdata_q <= rec_wdata;
-      read1_q <= 8'd0;
-    end else if (window_pick) begin
-      en_q <= 8'd1 << mem_region[2:0];
-      we_q <= mem_we;
-      addr_q <= mem_addr;
-      wdata_q <= mem_wdata;
-      read1_q <= mem_we ? 8'd0 : (8'd1 << mem_region[2:0]);
     end else begin
-      en_q <= 8'd0;
-      we_q <= 1'b0;
-      read1_q <= 8'd0;
+      read1_q <= (window_pick && !mem_we) ? (8'd1 << mem_region[2:0]) : 8'd0;
     end
   end
 
@@ -106,21 +136,23 @@ module frec (
 
   // clock each macro only while it is used
   for (genvar k = 0; k < 8; k++) begin : g_rec
+    localparam int SET = (k < 6) ? k / 2 : k - 3;
+
     logic gclk;
 
     cg_cell u_cg (
       .clk         (clk),
-      .enable      (en_q[k]),
+      .enable      (macro_en[k]),
       .test_enable (scan_en),
       .gclk        (gclk)
     );
 
     sram_sp_256x64 u_ram (
       .clk   (gclk),
-      .en    (en_q[k]),
-      .we    (we_q),
-      .addr  (addr_q),
-      .wdata (wdata_q),
+      .en    (macro_en[k]),
+      .we    (set_we[SET]),
+      .addr  (set_addr[SET]),
+      .wdata (set_wdata[SET]),
       .rdata (rdata[k])
     );
   end

@@ -178,9 +178,7 @@ module gather #(
   logic [1:0]  bank_en_q;
   logic [1:0]  bank_we_q;
   logic [7:0]  bank_addr_q [2];
-  logic [1:0]  bank_window_q;
-  logic [63:0] bank_wdata [2];
-  logic [63:0] write_data_q;
+  logic [63:0] bank_wdata_q [2];
   logic [63:0] bank_rdata [2];
   logic [63:0] bank_q [2];
   logic [1:0]  bank_gather;
@@ -806,55 +804,51 @@ module gather #(
 
   assign window_pick = (|bank_window) || cal_window_pick;
 
-  // hold the gather's write data for whichever bank it goes to
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_data_q <= 64'd0;
-    end else if (write_valid) begin
-      write_data_q <= write_data;
-    end
-  end
-
   for (genvar b = 0; b < 2; b++) begin : g_bank
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         bank_en_q[b] <= 1'b0;
         bank_we_q[b] <= 1'b0;
         bank_addr_q[b] <= 8'h00;
-        bank_window_q[b] <= 1'b0;
         reader_tag1_q[b] <= 1'b0;
         window_tag1_q[b] <= 1'b0;
       end else if (bank_gather[b] && !link_reset) begin
         bank_en_q[b] <= 1'b1;
         bank_we_q[b] <= 1'b1;
         bank_addr_q[b] <= write_addr;
-        bank_window_q[b] <= 1'b0;
         reader_tag1_q[b] <= 1'b0;
         window_tag1_q[b] <= 1'b0;
       end else if (bank_reader[b]) begin
         bank_en_q[b] <= 1'b1;
         bank_we_q[b] <= 1'b0;
         bank_addr_q[b] <= rd_addr;
-        bank_window_q[b] <= 1'b0;
         reader_tag1_q[b] <= 1'b1;
         window_tag1_q[b] <= 1'b0;
       end else if (bank_window[b]) begin
         bank_en_q[b] <= 1'b1;
         bank_we_q[b] <= mem_we;
         bank_addr_q[b] <= mem_addr;
-        bank_window_q[b] <= 1'b1;
         reader_tag1_q[b] <= 1'b0;
         window_tag1_q[b] <= !mem_we;
       end else begin
         bank_en_q[b] <= 1'b0;
         bank_we_q[b] <= 1'b0;
-        bank_window_q[b] <= 1'b0;
         reader_tag1_q[b] <= 1'b0;
         window_tag1_q[b] <= 1'b0;
       end
     end
 
-    assign bank_wdata[b] = bank_window_q[b] ? mem_wdata : write_data_q;
+    // Register the write data of each bank on its own, in the same cycle as its
+    // enable, so that the pins are driven from a flop and the latency stays as it is.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_wdata_q[b] <= 64'd0;
+      end else if (bank_gather[b]) begin
+        bank_wdata_q[b] <= write_data;
+      end else if (bank_window[b]) begin
+        bank_wdata_q[b] <= mem_wdata;
+      end
+    end
 
     // capture each bank read straight from the macro
     always_ff @(posedge clk or negedge rst_n) begin
@@ -879,7 +873,7 @@ module gather #(
     .en    (bank_en_q[0]),
     .we    (bank_we_q[0]),
     .addr  (bank_addr_q[0]),
-    .wdata (bank_wdata[0]),
+    .wdata (bank_wdata_q[0]),
     .rdata (bank_rdata[0])
   );
 
@@ -888,7 +882,7 @@ module gather #(
     .en    (bank_en_q[1]),
     .we    (bank_we_q[1]),
     .addr  (bank_addr_q[1]),
-    .wdata (bank_wdata[1]),
+    .wdata (bank_wdata_q[1]),
     .rdata (bank_rdata[1])
   );
 
