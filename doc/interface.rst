@@ -63,12 +63,12 @@ Pins
      -
    * - up_tx_clk
      - out
-     - sg13g2_IOPadOut16mA
+     - sg13g2_IOPadOut30mA
      - up_clk passed to its pad, same polarity
      - follows up_clk
    * - up_tx_d[3:0], up_tx_v
      - out
-     - sg13g2_IOPadOut16mA
+     - sg13g2_IOPadOut30mA
      - launched on the up_clk rising edge. Against the up_tx_clk rising edge
        at the pins the output delay is at most 4.0 ns and at least -1.0 ns,
        into 10 pF

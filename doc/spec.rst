@@ -1481,6 +1481,68 @@ stops the pad script.
 The exact order is given in the integration notes under Pad ring and pin
 order.
 
+Output pad types
+~~~~~~~~~~~~~~~~
+
+Every output drives the board's 10 pF. The links' lnk_tx use the 16 mA pad,
+and spi_miso and fault_n the 4 mA pad. The forwarded clock up_tx_clk and its
+five data pins (up_tx_d[3:0] and up_tx_v) use the 30 mA pad, all six of one
+type so that the clock and its data see the same pad delay. The pad Liberty
+gives, at 10 pF and a 0.2 ns input transition:
+
+.. list-table:: Output pads into 10 pF (pad Liberty, slow is 1.08 V, 3.0 V, 125 C)
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Pad
+     - Corner
+     - Delay rise / fall (ns)
+     - Transition rise / fall (ns)
+     - Rise minus fall (ns)
+     - Share of the 5 ns half period
+   * - 16 mA
+     - slow
+     - 4.31 / 4.05
+     - 3.75 / 3.55
+     - 0.26
+     - 75 %
+   * - 30 mA
+     - slow
+     - 4.15 / 3.91
+     - 2.44 / 2.54
+     - 0.24
+     - 51 %
+   * - 16 mA
+     - fast
+     - 1.88 / 1.51
+     - 1.73 / 1.61
+     - 0.37
+     - 35 %
+   * - 30 mA
+     - fast
+     - 1.87 / 1.47
+     - 1.18 / 1.22
+     - 0.40
+     - 24 %
+
+At the slow corner the 16 mA pad's edge takes about 3.7 ns of the 5 ns half
+period of up_tx_clk. The up_clk input pad delays a falling edge about 1.1 ns
+more than a rising one, so the forwarded clock's low phase reaches the output
+pad at about 3.9 ns, and with the layout's delays (R035) up_tx_clk lost its
+pulses at the slow corner. The 30 mA pad's edge takes about 2.5 ns, which
+leaves the pin at full swing for part of every phase. Note that the input
+pad's duty-cycle loss itself is unchanged, and that a simulation that rejects
+pulses shorter than a cell's delay still sees a low phase below the 30 mA
+pad's 4.15 ns delay.
+
+The two pads have nearly the same delay, and their rise minus fall differs by
+at most 0.03 ns at either corner. The transmit data and the forwarded clock
+change pad together, so the data's change against the clock edge at the pins
+moves by at most 0.03 ns, against about 0.8 ns of margin at both ends. The
+transmit data delay element therefore keeps its 6 cells (see Timing budgets).
+The 30 mA pad has the 16 mA pad's 80 x 180 um outline and pins, so the pad
+ring is unchanged.
+
 Each signal port is declared on its bond pad's Metal5 shape. The bond pad cell
 carries the stack up to TopMetal2 for the bond wire, and no signal of the chip
 is routed above Metal5.

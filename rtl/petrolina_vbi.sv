@@ -100,32 +100,32 @@ module petrolina_vbi #(
     .p2c (up_rx_v_core)
   );
 
-  sg13g2_IOPadOut16mA u_pad_up_tx_clk (
+  sg13g2_IOPadOut30mA u_pad_up_tx_clk (
     .pad (up_tx_clk),
     .c2p (up_tx_clk_core)
   );
 
-  sg13g2_IOPadOut16mA u_pad_up_tx_d_0 (
+  sg13g2_IOPadOut30mA u_pad_up_tx_d_0 (
     .pad (up_tx_d[0]),
     .c2p (up_tx_d_core[0])
   );
 
-  sg13g2_IOPadOut16mA u_pad_up_tx_d_1 (
+  sg13g2_IOPadOut30mA u_pad_up_tx_d_1 (
     .pad (up_tx_d[1]),
     .c2p (up_tx_d_core[1])
   );
 
-  sg13g2_IOPadOut16mA u_pad_up_tx_d_2 (
+  sg13g2_IOPadOut30mA u_pad_up_tx_d_2 (
     .pad (up_tx_d[2]),
     .c2p (up_tx_d_core[2])
   );
 
-  sg13g2_IOPadOut16mA u_pad_up_tx_d_3 (
+  sg13g2_IOPadOut30mA u_pad_up_tx_d_3 (
     .pad (up_tx_d[3]),
     .c2p (up_tx_d_core[3])
   );
 
-  sg13g2_IOPadOut16mA u_pad_up_tx_v (
+  sg13g2_IOPadOut30mA u_pad_up_tx_v (
     .pad (up_tx_v),
     .c2p (up_tx_v_core)
   );
