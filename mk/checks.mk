@@ -164,8 +164,10 @@ check-scan-shift:
 check-xprop:
 	@$(call check_sim,$@,xprop_tb,$(CHECK_NETLIST),tests/netlist/xprop_tb.sv,,^XPROP,XPROP PASS)
 
+RATE_LINES := rate: cycle .* checked|phases measured|rate: phases at|^RATE
+
 check-rate-switch:
-	@$(call check_sim,$@,rate_switch_tb,$(CHECK_NETLIST),$(CHECK_BENCH_MODELS) tests/netlist/rate_switch_tb.sv,,rate: cycle .* checked|phases measured|^RATE,RATE SWITCH PASS)
+	@$(call check_sim,$@,rate_switch_tb,$(CHECK_NETLIST),$(CHECK_BENCH_MODELS) tests/netlist/rate_switch_tb.sv,,$(RATE_LINES),RATE SWITCH PASS)
 
 # $(call sim_fault,NAME,TOP,SED FAULT,TESTBENCH FILES,PLUSARGS,MISS WORDS): simulate a spoilt copy of the netlist
 sim_fault = test -n '$(value run_sim)' || { echo "$(1): FAIL the tools include defines no run_sim"; exit 1; }; \
@@ -198,6 +200,9 @@ RATE_CORNER_fast := fast_1p32V_m40C
 RATE_TRIPLE_slow := max
 RATE_TRIPLE_fast := min
 RATE_TIMED := check-rate-switch-slow check-rate-switch-fast
+RATE_PHASE_MODES := func_a func_b
+# Lines of the static phase report shown as the check runs
+RATE_PHASE_LINES := : (port|pad|test_mux|gate|select|root)  |sinks, low phase|tree cells|up_tx_clk +(u_pad|up_tx_clk )|FAIL
 
 .PHONY: $(RATE_TIMED)
 SIGNOFF_SCRIPTS += $(RATE_TIMED)
@@ -208,16 +213,16 @@ check_files_timed = mkdir -p $(CHECK_DIR)/$(1) && \
 	for file in $(CHECK_KIT_MODELS) $(2) tests/netlist/bondpad_70x70.v $(3); do echo $$file; done \
 	> $(CHECK_DIR)/$(1)/files.f
 
-# Write the corner's SDF, then run the rate-switch testbench on it. The verdict is the testbench's, and
-# every timing-check violation is counted and the first ones shown.
+# Write the corner's SDF and the timer's clock phases, then run the rate-switch testbench on it. The
+# phase report of func_a also names the sinks that the testbench watches on this layout. The verdict is
+# the testbench's, and every timing-check violation is counted and the first ones shown. The extraction
+# is matched to the layout by its nets, in the SDF script, not by file age.
 $(RATE_TIMED): check-rate-switch-%:
 	@test -n '$(value run_sim_sdf)' || { echo "$@: FAIL the tools include defines no run_sim_sdf"; exit 1; }
 	@$(call check_input,$(CHECK_DEF),$@)
 	@$(call check_input,$(CHECK_NETLIST),$@)
 	@$(call check_input,$(CHECK_SPEF_DIR)/$(RATE_CORNER_$*).spef,$@)
-	@test $(CHECK_SPEF_DIR)/$(RATE_CORNER_$*).spef -nt $(CHECK_DEF) || \
-		{ echo "$@: FAIL $(CHECK_SPEF_DIR)/$(RATE_CORNER_$*).spef is older than $(CHECK_DEF)"; exit 1; }
-	@mkdir -p $(CHECK_DIR)/$@ && rm -f $(CHECK_DIR)/$@/*.sdf $(CHECK_DIR)/$@/violations.txt
+	@mkdir -p $(CHECK_DIR)/$@ && rm -f $(CHECK_DIR)/$@/*.sdf $(CHECK_DIR)/$@/violations.txt $(CHECK_DIR)/$@/probes.svh
 	@log=$(CHECK_DIR)/$@/write_sdf.log; start=$$(date +%s); status=0; \
 	echo "$@: SDF of $(CHECK_DEF) at $(RATE_CORNER_$*)"; \
 	SDF_CORNER=$(RATE_CORNER_$*) SDF_DEF=$(CURDIR)/$(CHECK_DEF) SDF_SPEF=$(CURDIR)/$(CHECK_SPEF_DIR)/$(RATE_CORNER_$*).spef \
@@ -227,14 +232,25 @@ $(RATE_TIMED): check-rate-switch-%:
 	if [ $$status -ne 0 ] || ! test -s $(CHECK_DIR)/$@/$(RATE_CORNER_$*).sdf; then \
 		echo "$@: FAIL no SDF (exit $$status), see $$log"; exit 1; fi; \
 	echo "$@: SDF written in $$(( $$(date +%s) - start )) s"
-	@$(call check_files_timed,$@,$(CHECK_NETLIST),$(CHECK_BENCH_MODELS) tests/netlist/rate_switch_tb.sv)
+	@dir=$(CHECK_DIR)/$@; for mode in $(RATE_PHASE_MODES); do \
+		log=$$dir/phase_$$mode.log; status=0; \
+		echo "$@: clock phases in $$mode from the timer"; \
+		PHASE_MODE=$$mode PHASE_CORNER=$(RATE_CORNER_$*) PHASE_DEF=$(CURDIR)/$(CHECK_DEF) PHASE_SDC=$(CURDIR)/$(CHECK_SDC) \
+			PHASE_SPEF=$(CURDIR)/$(CHECK_SPEF_DIR)/$(RATE_CORNER_$*).spef \
+			PHASE_PROBES=$$([ $$mode = $(firstword $(RATE_PHASE_MODES)) ] && echo $(CURDIR)/$$dir/probes.svh) \
+			$(call check_layout,scripts/clock_phase.tcl,$$log) || status=$$?; \
+		grep -E '^clock_phase:' $$log | grep -E '$(RATE_PHASE_LINES)' | grep -vE ': (near|far|shortest) '; \
+		if [ $$status -ne 0 ] || ! grep -q '^clock_phase: .*: done' $$log; then \
+			echo "$@: FAIL no phase report (exit $$status), see $$log"; exit 1; fi; \
+	done; test -s $$dir/probes.svh || { echo "$@: FAIL no probes written"; exit 1; }
+	@$(call check_files_timed,$@,$(CHECK_NETLIST),$(CHECK_DIR)/$@/probes.svh $(CHECK_BENCH_MODELS) tests/netlist/rate_switch_tb.sv)
 	@dir=$(CHECK_DIR)/$@; start=$$(date +%s); status=0; \
 	echo "$@: rate_switch_tb on $(CHECK_NETLIST), $(RATE_TRIPLE_$*) delays of $(RATE_CORNER_$*)"; \
 	$(call run_sim_sdf,$$dir/files.f,rate_switch_tb,1,$$dir/$(RATE_CORNER_$*).sdf,rate_switch_tb.dut,$(RATE_TRIPLE_$*),$$dir/violations.txt,$$dir/run.log) \
 		|| status=$$?; \
 	echo "$@: simulated in $$(( $$(date +%s) - start )) s"; \
 	$(call sim_sdf_summary,$$dir/run.log); \
-	grep -E 'rate: cycle .* checked|phases measured|^RATE' $$dir/run.log | head -40; \
+	grep -E '$(RATE_LINES)' $$dir/run.log | head -40; \
 	violations=$$($(call sim_tchk_count,$$dir/run.log)); \
 	if [ -z "$$violations" ]; then echo "$@: FAIL the run gives no count of timing-check violations"; exit 1; fi; \
 	echo "$@: $$violations timing-check violations"; \

@@ -89,6 +89,21 @@ if {[llength $wired] > 0} {
   exit 1
 }
 
+# Count the extraction's nets against the layout's routed nets. With no routed net left
+# out above, equal counts mean that the file holds this layout's nets and no others.
+set routed 0
+foreach db_net [$block getNets] {
+  if {![$db_net isSpecial] && [$db_net getWire] ne "NULL"} {
+    incr routed
+  }
+}
+set extracted [exec grep -c {^\*D_NET} $spef_file]
+puts "$tag $extracted nets in $spef_file, $routed routed nets in $def_file"
+if {$extracted != $routed} {
+  puts "$tag FAIL $spef_file was not extracted from $def_file"
+  exit 1
+}
+
 # Write the delays. The timer leaves out the set and reset arcs of the flops unless asked,
 # and the file would then give them no delay.
 set sta_preset_clear_arcs_enabled 1

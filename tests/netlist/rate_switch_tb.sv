@@ -2,8 +2,16 @@
 
 `timescale 1ns / 1ps
 
+package rate_switch_pkg;
+  localparam int WINDOW_A = 0;
+  localparam int WINDOW_SWITCH = 1;
+  localparam int WINDOW_B = 2;
+  localparam int WINDOWS = 3;
+endpackage
+
 module rate_switch_tb;
   import vbi_tb_pkg::*;
+  import rate_switch_pkg::*;
 
   // Chip pins
   logic        clk_a;
@@ -53,10 +61,20 @@ module rate_switch_tb;
   // Core clock at the root, the output of the test mux, as the netlist names it
   wire core_clk = dut.\u_core.u_clkrst.u_core_tmux.u_mux .X;
 
+  // Clock nets along both paths, from the pads to the forwarded clock's pin
+  wire pad_clk_a = dut.u_pad_clk_a.p2c;
+  wire pad_clk_b = dut.u_pad_clk_b.p2c;
+  wire pad_up_clk = dut.u_pad_up_clk.p2c;
+  wire select_clk = dut.\u_core.u_clkrst.u_clk_or .X;
+  wire up_root = dut.\u_core.u_clkrst.u_upclk_tmux.u_mux .X;
+  wire up_tx_clk_pad = dut.u_pad_up_tx_clk.c2p;
+
   localparam real CLK_A_NS = 6.666;
   localparam real CLK_B_NS = 8.333;
   localparam real SHORTEST_PULSE_NS = CLK_A_NS / 2.0;
+  localparam longint SHORTEST_PULSE_PS = longint'(SHORTEST_PULSE_NS * 1000.0);
   localparam int  CYCLES_PER_RATE = 2;
+  localparam int  SHOWN_PULSES = 5;
   localparam real WATCHDOG_US = 1500.0;
 
   // Submodule settings and logs, sized for 32 links
@@ -84,6 +102,7 @@ module rate_switch_tb;
 
   int          links;
   int          errors;
+  int          shown;
   bit          mode_b;
   logic [7:0]  next_cycle;
   logic [7:0]  next_seq;
@@ -141,7 +160,8 @@ module rate_switch_tb;
 
   task automatic fail(input string message);
     errors++;
-    if (errors <= 40)
+    shown++;
+    if (shown <= 40)
       $display("%0.3f us: RATE MISS %s", $realtime / 1000.0, message);
   endtask
 
@@ -175,14 +195,88 @@ module rate_switch_tb;
         if (core_clk == 1'b1 && width_ps < shortest_low_ps)
           shortest_low_ps = width_ps;
         if (width_ps < longint'(SHORTEST_PULSE_NS * 1000.0)) begin
+          // Show the first few short pulses only, so that the other misses stay in view
           short_pulses++;
-          fail($sformatf("core_clk %s pulse of %0d ps, shorter than %0.3f ns", core_clk ? "low" : "high",
-                         width_ps, SHORTEST_PULSE_NS));
+          if (short_pulses <= SHOWN_PULSES)
+            fail($sformatf("core_clk %s pulse of %0d ps, shorter than %0.3f ns", core_clk ? "low" : "high",
+                           width_ps, SHORTEST_PULSE_NS));
+          else
+            errors++;
         end
       end
       last_edge_ps = now_ps;
     end
   end
+
+  // ---------------------------------------------------------------- clock phases
+
+  // Phases are sorted into steady mode A, the switch and steady mode B. A phase that starts
+  // or ends while the select moves belongs to the switch.
+  int window;
+
+  phase_meter #(.NAME("clk_a pad output (u_pad_clk_a/p2c)"), .LIMIT_PS(0)) u_meter_pad_a (
+    .clk(pad_clk_a), .armed(pulses_armed), .window(window));
+  phase_meter #(.NAME("clk_b pad output (u_pad_clk_b/p2c)"), .LIMIT_PS(0)) u_meter_pad_b (
+    .clk(pad_clk_b), .armed(pulses_armed), .window(window));
+  phase_meter #(.NAME("clock select output (u_clk_or/X)"), .LIMIT_PS(0)) u_meter_select (
+    .clk(select_clk), .armed(pulses_armed), .window(window));
+  phase_meter #(.NAME("core_clk root (u_core_tmux/X)"), .LIMIT_PS(SHORTEST_PULSE_PS)) u_meter_root (
+    .clk(core_clk), .armed(pulses_armed), .window(window));
+`ifdef RATE_CORE_SINK_NEAR
+  phase_meter #(.NAME({"core_clk near sink ", `RATE_CORE_SINK_NEAR_NAME}), .LIMIT_PS(SHORTEST_PULSE_PS)) u_meter_core_near (
+    .clk(`RATE_CORE_SINK_NEAR), .armed(pulses_armed), .window(window));
+  phase_meter #(.NAME({"core_clk far sink ", `RATE_CORE_SINK_FAR_NAME}), .LIMIT_PS(SHORTEST_PULSE_PS)) u_meter_core_far (
+    .clk(`RATE_CORE_SINK_FAR), .armed(pulses_armed), .window(window));
+  phase_meter #(.NAME({"core_clk sink of the shortest low phase ", `RATE_CORE_SINK_SHORTEST_NAME}),
+    .LIMIT_PS(SHORTEST_PULSE_PS)) u_meter_core_shortest (
+    .clk(`RATE_CORE_SINK_SHORTEST), .armed(pulses_armed), .window(window));
+`endif
+  phase_meter #(.NAME("up_clk pad output (u_pad_up_clk/p2c)"), .LIMIT_PS(0)) u_meter_pad_up (
+    .clk(pad_up_clk), .armed(pulses_armed), .window(window));
+  phase_meter #(.NAME("up_clk root (u_upclk_tmux/X)"), .LIMIT_PS(0)) u_meter_up_root (
+    .clk(up_root), .armed(pulses_armed), .window(window));
+`ifdef RATE_UP_SINK_NEAR
+  phase_meter #(.NAME({"up_clk near sink ", `RATE_UP_SINK_NEAR_NAME}), .LIMIT_PS(0)) u_meter_up_near (
+    .clk(`RATE_UP_SINK_NEAR), .armed(pulses_armed), .window(window));
+  phase_meter #(.NAME({"up_clk far sink ", `RATE_UP_SINK_FAR_NAME}), .LIMIT_PS(0)) u_meter_up_far (
+    .clk(`RATE_UP_SINK_FAR), .armed(pulses_armed), .window(window));
+`endif
+  phase_meter #(.NAME("up_tx_clk pad input (u_pad_up_tx_clk/c2p)"), .LIMIT_PS(0)) u_meter_up_tx_pad (
+    .clk(up_tx_clk_pad), .armed(pulses_armed), .window(window));
+  phase_meter #(.NAME("up_tx_clk pin"), .LIMIT_PS(0)) u_meter_up_tx_pin (
+    .clk(up_tx_clk), .armed(pulses_armed), .window(window));
+
+  task automatic report_phases();
+    u_meter_pad_a.report();
+    u_meter_pad_b.report();
+    u_meter_select.report();
+    u_meter_root.report();
+`ifdef RATE_CORE_SINK_NEAR
+    u_meter_core_near.report();
+    u_meter_core_far.report();
+    u_meter_core_shortest.report();
+`else
+    note("phases measured at no core_clk sink, since no layout names them");
+`endif
+    u_meter_pad_up.report();
+    u_meter_up_root.report();
+`ifdef RATE_UP_SINK_NEAR
+    u_meter_up_near.report();
+    u_meter_up_far.report();
+`endif
+    u_meter_up_tx_pad.report();
+    u_meter_up_tx_pin.report();
+  endtask
+
+  // Count the core_clk sinks' short phases as misses, like the root's
+  function automatic int short_sink_phases();
+    int count;
+    count = 0;
+`ifdef RATE_CORE_SINK_NEAR
+    count = u_meter_core_near.short_phases + u_meter_core_far.short_phases + u_meter_core_shortest.short_phases;
+`endif
+    return count;
+  endfunction
 
   // ---------------------------------------------------------------- SPI access
 
@@ -203,14 +297,18 @@ module rate_switch_tb;
   endtask
 
   task automatic wait_status(input logic [63:0] mask, input logic [63:0] value, input real limit_us,
-                             input string what);
+                             input string what, output bit shown);
     logic [63:0] status;
     real start_us;
     start_us = $realtime / 1000.0;
+    shown = 1'b0;
     forever begin
       reg_read(REG_STATUS, status);
-      if ((status & mask) === value)
+      if ((status & mask) === value) begin
+        note($sformatf("STATUS shows %s", what));
+        shown = 1'b1;
         break;
+      end
       if ($realtime / 1000.0 - start_us > limit_us) begin
         fail($sformatf("STATUS %h never showed %s", status, what));
         break;
@@ -340,17 +438,26 @@ module rate_switch_tb;
                    mismatches));
   endtask
 
-  // Halt the scheduler, move the clock select and restart traffic
+  // Halt the scheduler, move the clock select and restart traffic. A select that has not moved
+  // is a miss, and the phases stay in the switch window until the select shows the new source.
   task automatic switch_rate(input bit to_mode_b);
+    bit shown;
     ctrl_set(CTRL_RUN, 1'b0);
-    wait_status(64'h1, 64'h1, 100.0, "idle");
+    wait_status(64'h1, 64'h1, 100.0, "idle", shown);
     note($sformatf("traffic halted, switching to %s", to_mode_b ? "clk_b" : "clk_a"));
+    window = WINDOW_SWITCH;
     ctrl_set(CTRL_CLK_SEL, to_mode_b);
-    wait_status(64'h2, {62'h0, to_mode_b, 1'b0}, 20.0, to_mode_b ? "clk_b active" : "clk_a active");
+    wait_status(64'h2, {62'h0, to_mode_b, 1'b0}, 20.0, to_mode_b ? "clk_b active" : "clk_a active", shown);
+    if (shown)
+      window = to_mode_b ? WINDOW_B : WINDOW_A;
     mode_b = to_mode_b;
     write_timing();
     reg_write(REG_CTRL, ctrl_value | (64'h1 << CTRL_RTT_CLEAR));
     ctrl_set(CTRL_RUN, 1'b1);
+    if (!shown) begin
+      wait_status(64'h2, {62'h0, to_mode_b, 1'b0}, 20.0, to_mode_b ? "clk_b active" : "clk_a active", shown);
+      window = to_mode_b ? WINDOW_B : WINDOW_A;
+    end
     note($sformatf("traffic resumed on %s", mode_b ? "clk_b" : "clk_a"));
   endtask
 
@@ -381,6 +488,7 @@ module rate_switch_tb;
     late_ps = 0;
     submodule_ppm = 0;
     errors = 0;
+    shown = 0;
     mode_b = 1'b0;
     next_seq = 8'h20;
     ctrl_value = 64'h0;
@@ -392,6 +500,7 @@ module rate_switch_tb;
     shortest_low_ps = 64'd1_000_000;
     pulses = 0;
     short_pulses = 0;
+    window = WINDOW_A;
     for (int m = 0; m < MODULES; m++) begin
       active[m] = 1'b0;
       fiber_ps[m] = 1000000;
@@ -465,6 +574,11 @@ module rate_switch_tb;
     // Verdict
     note($sformatf("%0d core_clk phases measured, shortest high %0.3f ns, shortest low %0.3f ns", pulses,
                    shortest_high_ps / 1000.0, shortest_low_ps / 1000.0));
+    report_phases();
+    if (short_sink_phases() != 0) begin
+      short_pulses += short_sink_phases();
+      fail($sformatf("%0d phases shorter than %0.3f ns at the core_clk sinks", short_sink_phases(), SHORTEST_PULSE_NS));
+    end
     if (cycles_checked != 3 * CYCLES_PER_RATE)
       fail($sformatf("%0d of %0d cycles checked", cycles_checked, 3 * CYCLES_PER_RATE));
     if (pulses == 0)
@@ -480,5 +594,88 @@ module rate_switch_tb;
     end
     $finish;
   end
+
+endmodule
+
+// Shortest high and low phase of a clock net in each window
+
+module phase_meter #(
+  parameter string  NAME = "",
+  parameter longint LIMIT_PS = 0
+) (
+  input wire clk,
+  input bit  armed,
+  input int  window
+);
+  import rate_switch_pkg::*;
+
+  longint last_edge_ps = -1;
+  int     last_window;
+  longint shortest_high_ps [WINDOWS];
+  longint shortest_low_ps [WINDOWS];
+  longint shortest_low_at_ps [WINDOWS];
+  longint longest_ps [WINDOWS];
+  longint longest_at_ps [WINDOWS];
+  int     phases [WINDOWS];
+  int     unknown;
+  int     short_phases;
+
+  initial begin
+    for (int w = 0; w < WINDOWS; w++) begin
+      shortest_high_ps[w] = -1;
+      shortest_low_ps[w] = -1;
+      longest_ps[w] = -1;
+      phases[w] = 0;
+    end
+    unknown = 0;
+    short_phases = 0;
+  end
+
+  always @(clk) begin
+    longint now_ps;
+    longint width_ps;
+    int     w;
+    now_ps = longint'($realtime * 1000.0);
+    if (!armed) begin
+      last_edge_ps = -1;
+    end else if ($isunknown(clk)) begin
+      unknown++;
+      last_edge_ps = -1;
+    end else begin
+      if (last_edge_ps >= 0) begin
+        width_ps = now_ps - last_edge_ps;
+        w = (last_window == WINDOW_SWITCH) ? WINDOW_SWITCH : window;
+        phases[w]++;
+        if (clk == 1'b0 && (shortest_high_ps[w] < 0 || width_ps < shortest_high_ps[w]))
+          shortest_high_ps[w] = width_ps;
+        if (clk == 1'b1 && (shortest_low_ps[w] < 0 || width_ps < shortest_low_ps[w])) begin
+          shortest_low_ps[w] = width_ps;
+          shortest_low_at_ps[w] = now_ps;
+        end
+        if (width_ps > longest_ps[w]) begin
+          longest_ps[w] = width_ps;
+          longest_at_ps[w] = now_ps;
+        end
+        if (width_ps < LIMIT_PS)
+          short_phases++;
+      end
+      last_edge_ps = now_ps;
+      last_window = window;
+    end
+  end
+
+  function automatic string window_text(input int w);
+    if (phases[w] == 0)
+      return "no phase";
+    return $sformatf("high %0.3f low %0.3f ns (%0d phases, low at %0.3f us, longest %0.3f ns at %0.3f us)",
+                     shortest_high_ps[w] / 1000.0, shortest_low_ps[w] / 1000.0, phases[w], shortest_low_at_ps[w] / 1e6,
+                     longest_ps[w] / 1000.0, longest_at_ps[w] / 1e6);
+  endfunction
+
+  // Print the shortest phases: one line a net, the form that the checks' logs are searched for
+  function automatic void report();
+    $display("%0.3f us: rate: phases at %s: steady A %s, switch %s, steady B %s, %0d unknown", $realtime / 1000.0,
+             NAME, window_text(WINDOW_A), window_text(WINDOW_SWITCH), window_text(WINDOW_B), unknown);
+  endfunction
 
 endmodule
