@@ -4,8 +4,10 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-# Load the clock tree at both corners
-read_corner_views
+# Load the clock tree at the slow, typical and fast corners. The flow's constraints time
+# the functional and shift paths in one mode, which keeps repair on the global routes to
+# minutes, where the three sign-off modes as scenes of their own took eleven for setup.
+read_corner_views 1
 read_db $pnr_dir/3_cts.odb
 set ::clock_tree_built 1
 read_constraints
@@ -13,6 +15,7 @@ set_propagated_clock [all_clocks]
 source $rc_script
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_dont_use $dont_use
+set flow_stage route
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }
@@ -36,9 +39,7 @@ if {$overflow} {
 }
 estimate_parasitics -global_routing
 puts "route: global route done"
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
+report_stage_figures "route: before repair" $reports/4_1_global_limits.rpt
 
 # Save the global route
 write_db $pnr_dir/4_1_global.odb
@@ -49,6 +50,29 @@ if {$overflow} {
   puts "route: stopped after global route, see $reports/4_1_congestion.rpt"
   exit 1
 }
+
+# Repair slew, capacitance and fanout on the global routes' parasitics, then setup at
+# the slow corner and hold at every corner, with the clock networks held as built. The
+# router follows the changed nets incrementally once the new cells are legal.
+global_route -start_incremental
+puts "route: [hold_clock_networks 1] clock network cells held"
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+adopt_load_groups
+adopt_region_cells
+detailed_placement
+hold_clock_networks 0
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/4_1_repair_congestion.rpt
+estimate_parasitics -global_routing
+report_utilization route
+report_stage_figures "route: after repair" $reports/4_1_repair_limits.rpt
+global_connect
+write_db $pnr_dir/4_1_repair.odb
+write_def $pnr_dir/4_1_repair.def
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/4_1_repair_setup.rpt
+report_checks -path_delay min -group_path_count 3 -digits 3 > $reports/4_1_repair_hold.rpt
 
 # Repair the antennas on the global routes and join the diodes to the supplies
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
@@ -71,10 +95,7 @@ write_verilog $pnr_dir/4_route.v
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $pnr_dir/4_route.spef
 read_spef $pnr_dir/4_route.spef
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
+report_stage_figures "route: extracted" $reports/4_route_limits.rpt
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/4_route_setup.rpt
 report_checks -path_delay min -group_path_count 3 -digits 3 > $reports/4_route_hold.rpt
 puts "route: done"
