@@ -148,7 +148,7 @@ set cts_other_roots {{u_pad_spi_clk p2c} {*u_clkrst.u_upclk_tmux.u_mux X}}
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_diameter 60
-set cts_buffer_distance 1000
+set cts_buffer_distance 500
 set cts_max_skew 0.5
 set hold_margin 0.1
 
