@@ -41,3 +41,4 @@ R035,RTL LINKS=24,signoff,-0.894,-11.21,-0.427,no overflow,0,1318976,65.8,full s
 R036,RTL LINKS=24,eco,-1.215,-7.8,-0.181,,0,,,routed ECO trial; 9978 nets rerouted; not kept
 R037,RTL LINKS=24,gds,,,,,,,,Activ and metal fill after the seal ring; kit density deck passes but Metal2 (31.5 %)
 R041,RTL LINKS=24 frozen (22 supply pads),place,0.211,0,-0.663,5153 gcell edges over by 15763 tracks,,1220099,64.5,freeze outline 2625.5 um die with 24 sites a side; start 62.1 %; rst_n at the north end of the west side (func_a at slow corner)
+R042,RTL LINKS=24,sim,,,,,,,,rate switch with SDF delays on R035: core_clk low 2.066 ns slow and 2.405 ns fast (input pad 1.11 and 0.87 ns; select and tree up to 0.23 ns); up_tx_clk lost at slow; passes without delays
