@@ -76,6 +76,31 @@ proc define_mode_scenes {modes corner_names {parasitics ""}} {
     set_propagated_clock [all_clocks]
   }
   set ::scene_modes $modes
+  set ::scene_names {}
+  foreach mode $modes {
+    foreach corner [dict keys $corner_names] {
+      lappend ::scene_names ${mode}_$corner
+    }
+  }
+}
+
+# Print the worst setup and hold slack of every scene
+proc report_scene_slacks {stage} {
+  foreach scene $::scene_names {
+    set figures {}
+    foreach kind {max min} {
+      set paths [find_timing_paths -scene $scene -path_delay $kind -group_path_count 1]
+      set worst ""
+      foreach path $paths {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      lappend figures [expr {$worst eq "" ? "none" : [format %.3f $worst]}]
+    }
+    puts [format "%s: %s setup %s ns, hold %s ns" $stage $scene {*}$figures]
+  }
 }
 
 # Return the cells of every clock network: buffers, inverters, clock gates and muxes from
@@ -175,8 +200,8 @@ proc hold_clock_networks {hold} {
 }
 
 # Print the worst setup and hold slack and the pins over their slew, capacitance and
-# fanout limits. The output pads' board side is left out, since its load lies beyond
-# the pads' Liberty limits by design.
+# fanout limits, only the pins where the modes are scenes of their own. The output pads'
+# board side is left out, since its load lies beyond the pads' Liberty limits by design.
 proc report_stage_figures {stage file} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
   set pins [dict create slew {} capacitance {} fanout {}]
@@ -192,6 +217,11 @@ proc report_stage_figures {stage file} {
   }
   close $channel
   set counts [dict map {kind names} $pins {llength [lsort -unique $names]}]
+  if {[info exists ::scene_names]} {
+    puts [format "%s: over limits: slew %d capacitance %d fanout %d" $stage \
+      [dict get $counts slew] [dict get $counts capacitance] [dict get $counts fanout]]
+    return
+  }
   puts [format "%s: setup %.3f ns, tns %.2f ns, hold %.3f ns, tns %.2f ns, over limits: slew %d capacitance %d fanout %d" \
     $stage [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
     [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}] \

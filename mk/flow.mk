@@ -109,10 +109,10 @@ $(PNR_DIR)/4_route.def: $(PNR_DIR)/4_route.sha256
 	@$(FLOW_ENV) $(call run_pnr,flow/route.tcl,$(PNR_DIR)/4_route.log)
 	@grep -E "^route:|^worst slack|^tns" $(PNR_DIR)/4_route.log
 
-# Filler cells
+# Filler cells, on the layout of the routed ECO
 finish: $(FINAL_DEF)
 
-$(FINAL_DEF): $(PNR_DIR)/4_route.def flow/finish.tcl
+$(FINAL_DEF): $(PNR_DIR)/4_eco.def flow/finish.tcl
 	@echo "finish: start"
 	@$(FLOW_ENV) $(call run_pnr,flow/finish.tcl,$(PNR_DIR)/5_final.log)
 	@grep -E "^(finish|utilization):" $(PNR_DIR)/5_final.log
