@@ -41,6 +41,7 @@ macro_pattern = re.compile(r"^RM_IHPSG13_")
 pad_pattern = re.compile(r"^(sg13g2_(IOPad|Corner|Filler\d)|bondpad_)")
 skip_pattern = re.compile(r"^VIA_|^sealring$|_DEF_FILL$")
 blocks = db.Region()
+bond_pads = db.Region()
 cells = db.Region()
 block_names = set()
 for instance in top_cell.each_inst():
@@ -51,6 +52,8 @@ for instance in top_cell.each_inst():
     if macro_pattern.search(name) or pad_pattern.search(name):
         blocks.insert(box)
         block_names.add(name)
+    if name.startswith("bondpad_"):
+        bond_pads.insert(box)
     cells.insert(box)
 blocks.merge()
 cells.merge()
@@ -127,11 +130,126 @@ def fill_passes(area, passes):
 
 
 # Metal fill
-# Metal2 and Metal4 lie nearer the wires than the others, because the core's vertical routing
-# leaves them only narrow gaps and the 800 um windows over the logic need 25 %.
-metal_layers = [("Metal1", 8, 0.6, "horizontal"), ("Metal2", 10, 0.45, "vertical"), ("Metal3", 30, 1.0, "horizontal"),
-                ("Metal4", 50, 0.6, "vertical"), ("Metal5", 67, 1.0, "horizontal")]
+# Metal2 is filled with rectangles cut from horizontal bands: in each band the stretches that
+# are free over the band's whole height become fill, split to at most 5 um, so that a channel
+# between two vertical wires takes a bar as wide as it allows (1 um at least). The macros and
+# I/O cells take Metal2 fill too, around their own metal, and the bond pads are kept clear.
+# The other metals keep square and bar patterns, since bands on them overshoot the 60 % limit.
+grid = 5
+fill_width = (1.0, 5.0)
+fill_gap = 0.42
+trans_spacing = 1.0
+band_heights = (5.0, 2.0, 1.0)
 block_margin = 1.0
+
+
+def snap_up(value):
+    return -((-value) // grid) * grid
+
+
+def snap_down(value):
+    return (value // grid) * grid
+
+
+def all_datatypes(number):
+    """Every datatype of a layer number but the fill that this script adds."""
+    return [(info.layer, info.datatype) for info in (layout.get_info(index) for index in layout.layer_indexes())
+            if info.layer == number and info.datatype != 22]
+
+
+def metal_free_area(number):
+    """Area inside the seal ring that is far enough from the layer's metal, the macros' and pads' included."""
+    processor = db.TilingProcessor()
+    processor.dbu = dbu
+    processor.threads = thread_count
+    processor.tile_size(200.0, 200.0)
+    processor.tile_origin(0, 0)
+    processor.tile_border(trans_spacing + 1.0, trans_spacing + 1.0)
+    # Keep the input regions referenced until the run ends, since the processor does not.
+    allowed = inside.sized(-um(1.0))
+    keep_out = bond_pads.sized(um(block_margin))
+    processor.input("inside", allowed)
+    processor.input("keep_out", keep_out)
+    names = []
+    for layer_number, datatype in all_datatypes(number) + [(160, 0)]:
+        index = layout.find_layer(layer_number, datatype)
+        if index is None:
+            continue
+        processor.input(f"m{len(names)}", top_cell.begin_shapes_rec(index))
+        names.append(f"m{len(names)}")
+    own_fill = layout.find_layer(number, 22)
+    if own_fill is not None:
+        processor.input(f"m{len(names)}", top_cell.begin_shapes_rec(own_fill))
+        names.append(f"m{len(names)}")
+    trans_index = layout.find_layer(26, 0)
+    trans = top_cell.begin_shapes_rec(trans_index) if trans_index is not None else db.Region()
+    processor.input("trans", trans)
+    result = db.Region()
+    processor.output("result", result)
+    processor.var("d", um(fill_gap))
+    processor.var("t", um(trans_spacing))
+    metal = " + ".join(names) if names else "Region.new"
+    processor.queue(f"_output(result, (_tile & inside) - keep_out - ({metal}).sized(d) - trans.sized(t))")
+    processor.execute("fill area")
+    return result
+
+
+def band_pass(free, height, vertical):
+    """Fill rectangles of one band height, and the free area that they leave."""
+    gap = um(fill_gap)
+    height = um(height)
+    pitch = height + gap
+    box = free.bbox()
+    low, high = (box.bottom, box.top) if vertical else (box.left, box.right)
+    low = snap_down(low)
+    placed = db.Region()
+    for parity in (0, 1):
+        bands = db.Region()
+        position = low + parity * pitch
+        while position < high:
+            if vertical:
+                bands.insert(db.Box(box.left, position, box.right, position + height))
+            else:
+                bands.insert(db.Box(position, box.bottom, position + height, box.top))
+            position += 2 * pitch
+        blocked = bands - free
+        blocked = blocked.sized(0, height, 2) if vertical else blocked.sized(height, 0, 2)
+        for polygon in (bands - blocked).each():
+            stretch = polygon.bbox()
+            if vertical:
+                start, stop = snap_up(stretch.left), snap_down(stretch.right)
+            else:
+                start, stop = snap_up(stretch.bottom), snap_down(stretch.top)
+            length = stop - start
+            if length < um(fill_width[0]):
+                continue
+            count = -(-(length + gap) // (um(fill_width[1]) + gap))
+            piece = snap_down((length - (count - 1) * gap) // count)
+            for step in range(count):
+                first = start + step * (piece + gap)
+                if vertical:
+                    placed.insert(db.Box(first, stretch.bottom, first + piece, stretch.top))
+                else:
+                    placed.insert(db.Box(stretch.left, first, stretch.right, first + piece))
+    return placed, free - placed.sized(gap)
+
+
+# Fill Metal2 in bands
+target = layer(10, 22)
+free = metal_free_area(10)
+progress(f"Metal2 area {free.area() * dbu * dbu / 1e6:.3f} mm2")
+filled = 0
+for height in band_heights:
+    placed, free = band_pass(free, height, True)
+    work_cell.shapes(target).insert(placed)
+    filled += placed.area()
+progress(f"Metal2 fill {filled * dbu * dbu / 1e6:.3f} mm2")
+
+# Fill the other metals with patterns
+# Metal4 lies nearer the wires than Metal1, Metal3 and Metal5, because the core's vertical
+# routing leaves it only narrow gaps.
+metal_layers = [("Metal1", 8, 0.6, "horizontal"), ("Metal3", 30, 1.0, "horizontal"), ("Metal4", 50, 0.6, "vertical"),
+                ("Metal5", 67, 1.0, "horizontal")]
 for metal_name, number, spacing, direction in metal_layers:
     target = layer(number, 22)
     obstacles = shapes_outside_blocks([(number, 0), (number, 2), (number, 22), (number, 23), (number, 24),
