@@ -134,7 +134,7 @@ def fill_passes(area, passes):
 # are free over the band's whole height become fill, split to at most 5 um, so that a channel
 # between two vertical wires takes a bar as wide as it allows (1 um at least). The macros and
 # I/O cells take Metal2 fill too, around their own metal, and the bond pads are kept clear.
-# The other metals keep square and bar patterns, since bands on them overshoot the 60 % limit.
+# The other metals keep square and bar patterns, since bands took Metal4 and Metal5 past 60 %.
 grid = 5
 fill_width = (1.0, 5.0)
 fill_gap = 0.42
