@@ -182,6 +182,7 @@ set up_fixed [list \
 proc sinks_of {clock_name} {
   set found {}
   foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+    # Skip pins that another clock reaches too, such as a two-port macro's other port
     set clocks [lsort -unique [lmap clock [get_property $pin clocks] {get_full_name $clock}]]
     if {$clocks ne [list $clock_name]} {
       continue
