@@ -38,15 +38,15 @@ Where the low phase goes
 ------------------------
 
 The timer reads the layout with the extraction and no derate, since the SDF carries none. A
-stage's change is its fall delay less its rise delay, wire included, and a positive figure
-lengthens the low phase. The last column is the simulation's shortest low phase at that net in
-steady mode A.
+stage's figure is its rise delay less its fall delay, wire included, which is what it adds to
+the low phase. The last column is the simulation's shortest low phase at that net in steady
+mode A.
 
 ======================================  ================  ==========  ==========  =========
 Stage, func_a                           Cell              Slow        Fast        Simulated
                                                                                   slow, fast
 ======================================  ================  ==========  ==========  =========
-clk_a pin, 50 % at 1.0 ns transition                      3.333       3.333
+low phase at the clk_a pin                                3.333       3.333
 pad output ``u_pad_clk_a/p2c``          sg13g2_IOPadIn    -1.112      -0.870      2.222,
                                                                                   2.463
 test mux ``u_clka_tmux``                sg13g2_mux2_2     -0.074      -0.025
@@ -150,10 +150,15 @@ Forwarded clock
 At slow up_tx_clk reaches its 16 mA output pad with a low phase of 3.846 ns, and the pad
 takes 4.048 ns to pass a fall into 10 pF (4.258 ns for a rise). The pin stays high after reset,
 so the arm controller's model receives no record in any cycle. At fast
-the pad takes 1.488 ns and 1.819 ns and the pin has 5.561 ns high and 4.439 ns low. The
-30 mA pad's Liberty gives at least 3.9 ns for a fall into 10 pF at slow, still over the 3.846 ns,
-so a stronger pad alone does not pass the pulse. A board edge of 0.5 ns on up_clk would give
-a low phase of 4.24 ns at the up_clk pad's output (table above).
+the pad takes 1.488 ns and 1.819 ns and the pin has 5.561 ns high and 4.439 ns low.
+
+The present RTL drives up_tx_clk and its data from 30 mA pads, which have the 16 mA pads'
+outline and pins. With the six pads swapped to sg13g2_IOPadOut30mA in copies of R035's DEF and
+netlist (``build/rate_h/pad30``), the check ran unchanged on that layout. The timer gives
+the 30 mA pad 4.099 ns for a rise and 3.907 ns for a fall into 10 pF at slow, and the slow
+simulation again saw no pulse at the pin, since 3.907 ns is still 0.06 ns over the 3.846 ns
+low phase. A board edge of 0.5 ns on up_clk would give a low phase of 4.24 ns at the up_clk
+pad's output (table above), about 4.2 ns at the output pad.
 
 How the simulator treats a short pulse
 --------------------------------------
@@ -213,4 +218,5 @@ The typical corner was not simulated. Mode B was simulated only after a switch, 
 its window opens only after the second write took effect (61 us after the halt, against
 14 us at fast).
 The near register in the phase table is the receive buffer's core_clk port, the earliest
-register that no gate stops. The 30 mA figure is read from the Liberty tables, not from a run.
+register that no gate stops. The 30 mA pads were tried on a copy of the R035 layout at slow
+only, without a new extraction, which their unchanged outline and pins allow.
