@@ -122,6 +122,34 @@ The unbalanced stages, in the order of their share, are:
 Balancing the select's cells and the delay chains would give back up to 0.23 ns at slow, so
 that the registers see about the pad's 2.22 ns, but no more than the pad leaves.
 
+The kit's Liberty at slow, with a 0.1 ns input transition, shows which cells suit a balanced
+stage. The figure is the cell's rise delay less its fall delay, so a negative one shortens
+the low phase:
+
+====================  ==========  ==========
+Cell                  10 fF       50 fF
+====================  ==========  ==========
+sg13g2_or2_1          -0.047      -0.032
+sg13g2_or2_2          -0.071      -0.081
+sg13g2_mux2_1         -0.027      -0.020
+sg13g2_mux2_2         -0.035      -0.050
+sg13g2_dlygate4sd1_1  -0.026      -0.001
+sg13g2_buf_16         -0.007      -0.006
+sg13g2_buf_8          -0.006      -0.005
+sg13g2_buf_2          -0.001      +0.007
+sg13g2_inv_4          +0.001      +0.005
+sg13g2_inv_8          +0.000      +0.002
+sg13g2_and2_1         +0.023      +0.049
+sg13g2_lgcp_1         +0.022      +0.048
+sg13g2_slgcp_1        +0.023      +0.049
+====================  ==========  ==========
+
+The larger OR and mux are worse than the smallest, which the select's test mux on the clk_a
+side now is (sg13g2_mux2_2). A pair of equal inverters passes each edge once as a rise and
+once as a fall, so a delay chain built from inverter pairs cancels its own difference, where
+a chain of sg13g2_buf_16 adds it up. The gates and AND cells run the other way and can offset
+the OR and muxes of the select.
+
 Phases by window
 ----------------
 
