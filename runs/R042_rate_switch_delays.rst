@@ -144,8 +144,8 @@ sg13g2_lgcp_1         +0.022      +0.048
 sg13g2_slgcp_1        +0.023      +0.049
 ====================  ==========  ==========
 
-The larger OR and mux are worse than the smallest, which the select's test mux on the clk_a
-side now is (sg13g2_mux2_2). A pair of equal inverters passes each edge once as a rise and
+The larger OR and mux are worse than the smallest ones, and the test mux on the clk_a side of
+the select has been sized up to sg13g2_mux2_2 in this layout. A pair of equal inverters passes each edge once as a rise and
 once as a fall, so a delay chain built from inverter pairs cancels its own difference, where
 a chain of sg13g2_buf_16 adds it up. The gates and AND cells run the other way and can offset
 the OR and muxes of the select.
