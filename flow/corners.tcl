@@ -202,6 +202,7 @@ proc hold_clock_networks {hold} {
 # Print the worst setup and hold slack and the pins over their slew, capacitance and
 # fanout limits, only the pins where the modes are scenes of their own. The output pads'
 # board side is left out, since its load lies beyond the pads' Liberty limits by design.
+# Return the counts.
 proc report_stage_figures {stage file} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
   set pins [dict create slew {} capacitance {} fanout {}]
@@ -220,10 +221,11 @@ proc report_stage_figures {stage file} {
   if {[info exists ::scene_names]} {
     puts [format "%s: over limits: slew %d capacitance %d fanout %d" $stage \
       [dict get $counts slew] [dict get $counts capacitance] [dict get $counts fanout]]
-    return
+    return $counts
   }
   puts [format "%s: setup %.3f ns, tns %.2f ns, hold %.3f ns, tns %.2f ns, over limits: slew %d capacitance %d fanout %d" \
     $stage [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
     [expr {[sta::worst_slack_cmd min] * 1e9}] [expr {[sta::total_negative_slack_cmd min] * 1e9}] \
     [dict get $counts slew] [dict get $counts capacitance] [dict get $counts fanout]]
+  return $counts
 }

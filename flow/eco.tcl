@@ -25,8 +25,7 @@ report_stage_figures "eco: before" $reports/4_eco_before_limits.rpt
 report_scene_slacks "eco: before"
 report_checks -path_delay min -group_path_count 3 -digits 3 > $reports/4_eco_before_hold.rpt
 
-# Note each cell's master and place, and each net's pins, so that the cells and nets
-# that the repair touches can be told from the others afterwards
+# Return the pins of a net, for telling which nets a repair changed
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -37,127 +36,139 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
-set before_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set before_cells [$inst getId] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set before_nets [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK}} {
-    dict set before_nets [$net getId] [net_pins $net]
-  }
-}
 
-# Repair slew and capacitance, then hold at every corner, with the clock networks held.
-# Setup is left alone: its repair on a routed design moves cells on most late paths.
-global_route -start_incremental
-puts "eco: [hold_clock_networks 1] clock network cells held"
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -hold -hold_margin $eco_hold_margin
-hold_clock_networks 0
+# Repair, legalize, route and extract in rounds. A net that the incremental route leads
+# round a crowded area can come back over its slew or load limit, so a second round
+# repairs what the first one's wires left.
+for {set round 1} {$round <= $eco_rounds} {incr round} {
 
-# Lock every cell that kept its master, so that legalization moves only the new and the
-# resized cells into free sites next to where the repair put them. A new cell joins a
-# link group only where it stands in its region: drawn into the group of its loads, it
-# was moved up to 850 um into a full region.
-set locked {}
-set changed_cells 0
-set new_cells 0
-foreach inst [$block getInsts] {
-  set id [$inst getId]
-  if {![dict exists $before_cells $id]} {
-    incr new_cells
-    continue
+  # Note each cell's master and place, and each net's pins
+  set before_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_cells [$inst getId] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
-  if {[lindex [dict get $before_cells $id] 0] ne [[$inst getMaster] getName]} {
-    incr changed_cells
-    continue
-  }
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "eco: $new_cells new cells, $changed_cells resized, [llength $locked] locked"
-adopt_region_cells
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Take the wires off every net that gained or lost a pin, or whose cells moved or changed,
-# and route those nets again. The others keep their wires.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set id [$inst getId]
-  if {[dict exists $before_cells $id] &&
-      [dict get $before_cells $id] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getId] $net
+  set before_nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      dict set before_nets [$net getId] [net_pins $net]
     }
   }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} {
-    continue
-  }
-  set id [$net getId]
-  if {![dict exists $before_nets $id] || [dict get $before_nets $id] ne [net_pins $net]} {
-    dict set touched $id $net
-  }
-}
-set rerouted 0
-dict for {id net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
-puts "eco: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $reports/4_eco_congestion.rpt
-global_connect
 
-# Route the cleared nets in detail
-set_thread_count $route_threads
-detailed_route -output_drc $reports/4_eco_drc.rpt -droute_end_iter $route_end_iterations -verbose 1
-# Count the router's violations from its own check. A report with lines but no violation
-# that can be read counts as a failure.
-detailed_route -check_only -output_drc $reports/4_eco_check.rpt
-set violations 0
-set lines 0
-set channel [open $reports/4_eco_check.rpt]
-while {[gets $channel line] >= 0} {
-  if {[string trim $line] ne ""} {
-    incr lines
+  # Repair slew and capacitance, then hold at every corner, with the clock networks held.
+  # Setup is left alone: its repair on a routed design moves cells on most late paths.
+  global_route -start_incremental
+  puts "eco: [hold_clock_networks 1] clock network cells held"
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+  hold_clock_networks 0
+
+  # Lock every cell that kept its master, so that legalization moves only the new and the
+  # resized cells into free sites next to where the repair put them. A new cell joins a
+  # link group only where it stands in its region: drawn into the group of its loads, it
+  # was moved up to 850 um into a full region.
+  set locked {}
+  set changed_cells 0
+  set new_cells 0
+  foreach inst [$block getInsts] {
+    set id [$inst getId]
+    if {![dict exists $before_cells $id]} {
+      incr new_cells
+      continue
+    }
+    if {[lindex [dict get $before_cells $id] 0] ne [[$inst getMaster] getName]} {
+      incr changed_cells
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-  if {[regexp {^\s*violation type} $line]} {
-    incr violations
+  puts "eco: round $round has $new_cells new cells, $changed_cells resized, [llength $locked] locked"
+  adopt_region_cells
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Take the wires off every net that gained or lost a pin, or whose cells moved or changed,
+  # and route those nets again. The others keep their wires.
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set id [$inst getId]
+    if {[dict exists $before_cells $id] &&
+        [dict get $before_cells $id] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getId] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set id [$net getId]
+    if {![dict exists $before_nets $id] || [dict get $before_nets $id] ne [net_pins $net]} {
+      dict set touched $id $net
+    }
+  }
+  set rerouted 0
+  dict for {id net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  puts "eco: round $round takes the wires off $rerouted nets"
+  global_route -end_incremental -congestion_report_file $reports/4_eco_congestion.rpt
+  global_connect
+
+  # Route the cleared nets in detail
+  set_thread_count $route_threads
+  detailed_route -output_drc $reports/4_eco_drc.rpt -droute_end_iter $route_end_iterations -verbose 1
+
+  # Count the router's violations from its own check. A report with lines but no violation
+  # that can be read counts as a failure.
+  detailed_route -check_only -output_drc $reports/4_eco_check.rpt
+  set violations 0
+  set lines 0
+  set channel [open $reports/4_eco_check.rpt]
+  while {[gets $channel line] >= 0} {
+    if {[string trim $line] ne ""} {
+      incr lines
+    }
+    if {[regexp {^\s*violation type} $line]} {
+      incr violations
+    }
+  }
+  close $channel
+  if {$lines > 0 && $violations == 0} {
+    puts "eco: FAIL the router's check report could not be read, see $reports/4_eco_check.rpt"
+    exit 1
+  }
+  puts "eco: round $round routed $rerouted nets again, $violations router violations"
+
+  # Save the design
+  write_db $pnr_dir/4_eco.odb
+  write_def $pnr_dir/4_eco.def
+  write_verilog $pnr_dir/4_eco.v
+
+  # Extract again and report at every corner
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  write_spef $pnr_dir/4_eco.spef
+  read_spef -name routed $pnr_dir/4_eco.spef
+  set counts [report_stage_figures "eco: round $round" $reports/4_eco_limits.rpt]
+  if {$violations > 0 || [dict get $counts slew] + [dict get $counts capacitance] == 0} {
+    break
   }
 }
-close $channel
-if {$lines > 0 && $violations == 0} {
-  puts "eco: FAIL the router's check report could not be read, see $reports/4_eco_check.rpt"
-  exit 1
-}
-puts "eco: detailed route done, $rerouted nets routed again, $violations router violations"
-
-# Save the design
-write_db $pnr_dir/4_eco.odb
-write_def $pnr_dir/4_eco.def
-write_verilog $pnr_dir/4_eco.v
-
-# Extract again and report at every corner
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $pnr_dir/4_eco.spef
-read_spef -name routed $pnr_dir/4_eco.spef
 report_utilization eco
-report_stage_figures "eco: after" $reports/4_eco_limits.rpt
 report_scene_slacks "eco: after"
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/4_eco_setup.rpt
 report_checks -path_delay min -group_path_count 3 -digits 3 > $reports/4_eco_hold.rpt
