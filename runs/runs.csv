@@ -42,3 +42,4 @@ R036,RTL LINKS=24,eco,-1.215,-7.8,-0.181,,0,,,routed ECO trial; 9978 nets rerout
 R037,RTL LINKS=24,gds,,,,,,,,Activ and metal fill after the seal ring; kit density deck passes but Metal2 (31.5 %)
 R041,RTL LINKS=24 frozen (22 supply pads),place,0.211,0,-0.663,5153 gcell edges over by 15763 tracks,,1220099,64.5,freeze outline 2625.5 um die with 24 sites a side; start 62.1 %; rst_n at the north end of the west side (func_a at slow corner)
 R042,RTL LINKS=24,sim,,,,,,,,rate switch with SDF delays on R035: core_clk low 2.066 ns slow and 2.405 ns fast (input pad 1.11 and 0.87 ns; select and tree up to 0.23 ns); up_tx_clk lost at slow; passes without delays
+R040,RTL LINKS=24,synth,-0.432,-1.735,,,,,,RTL for closure: register port pipelined; reset release hops; recorder write sets and bank data registers; 30 mA upstream transmit pads; 58067 cells and 1002527 um2 of logic; equivalent; bench coverage and mutants pass; no layout yet
