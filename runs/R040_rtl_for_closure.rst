@@ -111,6 +111,7 @@ synthesized cells                      56,149             58,067
 logic area                             961,231 um2        1,002,527 um2
 synthesis WNS estimate, flow SDC       -0.666 ns          -0.432 ns
 equivalence, netlist against the RTL   equivalent         equivalent
+sign-off rtl check                     pass               pass (unplaced)
 =====================================  =================  =================
 
 =================  ================  ================  ======================
@@ -148,9 +149,12 @@ Open and unchecked
   62.1 % of R041 (an estimate).
 - The bench's simulation time was 41.3 s in the last run, over the 40 s budget, which the
   sign-off command notes but does not fail; the first run took 36.9 s.
-- The sign-off rtl check compares the layout's netlist with the RTL. Run against the present
-  layout it failed, because that layout is older than this RTL. See the result below for the
-  run on a DEF written from this synthesis.
+- The sign-off rtl check compares the layout's netlist, not files.synth, with the RTL. Run
+  against the present layout it failed (10,561 of 11,078 registers differ), because that
+  layout is older than this RTL. Run on an unplaced DEF written from this synthesis
+  (``-D layout=build/rtl_h/synthdef/petrolina_vbi``, into ``build/rtl_h/signoff-rtlcheck``)
+  it passes, 7 of 7 items, with 32 of 40,077 compare points in the multiplier resting on
+  random cycles rather than a proof.
 - Mutant survivors, all outside the changed logic: gather window state at the calibration
   window, a test_mode bypass select, the transmit buffer's read enable, a clock gate's test
   pin, the link transmitter's frame-end condition, the gather's cycle start (two), and a bit of
