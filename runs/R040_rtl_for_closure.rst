@@ -102,7 +102,7 @@ Figure                                 before             after
 =====================================  =================  =================
 testbench runs (``make bench``)        15 of 15           15 of 15
 sign-off bench                         18 of 18           18 of 18
-bench simulation time                  within 40 s        36.9 s, 41.3 s
+bench simulation time                  within 40 s        37.3 s
 coverage, lines and branches           99.49 %, 98.02 %   99.39 %, 98.12 %
 mutants, all and control               26/30, 16/20       26/30, 16/20
 status latency (lone frame)            9 cycles           9 cycles
@@ -147,8 +147,10 @@ Open and unchecked
   port's read stage and the recorder's write sets. With the scan swap that is about
   50,000 um2, so placement on the freeze outline will start about 1.3 points above the
   62.1 % of R041 (an estimate).
-- The bench's simulation time was 41.3 s in the last run, over the 40 s budget, which the
-  sign-off command notes but does not fail; the first run took 36.9 s.
+- The bench's simulation time is close to its 40 s budget and depends on the machine's load.
+  It took 37.3 s in a bench run of its own (``build/rtl_h/signoff-bench``), 36.9 s before
+  the LINK_EN read-back, and 41.3 s while the rtl check ran beside it, which the sign-off
+  command notes without failing.
 - The sign-off rtl check compares the layout's netlist, not files.synth, with the RTL. Run
   against the present layout it failed (10,561 of 11,078 registers differ), because that
   layout is older than this RTL. Run on an unplaced DEF written from this synthesis
