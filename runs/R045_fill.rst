@@ -25,15 +25,33 @@ into ``build/fill_h/5_final.gds``.
 Density
 -------
 
-Figures of the own count: Metal2 drawing and fill merged, on the deck's 800 um windows at a
-400 um step, with the extra windows along the top and right edges. On the fill of R037 the
-kit's density deck gave the same global figure and about 11 failing windows.
+The kit's density deck ran within the sign-off DRC below and found no marker: no rule of
+global density or of 800 um windows fails on any layer. Its global figures:
+
+=========  ========  ============
+Layer      R045      Limits
+=========  ========  ============
+Activ      36.92 %   35 to 55 %
+GatPoly    16.14 %   15 % min
+Metal1     36.93 %   35 to 60 %
+Metal2     52.62 %   35 to 60 %
+Metal3     48.19 %   35 to 60 %
+Metal4     48.36 %   35 to 60 %
+Metal5     49.29 %   35 to 60 %
+TopMetal1  44.11 %   25 to 70 %
+TopMetal2  51.64 %   25 to 70 %
+=========  ========  ============
+
+Metal2 was at 31.51 % with the fill of R037. Activ, GatPoly and the other metals got the same
+number of fill shapes as in R037, and the same figures where R037 gives them.
+
+The windows of Metal2 by the own count (Metal2 drawing and fill merged, on the deck's 800 um
+windows at a 400 um step, with the extra windows along the top and right edges). On the fill
+of R037 the kit's deck counted about 11 failing windows.
 
 =============================  ===========================  ============================
 Rule (limit)                   R037 fill                    R045 fill
 =============================  ===========================  ============================
-M2.j global Metal2 (35 %)      31.51 %                      52.62 %
-M2.k global Metal2 (60 % max)  31.51 %                      52.62 %
 M2Fil.h windows (25 %)         8 fail, lowest 19.9 %        0 fail, lowest 33.7 %
                                at (1600, 400)               at (400, 400)
 M2Fil.k windows (75 % max)     37.0 % highest               62.8 % highest
