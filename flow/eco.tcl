@@ -37,9 +37,9 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-# Repair, legalize, route and extract in rounds. A net that the incremental route leads
-# round a crowded area can come back over its slew or load limit, so a second round
-# repairs what the first one's wires left.
+# Repair, legalize, route and extract, in as many rounds as set. A net that the
+# incremental route leads round a crowded area can come back over its slew or load limit,
+# and a further round repairs what the last one's wires left.
 for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   # Note each cell's master and place, and each net's pins

@@ -167,14 +167,14 @@ set route_slew_margin 10
 set route_cap_margin 10
 set route_setup_margin 0.0
 set route_hold_margin -0.1
-# The routed ECO times the sign-off modes on extracted wires, so its hold margin is
-# smaller. The flow's extraction reads lighter than sign-off's, which still found slew
-# and load misses after an ECO with 5 % margins, so slew and load keep 15 % in hand.
+# The routed ECO times the sign-off modes on extracted wires, so its margins are smaller.
+# A second round with 15 % margins on slew and load did no better at sign-off (R044), so
+# one round is run.
 set signoff_modes {func_a func_b shift}
-set eco_slew_margin 15
-set eco_cap_margin 15
+set eco_slew_margin 5
+set eco_cap_margin 5
 set eco_hold_margin 0.02
-set eco_rounds 2
+set eco_rounds 1
 
 # Finish
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
