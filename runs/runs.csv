@@ -43,3 +43,9 @@ R037,RTL LINKS=24,gds,,,,,,,,Activ and metal fill after the seal ring; kit densi
 R041,RTL LINKS=24 frozen (22 supply pads),place,0.211,0,-0.663,5153 gcell edges over by 15763 tracks,,1220099,64.5,freeze outline 2625.5 um die with 24 sites a side; start 62.1 %; rst_n at the north end of the west side (func_a at slow corner)
 R042,RTL LINKS=24,sim,,,,,,,,rate switch with SDF delays on R035: core_clk low 2.066 ns slow and 2.405 ns fast (input pad 1.11 and 0.87 ns; select and tree up to 0.23 ns); up_tx_clk lost at slow; passes without delays
 R040,RTL LINKS=24,synth,-0.432,-1.735,,,,,,RTL for closure: register port pipelined; reset release hops; recorder write sets and bank data registers; 30 mA upstream transmit pads; 58067 cells and 1002527 um2 of logic; equivalent; bench coverage and mutants pass; no layout yet
+R044a,RTL LINKS=24,route,-0.325,-1.26,0.083,no overflow,0,1347150,66.5,repair after global route on R035's clock tree; flow mode after extraction; hold margin 0.05 took 1980 hold buffers (3.528 %)
+R044b,RTL LINKS=24,eco,-1.432,-42.86,-0.143,,0,1324356,66.0,routed ECO on R035 at sign-off; 1109 nets routed again; new cells drawn into full regions; hold buffers 2.086 %
+R044c,RTL LINKS=24,eco,-0.998,-25.34,-0.132,,0,1324307,66.0,routed ECO on R035 at sign-off (committed version); hold met but lnk_rx in shift; slew 60 and load 52 pins; hold buffers 2.086 %
+R044d,RTL LINKS=24,eco,-0.486,-5.04,0.045,,0,1305869,65.5,place to ECO from R035's floorplan with root delays and no neighbour buffering; uncommitted clock tree stage; hold met everywhere; hold buffers 1.942 %
+R044e,RTL LINKS=24,eco,-0.486,-5.31,0.045,,0,1306136,65.5,ECO of R044d in two rounds with 15 % margins; no better at sign-off
+R044f,RTL LINKS=24,eco,-1.342,-38.42,-0.133,,0,1325817,66.0,ECO of R035 in two rounds with 15 % margins; 1534 nets routed again; no better at sign-off; hold buffers 2.087 %
