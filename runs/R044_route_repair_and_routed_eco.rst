@@ -212,3 +212,7 @@ Open
   ``rst_n`` (see above).
 - R044d and R044e used an uncommitted clock tree stage, so the chain from placement to
   ECO has not run on committed files alone.
+- In R044d the ECO put in 86 hold buffers although its per-scene report gave at least
+  +0.045 ns of hold slack before it, above the 0.02 ns margin. The ends that the repair
+  mended have not been traced. The committed ECO, run again on R044d's route, gave the
+  same cells, moves and nets (106, 124 and 449).
