@@ -223,6 +223,12 @@ set_input_delay -clock $test_clock -min 0.0 -add_delay $test_inputs
 set_output_delay -clock $test_clock -max [expr {0.5 * $spi_period}] -add_delay $test_outputs
 set_output_delay -clock $test_clock -min 0.0 -add_delay $test_outputs
 
+# Count the receive and reset pins from the pin in the flow. The functional bounds below then read
+# as in func_a, and they stand in for these pins' shift setup, which has over 20 ns in hand.
+if {$mode eq "flow"} {
+    set_input_delay -clock $test_clock -max 0.0 [get_ports {rst_n lnk_rx[*]}]
+}
+
 # ---------------------------------------------------------------------------
 # Asynchronous pins, functional modes
 
@@ -230,18 +236,30 @@ set_output_delay -clock $test_clock -min 0.0 -add_delay $test_outputs
 # and a toggle or a held word settles within one cycle of its destination.
 set crossing_bound $clk_a_period
 
-if {$mode in {func_a func_b}} {
+# The flow takes the receive and reset bounds too, but keeps their hold checks. In shift these pins
+# meet spi_clk at the registers about one tree's latency after the pin, and the hold repair must
+# stop padding them where the functional bound begins.
+if {$mode in {func_a func_b flow}} {
     # Bound the receive pins into their synchronizers, so the oversampler sees a pin within one core cycle
     set_max_delay $core_period -ignore_clock_latency -from [get_ports {lnk_rx[*]}]
-    set_false_path -hold -from [get_ports {lnk_rx[*]}]
 
     # Bound the reset release into the reset synchronizers. Their registers are named by clock, since
-    # rst_n also reaches the test bypass muxes, which the case analysis closes.
-    set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks {clk_a clk_b core_clk up_clk}]
+    # rst_n also reaches the test bypass muxes, which the case analysis closes. In the flow they take
+    # scan_clk as well, so they are named by cell there.
+    if {$mode eq "flow"} {
+        set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n] -to [inner cells $clkrst.u_rst_*.sync_q*]
+    } else {
+        set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks {clk_a clk_b core_clk up_clk}]
+    }
 
     # Bound the reset release into the SPI slave, which takes it without a synchronizer, to the
     # 40 ns in which spi_clk stays stopped after rst_n rises
     set_max_delay $spi_period -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks spi_clk]
+}
+
+if {$mode in {func_a func_b}} {
+    # Cut hold on the asynchronous pins
+    set_false_path -hold -from [get_ports {lnk_rx[*]}]
     set_false_path -hold -from [get_ports rst_n]
 
     # fault_n is a level that the board reads asynchronously. Bound it to three clk_a periods from the trip register.
