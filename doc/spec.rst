@@ -875,12 +875,171 @@ pins, because a constant on CTRL.clk_sel does not pass the synchronizers in
 timing. After reset the select chooses clk_a.
 
 The core_clk tree is one tree for both modes, with at most 3.5 ns of
-insertion delay from the clk_a or clk_b pad and 0.6 ns of skew. On the
-placement estimate the present tree misses the insertion limit, and it meets
-the skew limit only with its wires priced on their layers (see Results so
-far). The up_clk
-tree has at most 0.5 ns of skew and is kept short because upstream receive
-hold is the tight side.
+insertion delay from the clk_a or clk_b pad and 0.6 ns of skew at the slow
+corner after routing. The up_clk tree has at most 0.5 ns of skew, and it is
+kept under 0.8 ns at the fast corner because upstream receive hold is the
+tight side.
+
+Clock tree latency
+------------------
+
+The table follows the latest and the earliest core_clk register clock pin of
+the routed chip of R035 in func_a at the slow corner, on the sign-off
+extraction. Arrivals are in ns from the clk_a pad, and a stage's delay
+includes the wire into it. The rise column is the rising edge, which every
+register uses. The fall column is the falling edge, counted from the falling
+edge at the pad, which the clock pad delays by 1.28 ns against 0.11 ns for a
+rise (see the integration notes). The wire column is the routed length of the
+net into the stage. func_b differs only in the clk_b side of the select and
+ends 6 ps earlier.
+
+.. list-table:: core_clk stages of R035, func_a, slow corner, latest sink
+   ``g_grp[1]...g_link[3].frame_q[33]`` (3.959 ns)
+   :header-rows: 1
+   :widths: 40 12 12 12 12
+
+   * - Stage (cell)
+     - Wire (um)
+     - Rise (ns)
+     - Fall (ns)
+     - Arrival, rise
+   * - clk_a pad (IOPadIn)
+     -
+     - 0.111
+     - 1.278
+     - 0.111
+   * - test mux ``u_clka_tmux`` (mux2_2)
+     - 22
+     - 0.245
+     - 0.322
+     - 0.356
+   * - select gate ``u_gate_a`` (lgcp_1)
+     - 176
+     - 0.187
+     - 0.171
+     - 0.543
+   * - OR ``u_clk_or`` (or2_1)
+     - 31
+     - 0.124
+     - 0.173
+     - 0.667
+   * - core test mux ``u_core_tmux`` (mux2_1)
+     - 4
+     - 0.223
+     - 0.260
+     - 0.890
+   * - root buffer (buf_16)
+     - 5
+     - 0.246
+     - 0.238
+     - 1.136
+   * - root net to the branch head, 9 pins
+     - 3,427
+     - 0.326
+     - 0.319
+     - 1.462
+   * - branch head and four branch buffers (buf_16)
+     - 866, 12, 11, 438
+     - 0.973
+     - 0.999
+     - 2.435
+   * - balancing buffer ``core_clk_delay`` (buf_16)
+     - 393
+     - 0.134
+     - 0.139
+     - 2.569
+   * - link group 1 clock gate (slgcp_1)
+     - 8
+     - 0.217
+     - 0.178
+     - 2.786
+   * - buffer beside the gate (buf_16)
+     - 15
+     - 0.171
+     - 0.164
+     - 2.957
+   * - leaf level 1 (buf_16)
+     - 362
+     - 0.147
+     - 0.151
+     - 3.104
+   * - leaf level 2 (buf_16)
+     - 233
+     - 0.164
+     - 0.165
+     - 3.268
+   * - leaf level 3 (buf_16)
+     - 670
+     - 0.191
+     - 0.190
+     - 3.459
+   * - leaf level 4 (buf_8)
+     - 526
+     - 0.250
+     - 0.247
+     - 3.709
+   * - leaf level 5 (buf_8)
+     - 324
+     - 0.227
+     - 0.222
+     - 3.936
+   * - register clock pin
+     - 492
+     - 0.023
+     - 0.023
+     - 3.959
+
+The earliest register, ``g_grp[2]...g_link[5].frame_q[95]`` at 3.171 ns
+(fall 4.456 ns), shares the path up to the root buffer. Its branch to link
+group 2's gate leaves the root net after 0.072 ns, takes 0.599 ns in four
+buffers (32, 2 and 701 um) and 0.127 ns in one balancing buffer. The gate
+and the buffer beside it take 0.377 ns, and the same five leaf levels
+0.860 ns. The earliest macro clock pin, recorder 4's, is at 2.682 ns by
+design.
+
+The late path loses time in four places. The root buffer drives 3,427 um of
+wire to nine branch heads. Link group 1's branch zigzags from the middle of
+the east strip to the south strip and back, 1,000 um longer than the
+shortest way, and three of its buffers stand within 8 um of each other, so
+they add delay without covering distance. A balancing
+buffer follows, and under the gate the clock tree builder adds a root of its
+own, 362 um from the buffer beside the gate, so the gated tree has five
+levels where 2,328 registers at a fanout of 8 need four.
+
+The budget below is for the rising edge at the slow corner, in both modes.
+
+.. list-table:: core_clk insertion budget, slow corner
+   :header-rows: 1
+   :widths: 50 16 16
+
+   * - Stage
+     - R035, latest (ns)
+     - Budget (ns)
+   * - clk_a or clk_b pad
+     - 0.111
+     - 0.12
+   * - clock select and core test mux
+     - 0.779
+     - 0.78
+   * - root buffer
+     - 0.246
+     - 0.22
+   * - trunk and branch to the group's gate, balancing included
+     - 1.433
+     - 1.05
+   * - clock gate
+     - 0.217
+     - 0.22
+   * - tree below the gate, four levels at fanout 8, and the wire to the
+       register
+     - 1.173
+     - 0.85
+   * - reserve for routing
+     -
+     - 0.06
+   * - total
+     - 3.959
+     - 3.30
 
 Crossings
 ---------
@@ -1723,13 +1882,11 @@ table is in the Cut lines document.
      - 3,641
      - 0.49
      - 0.51
-     -
    * - y = 392 um, through the south row
      - 21
      - 940
      - 0.02
      - 0.02
-     -
 
 The lines run across the whole core, so they do not see the channels, whose
 cross-section carries every net of its pair that leaves by that end. A
@@ -1769,6 +1926,17 @@ recorder control and the uplink are placed freely.
    * - gather
      - (330, 1595) to (810, 2145)
      - 50 %
+
+The reset release hops (see Resets) are held by the region script, which
+finds each one by its instance name, ``u_core.<hop>.*``. ``u_rst_hop_north_east``
+joins link group 0's region and ``u_rst_hop_east`` the scheduler's.
+``u_rst_hop_north`` gets a region of its own, 40 um wide, from the top of the
+receive buffer's halo to the core edge, centered under the middle of the
+upstream pads. ``u_rst_hop_west`` gets a 40 um high region across the west
+strip, halfway between the top of link group 2's region and the foot of the
+gather's. The unit pipelines ``u_rst_sched``, ``u_rst_gather`` and
+``u_core.g_grp[N].u_rst_group`` stand in their units' regions. The frozen
+netlist of R041 has no hops, and the script says so for each.
 
 The buffers of the fanout trees and of timing repair, and the cells that the
 clock tree stage adds, belong to no unit's region. Before each legalization,
@@ -1872,6 +2040,8 @@ leaves out pads and macros.
 
    * - Unit
      - First synthesis
+     -
+     -
      - Synthesis of R008
      -
      -
@@ -1913,17 +2083,6 @@ leaves out pads and macros.
    * - lnk_fe (24 links)
      - 35,814
      - 6,552
-The reset release hops (see Resets) are held by the region script, which
-finds each one by its instance name, ``u_core.<hop>.*``. ``u_rst_hop_north_east``
-joins link group 0's region and ``u_rst_hop_east`` the scheduler's.
-``u_rst_hop_north`` gets a region of its own, 40 um wide, from the top of the
-receive buffer's halo to the core edge, centered under the middle of the
-upstream pads. ``u_rst_hop_west`` gets a 40 um high region across the west
-strip, halfway between the top of link group 2's region and the foot of the
-gather's. The unit pipelines ``u_rst_sched``, ``u_rst_gather`` and
-``u_core.g_grp[N].u_rst_group`` stand in their units' regions. The frozen
-netlist of R041 has no hops, and the script says so for each.
-
      - 584,481
      - 35,656
      - 6,984

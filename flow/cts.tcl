@@ -84,6 +84,14 @@ foreach inst $select_cells {
 }
 puts "cts: [llength $select_cells] select cells moved by [expr {$select_dx / $dbu}] [expr {$select_dy / $dbu}] um"
 
+# Give the core test mux, which every core_clk edge passes, a stronger drive. A stronger
+# OR gate loaded the select gates more than it gained.
+foreach {pattern cell} $cts_select_upsize {
+  set inst [find_one_inst $pattern]
+  $inst swapMaster [[ord::get_db] findMaster $cell]
+  puts "cts: [plain_name [$inst getName]] is now $cell"
+}
+
 # Place each clock gate at the middle of its registers. A gate of one macro stays by it.
 foreach gate [find_insts {*u_cg.u_icg}] {
   set loads [clock_loads [[$gate findITerm GCLK] getNet]]
@@ -162,28 +170,97 @@ set east_x [expr {($column_x1 + [$core xMax] / $dbu) / 2.0}]
 lassign [mean_location [list $core_mux]] start_x start_y
 set trunk_points [list [list $start_x $start_y] [list $west_x $start_y] [list $west_x $trunk_y] [list $east_x $trunk_y]]
 
-# Lay buffers along a path of points, each after the driver of the net, which keeps its
-# name and its loads. The first point is where the driver stands.
-proc lay_buffers {net points name} {
-  global block cts_trunk_buffer cts_trunk_spacing
-  set count 0
+# Keep-out boxes of the macros, in microns, where no clock buffer may stand
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] / $dbu - $macro_halo}] [expr {[$box yMin] / $dbu - $macro_halo}] \
+      [expr {[$box xMax] / $dbu + $macro_halo}] [expr {[$box yMax] / $dbu + $macro_halo}]]
+  }
+}
+
+proc blocked {x y} {
+  global keepouts
+  foreach box $keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Return the point at a distance along a path of points
+proc point_at {points distance} {
   foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
     lassign $from x0 y0
     lassign $to x1 y1
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    if {$length < 1.0} {
-      continue
+    if {$distance <= $length || $to eq [lindex $points end]} {
+      set share [expr {$length > 0 ? min(1.0, $distance / $length) : 0.0}]
+      return [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
     }
-    set steps [expr {max(1, int(ceil($length / $cts_trunk_spacing - 0.01)))}]
-    for {set step 1} {$step <= $steps} {incr step} {
-      set x [expr {$x0 + ($x1 - $x0) * $step / $steps}]
-      set y [expr {$y0 + ($y1 - $y0) * $step / $steps}]
-      insert_buffer -net [$net getName] -buffer_cell $cts_trunk_buffer -location [list $x $y] \
-        -buffer_name ${name}_$count -net_name ${name}_${count}_net
-      incr count
+    set distance [expr {$distance - $length}]
+  }
+}
+
+# Lay buffers along a path of points, each after the driver of the net, which keeps its
+# name and its loads. The first point is where the driver stands. The buffers stand at
+# most the trunk spacing apart and never on a macro: where a step ends on one, the buffer
+# goes back to the macro's near edge, or past its far edge where the near edge gives no
+# headway. The wire over a macro runs on Metal5.
+proc lay_buffers {net points name} {
+  global cts_trunk_buffer cts_trunk_spacing
+  set total 0.0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set total [expr {$total + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  set steps [expr {max(1, int(ceil($total / $cts_trunk_spacing - 0.01)))}]
+  set spacing [expr {$total / $steps}]
+  set placed 0.0
+  set count 0
+  while {$placed < $total - 1.0} {
+    set at [expr {min($total, $placed + $spacing)}]
+    set back $at
+    while {$back > $placed + 10.0 && [blocked {*}[point_at $points $back]]} {
+      set back [expr {$back - 5.0}]
     }
+    if {[blocked {*}[point_at $points $back]]} {
+      set back $at
+      while {$back < $total && [blocked {*}[point_at $points $back]]} {
+        set back [expr {$back + 5.0}]
+      }
+    }
+    set at [expr {min($total, $back)}]
+    lassign [point_at $points $at] x y
+    insert_buffer -net [$net getName] -buffer_cell $cts_trunk_buffer -location [list $x $y] \
+      -buffer_name ${name}_$count -net_name ${name}_${count}_net
+    incr count
+    set placed $at
   }
   return $count
+}
+
+# Return the points of the shortest way between two points whose north-south legs stay
+# out of the macro column, since the column blocks Metal2 and Metal4. East-west legs may
+# cross it on Metal5.
+proc route_points {from to} {
+  global column_x0 column_x1 core dbu macro_halo
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set inside0 [expr {$x0 > $column_x0 - $macro_halo && $x0 < $column_x1 + $macro_halo}]
+  set inside1 [expr {$x1 > $column_x0 - $macro_halo && $x1 < $column_x1 + $macro_halo}]
+  if {abs($y1 - $y0) < 1.0 || !$inside0} {
+    return [list $from [list $x0 $y1] $to]
+  }
+  if {!$inside1} {
+    return [list $from [list $x1 $y0] $to]
+  }
+  set west_x [expr {([$core xMin] / $dbu + $column_x0 - $macro_halo) / 2.0}]
+  set east_x [expr {($column_x1 + $macro_halo + [$core xMax] / $dbu) / 2.0}]
+  set strip_x [expr {abs($x0 - $west_x) + abs($x1 - $west_x) < abs($x0 - $east_x) + abs($x1 - $east_x) ? $west_x : $east_x}]
+  return [list $from [list $strip_x $y0] [list $strip_x $y1] $to]
 }
 
 # Build the trunk, with a buffer beside the select
@@ -220,12 +297,8 @@ proc branch {pins x y name} {
   set input [$split findITerm A]
   $input disconnect
   $input connect [[$nearest findITerm X] getNet]
-  set corner [list $x $tap_y]
-  if {abs($tap_x - $start_x) < 1.0} {
-    set corner [list $tap_x $y]
-  }
   set net [[$split findITerm X] getNet]
-  set count [lay_buffers $net [list [list $tap_x $tap_y] $corner [list $x $y]] $name]
+  set count [lay_buffers $net [route_points [list $tap_x $tap_y] [list $x $y]] $name]
   puts [format "cts: branch %s of %d buffers from %s to %.0f %.0f" $name [expr {$count + 1}] [$nearest getName] $x $y]
   return $net
 }
@@ -295,8 +368,13 @@ foreach group $members center $centers {
   incr index
 }
 
+# Let the trunk, branch and tap buffers that stand in a region join its group before the
+# tree builder legalizes, which would push them out of the region
+adopt_region_cells
+
 # List the nets that get trees: the taps, every gated branch and the other clocks' roots
 set tree_nets $tap_nets
+set own_trees {}
 foreach gate [find_insts {*u_cg.u_icg}] {
   set net [[$gate findITerm GCLK] getNet]
   foreach iterm [$net getITerms] {
@@ -304,7 +382,11 @@ foreach gate [find_insts {*u_cg.u_icg}] {
       set net [[[$iterm getInst] findITerm X] getNet]
     }
   }
-  lappend tree_nets $net
+  if {[lsearch -exact [find_insts $cts_own_tree_gates] $gate] >= 0} {
+    lappend own_trees $net
+  } else {
+    lappend tree_nets $net
+  }
 }
 foreach pattern $cts_other_roots {
   lassign $pattern inst_pattern pin
@@ -321,6 +403,9 @@ puts "cts: trees on [llength $tree_names] nets"
 # Put the cells that the last steps added into the groups of their loads or regions, and
 # legalize. The trunk, branch and tap buffers stay out of the groups, because a branch
 # that ends at a link group's gate would otherwise be drawn into that group's region.
+# A tree buffer that stands in a region joins that region's group where it stands, so
+# that legalization does not push it out, and every tree buffer is left FIRM, so that no
+# later step draws a branch into the region of its gate.
 proc legalize_added_cells {} {
   set held {}
   foreach inst [find_insts {core_clk_* select_clock*}] {
@@ -330,11 +415,27 @@ proc legalize_added_cells {} {
     }
   }
   adopt_load_groups
-  adopt_region_cells
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
+  adopt_region_cells
   detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Build the trees of the link groups' gates as balanced trees of at most eight loads a
+# buffer, split by place. The tree builder gave these 2,328 registers five levels under
+# its own root, 300 um from the buffer beside the gate, where four levels are enough.
+source [file join [file dirname [info script]] fanout_trees.tcl]
+set own_master [[ord::get_db] findMaster $cts_own_tree_buffer]
+set index 0
+foreach net $own_trees {
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  lassign [build_fanout_tree $net $own_master clkbuf_group_$index] removed buffers levels
+  puts "cts: own tree on [plain_name [$net getName]], $loads loads, $buffers buffers in $levels levels"
+  incr index
 }
 
 # Build the trees below the trunk
@@ -342,6 +443,15 @@ clock_tree_synthesis -clk_nets $tree_names -root_buf $cts_root_buffer -buf_list 
   -sink_clustering_size 8 -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew
 legalize_added_cells
+
+# Feed the upstream test mux straight from the spi_clk pad. The tree builder delays the
+# spi_clk tree to the core_clk taps, which holds the SPI slave and the select flops near
+# the core tree in shift, but the up_clk tree behind that delay ended 1.8 ns after the
+# core tree's mean.
+set spi_net [[[$block findInst u_pad_spi_clk] findITerm p2c] getNet]
+set up_test_pin [[find_one_inst $cts_up_mux] findITerm A1]
+$up_test_pin disconnect
+$up_test_pin connect $spi_net
 
 # Walk a clock net down through buffers. Return the register clock pins that it reaches
 # directly, and the clock gates and macros that it reaches.
@@ -386,17 +496,27 @@ proc latest_arrival {iterms} {
   return $latest
 }
 
-# Move a clock pin one buffer up the tree, so that it is clocked one stage earlier
+# Move a clock pin one buffer up the tree, so that it is clocked one stage earlier. A pin
+# never moves onto the output of a mux or a gate: the SRAM pin that the up_clk test mux
+# drove over 1.2 mm of wire slowed its whole tree by 0.6 ns.
 proc pull_up {iterm} {
   set driver [[$iterm getNet] getFirstOutput]
   if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
     return 0
   }
   set upper [[[$driver getInst] findITerm A] getNet]
+  set upper_driver [$upper getFirstOutput]
+  if {$upper_driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$upper_driver getInst] getMaster] getName]]} {
+    return 0
+  }
   $iterm disconnect
   $iterm connect $upper
   return 1
 }
+
+# Balance on propagated clocks. With ideal clocks the arrivals at the gated registers came
+# out 0.4 ns later than the propagated ones, and the taps were delayed to match them.
+set_propagated_clock [all_clocks]
 
 # Balance the branches of core_clk. A tap or a link group's gate that ends early gets a
 # buffer ahead of it, and another gate that ends last is moved up its tree, until the

@@ -20,6 +20,22 @@ if {[dict size $group_insts] == 0} {
   error "regions: no link group instances (u_core.g_grp\[N\].*) were found"
 }
 
+# Collect the movable cells whose names match a pattern, and their area
+proc region_cells {pattern} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set insts {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$inst isFixed] && [regexp $pattern [plain_name [$inst getName]]]} {
+      lappend insts $inst
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+    }
+  }
+  return [list $insts $area]
+}
+
 # Find the south row, the column and the corner macro
 set south_top $core_y0
 set column_x0 $core_x1
@@ -71,6 +87,60 @@ proc make_region {name boxes insts} {
   }
 }
 
+# Find the box of each recorder write set: the channel between its two macros, or a band
+# above a lone macro of the south row, as high as the set needs at the region fill. The
+# band is cut out of the link group region that would cover it.
+proc macro_box {pattern} {
+  set box [[find_one_inst $pattern] getBBox]
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  return [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+}
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $dbu}]
+set write_boxes {}
+foreach set_entry $recorder_write_sets {
+  set name [lindex $set_entry 0]
+  set macros [lrange $set_entry 1 end]
+  lassign [region_cells "^u_core\\.[string map {[ \\[ ] \\]} $name]\\."] set_insts set_area
+  if {[llength $set_insts] == 0} {
+    puts "regions: recorder write set $name is not in the netlist"
+    continue
+  }
+  if {[llength $macros] == 2} {
+    lassign [macro_box [lindex $macros 0]] ax0 ay0 ax1 ay1
+    lassign [macro_box [lindex $macros 1]] bx0 by0 bx1 by1
+    set box [list [expr {max($ax0, $bx0)}] [expr {min($ay1, $by1) + $macro_halo}] \
+      [expr {min($ax1, $bx1)}] [expr {max($ay0, $by0) - $macro_halo}]]
+  } else {
+    lassign [macro_box [lindex $macros 0]] x0 y0 x1 y1
+    set height [expr {ceil($set_area / $region_fill / ($x1 - $x0) / $row_height) * $row_height}]
+    set box [list $x0 $strip_y0 $x1 [expr {$strip_y0 + $height}]]
+  }
+  lappend write_boxes [list $name $box $set_insts]
+}
+
+# Return boxes less a hole
+proc cut_boxes {boxes hole} {
+  lassign $hole hx0 hy0 hx1 hy1
+  set pieces {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0} {
+      lappend pieces $box
+      continue
+    }
+    set mx0 [expr {max($x0, $hx0)}]
+    set mx1 [expr {min($x1, $hx1)}]
+    foreach piece [list [list $x0 $y0 $hx0 $y1] [list $hx1 $y0 $x1 $y1] \
+        [list $mx0 $y0 $mx1 $hy0] [list $mx0 $hy1 $mx1 $y1]] {
+      lassign $piece px0 py0 px1 py1
+      if {$px1 - $px0 > 1.0 && $py1 - $py0 > 1.0} {
+        lappend pieces $piece
+      }
+    }
+  }
+  return $pieces
+}
+
 # Give each group the edge strips next to its pads. A group whose pads lie on the upper
 # east side takes the top of the east strip. A group in a south corner takes its half of
 # the south strip and the foot of the strip on that side, as high as its cells need.
@@ -112,26 +182,21 @@ foreach group [lsort -integer [dict keys $group_insts]] {
     set boxes [list [list $core_x0 $strip_y0 $middle_x $strip_y1] [list $core_x0 $strip_y1 $west_x1 $foot]]
     set west_top $foot
   }
+  foreach write $write_boxes {
+    set boxes [cut_boxes $boxes [lindex $write 1]]
+  }
   make_region link_group_$group $boxes [dict get $group_insts $group]
   set box_text [join [lmap box $boxes {format "(%.0f %.0f) (%.0f %.0f)" {*}$box}] " and "]
   puts [format "regions: group %d holds %d cells, %.0f um2, in %s, pads at mean (%.0f %.0f)" \
     $group [llength [dict get $group_insts $group]] $cell_area $box_text $mean_x $mean_y]
 }
 
-# Collect the movable cells whose names match a pattern, and their area
-proc region_cells {pattern} {
-  set block [ord::get_db_block]
-  set dbu [expr {double([$block getDbUnitsPerMicron])}]
-  set insts {}
-  set area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] && ![$inst isFixed] && [regexp $pattern [plain_name [$inst getName]]]} {
-      lappend insts $inst
-      set area [expr {$area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
-    }
-  }
-  return [list $insts $area]
+
+# Hold each recorder write set in its box
+foreach write $write_boxes {
+  lassign $write name box set_insts
+  make_region [string map {[ _ ] _ . _} $name] [list $box] $set_insts
+  puts [format "regions: recorder write set %s, %d cells, in (%.0f %.0f) (%.0f %.0f)" $name [llength $set_insts] {*}$box]
 }
 
 # Hold the scheduler and its reset pipeline in the east strip between the groups, next to

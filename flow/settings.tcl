@@ -91,6 +91,14 @@ set reset_hops {
   {u_rst_hop_west west}
 }
 set reset_hop_box 40.0
+# Recorder write register sets and the macros that each one writes
+set recorder_write_sets {
+  {u_frec.g_write[0] *g_rec?0??u_ram?u_macro *g_rec?1??u_ram?u_macro}
+  {u_frec.g_write[1] *g_rec?2??u_ram?u_macro *g_rec?3??u_ram?u_macro}
+  {u_frec.g_write[2] *g_rec?4??u_ram?u_macro *g_rec?5??u_ram?u_macro}
+  {u_frec.g_write[3] *g_rec?6??u_ram?u_macro}
+  {u_frec.g_write[4] *g_rec?7??u_ram?u_macro}
+}
 
 # Power grid
 set ring_width 10.0
@@ -134,9 +142,13 @@ set cts_select_muxes {*u_clkrst.u_clka_tmux.u_mux *u_clkrst.u_clkb_tmux.u_mux}
 set cts_select_offset 40.0
 set cts_select_buffer sg13g2_buf_4
 set cts_core_mux *u_clkrst.u_core_tmux.u_mux
+set cts_select_upsize {*u_clkrst.u_core_tmux.u_mux sg13g2_mux2_2}
 set cts_trunk_buffer sg13g2_buf_16
 set cts_trunk_spacing 900.0
 set cts_branch_gates {*g_grp*.u_cg.u_icg *u_gather.u_mult.u_cg.u_icg}
+# The link groups' gates drive balanced trees of their own, at most eight loads a buffer
+set cts_own_tree_gates {*g_grp*.u_cg.u_icg}
+set cts_own_tree_buffer sg13g2_buf_16
 set cts_tap_starts {0.17 0.17 0.5 0.17 0.83 0.17 0.17 0.5 0.5 0.5 0.83 0.5 0.17 0.83 0.5 0.83 0.83 0.83}
 set cts_up_mux *u_clkrst.u_upclk_tmux.u_mux
 set cts_balance_rounds 16
@@ -148,7 +160,8 @@ set cts_other_roots {{u_pad_spi_clk p2c} {*u_clkrst.u_upclk_tmux.u_mux X}}
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_diameter 60
-set cts_buffer_distance 500
+# At 500 um the tree builder put levels into the taps' trees that covered no distance
+set cts_buffer_distance 1000
 set cts_max_skew 0.5
 set hold_margin 0.1
 
