@@ -2,7 +2,8 @@
 
 module petrolina_vbi #(
   parameter int LINKS = 24,
-  parameter int FREE_SITES = 100 - 26 - 2 * LINKS,
+  parameter int PAD_SITES = 96,
+  parameter int FREE_SITES = PAD_SITES - 26 - 2 * LINKS,
   parameter int N_IOVDD = (FREE_SITES / 5 < 2) ? 2 : FREE_SITES / 5,
   parameter int N_IOVSS = N_IOVDD,
   parameter int N_VDD = (FREE_SITES - N_IOVDD - N_IOVSS) / 2,
