@@ -80,7 +80,18 @@ Sign-off DRC
 ------------
 
 ``signoff run signoff/petrolina_vbi.toml -j 3 --only drc -D layout=build/fill_h/5_final``
-with the database of R035 (``5_final.def``).
+ran with the database of R035 (``5_final.def``) in 95 minutes. It found no marker of the
+kit's main deck, its extra rules or its density deck, 863 rules in all (drc_violations 0).
+The check still ends FAIL, only because the pending list keeps a row for it::
+
+    FAIL  drc          3 of 4 items passed, 5700 s
+            fail pending/rule/*: nothing fails under the pending row petrolina_vbi:drc:rule/*: remove the row
+            note: not counted: 1215 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+The items gds/wires (0 shapes of the database missing from the GDS) and gds/cells (0 cells
+differ) pass. The 1215 Pad.fR markers are the same as in R035. Note that the sign-off takes
+the macros and I/O cells as black boxes and counts no marker inside them, so the Metal2 fill
+there rests on the region checks above.
 
 Not checked
 -----------

@@ -49,3 +49,4 @@ R044c,RTL LINKS=24,eco,-0.998,-25.34,-0.132,,0,1324307,66.0,routed ECO on R035 a
 R044d,RTL LINKS=24,eco,-0.486,-5.04,0.045,,0,1305869,65.5,place to ECO from R035's floorplan with root delays and no neighbour buffering; uncommitted clock tree stage; hold met everywhere; hold buffers 1.942 %
 R044e,RTL LINKS=24,eco,-0.486,-5.31,0.045,,0,1306136,65.5,ECO of R044d in two rounds with 15 % margins; no better at sign-off
 R044f,RTL LINKS=24,eco,-1.342,-38.42,-0.133,,0,1325817,66.0,ECO of R035 in two rounds with 15 % margins; 1534 nets routed again; no better at sign-off; hold buffers 2.087 %
+R045,RTL LINKS=24,gds,,,,,0,,,Metal2 band fill on the layout of R035 (macros and I/O cells included); Metal2 52.62 %; sign-off DRC finds no marker
