@@ -14,9 +14,10 @@ fill, split into pieces of at most 5 um, so that a channel takes a bar as wide a
 the spacing on each side. The free area is everything inside the seal ring that lies 0.42 um
 from any Metal2 shape of any datatype, the macros' and I/O cells' own metal and the
 database's fill included, 1 um from TRANS and 1 um from the bond pads. Every edge is on the
-5 nm grid. Metal1, Metal3, Metal4 and Metal5 keep the patterns of R037 and come out shape for
-shape as before. The script finds the seal ring, the cells and the layers by query, so it
-runs on any outline. It took 4 minutes on 2 threads.
+5 nm grid. Metal1, Metal3, Metal4 and Metal5 keep the patterns of R037 and give the same shape
+counts as before. The script finds the seal ring, the cells and the layers by query, so it
+should run on any outline, though it has run on the 2645 um die only. It took 4 minutes on 2
+threads.
 
 The layout is R035's routed chip (``build/r035/pnr/5_final.gds`` with the fill of R037
 taken off the top cell, which leaves the seal ring and the database's own fill), filled again
