@@ -1041,6 +1041,116 @@ The budget below is for the rising edge at the slow corner, in both modes.
      - 3.959
      - 3.30
 
+Tree structure
+--------------
+
+The clock tree stage builds the top of the core_clk tree itself. The select,
+its synchronizers and the test muxes are moved beside the clock pads, and the
+core test mux (a mux2_2, sized up by the stage) drives a ``sg13g2_buf_16``
+root buffer. A trunk of ``sg13g2_buf_16`` runs from the root down the west
+strip to the channel nearest the middle of the free registers and east along
+it to the east strip. Each link group's clock gate stands at the middle of its
+registers with a ``sg13g2_buf_16`` beside it. The other registers and the
+macros are split by place into nine taps. Every gate and tap gets a branch
+from the trunk buffer, or the root, that gives it the shortest way from the
+select. Branch and trunk buffers stand at most 900 um apart and never on a
+macro's keep-out. Their north-south legs stay in the strips, because the
+column blocks Metal2 and Metal4, while east-west legs cross the column on
+Metal5. Buffers that stand in a placement region join its group, and all of
+them are fixed once placed, so no later step can pull a branch into the
+region of its gate.
+
+Under each link group's gate the stage builds a balanced tree of
+``sg13g2_buf_16`` with at most eight loads a buffer, split by place. The tree
+builder builds the trees of the taps, of the multiplier's and the upstream
+transmitter's gates, and of up_clk and spi_clk, with a buffer at most every
+1,000 um of its own wire. Branches and taps that end early then get a
+``sg13g2_buf_16`` at their own root, on propagated clocks, until each ends
+within 0.15 ns of the latest. Last, every SRAM clock pin is moved one buffer
+up its tree, ahead of its capture flops, and each recorder gate as far up as
+it goes, but never onto the output of a mux or a gate.
+
+The Liberty fanout limit of 8 sets the least number of buffer levels that
+reach N clock pins from one buffer, ``ceil(log8(N))``. The link groups' own
+trees have exactly that. Under the other gates the tree builder puts a root of
+its own behind the buffer that stands beside the gate, which costs one level.
+
+.. list-table:: Buffer levels under each root (clock tree stage of R043)
+   :header-rows: 1
+   :widths: 40 14 16 16
+
+   * - Root
+     - Clock pins
+     - Least levels
+     - Levels built
+   * - each link group's gate
+     - 2,328
+     - 4
+     - 4, the buffer beside the gate first
+   * - multiplier's gate
+     - 80
+     - 3
+     - 4
+   * - upstream transmitter's gate
+     - 165
+     - 3
+     - 4
+   * - taps 0 to 8
+     - 90 to 1,183
+     - 3 or 4
+     - 4 to 6, and 2 to macro pins
+   * - up_clk test mux
+     - 307
+     - 3
+     - 2 to 5
+
+In shift the tree builder delays the spi_clk tree to the core_clk taps, which
+it builds in the same call. That brings the SPI slave and the clock select's
+flops, which spi_clk reaches through that tree, to the core tree's mean. The
+up_clk test mux takes spi_clk straight from its pad, so that its own tree does
+not come on top of that delay. From the pad they ended 1.30 ns before the core
+tree's mean (R043), so two delay cells (``sg13g2_dlygate4sd3_1``) now come
+before that input, which leaves up_clk itself as it is. The sign-off clocks
+check holds every register in shift within 1.2 ns of the mean, 3 % of the
+40 ns period, because the SRAM clock pins join the set.
+
+.. list-table:: core_clk and up_clk trees, slow corner unless stated
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - R035, routed, sign-off extraction
+     - R043, routed, flow extraction
+     - R043, routed, sign-off extraction
+   * - core_clk insertion, func_a
+     - 3.171 to 3.959 ns
+     - 2.787 to 3.295 ns
+     - 2.897 to 3.465 ns
+   * - core_clk insertion, func_b
+     - 3.165 to 3.953 ns
+     - 2.846 to 3.353 ns
+     - 2.959 to 3.526 ns
+   * - core_clk skew
+     - 0.788 ns
+     - 0.507 ns
+     - 0.567 ns
+   * - up_clk tree at fast, skew at slow
+     - 0.67 to 0.81 ns, 0.28 ns
+     - 0.614 to 0.678 ns, 0.163 ns
+     - 0.622 to 0.685 ns, 0.155 ns
+   * - spi_clk port skew in shift
+     - 2.63 ns
+     -
+     - 1.30 ns
+
+The tree meets the skew limit in both modes and the insertion limit in func_a.
+In func_b its latest register, a tap register of link group 0, ends 26 ps over
+3.5 ns, because the taps are balanced to the latest register under the link
+groups' gates and the clk_b side of the select is 0.06 ns slower than the clk_a
+side. Eight register clock pins under link group 1's tree have a 184.6 ps
+transition at the typical corner, against the 150 ps that the clocks check
+allows.
+
 Crossings
 ---------
 
@@ -1930,13 +2040,26 @@ recorder control and the uplink are placed freely.
 The reset release hops (see Resets) are held by the region script, which
 finds each one by its instance name, ``u_core.<hop>.*``. ``u_rst_hop_north_east``
 joins link group 0's region and ``u_rst_hop_east`` the scheduler's.
-``u_rst_hop_north`` gets a region of its own, 40 um wide, from the top of the
+``u_rst_hop_north`` gets a region of its own, 80 um wide, from the top of the
 receive buffer's halo to the core edge, centered under the middle of the
-upstream pads. ``u_rst_hop_west`` gets a 40 um high region across the west
-strip, halfway between the top of link group 2's region and the foot of the
-gather's. The unit pipelines ``u_rst_sched``, ``u_rst_gather`` and
+upstream pads. ``u_rst_hop_west`` gets an 80 um square in the middle of the
+west strip, halfway between the top of link group 2's region and the foot of
+the gather's. At 40 um the repair buffers that joined these regions did not
+fit. The unit pipelines ``u_rst_sched``, ``u_rst_gather`` and
 ``u_core.g_grp[N].u_rst_group`` stand in their units' regions. The frozen
 netlist of R041 has no hops, and the script says so for each.
+
+The recorder write sets (see Fault recorder) are found the same way,
+``u_core.u_frec.g_write[N].*``, with the macros that each one writes. When
+the setting ``write_set_regions`` is on, ``g_write[0]`` to ``g_write[2]`` take
+the channel of their pair, between the two macros' halos, and ``g_write[3]``
+and ``g_write[4]`` a band of the south strip over recorder 6 and recorder 7,
+as wide as the macro and as high as the set needs at 25 % fill (7 rows). The
+band is cut out of link group 2's or 1's region, which grows at its foot by
+the area it lost. The setting is off, so the sets are placed freely and the
+requirement that each set stands in its region is not met. With the regions
+the global route after the clock tree overflowed by 84,737 tracks, and
+placement missed setup by 2.7 ns in the recorder's read path (R043).
 
 The buffers of the fanout trees and of timing repair, and the cells that the
 clock tree stage adds, belong to no unit's region. Before each legalization,

@@ -408,7 +408,7 @@ puts "cts: trees on [llength $tree_names] nets"
 # later step draws a branch into the region of its gate.
 proc legalize_added_cells {} {
   set held {}
-  foreach inst [find_insts {core_clk_* select_clock*}] {
+  foreach inst [find_insts {core_clk_* select_clock* spi_up_delay_*}] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus FIRM
       lappend held $inst
@@ -449,9 +449,18 @@ legalize_added_cells
 # the core tree in shift, but the up_clk tree behind that delay ended 1.8 ns after the
 # core tree's mean.
 set spi_net [[[$block findInst u_pad_spi_clk] findITerm p2c] getNet]
-set up_test_pin [[find_one_inst $cts_up_mux] findITerm A1]
+set up_mux [find_one_inst $cts_up_mux]
+set up_test_pin [$up_mux findITerm A1]
 $up_test_pin disconnect
 $up_test_pin connect $spi_net
+
+# Delay spi_clk to the up_clk test mux alone, which leaves up_clk as it is. Straight from
+# the pad the up_clk registers ended 1.3 ns before the core tree's mean in shift.
+lassign [mean_location [list $up_mux]] x y
+for {set index 0} {$index < $cts_up_test_delays} {incr index} {
+  insert_buffer -load_pins [get_pins "[$up_mux getName]/A1"] -buffer_cell $cts_up_test_delay_cell \
+    -location [list $x $y] -buffer_name spi_up_delay_$index -net_name spi_up_delay_${index}_net
+}
 
 # Walk a clock net down through buffers. Return the register clock pins that it reaches
 # directly, and the clock gates and macros that it reaches.
@@ -631,7 +640,7 @@ report_worst_slack -min -digits 3
 # inputs. Without the first step the setup repair ended worse than it began and was taken
 # back.
 # The tree's cells are held as built, so that repair cannot trade its balance for slack.
-set tree_cells [get_cells {core_clk_* up_clk_* select_clock* gated_clock_root* clkbuf_* *u_cg.u_icg}]
+set tree_cells [get_cells {core_clk_* up_clk_* select_clock* spi_up_delay_* gated_clock_root* clkbuf_* *u_cg.u_icg}]
 set_dont_touch $tree_cells
 repair_design
 repair_timing -setup

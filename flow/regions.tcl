@@ -88,8 +88,9 @@ proc make_region {name boxes insts} {
 }
 
 # Find the box of each recorder write set: the channel between its two macros, or a band
-# above a lone macro of the south row, as high as the set needs at the region fill. The
-# band is cut out of the link group region that would cover it.
+# above a lone macro of the south row, as high as the set needs at its own fill. The band
+# is cut out of the link group region that would cover it. At the link groups' fill the
+# band was too small once placement had buffered the set.
 proc macro_box {pattern} {
   set box [[find_one_inst $pattern] getBBox]
   set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -97,7 +98,7 @@ proc macro_box {pattern} {
 }
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $dbu}]
 set write_boxes {}
-foreach set_entry $recorder_write_sets {
+foreach set_entry [expr {$write_set_regions ? $recorder_write_sets : {}}] {
   set name [lindex $set_entry 0]
   set macros [lrange $set_entry 1 end]
   lassign [region_cells "^u_core\\.[string map {[ \\[ ] \\]} $name]\\."] set_insts set_area
@@ -112,7 +113,7 @@ foreach set_entry $recorder_write_sets {
       [expr {min($ax1, $bx1)}] [expr {max($ay0, $by0) - $macro_halo}]]
   } else {
     lassign [macro_box [lindex $macros 0]] x0 y0 x1 y1
-    set height [expr {ceil($set_area / $region_fill / ($x1 - $x0) / $row_height) * $row_height}]
+    set height [expr {ceil($set_area / $write_set_fill / ($x1 - $x0) / $row_height) * $row_height}]
     set box [list $x0 $strip_y0 $x1 [expr {$strip_y0 + $height}]]
   }
   lappend write_boxes [list $name $box $set_insts]
@@ -182,8 +183,33 @@ foreach group [lsort -integer [dict keys $group_insts]] {
     set boxes [list [list $core_x0 $strip_y0 $middle_x $strip_y1] [list $core_x0 $strip_y1 $west_x1 $foot]]
     set west_top $foot
   }
+  # give back the rows that the write sets take by raising the foot
+  set before 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set before [expr {$before + ($x1 - $x0) * ($y1 - $y0)}]
+  }
   foreach write $write_boxes {
     set boxes [cut_boxes $boxes [lindex $write 1]]
+  }
+  set after 0.0
+  set top_index 0
+  for {set index 0} {$index < [llength $boxes]} {incr index} {
+    lassign [lindex $boxes $index] x0 y0 x1 y1
+    set after [expr {$after + ($x1 - $x0) * ($y1 - $y0)}]
+    if {$y1 > [lindex $boxes $top_index 3]} {
+      set top_index $index
+    }
+  }
+  if {$before - $after > 1.0} {
+    lassign [lindex $boxes $top_index] x0 y0 x1 y1
+    set y1 [expr {$y1 + ($before - $after) / ($x1 - $x0)}]
+    lset boxes $top_index [list $x0 $y0 $x1 $y1]
+    if {$mean_x > $middle_x} {
+      set east_free_y0 $y1
+    } else {
+      set west_top $y1
+    }
   }
   make_region link_group_$group $boxes [dict get $group_insts $group]
   set box_text [join [lmap box $boxes {format "(%.0f %.0f) (%.0f %.0f)" {*}$box}] " and "]
@@ -247,7 +273,9 @@ foreach hop $reset_hops {
       set box [list [expr {$upstream_mid - $hop_half}] $north_y0 [expr {$upstream_mid + $hop_half}] $core_y1]
     }
     west {
-      set box [list $core_x0 [expr {$west_mid - $hop_half}] $west_x1 [expr {$west_mid + $hop_half}]]
+      set west_middle_x [expr {($core_x0 + $west_x1) / 2.0}]
+      set box [list [expr {$west_middle_x - $hop_half}] [expr {$west_mid - $hop_half}] \
+        [expr {$west_middle_x + $hop_half}] [expr {$west_mid + $hop_half}]]
     }
     default {
       set group [$block findGroup $place]

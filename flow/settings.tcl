@@ -90,8 +90,13 @@ set reset_hops {
   {u_rst_hop_east scheduler}
   {u_rst_hop_west west}
 }
-set reset_hop_box 40.0
-# Recorder write register sets and the macros that each one writes
+set reset_hop_box 80.0
+# Recorder write register sets and the macros that each one writes. They are not held in
+# regions for now: held in their channels and in bands over recorders 6 and 7, the global
+# route after the clock tree overflowed by 84,737 tracks, and placement missed setup by
+# 2.7 ns in the recorder's read path. Without those regions it routed.
+set write_set_regions 0
+set write_set_fill 0.25
 set recorder_write_sets {
   {u_frec.g_write[0] *g_rec?0??u_ram?u_macro *g_rec?1??u_ram?u_macro}
   {u_frec.g_write[1] *g_rec?2??u_ram?u_macro *g_rec?3??u_ram?u_macro}
@@ -151,6 +156,8 @@ set cts_own_tree_gates {*g_grp*.u_cg.u_icg}
 set cts_own_tree_buffer sg13g2_buf_16
 set cts_tap_starts {0.17 0.17 0.5 0.17 0.83 0.17 0.17 0.5 0.5 0.5 0.83 0.5 0.17 0.83 0.5 0.83 0.83 0.83}
 set cts_up_mux *u_clkrst.u_upclk_tmux.u_mux
+set cts_up_test_delays 2
+set cts_up_test_delay_cell sg13g2_dlygate4sd3_1
 set cts_balance_rounds 16
 set cts_balance_step 0.15
 set cts_early_macros {*u_macro}

@@ -50,3 +50,7 @@ R044d,RTL LINKS=24,eco,-0.486,-5.04,0.045,,0,1305869,65.5,place to ECO from R035
 R044e,RTL LINKS=24,eco,-0.486,-5.31,0.045,,0,1306136,65.5,ECO of R044d in two rounds with 15 % margins; no better at sign-off
 R044f,RTL LINKS=24,eco,-1.342,-38.42,-0.133,,0,1325817,66.0,ECO of R035 in two rounds with 15 % margins; 1534 nets routed again; no better at sign-off; hold buffers 2.087 %
 R045,RTL LINKS=24,gds,,,,,0,,,Metal2 band fill on the layout of R035 (macros and I/O cells included); Metal2 52.62 %; sign-off DRC finds no marker
+R043a,RTL LINKS=24 frozen (22 supply pads),route,-0.314,-0.77,0.058,no overflow,0,,,clock tree with own trees under the link group gates (v8); core_clk 2.943-3.458 ns skew 0.515 func_a slow on sign-off extraction; func_b 3.523 ns; shift spi_clk port skew 1.68 ns
+R043b,RTL LINKS=24 frozen (22 supply pads),route,-0.212,-0.66,0.017,no overflow,0,,,wide rule on trunk branch and tap nets (v10); core_clk skew 0.574 ns on the flow extraction; not kept
+R043,RTL LINKS=24 frozen (22 supply pads),route,-0.207,-0.84,0.038,no overflow,0,1304020,66.7,kept tree (v11); core_clk 2.897-3.465 ns skew 0.567 func_a slow on sign-off extraction; func_b 3.526 ns; up_clk 0.622-0.685 ns at fast; shift port skew 1.30 ns
+R043c,RTL LINKS=24 dd79a10 (22 supply pads),route,-1.161,-8.00,-0.432,19921 gcell edges over by 84737 tracks,,1410094,69.5,new netlist with write sets and hops in regions; start 63.4 %; placement setup -2.740 ns (recorder read path); stopped after global route
