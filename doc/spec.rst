@@ -1110,9 +1110,11 @@ flops, which spi_clk reaches through that tree, to the core tree's mean. The
 up_clk test mux takes spi_clk straight from its pad, so that its own tree does
 not come on top of that delay. From the pad they ended 1.30 ns before the core
 tree's mean (R043), so two delay cells (``sg13g2_dlygate4sd3_1``) now come
-before that input, which leaves up_clk itself as it is. The sign-off clocks
-check holds every register in shift within 1.2 ns of the mean, 3 % of the
-40 ns period, because the SRAM clock pins join the set.
+before that input, which leaves up_clk itself as it is. At the clock tree
+stage every register then lies within 0.48 ns of the mean in shift (R043, on
+the estimate, not yet routed). The sign-off clocks check holds every register
+in shift within 1.2 ns of the mean, 3 % of the 40 ns period, because the SRAM
+clock pins join the set.
 
 .. list-table:: core_clk and up_clk trees, slow corner unless stated
    :header-rows: 1

@@ -117,6 +117,14 @@ the west strip. With neither the write sets nor the hops in regions, placement m
 set in a region for now, while the hops keep their regions, which were placed but not
 routed on their own.
 
+That run, without the regions and with the two delay cells before the up_clk test mux,
+gives at the clock tree stage, on the estimate with layers: core_clk 2.804 to 3.313 ns in
+func_a (skew 0.509 ns, mean 3.043 ns over 11,509 register clock pins), and in shift every
+spi_clk register between 2.385 and 3.142 ns around a mean of 2.868 ns, the up_clk
+registers among them, against 1.2 ns allowed. Its detailed route had come down to 527
+violations at the time of writing, so neither the router's result nor the sign-off
+clocks check of the new netlist is recorded here.
+
 Open
 ----
 
@@ -124,7 +132,9 @@ Open
   over the limit on the sign-off extraction (func_a 3.465 ns). The latest registers are
   in the taps, which are balanced to the latest register under the link groups' gates,
   and the clk_b side of the select is 0.06 ns slower than the clk_a side.
-- spi_clk port skew in shift, 1.30 ns on v11, pending the two delay cells.
+- spi_clk port skew in shift: 1.30 ns on v11 (routed). With the two delay cells the
+  registers lie within 0.48 ns of the mean at the clock tree stage; not yet routed and
+  judged by the sign-off check.
 - Clock pin slew at the typical corner: 8 register clock pins under link group 1's own
   tree reach 184.6 ps against 150 ps in v11 (v8 passed at 130.0 ps). A leaf buffer that
   legalization moved away from its registers is the likely cause; not yet examined.
