@@ -121,9 +121,9 @@ That run, without the regions and with the two delay cells before the up_clk tes
 gives at the clock tree stage, on the estimate with layers: core_clk 2.804 to 3.313 ns in
 func_a (skew 0.509 ns, mean 3.043 ns over 11,509 register clock pins), and in shift every
 spi_clk register between 2.385 and 3.142 ns around a mean of 2.868 ns, the up_clk
-registers among them, against 1.2 ns allowed. Its detailed route had come down to 527
-violations at the time of writing, so neither the router's result nor the sign-off
-clocks check of the new netlist is recorded here.
+registers among them, against 1.2 ns allowed. Its detailed route was still running
+after 35 minutes, past a pass that left no violation, so neither the routed result nor
+the sign-off clocks check of the new netlist is recorded here.
 
 Open
 ----
