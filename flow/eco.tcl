@@ -37,6 +37,9 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# Repair only hold on the routed chip
+set eco_design_repair 0
+
 # Repair, legalize, route and extract, in as many rounds as set. A net that the
 # incremental route leads round a crowded area can come back over its slew or load limit,
 # and a further round repairs what the last one's wires left.
@@ -54,11 +57,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
 
-  # Repair slew and capacitance, then hold at every corner, with the clock networks held.
-  # Setup is left alone: its repair on a routed design moves cells on most late paths.
+  # Repair hold at every corner, with the clock networks held. Setup is left alone: its
+  # repair on a routed design moves cells on most late paths. Slew and load are left to the
+  # route stage's repair, because the 237 buffers that repair_design put into the recorders'
+  # crowded south-east band on the freeze outline left 775 router violations there.
   global_route -start_incremental
   puts "eco: [hold_clock_networks 1] clock network cells held"
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  if {$eco_design_repair} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  }
   repair_timing -hold -hold_margin $eco_hold_margin
   hold_clock_networks 0
 
