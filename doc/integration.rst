@@ -163,15 +163,15 @@ final layout's ``pin_order.csv``.
    north, 12, up_rx_d[0], sg13g2_IOPadIn, 1272.0, 2520.0
    north, 13, VDD, sg13g2_IOPadVdd, 1352.0, 2520.0
    north, 14, fault_n, sg13g2_IOPadOut4mA, 1432.0, 2520.0
-   north, 15, up_tx_clk, sg13g2_IOPadOut16mA, 1512.0, 2520.0
+   north, 15, up_tx_clk, sg13g2_IOPadOut30mA, 1512.0, 2520.0
    north, 16, VSS, sg13g2_IOPadVss, 1592.0, 2520.0
-   north, 17, up_tx_v, sg13g2_IOPadOut16mA, 1672.0, 2520.0
-   north, 18, up_tx_d[3], sg13g2_IOPadOut16mA, 1752.0, 2520.0
+   north, 17, up_tx_v, sg13g2_IOPadOut30mA, 1672.0, 2520.0
+   north, 18, up_tx_d[3], sg13g2_IOPadOut30mA, 1752.0, 2520.0
    north, 19, VSS, sg13g2_IOPadVss, 1832.0, 2520.0
-   north, 20, up_tx_d[2], sg13g2_IOPadOut16mA, 1912.0, 2520.0
-   north, 21, up_tx_d[1], sg13g2_IOPadOut16mA, 1992.0, 2520.0
+   north, 20, up_tx_d[2], sg13g2_IOPadOut30mA, 1912.0, 2520.0
+   north, 21, up_tx_d[1], sg13g2_IOPadOut30mA, 1992.0, 2520.0
    north, 22, VDD, sg13g2_IOPadVdd, 2072.0, 2520.0
-   north, 23, up_tx_d[0], sg13g2_IOPadOut16mA, 2152.0, 2520.0
+   north, 23, up_tx_d[0], sg13g2_IOPadOut30mA, 2152.0, 2520.0
    north, 24, VSS, sg13g2_IOPadVss, 2232.0, 2520.0
    east, 1, lnk_rx[0], sg13g2_IOPadIn, 2520.0, 2232.0
    east, 2, lnk_tx[0], sg13g2_IOPadOut16mA, 2520.0, 2152.0
