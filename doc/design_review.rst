@@ -136,8 +136,9 @@ First review
      - The scan shift check passes through both chains on a placed netlist.
        The crossings check passed in all three modes in a trial on the
        synthesized netlist. After the clock tree, hold in shift misses by
-       0.484 ns at the upstream receive input flops (R022). Slack in shift
-       has not run on a routed layout
+       0.484 ns at the upstream receive input flops (R022). On the routed
+       layout of R046 the sign-off slack and crossings checks pass in shift,
+       and the scan shift check passes through both chains
 
 
 Second review

@@ -1562,8 +1562,10 @@ back, resumes traffic, and checks the shortest pulse and that no frame is lost
 or corrupted. It passes on the RTL. The project's own rate-switch check runs
 the same sequence on a netlist with zero delays. On the placed netlist of
 R010 it passed 288 frames, none lost, and the shortest core_clk phase was
-3.333 ns, half a clk_a period. It has not run on a routed netlist, and only
-the routed netlist gives the rate-switch result of the hand-off.
+3.333 ns, half a clk_a period. On the routed netlist of R046 it passes the
+same way, and that run without delays is the rate-switch result of the
+hand-off. With the layout's delays the same sequence fails at both corners,
+because the clock input pad shortens every low phase (R042, R046).
 
 
 Error cases
