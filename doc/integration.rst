@@ -11,14 +11,14 @@ SPI master. The function is described in the Petrolina-VBI specification, and
 every pin and register in the Petrolina-VBI interface.
 
 The die is 2625.5 um square (6.893 mm2) with 24 pad sites on each side, 96 in
-all: 74 signal pads and 22 supply pads. This outline replaces the 2645 um die
-of 25 sites per side on which the chip was last routed (R035). The design is
-not signed off. A figure that depends on the layout names the run that made
-it. Figures of R035 and R042 come from the routed 2645 um layout, and the pad
-ring of R041 from the first placement on the 2625.5 um outline. Each is
-replaced by the final layout's figure when that run exists. The figures are
-collected under Figures from the layout, and what you must still allow for
-is listed under Open items.
+all: 74 signal pads and 22 supply pads. The chip is routed on this outline
+in R046, which replaces the 2645 um die of 25 sites per side (R035). The
+design is not signed off. A figure that depends on the layout names the run
+that made it, and all of them come from R046 except the low phase against
+the transition at the pin, for which R046 has no report and the figures of
+R042 (on the 2645 um layout of R035) stand. The figures are collected under
+Figures from the layout, and what you must still allow for is listed under
+Open items.
 
 
 Supplies
@@ -49,13 +49,13 @@ The ranges are those of the two timing corners, slow (1.08 V, 3.0 V,
 them. The 22 supply pads are shared between the four supplies so that every
 side has at least one VDD and one VSS pad and each supply has at least two
 pads. Two supply pads never abut without an I/O filler between them. The
-table gives the split of the placement of R041, and the site of every pad is
-given under Pad ring and pin order. You
-must connect every supply pad, because the core grid and the IR-drop figure
-assume all of them, and decouple each supply pair close to the die. The
-static IR drop inside the die is allowed 3 % of each rail.
+table gives the split of the routed layout of R046, and the site of every pad
+is given under Pad ring and pin order. You must connect every supply pad,
+because the core grid and the IR-drop figure assume all of them, and
+decouple each supply pair close to the die. The static IR drop inside the
+die is allowed 3 % of each rail.
 
-.. list-table:: Supply pads of the 2625.5 um die, placement of R041
+.. list-table:: Supply pads of the 2625.5 um die, layout of R046
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
@@ -70,31 +70,31 @@ static IR drop inside the die is allowed 3 % of each rail.
      - 4
      - 1
      - 1
-     - R041
+     - R046
    * - east
      - 1
      - 1
      - 1
      - 1
-     - R041
+     - R046
    * - south
      - 1
      - 1
      - 1
      - 1
-     - R041
+     - R046
    * - west
      - 2
      - 1
      - 1
      - 1
-     - R041
+     - R046
    * - all sides
      - 7
      - 7
      - 4
      - 4
-     - R041
+     - R046
 
 The die has no power-on reset. Hold rst_n low until both supplies are stable
 and clk_a is running (see Reset).
@@ -134,18 +134,15 @@ signal pads of each side.
 The links run clockwise from the north end of the east side, each receive
 pad followed by its transmit pad. Link m of the die is module m of the
 command block and of the status record. Route each fiber transceiver to its
-own pair of pads. In the placement of R041 the east side holds links 0 to
-9, the south side links 10 to 19 and the west side links 20 to 23.
+own pair of pads. In R046 the east side holds links 0 to 9, the south side
+links 10 to 19 and the west side links 20 to 23.
 
 The table below gives every site clockwise within its side, with the centre
 of its 70 um bond pad in um from the lower left corner of the die. It is the
-pin order that ``make pin-order`` wrote from the placement of R041, the
-first on the 2625.5 um outline, and the same command compares the placed
-layout with this table, site by site. In R041 the upstream transmit pads are
-still the 16 mA cells of the frozen netlist. The table is replaced from the
-final layout's ``pin_order.csv``.
+pin order that ``make pin-order`` wrote from the routed layout of R046, and
+the same command compares the placed layout with this table, site by site.
 
-.. csv-table:: Pad sites at LINKS = 24, placement of R041 (2625.5 um die)
+.. csv-table:: Pad sites at LINKS = 24, layout of R046 (2625.5 um die)
    :header: "Side", "Site", "Signal", "Pad cell", "x (um)", "y (um)"
    :widths: 12, 8, 20, 28, 16, 16
 
@@ -280,8 +277,9 @@ Every pad is a cell of the kit's I/O library (sg13g2_io).
      - slow outputs: spi_miso has half of a 40 ns period, fault_n is a level
        and scan_out shifts at 25 MHz
 
-The layout of R035 still has 16 mA pads on up_tx_clk and its data. The 30 mA
-pads take their place in the final layout, in the same sites and outline.
+The layout of R046 has the 30 mA pads on up_tx_clk, up_tx_v and up_tx_d.
+They moved the transmit data against the forwarded clock, as listed under
+Open items.
 
 
 Clocks
@@ -334,13 +332,14 @@ board's 1.0 ns transition the clk_a pad passes a fall in 1.22 ns and a rise
 in 0.11 ns at the slow corner, and in 0.91 ns and 0.04 ns at the fast corner,
 so every clock loses 1.11 ns (slow) or 0.87 ns (fast) of its low phase at the
 pad. The clock select (test mux, gate, OR and the test mux at the root) takes
-another 0.14 ns at slow and 0.05 ns at fast, and at slow the tree behind the
-root moves each register's low phase by -0.09 ns to +0.08 ns. These figures
-come from the timer, and the table gives the shortest phases that the netlist
-simulation with the layout's delays measured (both R042, on the layout of
-R035).
+another 0.15 ns at slow and 0.06 ns at fast, and the tree behind the root
+moves each register's low phase by -0.09 ns to +0.07 ns at slow and by
+-0.04 ns to +0.02 ns at fast. These figures come from the timer on the
+layout of R046, and the table gives the shortest phases that the netlist
+simulation with the same layout's delays measured over steady mode A, the
+two switches and steady mode B (R046).
 
-.. list-table:: Shortest phases with a 50 % clock at 1.0 ns transition (R042, layout of R035)
+.. list-table:: Shortest phases with a 50 % clock at 1.0 ns transition (R046)
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -350,48 +349,73 @@ R035).
      - High, fast
      - Low, fast
    * - clk_a at the pad's output
-     - 4.444 ns
-     - 2.222 ns
+     - 4.445 ns
+     - 2.221 ns
      - 4.203 ns
      - 2.463 ns
+   * - clk_b at the pad's output
+     - 5.286 ns
+     - 3.048 ns
+     - 5.039 ns
+     - 3.295 ns
+   * - clock select output, mode A
+     - 4.522 ns
+     - 2.120 ns
+     - 4.239 ns
+     - 2.425 ns
    * - core_clk at the root, mode A
-     - 4.535 ns
-     - 2.066 ns
-     - 4.235 ns
+     - 4.567 ns
+     - 2.073 ns
+     - 4.258 ns
+     - 2.405 ns
+   * - core_clk at the root, during the switches
+     - 4.591 ns
+     - 2.075 ns
+     - 4.259 ns
      - 2.405 ns
    * - core_clk at the root, mode B
-     - 5.416 ns
-     - 2.918 ns
-     - 5.084 ns
-     - 3.238 ns
+     - 5.426 ns
+     - 2.906 ns
+     - 5.094 ns
+     - 3.240 ns
    * - core_clk at its register of the shortest low phase, mode A
-     - 4.623 ns
-     - 1.978 ns
-     - 4.286 ns
-     - 2.354 ns
+     - 4.654 ns
+     - 1.986 ns
+     - 4.301 ns
+     - 2.362 ns
+   * - core_clk at the same register, mode B
+     - 5.513 ns
+     - 2.819 ns
+     - 5.137 ns
+     - 3.197 ns
    * - up_clk at the pad's output
-     - 6.116 ns
-     - 3.884 ns
-     - 5.871 ns
-     - 4.129 ns
+     - 6.118 ns
+     - 3.882 ns
+     - 5.872 ns
+     - 4.128 ns
    * - up_tx_clk at the output pad's input
-     - 6.154 ns
-     - 3.846 ns
-     - 5.891 ns
-     - 4.109 ns
-   * - up_tx_clk at the pin, 16 mA pad into 10 pF
+     - 6.162 ns
+     - 3.838 ns
+     - 5.893 ns
+     - 4.107 ns
+   * - up_tx_clk at the pin, 30 mA pad into 10 pF
      - no pulse
      - no pulse
-     - 5.561 ns
-     - 4.439 ns
+     - 5.532 ns
+     - 4.468 ns
 
-The specification asks that core_clk have no pulse shorter than half a
-clk_a period (3.333 ns). With a 50 % clock at the pads this is not met at
-either corner, and the rate switch adds no shorter pulse than steady
-operation. Every input pad of the kit has the same receiver, so the die
-cannot take the pad's share out, and a faster edge only reduces it. The
-timer gives these low phases at the pads' outputs for other transitions at
-the pin (R042):
+The register of the shortest low phase is a synchronizer flop of the
+upstream copier at slow and a reset release flop at fast. The specification
+asks that core_clk have no pulse shorter than half a clk_a period
+(3.333 ns). With a 50 % clock at the pads this is not met at either corner,
+and the rate switch adds no shorter pulse than steady operation. Every input
+pad of the kit has the same receiver, so the die cannot take the pad's share
+out, and a faster edge only reduces it.
+
+R046 has no report of the low phase against the transition at the pin, so
+the table below is still the timer's sweep of R042 on the layout of R035.
+The pads are the same cells, and at 1.0 ns the timer of R046 gives the same
+low phases within 1 ps.
 
 .. list-table:: Low phase at the input pad's output against the transition at the pin (R042)
    :header-rows: 1
@@ -422,13 +446,12 @@ the pin (R042):
      - 3.884 ns
      - 3.528 ns
 
-At the slow corner the 16 mA output pad of up_tx_clk takes 4.05 ns to pass a
-falling edge into 10 pF, longer than the 3.85 ns low phase that reaches it.
-The simulator drops a pulse shorter than a cell's delay, and the pad could at
-best pass a runt, so up_tx_clk stays high at the slow corner and the arm
-controller receives no status record. At the fast corner every frame is
-right. The 30 mA pad passes a fall in 3.91 ns, still longer than that low
-phase (see Open items).
+At the slow corner the 30 mA output pad of up_tx_clk takes 3.91 ns to pass a
+falling edge into 10 pF, longer than the 3.84 ns low phase that reaches it
+(R046). The simulator drops a pulse shorter than a cell's delay, and the pad
+could at best pass a runt, so up_tx_clk stays high at the slow corner and the
+arm controller receives no status record. At the fast corner every frame is
+right (see Open items).
 
 
 Reset
@@ -519,15 +542,18 @@ carry the wanted values of clk_sel, trip_en and the soft resets.
 
 The mode A values are the reset values. On the board the switch needs only
 that clk_b runs before the switch to mode B and clk_a before the switch
-back. core_clk pauses for up to about four periods of the new source (28 ns
-from A to B in R042). The select closes the old gate and opens the new one
+back. core_clk pauses for up to about four periods of the new source (its
+longest phase in the switch from A to B is 26.9 ns at slow and 28.4 ns at
+fast in R046). The select closes the old gate and opens the new one
 each in a low phase, so the switch itself makes no pulse shorter than those
 of steady operation, which are given under Duty cycle inside the die.
 
 The netlist simulation of the hand-off halts traffic, switches A to B and
-back, and resumes traffic. On the routed netlist of R035 without delays it
-passes with 288 frames and no core_clk phase under 3.333 ns (R042). With the
-layout's delays it fails, as described under Open items.
+back, and resumes traffic. On the routed netlist of R046 without delays it
+passes with 288 frames and no core_clk phase under 3.333 ns. With the
+layout's delays it fails at both corners because of the short low phases,
+and at slow none of its six status records returns (R046), as described
+under Open items.
 
 
 Upstream link
@@ -559,9 +585,11 @@ drives up to 10 pF.
      - up_clk
      - up_clk passed to its pad with the same polarity.
 
-The receive side is tight on hold, which is why the up_clk tree is kept
-short. When up_clk stops, the transmit buffer fills and later status records
-are dropped without a count, while the control cycles go on.
+In R046 the receive side meets setup with 0.89 ns to spare at the slow
+corner and hold with 1.88 ns at the fast corner. The transmit side misses its
+late limit at the slow corner, as listed under Open items. When up_clk
+stops, the transmit buffer fills and later status records are dropped
+without a count, while the control cycles go on.
 
 
 SPI
@@ -708,10 +736,10 @@ Note these properties of the views:
 Figures from the layout
 =======================
 
-Each figure names its run. Rows of R035 and R042 come from the routed
-2645 um layout with the sign-off extraction at each corner, and the row of
-R041 from the placement of the 2625.5 um die. Each is replaced by the final
-layout's run.
+Each figure names its run. The rows of R046 come from the routed 2625.5 um
+layout with the sign-off extraction at each corner, and its simulations use
+the delays of that extraction. The one figure that R046 has no report for is
+marked with its older run.
 
 .. list-table::
    :header-rows: 1
@@ -721,91 +749,124 @@ layout's run.
      - Limit
      - Result
      - Run
-   * - core_clk insertion delay from its pad
+   * - core_clk insertion delay from its pad, func_a and func_b
      - at most 3.5 ns
-     - 3.17 to 3.96 ns at slow, 1.38 to 1.87 ns at fast (misses at slow)
-     - R035
+     - 2.772 to 3.430 ns at slow, 1.224 to 1.633 ns at fast
+     - R046
    * - core_clk skew
      - at most 0.6 ns
-     - 0.788 ns at slow, 0.606 ns typical, 0.489 ns fast (misses)
-     - R035
+     - 0.642 ns at slow (misses), 0.494 ns typical, 0.404 ns fast
+     - R046
    * - up_clk skew, and insertion delay at the fast corner
      - at most 0.5 ns, under 0.8 ns
-     - 0.28 ns at slow; 0.67 to 0.81 ns at fast
-     - R035
-   * - setup and hold slack in func_a, func_b and shift, both corners,
+     - 0.036 ns at slow; 0.627 to 0.648 ns at fast
+     - R046
+   * - setup and hold slack in func_a, func_b and shift at every corner,
        extracted parasitics
      - at least 0
-     - setup misses by 0.894 ns in func_a at slow; hold misses by 0.077 ns
-       at fast in func_a and func_b and by 0.427 ns in shift; reset
-       recovery misses by 0.577 ns. The rest is met
-     - R035
-   * - lnk_tx after the rising edge at the clock pad, slow and fast
-       corners
+     - setup misses by 1.091 ns in func_a at slow on 55 endpoints: 41 in
+       the upstream copier's receive buffer port, reached from the SPI
+       memory window's region select, 13 in the calibration multiplier
+       (0.452 ns) and one in link group 1's command data (0.056 ns).
+       Output setup of up_tx_d misses at slow (next row). Hold, recovery and
+       removal are met in every mode at every corner, and so is the rest of
+       setup
+     - R046
+   * - lnk_tx after the rising edge at the clock pad, func_a and func_b
      - 2.0 ns to 12 ns
-     - met in func_a and func_b at every corner
-     - R035
-   * - up_tx_d and up_tx_v after the rising edge of up_tx_clk, slow and
-       fast corners
+     - 2.74 ns at the earliest (fast), 9.93 ns at the latest (slow)
+     - R046
+   * - up_tx_d and up_tx_v after the rising edge of up_tx_clk, func_a and
+       func_b
      - 1.0 ns to 5.7 ns
-     - met at every corner
-     - R035
+     - late by 0.118 ns on up_tx_d[2] and 0.022 ns on up_tx_d[0] at slow,
+       the other pins met; the early limit is met with 0.271 ns to spare at
+       fast
+     - R046
+   * - up_rx_d and up_rx_v against up_clk
+     - 1.0 ns to 4.5 ns after the edge
+     - setup met with 0.888 ns to spare at slow, hold with 1.882 ns at
+       fast, in func_a and func_b
+     - R046
+   * - power at the typical corner, mode A workload
+     -
+     - 158.8 mW, of which 19.0 mW in the pad cells. The activity comes from
+       a simulation without cell delays, so glitch power is left out
+     - R046
    * - static IR drop, VDD and VSS
      - at most 3 % of each rail
-     - VDD 0.70 %, VSS 0.48 % at 139.7 mW
-     - R035
+     - VDD 0.65 % (7.8 mV), VSS 0.62 % (7.4 mV) at 139.8 mW in the core,
+       without the pads' own current
+     - R046
    * - scan chain lengths
      -
-     - 5,683 and 5,683 flops, 4 lockup latches
-     - R035
+     - 6,007 and 6,006 flops, 4 lockup latches; the shift simulation of the
+       routed netlist passes
+     - R046
    * - rate switch, routed netlist without delays
      - no core_clk pulse under 3.333 ns, no frame lost
      - passes, 288 frames, shortest phase 3.333 ns
-     - R042
+     - R046
    * - rate switch with the layout's delays
      - as above
-     - fails: core_clk low phase 2.066 ns at slow and 2.405 ns at fast;
-       at slow no status record returns
+     - fails: core_clk low phase 2.073 ns at the root at slow and 2.405 ns
+       at fast (1.986 ns and 2.362 ns at the registers). At slow none of
+       the six status records returns, and at fast all six are right
+     - R046
+   * - low phase at the input pad's output against the transition at the pin
+     -
+     - the table under Duty cycle inside the die
      - R042
    * - supply pads of each side, and bond pad centres
      -
      - the 2625.5 um ring under Pad ring and pin order
-     - R041
+     - R046
 
 
 Open items
 ==========
 
-These items are open on the last routed layout, and each of them can change
-what the board sees.
+These items are open on the routed layout of R046, and each of them can
+change what the board sees.
 
 * Duty cycle. With a 50 % clock at the pads the core_clk low phase is
-  2.07 ns at slow and 2.41 ns at fast, against the 3.333 ns that the
-  specification asks. The requirement is unmet, and the rate-switch
-  simulation with the layout's delays stays a listed miss. The input pad's
-  1.11 ns (slow) and 0.87 ns (fast) cannot be removed inside the die, and
-  no duty cycle of the board's clock meets 3.333 ns at both corners. A faster
-  board edge reduces the loss, as the table under Duty cycle inside the die
-  shows, and the clock select and tree, which take up to 0.23 ns more at
-  slow, are to be balanced.
+  2.07 ns at slow and 2.41 ns at fast at the root, and down to 1.99 ns and
+  2.36 ns at the registers, against the 3.333 ns that the specification
+  asks (R046). The requirement is unmet, and the rate-switch simulation
+  with the layout's delays stays a listed miss. The input pad's 1.11 ns
+  (slow) and 0.87 ns (fast) cannot be removed inside the die, and no duty
+  cycle of the board's clock meets 3.333 ns at both corners. A faster board
+  edge reduces the loss, as the table of R042 under Duty cycle inside the
+  die shows, and the clock select and tree, which take up to 0.24 ns more
+  at slow (R046), are to be balanced.
 * Forwarded clock at the slow corner. up_tx_clk loses its pulses in its
-  output pad into 10 pF at the slow corner, so the upstream transmit link
-  does not work there on the last layout. The 30 mA pads that replace the
-  16 mA pads shorten the fall to 3.91 ns, against a low phase of 3.85 ns at
-  the pad's input, and the simulation with 30 mA pads on the layout of R035
-  still saw no pulse at the pin (R042). A board edge of 0.5 ns or faster on
-  up_clk gives the output pad a low phase of about 4.2 ns (R042). Plan for
-  the output delays of the table under Upstream link, which any fix keeps.
-* Timing. On the last layout setup misses by 0.894 ns in the register port
-  at the slow corner in mode A, so a register write can be missed there. In
-  the simulation with the slow corner's delays the first write of
-  CTRL.clk_sel did not take effect, and the select followed a later write of
-  CTRL. Read STATUS.clk_b_active back, as the rate switch asks, and repeat
-  the write of CTRL when it does not show the new source.
-* Outline. The die moves from 2645 um to 2625.5 um with 24 sites per side.
-  The pad ring given here is that of the placement of R041, and the final
-  layout confirms or replaces the supply pads of each side and every bond
-  pad centre. Every other layout figure here comes from the 2645 um die.
-* Sign-off. The die is not signed off. The sign-off run of R035 fails on
-  timing, clock skew and insertion delay, slew and capacitance, and density,
-  and the GDS has not been through the sign-off DRC with its fill.
+  30 mA output pad into 10 pF at the slow corner, so the upstream transmit
+  link does not work there. The pad's fall of 3.91 ns is longer than the
+  3.84 ns low phase at its input, and the simulation with the slow corner's
+  delays saw no pulse at the pin and no status record (R046). A board edge
+  of 0.5 ns or faster on up_clk gives the output pad a low phase of about
+  4.2 ns (R042, from the sweep that R046 does not repeat). Plan for the
+  output delays of the table under Upstream link, which any fix keeps.
+* Upstream transmit data at the slow corner. up_tx_d[2] changes up to
+  0.118 ns and up_tx_d[0] up to 0.022 ns later than the 5.7 ns after the
+  rising edge of up_tx_clk that the budget allows, in func_a and func_b
+  (R046). At that corner the arm controller sees 4.18 ns of setup instead of
+  4.3 ns. The 30 mA pads moved the data against the forwarded clock, and the
+  transmit data's delay has not yet been rebalanced for them.
+* Timing. Setup misses at the slow corner in mode A on 55 endpoints
+  (R046), so mode A is not guaranteed at that corner. The worst, by
+  1.091 ns, are the upstream copier's receive buffer port (address, write
+  data and enable), reached in one cycle from the SPI memory window's region
+  select across the die. The calibration multiplier misses by up to
+  0.452 ns and one bit of link group 1's command data by 0.056 ns. Mode B
+  and shift meet setup. A copy of the region select registered beside each
+  unit that it steers is the next RTL change.
+* Sign-off. The die is not signed off. The sign-off run of R046 fails on the
+  setup and upstream output setup above and on slew and capacitance at the
+  recorder macros' data (up to 1.35 ns against 0.595 ns, and up to 422 fF
+  against 64 fF, at slow), and the clock tree check fails on the core_clk
+  skew of 0.642 ns at slow. The DRC and LVS of R046 had no result when these
+  figures were taken, so the GDS with its fill is not yet cleared by the
+  sign-off DRC. That DRC treats the SRAM and pad cells as
+  black boxes, so the Metal2 fill inside their outlines rests on the fill
+  script's own spacing checks (R045).
