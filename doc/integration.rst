@@ -817,6 +817,11 @@ marked with its older run.
      -
      - the table under Duty cycle inside the die
      - R042
+   * - DRC and LVS of the GDS with its fill
+     - no violation, no waiver
+     - DRC finds 0 violations in 863 rules and the density rules, and LVS
+       passes. Both take the SRAM and pad cells as black boxes
+     - R046
    * - supply pads of each side, and bond pad centres
      -
      - the 2625.5 um ring under Pad ring and pin order
@@ -865,8 +870,8 @@ change what the board sees.
   setup and upstream output setup above and on slew and capacitance at the
   recorder macros' data (up to 1.35 ns against 0.595 ns, and up to 422 fF
   against 64 fF, at slow), and the clock tree check fails on the core_clk
-  skew of 0.642 ns at slow. The DRC and LVS of R046 had no result when these
-  figures were taken, so the GDS with its fill is not yet cleared by the
-  sign-off DRC. That DRC treats the SRAM and pad cells as
-  black boxes, so the Metal2 fill inside their outlines rests on the fill
-  script's own spacing checks (R045).
+  skew of 0.642 ns at slow. The DRC of the GDS with its fill finds no
+  violation and LVS passes (R046), but both treat the SRAM and pad cells as
+  black boxes. The 1,151 markers where a bond pad meets its I/O cell lie
+  inside those cells and are not counted, and the Metal2 fill inside their
+  outlines rests on the fill script's own spacing checks (R045).
