@@ -86,3 +86,44 @@ the clock-pin slew at typical (sign-off ``clocks``), and the up_clk tree at fast
 (0.627 to 0.648 ns). The hold buffers take 1.642 % of the cell area, and the TopMetal2,
 scan shift, four-state and zero-delay rate-switch scripts pass, as does the equivalence of
 the routed netlist with the RTL.
+
+Sign-off run
+------------
+
+``signoff run signoff/petrolina_vbi.toml -j 10 --record`` on this layout ended::
+
+    SIGNOFF FAIL petrolina_vbi (not signed off): 25 passed; failed: drc, slack, clocks;
+    open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+It read the pending list of R035. drc, clocks and slack failed on that list's rows for
+DRC density, spi_clk port skew, recovery and hold, under which nothing failed any more::
+
+    FAIL  drc          3 of 4 items passed, 4383 s
+            fail pending/rule/*: nothing fails under the pending row petrolina_vbi:drc:rule/*: remove the row
+    FAIL  clocks       27 of 28 items passed, 1108 s
+            fail pending/port_skew/shift/*: nothing fails under the pending row ...: remove the row
+    PASS  lvs          26 of 26 items passed, 3930 s
+    PASS  ir           2 of 2 items passed, 1585 s
+    PASS  goals        7 of 7 items passed, 0 s
+
+The unlisted items that remain are those of the present pending list. Worst slack of each
+mode and corner, from the run's report:
+
+========  ======  ===================  ===================================================================
+Mode      Corner  Setup / hold (ns)    Worst setup path
+========  ======  ===================  ===================================================================
+func_a    slow    -1.091 / +0.236      ``u_spi.u_regs.region_q[3]`` to ``u_uplink.u_copier.buf_addr[2]``
+func_a    typ     +2.222 / +0.135      ``u_spi.u_regs.region_q[3]`` to ``u_uplink.u_copier.buf_wdata[1]``
+func_a    fast    +3.026 / +0.004      ``up_rx_d[0]`` to ``u_uplink.u_rx.in_d_q[0]``
+func_b    slow    +0.526 / +0.236      ``u_spi.u_regs.region_q[3]`` to ``u_uplink.u_copier.buf_addr[2]``
+func_b    typ     +2.257 / +0.135      ``up_rx_d[0]`` to ``u_uplink.u_rx.in_d_q[0]``
+func_b    fast    +3.026 / +0.004      ``up_rx_d[0]`` to ``u_uplink.u_rx.in_d_q[0]``
+shift     slow    +14.814 / +0.236     ``scan_en`` to a link frame register's scan enable
+shift     typ     +16.142 / +0.134     ``scan_lockup_1_1`` to ``u_spi.u_slave.req_wdata[45]``
+shift     fast    +16.883 / +0.004     ``scan_lockup_1_1`` to ``u_spi.u_slave.req_wdata[45]``
+========  ======  ===================  ===================================================================
+
+The worst hold path at fast in every mode is the south-east recorder's write set into its
+macro (``u_frec.g_write[4].wdata_q[46]`` to ``g_rec[7]`` ``A_DIN[46]``). Output setup of
+``up_tx_d[2]`` is -0.118 ns at slow in func_a and func_b. Recovery is +0.984 ns at slow in
+func_a, where R035 had -0.577 ns.
