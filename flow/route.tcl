@@ -81,6 +81,12 @@ global_connect
 estimate_parasitics -global_routing
 write_db $pnr_dir/4_1_antenna.odb
 
+# Stop here for a trial that is judged on the global routes
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
+  puts "route: stopped after global route and repair, as ROUTE_GLOBAL_ONLY asks"
+  exit 0
+}
+
 # Route in detail on a fixed number of threads, so that runs repeat
 set_thread_count $route_threads
 detailed_route -output_drc $reports/4_2_route_drc.rpt -droute_end_iter $route_end_iterations -verbose 1
