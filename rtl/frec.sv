@@ -33,6 +33,8 @@ module frec (
   logic        frozen_q;
   logic [7:0]  frozen_cycle_q;
   logic        record_write;
+  logic        window_req_q;
+  logic [7:0]  window_macro_q;
   logic        window_want;
   logic        window_pick;
   window_t     window_q;
@@ -72,13 +74,27 @@ module frec (
   assign frozen = frozen_q;
   assign frozen_cycle = frozen_cycle_q;
 
+  // Register the window request and its macro select beside the recorder, because the
+  // region register lies across the die. The register file sets mem_addr, mem_we and
+  // mem_wdata a cycle before mem_req rises and holds them until two cycles after it
+  // falls, so they are read directly while this copy is high.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_req_q <= 1'b0;
+      window_macro_q <= 8'd0;
+    end else begin
+      window_req_q <= mem_req && mem_region[3];
+      window_macro_q <= 8'd1 << mem_region[2:0];
+    end
+  end
+
   // give the port to the gather, then to the memory window
   assign record_write = rec_we && !frozen_q;
-  assign window_want = (window_q == WINDOW_IDLE) && mem_req && mem_region[3];
+  assign window_want = (window_q == WINDOW_IDLE) && window_req_q;
   assign window_pick = window_want && !record_write;
 
   assign load = record_write || window_pick;
-  assign next_en = record_write ? (8'd1 << rec_macro) : (window_pick ? (8'd1 << mem_region[2:0]) : 8'd0);
+  assign next_en = record_write ? (8'd1 << rec_macro) : (window_pick ? window_macro_q : 8'd0);
   assign next_we = record_write || (window_pick && mem_we);
   assign next_addr = record_write ? rec_addr : mem_addr;
   assign next_wdata = record_write ? rec_wdata : mem_wdata;
@@ -120,7 +136,7 @@ module frec (
     if (!rst_n) begin
       read1_q <= 8'd0;
     end else begin
-      read1_q <= (window_pick && !mem_we) ? (8'd1 << mem_region[2:0]) : 8'd0;
+      read1_q <= (window_pick && !mem_we) ? window_macro_q : 8'd0;
     end
   end
 
@@ -177,7 +193,7 @@ module frec (
   endproperty
   assert property (read_holds);
 
-  // answer the memory window, then wait for its request to drop
+  // answer the memory window, then wait for its registered request to drop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_q <= WINDOW_IDLE;
@@ -201,12 +217,20 @@ module frec (
           end
         end
         default: begin
-          if (!mem_req) begin
+          if (!window_req_q) begin
             window_q <= WINDOW_IDLE;
           end
         end
       endcase
     end
   end
+
+  // The register file drops mem_req on the answer, and its copy falls one edge later. An
+  // answer outside the copy, or in two successive cycles, means a second access.
+  property one_answer;
+    @(posedge clk) disable iff (!rst_n)
+      mem_ack |-> window_req_q && !$past(mem_ack);
+  endproperty
+  assert property (one_answer);
 
 endmodule

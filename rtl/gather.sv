@@ -191,10 +191,11 @@ module gather #(
   read_t       read_q;
   logic        read_want;
   window_t     window_q;
-  logic        window_bank_hit;
-  logic        window_cal_hit;
-  logic        window_cal_void;
-  logic        window_bank;
+  logic        window_req_q;
+  logic        window_bank_req_q;
+  logic        window_cal_req_q;
+  logic        window_void_req_q;
+  logic        window_bank_q;
   logic        window_want_bank;
   logic        window_want_cal;
   logic        window_pick;
@@ -784,13 +785,28 @@ module gather #(
     end
   end
 
-  // decode memory window requests for the banks and the calibration
-  assign window_bank_hit = (mem_region == REGION_BANK0) || (mem_region == REGION_BANK1);
-  assign window_cal_hit = (mem_region == REGION_CAL) && (mem_addr[7:6] == 2'b00);
-  assign window_cal_void = (mem_region == REGION_CAL) && (mem_addr[7:6] != 2'b00);
-  assign window_bank = (mem_region == REGION_BANK1);
-  assign window_want_bank = (window_q == WINDOW_IDLE) && mem_req && window_bank_hit;
-  assign window_want_cal = (window_q == WINDOW_IDLE) && mem_req && window_cal_hit;
+  // Decode and register the window request beside the gather, because the region register
+  // lies across the die. The register file sets mem_addr, mem_we and mem_wdata a cycle
+  // before mem_req rises and holds them until two cycles after it falls, so they are read
+  // directly while these copies are high.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_req_q <= 1'b0;
+      window_bank_req_q <= 1'b0;
+      window_cal_req_q <= 1'b0;
+      window_void_req_q <= 1'b0;
+      window_bank_q <= 1'b0;
+    end else begin
+      window_req_q <= mem_req && ((mem_region == REGION_BANK0) || (mem_region == REGION_BANK1) || (mem_region == REGION_CAL));
+      window_bank_req_q <= mem_req && ((mem_region == REGION_BANK0) || (mem_region == REGION_BANK1));
+      window_cal_req_q <= mem_req && (mem_region == REGION_CAL) && (mem_addr[7:6] == 2'b00);
+      window_void_req_q <= mem_req && (mem_region == REGION_CAL) && (mem_addr[7:6] != 2'b00);
+      window_bank_q <= (mem_region == REGION_BANK1);
+    end
+  end
+
+  assign window_want_bank = (window_q == WINDOW_IDLE) && window_bank_req_q;
+  assign window_want_cal = (window_q == WINDOW_IDLE) && window_cal_req_q;
   assign read_want = (read_q == READ_IDLE) && rd_req;
 
   // give each bank port to the gather, then the reader, then the window
@@ -798,7 +814,7 @@ module gather #(
     for (int b = 0; b < 2; b++) begin
       bank_gather[b] = write_valid && (active_bank == 1'(b));
       bank_reader[b] = !bank_gather[b] && read_want && (rec_bank == 1'(b));
-      bank_window[b] = !bank_gather[b] && !bank_reader[b] && window_want_bank && (window_bank == 1'(b));
+      bank_window[b] = !bank_gather[b] && !bank_reader[b] && window_want_bank && (window_bank_q == 1'(b));
     end
   end
 
@@ -901,7 +917,7 @@ module gather #(
   assign rd_valid = |reader_tag3_q;
   assign rd_data = reader_tag3_q[1] ? bank_q[1] : bank_q[0];
 
-  // answer the memory window, then wait for its request to drop
+  // answer the memory window, then wait for its registered request to drop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_q <= WINDOW_IDLE;
@@ -914,7 +930,7 @@ module gather #(
         WINDOW_IDLE: begin
           if (window_pick) begin
             window_q <= mem_we ? WINDOW_WRITE : WINDOW_READ;
-          end else if (mem_req && window_cal_void) begin
+          end else if (window_void_req_q) begin
             window_q <= WINDOW_DROP;
             mem_ack <= 1'b1;
           end
@@ -937,12 +953,20 @@ module gather #(
           end
         end
         default: begin
-          if (!mem_req) begin
+          if (!window_req_q) begin
             window_q <= WINDOW_IDLE;
           end
         end
       endcase
     end
   end
+
+  // The register file drops mem_req on the answer, and its copy falls one edge later. An
+  // answer outside the copy, or in two successive cycles, means a second access.
+  property one_answer;
+    @(posedge clk) disable iff (!rst_n)
+      mem_ack |-> window_req_q && !$past(mem_ack);
+  endproperty
+  assert property (one_answer);
 
 endmodule

@@ -114,6 +114,7 @@ module sched #(
   logic [63:0]      queue_q;
 
   window_t          window_q;
+  logic             window_req_q;
   logic             window_want;
   logic             window_pick;
   logic             window1_q;
@@ -342,9 +343,20 @@ module sched #(
 
   assign idle = (state_q == CYCLE_IDLE);
 
+  // Register the window request beside the queue, because the region register lies across
+  // the die. The register file sets mem_addr, mem_we and mem_wdata a cycle before mem_req
+  // rises and holds them until two cycles after it falls, so they are read directly.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_req_q <= 1'b0;
+    end else begin
+      window_req_q <= mem_req && (mem_region == REGION_QUEUE);
+    end
+  end
+
   // fetch one command per cycle; the copier's writes always win the port
   assign fetch_issue = (state_q == CYCLE_FETCH) && !fetch_issued_q && !q_we;
-  assign window_want = (window_q == WINDOW_IDLE) && mem_req && (mem_region == REGION_QUEUE);
+  assign window_want = (window_q == WINDOW_IDLE) && window_req_q;
   assign window_pick = window_want && !q_we && (state_q != CYCLE_FETCH);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -431,7 +443,7 @@ module sched #(
   assign cmd_data = queue_q[47:0];
   assign cmd_stale = stale;
 
-  // answer the memory window, then wait for its request to drop
+  // answer the memory window, then wait for its registered request to drop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_q <= WINDOW_IDLE;
@@ -455,12 +467,20 @@ module sched #(
           end
         end
         default: begin
-          if (!mem_req) begin
+          if (!window_req_q) begin
             window_q <= WINDOW_IDLE;
           end
         end
       endcase
     end
   end
+
+  // The register file drops mem_req on the answer, and its copy falls one edge later. An
+  // answer outside the copy, or in two successive cycles, means a second access.
+  property one_answer;
+    @(posedge clk) disable iff (!rst_n)
+      mem_ack |-> window_req_q && !$past(mem_ack);
+  endproperty
+  assert property (one_answer);
 
 endmodule

@@ -59,6 +59,7 @@ module up_copier
   logic [4:0]  module_q;
   logic [2:0]  queue_slot_q;
   logic        window_free;
+  logic        window_req_q;
   logic        window_issue;
   logic        window_busy_q;
   logic        own_read;
@@ -102,7 +103,7 @@ module up_copier
   assign copy_issue = (state_q == S_COPY) & (issue_q != 7'd64);
   assign own_read = seq_issue | copy_issue;
   assign window_free = (state_q == S_IDLE) | (state_q == S_AVAIL);
-  assign window_issue = mem_req & (mem_region == REGION_RXBUF) & ~window_busy_q & ~own_read & window_free;
+  assign window_issue = window_req_q & ~window_busy_q & ~own_read & window_free;
   assign data_valid = own_pipe_q[2];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -165,6 +166,17 @@ module up_copier
 
   assign blk_avail = (state_q == S_AVAIL);
 
+  // Register the window request beside the buffer port, because the region register lies
+  // across the die. The register file sets mem_addr, mem_we and mem_wdata a cycle before
+  // mem_req rises and holds them until two cycles after it falls, so they are read directly.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_req_q <= 1'b0;
+    end else begin
+      window_req_q <= mem_req & (mem_region == REGION_RXBUF);
+    end
+  end
+
   // drive the buffer port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -192,9 +204,11 @@ module up_copier
         buf_addr <= mem_addr;
         buf_wdata <= mem_wdata[31:0];
       end
+      // Hold the window busy until the registered request drops, because the copy
+      // stays high for a cycle after the answer and would issue the access again.
       if (window_issue) begin
         window_busy_q <= 1'b1;
-      end else if (mem_ack) begin
+      end else if (!window_req_q) begin
         window_busy_q <= 1'b0;
       end
     end
@@ -221,6 +235,14 @@ module up_copier
   end
 
   assign mem_rdata = {32'h0, window_rdata_q};
+
+  // The register file drops mem_req on the answer, and its copy falls one edge later. An
+  // answer outside the copy, or in two successive cycles, means a second access.
+  property one_answer;
+    @(posedge clk) disable iff (!rst_n)
+      mem_ack |-> window_req_q && !$past(mem_ack);
+  endproperty
+  assert property (one_answer);
 
   // pair words into queue entries
   always_ff @(posedge clk or negedge rst_n) begin

@@ -65,6 +65,7 @@ module up_record
   logic [63:0] item_data;
   logic [31:0] high_word;
   logic [31:0] low_word;
+  logic        window_req_q;
   logic        window_issue;
   logic        window_busy_q;
   logic [2:0]  window_pipe_q;
@@ -219,6 +220,17 @@ module up_record
     end
   end
 
+  // Register the window request beside the buffer port, because the region register lies
+  // across the die. The register file sets mem_addr, mem_we and mem_wdata a cycle before
+  // mem_req rises and holds them until two cycles after it falls, so they are read directly.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_req_q <= 1'b0;
+    end else begin
+      window_req_q <= mem_req & (mem_region == REGION_TXBUF);
+    end
+  end
+
   // write the transmit buffer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -243,15 +255,17 @@ module up_record
         buf_addr <= mem_addr;
         buf_wdata <= mem_wdata[31:0];
       end
+      // Hold the window busy until the registered request drops, because the copy
+      // stays high for a cycle after the answer and would issue the access again.
       if (window_issue) begin
         window_busy_q <= 1'b1;
-      end else if (mem_ack) begin
+      end else if (!window_req_q) begin
         window_busy_q <= 1'b0;
       end
     end
   end
 
-  assign window_issue = mem_req & (mem_region == REGION_TXBUF) & ~window_busy_q & ~write_word;
+  assign window_issue = window_req_q & ~window_busy_q & ~write_word;
 
   // capture read data at the macro pins
   always_ff @(posedge clk or negedge rst_n) begin
@@ -274,6 +288,14 @@ module up_record
   end
 
   assign mem_rdata = {32'h0, window_rdata_q};
+
+  // The register file drops mem_req on the answer, and its copy falls one edge later. An
+  // answer outside the copy, or in two successive cycles, means a second access.
+  property one_answer;
+    @(posedge clk) disable iff (!rst_n)
+      mem_ack |-> window_req_q && !$past(mem_ack);
+  endproperty
+  assert property (one_answer);
 
   // The record count crosses to up_clk bit by bit: one Gray step per edge at most
   assert property (@(posedge clk) disable iff (!rst_n || up_reset) !$past(up_reset) |-> $countones(record_gray ^ $past(record_gray)) <= 1);
