@@ -54,9 +54,11 @@ expect_fault = if [ $(3) -ne 0 ] && grep -q '$(4)' $(2); then echo "$(1)-selftes
 
 .PHONY: checks checks-selftest check-clock-tree check-hold-buffers check-tm2-spacing check-scan-shift check-xprop \
 	check-rate-switch check-clock-tree-selftest check-hold-buffers-selftest check-tm2-spacing-selftest \
-	check-scan-shift-selftest check-xprop-selftest check-rate-switch-selftest ci-netlist-checks
+	check-scan-shift-selftest check-xprop-selftest check-rate-switch-selftest ci-netlist-checks \
+	check-multiplier check-multiplier-selftest
 
-CHECKS := check-clock-tree check-hold-buffers check-tm2-spacing check-scan-shift check-xprop check-rate-switch
+CHECKS := check-clock-tree check-hold-buffers check-tm2-spacing check-scan-shift check-xprop check-rate-switch \
+	check-multiplier
 SIGNOFF_SCRIPTS += $(CHECKS) $(CHECKS:%=%-selftest)
 CI_EXTRA += ci-netlist-checks
 
@@ -258,3 +260,29 @@ $(RATE_TIMED): check-rate-switch-%:
 	if ! $(call sim_sdf_complete,$$dir/run.log); then echo "$@: FAIL the SDF was not annotated in full"; exit 1; fi; \
 	if [ $$status -ne 0 ] || ! grep -q '^RATE SWITCH PASS' $$dir/run.log; then \
 		echo "$@: FAIL (exit $$status), see $$dir/run.log"; exit 1; fi; echo "$@: PASS"
+
+# ---------------------------------------------------------------------------
+# Calibration multiplier in carry-save form: every multiplicand against every value of each
+# multiplier byte, on the RTL
+
+MULTIPLIER_FILES := rtl/cg_cell.sv rtl/gather_mult.sv tests/multiplier/mult_tb.sv
+
+# $(call multiplier_sim,NAME,MULTIPLIER RTL): simulate the multiplier check on the given RTL
+multiplier_sim = test -n '$(value run_sim)' || { echo "$(1): FAIL the tools include defines no run_sim"; exit 1; }; \
+	mkdir -p $(CHECK_DIR)/$(1) && \
+	{ echo "+define+FUNCTIONAL"; for file in $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+		$(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v rtl/cg_cell.sv $(2) tests/multiplier/mult_tb.sv; do \
+		echo $$file; done; } > $(CHECK_DIR)/$(1)/files.f; \
+	status=0; $(call run_sim,$(CHECK_DIR)/$(1)/files.f,mult_tb,1,,$(CHECK_DIR)/$(1)/run.log) || status=$$?
+
+check-multiplier:
+	@$(call multiplier_sim,$@,rtl/gather_mult.sv); grep -E '^multiplier:|^MULTIPLIER' $(CHECK_DIR)/$@/run.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^MULTIPLIER PASS' $(CHECK_DIR)/$@/run.log; then \
+		echo "$@: FAIL (exit $$status), see $(CHECK_DIR)/$@/run.log"; exit 1; fi; echo "$@: PASS"
+
+check-multiplier-selftest:
+	@mkdir -p $(CHECK_DIR)/$@ && sed -f tests/faults/multiplier_drop_carry.sed rtl/gather_mult.sv > $(CHECK_DIR)/$@/gather_mult.sv; \
+	if cmp -s rtl/gather_mult.sv $(CHECK_DIR)/$@/gather_mult.sv; then \
+		echo "$@: FAIL tests/faults/multiplier_drop_carry.sed changed nothing"; exit 1; fi; \
+	$(call multiplier_sim,$@,$(CHECK_DIR)/$@/gather_mult.sv); \
+	$(call expect_fault,check-multiplier,$(CHECK_DIR)/$@/run.log,$$status,MULTIPLIER MISS)
