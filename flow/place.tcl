@@ -14,6 +14,26 @@ if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }
 
+# Hold the transmit delay elements as built. Timing-driven placement takes out the cells
+# of buffer function that it finds inside nets, delay cells among them, and hold repair
+# then rebuilt uneven chains per bit (R046).
+set tx_delay_cells {*u_uplink.g_dly_d?*?.u_dly.g_stage?*?.u_dly *u_uplink.u_dly_v.g_stage?*?.u_dly}
+set tx_delay_insts {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [plain_name [$inst getName]]
+  foreach pattern $tx_delay_cells {
+    if {[string match $pattern $name]} {
+      lappend tx_delay_insts $inst
+      break
+    }
+  }
+}
+foreach inst $tx_delay_insts {
+  $inst setDoNotTouch 1
+  [[$inst getFirstOutput] getNet] setDoNotTouch 1
+}
+puts "place: [llength $tx_delay_insts] transmit delay cells held with their output nets"
+
 # Hold the high-fanout nets as they are until their trees are built: scan_en, the
 # resets and the selects that fan out to every link
 source [file join [file dirname [info script]] fanout_trees.tcl]
@@ -29,6 +49,11 @@ report_utilization global
 
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Hold the transmit registers' nets into the delay elements too, now that the chains are stitched
+foreach inst $tx_delay_insts {
+  [[$inst findITerm A] getNet] setDoNotTouch 1
+}
 
 # Build a balanced buffer tree on each high-fanout net
 set tree_buffer [[ord::get_db] findMaster $fanout_tree_buffer]
@@ -140,6 +165,8 @@ estimate_parasitics -placement
 set reports $pnr_dir/reports
 file mkdir $reports
 report_utilization place
+# The transmit outputs read about 4 ns short here, because the forwarded clock's pad
+# delay is not there under ideal clocks. They are timed from the clock tree on.
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
