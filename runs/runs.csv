@@ -55,3 +55,4 @@ R043b,RTL LINKS=24 frozen (22 supply pads),route,-0.212,-0.66,0.017,no overflow,
 R043,RTL LINKS=24 frozen (22 supply pads),route,-0.207,-0.84,0.038,no overflow,0,1304020,66.7,kept tree (v11); core_clk 2.897-3.465 ns skew 0.567 func_a slow on sign-off extraction; func_b 3.526 ns; up_clk 0.622-0.685 ns at fast; shift port skew 1.30 ns
 R043c,RTL LINKS=24 dd79a10 (22 supply pads),route,-1.161,-8.00,-0.432,19921 gcell edges over by 84737 tracks,,1410094,69.5,new netlist with write sets and hops in regions; start 63.4 %; placement setup -2.740 ns (recorder read path); stopped after global route
 R046,RTL LINKS=24 a1878b5 (22 supply pads),signoff,-1.091,-33.13,0.004,150 gcell edges over after the repair's incremental route,0,1387348,68.9,first routed chip on the freeze outline; setup func_a in the memory window select; recovery and hold met everywhere; core_clk 2.77-3.43 ns skew 0.642 ns at slow; hold buffers 1.642 %; DRC and LVS clean
+R050,RTL LINKS=24 ba02272,synth,-0.208,-1.009,,,,,,memory window request and its decoded selects registered at each owner (recorder; gather; scheduler; both upstream buffers); window access one core cycle longer; 57960 cells and 1001615 um2 of logic; equivalent; bench 15 of 15; coverage 99.40 % and 98.15 %; mutants 26/30 and 16/20; no layout yet
