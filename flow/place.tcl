@@ -47,6 +47,9 @@ puts "place: [llength $tree_nets] nets of more than $fanout_tree_limit loads wai
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 report_utilization global
 
+# Put cells at the recorder macros' pins and the pairs' write sets beside them
+source [file join [file dirname [info script]] macro_pins.tcl]
+
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
 

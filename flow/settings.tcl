@@ -129,6 +129,16 @@ set place_seed 1
 set reset_sync_flops {*u_clkrst.u_rst_*.sync_q*}
 set reset_branch_buffer sg13g2_buf_4
 set setup_margin 0.0
+# Recorder macro pins: a read buffer in the first row in front of every read data pin, a
+# buffer or delay cells in the rows behind at the input pins, and the pairs' write sets
+# in their channels, each cell within reach of its pin along the edge
+set recorder_read_buffer sg13g2_buf_4
+set recorder_pin_buffer sg13g2_buf_2
+set recorder_pin_delay sg13g2_dlygate4sd3_1
+set recorder_pin_delays 1
+set recorder_pin_rows 8
+set recorder_pin_reach 20.0
+set recorder_pin_gap 1.0
 
 # Clock tree
 set corner_libs [dict create \
