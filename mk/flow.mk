@@ -43,7 +43,7 @@ $(PNR_DIR)/1_floorplan.def: $(PNR_DIR)/1_floorplan.sha256
 
 # Global placement, scan stitching and detailed placement
 $(PNR_DIR)/2_place.sha256: $(PNR_DIR)/1_floorplan.def flow-hashes
-	@$(call input_hash,$@,$(PNR_DIR)/1_floorplan.def $(FLOW_SDC) flow/place.tcl flow/scan_stitch.tcl flow/fanout_trees.tcl $(FLOW_COMMON),)
+	@$(call input_hash,$@,$(PNR_DIR)/1_floorplan.def $(FLOW_SDC) flow/place.tcl flow/macro_pins.tcl flow/scan_stitch.tcl flow/fanout_trees.tcl $(FLOW_COMMON),)
 
 $(PLACED_DEF): $(PNR_DIR)/2_place.sha256
 	@echo "place: start"
