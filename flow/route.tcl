@@ -59,7 +59,11 @@ puts "route: [hold_clock_networks 1] clock network cells held"
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
-adopt_load_groups
+
+# Legalize the new cells where the repair put them. A new cell joins a link group only
+# where it stands in its region. Drawn into the group of its loads, as in placement,
+# legalization moved the repair's cells by up to 862 um, and the nets that the repair had
+# sized for came back from the incremental route up to 0.4 ns slower (R051).
 adopt_region_cells
 detailed_placement
 hold_clock_networks 0
