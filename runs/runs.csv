@@ -56,3 +56,14 @@ R043,RTL LINKS=24 frozen (22 supply pads),route,-0.207,-0.84,0.038,no overflow,0
 R043c,RTL LINKS=24 dd79a10 (22 supply pads),route,-1.161,-8.00,-0.432,19921 gcell edges over by 84737 tracks,,1410094,69.5,new netlist with write sets and hops in regions; start 63.4 %; placement setup -2.740 ns (recorder read path); stopped after global route
 R046,RTL LINKS=24 a1878b5 (22 supply pads),signoff,-1.091,-33.13,0.004,150 gcell edges over after the repair's incremental route,0,1387348,68.9,first routed chip on the freeze outline; setup func_a in the memory window select; recovery and hold met everywhere; core_clk 2.77-3.43 ns skew 0.642 ns at slow; hold buffers 1.642 %; DRC and LVS clean
 R050,RTL LINKS=24 ba02272,synth,-0.208,-1.009,,,,,,memory window request and its decoded selects registered at each owner (recorder; gather; scheduler; both upstream buffers); window access one core cycle longer; 57960 cells and 1001615 um2 of logic; equivalent; bench 15 of 15; coverage 99.40 % and 98.15 %; mutants 26/30 and 16/20; no layout yet
+R051a,RTL LINKS=24 a1878b5 (22 supply pads),global route,-0.508,-2.94,-0.192,1403 tracks over after the repair's incremental route,,1368738,68.4,placement to global route from R046's floorplan with the 30 transmit delay cells and their nets held; up_tx window in func_a +0.097 ns setup at slow (up_tx_d[1]) and +0.123 ns hold at fast (up_tx_d[0]); TX_DELAY_COUNT stays 6; hold buffers 1.494 %
+R051b,RTL LINKS=24 a1878b5 (22 supply pads),global route,-0.398,-0.67,-0.289,1702 tracks over after the repair's incremental route,,1386552,68.9,R046's route stage repeated with a report per step; +0.169 ns after repair_design and +0.036 ns after hold repair; legalization moved the repair's cells up to 862 um; the incremental route lost 0.434 ns; hold buffers 1.600 %
+R051c,RTL LINKS=24 a1878b5 (22 supply pads),global route,-0.032,-0.03,-0.118,2389 tracks over after the repair's incremental route,,1386552,68.9,route stage with new cells in link groups only where they stand (committed); largest move 41 um; func_b slow +0.049 ns; hold buffers 1.600 %
+R051d,RTL LINKS=24 a1878b5 (22 supply pads),global route,-0.649,-1.68,-0.249,1963 tracks over after the repair's incremental route,,1368738,68.4,as R051c on R051a's clock tree (R051a itself -0.508 ns); largest move 40 um against 1452 um; hold buffers 1.494 %
+R051e1,RTL LINKS=24 a1878b5 (22 supply pads),global route,-1.174,-41.39,-0.309,2713 tracks over after the repair's incremental route,,1378989,68.7,setup margin 0.2 ns and no down-sizing in both repairs; group step drew registers up to 921 um into regions and legalization alone lost 0.775 ns; not kept
+R051e2,RTL LINKS=24 a1878b5 (22 supply pads),global route,-0.220,-0.22,-0.416,903 tracks over after the repair's incremental route,,1378799,68.7,as R051e1 changing only cells of failing paths; not kept
+R051e3,RTL LINKS=24 a1878b5 (22 supply pads),global route,-0.206,-0.54,-0.508,2114 tracks over after the repair's incremental route,,1378345,68.6,hold repair first then setup on the routed nets and a second incremental route; the second setup repair changed nothing; not kept
+R051e4,RTL LINKS=24 a1878b5 (22 supply pads),global route,-0.912,-2.67,-0.550,1317 tracks over after the repair's incremental route,,1378325,68.6,no setup repair; not kept
+R051e5,RTL LINKS=24 a1878b5 (22 supply pads),global route,-0.513,-12.93,-0.928,1744 tracks over after the repair's incremental route,,1378755,68.7,as R051c with R051e2's settings and a setup margin of 0.4 ns; not kept
+R051e6,RTL LINKS=24 a1878b5 (22 supply pads),global route,-0.673,-2.68,-0.124,1653 tracks over after the repair's incremental route,,1386559,68.9,as R051c with hold repair keeping 0.1 ns of setup; one more hold buffer and 0.64 ns worse than R051c; not kept
+R051e7,RTL LINKS=24 a1878b5 (22 supply pads),global route,-0.978,-7.38,-0.290,2583 tracks over after the repair's incremental route,,1378989,68.7,as R051c with R051e1's settings; 673 cells sized up; not kept
