@@ -27,7 +27,7 @@ R051b   R046's ``3_cts.odb``                   route stage of R046, repeated wit
 R051c   R046's ``3_cts.odb``                   route stage, new cells in groups only where
                                                they stand (the committed version)
 R051d   R051a's ``3_cts.odb``                  as R051c
-R051e   R046's ``3_cts.odb``                   five other repair settings (R051e1 to R051e5)
+R051e   R046's and R051a's ``3_cts.odb``       other repair settings (R051e1 to R051e8)
 ======  =====================================  ==============================================
 
 The sign-off modes were timed with the flow's scene procedures (func_a, func_b and shift
@@ -96,8 +96,12 @@ y 2120 to 2140 um, under the transmit buffer macro, and the last delay cell driv
 100 fF of wire past the macro to its pad (1.05 ns and a 0.65 ns slew at slow). The wire of
 ``up_tx_d[1]`` adds another 0.5 ns. In R046 the sign-off extraction took about 0.22 ns more
 than the global routes on ``up_tx_d[2]``, so ``up_tx_d[1]`` may miss setup at sign-off by
-about 0.1 ns. Placing each element next to its pad, so that the register drives the long
-wire, is the next step. It was not tried here.
+about 0.1 ns. The elements cannot stand beside their pads, because the transmit buffer
+macro fills the core under them up to 3 um below its top edge (x 1592 to 2295 um,
+y 2155 to 2292 um), so every wire to these pads crosses or skirts the macro. A buffer of
+the same size after each element, to drive that wire, would even the bits out, but it
+changes the delay of every stage count and needs the window derived again. It was not
+tried here.
 
 Route stage repair
 ------------------
@@ -171,6 +175,7 @@ Run      Repair                                      flow      func_a    func_b 
 =======  ==========================================  ========  ========  ========  ========  ========
 R051a    as R046                                     -0.508    -0.508    +0.097    -0.192    1.494 %
 R051d    as R051c                                    -0.649    -0.649    +0.100    -0.249    1.494 %
+R051e8   as R051e7                                   -1.890    -1.890    -0.273    -0.032    1.597 %
 =======  ==========================================  ========  ========  ========  ========  ========
 
 Shift kept over 5.3 ns of setup at slow in every run. Forbidding the repair to move cells
@@ -191,7 +196,8 @@ places (within 4 um), that net read 439 fF in R051b and 340 fF in R051c. Before 
 through them, and the incremental route also dropped the wide rule on clock branch nets
 where it met congestion (``core_clk_branch_1_2``, ``core_clk_branch_2_1``), which moves
 hold and setup of whole branches. The more nets a repair touches, the more it tends to
-lose: the setup margin of R051e1 and R051e7 sized 673 cells up and ended worst. A second
+lose: the setup margin of R051e1, R051e7 and R051e8 sized 528 to 673 cells up and ended
+worst. A second
 setup repair on the routed nets (R051e3) read its own first moves as worse (-0.933 ns on
 its estimate) and left setup where it was.
 
