@@ -61,9 +61,9 @@ repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 
 # Legalize the new cells where the repair put them. A new cell joins a link group only
-# where it stands in its region. Drawn into the group of its loads, as in placement,
-# legalization moved the repair's cells by up to 862 um, and the nets that the repair had
-# sized for came back from the incremental route up to 0.4 ns slower (R051).
+# where it stands in its region. Drawn into the group of its loads, as in placement, it
+# pulled its drivers along, and legalization moved cells by up to 1.4 mm, registers
+# included, away from the places that the repair had timed (R051).
 adopt_region_cells
 detailed_placement
 hold_clock_networks 0
