@@ -132,8 +132,9 @@ def fill_passes(area, passes):
 # Metal fill
 # Metal2 is filled with rectangles cut from horizontal bands: in each band the stretches that
 # are free over the band's whole height become fill, split to at most 5 um, so that a channel
-# between two vertical wires takes a bar as wide as it allows (1 um at least). The macros and
-# I/O cells take Metal2 fill too, around their own metal, and the bond pads are kept clear.
+# between two vertical wires takes a bar as wide as it allows (1 um at least). The SRAM
+# macros, I/O cells and bond pads are kept clear by 1 um, as hard cells whose own layout
+# is final.
 # The other metals keep square and bar patterns, since bands took Metal4 and Metal5 past 60 %.
 grid = 5
 fill_width = (1.0, 5.0)
@@ -167,7 +168,7 @@ def metal_free_area(number):
     processor.tile_border(trans_spacing + 1.0, trans_spacing + 1.0)
     # Keep the input regions referenced until the run ends, since the processor does not.
     allowed = inside.sized(-um(1.0))
-    keep_out = bond_pads.sized(um(block_margin))
+    keep_out = (bond_pads + blocks).sized(um(block_margin))
     processor.input("inside", allowed)
     processor.input("keep_out", keep_out)
     names = []
