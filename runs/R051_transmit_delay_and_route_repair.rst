@@ -28,6 +28,8 @@ R051c   R046's ``3_cts.odb``                   route stage, new cells in groups 
                                                they stand (the committed version)
 R051d   R051a's ``3_cts.odb``                  as R051c
 R051e   R046's and R051a's ``3_cts.odb``       other repair settings (R051e1 to R051e8)
+R051f   R046's ``1_floorplan.odb``             as R051a, with a buffer after each delay
+                                               element
 ======  =====================================  ==============================================
 
 The sign-off modes were timed with the flow's scene procedures (func_a, func_b and shift
@@ -98,10 +100,13 @@ y 2120 to 2140 um, under the transmit buffer macro, and the last delay cell driv
 than the global routes on ``up_tx_d[2]``, so ``up_tx_d[1]`` may miss setup at sign-off by
 about 0.1 ns. The elements cannot stand beside their pads, because the transmit buffer
 macro fills the core under them up to 3 um below its top edge (x 1592 to 2295 um,
-y 2155 to 2292 um), so every wire to these pads crosses or skirts the macro. A buffer of
-the same size after each element, to drive that wire, would even the bits out, but it
-changes the delay of every stage count and needs the window derived again. It was not
-tried here.
+y 2155 to 2292 um), so every wire to these pads crosses or skirts the macro. A trial run
+(R051f, placement script of the working tree with the recorder pin cells of another change,
+so its core figures do not compare) put one held ``sg13g2_buf_4`` after each element to drive
+that wire. The outputs then kept +0.411 to +0.731 ns of setup at slow (``up_tx_d[1]``
+worst) and +0.091 to +0.270 ns of hold at fast (``up_tx_d[0]`` worst), so the buffer gains
+0.3 ns at slow for 0.03 ns at fast, and six stages still fit where five would not. Such a
+buffer belongs in the RTL's delay element and is not part of this change.
 
 Route stage repair
 ------------------
