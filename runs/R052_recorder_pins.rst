@@ -71,10 +71,13 @@ Trial   Change
 ======  ==========================================================================
 1       read buffers, all five write sets at their pins
 2       as 1, with the cells at the input pins
-3       as 2, write sets 3 and 4 left to placement (the committed state; run again
-        from the committed script, it gave the same figures)
+3       as 2, write sets 3 and 4 left to placement (the committed state)
 4       as 3, two delay cells at each input pin of recorders 6 and 7
+6       trial 3's clock tree through the present route stage (commit b7818c1), which
+        legalizes the repair's cells where they stand (R051)
 ======  ==========================================================================
+
+Trial 5 was trial 3 again from the committed script and gave the same figures.
 
 R046's flow at commit a1878b5, run again on 3 threads in ``build/hC/base``, gave R046's
 figures to the last digit, so the flow repeats and the differences below come from the
@@ -83,20 +86,24 @@ change.
 Figures from the route log and its reports (flow mode, slow corner, on the global routes,
 after the route stage's repair unless marked). Pins are recorder macro pins over a limit.
 
-===================================  ===========  ===========  ===========  ===========
-Figure                               R046         Trial 1      Trial 2      Trial 3
-===================================  ===========  ===========  ===========  ===========
-``A_DOUT`` over 64 fF                58 (550 fF)  0            0            0
-input pins over their slew           54           4            4            9
-                                     (0.98 ns)    (1.85 ns)    (0.77 ns)    (0.79 ns)
-edges over free tracks, before       107          95           63           116
-and after the repair                 150          115          107          108
-setup, before repair                 +0.006 ns    -0.749 ns    -0.722 ns    -1.035 ns
-setup                                -0.398 ns    -1.185 ns    -1.401 ns    -1.255 ns
-hold                                 -0.289 ns    -0.025 ns    -0.207 ns    -0.064 ns
-setup at placement                   -0.393 ns    -0.636 ns    -0.490 ns    -0.267 ns
-utilization after the repair         68.9 %       69.0 %       69.1 %       68.7 %
-===================================  ===========  ===========  ===========  ===========
+================================  ==========  ==========  ==========  ==========  ==========
+Figure                            R046        Trial 1     Trial 2     Trial 3     Trial 6
+================================  ==========  ==========  ==========  ==========  ==========
+``A_DOUT`` over 64 fF             58          0           0           0           0
+                                  (550 fF)
+input pins over their slew        54          4           4           9           8
+                                  (0.98 ns)   (1.85 ns)   (0.77 ns)   (0.79 ns)   (0.82 ns)
+edges over free tracks, before    107         95          63          116         116
+and after the repair              150         115         107         108         123
+setup, before repair              +0.006 ns   -0.749 ns   -0.722 ns   -1.035 ns   -1.035 ns
+setup                             -0.398 ns   -1.185 ns   -1.401 ns   -1.255 ns   -0.172 ns
+hold                              -0.289 ns   -0.025 ns   -0.207 ns   -0.064 ns   -0.071 ns
+setup at placement                -0.393 ns   -0.636 ns   -0.490 ns   -0.267 ns   -0.267 ns
+utilization after the repair      68.9 %      69.0 %      69.1 %      68.7 %      68.7 %
+================================  ==========  ==========  ==========  ==========  ==========
+
+The same route stage on R046's own clock tree gave -0.032 ns setup and -0.118 ns hold
+(R051c), which is the reference for trial 6.
 
 Trial 4's global route overflowed (``GRT-0116``, 566 gcell edges short of free tracks, up
 to 202 % near (1541, 418) um, and 958 nets across the bank channel's west part where the
@@ -115,15 +122,16 @@ missed by 1.20 ns, with an ``sg13g2_inv_2`` on 428 fF.
 Open
 ----
 
-- Setup on the global routes is worse than R046's in every trial. The worst path is in
-  link group 1 (``sel_stats_q`` to ``sel_data_q[86]``, -1.255 ns in trial 3), where an
-  ``sg13g2_nand4_1`` drives 230 fF across the band over the west end of recorder 7, the
-  most crowded area of every run, R046's included. It was 310 um long in R046 as well, so
-  the difference lies in the global routes. The recorder's window select into
-  ``mem_rdata`` follows at -0.606 ns (R046 -0.398 ns). Before repair the worst path is the
-  copier's region select, R046's open sign-off item.
-- 9 write data pins of recorder 6 stay over their slew (trial 3). A second delay cell
-  (trial 4) overflowed the global route.
+- Setup on the global routes is worse than without the change. With the present route
+  stage (trial 6) it is -0.172 ns against -0.032 ns on R046's tree, on the write data of
+  set 3 (``u_gather.rec_we`` to ``g_write[3].wdata_q[27]``) and on the recorder's window
+  select into ``mem_rdata`` (-0.139 ns). With the route stage of R046 (trials 1 to 3) the
+  worst path was in link group 1 (``sel_stats_q`` to ``sel_data_q[86]``, -1.255 ns in
+  trial 3), where an ``sg13g2_nand4_1`` drives 230 fF across the band over the west end of
+  recorder 7, the most crowded area of every run, R046's included. Before repair the
+  worst path is the copier's region select, R046's open sign-off item.
+- 9 write data pins of recorder 6 stay over their slew (8 in trial 6). A second delay
+  cell (trial 4) overflowed the global route.
 - The tie cells of the test pins of recorders 6 and 7 are placed by the repair and land
   outside the regions too. Two such pins were over their slew after the route stage's
   repair in R046 and in trial 1, none in trials 2 and 3.
