@@ -52,9 +52,16 @@ module frec (
   logic        set_we [SETS];
   logic [7:0]  set_addr [SETS];
   logic [63:0] set_wdata [SETS];
+  logic [7:0]  pend_en_q;
+  logic        pend_we_q;
+  logic [7:0]  pend_addr_q;
+  logic [63:0] pend_wdata_q;
+  logic [7:0]  read0_q;
   logic [7:0]  read1_q;
   logic [7:0]  read2_q;
   logic [7:0]  read3_q;
+  logic [7:0]  read_select_q;
+  logic        capture_q;
   logic [63:0] rdata [8];
   logic [63:0] read_word;
 
@@ -99,6 +106,24 @@ module frec (
   assign next_addr = record_write ? rec_addr : mem_addr;
   assign next_wdata = record_write ? rec_wdata : mem_wdata;
 
+  // Stage each access once before the write sets. The record/window choice then ends at
+  // this register, and only its copy runs along the column to the sets.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pend_en_q <= 8'd0;
+      pend_we_q <= 1'b0;
+      pend_addr_q <= 8'h00;
+      pend_wdata_q <= 64'd0;
+    end else begin
+      pend_en_q <= next_en;
+      pend_we_q <= next_we;
+      if (load) begin
+        pend_addr_q <= next_addr;
+        pend_wdata_q <= next_wdata;
+      end
+    end
+  end
+
   // Register each access at its macros, so that every macro's pins are driven from
   // flops beside it rather than by one bus along the column.
   for (genvar w = 0; w < SETS; w++) begin : g_write
@@ -117,11 +142,11 @@ module frec (
         addr_q <= 8'h00;
         wdata_q <= 64'd0;
       end else begin
-        en_q <= next_en[FIRST +: COUNT];
-        we_q <= next_we && |next_en[FIRST +: COUNT];
-        if (load && |next_en[FIRST +: COUNT]) begin
-          addr_q <= next_addr;
-          wdata_q <= next_wdata;
+        en_q <= pend_en_q[FIRST +: COUNT];
+        we_q <= pend_we_q && |pend_en_q[FIRST +: COUNT];
+        if (|pend_en_q[FIRST +: COUNT]) begin
+          addr_q <= pend_addr_q;
+          wdata_q <= pend_wdata_q;
         end
       end
     end
@@ -132,21 +157,22 @@ module frec (
     assign set_wdata[w] = wdata_q;
   end
 
+  // track a window read to its capture
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read0_q <= 8'd0;
       read1_q <= 8'd0;
-    end else begin
-      read1_q <= (window_pick && !mem_we) ? window_macro_q : 8'd0;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       read2_q <= 8'd0;
       read3_q <= 8'd0;
+      read_select_q <= 8'd0;
+      capture_q <= 1'b0;
     end else begin
+      read0_q <= (window_pick && !mem_we) ? window_macro_q : 8'd0;
+      read1_q <= read0_q;
       read2_q <= read1_q;
       read3_q <= read2_q;
+      read_select_q <= read1_q | read2_q;
+      capture_q <= (window_q == WINDOW_READ) && |read2_q;
     end
   end
 
@@ -177,21 +203,28 @@ module frec (
   always_comb begin
     read_word = 64'd0;
     for (int k = 0; k < 8; k++) begin
-      if (read3_q[k]) begin
+      if (read_select_q[k]) begin
         read_word = rdata[k];
       end
     end
   end
 
-  // The eight macros share mem_rdata as their capture register, loaded three
-  // edges after the read is issued, so the path from the macro pins is a
-  // two-cycle multicycle path. Nothing else reads a macro in between and a
-  // write never changes its outputs, so the data holds for both cycles.
+  // The eight macros share mem_rdata as their capture register, loaded two edges
+  // after the macro's read edge, so the paths from the macro pins and from the
+  // read select are two-cycle multicycle paths. Nothing else reads a macro in
+  // between and a write never changes its outputs, so the data holds for both
+  // cycles, and the select stands still over both.
   property read_holds;
     @(posedge clk) disable iff (!rst_n)
       (|read3_q) |-> ($past(read1_q, 2) == read3_q) && ($past(read1_q) == 8'd0);
   endproperty
   assert property (read_holds);
+
+  property select_holds;
+    @(posedge clk) disable iff (!rst_n)
+      (|read3_q) |-> (read_select_q == read3_q) && ($past(read_select_q) == read3_q) && capture_q;
+  endproperty
+  assert property (select_holds);
 
   // answer the memory window, then wait for its registered request to drop
   always_ff @(posedge clk or negedge rst_n) begin
@@ -210,7 +243,7 @@ module frec (
           end
         end
         WINDOW_READ: begin
-          if (|read3_q) begin
+          if (capture_q) begin
             window_q <= WINDOW_DROP;
             mem_ack <= 1'b1;
             mem_rdata <= read_word;
