@@ -70,3 +70,4 @@ R051e7,RTL LINKS=24 a1878b5 (22 supply pads),global route,-0.978,-7.38,-0.290,25
 R051e8,RTL LINKS=24 a1878b5 (22 supply pads),global route,-1.890,-23.60,-0.032,3157 tracks over after the repair's incremental route,,1377743,68.6,as R051e7 on R051a's clock tree; 528 cells sized up; +0.099 ns before the incremental route; not kept
 R052,RTL LINKS=24 a1878b5 (22 supply pads),global route,-0.172,-0.61,-0.071,123 gcell edges over after the repair's incremental route,,1380278,68.7,cells at the recorder macro pins and the pairs' write sets in their channels (trial 6: committed placement through the route stage of b7818c1); no read pin over 64 fF (R046 58); 8 write data pins of recorder 6 over slew up to 0.82 ns (R046 54 input pins); setup -0.172 ns against -0.032 ns for R046's clock tree through the same route stage (R051c)
 R051f,RTL LINKS=24 a1878b5 (22 supply pads),global route,-1.409,-5.05,-0.065,11391 gcell edges over before the repair,,1386309,68.9,trial with a held buf_4 after each transmit delay element and the recorder pin cells of another change; up_tx window in func_a +0.411 ns setup at slow (up_tx_d[1]) and +0.091 ns hold at fast (up_tx_d[0]); not kept
+R053,RTL LINKS=24 a1878b5 (22 supply pads),global route,-1.889,-94.14,-0.035,,,1381633,68.7,clock tree trials on the placement of R046; none kept; taps as own trees (trial g) core_clk 2.565-3.300 ns skew 0.735 ns at slow on the global routes against 2.776-3.477 ns and 0.701 ns for R046; link group trees 0.06-0.07 ns wide; recorder-side taps 0.4-0.6 ns; skew stays 0.642 ns
