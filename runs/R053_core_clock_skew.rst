@@ -66,25 +66,25 @@ estimate. The figures come from a query on the stage's database instead
 (``estimate_parasitics -global_routing``, then each pin's ``arrival_max_rise`` with one
 corner's views). On R046 that query reads 0.04 to 0.06 ns more skew than the extraction.
 
-===  ==============================================  ===============  =====  =====  ======
-Run  Change                                          Slow (ns)        Typ    Fast   Setup
-===  ==============================================  ===============  =====  =====  ======
-R046 global routes of R046 itself                    2.776 to 3.477   0.530  0.445  -0.398
-a    tree builder bound to -max_skew 0.1             2.841 to 3.716   0.701  0.604  -0.283
-b    a, own trees evened on placement                3.059 to 3.874   0.677  0.601  -1.472
-c    b at -max_skew 0.5, branches balanced on        3.003 to 3.805   0.713  0.657  -2.322
-     global routes, 0.1 ns step
-d    taps built as own trees, all evened on          2.980 to 3.645   0.625  0.639  -5.498
-     global routes
-e    taps as own trees, none evened, SRAM and        2.476 to 3.611   1.035  0.959  -0.402
-     gate pull-ups kept off the trunk
-f    e on 16 taps                                    2.460 to 3.333   0.640  0.508  -2.249
-g    e with the pull-ups ahead of the balancing      2.565 to 3.300   0.643  0.577  -1.889
-h    g on 16 taps                                    2.381 to 3.184   0.667  0.615  -2.759
-i    R046's flow with a 0.1 ns balancing step        2.783 to 3.849   0.840  0.712  -2.035
-===  ==============================================  ===============  =====  =====  ======
+====  ==========================================  ===============  =====  =====  =====  ======
+Run   Change                                      Slow (ns)        Skew   Typ    Fast   Setup
+====  ==========================================  ===============  =====  =====  =====  ======
+R046  global routes of R046 itself                2.776 to 3.477   0.701  0.530  0.445  -0.398
+a     tree builder bound to -max_skew 0.1         2.841 to 3.716   0.875  0.701  0.604  -0.283
+b     a, own trees evened on placement            3.059 to 3.874   0.815  0.677  0.601  -1.472
+c     b at -max_skew 0.5, branches balanced on    3.003 to 3.805   0.801  0.713  0.657  -2.322
+      global routes, 0.1 ns step
+d     taps built as own trees, all evened on      2.980 to 3.645   0.666  0.625  0.639  -5.498
+      global routes
+e     taps as own trees, none evened, SRAM and    2.476 to 3.611   1.136  1.035  0.959  -0.402
+      gate pull-ups kept off the trunk
+f     e on 16 taps                                2.460 to 3.333   0.873  0.640  0.508  -2.249
+g     e with the pull-ups ahead of the balancing  2.565 to 3.300   0.735  0.643  0.577  -1.889
+h     g on 16 taps                                2.381 to 3.184   0.803  0.667  0.615  -2.759
+i     R046's flow with a 0.1 ns balancing step    2.783 to 3.849   1.067  0.840  0.712  -2.035
+====  ==========================================  ===============  =====  =====  =====  ======
 
-Typ and fast are the skew in ns. Trials c to h balance the branches on global routes with a
+Skew, typ and fast are the skew in ns at slow, typical and fast. Trials c to h balance the branches on global routes with a
 0.1 ns step. The setup figures move by up to 2 ns between trials
 whose trees hardly differ (a against i), and the worst path of i is the recorder's
 memory window path (``u_frec.window_q[1]`` to ``u_frec.mem_rdata[63]``), so they do not
