@@ -47,9 +47,9 @@ The falling edge spreads exactly as the rising one, trailing it by half the peri
 pad's slower fall, so the edge plays no part. The delay chains track the corners as
 expected: a ``core_clk_delay`` buffer takes 0.103 ns at slow and 0.045 ns at fast, so tap
 0's eight buffers take 0.82 ns at slow and 0.36 ns at fast. Yet the taps with the longest
-chains are not the early ones at either corner. The spread inside the trees scales with the
-corner as a whole (0.32 ns at slow and 0.23 ns at fast in link group 0), and that scaling
-is why skew falls from 0.642 ns at slow to 0.404 ns at fast.
+chains are not the early ones at either corner. The spread inside the trees scales with
+the corner as a whole (0.32 ns at slow and 0.23 ns at fast in link group 0), and that
+scaling is why skew falls from 0.642 ns at slow to 0.404 ns at fast.
 
 The balancing loop pads a branch only until its latest register is within 0.15 ns of the
 latest one, on the placement estimate, which puts link group 1 0.145 ns earlier than the
@@ -82,28 +82,32 @@ f     e on 16 taps                                2.460 to 3.333   0.873  0.640 
 g     e with the pull-ups ahead of the balancing  2.565 to 3.300   0.735  0.643  0.577  -1.889
 h     g on 16 taps                                2.381 to 3.184   0.803  0.667  0.615  -2.759
 i     R046's flow with a 0.1 ns balancing step    2.783 to 3.849   1.067  0.840  0.712  -2.035
+j     g balanced on placement                     2.788 to 3.613   0.825  0.749  0.694  -5.331
+k     R046's flow at -max_skew 0.25               2.767 to 3.709   0.942  0.743  0.639  -1.013
 ====  ==========================================  ===============  =====  =====  =====  ======
 
-Skew, typ and fast are the skew in ns at slow, typical and fast. Trials c to h balance the branches on global routes with a
-0.1 ns step. The setup figures move by up to 2 ns between trials
-whose trees hardly differ (a against i), and the worst path of i is the recorder's
+Skew, typ and fast are the skew in ns at slow, typical and fast. Trials c to h balance the
+branches on global routes with a 0.1 ns step. Trials j and k read the constraints of commit
+a1878b5, since the present ones name recorder cells that R046's netlist does not have. The setup figures move by up to 2 ns between
+trials whose trees hardly differ (a against i), and the worst path of i is the recorder's
 memory window path (``u_frec.window_q[1]`` to ``u_frec.mem_rdata[63]``), so they do not
 rank the trees.
 
-To even a tree, every buffer whose registers end more than a step before the tree's
-latest gets a buffer ahead of it, level by level from the top. On placement (b) that took
-505 ``sg13g2_buf_8`` and brought the own trees to 0.12 to 0.13 ns at the clock tree stage,
-but on the global routes link group 1 still spans 3.186 to 3.544 ns. A pad costs 0.134 ns
-at slow on average (0.105 to 0.205 ns), more than the 0.08 ns step, so pads overshot and
+To even a tree, every buffer whose registers end more than a step before the tree's latest
+gets a buffer ahead of it, level by level from the top. On placement (b) that took 505
+``sg13g2_buf_8`` and brought the own trees to 0.12 to 0.13 ns at the clock tree stage, but
+on the global routes link group 1 still spans 3.186 to 3.544 ns. A pad costs 0.134 ns at
+slow on average (0.105 to 0.205 ns), more than the 0.08 ns step, so pads overshot and
 raised each tree's latest register. Evened on global routes inside the clock tree stage,
 the overshoot ran away (link group 1 took 524 pads and ended at 3.69 ns), and with a fixed
 target and ``sg13g2_buf_16`` pads the taps stayed up to 0.8 ns wide. In d some pads took
-0.33 to 0.37 ns into a light load, which points to pads legalized away from their buffers. The branches balanced on global routes inside the
-clock tree stage, without evening, put link group 1 at 3.70 ns there, 0.4 ns later than
-the route stage reads the same tree, so that estimate cannot steer the balancing either.
-A balancing step of 0.07 ns ran away to 3.55 ns. These three were stopped at the clock
-tree stage and are not in the table, and neither is a mix of g with the tree builder on
-the taps that hold macros or gates, which reached 6.1 ns.
+0.33 to 0.37 ns into a light load, which points to pads legalized away from their buffers.
+The branches balanced on global routes inside the clock tree stage, without evening, put
+link group 1 at 3.70 ns there, 0.4 ns later than the route stage reads the same tree, so
+that estimate cannot steer the balancing either. A balancing step of 0.07 ns ran away to
+3.55 ns. These three were stopped at the clock tree stage and are not in the table, and
+neither is a mix of g with the tree builder on the taps that hold macros or gates, which
+reached 6.1 ns.
 
 Building the taps as balanced trees of eight, like the link groups' own trees, instead of
 with the tree builder had one clear result. With the tree builder out of the stage, the
@@ -125,7 +129,8 @@ Result
 ------
 
 No trial brings the skew under R046's own 0.700 ns on the global routes with the
-insertion delay held under 3.5 ns. core_clk skew stays open at R046's 0.642 ns (slow,
+insertion delay held under 3.5 ns. Trial d reads 0.666 ns, but its latest register is at
+3.645 ns, against 3.477 ns for R046 on the same estimate. core_clk skew stays open at R046's 0.642 ns (slow,
 sign-off extraction). What limits it is the spread inside the trees: 0.24 to 0.32 ns under
 the link group gates while the tree builder builds the taps, and 0.3 to 0.6 ns in the taps
 beside the recorders when they are built as own trees. Padding at the branch roots cannot
