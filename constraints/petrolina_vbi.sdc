@@ -331,12 +331,13 @@ if {$functional} {
 # Multicycle paths, functional modes
 
 if {$functional} {
-    # Each recorder set's read register loads two cycles after the macro's read edge. Assertion
-    # read_holds in frec shows that no other read comes between, and select_holds that the set's
-    # read select, loaded at the macro's read edge, stands still until the capture.
+    # The recorder macros share one capture register, clocked only on its capture edge two cycles
+    # after the macro's read edge. Assertion read_holds in frec shows that no other read comes
+    # between, and select_holds that the read select, loaded at the read edge, stands still until
+    # the capture.
     set recorder_macros [inner cells u_core.u_frec.g_rec*.u_ram.u_macro]
-    set recorder_select [inner cells u_core.u_frec.g_read*.select_q*]
-    set recorder_capture [inner cells u_core.u_frec.g_read*.rdata_q*]
+    set recorder_select [inner cells u_core.u_frec.read_select_q*]
+    set recorder_capture [inner cells u_core.u_frec.window_rdata_q*]
     set_multicycle_path -setup 2 -from [concat $recorder_macros $recorder_select] -to $recorder_capture
     set_multicycle_path -hold 1 -from [concat $recorder_macros $recorder_select] -to $recorder_capture
 }

@@ -60,8 +60,11 @@ module frec (
   logic [7:0]  read1_q;
   logic [7:0]  read2_q;
   logic [7:0]  read3_q;
+  logic [7:0]  read_select_q;
   logic        capture_q;
-  logic [63:0] set_rdata [SETS];
+  logic        capture_clk;
+  logic [63:0] window_rdata_q;
+  logic        read_ack_q;
   logic [63:0] rdata [8];
   logic [63:0] read_word;
 
@@ -164,13 +167,15 @@ module frec (
       read1_q <= 8'd0;
       read2_q <= 8'd0;
       read3_q <= 8'd0;
+      read_select_q <= 8'd0;
       capture_q <= 1'b0;
     end else begin
       read0_q <= (window_pick && !mem_we) ? window_macro_q : 8'd0;
       read1_q <= read0_q;
       read2_q <= read1_q;
       read3_q <= read2_q;
-      capture_q <= (window_q == WINDOW_READ) && |read3_q;
+      read_select_q <= read1_q | read2_q;
+      capture_q <= (window_q == WINDOW_READ) && |read2_q;
     end
   end
 
@@ -197,76 +202,61 @@ module frec (
     );
   end
 
-  // Capture each set's read beside its macros, two edges after the macro's read edge,
-  // and hold zero otherwise, so that the sets' words can simply be ORed
-  for (genvar w = 0; w < SETS; w++) begin : g_read
-    localparam int FIRST = (w < 3) ? 2 * w : w + 3;
-    localparam int COUNT = (w < 3) ? 2 : 1;
-
-    logic [COUNT-1:0] select_q;
-    logic             capture_q;
-    logic [63:0]      rdata_q;
-    logic [63:0]      word;
-
-    always_comb begin
-      word = 64'd0;
-      for (int k = 0; k < COUNT; k++) begin
-        if (select_q[k]) begin
-          word = rdata[FIRST + k];
-        end
-      end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        select_q <= '0;
-        capture_q <= 1'b0;
-        rdata_q <= 64'd0;
-      end else begin
-        select_q <= read1_q[FIRST +: COUNT] | read2_q[FIRST +: COUNT];
-        capture_q <= |read2_q[FIRST +: COUNT];
-        rdata_q <= capture_q ? word : 64'd0;
-      end
-    end
-
-    // The macro data and the select reach rdata_q as two-cycle paths: the select is
-    // loaded at the macro's read edge and stands still until the capture.
-    property select_holds;
-      @(posedge clk) disable iff (!rst_n)
-        capture_q |-> (select_q == read3_q[FIRST +: COUNT]) && ($past(select_q) == read3_q[FIRST +: COUNT]);
-    endproperty
-    assert property (select_holds);
-
-    assign set_rdata[w] = rdata_q;
-  end
-
-  // join the sets' words
+  // select the read macro's output
   always_comb begin
     read_word = 64'd0;
-    for (int w = 0; w < SETS; w++) begin
-      read_word = read_word | set_rdata[w];
+    for (int k = 0; k < 8; k++) begin
+      if (read_select_q[k]) begin
+        read_word = rdata[k];
+      end
     end
   end
 
-  // Each set's read register loads two edges after the macro's read edge, so the
-  // paths from the macro pins are two-cycle multicycle paths. Nothing else reads a
-  // macro in between and a write never changes its outputs, so the data holds for
-  // both cycles.
+  // Clock the capture register only on its capture edge, so that the select and the
+  // macro data may take two cycles and the capture enable stays out of the read mux
+  cg_cell u_capture_cg (
+    .clk         (clk),
+    .enable      (capture_q),
+    .test_enable (scan_en),
+    .gclk        (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_rdata_q <= 64'd0;
+    end else begin
+      window_rdata_q <= read_word;
+    end
+  end
+
+  // The answers of all window owners are ORed, so drive the held word only with a read's ack
+  assign mem_rdata = read_ack_q ? window_rdata_q : 64'd0;
+
+  // The capture register loads two edges after the macro's read edge, so the paths
+  // from the macro pins and from the read select are two-cycle multicycle paths.
+  // Nothing else reads a macro in between and a write never changes its outputs, so
+  // the data holds for both cycles, and the select stands still over both.
   property read_holds;
     @(posedge clk) disable iff (!rst_n)
       (|read3_q) |-> ($past(read1_q, 2) == read3_q) && ($past(read1_q) == 8'd0);
   endproperty
   assert property (read_holds);
 
+  property select_holds;
+    @(posedge clk) disable iff (!rst_n)
+      (|read3_q) |-> (read_select_q == read3_q) && ($past(read_select_q) == read3_q) && capture_q;
+  endproperty
+  assert property (select_holds);
+
   // answer the memory window, then wait for its registered request to drop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_q <= WINDOW_IDLE;
       mem_ack <= 1'b0;
-      mem_rdata <= 64'd0;
+      read_ack_q <= 1'b0;
     end else begin
       mem_ack <= 1'b0;
-      mem_rdata <= 64'd0;
+      read_ack_q <= 1'b0;
       case (window_q)
         WINDOW_IDLE: begin
           if (window_pick) begin
@@ -278,7 +268,7 @@ module frec (
           if (capture_q) begin
             window_q <= WINDOW_DROP;
             mem_ack <= 1'b1;
-            mem_rdata <= read_word;
+            read_ack_q <= 1'b1;
           end
         end
         default: begin
