@@ -288,3 +288,48 @@ proc adopt_load_groups {} {
   }
   puts "regions: $adopted added cells joined the group of their loads"
 }
+
+# Set the estimates' wire capacitance of each named corner to its share of the nominal
+# rules in rc_script. With no corner named, the slow corner's values serve every corner.
+proc set_corner_rc {{corners {}}} {
+  global rc_script corner_cap_scale
+  set channel [open $rc_script]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set targets $corners
+  if {[llength $targets] == 0} {
+    set targets [list {}]
+  }
+  foreach corner $targets {
+    set scale [dict get $corner_cap_scale [expr {$corner eq "" ? "slow" : $corner}]]
+    foreach line $lines {
+      set words [regexp -inline -all {\S+} $line]
+      if {[lindex $words 0] ni {set_layer_rc set_wire_rc}} {
+        continue
+      }
+      set index [lsearch -exact $words -capacitance]
+      if {$index >= 0} {
+        lset words [expr {$index + 1}] [expr {[lindex $words [expr {$index + 1}]] * $scale}]
+      }
+      if {$corner ne ""} {
+        lappend words -corner $corner
+      }
+      {*}$words
+    }
+  }
+}
+
+# Write a copy of an extracted SPEF for each corner with its capacitance unit scaled, and
+# return the copies by corner
+proc write_corner_spefs {spef {corners {slow typical fast}}} {
+  global corner_cap_scale
+  set copies [dict create]
+  foreach corner $corners {
+    set copy "[file rootname $spef]_$corner.spef"
+    set scale [dict get $corner_cap_scale $corner]
+    exec sed "0,/^\\*C_UNIT .*/s//*C_UNIT $scale PF/" $spef > $copy
+    dict set copies $corner $copy
+  }
+  return $copies
+}
+

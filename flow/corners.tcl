@@ -53,7 +53,7 @@ proc read_scene_views {} {
 
 # Read the constraints of each sign-off mode and time every mode at every corner, each
 # pair a scene of its own, so that repair sees exactly what sign-off judges. Wires come
-# from the named parasitics, or from estimates where none is given.
+# from each corner's copy of the named parasitics (NAME_CORNER), or from estimates where none is given.
 proc define_mode_scenes {modes corner_names {parasitics ""}} {
   global sdc_file
   set ::clock_tree_built 1
@@ -67,7 +67,7 @@ proc define_mode_scenes {modes corner_names {parasitics ""}} {
       if {$parasitics eq ""} {
         define_scene ${mode}_$corner -mode $mode -liberty $names
       } else {
-        define_scene ${mode}_$corner -mode $mode -liberty $names -spef $parasitics
+        define_scene ${mode}_$corner -mode $mode -liberty $names -spef ${parasitics}_$corner
       }
     }
   }

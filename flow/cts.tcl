@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] corners.tcl]
 read_corner_views
 read_db $pnr_dir/2_place.odb
 read_constraints
-source $rc_script
+set_corner_rc {slow fast}
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_dont_use $dont_use
 set flow_stage cts

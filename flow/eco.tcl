@@ -8,9 +8,11 @@ source [file join [file dirname [info script]] corners.tcl]
 # fast corners
 set corner_names [read_scene_views]
 read_db $pnr_dir/4_route.odb
-read_spef -name routed $pnr_dir/4_route.spef
+dict for {corner spef} [write_corner_spefs $pnr_dir/4_route.spef] {
+  read_spef -name routed_$corner $spef
+}
 define_mode_scenes $signoff_modes $corner_names routed
-source $rc_script
+set_corner_rc
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_dont_use $dont_use
 set flow_stage eco
@@ -169,7 +171,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Extract again and report at every corner
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
   write_spef $pnr_dir/4_eco.spef
-  read_spef -name routed $pnr_dir/4_eco.spef
+  dict for {corner spef} [write_corner_spefs $pnr_dir/4_eco.spef] {
+    read_spef -name routed_$corner $spef
+  }
   set counts [report_stage_figures "eco: round $round" $reports/4_eco_limits.rpt]
   if {$violations > 0 || [dict get $counts slew] + [dict get $counts capacitance] == 0} {
     break

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] common.tcl]
 read_design_views
 read_db $pnr_dir/1_floorplan.odb
 read_constraints
-source $rc_script
+set_corner_rc
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_dont_use $dont_use
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {

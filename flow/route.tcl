@@ -12,7 +12,7 @@ read_db $pnr_dir/3_cts.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-source $rc_script
+set_corner_rc {slow typical fast}
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_dont_use $dont_use
 set flow_stage route
@@ -104,7 +104,9 @@ write_verilog $pnr_dir/4_route.v
 # Report timing on the extracted wires, read back from the SPEF
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $pnr_dir/4_route.spef
-read_spef $pnr_dir/4_route.spef
+dict for {corner spef} [write_corner_spefs $pnr_dir/4_route.spef] {
+  read_spef -corner $corner $spef
+}
 report_stage_figures "route: extracted" $reports/4_route_limits.rpt
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/4_route_setup.rpt
 report_checks -path_delay min -group_path_count 3 -digits 3 > $reports/4_route_hold.rpt

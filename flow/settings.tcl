@@ -26,6 +26,9 @@ set slow_libs [list \
   $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
 set site CoreSite
 set rc_script $platform/setRC.tcl
+# Wire capacitance by corner, as the sign-off extraction takes it: maximum RC at the slow
+# corner and minimum at the fast one, 12 % either side of the nominal rules
+set corner_cap_scale {slow 1.12 typical 1.0 fast 0.88}
 set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Netlist and constraints

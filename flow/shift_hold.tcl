@@ -15,7 +15,7 @@ read_db $pnr_dir/3_cts_flow.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-source $rc_script
+set_corner_rc {slow fast}
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_dont_use $dont_use
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {

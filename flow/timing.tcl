@@ -10,7 +10,7 @@ set mode $::env(SDC_MODE)
 read_design_views
 read_db $pnr_dir/$stage.odb
 read_constraints
-source $rc_script
+set_corner_rc
 set_routing_layers -signal $routing_layers -clock $clock_layers
 estimate_parasitics -placement
 
