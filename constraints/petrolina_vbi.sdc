@@ -331,10 +331,10 @@ if {$functional} {
 # Multicycle paths, functional modes
 
 if {$functional} {
-    # The recorder macros share one capture register, clocked only on its capture edge two cycles
-    # after the macro's read edge. Assertion read_holds in frec shows that no other read comes
-    # between, and select_holds that the read select, loaded at the read edge, stands still until
-    # the capture.
+    # The recorder macros share one capture register, read two cycles after the macro's read edge.
+    # Assertion read_holds in frec shows that no other read comes between, and select_holds that the
+    # read select, loaded at the read edge, stands still until the capture. The word that the
+    # register loads in between is never read.
     set recorder_macros [inner cells u_core.u_frec.g_rec*.u_ram.u_macro]
     set recorder_select [inner cells u_core.u_frec.read_select_q*]
     set recorder_capture [inner cells u_core.u_frec.window_rdata_q*]

@@ -62,7 +62,6 @@ module frec (
   logic [7:0]  read3_q;
   logic [7:0]  read_select_q;
   logic        capture_q;
-  logic        capture_clk;
   logic [63:0] window_rdata_q;
   logic        read_ack_q;
   logic [63:0] rdata [8];
@@ -212,16 +211,11 @@ module frec (
     end
   end
 
-  // Clock the capture register only on its capture edge, so that the select and the
-  // macro data may take two cycles and the capture enable stays out of the read mux
-  cg_cell u_capture_cg (
-    .clk         (clk),
-    .enable      (capture_q),
-    .test_enable (scan_en),
-    .gclk        (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk or negedge rst_n) begin
+  // Load the capture register on every edge, with no enable in the read mux. The select
+  // and the macro data take two cycles to it, so the word that it loads one edge before
+  // the capture is not valid, and nothing reads it: mem_rdata passes it only with a
+  // read's ack, the cycle after the capture edge.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_rdata_q <= 64'd0;
     end else begin
