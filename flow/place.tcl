@@ -17,7 +17,8 @@ if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
 # Hold the transmit delay elements as built. Timing-driven placement takes out the cells
 # of buffer function that it finds inside nets, delay cells among them, and hold repair
 # then rebuilt uneven chains per bit (R046).
-set tx_delay_cells {*u_uplink.g_dly_d?*?.u_dly.g_stage?*?.u_dly *u_uplink.u_dly_v.g_stage?*?.u_dly}
+set tx_delay_cells {*u_uplink.g_dly_d?*?.u_dly.g_stage?*?.u_dly *u_uplink.u_dly_v.g_stage?*?.u_dly
+  *u_uplink.g_dly_d?*?.u_dly.u_drive *u_uplink.u_dly_v.u_drive}
 set tx_delay_insts {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [plain_name [$inst getName]]

@@ -18,6 +18,11 @@ module dly_elem #(
     );
   end
 
-  assign dout = tap[COUNT];
+  // Drive the pad's wire from a buffer, since the last delay cell would spend its own
+  // delay on that load
+  sg13g2_buf_4 u_drive (
+    .A (tap[COUNT]),
+    .X (dout)
+  );
 
 endmodule
