@@ -39,8 +39,11 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-# Repair only hold on the routed chip
+# Repair setup and hold on the routed chip, slew and load being left to the route stage.
+# Setup repair sizes and buffers on the extracted wires, keeping 0.05 ns for the new wires.
 set eco_design_repair 0
+set eco_setup_repair 1
+set eco_setup_margin 0.05
 
 # Repair, legalize, route and extract, in as many rounds as set. A net that the
 # incremental route leads round a crowded area can come back over its slew or load limit,
@@ -59,14 +62,17 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
 
-  # Repair hold at every corner, with the clock networks held. Setup is left alone: its
-  # repair on a routed design moves cells on most late paths. Slew and load are left to the
-  # route stage's repair, because the 237 buffers that repair_design put into the recorders'
-  # crowded south-east band on the freeze outline left 775 router violations there.
+  # Repair at every corner, with the clock networks held: setup where it is missed, then
+  # hold. Slew and load are left to the route stage's repair, because the 237 buffers that
+  # repair_design put into the recorders' crowded south-east band on the freeze outline
+  # left 775 router violations there.
   global_route -start_incremental
   puts "eco: [hold_clock_networks 1] clock network cells held"
   if {$eco_design_repair} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  }
+  if {$eco_setup_repair} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_buffer_removal
   }
   repair_timing -hold -hold_margin $eco_hold_margin
   hold_clock_networks 0

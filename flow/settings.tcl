@@ -186,7 +186,9 @@ set cts_max_skew 0.5
 set hold_margin 0.1
 
 # Routing
-set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal2 and Metal3 are held back least far enough that the global routes of the netlist after
+# R055 fit: at 0.65 and 0.5, 1,092 nets had to cross 873 tracks beside the gather banks.
+set route_layer_adjustments {Metal2 0.6 Metal3 0.45 Metal4 0.15 Metal5 0.15}
 set route_congestion_iterations 100
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
