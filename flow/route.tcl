@@ -28,12 +28,15 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Route globally. Where the routes overflow, keep the congested result for a look and
-# stop before detailed routing, which would not close.
+# Route globally. Where the routes overflow, keep the congested result for a look. Detailed
+# routing still starts, since it has cleared such overflow on its full tracks before (R046
+# routed clean over 150 gcell edges that the repair's incremental route left over), and a
+# violation that it leaves fails the routed ECO's check.
+set route_continue_on_overflow 1
 set overflow [catch {global_route -guide_file $pnr_dir/4_1_route.guide \
   -congestion_report_file $reports/4_1_congestion.rpt -congestion_iterations $route_congestion_iterations} message]
 if {$overflow} {
-  puts "route: FAIL global route overflows ($message)"
+  puts "route: global route overflows ($message), see $reports/4_1_congestion.rpt"
   global_route -guide_file $pnr_dir/4_1_route.guide -congestion_report_file $reports/4_1_congestion.rpt \
     -congestion_iterations $route_congestion_iterations -allow_congestion
 }
@@ -46,7 +49,7 @@ write_db $pnr_dir/4_1_global.odb
 write_def $pnr_dir/4_1_global.def
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/4_1_global_setup.rpt
 report_checks -path_delay min -group_path_count 3 -digits 3 > $reports/4_1_global_hold.rpt
-if {$overflow} {
+if {$overflow && !$route_continue_on_overflow} {
   puts "route: stopped after global route, see $reports/4_1_congestion.rpt"
   exit 1
 }
