@@ -631,7 +631,8 @@ link and dropped.
    * - 4
      - 4:1 stage, calibration word 2m captured at the macro pins
    * - 5
-     - multiplier stage 1, word 2m + 1 captured
+     - multiplier stage 1 (each multiplier byte's product as a sum and a
+       carry word), word 2m + 1 captured
    * - 6
      - multiplier stage 2, temperature compare, raw word 2m written
    * - 7
@@ -679,10 +680,15 @@ All 14 macros keep their full size whatever LINKS is. Every read port but
 those of the recorder feeds a capture flop beside its pins with no logic in
 between, because the macros' clock-to-data of up to 5.3 ns leaves no room for
 it. The recorder macros are read only through the SPI window. Their eight
-outputs share one capture register behind an AND-OR, loaded two cycles after
-the read edge under a two-cycle multicycle path. An assertion in the
-recorder (``read_holds``) shows that no other read of that macro comes in
-between. A_DLY and B_DLY are
+outputs share one capture register (``window_rdata_q``) behind an AND-OR,
+read two cycles after the read edge under a two-cycle multicycle path from
+the macro pins and from the read select (``read_select_q``), which is
+loaded at the read edge and held until the capture. The register loads on
+every edge, and the word that it takes one edge before the capture is never
+read, because ``mem_rdata`` passes the register only with a read's
+acknowledge. Two assertions in the recorder show that no other read of that
+macro comes in between (``read_holds``) and that the select stands still
+over both cycles (``select_holds``). A_DLY and B_DLY are
 tied to 1, the BIST inputs are inactive and the byte masks are all ones.
 
 .. list-table::
@@ -767,13 +773,15 @@ no-reply pattern ``{~c[7:0], 1'b1, 55'h0}`` and ``64'h0`` is written, so an
 old frame is never mistaken for a current one.
 
 Writes and window accesses are arbitrated once in the recorder, and the chosen
-access is registered in one of five write register sets, each beside its
-macros, so that no macro pin is driven by a bus along the whole column. The
-sets take the place of the recorder's single access register, so a write
-still reaches its macro on the edge after it is issued. The order of writes
-and reads, the trip freeze after the trip cycle's last write and the
-two-cycle read are therefore as before. The placement must keep each set in
-its region:
+access is registered twice: once in the recorder's access register
+(``pend_en_q``, ``pend_we_q``, ``pend_addr_q``, ``pend_wdata_q``), and then
+in one of five write register sets, each beside its macros, so that no macro
+pin is driven by a bus along the whole column and the choice between record
+and window ends before the column. A write reaches its macro two edges after
+it is issued, and a window read is tracked one stage longer (``read0_q``), so
+the order of writes and reads, the trip freeze after the trip cycle's last
+write and the two-cycle read are as before. The placement should keep each
+set beside its macros:
 
 .. list-table::
    :header-rows: 1
@@ -799,7 +807,11 @@ its region:
      - beside g_rec[7] in the south-east corner
 
 Each set holds ``en_q`` (one bit per macro), ``we_q``, ``addr_q`` and
-``wdata_q``.
+``wdata_q``. The placement script puts sets 0 to 2 into the channel of their
+pair after the first global placement and lets detailed placement legalize
+them, with no region. Sets 3 and 4 are left to placement, because in the
+link groups' regions in front of recorders 6 and 7 they broke setup (R052),
+so they do not stand beside their macros.
 
 Calibration
 -----------
@@ -1263,8 +1275,13 @@ A request is served in these steps, one core_clk edge each:
 
 A register access is answered 5 edges after the request toggle is seen, 2 more
 than with a single decode stage. A memory word is answered in the edge after
-its unit's acknowledge, as before, at most about 140 core cycles after the
-request (see Resets). The read frame allows 62 spi_clk periods (2.48 us) from
+its unit's acknowledge, at most about 140 core cycles after the request (see
+Resets). Each unit that owns memory in the window registers ``mem_req`` with
+its own region hit (``window_req_q``) and decodes only that copy, so a window
+access takes one core cycle more than a direct decode. The copy falls one
+edge after ``mem_req``, and every owner waits for it to fall before it takes
+another request; assertion ``one_answer`` in each owner shows that one
+request gets one acknowledge. The read frame allows 62 spi_clk periods (2.48 us) from
 edge 24 to edge 88, so the gap still covers both. No multicycle path is used.
 
 .. list-table::
