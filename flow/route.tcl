@@ -33,6 +33,7 @@ foreach {layer adjustment} $route_layer_adjustments {
 # routed clean over 150 gcell edges that the repair's incremental route left over), and a
 # violation that it leaves fails the routed ECO's check.
 set route_continue_on_overflow 1
+set route_calls 4
 set overflow [catch {global_route -guide_file $pnr_dir/4_1_route.guide \
   -congestion_report_file $reports/4_1_congestion.rpt -congestion_iterations $route_congestion_iterations} message]
 if {$overflow} {
@@ -94,9 +95,35 @@ if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
   exit 0
 }
 
-# Route in detail on a fixed number of threads, so that runs repeat
+# Count the violations in a router report
+proc route_violations {report} {
+  set count 0
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*violation type} $line]} {
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+
+# Route in detail on a fixed number of threads, so that runs repeat. The router ends a call
+# early where its count falls slowly, and a further call goes on from the routes as they
+# stand, so call again while violations are left and the count still falls.
 set_thread_count $route_threads
 detailed_route -output_drc $reports/4_2_route_drc.rpt -droute_end_iter $route_end_iterations -verbose 1
+set violations [route_violations $reports/4_2_route_drc.rpt]
+puts "route: detailed route call 1 leaves $violations violations"
+for {set call 2} {$call <= $route_calls && $violations > 0} {incr call} {
+  detailed_route -output_drc $reports/4_2_route_drc.rpt -droute_end_iter $route_end_iterations -verbose 1
+  set before $violations
+  set violations [route_violations $reports/4_2_route_drc.rpt]
+  puts "route: detailed route call $call leaves $violations violations"
+  if {$violations >= $before} {
+    break
+  }
+}
 puts "route: detailed route done"
 
 # Save the detailed route
