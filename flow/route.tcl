@@ -33,7 +33,7 @@ foreach {layer adjustment} $route_layer_adjustments {
 # routed clean over 150 gcell edges that the repair's incremental route left over), and a
 # violation that it leaves fails the routed ECO's check.
 set route_continue_on_overflow 1
-set route_calls 4
+set route_calls 2
 set overflow [catch {global_route -guide_file $pnr_dir/4_1_route.guide \
   -congestion_report_file $reports/4_1_congestion.rpt -congestion_iterations $route_congestion_iterations} message]
 if {$overflow} {
