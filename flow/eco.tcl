@@ -4,14 +4,9 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-# Load the routed design and its extraction in the sign-off modes at the slow, typical and
-# fast corners
+# Load the routed design
 set corner_names [read_scene_views]
 read_db $pnr_dir/4_route.odb
-dict for {corner spef} [write_corner_spefs $pnr_dir/4_route.spef] {
-  read_spef -name routed_$corner $spef
-}
-define_mode_scenes $signoff_modes $corner_names routed
 set_corner_rc
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_dont_use $dont_use
@@ -22,6 +17,49 @@ if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
 set reports $pnr_dir/reports
 file mkdir $reports
 set block [ord::get_db_block]
+
+# Route again every signal net that the detailed router's last report names, with its wires
+# taken off, where the route stage left violations
+set faulty [dict create]
+if {[file exists $reports/4_2_route_drc.rpt]} {
+  set channel [open $reports/4_2_route_drc.rpt]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    foreach {- name} [regexp -inline -all {net:(\S+)} $line] {
+      set net [$block findNet [plain_name $name]]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set faulty [$net getId] $net
+      }
+    }
+  }
+  close $channel
+}
+if {[dict size $faulty] > 0} {
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  dict for {id net} $faulty {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/4_eco_faulty_congestion.rpt
+  set_thread_count $route_threads
+  detailed_route -output_drc $reports/4_eco_faulty_drc.rpt -droute_end_iter $route_end_iterations -verbose 1
+  puts "eco: [dict size $faulty] nets that detailed routing left in violation routed again"
+}
+
+# Extract, and time the sign-off modes at the slow, typical and fast corners
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $pnr_dir/4_eco_start.spef
+dict for {corner spef} [write_corner_spefs $pnr_dir/4_eco_start.spef] {
+  read_spef -name routed_$corner $spef
+}
+define_mode_scenes $signoff_modes $corner_names routed
 
 report_stage_figures "eco: before" $reports/4_eco_before_limits.rpt
 report_scene_slacks "eco: before"

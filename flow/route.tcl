@@ -131,6 +131,14 @@ write_db $pnr_dir/4_route.odb
 write_def $pnr_dir/4_route.def
 write_verilog $pnr_dir/4_route.v
 
+# Leave the nets that are still in violation to the routed ECO, which routes them again.
+# Extraction refuses a layout with shorts, so it waits for the ECO too.
+if {$violations > 0} {
+  puts "route: $violations violations left for the routed ECO, see $reports/4_2_route_drc.rpt"
+  puts "route: done"
+  exit 0
+}
+
 # Report timing on the extracted wires, read back from the SPEF
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $pnr_dir/4_route.spef
