@@ -44,12 +44,37 @@ foreach net $tree_nets {
 }
 puts "place: [llength $tree_nets] nets of more than $fanout_tree_limit loads wait for their trees"
 
+# Keep the placer's logic out of a band in front of the pin edge of the recorders that face
+# a link group's region. Their pins and the group's logic left routes in front of recorder 7
+# that detailed routing could not close.
+if {$recorder_keepout > 0} {
+  set keepout_block [ord::get_db_block]
+  set keepout_dbu [expr {double([$keepout_block getDbUnitsPerMicron])}]
+  foreach inst [$keepout_block getInsts] {
+    if {![regexp {g_rec\[(6|7)\]\.u_ram\.u_macro$} [plain_name [$inst getName]]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set pin_box [[$inst findITerm A_DOUT\[0\]] getBBox]
+    set depth [expr {round($recorder_keepout * $keepout_dbu)}]
+    if {[$pin_box yMin] + [$pin_box yMax] > [$box yMin] + [$box yMax]} {
+      set blockage [odb::dbBlockage_create $keepout_block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]]
+    } else {
+      set blockage [odb::dbBlockage_create $keepout_block [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]]
+    }
+    $blockage setSoft
+    puts "place: [format %.0f $recorder_keepout] um kept clear of logic in front of [plain_name [$inst getName]]"
+  }
+}
+
 # Place once, timing driven, to learn where the flops land
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 report_utilization global
 
 # Put cells at the recorder macros' pins and the pairs' write sets beside them
-source [file join [file dirname [info script]] macro_pins.tcl]
+if {$recorder_pin_cells} {
+  source [file join [file dirname [info script]] macro_pins.tcl]
+}
 
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -142,6 +142,10 @@ set recorder_pin_delays 1
 set recorder_pin_rows 8
 set recorder_pin_reach 20.0
 set recorder_pin_gap 1.0
+set recorder_pin_cells 1
+# Depth of the band in front of the pin edge of each recorder macro that faces a link
+# group's region, where the global placer puts no logic (0 for none)
+set recorder_keepout 0.0
 
 # Clock tree
 set corner_libs [dict create \
