@@ -144,8 +144,10 @@ set recorder_pin_reach 20.0
 set recorder_pin_gap 1.0
 set recorder_pin_cells 1
 # Depth of the band in front of the pin edge of each recorder macro that faces a link
-# group's region, where the global placer puts no logic (0 for none)
-set recorder_keepout 0.0
+# group's region, where the global placer puts no logic (0 for none). Without it link group
+# 1's logic filled the rows in front of recorder 7, and detailed routing left 529 violations
+# there; with 40 um it routed clean in one call.
+set recorder_keepout 40.0
 
 # Clock tree
 set corner_libs [dict create \
