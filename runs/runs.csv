@@ -71,3 +71,6 @@ R051e8,RTL LINKS=24 a1878b5 (22 supply pads),global route,-1.890,-23.60,-0.032,3
 R052,RTL LINKS=24 a1878b5 (22 supply pads),global route,-0.172,-0.61,-0.071,123 gcell edges over after the repair's incremental route,,1380278,68.7,cells at the recorder macro pins and the pairs' write sets in their channels (trial 6: committed placement through the route stage of b7818c1); no read pin over 64 fF (R046 58); 8 write data pins of recorder 6 over slew up to 0.82 ns (R046 54 input pins); setup -0.172 ns against -0.032 ns for R046's clock tree through the same route stage (R051c)
 R051f,RTL LINKS=24 a1878b5 (22 supply pads),global route,-1.409,-5.05,-0.065,11391 gcell edges over before the repair,,1386309,68.9,trial with a held buf_4 after each transmit delay element and the recorder pin cells of another change; up_tx window in func_a +0.411 ns setup at slow (up_tx_d[1]) and +0.091 ns hold at fast (up_tx_d[0]); not kept
 R053,RTL LINKS=24 a1878b5 (22 supply pads),global route,-1.889,-94.14,-0.035,,,1381633,68.7,clock tree trials on the placement of R046; none kept; taps as own trees (trial g) core_clk 2.565-3.300 ns skew 0.735 ns at slow on the global routes against 2.776-3.477 ns and 0.701 ns for R046; link group trees 0.06-0.07 ns wide; recorder-side taps 0.4-0.6 ns; skew stays 0.642 ns
+R054,RTL LINKS=24 a1878b5 (22 supply pads),gds,,,,,,,,Metal2 fill kept out of the SRAM and I/O cells on the layout of R046; density deck finds no marker; Metal2 37.46 % against 35 %
+R055,RTL LINKS=24 82c8466,synth,,,,,,1007328,63.6,recorder access staged before the write sets and window read captured on its edge; per-pair read registers tried first took the start to 64.5 %; bench 15 of 15; netlist equivalent
+R056,RTL LINKS=24 c5de2f5 (22 supply pads),signoff,0.228,0.00,-0.012,no overflow,0,1399006,69.2,flow timed at sign-off's wire corners; recorder access staged and window read captured on its edge; logic kept 40 um off recorders 6 and 7; detailed route clean in 5 minutes; setup met in every mode and corner; hold -0.012 ns on one shift hop at fast; core_clk skew 0.650 ns and insertion 3.575 ns at slow; clock-pin slew 167 ps on 10 pins at typical; 9 slew and 12 load pins; hold buffers 1.672 %
