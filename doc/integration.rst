@@ -409,10 +409,10 @@ two switches and steady mode B (R056).
 The register of the shortest low phase is in the status gather at both
 corners, a stamp register of its second stage at slow and a register of the
 calibration word at fast. The specification asks that core_clk have no pulse
-shorter than half a clk_a period (3.333 ns). With a 50 % clock at the pads this is not met at either corner,
-and the rate switch adds no shorter pulse than steady operation. Every input
-pad of the kit has the same receiver, so the die cannot take the pad's share
-out, and a faster edge only reduces it.
+shorter than half a clk_a period (3.333 ns). With a 50 % clock at the pads
+this is not met at either corner, and the rate switch adds no shorter pulse
+than steady operation. Every input pad of the kit has the same receiver, so
+the die cannot take the pad's share out, and a faster edge only reduces it.
 
 Neither R046 nor R056 has a report of the low phase against the transition
 at the pin, so the table below is still the timer's sweep of R042 on the
@@ -593,9 +593,9 @@ corner and hold with 1.90 ns at the fast corner. The transmit side meets its
 late limit with 0.58 ns to spare at the slow corner and its early limit with
 0.07 ns at the fast corner. Note that the timer assumes every edge of
 up_tx_clk leaves its pad, whereas the simulation at the slow corner finds no
-pulse at the pin (see Open items). When up_clk
-stops, the transmit buffer fills and later status records are dropped
-without a count, while the control cycles go on.
+pulse at the pin (see Open items). When up_clk stops, the transmit buffer
+fills and later status records are dropped without a count, while the
+control cycles go on.
 
 
 SPI
@@ -830,9 +830,8 @@ marked with its older run.
    * - DRC and LVS of the GDS with its fill
      - no violation, no waiver
      - DRC finds 0 violations in 863 rules and the density rules, and LVS
-       passes. Both take the SRAM and pad cells as black boxes. The DRC and
-       LVS of R056 had not ended when these notes were written
-     - R046
+       passes. Both take the SRAM and pad cells as black boxes
+     - R056
    * - supply pads of each side, and bond pad centres
      -
      - the 2625.5 um ring under Pad ring and pin order
@@ -878,16 +877,16 @@ change what the board sees.
   scan test near the fast corner can shift a wrong bit on that hop.
 * Sign-off. The die is not signed off. The sign-off run of R056 finds the
   shift hold above, slew over its limit at 9 pins and load at 12 pins at
-  slow, and slew at clock pins at the typical corner. At slow the slew reaches
-  3.14 ns against 2.507 ns at four logic pins, the worst in the fault
+  slow, and slew at clock pins at the typical corner. At slow the slew
+  reaches 3.14 ns against 2.507 ns at four logic pins, the worst in the fault
   recorder, and 0.750 ns against 0.595 ns at five SRAM inputs, most of
   them the write data of recorder 6. The load reaches 372 fF against
   300 fF, mostly at registers of the status gather. Fewer pins exceed the
   same limits at typical. At the typical corner 10 of the 12,173 clock pins
   see a slew of up to 167 ps against 150 ps, the worst at a register of the
   SPI block. The project's clock tree check fails on the core_clk insertion
-  and skew above. The DRC of the GDS with its fill finds no
-  violation and LVS passes (R046), but both treat the SRAM and pad cells as
-  black boxes. The 1,151 markers where a bond pad meets its I/O cell lie
-  inside those cells and are not counted, and the Metal2 fill inside their
-  outlines rests on the fill script's own spacing checks (R045).
+  and skew above. The DRC of the GDS with its fill finds no violation and
+  LVS passes (R056), but both treat the SRAM and pad cells as black boxes.
+  The 1,151 markers where a bond pad meets its I/O cell lie inside those
+  cells and are not counted. The fill keeps at least 1 um clear of the
+  SRAM and pad cells, so none of it lies inside their outlines.
