@@ -88,7 +88,8 @@ check-clock-tree-selftest:
 	@$(call check_input,$(CHECK_DEF),$@)
 	@mkdir -p $(CHECK_DIR)/clock_tree
 	@log=$(CHECK_DIR)/clock_tree/selftest_detour.log; status=0; \
-	$(CLOCK_ENV) CHECK_MODE=func_a CHECK_CORNER=slow_1p08V_125C CHECK_SPEF= CHECK_EDIT=$(CURDIR)/tests/faults/clock_tree_detour.tcl \
+	$(CLOCK_ENV) CHECK_MODE=func_a CHECK_CORNER=slow_1p08V_125C CHECK_SPEF= CHECK_ESTIMATE=1 \
+		CHECK_EDIT=$(CURDIR)/tests/faults/clock_tree_detour.tcl \
 		$(call check_layout,scripts/clock_tree_check.tcl,$$log) || status=$$?; \
 	$(call expect_fault,check-clock-tree,$$log,$$status,FAIL core_clk \(skew\|insertion\))
 	@log=$(CHECK_DIR)/clock_tree/selftest_slew.log; status=0; \

@@ -83,11 +83,12 @@ if {$spef_file ne "" && [file exists $spef_file] && [file mtime $spef_file] >= [
       break
     }
   }
-  if {$routed} {
+  set estimate [expr {[info exists ::env(CHECK_ESTIMATE)] && $::env(CHECK_ESTIMATE) eq "1"}]
+  if {$routed && !$estimate} {
     puts "$tag no sign-off parasitics for this corner, so the layout is extracted at nominal RC"
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  } elseif {[info exists ::env(CHECK_ESTIMATE)] && $::env(CHECK_ESTIMATE) eq "1"} {
-    puts "$tag note: unrouted layout, parasitics estimated from placement"
+  } elseif {$estimate} {
+    puts "$tag note: parasitics estimated from placement, as asked"
     source $rc_script
     estimate_parasitics -placement
   } else {
