@@ -24,8 +24,9 @@ release has been declared.
 
 Figures come from R056: the layout that the flow of commit c5de2f5 builds from a clean
 build folder on 8 threads, the full `signoff run` on it (`runs/signoff.csv`) and the
-project's own scripts on the same layout. Later commits change only documents and the
-pending list. The run records in `runs/` give the history, and R046 the figures of the
+project's own scripts on the same layout. Later commits change only documents, the pending
+list and the clock-tree check's self-test, which now times its deliberately broken layout on
+placement estimates. The run records in `runs/` give the history, and R046 the figures of the
 previous layout on this outline.
 
 | Target (requirements) | Limit | Measured | Result |
