@@ -400,12 +400,238 @@ foreach net $tree_nets {
 }
 puts "cts: trees on [llength $tree_names] nets"
 
+# Note a box as taken on every row that it covers
+proc settle_take {takenVar x0 y0 x1 y1 row_ys row_height} {
+  upvar 1 $takenVar taken
+  foreach y $row_ys {
+    if {$y + $row_height > $y0 && $y < $y1} {
+      dict lappend taken $y [list $x0 $x1]
+    }
+  }
+}
+
+# Return where a clock buffer's loads want it, from the leaves up: the middle of its loads'
+# clock pins, where a load that is itself a buffer to be settled counts at its own target.
+# The tree builder stands its buffers where rows have room: on R056 it put a leaf of tap 5
+# at the top edge of link group 0's region, 600 um from its registers at the bottom edge,
+# and its parent beside the tap's root, 600 um back.
+proc tree_buffer_target {inst targetsVar} {
+  upvar 1 $targetsVar targets
+  set id [$inst getId]
+  if {[dict exists $targets $id]} {
+    return [dict get $targets $id]
+  }
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[dict exists $targets pending[$load getId]]} {
+      lassign [tree_buffer_target $load targets] load_x load_y
+    } else {
+      set box [$iterm getBBox]
+      set load_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set load_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+    incr count
+  }
+  if {$count == 0} {
+    set target [$inst getLocation]
+  } else {
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set target [list [expr {round($x / $count - $width / 2.0)}] [expr {round($y / $count - $height / 2.0)}]]
+  }
+  dict set targets $id $target
+  return $target
+}
+
+# Settle placed tree buffers on the free sites nearest to where their loads want them,
+# each inside the region that its site lies in, and hold them FIRM. Fixed and held cells,
+# hard blockages and the buffers settled before count as taken; the other cells are left
+# to the legalizer.
+proc settle_tree_buffers {insts} {
+  set block [ord::get_db_block]
+  set todo {}
+  foreach inst $insts {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getFirstOutput] ne "NULL" &&
+        [[$inst getFirstOutput] getNet] ne "NULL"} {
+      lappend todo $inst
+    }
+  }
+  if {[llength $todo] == 0} {
+    return
+  }
+  set targets [dict create]
+  foreach inst $todo {
+    dict set targets pending[$inst getId] 1
+  }
+  foreach inst $todo {
+    tree_buffer_target $inst targets
+  }
+
+  # Regions, so that each buffer joins the group of the region that its target lies in
+  set regions {}
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {[llength $groups] == 0} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend regions [list [lindex $groups 0] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  # Row segments by their y, each {x0 x1 site_width orient}
+  set rows [dict create]
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    set box [$row getBBox]
+    dict lappend rows $y [list [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
+  }
+  set row_ys [lsort -integer [dict keys $rows]]
+  set row_height [expr {[lindex $row_ys 1] - [lindex $row_ys 0]}]
+
+  # Taken intervals by row y
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isCore] && [$inst isFixed]} {
+      set box [$inst getBBox]
+      settle_take taken [$box xMin] [$box yMin] [$box xMax] [$box yMax] $row_ys $row_height
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      settle_take taken [$box xMin] [$box yMin] [$box xMax] [$box yMax] $row_ys $row_height
+    }
+  }
+
+  set moved 0
+  set total 0.0
+  set worst 0.0
+  foreach inst $todo {
+    set width [[$inst getMaster] getWidth]
+    lassign [dict get $targets [$inst getId]] target_x target_y
+    set group "NULL"
+    foreach entry $regions {
+      lassign $entry region_group x0 y0 x1 y1
+      if {$target_x >= $x0 && $target_x < $x1 && $target_y >= $y0 && $target_y < $y1} {
+        set group $region_group
+        break
+      }
+    }
+    if {[$inst getGroup] ne $group} {
+      if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] removeInst $inst
+      }
+      if {$group ne "NULL"} {
+        $group addInst $inst
+      }
+    }
+    set boxes {}
+    if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+      foreach box [[$group getRegion] getBoundaries] {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set best ""
+    set best_cost 1e18
+    # Rows outward from the nearest one, until a row lies further than the best site
+    set below [lsearch -bisect -integer $row_ys $target_y]
+    set above [expr {$below + 1}]
+    while {1} {
+      set down [expr {$below >= 0 ? abs([lindex $row_ys $below] - $target_y) : 1e18}]
+      set up [expr {$above < [llength $row_ys] ? abs([lindex $row_ys $above] - $target_y) : 1e18}]
+      if {min($down, $up) >= $best_cost} {
+        break
+      }
+      if {$down <= $up} {
+        set y [lindex $row_ys $below]
+        incr below -1
+      } else {
+        set y [lindex $row_ys $above]
+        incr above
+      }
+      # Free x ranges on this row, clipped to the region where the buffer has one
+      set spans {}
+      foreach segment [dict get $rows $y] {
+        lassign $segment x0 x1 site orient
+        if {[llength $boxes] == 0} {
+          lappend spans [list $x0 $x1 $site $orient $x0]
+        } else {
+          foreach box $boxes {
+            lassign $box bx0 by0 bx1 by1
+            if {$y >= $by0 && $y + $row_height <= $by1 && max($x0, $bx0) < min($x1, $bx1)} {
+              lappend spans [list [expr {max($x0, $bx0)}] [expr {min($x1, $bx1)}] $site $orient $x0]
+            }
+          }
+        }
+      }
+      set used [expr {[dict exists $taken $y] ? [lsort -integer -index 0 [dict get $taken $y]] : {}}]
+      foreach span $spans {
+        lassign $span s0 s1 site orient origin
+        set gap_start $s0
+        foreach interval [concat $used [list [list $s1 $s1]]] {
+          lassign $interval u0 u1
+          set gap_end [expr {min($u0, $s1)}]
+          # Nearest site-aligned start in this gap
+          set first [expr {$origin + (($gap_start - $origin + $site - 1) / $site) * $site}]
+          set last [expr {$origin + (($gap_end - $width - $origin) / $site) * $site}]
+          if {$last >= $first} {
+            set x [expr {$origin + round(double($target_x - $origin) / $site) * $site}]
+            set x [expr {min(max($x, $first), $last)}]
+            set cost [expr {abs($x - $target_x) + abs($y - $target_y)}]
+            if {$cost < $best_cost} {
+              set best_cost $cost
+              set best [list $x $y $orient]
+            }
+          }
+          set gap_start [expr {max($gap_start, $u1)}]
+          if {$gap_start >= $s1} {
+            break
+          }
+        }
+      }
+    }
+    if {$best eq ""} {
+      puts "cts: no free site for [$inst getName], left to the legalizer"
+      continue
+    }
+    lassign $best x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    settle_take taken $x $y [expr {$x + $width}] [expr {$y + 1}] $row_ys $row_height
+    incr moved
+    set total [expr {$total + $best_cost}]
+    set worst [expr {max($worst, $best_cost)}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "cts: %d tree buffers settled and held, %.1f um from where their loads want them on average, %.1f um at most" \
+    $moved [expr {$moved > 0 ? $total / $moved / $dbu : 0}] [expr {$worst / $dbu}]]
+}
+
 # Put the cells that the last steps added into the groups of their loads or regions, and
 # legalize. The trunk, branch and tap buffers stay out of the groups, because a branch
 # that ends at a link group's gate would otherwise be drawn into that group's region.
 # A tree buffer that stands in a region joins that region's group where it stands, so
 # that legalization does not push it out, and every tree buffer is left FIRM, so that no
 # later step draws a branch into the region of its gate.
+#
+# The tree buffers that the tree builder and the own trees add stand where their loads
+# want them, and are first settled on the nearest free sites there and held, so that the
+# legalizer moves the logic around them instead. Legalized like any other cell, a
+# 12 um wide sg13g2_buf_16 found no gap near its loads in the link groups' dense rows:
+# on R056, 1,521 of 2,332 tree buffers stood over 50 um from their loads' middle, up to
+# 850 um for a leaf buffer of eight registers, which gave the leaves of link group 1 and
+# tap 1 their slew and spread the arrivals.
 proc legalize_added_cells {} {
   set held {}
   foreach inst [find_insts {core_clk_* select_clock* spi_up_delay_*}] {
@@ -419,6 +645,7 @@ proc legalize_added_cells {} {
     $inst setPlacementStatus PLACED
   }
   adopt_region_cells
+  settle_tree_buffers [find_insts {clkbuf_*}]
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus FIRM
@@ -438,10 +665,81 @@ foreach net $own_trees {
   incr index
 }
 
+# The tree builder moves the clock buffers that stand before it runs, the own trees' too:
+# it had put 1,521 tree buffers over 50 um from their loads' middle, a leaf buffer of
+# eight registers up to 850 um (R056). The own trees' buffers go back to where they were
+# built, and are settled there with the rest.
+set own_places {}
+foreach inst [find_insts {clkbuf_group_*}] {
+  lappend own_places [list $inst {*}[$inst getLocation]]
+}
+
 # Build the trees below the trunk
 clock_tree_synthesis -clk_nets $tree_names -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_size 8 -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew
+foreach place $own_places {
+  lassign $place inst x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+puts "cts: [llength $own_places] own tree buffers put back where they were built"
+
+# Give the registers that a leaf of the tree builder reaches far from its others a leaf
+# of their own beside them, on the same parent. A leaf of tap 1 drove six registers and
+# two more 280 um away, and its clock pins took 205 ps of slew at typical against 150 ps.
+set far_leaves 0
+foreach leaf [find_insts {clkbuf_leaf_*}] {
+  set net [[$leaf getFirstOutput] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [list $iterm {*}[$iterm getAvgXY]]
+    }
+  }
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set middle_x [lindex [lsort -integer [lmap load $loads {lindex $load 2}]] [expr {[llength $loads] / 2}]]
+  set middle_y [lindex [lsort -integer [lmap load $loads {lindex $load 3}]] [expr {[llength $loads] / 2}]]
+  set far {}
+  foreach load $loads {
+    lassign $load iterm found x y
+    if {(abs($x - $middle_x) + abs($y - $middle_y)) / $dbu > $cts_leaf_reach} {
+      lappend far $load
+    }
+  }
+  set parent_net [[$leaf findITerm A] getNet]
+  set parent_loads 0
+  foreach iterm [$parent_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr parent_loads
+    }
+  }
+  if {[llength $far] == 0 || [llength $far] == [llength $loads] || $parent_loads >= 8} {
+    continue
+  }
+  set name [$leaf getName]_far
+  set sibling [odb::dbInst_create $block [$leaf getMaster] $name]
+  set sibling_net [odb::dbNet_create $block ${name}_net]
+  $sibling_net setSigType [$net getSigType]
+  [$sibling findITerm X] connect $sibling_net
+  [$sibling findITerm A] connect $parent_net
+  set x 0
+  set y 0
+  foreach load $far {
+    lassign $load iterm found load_x load_y
+    $iterm disconnect
+    $iterm connect $sibling_net
+    incr x $load_x
+    incr y $load_y
+  }
+  $sibling setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+  $sibling setPlacementStatus PLACED
+  puts "cts: [llength $far] far registers of [$leaf getName] on a leaf of their own"
+  incr far_leaves
+}
+puts "cts: $far_leaves leaves split"
 legalize_added_cells
 
 # Feed the upstream test mux straight from the spi_clk pad. The tree builder delays the

@@ -77,9 +77,11 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-# Repair setup and hold on the routed chip, slew and load being left to the route stage.
-# Setup repair sizes and buffers on the extracted wires, keeping 0.05 ns for the new wires.
-set eco_design_repair 0
+# Repair slew and load, setup and hold on the routed chip. Setup repair sizes and buffers
+# on the extracted wires, keeping 0.05 ns for the new wires. Slew and load were left to the
+# route stage while the recorders' south-east band was crowded (below); with that band
+# kept clear, R056 left 7 slew and 13 load pins that the route stage did not repair.
+set eco_design_repair 1
 set eco_setup_repair 1
 set eco_setup_margin 0.05
 
@@ -100,10 +102,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
 
-  # Repair at every corner, with the clock networks held: setup where it is missed, then
-  # hold. Slew and load are left to the route stage's repair, because the 237 buffers that
-  # repair_design put into the recorders' crowded south-east band on the freeze outline
-  # left 775 router violations there.
+  # Repair at every corner, with the clock networks held: slew and load, setup where it is
+  # missed, then hold. Before the band in front of recorders 6 and 7 was kept clear, the
+  # 237 buffers that repair_design put into that crowded band left 775 router violations.
   global_route -start_incremental
   puts "eco: [hold_clock_networks 1] clock network cells held"
   if {$eco_design_repair} {

@@ -186,6 +186,8 @@ set cts_other_roots {{u_pad_spi_clk p2c} {*u_clkrst.u_upclk_tmux.u_mux X}}
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_diameter 60
+# Registers further than this from the middle of their leaf get a leaf of their own
+set cts_leaf_reach 100.0
 # At 500 um the tree builder put levels into the taps' trees that covered no distance
 set cts_buffer_distance 1000
 set cts_max_skew 0.5
@@ -214,7 +216,9 @@ set route_hold_margin -0.1
 set signoff_modes {func_a func_b shift}
 set eco_slew_margin 5
 set eco_cap_margin 5
-set eco_hold_margin 0.02
+# R056's routed ECO read +0.041 ns on a scan hop that sign-off timed at -0.012 ns at fast,
+# so the hold margin covers that 0.053 ns difference.
+set eco_hold_margin 0.06
 set eco_rounds 1
 
 # Finish
