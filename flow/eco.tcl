@@ -214,10 +214,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   write_verilog $pnr_dir/4_eco.v
 
   # Extract again and report at every corner
+  # Bind the scenes to the new extraction under names of this round. Read again under the
+  # names that the scenes already hold, a SPEF leaves their parasitics as they were, so the
+  # figures below repeated the start's and a second round saw nothing left to repair.
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
   write_spef $pnr_dir/4_eco.spef
   dict for {corner spef} [write_corner_spefs $pnr_dir/4_eco.spef] {
-    read_spef -name routed_$corner $spef
+    read_spef -name round${round}_$corner $spef
+    foreach mode $signoff_modes {
+      define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_names $corner] -spef round${round}_$corner
+    }
   }
   set counts [report_stage_figures "eco: round $round" $reports/4_eco_limits.rpt]
   if {$violations > 0 || [dict get $counts slew] + [dict get $counts capacitance] == 0} {

@@ -211,15 +211,15 @@ set route_cap_margin 10
 set route_setup_margin 0.0
 set route_hold_margin -0.1
 # The routed ECO times the sign-off modes on extracted wires, so its margins are smaller.
-# A second round with 15 % margins on slew and load did no better at sign-off (R044), so
-# one round is run.
+# A second round repairs what the first round's new wires leave: on R058 the first round's
+# repair buffers drove up to 459 fF across the macro column, against 300 fF.
 set signoff_modes {func_a func_b shift}
 set eco_slew_margin 5
 set eco_cap_margin 5
 # R056's routed ECO read +0.041 ns on a scan hop that sign-off timed at -0.012 ns at fast,
 # so the hold margin covers that 0.053 ns difference.
 set eco_hold_margin 0.06
-set eco_rounds 1
+set eco_rounds 2
 
 # Finish
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
