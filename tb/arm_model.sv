@@ -81,7 +81,8 @@ module arm_model
     up_rx_d = nibble;
   endtask
 
-  // Send a command block; fault 0 good, 1 bad CRC, 2 one word short, 3 wrong type, 4 one word long
+  // Send a command block; fault 0 good, 1 bad CRC, 2 one word short, 3 wrong type, 4 one word long,
+  // 5 the header word alone
   task automatic drive_block(input logic [7:0] seq, input int fault);
     logic [31:0] words [BLOCK_WORDS + 1];
     logic [31:0] crc;
@@ -99,7 +100,7 @@ module arm_model
       crc = crc32_word(crc, words[w]);
     words[BLOCK_WORDS - 1] = (fault == 1) ? crc ^ 32'h0000_0100 : crc;
     words[BLOCK_WORDS] = 32'h1234_5678;
-    count = BLOCK_WORDS + ((fault == 2) ? -1 : (fault == 4) ? 1 : 0);
+    count = (fault == 5) ? 1 : BLOCK_WORDS + ((fault == 2) ? -1 : (fault == 4) ? 1 : 0);
 
     // at least two idle cycles, then the words, most significant nibble first
     while (request_edge != 0 && edges < request_edge - 3)

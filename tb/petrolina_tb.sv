@@ -966,7 +966,7 @@ module petrolina_tb;
     endtask
 
     // Bad and missing blocks, a block in the launch delay of a flywheel start (PC1),
-    // and blocks that return at another phase (PC3, PC5)
+    // blocks that return at another phase (PC3, PC5) and blocks while halted
     task automatic run_block_errors();
       bit received;
       real period_ns;
@@ -1043,12 +1043,32 @@ module petrolina_tb;
         finish_cycle(1'b0, 1'b0, 40.0, received);
       end
 
+      // Five good blocks have committed, so the rewind below comes at an odd count. A
+      // rewind that moved the count there would make the next commit change three bits
+      // of the Gray count, which the receiver's one-step assertion reports.
+      note("a bad block and then a good one while halted start nothing");
+      ctrl_set(CTRL_RUN, 1'b0);
+      wait_status(64'h1, 64'h1, 100.0, "idle");
+      settle(0.0);
+      send_unused_block(1);
+      send_unused_block(0);
+
+      // Take the bad-block count past 16 with header words sent alone, so that its
+      // upper bits are read back too.
+      note("eleven blocks of one word");
+      for (int k = 0; k < 11; k++)
+        send_unused_block(5);
+      settle(2.0);
+      for (int m = 0; m < links; m++)
+        if (cmd_count[m] != cmd_snap[m])
+          fail($sformatf("link %0d sent a command while halted", m));
+
       reg_read(REG_COUNT0, count0);
       reg_read(REG_COUNT1, count1);
       if (count0 !== {16'd2, 16'd1, 16'd4, 16'd6})
         fail($sformatf("COUNT0 %h, expected 6 cycles, 4 accepted, 1 dropped, 2 flywheel starts", count0));
-      if (count1[15:0] !== 16'd5)
-        fail($sformatf("COUNT1 %h, expected 5 bad blocks", count1));
+      if (count1[15:0] !== 16'd17)
+        fail($sformatf("COUNT1 %h, expected 17 bad blocks", count1));
     endtask
 
     // Unequal fibers and turnarounds, commands end together at the submodules
