@@ -1,0 +1,199 @@
+R057 Surviving mutants of R056
+==============================
+
+The sign-off run on R056 (RTL of c5de2f5) caught 26 of 30 mutants over all modules and 16 of
+20 in control logic, which meets both bars, and left eight survivors::
+
+    note: survivor 0 (all): rtl/gather.sv:809: u_core.u_gather.window_q[0] stuck at 0 in 'window_q == WINDOW_IDLE', in the logic of u_core.u_gather.window_want_cal
+    note: survivor 20 (all): rtl/vbi_rst_sync.sv:25: u_core.g_grp[0].u_rst_group.test_mode inverted at pin S of u_core.u_clkrst.u_rst_a.u_bypass
+    note: survivor 106 (control): rtl/up_rx.sv:134: u_core.u_uplink.u_rx.good_count_q[1] stuck at 1 in 'if (good_q) begin', ...
+
+Each survivor was followed through the RTL to what the chip does differently. None of the
+eight changes a pin in a simulation without delays, in any mode that the testbench can
+drive, so no testbench run can fail on them as the sign-off command runs its mutants.
+Two of them are real faults on silicon. The RTL is unchanged. The testbench gains checks
+that the RTL's own assertions and the register read-back turn into failures, and a proof
+stands in for the two mutants that test a bound that is never reached.
+
+Survivors of the sign-off draw
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Mutant
+     - What the chip does differently
+     - Why no run sees it
+   * - 0
+     - ``window_want_cal`` takes WINDOW_WRITE for idle, so a calibration write through
+       the memory window is issued again in the next cycle, unless a frame reads the
+       macro in that cycle.
+     - The second write has the same address and data, because the register file holds
+       both until two cycles after its request falls. The memory ends the same.
+   * - 20
+     - The clk_a side of the clock select is released straight from rst_n in func_a and
+       func_b, asynchronously to clk_a, and core_clk starts on the second clk_a edge
+       after the rise instead of the fourth. In test_mode that side takes the
+       synchronized release instead of the pin. On silicon the release can break
+       recovery and removal at the select flops.
+     - The core only starts two clk_a periods earlier. Nothing in it runs until an SPI
+       frame or a command block arrives, and neither can within a microsecond of the
+       release. Timing or crossing analysis of the mutated netlist would find it.
+   * - 24
+     - Every write of the record writer also loads port A's read register of the
+       transmit buffer.
+     - That register is read only by the window capture, on the edge after the window's
+       own read. The port is busy with that read on its edge, so a write lands either
+       before the read or after the capture.
+   * - 27
+     - Recorder macro 6 is clocked on every edge in func_a and func_b, as all gates are
+       in shift.
+     - The macro does nothing on an edge with A_MEN low. Only the power changes.
+   * - 97
+     - The CRC step of the link transmitter no longer tests ``tx_index < FRAME_BITS``.
+     - A sending link reaches phase 5 only below bit 96, so the test never decides.
+       The proof ``tb/formal/frame_bound.sby`` shows this on ``lnk_fe`` from reset.
+   * - 102
+     - The gather loads ``cycle_q`` on every edge, not only on ``cycle_start_p``.
+     - The scheduler changes ``cycle`` only on the edge that raises ``cycle_start_p``,
+       so ``cycle_q`` takes the same value on the same edge. Both units are reset from
+       the core_clk synchronizer at once, and the gather leaves reset two edges before
+       the scheduler, while ``cycle`` is still 0.
+   * - 103
+     - The gather loads ``stale_q`` on every edge except the cycle start, so it takes
+       the new value one edge late.
+     - ``stale_q`` is read only in the summary word, which the gather writes in its
+       pass after ``nr_start_p``. The scheduler returns to idle, the only state that
+       starts a cycle, after the pass has ended (``nr_done_p``), and link_reset clears
+       both.
+   * - 106
+     - A bad block sets bit 1 of the good-block count. Bit 0 still gives the right
+       slot, but the next good block after a rewind at count 1 or 5 moves the Gray
+       count by three bits. On silicon the core's synchronizer can then take a count
+       that the receiver never held and offer the wrong slot.
+     - The synchronized count is right in a simulation without delays. The receiver's
+       assertion of one Gray step per edge reports it, but no run had committed a good
+       block after a rewind at an odd count.
+
+Checks added
+------------
+
+``test=block_errors`` ends with traffic halted (CTRL.run clear). After the five good blocks
+of the run, a block with a bad CRC-32 is sent, then a good block, and then eleven blocks of
+the header word alone. The run checks that no link sends a command, that COUNT0 is
+unchanged and that COUNT1 reads 17 bad blocks. Survivor 106 now fails this run on the
+receiver's assertion as soon as the good block commits. The sign-off command simulates its
+mutants without the RTL's assertions, so it still counts 106 as a survivor, while the
+simulator of ``make bench`` fails on it. The eleven short blocks take the bad-block count
+past 16, which catches mutant 18 of the second draw below.
+
+The proof ``tb/formal/frame_bound.sby`` binds a checker into ``lnk_fe``: from reset, a link
+in SEND keeps timer bits 10 to 15 at 0, never counts past bit 96, and reaches phase 5 only
+below it. Run it from the project root (``sby -f tb/formal/frame_bound.sby -d FOLDER``).
+abc pdr proves it in about a second. It covers survivor 97 and mutant 110 of the second
+draw. No make target runs it yet.
+
+Each new check was seen to fail on a bad input, with the mutant applied by hand to a copy
+of the RTL outside the checkout, and the runs made by the simulator of ``make bench``:
+
+=====================================  ==============================================  =========
+Input                                  Result                                          Run
+=====================================  ==============================================  =========
+RTL of c5de2f5                         passes                                          block_errors
+mutant 106, testbench of c2e54fe       passes                                          block_errors
+mutant 106, this testbench             fails: concurrent assertion failed,             block_errors
+                                       ``up_rx.sv``, at 299.1 us
+mutant 18, testbench of c2e54fe        passes                                          block_errors
+mutant 18, this testbench              fails: ``COUNT1 0000000000060001, expected      block_errors
+                                       17 bad blocks``
+mutant 101, testbench of c2e54fe       fails: concurrent assertion failed,             spi
+                                       ``sched.sv`` (``one_answer``)
+``lnk_fe`` ending SEND at bit 97       proof fails at step 586                         frame_bound
+=====================================  ==============================================  =========
+
+Second draw
+-----------
+
+The sign-off command draws its mutants from the RTL's text, so the new testbench met the
+same 50 mutants as R056: the list and every verdict match, and only the run that first
+caught mutant 94 differs. A second draw (``--seed 2``) was run to look for weak checks
+beyond those eight. It caught 27 of 30 and 15 of 20 with the testbench of c2e54fe, and
+left these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Mutant
+     - What changes
+     - Result
+   * - 9
+     - ``lnk_rx.match_q`` is not reset.
+     - Out of reach. The count is cleared once the line misses a mid-bit transition,
+       so a stale value matters only for a reply that straddles a reset. The decoder
+       loses more than a bit there, so that reply can no longer complete its 12-bit
+       pattern. A false sync on its payload counts one dropped frame, which restarts
+       at the next launch, and its 144 bits end before the first reply of that launch
+       can arrive.
+   * - 10
+     - ``fetch1_link_q`` loads on every edge without a queue write.
+     - Equivalent. It is read only with ``fetch1_q``, which is set on the same edge as
+       the real load.
+   * - 18
+     - Bit 4 of COUNT1's bad-block count reads as 0.
+     - Caught by the new read-back of 17 bad blocks (``test=block_errors``).
+   * - 90
+     - The calibration macro is read on every edge without a gather read or a window
+       write.
+     - Equivalent. The extra reads repeat the last address, and ``cal_q`` is used only
+       in the cycles that follow the gather's and the window's own reads.
+   * - 94
+     - Bit 3 of the CRC-error count of one link cannot rise.
+     - Equivalent. The count restarts at each attempt-0 launch and rises at most once
+       per attempt, so it never passes 2.
+   * - 96
+     - ``launch_q`` of link group 2 is not reset.
+     - Equivalent. It follows ``launch_p`` on every edge, and ``launch_p`` is 0 while
+       the link group is in reset and for many edges after it leaves.
+   * - 101
+     - The scheduler answers its memory window in every cycle of WINDOW_DROP.
+     - The register file ignores the extra answers. The scheduler's ``one_answer``
+       assertion reports them in ``test=spi`` under the simulator of ``make bench``,
+       but not in the sign-off command's mutant runs.
+   * - 110
+     - Bit 11 of the transmitter's next bit position is held at 0.
+     - Equivalent, shown by the frame-bound proof.
+
+Results
+-------
+
+=========================================  ========================  ========================
+Figure                                     testbench of c2e54fe      this testbench
+=========================================  ========================  ========================
+mutants, sign-off draw, all                26 of 30 (86.7 %)         26 of 30 (86.7 %)
+mutants, sign-off draw, control            16 of 20 (80 %)           16 of 20 (80 %)
+mutants, second draw, all                  27 of 30 (90 %)           28 of 30 (93.3 %)
+mutants, second draw, control              15 of 20 (75 %)           15 of 20 (75 %)
+sign-off bench, 12 runs                    18 of 18, 42.3 s          18 of 18, 38.5 s
+simulation time of the 12 runs             31.7 s                    29.9 s
+test=block_errors                          294 us, 1.62 s            322 us, 1.71 s
+make bench                                 15 of 15                  15 of 15
+=========================================  ========================  ========================
+
+The mutant and bench figures come from ``signoff run signoff/petrolina_vbi.toml --only
+mutants`` (with ``--seed 2`` for the second draw) and ``--only bench``, and the last row
+from ``make -j3 bench``, all on 3 threads beside other work on the machine, so the bench
+totals vary by a few seconds from run to run. The added checks lengthen ``test=block_errors`` by
+28 us of simulated time, about 0.1 s.
+
+Open
+----
+
+- Survivors 0, 24, 27, 97, 102 and 103 are equivalent at the pins, and 20 and 106 show
+  only on silicon or under the RTL's assertions. They will stay survivors of the sign-off
+  draw, because its runs have no delays and no assertions. The bars allow for them.
+- Survivor 20 has no check of its own. Sign-off's timing and crossing checks see only
+  the real netlist, and the rise of core_clk relative to rst_n is not visible at a pin.
+- Mutants 0, 24, 27 and 90 fall under the sign-off command's rule for RAM pins and
+  unused reads, but its analysis did not finish on this design.
