@@ -13,7 +13,7 @@ eight changes a pin in a simulation without delays, in any mode that the testben
 drive, so no testbench run can fail on them as the sign-off command runs its mutants.
 Two of them are real faults on silicon. The RTL is unchanged. The testbench gains checks
 that the RTL's own assertions and the register read-back turn into failures, and a proof
-stands in for the two mutants that test a bound that is never reached.
+stands in for survivor 97, whose test is never decided.
 
 Survivors of the sign-off draw
 ------------------------------
@@ -184,8 +184,9 @@ make bench                                 15 of 15                  15 of 15
 The mutant and bench figures come from ``signoff run signoff/petrolina_vbi.toml --only
 mutants`` (with ``--seed 2`` for the second draw) and ``--only bench``, and the last row
 from ``make -j3 bench``, all on 3 threads beside other work on the machine, so the bench
-totals vary by a few seconds from run to run. The added checks lengthen ``test=block_errors`` by
-28 us of simulated time, about 0.1 s.
+totals vary by a few seconds from run to run. The added checks lengthen
+``test=block_errors`` by 28 us of simulated time, about 0.1 s, and the twelve runs stay
+inside the 40 s budget.
 
 Open
 ----
@@ -195,5 +196,6 @@ Open
   draw, because its runs have no delays and no assertions. The bars allow for them.
 - Survivor 20 has no check of its own. Sign-off's timing and crossing checks see only
   the real netlist, and the rise of core_clk relative to rst_n is not visible at a pin.
-- Mutants 0, 24, 27 and 90 fall under the sign-off command's rule for RAM pins and
-  unused reads, but its analysis did not finish on this design.
+- Mutants 24, 27 and 90 change only a RAM's pins while idle or reads that no output
+  uses, which the sign-off command's rule for kit RAMs sets aside, but it did not set
+  them aside here.
