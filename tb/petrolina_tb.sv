@@ -207,6 +207,9 @@ module petrolina_tb;
           fail($sformatf("link %0d: %0d malformed command frames", m, cmd_bad[m] - bad_snap[m]));
       if (u_spi.gap_errors != 0)
         fail($sformatf("spi_miso was not 0 in %0d frames outside the data field", u_spi.gap_errors));
+      if (tx_edge_errors != 0)
+        fail($sformatf("%0d lnk_tx edges away from a clock edge, the first on lnk_tx[%0d] at %0.3f us",
+                       tx_edge_errors, tx_edge_first_link, tx_edge_first_ns / 1000.0));
       if (u_arm.rec_unknown != 0)
         fail($sformatf("%0d unknown nibbles or valid levels on the upstream transmit pins", u_arm.rec_unknown));
       if (errors == 0) begin
@@ -926,19 +929,27 @@ module petrolina_tb;
 
     // Bad, late, extra and missing replies; the protocol cases PC7 and PC8
     task automatic run_reply_errors();
-      logic [3:0] first [13];
-      logic [3:0] second [13];
-      int crc_errors [13];
-      int dropped [13];
+      logic [3:0] first [24];
+      logic [3:0] second [24];
+      int crc_errors [24];
+      int dropped [24];
+      int faulty;
 
+      // Links 13 to 23 repeat the faults that need no timing of their own, so that
+      // every link's counters are seen to count.
       first = '{REPLY_CRC, REPLY_CODE, REPLY_NONE, REPLY_LATE, REPLY_EXTRA, REPLY_CYCLE, REPLY_ATTEMPT,
-                REPLY_NONE, REPLY_CRC, REPLY_CYCLE, REPLY_LATE, REPLY_GOOD, REPLY_EXTRA};
+                REPLY_NONE, REPLY_CRC, REPLY_CYCLE, REPLY_LATE, REPLY_GOOD, REPLY_EXTRA,
+                REPLY_CYCLE, REPLY_ATTEMPT, REPLY_NONE, REPLY_CRC, REPLY_CYCLE, REPLY_GOOD, REPLY_EXTRA,
+                REPLY_CRC, REPLY_CODE, REPLY_NONE, REPLY_EXTRA};
       second = '{REPLY_GOOD, REPLY_GOOD, REPLY_GOOD, REPLY_GOOD, REPLY_GOOD, REPLY_GOOD, REPLY_GOOD,
-                 REPLY_NONE, REPLY_CODE, REPLY_ATTEMPT, REPLY_NONE, REPLY_GOOD, REPLY_GOOD};
-      crc_errors = '{1, 1, 0, 0, 0, 0, 0, 0, 2, 0, 0, 0, 0};
-      dropped = '{0, 0, 0, 1, 1, 1, 1, 0, 0, 2, 1, 0, 1};
+                 REPLY_NONE, REPLY_CODE, REPLY_ATTEMPT, REPLY_NONE, REPLY_GOOD, REPLY_GOOD,
+                 REPLY_GOOD, REPLY_GOOD, REPLY_NONE, REPLY_CODE, REPLY_ATTEMPT, REPLY_GOOD, REPLY_GOOD,
+                 REPLY_GOOD, REPLY_GOOD, REPLY_GOOD, REPLY_GOOD};
+      crc_errors = '{1, 1, 0, 0, 0, 0, 0, 0, 2, 0, 0, 0, 0, 0, 0, 0, 2, 0, 0, 0, 1, 1, 0, 0};
+      dropped = '{0, 0, 0, 1, 1, 1, 1, 0, 0, 2, 1, 0, 1, 1, 1, 0, 0, 2, 0, 1, 0, 0, 0, 1};
 
-      bring_up(1'b0, 32'h0000_1FFF);
+      bring_up(1'b0, 32'hFFFF_FFFF);
+      faulty = (links < 24) ? links : 24;
       set_fibers(1000000);
       start_traffic();
       set_plans(REPLY_GOOD, REPLY_GOOD);
@@ -946,18 +957,18 @@ module petrolina_tb;
 
       // Link 3's frame syncs just after its window. Link 10's attempt-0 frame syncs
       // inside its retry window (PC8). Link 12 repeats its frame two bits later.
-      note("reply faults on links 0 to 12");
+      note($sformatf("reply faults on links 0 to %0d", faulty - 1));
       late_ps[3] = 1000000;
       late_ps[10] = 11000000;
       extra_gap_ps[4] = 500000;
       extra_gap_ps[12] = 4 * chip_ps;
-      for (int k = 0; k < 13; k++) begin
+      for (int k = 0; k < faulty; k++) begin
         plan0[k] = first[k];
         plan1[k] = second[k];
       end
       block_cycle(1);
 
-      for (int k = 0; k < 13; k++)
+      for (int k = 0; k < faulty; k++)
         check_link_record(k, !reply_accepted(first[k]), crc_errors[k], dropped[k]);
       check_noreply_mask();
       check_bank_module(7, 1'b1);
@@ -1424,6 +1435,22 @@ module petrolina_tb;
       settle(10.0);
       start_traffic();
       block_cycle(2);
+
+      // In test mode every clock follows spi_clk, which is stopped here, and every reset
+      // synchronizer and release pipeline passes rst_n straight through. Entering the mode
+      // must reset nothing, and rst_n alone must then clear the pins.
+      note("rst_n for 20 ns in test mode while a record is on the line");
+      prepare_cycle(3);
+      send_good_block();
+      wait (u_arm.current_nibbles != 0);
+      test_mode_request = 1'b1;
+      #(20.0);
+      if (up_tx_v !== 1'b1)
+        fail("up_tx_v fell when test_mode rose with rst_n high");
+      chip_reset(20.0, 1'b1);
+      test_mode_request = 1'b0;
+      chip_reset(100.0, 1'b0);
+      identify();
     endtask
 
     // Protocol cases PC6, PC10, PC11 and PC13, and the latency of a frame behind a grant
@@ -1986,7 +2013,7 @@ module petrolina_tb;
 
   chip_tests tests;
 
-  // Oscillators and rst_n are driven from module processes only, because the
+  // Oscillators, rst_n and test_mode are driven from module processes only, because the
   // simulator may not wake the design for writes made inside class methods.
   real phase_a;
   real phase_b;
@@ -1995,6 +2022,7 @@ module petrolina_tb;
   real reset_low_ns;
   int  reset_requests;
   int  resets_done;
+  logic test_mode_request;
 
   initial begin
     wait (clocks_on);
@@ -2014,11 +2042,52 @@ module petrolina_tb;
   end
 
   always begin
+    wait (test_mode_request != test_mode);
+    test_mode = test_mode_request;
+  end
+
+  always begin
     wait (reset_requests != resets_done);
     rst_n = 1'b0;
     #(reset_low_ns);
     rst_n = 1'b1;
     resets_done++;
+  end
+
+  // Every lnk_tx pin is driven straight from a core_clk flop, so outside rst_n each of
+  // its edges must fall on a rising edge of clk_a or clk_b. A link clocked on the wrong
+  // edge still sends frames that decode.
+  realtime     rise_a_ns;
+  realtime     rise_b_ns;
+  logic [31:0] tx_last;
+  int          tx_edge_errors;
+  int          tx_edge_first_link;
+  realtime     tx_edge_first_ns;
+
+  initial begin
+    rise_a_ns = 0.0;
+    rise_b_ns = 0.0;
+    tx_last = '0;
+    tx_edge_errors = 0;
+  end
+
+  always @(posedge clk_a)
+    rise_a_ns = $realtime;
+
+  always @(posedge clk_b)
+    rise_b_ns = $realtime;
+
+  always @(lnk_tx) begin
+    for (int m = 0; m < links; m++) begin
+      if (lnk_tx[m] !== tx_last[m] && rst_n === 1'b1 && $realtime != rise_a_ns && $realtime != rise_b_ns) begin
+        if (tx_edge_errors == 0) begin
+          tx_edge_first_link = m;
+          tx_edge_first_ns = $realtime;
+        end
+        tx_edge_errors++;
+      end
+    end
+    tx_last = lnk_tx;
   end
 
   // Stop a run that hangs
@@ -2039,6 +2108,7 @@ module petrolina_tb;
     reset_requests = 0;
     resets_done = 0;
 
+    test_mode_request = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = 2'b00;
