@@ -934,6 +934,8 @@ module petrolina_tb;
       int crc_errors [24];
       int dropped [24];
       int faulty;
+      logic [31:0] up_expected;
+      logic [63:0] data;
 
       // Links 13 to 23 repeat the faults that need no timing of their own, so that
       // every link's counters are seen to count.
@@ -948,6 +950,9 @@ module petrolina_tb;
       crc_errors = '{1, 1, 0, 0, 0, 0, 0, 0, 2, 0, 0, 0, 0, 0, 0, 0, 2, 0, 0, 0, 1, 1, 0, 0};
       dropped = '{0, 0, 0, 1, 1, 1, 1, 0, 0, 2, 1, 0, 1, 1, 1, 0, 0, 2, 0, 1, 0, 0, 0, 1};
 
+      // one good attempt sets link_up, and two failed ones in a row clear it
+      health_up = 8'd1;
+      health_down = 8'd2;
       bring_up(1'b0, 32'hFFFF_FFFF);
       faulty = (links < 24) ? links : 24;
       set_fibers(1000000);
@@ -970,6 +975,13 @@ module petrolina_tb;
 
       for (int k = 0; k < faulty; k++)
         check_link_record(k, !reply_accepted(first[k]), crc_errors[k], dropped[k]);
+      up_expected = link_en;
+      for (int k = 0; k < faulty; k++)
+        if (!reply_accepted(first[k]) && !reply_accepted(second[k]))
+          up_expected[k] = 1'b0;
+      reg_read(REG_LINK_STATE, data);
+      if (data[31:0] !== up_expected)
+        fail($sformatf("link_up %h after two failed attempts on some links, expected %h", data[31:0], up_expected));
       check_noreply_mask();
       check_bank_module(7, 1'b1);
       check_bank_module(12, 1'b0);
