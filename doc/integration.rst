@@ -12,14 +12,14 @@ every pin and register in the Petrolina-VBI interface.
 
 The die is 2625.5 um square (6.893 mm2) with 24 pad sites on each side, 96 in
 all: 74 signal pads and 22 supply pads. The chip is routed on this outline
-in R056, with the same pad ring as R046, which replaced the 2645 um die of
-25 sites per side (R035). The design is not signed off. A figure that
-depends on the layout names the run that made it, and all of them come from
-R056 except the low phase against the transition at the pin, for which
-neither R046 nor R056 has a report and the figures of R042 (on the 2645 um
-layout of R035) stand. The figures are collected under
-Figures from the layout, and what you must still allow for is listed under
-Open items.
+in R058, with the floorplan, pad ring and placement of R056 and the same pad
+ring as R046, which replaced the 2645 um die of 25 sites per side (R035).
+The design is not signed off. A figure that depends on the layout names the
+run that made it, and all of them come from R058 except the low phase
+against the transition at the pin, for which none of R046, R056 and R058
+has a report and the figures of R042 (on the 2645 um layout of R035) stand.
+The figures are collected under Figures from the layout, and what you must
+still allow for is listed under Open items.
 
 
 Supplies
@@ -45,18 +45,18 @@ Supplies
      - 0 V
      - pad ground
 
-The ranges are those of the two timing corners, slow (1.08 V, 3.0 V,
-125 C) and fast (1.32 V, 3.6 V, -40 C), and the die is timed only inside
-them. The 22 supply pads are shared between the four supplies so that every
-side has at least one VDD and one VSS pad and each supply has at least two
-pads. Two supply pads never abut without an I/O filler between them. The
-table gives the split of the routed layout of R056, and the site of every pad
-is given under Pad ring and pin order. You must connect every supply pad,
-because the core grid and the IR-drop figure assume all of them, and
-decouple each supply pair close to the die. The static IR drop inside the
-die is allowed 3 % of each rail.
+The ranges are those of the two timing corners, slow (1.08 V, 3.0 V, 125 C)
+and fast (1.32 V, 3.6 V, -40 C), and the die is timed only inside them. The
+22 supply pads are shared between the four supplies so that every side has at
+least one VDD and one VSS pad and each supply has at least two pads. Two
+supply pads never abut without an I/O filler between them. The table gives
+the split of the routed layouts of R056 and R058, which share their pad ring,
+and the site of every pad is given under Pad ring and pin order. You must
+connect every supply pad, because the core grid and the IR-drop figure assume
+all of them, and decouple each supply pair close to the die. The static IR
+drop inside the die is allowed 3 % of each rail.
 
-.. list-table:: Supply pads of the 2625.5 um die, layout of R056
+.. list-table:: Supply pads of the 2625.5 um die, layouts of R056 and R058
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
@@ -71,31 +71,31 @@ die is allowed 3 % of each rail.
      - 4
      - 1
      - 1
-     - R056
+     - R056, R058
    * - east
      - 1
      - 1
      - 1
      - 1
-     - R056
+     - R056, R058
    * - south
      - 1
      - 1
      - 1
      - 1
-     - R056
+     - R056, R058
    * - west
      - 2
      - 1
      - 1
      - 1
-     - R056
+     - R056, R058
    * - all sides
      - 7
      - 7
      - 4
      - 4
-     - R056
+     - R056, R058
 
 The die has no power-on reset. Hold rst_n low until both supplies are stable
 and clk_a is running (see Reset).
@@ -135,16 +135,18 @@ signal pads of each side.
 The links run clockwise from the north end of the east side, each receive
 pad followed by its transmit pad. Link m of the die is module m of the
 command block and of the status record. Route each fiber transceiver to its
-own pair of pads. In R056 the east side holds links 0 to 9, the south side
-links 10 to 19 and the west side links 20 to 23.
+own pair of pads. In R056 and R058 the east side holds links 0 to 9, the
+south side links 10 to 19 and the west side links 20 to 23.
 
 The table below gives every site clockwise within its side, with the centre
 of its 70 um bond pad in um from the lower left corner of the die. It is the
 pin order that ``make pin-order`` wrote from the placed layout of R056, and
-it is the same as that of R046 at every site. The same command compares the
-placed layout with this table, site by site.
+it is the same as that of R046 at every site. The pin order that ``make
+views`` wrote from the final layout of R058 equals this table at every site.
+``make pin-order`` also compares the placed layout with this table, site by
+site.
 
-.. csv-table:: Pad sites at LINKS = 24, layout of R056 (2625.5 um die)
+.. csv-table:: Pad sites at LINKS = 24, layouts of R056 and R058 (2625.5 um die)
    :header: "Side", "Site", "Signal", "Pad cell", "x (um)", "y (um)"
    :widths: 12, 8, 20, 28, 16, 16
 
@@ -279,7 +281,7 @@ Every pad is a cell of the kit's I/O library (sg13g2_io).
      - slow outputs: spi_miso has half of a 40 ns period, fault_n is a level
        and scan_out shifts at 25 MHz
 
-The layout of R056 has the 30 mA pads on up_tx_clk, up_tx_v and up_tx_d,
+The layout of R058 has the 30 mA pads on up_tx_clk, up_tx_v and up_tx_d,
 and with them the transmit data meet their budget against the forwarded
 clock at both corners (see Upstream link).
 
@@ -335,13 +337,13 @@ in 0.13 ns at the slow corner, and in 0.92 ns and 0.05 ns at the fast corner,
 so every clock loses 1.12 ns (slow) or 0.87 ns (fast) of its low phase at the
 pad. The clock select (test mux, gate, OR and the test mux at the root) takes
 another 0.12 ns at slow and 0.04 ns at fast, and the tree behind the root
-moves each register's low phase by -0.08 ns to +0.06 ns at slow and by
--0.04 ns to +0.02 ns at fast. These figures come from the timer on the
-layout of R056, and the table gives the shortest phases that the netlist
+moves each register's low phase by -0.09 ns to +0.05 ns at slow and by
+-0.04 ns to +0.01 ns at fast. These figures come from the timer on the
+layout of R058, and the table gives the shortest phases that the netlist
 simulation with the same layout's delays measured over steady mode A, the
-two switches and steady mode B (R056).
+two switches and steady mode B (R058).
 
-.. list-table:: Shortest phases with a 50 % clock at 1.0 ns transition (R056)
+.. list-table:: Shortest phases with a 50 % clock at 1.0 ns transition (R058)
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -351,74 +353,75 @@ two switches and steady mode B (R056).
      - High, fast
      - Low, fast
    * - clk_a at the pad's output
-     - 4.454 ns
-     - 2.212 ns
-     - 4.206 ns
-     - 2.460 ns
+     - 4.455 ns
+     - 2.211 ns
+     - 4.205 ns
+     - 2.461 ns
    * - clk_b at the pad's output
-     - 5.293 ns
-     - 3.041 ns
+     - 5.291 ns
+     - 3.043 ns
      - 5.041 ns
      - 3.293 ns
    * - clock select output, mode A
      - 4.471 ns
-     - 2.112 ns
+     - 2.110 ns
      - 4.214 ns
      - 2.423 ns
    * - core_clk at the root, mode A
-     - 4.513 ns
-     - 2.070 ns
+     - 4.516 ns
+     - 2.065 ns
      - 4.234 ns
      - 2.403 ns
    * - core_clk at the root, during the switches
-     - 4.564 ns
-     - 2.102 ns
+     - 4.568 ns
+     - 2.098 ns
      - 4.251 ns
-     - 2.415 ns
+     - 2.403 ns
    * - core_clk at the root, mode B
-     - 5.415 ns
-     - 2.912 ns
-     - 5.094 ns
-     - 3.240 ns
+     - 5.423 ns
+     - 2.911 ns
+     - 5.095 ns
+     - 3.239 ns
    * - core_clk at its register of the shortest low phase, mode A
-     - 4.589 ns
-     - 1.994 ns
-     - 4.278 ns
-     - 2.359 ns
+     - 4.602 ns
+     - 1.979 ns
+     - 4.276 ns
+     - 2.361 ns
    * - core_clk at the same register, mode B
-     - 5.491 ns
-     - 2.836 ns
-     - 5.138 ns
-     - 3.196 ns
+     - 5.509 ns
+     - 2.825 ns
+     - 5.137 ns
+     - 3.197 ns
    * - up_clk at the pad's output
      - 6.115 ns
      - 3.885 ns
-     - 5.871 ns
-     - 4.129 ns
+     - 5.870 ns
+     - 4.130 ns
    * - up_tx_clk at the output pad's input
-     - 6.169 ns
-     - 3.831 ns
-     - 5.895 ns
-     - 4.105 ns
+     - 6.104 ns
+     - 3.896 ns
+     - 5.874 ns
+     - 4.126 ns
    * - up_tx_clk at the pin, 30 mA pad into 10 pF
      - no pulse
      - no pulse
-     - 5.535 ns
-     - 4.465 ns
+     - 5.513 ns
+     - 4.487 ns
 
 The register of the shortest low phase is in the status gather at both
-corners, a stamp register of its second stage at slow and a register of the
-calibration word at fast. The specification asks that core_clk have no pulse
-shorter than half a clk_a period (3.333 ns). With a 50 % clock at the pads
-this is not met at either corner, and the rate switch adds no shorter pulse
-than steady operation. Every input pad of the kit has the same receiver, so
-the die cannot take the pad's share out, and a faster edge only reduces it.
+corners, a bit of the arbiter's grant spacing counter
+(``u_core.u_gather.u_arb.space_q[1]``). The specification asks that core_clk
+have no pulse shorter than half a clk_a period (3.333 ns). With a 50 % clock
+at the pads this is not met at either corner, and the rate switch adds no
+shorter pulse than steady operation. Every input pad of the kit has the same
+receiver, so the die cannot take the pad's share out, and a faster edge only
+reduces it.
 
-Neither R046 nor R056 has a report of the low phase against the transition
-at the pin, so the table below is still the timer's sweep of R042 on the
-layout of R035. The pads are the same cells, and at 1.0 ns the timer of R056
-gives low phases within 9 ps of the sweep (2.212 ns for clk_a at slow,
-2.460 ns at fast and 3.885 ns for up_clk at slow).
+None of R046, R056 and R058 has a report of the low phase against the
+transition at the pin, so the table below is still the timer's sweep of R042
+on the layout of R035. The pads are the same cells, and at 1.0 ns the timer
+of R058 gives low phases within 10 ps of the sweep (2.211 ns for clk_a at
+slow, 2.460 ns at fast and 3.885 ns for up_clk at slow).
 
 .. list-table:: Low phase at the input pad's output against the transition at the pin (R042)
    :header-rows: 1
@@ -450,8 +453,8 @@ gives low phases within 9 ps of the sweep (2.212 ns for clk_a at slow,
      - 3.528 ns
 
 At the slow corner the 30 mA output pad of up_tx_clk takes 3.91 ns to pass a
-falling edge into 10 pF, longer than the 3.83 ns low phase that reaches it
-(R056). The simulator drops a pulse shorter than a cell's delay, and the pad
+falling edge into 10 pF, longer than the 3.90 ns low phase that reaches it
+(R058). The simulator drops a pulse shorter than a cell's delay, and the pad
 could at best pass a runt, so up_tx_clk stays high at the slow corner and the
 arm controller receives no status record. At the fast corner every frame is
 right (see Open items).
@@ -547,16 +550,22 @@ The mode A values are the reset values. On the board the switch needs only
 that clk_b runs before the switch to mode B and clk_a before the switch
 back. core_clk pauses for up to about four periods of the new source (its
 longest phase in the switch from A to B is 26.9 ns at slow and 28.4 ns at
-fast in R056). The select closes the old gate and opens the new one
+fast in R058). The select closes the old gate and opens the new one
 each in a low phase, so the switch itself makes no pulse shorter than those
 of steady operation, which are given under Duty cycle inside the die.
 
 The netlist simulation of the hand-off halts traffic, switches A to B and
-back, and resumes traffic. On the routed netlist of R056 without delays it
+back, and resumes traffic. On the routed netlist of R058 without delays it
 passes with 288 frames and no core_clk phase under 3.333 ns. With the
-layout's delays it fails at both corners because of the short low phases,
-and at slow none of its six status records returns (R056), as described
-under Open items.
+layout's delays it fails at both corners because of the short low phases
+(R058). At the fast corner all six status records return with 24 frames
+each and no wrong word, but the core_clk sinks see low phases down to
+2.361 ns. At the slow corner none of the six status records returns within
+80 us, because up_tx_clk carries no pulse, and the core_clk sinks see low
+phases down to 1.979 ns. The simulation's timing checks flag 456 setup
+violations on 131 instances at slow and 3 at fast. 343 of those at slow and
+all 3 at fast lie on synchronizer flops, and the other 113 fall within the
+first 9 ns of the run, while rst_n is still low. See Open items.
 
 
 Upstream link
@@ -588,10 +597,10 @@ drives up to 10 pF.
      - up_clk
      - up_clk passed to its pad with the same polarity.
 
-In R056 the receive side meets setup with 0.82 ns to spare at the slow
-corner and hold with 1.90 ns at the fast corner. The transmit side meets its
-late limit with 0.58 ns to spare at the slow corner and its early limit with
-0.07 ns at the fast corner. Note that the timer assumes every edge of
+In R058 the receive side meets setup with 0.97 ns to spare at the slow
+corner and hold with 1.83 ns at the fast corner. The transmit side meets its
+late limit with 0.49 ns to spare at the slow corner and its early limit with
+0.12 ns at the fast corner. Note that the timer assumes every edge of
 up_tx_clk leaves its pad, whereas the simulation at the slow corner finds no
 pulse at the pin (see Open items). When up_clk stops, the transmit buffer
 fills and later status records are dropped without a count, while the
@@ -742,9 +751,9 @@ Note these properties of the views:
 Figures from the layout
 =======================
 
-Each figure names its run. The rows of R056 come from the routed 2625.5 um
+Each figure names its run. The rows of R058 come from the routed 2625.5 um
 layout with the sign-off extraction at each corner, and its simulations use
-the delays of that extraction. A figure that R056 has no report for is
+the delays of that extraction. A figure that R058 has no report for is
 marked with its older run.
 
 .. list-table::
@@ -757,43 +766,42 @@ marked with its older run.
      - Run
    * - core_clk insertion delay from its pad, func_a and func_b
      - at most 3.5 ns
-     - 2.925 to 3.575 ns in func_a and 2.879 to 3.529 ns in func_b at slow
-       (both miss), 1.291 to 1.592 ns in func_a and 1.277 to 1.578 ns in
-       func_b at fast
-     - R056
+     - 2.847 to 3.432 ns in func_a and 2.799 to 3.384 ns in func_b at slow,
+       1.258 to 1.566 ns in func_a and 1.244 to 1.552 ns in func_b at fast
+     - R058
    * - core_clk skew
      - at most 0.6 ns
-     - 0.650 ns at slow (misses), 0.412 ns typical, 0.300 ns fast
-     - R056
+     - 0.585 ns at slow, 0.413 ns typical, 0.308 ns fast
+     - R058
    * - up_clk skew, and insertion delay at the fast corner
      - at most 0.5 ns, under 0.8 ns
-     - 0.072 ns at slow (insertion 1.356 to 1.427 ns), 0.603 to 0.633 ns at
+     - 0.159 ns at slow (insertion 1.776 to 1.935 ns), 0.688 to 0.770 ns at
        fast
-     - R056
+     - R058
    * - setup and hold slack in func_a, func_b and shift at every corner,
        extracted parasitics
      - at least 0
-     - setup is met in every mode at every corner, by 0.228 ns in func_a
-       and 0.817 ns in func_b at slow, and recovery by 0.013 ns in func_a at
-       slow. Hold misses by 0.012 ns in shift at fast on one scan hop in
-       link group 1 (1 of 37,548 endpoints). The rest of hold, and removal,
-       are met
-     - R056
+     - setup is met in every mode at every corner, by 0.395 ns in func_a
+       and 0.974 ns in func_b at slow, and recovery by 0.316 ns in func_a at
+       slow. Hold is met in every mode at every corner, by 0.103 ns in
+       func_a and func_b at fast and by 0.039 ns in shift at fast (a scan
+       hop from the multiplier into the status gather). Removal is met
+     - R058
    * - lnk_tx after the rising edge at the clock pad, func_a and func_b
      - 2.0 ns to 12 ns
-     - 2.81 ns at the earliest (fast), 10.24 ns at the latest (slow)
-     - R056
+     - 2.77 ns at the earliest (fast), 10.06 ns at the latest (slow)
+     - R058
    * - up_tx_d and up_tx_v after the rising edge of up_tx_clk, func_a and
        func_b
      - 1.0 ns to 5.7 ns
-     - the late limit is met with 0.584 ns to spare at slow (up_tx_d[0]) and
-       the early limit with 0.070 ns at fast (up_tx_d[1])
-     - R056
+     - the late limit is met with 0.489 ns to spare at slow (up_tx_d[0]) and
+       the early limit with 0.116 ns at fast (up_tx_d[1])
+     - R058
    * - up_rx_d and up_rx_v against up_clk
      - 1.0 ns to 4.5 ns after the edge
-     - setup met with 0.817 ns to spare at slow, hold with 1.901 ns at
+     - setup met with 0.974 ns to spare at slow, hold with 1.832 ns at
        fast, in func_a and func_b
-     - R056
+     - R058
    * - power at the typical corner, mode A workload
      -
      - 161.7 mW, of which 19.0 mW in the pad cells. The activity comes from
@@ -801,28 +809,28 @@ marked with its older run.
      - R056
    * - static IR drop, VDD and VSS
      - at most 3 % of each rail
-     - VDD 0.80 % (9.6 mV), VSS 0.62 % (7.4 mV) at 142.7 mW in the core,
+     - VDD 0.37 % (4.4 mV), VSS 0.44 % (5.3 mV) at 131 mW in the core,
        without the pads' own current
-     - R056
+     - R058
    * - hold buffers, share of the standard-cell area
      - under 2 %
-     - 1.672 % (1,787 cells, 23,393 um2)
-     - R056
+     - 1.479 % (1,787 cells, 20,637 um2)
+     - R058
    * - scan chain lengths
      -
      - 6,085 and 6,084 flops, 4 lockup latches. The shift simulation of the
        routed netlist passes
-     - R056
+     - R058
    * - rate switch, routed netlist without delays
      - no core_clk pulse under 3.333 ns, no frame lost
      - passes, 288 frames, shortest phase 3.333 ns
-     - R056
+     - R058
    * - rate switch with the layout's delays
      - as above
-     - fails: core_clk low phase 2.070 ns at the root at slow and 2.403 ns
-       at fast (1.994 ns and 2.359 ns at the registers). At slow none of
+     - fails: core_clk low phase 2.065 ns at the root at slow and 2.403 ns
+       at fast (1.979 ns and 2.361 ns at the registers). At slow none of
        the six status records returns, and at fast all six are right
-     - R056
+     - R058
    * - low phase at the input pad's output against the transition at the pin
      -
      - the table under Duty cycle inside the die
@@ -835,58 +843,41 @@ marked with its older run.
    * - supply pads of each side, and bond pad centres
      -
      - the 2625.5 um ring under Pad ring and pin order
-     - R056
+     - R056, R058
 
 
 Open items
 ==========
 
-These items are open on the routed layout of R056, and each of them can
+These items are open on the routed layout of R058, and each of them can
 change what the board sees.
 
 * Duty cycle. With a 50 % clock at the pads the core_clk low phase is
-  2.07 ns at slow and 2.40 ns at fast at the root, and down to 1.99 ns and
-  2.36 ns at the registers, against the 3.333 ns that the specification
-  asks (R056). The requirement is unmet, and the rate-switch simulation
-  with the layout's delays stays a listed miss. The input pad's 1.12 ns
-  (slow) and 0.87 ns (fast) cannot be removed inside the die, and no duty
-  cycle of the board's clock meets 3.333 ns at both corners. A faster board
-  edge reduces the loss, as the table of R042 under Duty cycle inside the
-  die shows, and the clock select and tree, which take up to 0.20 ns more
-  at slow (R056), are to be balanced.
+  2.065 ns at slow and 2.403 ns at fast at the root, and down to 1.979 ns
+  and 2.361 ns at the registers, against the 3.333 ns that the
+  specification asks (R058). The requirement is unmet, and the rate-switch
+  simulation with the layout's delays stays a listed miss. The input pad's
+  1.12 ns (slow) and 0.87 ns (fast) cannot be removed inside the die, and no
+  duty cycle of the board's clock meets 3.333 ns at both corners. A faster
+  board edge reduces the loss, as the table of R042 under Duty cycle inside
+  the die shows, and the clock select and tree, which take up to 0.20 ns
+  more at slow (R058), are to be balanced.
 * Forwarded clock at the slow corner. up_tx_clk loses its pulses in its
   30 mA output pad into 10 pF at the slow corner, so the upstream transmit
   link does not work there. The pad's fall of 3.91 ns is longer than the
-  3.83 ns low phase at its input, and the simulation with the slow corner's
-  delays saw no pulse at the pin and no status record (R056). A board edge
+  3.90 ns low phase at its input, and the simulation with the slow corner's
+  delays saw no pulse at the pin and no status record (R058). A board edge
   of 0.5 ns or faster on up_clk gives the output pad a low phase of about
-  4.2 ns (R042, from the sweep that R056 does not repeat). Plan for the
-  output delays of the table under Upstream link, which any fix keeps.
-* Clock tree at the slow corner. core_clk reaches its registers up to
-  3.575 ns after the clk_a pad in func_a and 3.529 ns after the clk_b pad
-  in func_b, over the 3.5 ns that the specification allows, and its skew
-  is 0.650 ns against 0.6 ns (R056). The latest register is a bank
-  register of the status gather and the earliest a frame register of link
-  group 2. Both limits are met at the typical and fast corners. The pin
-  timing under Figures from the layout includes this tree, and lnk_tx
-  keeps its budget.
-* Hold in scan shift at the fast corner. One hop of the scan chain in link
-  group 1 (from sel_data_q[23] to the scan input of sel_data_q[20]) misses
-  hold by 0.012 ns in shift at the fast corner (R056). The functional modes
-  meet hold at every corner, so only production test is affected, where a
-  scan test near the fast corner can shift a wrong bit on that hop.
-* Sign-off. The die is not signed off. The sign-off run of R056 finds the
-  shift hold above, slew over its limit at 9 pins and load at 12 pins at
-  slow, and slew at clock pins at the typical corner. At slow the slew
-  reaches 3.14 ns against 2.507 ns at four logic pins, the worst in the fault
-  recorder, and 0.750 ns against 0.595 ns at five SRAM inputs, most of
-  them the write data of recorder 6. The load reaches 372 fF against
-  300 fF, mostly at registers of the status gather. Fewer pins exceed the
-  same limits at typical. At the typical corner 10 of the 12,173 clock pins
-  see a slew of up to 167 ps against 150 ps, the worst at a register of the
-  SPI block. The project's clock tree check fails on the core_clk insertion
-  and skew above. The DRC of the GDS with its fill finds no violation and
-  LVS passes (R056), but both treat the SRAM and pad cells as black boxes.
-  The 1,151 markers where a bond pad meets its I/O cell lie inside those
-  cells and are not counted. The fill keeps at least 1 um clear of the
-  SRAM and pad cells, so none of it lies inside their outlines.
+  4.2 ns (R042, from the sweep that neither R056 nor R058 repeats). Plan for
+  the output delays of the table under Upstream link, which any fix keeps.
+* Sign-off. The die is not signed off, because the rate-switch simulation
+  with the layout's delays fails at both corners (see Duty cycle above). In
+  the sign-off run of R058 the timing in every mode and corner, slew, load
+  and fanout, the clock-pin slew at the typical corner, the IR drop and LVS
+  pass. The 34 pad pins that face the board are held to the range of their
+  delay tables, and their slew is not judged. LVS treats the SRAM and pad
+  cells as black boxes (R058). The DRC of the GDS with its fill finds no
+  violation (R056), and it too treats the SRAM and pad cells as black
+  boxes. The 1,151 markers where a bond pad meets its I/O cell lie inside
+  those cells and are not counted. The fill keeps at least 1 um clear of
+  the SRAM and pad cells, so none of it lies inside their outlines.
