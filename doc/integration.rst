@@ -804,12 +804,14 @@ marked with its older run.
      - R058
    * - power at the typical corner, mode A workload
      -
-     - 161.7 mW, of which 19.0 mW in the pad cells. The activity comes from
-       a simulation without cell delays, so glitch power is left out
-     - R056
+     - 150.2 mW, of which 60.3 mW in the clock network, 70.0 mW in the
+       registers, 0.5 mW in the SRAMs, 0.4 mW in the other logic and
+       19.0 mW in the pad cells. The activity comes from a simulation
+       without cell delays, so glitch power is left out
+     - R058
    * - static IR drop, VDD and VSS
      - at most 3 % of each rail
-     - VDD 0.37 % (4.4 mV), VSS 0.44 % (5.3 mV) at 131 mW in the core,
+     - VDD 0.37 % (4.4 mV), VSS 0.44 % (5.3 mV) at 131.2 mW in the core,
        without the pads' own current
      - R058
    * - hold buffers, share of the standard-cell area
@@ -839,7 +841,7 @@ marked with its older run.
      - no violation, no waiver
      - DRC finds 0 violations in 863 rules and the density rules, and LVS
        passes. Both take the SRAM and pad cells as black boxes
-     - R056
+     - R058
    * - supply pads of each side, and bond pad centres
      -
      - the 2625.5 um ring under Pad ring and pin order
@@ -870,14 +872,15 @@ change what the board sees.
   of 0.5 ns or faster on up_clk gives the output pad a low phase of about
   4.2 ns (R042, from the sweep that neither R056 nor R058 repeats). Plan for
   the output delays of the table under Upstream link, which any fix keeps.
-* Sign-off. The die is not signed off, because the rate-switch simulation
-  with the layout's delays fails at both corners (see Duty cycle above). In
-  the sign-off run of R058 the timing in every mode and corner, slew, load
-  and fanout, the clock-pin slew at the typical corner, the IR drop and LVS
-  pass. The 34 pad pins that face the board are held to the range of their
-  delay tables, and their slew is not judged. LVS treats the SRAM and pad
-  cells as black boxes (R058). The DRC of the GDS with its fill finds no
-  violation (R056), and it too treats the SRAM and pad cells as black
-  boxes. The 1,151 markers where a bond pad meets its I/O cell lie inside
-  those cells and are not counted. The fill keeps at least 1 um clear of
-  the SRAM and pad cells, so none of it lies inside their outlines.
+* Sign-off. The sign-off run of R058 passes every check (SIGNOFF PASS):
+  timing in every mode and corner, slew, load and fanout, the clock-pin
+  slew at the typical corner (95 ps at the worst of 12,173 clock pins,
+  against 150 ps), the IR drop, DRC of the GDS with its fill, and LVS. The
+  34 pad pins that face the board are held to the range of their delay
+  tables, and their slew is not judged. The die is still not signed off,
+  because the project's rate-switch simulation with the layout's delays
+  fails at both corners (see Duty cycle above). DRC and LVS treat the SRAM
+  and pad cells as black boxes. The 1,151 markers where a bond pad meets
+  its I/O cell lie inside those cells and are not counted. The fill keeps
+  at least 1 um clear of the SRAM and pad cells, so none of it lies inside
+  their outlines.
