@@ -896,19 +896,19 @@ Clock tree latency
 ------------------
 
 The table follows the latest and the earliest core_clk register clock pin of
-the routed chip of R035 in func_a at the slow corner, on the sign-off
-extraction. Arrivals are in ns from the clk_a pad, and a stage's delay
-includes the wire into it. The rise column is the rising edge, which every
-register uses. The fall column is the falling edge, counted from the falling
-edge at the pad, which the clock pad delays by 1.28 ns against 0.11 ns for a
-rise (see the integration notes). The wire column is the routed length of the
-net into the stage. func_b differs only in the clk_b side of the select and
-ends 6 ps earlier.
+the routed chip of R058 in func_a at the slow corner, on the sign-off
+extraction. Arrivals are in ns from the clk_a pad. A stage's delay includes
+the wire out of it to the next stage, and its wire column gives the routed
+length of that net. The rise column is the rising edge, which every register
+uses. The fall column is the falling edge, counted from the falling edge at
+the pad, which the clock pad delays by 1.316 ns against 0.138 ns for a rise
+(see the integration notes). func_b differs only in the clk_b side of the
+select and ends 48 ps earlier.
 
-.. list-table:: core_clk stages of R035, func_a, slow corner, latest sink
-   ``g_grp[1]...g_link[3].frame_q[33]`` (3.959 ns)
+.. list-table:: core_clk stages of R058, func_a, slow corner, latest sink
+   ``u_spi.u_regs.launch_delay[0]`` (3.432 ns)
    :header-rows: 1
-   :widths: 40 12 12 12 12
+   :widths: 40 14 12 12 12
 
    * - Stage (cell)
      - Wire (um)
@@ -916,142 +916,137 @@ ends 6 ps earlier.
      - Fall (ns)
      - Arrival, rise
    * - clk_a pad (IOPadIn)
-     -
-     - 0.111
-     - 1.278
-     - 0.111
-   * - test mux ``u_clka_tmux`` (mux2_2)
-     - 22
-     - 0.245
-     - 0.322
-     - 0.356
+     - 207
+     - 0.138
+     - 1.316
+     - 0.138
+   * - test mux ``u_clka_tmux`` (mux2_1)
+     - 21
+     - 0.219
+     - 0.272
+     - 0.357
    * - select gate ``u_gate_a`` (lgcp_1)
-     - 176
-     - 0.187
+     - 53
+     - 0.194
      - 0.171
-     - 0.543
+     - 0.551
    * - OR ``u_clk_or`` (or2_1)
-     - 31
-     - 0.124
-     - 0.173
-     - 0.667
-   * - core test mux ``u_core_tmux`` (mux2_1)
-     - 4
-     - 0.223
-     - 0.260
-     - 0.890
-   * - root buffer (buf_16)
      - 5
-     - 0.246
-     - 0.238
-     - 1.136
-   * - root net to the branch head, 9 pins
-     - 3,427
-     - 0.326
-     - 0.319
-     - 1.462
-   * - branch head and four branch buffers (buf_16)
-     - 866, 12, 11, 438
-     - 0.973
-     - 0.999
-     - 2.435
-   * - balancing buffer ``core_clk_delay`` (buf_16)
-     - 393
-     - 0.134
-     - 0.139
-     - 2.569
-   * - link group 1 clock gate (slgcp_1)
-     - 8
-     - 0.217
-     - 0.178
-     - 2.786
-   * - buffer beside the gate (buf_16)
-     - 15
-     - 0.171
-     - 0.164
-     - 2.957
-   * - leaf level 1 (buf_16)
-     - 362
-     - 0.147
-     - 0.151
-     - 3.104
-   * - leaf level 2 (buf_16)
-     - 233
-     - 0.164
-     - 0.165
-     - 3.268
-   * - leaf level 3 (buf_16)
-     - 670
-     - 0.191
-     - 0.190
-     - 3.459
-   * - leaf level 4 (buf_8)
-     - 526
-     - 0.250
-     - 0.247
-     - 3.709
-   * - leaf level 5 (buf_8)
-     - 324
-     - 0.227
+     - 0.136
+     - 0.181
+     - 0.687
+   * - core test mux ``u_core_tmux`` (mux2_2)
+     - 9
+     - 0.208
+     - 0.255
+     - 0.895
+   * - root buffer (buf_16), 8 loads
+     - 710
+     - 0.218
      - 0.222
-     - 3.936
-   * - register clock pin
-     - 492
-     - 0.023
-     - 0.023
-     - 3.959
+     - 1.113
+   * - trunk buffer (buf_16), 7 loads
+     - 799
+     - 0.234
+     - 0.227
+     - 1.347
+   * - tap 4 branch, three buffers (buf_16)
+     - 274, 480, 4
+     - 0.484
+     - 0.491
+     - 1.831
+   * - three balancing buffers ``core_clk_delay`` (buf_16)
+     - 1,371, 9, 32
+     - 0.375
+     - 0.391
+     - 2.206
+   * - tap 4 root (buf_16), 3 loads
+     - 1,960
+     - 0.305
+     - 0.309
+     - 2.511
+   * - level 2 (buf_16)
+     - 8
+     - 0.234
+     - 0.242
+     - 2.745
+   * - level 3 (buf_8)
+     - 186
+     - 0.141
+     - 0.145
+     - 2.886
+   * - level 4 (buf_16)
+     - 161
+     - 0.136
+     - 0.140
+     - 3.022
+   * - level 5 (buf_16)
+     - 1,017
+     - 0.227
+     - 0.230
+     - 3.249
+   * - leaf (buf_8), 2 registers
+     - 27
+     - 0.183
+     - 0.189
+     - 3.432
 
-The earliest register, ``g_grp[2]...g_link[5].frame_q[95]`` at 3.171 ns
-(fall 4.456 ns), shares the path up to the root buffer. Its branch to link
-group 2's gate leaves the root net after 0.072 ns, takes 0.599 ns in four
-buffers (32, 2 and 701 um) and 0.127 ns in one balancing buffer. The gate
-and the buffer beside it take 0.377 ns, and the same five leaf levels
-0.860 ns. The earliest macro clock pin, recorder 4's, is at 2.682 ns by
-design.
+The earliest register, ``g_grp[1].u_grp.cmd_data_q[5]`` at 2.847 ns (fall
+7.540 ns, 4.207 ns after its falling edge), shares the path up to the root
+buffer. Its branch to tap 2 leaves the root net at 1.087 ns and takes
+0.876 ns in five buffers (902, 715, 910, 167 and 11 um) and 0.210 ns in two
+balancing buffers. Tap 2's tree then takes 0.674 ns in five levels (569, 327,
+242, 235 and 40 um). The earliest macro clock pin, recorder 4's, is at
+2.269 ns by design, one buffer ahead of its capture flops.
 
-The late path loses time in four places. The root buffer drives 3,427 um of
-wire to nine branch heads. Link group 1's branch zigzags from the middle of
-the east strip to the south strip and back, 1,000 um longer than the
-shortest way, and three of its buffers stand within 8 um of each other, so
-they add delay without covering distance. A balancing
-buffer follows, and under the gate the clock tree builder adds a root of its
-own, 362 um from the buffer beside the gate, so the gated tree has five
-levels where 2,328 registers at a fanout of 8 need four.
+The late path spends its time in tap 4's tree, which the tree builder built
+six levels deep for 497 clock pins where three would reach them at a fanout
+of 8, and whose root drives 1,960 um of wire to its three children. The
+branches are balanced on placement estimates, where tap 4 ended at 3.124 ns
+and link group 1 at 3.204 ns. Routed, tap 4's long nets read 0.31 ns later
+and link group 1 ends at 3.141 ns. The registers of each link group end
+within 0.11 ns of each other, since their own trees have the least number
+of levels and every buffer stands at the middle of its loads.
 
 The budget below is for the rising edge at the slow corner, in both modes.
+A tap has no clock gate, so its tree takes the gate's share as well.
 
 .. list-table:: core_clk insertion budget, slow corner
    :header-rows: 1
    :widths: 50 16 16
 
    * - Stage
-     - R035, latest (ns)
+     - R058, latest (ns)
      - Budget (ns)
    * - clk_a or clk_b pad
-     - 0.111
+     - 0.138
      - 0.12
    * - clock select and core test mux
-     - 0.779
+     - 0.757
      - 0.78
    * - root buffer
-     - 0.246
+     - 0.218
      - 0.22
-   * - trunk and branch to the group's gate, balancing included
-     - 1.433
+   * - trunk and branch to the tap or the group's gate, balancing included
+     - 1.093
      - 1.05
    * - clock gate
-     - 0.217
+     - none
      - 0.22
-   * - tree below the gate, four levels at fanout 8, and the wire to the
-       register
-     - 1.173
+   * - tree below the tap or the gate, and the wire to the register
+     - 1.226
      - 0.85
    * - reserve for routing
      -
      - 0.06
    * - total
-     - 3.959
+     - 3.432
      - 3.30
+
+The latest sink meets the insertion target of 3.5 ns but overruns the
+budget by 0.13 ns, in tap 4's tree. Building the taps as trees of the least
+depth, as the link groups' trees are built, is the next step where more
+margin is needed.
 
 Tree structure
 --------------
@@ -1076,7 +1071,12 @@ Under each link group's gate the stage builds a balanced tree of
 ``sg13g2_buf_16`` with at most eight loads a buffer, split by place. The tree
 builder builds the trees of the taps, of the multiplier's and the upstream
 transmitter's gates, and of up_clk and spi_clk, with a buffer at most every
-1,000 um of its own wire. Branches and taps that end early then get a
+1,000 um of its own wire. The tree builder moves every clock buffer that
+stands when it runs to rows with room, so the own trees' buffers are put back
+afterwards. Every tree buffer is then placed, from the leaves up, on the free
+site nearest the middle of its loads and held there, and the logic is
+legalized around it. Registers that lie more than 100 um from the middle of
+their leaf get a leaf of their own on the same parent. Branches and taps that end early then get a
 ``sg13g2_buf_16`` at their own root, on propagated clocks, until each ends
 within 0.15 ns of the latest. Last, every SRAM clock pin is moved one buffer
 up its tree, ahead of its capture flops, and each recorder gate as far up as
