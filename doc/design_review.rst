@@ -260,8 +260,10 @@ reports.
        clock pin to a synchronizer under the transmit buffer 1.6 mm from the
        up_clk pad.
      - medium
-     - Open. Measured on the routed layout by the clock-tree check.
-     - check-clock-tree on R034
+     - Met. The up_clk tree is balanced by the clock tree stage, and the
+       clock-tree check reads 0.159 ns of skew at slow on R058 against
+       0.5 ns.
+     - check-clock-tree on R058
    * - 4
      - The tree's balance loop read the latest arrival of any clock, which
        in the flow's mode is the scan clock.
