@@ -13,8 +13,9 @@ eight changes a pin in a simulation without delays, in any mode that the testben
 drive, so no testbench run can fail on them as the sign-off command runs its mutants.
 Two of them are real faults on silicon. Two more draws of the same command (``--seed 2``
 and ``--seed 3``) then showed where the testbench was weak, and the third missed both bars
-(25 of 30 and 13 of 20). The RTL is unchanged. The testbench gains five checks, and a proof
-stands in for survivor 97, whose test is never decided.
+(25 of 30 and 13 of 20). The RTL is unchanged. The testbench gains five checks, which take
+the third draw to 28 of 30 and 16 of 20, and a proof stands in for survivor 97, whose test
+is never decided.
 
 Survivors of the sign-off draw
 ------------------------------
@@ -232,8 +233,8 @@ mutants, sign-off draw, all                26 of 30 (86.7 %)         26 of 30 (8
 mutants, sign-off draw, control            16 of 20 (80 %)           16 of 20 (80 %)
 mutants, second draw, all                  27 of 30 (90 %)           28 of 30 (93.3 %) [1]
 mutants, second draw, control              15 of 20 (75 %)           15 of 20 (75 %) [1]
-mutants, third draw, all                   25 of 30 (83.3 %), fail   not repeated yet
-mutants, third draw, control               13 of 20 (65 %), fail     not repeated yet
+mutants, third draw, all                   25 of 30 (83.3 %), fail   28 of 30 (93.3 %)
+mutants, third draw, control               13 of 20 (65 %), fail     16 of 20 (80 %)
 sign-off bench, 12 runs                    18 of 18, 42.3 s          18 of 18, 39.7 s
 simulation time of the 12 runs             31.7 s                    30.8 s
 test=block_errors, simulated               294 us                    322 us
