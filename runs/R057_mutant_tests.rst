@@ -141,10 +141,10 @@ Other draws
 -----------
 
 The sign-off command draws its mutants from the RTL's text, so the new testbench meets the
-same 50 mutants as R056, and the list and every verdict match. The second and third draws left the survivors below, before the
-new checks. Mutants are drawn per instance, so a fault in one link is a different mutant
-from the same fault in another, and the reply faults of R056's testbench reached only
-links 0 to 12.
+same 50 mutants as R056, and the list and every verdict match. The second and third draws
+left the survivors below, before the new checks. Mutants are drawn per instance, so a fault
+in one link is a different mutant from the same fault in another, and the reply faults of
+R056's testbench reached only links 0 to 12.
 
 .. list-table::
    :header-rows: 1
@@ -231,8 +231,8 @@ Figure                                     testbench of c2e54fe      testbench o
 =========================================  ========================  ========================
 mutants, sign-off draw, all                26 of 30 (86.7 %)         26 of 30 (86.7 %)
 mutants, sign-off draw, control            16 of 20 (80 %)           16 of 20 (80 %)
-mutants, second draw, all                  27 of 30 (90 %)           28 of 30 (93.3 %) [1]
-mutants, second draw, control              15 of 20 (75 %)           15 of 20 (75 %) [1]
+mutants, second draw, all                  27 of 30 (90 %)           28 of 30 (93.3 %)
+mutants, second draw, control              15 of 20 (75 %)           15 of 20 (75 %)
 mutants, third draw, all                   25 of 30 (83.3 %), fail   28 of 30 (93.3 %)
 mutants, third draw, control               13 of 20 (65 %), fail     16 of 20 (80 %)
 sign-off bench, 12 runs                    18 of 18, 42.3 s          18 of 18, 39.7 s
@@ -242,8 +242,6 @@ test=reply_errors, simulated               423 us                    631 us
 test=resets, simulated                     504 us                    534 us
 make bench                                 15 of 15                  15 of 15
 =========================================  ========================  ========================
-
-[1] With the testbench of 19c37cd, which has the first of the new checks.
 
 The mutant and bench figures come from ``signoff run signoff/petrolina_vbi.toml --only
 mutants`` (``--seed 2`` and ``--seed 3`` for the other draws) and ``--only bench``, and the
