@@ -240,7 +240,7 @@ simulation time of the 12 runs             31.7 s                    30.8 s
 test=block_errors, simulated               294 us                    322 us
 test=reply_errors, simulated               423 us                    631 us
 test=resets, simulated                     504 us                    534 us
-make bench                                 15 of 15                  15 of 15
+make bench                                 15 of 15 (R056)           15 of 15
 =========================================  ========================  ========================
 
 The mutant and bench figures come from ``signoff run signoff/petrolina_vbi.toml --only
