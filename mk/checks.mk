@@ -55,10 +55,10 @@ expect_fault = if [ $(3) -ne 0 ] && grep -q '$(4)' $(2); then echo "$(1)-selftes
 .PHONY: checks checks-selftest check-clock-tree check-hold-buffers check-tm2-spacing check-scan-shift check-xprop \
 	check-rate-switch check-clock-tree-selftest check-hold-buffers-selftest check-tm2-spacing-selftest \
 	check-scan-shift-selftest check-xprop-selftest check-rate-switch-selftest ci-netlist-checks \
-	check-multiplier check-multiplier-selftest
+	check-multiplier check-multiplier-selftest check-frame-bound check-frame-bound-selftest
 
 CHECKS := check-clock-tree check-hold-buffers check-tm2-spacing check-scan-shift check-xprop check-rate-switch \
-	check-multiplier
+	check-multiplier check-frame-bound
 SIGNOFF_SCRIPTS += $(CHECKS) $(CHECKS:%=%-selftest)
 CI_EXTRA += ci-netlist-checks
 
@@ -287,3 +287,31 @@ check-multiplier-selftest:
 		echo "$@: FAIL tests/faults/multiplier_drop_carry.sed changed nothing"; exit 1; fi; \
 	$(call multiplier_sim,$@,$(CHECK_DIR)/$@/gather_mult.sv); \
 	$(call expect_fault,check-multiplier,$(CHECK_DIR)/$@/run.log,$$status,MULTIPLIER MISS)
+
+# ---------------------------------------------------------------------------
+# Transmit frame bound: a proof on the link front end that a sending link never counts
+# past its frame
+
+FRAME_BOUND_SBY := tb/formal/frame_bound.sby
+
+# $(call frame_bound_proof,NAME,SBY FILE): run the proof into the check's folder
+frame_bound_proof = command -v sby > /dev/null || { echo "$(1): FAIL sby is not installed"; exit 1; }; \
+	rm -rf $(CHECK_DIR)/$(1)/proof && mkdir -p $(CHECK_DIR)/$(1); status=0; \
+	sby -f $(2) -d $(CHECK_DIR)/$(1)/proof > $(CHECK_DIR)/$(1)/run.log 2>&1 || status=$$?; \
+	grep -E 'summary: (Elapsed|engine)|DONE' $(CHECK_DIR)/$(1)/run.log | tail -3
+
+check-frame-bound:
+	@$(call frame_bound_proof,$@,$(FRAME_BOUND_SBY)); \
+	if [ $$status -ne 0 ] || ! grep -q 'DONE (PASS' $(CHECK_DIR)/$@/run.log; then \
+		echo "$@: FAIL (exit $$status), see $(CHECK_DIR)/$@/run.log"; exit 1; fi; echo "$@: PASS"
+
+# Prove the same property on a link that ends its frame one bit late, with every file named
+# by its full path
+check-frame-bound-selftest:
+	@mkdir -p $(CHECK_DIR)/$@ && sed -f tests/faults/frame_bound_late_end.sed rtl/lnk_fe.sv > $(CHECK_DIR)/$@/lnk_fe.sv; \
+	if cmp -s rtl/lnk_fe.sv $(CHECK_DIR)/$@/lnk_fe.sv; then \
+		echo "$@: FAIL tests/faults/frame_bound_late_end.sed changed nothing"; exit 1; fi; \
+	sed -e 's#^rtl/lnk_fe.sv$$#$(CURDIR)/$(CHECK_DIR)/$@/lnk_fe.sv#' -e 's#^\(rtl\|tb\)/#$(CURDIR)/\1/#' \
+		$(FRAME_BOUND_SBY) > $(CHECK_DIR)/$@/frame_bound.sby; \
+	$(call frame_bound_proof,$@,$(CHECK_DIR)/$@/frame_bound.sby); \
+	$(call expect_fault,check-frame-bound,$(CHECK_DIR)/$@/run.log,$$status,DONE .FAIL)

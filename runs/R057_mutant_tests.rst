@@ -101,7 +101,8 @@ Checks added
 - The proof ``tb/formal/frame_bound.sby`` binds a checker into ``lnk_fe``: from reset, a
   link in SEND keeps timer bits 10 to 15 at 0, never counts past bit 96, and reaches phase
   5 only below it. Run it from the project root (``sby -f tb/formal/frame_bound.sby -d
-  FOLDER``). abc pdr proves it in about a second. No make target runs it yet.
+  FOLDER``). abc pdr proves it in about a second. ``make check-frame-bound`` runs it, and its self-test
+  proves it false on a link that ends its frame one bit late.
 
 The sign-off command simulates its mutants without the RTL's assertions, so it still counts
 106 as a survivor, while the simulator of ``make bench`` fails on it.

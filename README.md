@@ -94,8 +94,12 @@ timing is the flat timing.
   the up_clk tree at fast 0.770 ns against the plan's 0.8 ns. The specification's clock
   tree latency section gives the stage table and the budget that the latest path overruns.
 - The recorder's write sets 3 and 4 are left to placement and do not stand beside recorders
-  6 and 7 (R052). Eight mutants of the sign-off draw survive, above
-  both bars; none of them changes a pin in a simulation without delays (R057).
+  6 and 7 (R052). Eight mutants of the sign-off draw survive, above both bars. R057 traces
+  them: none changes a pin in a simulation without delays or the RTL's assertions, and two
+  (an unsynchronized release of the clk_a select side, a bad block that sets a bit of the
+  good-block count) are real faults that only timing or the receiver's Gray-count
+  assertion in `make bench` shows. R057 also adds the checks that take two further draws
+  to 28 of 30 with 15 and 16 of 20.
 
 `signoff/pending` lists every failing item with its figure and cause, and CI fails on any
 that it does not list.
@@ -154,7 +158,7 @@ case PC13 with all 24 links and every status-bank word read back, about 10 s), `
 | `make model` | the two protocol models and their broken variants (outside CI, needs rumur) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make gds` | the layout flow stage by stage, under `build/`; `eco` is the routed repair of slew, load, setup and hold |
 | `make connectivity` | the block and cut tables of the placed design |
-| `make checks` | the project's own scripts on the final layout, and the exhaustive check of the calibration multiplier's RTL |
+| `make checks` | the project's own scripts on the final layout, the exhaustive check of the calibration multiplier's RTL, and the proof that a sending link never counts past its frame |
 | `make views`, `make pin-order` | the hand-off views and the pin order, under `build/views/` |
 | `make signoff` | rebuilds from a clean checkout to GDS, runs `signoff run signoff/petrolina_vbi.toml --record` and the project's own scripts |
 
