@@ -24,8 +24,9 @@ is the hand-off result. Release 1.0 is declared below.
 Figures come from R058: the layout that the flow of commit 68ef098 builds on 8 threads,
 the full `signoff run` on it (`runs/signoff.csv`) and the project's own scripts on the same
 layout. A rebuild of that commit from an empty build folder gives the same placed, routed
-and final DEF and netlist. Later commits change only documents, the testbench, the pending
-list and the run records. The run records in `runs/` give the history, and R056 the figures
+and final DEF and netlist. Later commits change only documents, the testbench and a proof
+added to `make checks` (R057), the pending list and the run records; the bench and mutant
+figures below are those of the sign-off run, before R057's checks. The run records in `runs/` give the history, and R056 the figures
 of the previous layout on this outline.
 
 | Target (requirements) | Limit | Measured | Result |
@@ -73,7 +74,8 @@ The full run ended:
 
 The project's own scripts pass on the same layout: the clock-tree check in every mode and
 corner, the hold-buffer share, the TopMetal2 spacing, the scan shift, four-state, multiplier
-and zero-delay rate-switch simulations, and every self-test fails on its bad input. The two
+and zero-delay rate-switch simulations, and the transmit frame bound proof (R057), and every
+self-test fails on its bad input. The two
 rate-switch runs with the layout's delays fail, as listed in `signoff/pending`.
 
 The chip is one level, laid out flat, so no separate flat-timing run is needed: sign-off
