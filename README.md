@@ -99,7 +99,7 @@ timing is the flat timing.
   6 and 7 (R052). Eight mutants of the sign-off draw survive, above both bars. R057 traces
   them: none changes a pin in a simulation without delays or the RTL's assertions, and two
   (an unsynchronized release of the clk_a select side, a bad block that sets a bit of the
-  good-block count) are real faults that only timing or the receiver's Gray-count
+  good-block count) would matter in the chip, yet only timing or the receiver's Gray-count
   assertion in `make bench` shows. R057 also adds the checks that take two further draws
   to 28 of 30 with 15 and 16 of 20.
 
@@ -108,8 +108,8 @@ that it does not list.
 
 ### Release 1.0
 
-Version 1.0 is released from commit 68ef098 (flow and RTL) with the documents of the commit that carries this note, the layout of R058 (flow of commit
-68ef098). Closed: every sign-off check at its target (timing in every mode and corner,
+Version 1.0 is the layout of R058, which the flow and RTL of commit 68ef098 build, with
+the documents of the commit that carries this note. Closed: every sign-off check at its target (timing in every mode and corner,
 clocks, electrical limits, DRC and LVS with fill, IR drop, power, the testbench, coverage,
 mutants and equivalence), and the project's own clock-tree, hold-buffer, TopMetal2, scan,
 four-state, multiplier and zero-delay rate-switch checks. Open: the rate switch with the
