@@ -122,9 +122,12 @@ ci-floorplan: ci-place
 # ---------------------------------------------------------------------------
 # Sign-off, outside CI
 
-# Rebuild the layout from scratch, then run every check and the project's own scripts
+# Rebuild release 1.0's layout and release 1.1's ECO on it from scratch, then run every check of
+# both sign-off configurations and the project's own scripts of each
 signoff:
-	rm -rf build/synth build/pnr
+	rm -rf build/synth build/pnr build/eco
 	$(MAKE) --no-print-directory $(FINAL_GDS)
 	$(SIGNOFF_RUN) --record; status=$$?; \
-	$(if $(SIGNOFF_SCRIPTS),$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) || status=1;) exit $$status
+	$(if $(SIGNOFF_SCRIPTS),$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) || status=1;) \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory -k $(ECO_SCRIPTS) || status=1; exit $$status

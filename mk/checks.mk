@@ -35,6 +35,9 @@ CHECK_KIT_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT
 	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
 	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 CHECK_BENCH_MODELS := tb/vbi_tb_pkg.sv tb/submodule_model.sv tb/arm_model.sv tb/spi_master.sv
+# Rate-switch testbench and phase report, which an ECO can take from its own patched copy
+RATE_TB ?= tests/netlist/rate_switch_tb.sv
+PHASE_SCRIPT ?= scripts/clock_phase.tcl
 
 # $(call check_layout,SCRIPT,LOG): run a layout script on the layout tool, its output in LOG
 check_layout = $(PNR_TOOL) -threads $(CHECK_THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1
@@ -170,7 +173,7 @@ check-xprop:
 RATE_LINES := rate: cycle .* checked|phases measured|rate: phases at|^RATE
 
 check-rate-switch:
-	@$(call check_sim,$@,rate_switch_tb,$(CHECK_NETLIST),$(CHECK_BENCH_MODELS) tests/netlist/rate_switch_tb.sv,,$(RATE_LINES),RATE SWITCH PASS)
+	@$(call check_sim,$@,rate_switch_tb,$(CHECK_NETLIST),$(CHECK_BENCH_MODELS) $(RATE_TB),,$(RATE_LINES),RATE SWITCH PASS)
 
 # $(call sim_fault,NAME,TOP,SED FAULT,TESTBENCH FILES,PLUSARGS,MISS WORDS): simulate a spoilt copy of the netlist
 sim_fault = test -n '$(value run_sim)' || { echo "$(1): FAIL the tools include defines no run_sim"; exit 1; }; \
@@ -189,7 +192,7 @@ check-xprop-selftest:
 	@$(call sim_fault,$@,xprop_tb,tests/faults/xprop_open_fault_pad.sed,tests/netlist/xprop_tb.sv,,XPROP MISS)
 
 check-rate-switch-selftest:
-	@$(call sim_fault,$@,rate_switch_tb,tests/faults/rate_switch_gate_open.sed,$(CHECK_BENCH_MODELS) tests/netlist/rate_switch_tb.sv,,RATE MISS core_clk)
+	@$(call sim_fault,$@,rate_switch_tb,tests/faults/rate_switch_gate_open.sed,$(CHECK_BENCH_MODELS) $(RATE_TB),,RATE MISS core_clk)
 
 # In CI, the four-state and rate-switch simulations run on the synthesized netlist
 ci-netlist-checks: ci-synth
@@ -241,12 +244,12 @@ $(RATE_TIMED): check-rate-switch-%:
 		PHASE_MODE=$$mode PHASE_CORNER=$(RATE_CORNER_$*) PHASE_DEF=$(CURDIR)/$(CHECK_DEF) PHASE_SDC=$(CURDIR)/$(CHECK_SDC) \
 			PHASE_SPEF=$(CURDIR)/$(CHECK_SPEF_DIR)/$(RATE_CORNER_$*).spef \
 			PHASE_PROBES=$$([ $$mode = $(firstword $(RATE_PHASE_MODES)) ] && echo $(CURDIR)/$$dir/probes.svh) \
-			$(call check_layout,scripts/clock_phase.tcl,$$log) || status=$$?; \
+			$(call check_layout,$(PHASE_SCRIPT),$$log) || status=$$?; \
 		grep -E '^clock_phase:' $$log | grep -E '$(RATE_PHASE_LINES)' | grep -vE ': (near|far|shortest) '; \
 		if [ $$status -ne 0 ] || ! grep -q '^clock_phase: .*: done' $$log; then \
 			echo "$@: FAIL no phase report (exit $$status), see $$log"; exit 1; fi; \
 	done; test -s $$dir/probes.svh || { echo "$@: FAIL no probes written"; exit 1; }
-	@$(call check_files_timed,$@,$(CHECK_NETLIST),$(CHECK_DIR)/$@/probes.svh $(CHECK_BENCH_MODELS) tests/netlist/rate_switch_tb.sv)
+	@$(call check_files_timed,$@,$(CHECK_NETLIST),$(CHECK_DIR)/$@/probes.svh $(CHECK_BENCH_MODELS) $(RATE_TB))
 	@dir=$(CHECK_DIR)/$@; start=$$(date +%s); status=0; \
 	echo "$@: rate_switch_tb on $(CHECK_NETLIST), $(RATE_TRIPLE_$*) delays of $(RATE_CORNER_$*)"; \
 	$(call run_sim_sdf,$$dir/files.f,rate_switch_tb,1,$$dir/$(RATE_CORNER_$*).sdf,rate_switch_tb.dut,$(RATE_TRIPLE_$*),$$dir/violations.txt,$$dir/run.log) \
