@@ -94,6 +94,12 @@ $(ECO_GDS): $(ECO_DEF) flow/gds_merge.py flow/fill.py
 
 eco-gds: $(ECO_GDS)
 
+# Picture of the ECO's layout for the README
+$(ECO_PNR)/6_eco.png: $(ECO_GDS) flow/layout_picture.py
+	@$(KLAYOUT) -zz -r flow/layout_picture.py -rd gds_file=$(ECO_GDS) -rd layer_file=$(FLOW_PLATFORM)/sg13g2.lyp \
+		-rd output=$@ -rd size=1000 > $(ECO_PNR)/6_eco_picture.log 2>&1 || { tail -5 $(ECO_PNR)/6_eco_picture.log; exit 1; }
+	@grep "^layout_picture:" $(ECO_PNR)/6_eco_picture.log
+
 # ---------------------------------------------------------------------------
 # Sign-off of the ECO, its equivalence with the patched RTL, and the project's own scripts
 
