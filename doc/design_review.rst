@@ -5,8 +5,9 @@ Design review
 The plan of Petrolina-VBI was reviewed against the requirements before design
 work started, by working concrete cases through it. The first table holds
 the eleven findings of that review and how each was closed. The second holds
-six further cases found in a second review of the corrected plan, and the
-third the review of floorplan three, which changed the plan's floorplan.
+six further cases found in a second review of the corrected plan, the third
+the review of floorplan three, which changed the plan's floorplan, and the
+fourth the review of the plan of release 1.1's ECO.
 
 The last column names the test or run that covers each case and its present
 result. Testbench runs are named as ``test=NAME``, layout runs by their
@@ -296,3 +297,77 @@ reports.
        in detail with no violation.
      - R031, R034
 
+
+Release 1.1: up_clk duty-cycle restore
+======================================
+
+The plan of release 1.1's ECO (a restore of up_clk's duty cycle ahead of its
+test mux) was reviewed from the requirements, the specification's clocking and
+upstream sections and the plan alone, before it was built. Each case below was
+worked at the slow and fast corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by, and result
+   * - E1
+     - The rate-switch run with the layout's delays fails on core_clk's low
+       phase whatever the ECO does (1.984 ns at the latest sink at slow, against
+       3.333 ns), so as planned it could never pass and the status records
+       would not be judged.
+     - medium
+     - The testbench gives the upstream side a verdict of its own (every
+       status record, and both phases of up_tx_clk at least 4.5 ns at the pin),
+       and the core_clk part stays a listed miss. The upstream judgement is
+       seen to fail on release 1.0's layout at fast (4.487 ns low).
+     - eco-upstream-clock-slow and -fast pass on R059; eco-upstream-clock-selftest
+       fails as it must on R058
+   * - E2
+     - The phase window rests on the 1.0 ns up_clk edge of the constraints. The
+       pad's fall delay grows with the edge, so a 0.15 ns edge at slow leaves a
+       4.39 ns high phase and a 2.0 ns edge at fast a 4.23 ns low phase.
+     - medium
+     - The phases were computed over edges of 0.2 to 2.2 ns. Both stay at least
+       4.5 ns from 0.4 to 1.5 ns at both corners. The arm controller's edge rate
+       and the phase it needs are not in the requirements, so the range is
+       stated in the specification as the design's assumption.
+     - phase report sweep on R059 (specification, Clocks and modes)
+   * - E3
+     - With the arc from A to X disabled, timing reads the falling edge 1.0 ns
+       late at slow, and a swap of A and B would disable the real rising arc,
+       making up_clk 0.94 ns early and receive hold optimistic.
+     - medium
+     - The phases come from the SDF simulation and from the phase report, which
+       takes the falling edge through A. The SDF keeps both arcs and the check
+       fails without the arc from A. The ECO script stops unless A is on the pad
+       net and B on the chain.
+     - eco-rate-switch-slow and -fast (arc present), ECO script on R059
+   * - E4
+     - The plan's "up_clk tree under 0.8 ns at fast" becomes 1.21 to 1.29 ns
+       from the pad with the stage, and stating the stage apart hides that.
+     - medium
+     - Both figures are stated. From the pad the up_clk registers lie 1.139 to
+       1.221 ns at fast, and from the restore's output 0.653 to 0.735 ns. The
+       figure protects receive hold, which keeps +1.369 ns through the hold
+       delay cells.
+     - check-clock-tree and receive hold on R059
+   * - E5
+     - The plan claimed that a runt never reaches the tree. A high pulse longer
+       than the chain's rise delay comes out shortened, a bounce after a fall
+       passes while B is still high, and a low glitch passes through A.
+     - medium
+     - The claim is withdrawn. The specification states that the stage restores
+       the duty cycle only and leaves glitches to the pad and the CRC-32.
+     - none, a statement of behaviour
+   * - E6
+     - No scan pattern reaches the three cells, since the test mux takes spi_clk
+       in shift. A stuck-at-1 on input B brings back release 1.0's waveform.
+     - low
+     - None in the layout. The cells are listed as not covered by production
+       test in the specification and the README.
+     - none

@@ -14,12 +14,17 @@ The die is 2625.5 um square (6.893 mm2) with 24 pad sites on each side, 96 in
 all: 74 signal pads and 22 supply pads. The chip is routed on this outline
 in R058, with the floorplan, pad ring and placement of R056 and the same pad
 ring as R046, which replaced the 2645 um die of 25 sites per side (R035).
-The design is not signed off. A figure that depends on the layout names the
-run that made it, and all of them come from R058 except the low phase
-against the transition at the pin, for which none of R046, R056 and R058
-has a report and the figures of R042 (on the 2645 um layout of R035) stand.
-The figures are collected under Figures from the layout, and what you must
-still allow for is listed under Open items.
+Release 1.0 is the layout of R058, which passes every sign-off check.
+Release 1.1 is release 1.0 with one change made as an ECO on its routed
+layout (R059): a duty-cycle restore on up_clk ahead of its tree, so that the
+forwarded clock up_tx_clk keeps both phases above 4.5 ns at the pin. Release
+1.1 leaves the pad ring, the placement of every cell of release 1.0 and
+every figure that does not involve up_clk as they are. A figure that depends
+on the layout names the run that made it. They come from R058, or from R059
+where release 1.1 moves them, except the low phase against the transition at
+the pin of the clk_a pad, for which the figures of R042 (on the 2645 um
+layout of R035) stand. The figures are collected under Figures from the
+layout, and what you must still allow for is listed under Open items.
 
 
 Supplies
@@ -454,10 +459,49 @@ slow, 2.460 ns at fast and 3.885 ns for up_clk at slow).
 
 At the slow corner the 30 mA output pad of up_tx_clk takes 3.91 ns to pass a
 falling edge into 10 pF, longer than the 3.90 ns low phase that reaches it
-(R058). The simulator drops a pulse shorter than a cell's delay, and the pad
-could at best pass a runt, so up_tx_clk stays high at the slow corner and the
-arm controller receives no status record. At the fast corner every frame is
+(R058). The simulator drops a pulse shorter than a cell's delay, so up_tx_clk
+stays high at the slow corner and the arm controller receives no status record
+in that run. This rests on the pad's Liberty arcs and the simulator's inertial
+delay. No transistor-level run of the pad was made, so what a real pad passes
+for such a pulse is not known. At the fast corner every frame is
 right (see Open items).
+
+Release 1.1 gives up_clk's low phase back ahead of its tree (see the
+specification, Clocks and modes). With the layout's delays of R059 the
+simulation measures up_tx_clk at the pin into 10 pF at 5.022 ns high and
+4.978 ns low at slow and 5.111 ns high and 4.889 ns low at fast, and every
+status record returns at both corners. The timer gives both phases at least
+4.5 ns for up_clk edges of 0.4 to 1.5 ns at the pin at both corners:
+
+.. list-table:: up_tx_clk at the pin against the up_clk transition at the pin, release 1.1 (R059, timer: the pad's sweep, the stages after it as at 1.0 ns)
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12
+
+   * - Transition at the pin
+     - 0.2 ns
+     - 0.4 ns
+     - 1.0 ns
+     - 1.4 ns
+     - 1.8 ns
+   * - slow corner, high / low
+     - 4.400 / 5.600 ns
+     - 4.514 / 5.486 ns
+     - 4.936 / 5.064 ns
+     - 5.220 / 4.780 ns
+     - 5.504 / 4.496 ns
+   * - fast corner, high / low
+     - 4.519 / 5.481 ns
+     - 4.655 / 5.345 ns
+     - 5.078 / 4.922 ns
+     - 5.363 / 4.637 ns
+     - 5.648 / 4.352 ns
+
+The restore moves every up_clk register and up_tx_clk by its rising delay
+(1.015 ns at slow and 0.440 ns at fast), so the up_clk registers lie 1.139 to
+1.221 ns after the pad at fast. Upstream receive hold keeps +1.369 ns at fast
+and receive setup +1.881 ns at slow, and the transmit outputs keep their
+margins against up_tx_clk, since the data and the forwarded clock move
+together (R059).
 
 
 Reset
@@ -723,7 +767,9 @@ checks.
 
 To rebuild the views, run ``make signoff``, which rebuilds the layout from a
 clean checkout, or run ``make views`` once ``build/pnr`` holds the final
-layout. ``make pin-order`` writes and checks the pin order alone from the
+layout. ``make eco-views`` writes the same set for release 1.1 from the
+ECO's layout into ``build/eco/views``, with the restore's constraint in the
+constraint files. ``make pin-order`` writes and checks the pin order alone from the
 placed layout.
 
 Note these properties of the views:
@@ -864,14 +910,15 @@ change what the board sees.
   board edge reduces the loss, as the table of R042 under Duty cycle inside
   the die shows, and the clock select and tree, which take up to 0.20 ns
   more at slow (R058), are to be balanced.
-* Forwarded clock at the slow corner. up_tx_clk loses its pulses in its
-  30 mA output pad into 10 pF at the slow corner, so the upstream transmit
-  link does not work there. The pad's fall of 3.91 ns is longer than the
-  3.90 ns low phase at its input, and the simulation with the slow corner's
-  delays saw no pulse at the pin and no status record (R058). A board edge
-  of 0.5 ns or faster on up_clk gives the output pad a low phase of about
-  4.2 ns (R042, from the sweep that neither R056 nor R058 repeats). Plan for
-  the output delays of the table under Upstream link, which any fix keeps.
+* Forwarded clock at the slow corner, release 1.0. up_tx_clk loses its
+  pulses in its 30 mA output pad into 10 pF at the slow corner, so the
+  upstream transmit link of release 1.0 does not work there. The pad's fall
+  of 3.91 ns is longer than the 3.90 ns low phase at its input, and the
+  simulation with the slow corner's delays saw no pulse at the pin and no
+  status record (R058). Release 1.1 closes this item (R059): both phases
+  stay above 4.5 ns at the pin for up_clk edges of 0.4 to 1.5 ns. Drive
+  up_clk with an edge in that range. The output delays of the table under
+  Upstream link are unchanged.
 * Sign-off. The sign-off run of R058 passes every check (SIGNOFF PASS):
   timing in every mode and corner, slew, load and fanout, the clock-pin
   slew at the typical corner (95 ps at the worst of 12,173 clock pins,

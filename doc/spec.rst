@@ -93,7 +93,8 @@ Units
 SRAMs, clock gates, synchronizers, the test muxes and the transmit delay
 element are kept behind wrappers (``sram_sp_256x64``, ``sram_sp_64x64``,
 ``sram_tp_256x32``, ``cg_cell``, ``vbi_sync``, ``vbi_rst_sync``, ``clk_mux``,
-``dly_elem``).
+``dly_elem``), and from release 1.1 the up_clk duty-cycle restore as well
+(``clk_duty_restore``, see Clocks and modes).
 
 
 Normal operation
@@ -890,7 +891,114 @@ The core_clk tree is one tree for both modes, with at most 3.5 ns of
 insertion delay from the clk_a or clk_b pad and 0.6 ns of skew at the slow
 corner after routing. The up_clk tree has at most 0.5 ns of skew, and it is
 kept under 0.8 ns at the fast corner because upstream receive hold is the
-tight side.
+tight side. From release 1.1 the tree is counted from the output of the
+up_clk duty-cycle restore (below), which adds its own delay ahead of the tree
+on purpose.
+
+up_clk duty-cycle restore
+-------------------------
+
+The up_clk input pad (sg13g2_IOPadIn) passes a falling edge about 1.1 ns
+later than a rising one at the slow corner and 0.9 ns later at the fast one,
+at the 1.0 ns pin transition of the constraints. Up to release 1.0 up_clk
+therefore reached its tree with a low phase of 3.885 ns at slow, and the
+forwarded clock reached the 30 mA up_tx_clk pad with 3.90 ns of low phase,
+less than that pad's 3.907 ns fall into 10 pF. With the layout's delays the
+simulator dropped every such pulse at slow, and no status record returned
+(R042, R058).
+
+Release 1.1 gives the low phase back ahead of the up_clk test mux, in
+``clk_duty_restore`` (instance ``u_clkrst.u_upclk_restore``). The pad output
+and a copy of it delayed by a ``sg13g2_dlygate4sd3_1`` and a
+``sg13g2_dlygate4sd2_1`` meet in a ``sg13g2_and2_1``, with the pad output on
+input A and the delayed copy on input B. The output rises when the delayed
+copy rises and falls when the pad output falls, so the rising edge is
+delayed by the chain and the falling edge is not. Logically the stage is a
+buffer. It stands ahead of the test mux, so shift, where the mux takes
+spi_clk, is unchanged. The chain was chosen from the kit's Liberty so that
+the phase given back lies near the middle of the window in which both
+phases of up_tx_clk at the pin stay at least 4.5 ns at slow and at fast
+(0.42 to 1.41 ns at slow, 0.02 to 1.01 ns at fast). One sd3 cell gives too
+little at slow, and two give too much.
+
+.. list-table:: up_clk restore, R059 layout, func_a, sign-off extraction, 1.0 ns pin transition
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - slow
+     - typical
+     - fast
+   * - low phase after the input pad
+     - 3.885 ns
+     - 4.024 ns
+     - 4.129 ns
+   * - restore, rising edge delay
+     - 1.015 ns
+     - 0.643 ns
+     - 0.440 ns
+   * - restore, falling edge delay
+     - 0.100 ns
+     - 0.059 ns
+     - 0.033 ns
+   * - low phase given back
+     - 0.915 ns
+     - 0.583 ns
+     - 0.407 ns
+   * - low phase at the up_clk root
+     - 4.831 ns
+     - 4.635 ns
+     - 4.547 ns
+   * - up_tx_clk at the pin, high and low (timer)
+     - 4.936, 5.064 ns
+     - 5.006, 4.994 ns
+     - 5.078, 4.922 ns
+   * - up_tx_clk at the pin, high and low (simulation with SDF)
+     - 5.022, 4.978 ns
+     -
+     - 5.111, 4.889 ns
+
+The pad's fall delay grows with the transition at the pin while its rise
+delay stays flat, so the phases at the pin follow the board's edge. On the
+timer, both phases of up_tx_clk stay at least 4.5 ns for up_clk edges from
+0.4 ns to 1.5 ns at the pin at both corners. At slow a 0.2 ns edge leaves a
+high phase of 4.40 ns, and at fast a 1.8 ns edge a low phase of 4.35 ns. The
+arm controller's edge rate and the phase it needs are not given in the
+requirements, so the 4.5 ns goal and the 1.0 ns edge of the constraints are
+the design's assumptions.
+
+Timing sees the stage through the delay chain alone. Both AND inputs carry
+up_clk, and with both arcs the timer would take the early rising edge
+through A, which never makes the output rise, and the late one through B,
+and charge every up_clk register pair with the chain delay as pessimism. The
+ECO's constraints therefore disable the arc from A to X, with that reason.
+The rising edge, which every up_clk register, macro port and the forwarded
+clock use, is then exact. The falling edge reads about 1.0 ns late at slow
+in timing, and no up_clk register or clock gate uses it. The phases above
+come from the SDF simulation and from the phase report of the rate-switch
+check, which takes the falling edge through A. The SDF keeps both arcs.
+
+The stage restores the duty cycle only. A high pulse shorter than the
+chain's rising delay (about 0.94 ns at slow and 0.44 ns at fast) does not
+pass, a longer one comes out shortened by that delay, and a low glitch
+passes through input A at once. Glitches on up_clk are left to the pad and
+to the CRC-32 of the upstream frames. The three cells are not on any scan
+path, since the test mux takes spi_clk in shift, so no production pattern
+tests them. A stuck-at-1 fault on input B would bring back release 1.0's
+waveform, 4.088 ns of low phase at the pin at slow, and only a functional
+check of up_tx_clk's duty cycle would find it.
+
+The stage moves every up_clk sink and up_tx_clk by its rising delay, so
+up_clk skew is unchanged (0.159 ns at slow). At fast the up_clk registers
+lie 1.139 to 1.221 ns after the pad on R059, of which 0.486 ns is pad and
+restore, so the tree from the restore's output takes 0.653 to 0.735 ns,
+under the 0.8 ns of the plan. Upstream receive hold at fast then keeps
++1.369 ns through the six hold delay cells on each input, against +1.820 ns
+on release 1.0, and receive setup at slow goes from +0.954 ns to +1.881 ns
+(sign-off extraction, 5 % OCV, R059).
+The transmit outputs and up_tx_clk move together, so their checks keep
+their slack. The crossings between up_clk and core_clk are bounded without
+clock latency and do not move.
 
 Clock tree latency
 ------------------
@@ -1582,7 +1690,13 @@ R010 it passed 288 frames, none lost, and the shortest core_clk phase was
 3.333 ns, half a clk_a period. On the routed netlist of R046 it passes the
 same way, and that run without delays is the rate-switch result of the
 hand-off. With the layout's delays the same sequence fails at both corners,
-because the clock input pad shortens every low phase (R042, R046).
+because the clock input pad shortens every low phase (R042, R046). Release
+1.1 restores up_clk's duty cycle, and with the layout's delays every status
+record then returns at both corners with both phases of up_tx_clk above
+4.5 ns at the pin (R059). core_clk keeps a low phase of about 2.0 ns at slow
+and 2.4 ns at fast at its sinks. A restore there would add about 1.0 ns to
+an insertion of 3.432 ns against the limit of 3.5 ns, so that part of the
+run stays a listed miss.
 
 
 Error cases
@@ -1823,7 +1937,8 @@ pulses at the slow corner. The 30 mA pad's edge takes about 2.5 ns, which
 leaves the pin at full swing for part of every phase. Note that the input
 pad's duty-cycle loss itself is unchanged, and that a simulation that rejects
 pulses shorter than a cell's delay still sees a low phase below the 30 mA
-pad's 4.15 ns delay.
+pad's 4.15 ns delay. Release 1.1 gives the input pad's loss back ahead of the
+up_clk tree (see Clocks and modes).
 
 The two pads have nearly the same delay, and their rise minus fall differs by
 at most 0.03 ns at either corner. The transmit data and the forwarded clock
@@ -2322,7 +2437,9 @@ and 1.20 ns) and hold uncertainty 50 ps.
    * - upstream receive
      - Rising-edge capture with hold the tight side. Data changes no sooner
        than 1.0 ns after up_clk at the pins, so the up_clk tree stays under
-       0.8 ns at the fast corner.
+       0.8 ns at the fast corner. From release 1.1 the duty-cycle restore
+       adds 0.44 ns at fast ahead of the tree, and hold keeps +1.37 ns
+       through the hold delay cells on each input (R059).
    * - upstream transmit
      - Data must change between 1.0 ns and 5.7 ns after the forwarded edge
        at the pins, and the pads' rise and fall differ by 0.5 ns at the fast
@@ -2365,8 +2482,9 @@ The constraints hold these exceptions, each with its reason:
 Results so far
 --------------
 
-The chip has been routed on floorplan three and judged by the full sign-off run
-(R035), whose failing items stand in the pending list. Setup is at the slow
+Release 1.0 is the routed chip of R058, which passes every check of the full
+sign-off run. Release 1.1 (R059) adds the up_clk duty-cycle restore as an
+ECO on that layout and passes its own sign-off run. Setup is at the slow
 corner with 5 % OCV and hold at every corner, on the sign-off extraction.
 
 .. list-table::
@@ -2380,47 +2498,39 @@ corner with 5 % OCV and hold at every corner, on the sign-off extraction.
    * - router violations
      - 0
      - 0
-     - R035
-   * - setup, func_a
+     - R058, R059
+   * - setup, func_a and func_b
      - >= 0
-     - -0.894 ns (39 endpoints, register port)
-     - R035
-   * - setup, func_b and shift
+     - +0.395 ns and +0.974 ns
+     - R058
+   * - hold, func_a and func_b; shift
      - >= 0
-     - met
-     - R035
-   * - recovery, func_a and func_b
-     - >= 0
-     - -0.577 ns and -0.395 ns
-     - R035
-   * - hold, func_a and func_b
-     - >= 0
-     - -0.077 ns at fast, -0.004 ns at typical
-     - R035
-   * - hold, shift
-     - >= 0
-     - -0.227 ns at slow, -0.427 ns at fast
-     - R035
+     - +0.103 ns at fast; +0.038 ns at fast
+     - R058
    * - core_clk insertion and skew, slow
      - 3.5 ns, 0.6 ns
-     - 3.17 to 3.96 ns, 0.788 ns
-     - R035
-   * - up_clk skew, slow; tree at fast
+     - 2.847 to 3.432 ns, 0.585 ns
+     - R058, R059
+   * - up_clk skew, slow; tree at fast from the restore
      - 0.5 ns; 0.8 ns
-     - 0.28 ns; 0.67 to 0.81 ns
-     - R035
+     - 0.159 ns; 0.653 to 0.735 ns
+     - R059
+   * - up_tx_clk phases at the pin with delays, slow and fast
+     - >= 4.5 ns
+     - 4.978 ns and 4.889 ns at the least
+     - R059
    * - static IR drop, VDD and VSS
      - 3 %
-     - 0.70 % and 0.48 %
-     - R035
+     - 0.37 % and 0.44 %
+     - R058
    * - hold buffers
      - < 2 %
-     - 1.849 %
-     - R035
+     - 1.479 %
+     - R058
    * - equivalence, routed netlist
      - equal
      - proved
-     - R035
+     - R058, R059
 
 Test
 ====

@@ -205,7 +205,10 @@ Low pulse at c2p     At the pad
 ===================  =================================================
 
 A pulse shorter than a cell's delay therefore disappears in the simulation, which is how
-up_tx_clk loses its pulses. A real pad would at best leave a runt at the pin.
+up_tx_clk loses its pulses. What was measured is the pad's Liberty arcs and the simulator's
+inertial delay. What the pad's transistors make of a low pulse 7 ps shorter than their fall
+delay was not simulated, since no transistor-level model of the pad was run, and this record
+makes no claim about the waveform at a real pin.
 
 A register write lost at slow
 -----------------------------

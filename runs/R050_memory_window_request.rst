@@ -140,8 +140,8 @@ netlist against the same clock. The synthesis WNS estimate lies in the multiplie
 netlists (``u_mult.partial_high_q[23]``), since synthesis sees no wire delay.
 
 The runs, all in ``build/hA``: ``make bench`` into ``bench`` (after) and ``bench_before``,
-synthesis into ``synth`` and ``base/synth``, the equivalence check into ``eqcheck``
-(exit 0), ``signoff ... --only mutants`` into ``mutants``, ``--only lock`` into ``lock``
+synthesis into ``synth`` and ``base/synth``, the equivalence check of ``make
+equivalence`` beside them (exit 0), ``signoff ... --only mutants`` into ``mutants``, ``--only lock`` into ``lock``
 (pass), ``--only design,bench,coverage,rtl`` into ``rtl`` and ``--only
 design,bench,coverage`` on the older commit into ``base_cov``. The rtl check ran on an
 unplaced DEF written from this synthesis (``-D layout=build/hA/synthdef/petrolina_vbi``),

@@ -17,3 +17,21 @@ petrolina_vbi,setup_slack_ns,0.316136
 petrolina_vbi,synth_cells,58887
 petrolina_vbi,timed_endpoints,100598
 petrolina_vbi,wire_length_um,6.68805e+06
+petrolina_vbi_eco,bench_cycle_a_ns,35258
+petrolina_vbi_eco,bench_cycle_b_ns,39608
+petrolina_vbi_eco,bench_status_latency_cycles,9
+petrolina_vbi_eco,cell_area_um2,1.39558e+06
+petrolina_vbi_eco,core_area_um2,3.85521e+06
+petrolina_vbi_eco,die_area_um2,6.89325e+06
+petrolina_vbi_eco,die_squareness_um,0
+petrolina_vbi_eco,excepted_endpoints,1912
+petrolina_vbi_eco,exceptions,40
+petrolina_vbi_eco,hold_slack_ns,0.0385
+petrolina_vbi_eco,max_delays_ns,74.997
+petrolina_vbi_eco,multicycles,3
+petrolina_vbi_eco,period_ns,6.666
+petrolina_vbi_eco,power_mw,150.205
+petrolina_vbi_eco,setup_slack_ns,0.316136
+petrolina_vbi_eco,synth_cells,58850
+petrolina_vbi_eco,timed_endpoints,100598
+petrolina_vbi_eco,wire_length_um,6.68806e+06

@@ -13,11 +13,14 @@ on a 2625.5 um square die with a pad ring.
 
 The chip is placed and routed on the freeze outline (a 2625.5 um die with 24 pad sites a
 side), with no router violation, filled, streamed to GDS with its pad ring and seal ring.
-The full sign-off run on that layout ends **SIGNOFF PASS**: every sign-off check passes at
-its target, in every mode and at every corner. One requirement stays open outside the
-sign-off command: the rate switch simulated with the layout's delays, where the clock
-input pad shortens every core_clk low phase (see the open items). The run without delays
-is the hand-off result. Release 1.0 is declared below.
+Release 1.0 (R058) passes its full sign-off run, **SIGNOFF PASS**, every check at its
+target in every mode and at every corner. Release 1.1 (R059) is release 1.0 with one
+functional ECO on its routed database: a duty-cycle restore on up_clk, so that the
+forwarded clock up_tx_clk keeps every pulse with the layout's delays. It has a sign-off
+configuration of its own with the same limits, which holds release 1.0's ports, pins, pin
+order, outline and placement. One requirement stays open outside the sign-off command in
+both releases: the rate switch simulated with the layout's delays, where the clock input
+pads shorten every core_clk low phase (see the open items). Both release notes are below.
 
 ## Status
 
@@ -27,7 +30,8 @@ layout. A rebuild of that commit from an empty build folder gives the same place
 and final DEF and netlist. Later commits change only documents, the testbench and a proof
 added to `make checks` (R057), the pending list and the run records; the bench and mutant
 figures below are those of the sign-off run, before R057's checks. The run records in `runs/` give the history, and R056 the figures
-of the previous layout on this outline.
+of the previous layout on this outline. Release 1.1 (R059) keeps every figure of this table
+except up_clk's, which its own table under Release 1.1 gives.
 
 | Target (requirements) | Limit | Measured | Result |
 |---|---|---|---|
@@ -86,15 +90,19 @@ timing is the flat timing.
 - Rate switch with delays. The clock input pad delays a falling edge about 1.1 ns more
   than a rising one at the board's 1.0 ns transition (0.9 ns at fast), so every core_clk
   low phase is about 2.0 ns at slow and 2.4 ns at fast, steady or switching (2.21 and
-  2.46 ns already at the clk_a pad's output). At slow the same loss on up_clk leaves
-  3.90 ns of low phase at the 30 mA transmit pad, whose fall into 10 pF takes longer, so
-  up_tx_clk loses its pulses and no status record returns. The tree's own share is under
-  0.2 ns. The run without delays is the hand-off result; the delay runs stay in as listed
-  misses.
+  2.46 ns already at the clk_a pad's output). In release 1.0 the same loss on up_clk leaves
+  3.90 ns of low phase at the 30 mA transmit pad at slow, whose fall into 10 pF takes
+  longer, so up_tx_clk loses its pulses and no status record returns; release 1.1 closes
+  that half. The tree's own share is under 0.2 ns. The run without delays is the hand-off
+  result for core_clk; the delay runs stay in as listed misses in both releases.
 - Margins are thin on three clock figures: core_clk skew 0.585 ns against 0.6 ns,
-  insertion 3.432 ns against 3.5 ns (tap 4's tree, six levels deep for 497 clock pins), and
-  the up_clk tree at fast 0.770 ns against the plan's 0.8 ns. The specification's clock
-  tree latency section gives the stage table and the budget that the latest path overruns.
+  insertion 3.432 ns against 3.5 ns (tap 4's tree, six levels deep for 497 clock pins, and
+  0.375 ns of balancing buffers on tap 4's branch at the latest sink), and the up_clk tree
+  at fast 0.770 ns against the plan's 0.8 ns (0.735 ns from the restore's output in release
+  1.1). The specification's clock tree latency section gives the stage table and the budget
+  that the latest path overruns. Building the taps as trees of the least depth is the next
+  step for margin, in a later release. On the flow's own extraction, with its port nets,
+  the latest core_clk sink of R059 reads 3.538 ns.
 - The recorder's write sets 3 and 4 are left to placement and do not stand beside recorders
   6 and 7 (R052). Eight mutants of the sign-off draw survive, above both bars. R057 traces
   them: none changes a pin in a simulation without delays or the RTL's assertions, and two
@@ -117,6 +125,68 @@ layout's delays, caused by the clock input pad's duty-cycle loss, as above. `mak
 and `make pin-order` build and read back the hand-off views of this layout (GDS, LEF,
 Liberty at slow and fast for func_a and func_b, netlists with and without supplies, SPEF
 at slow and fast, SDC of the three modes), and the integration notes give its figures.
+
+### Release 1.1
+
+Version 1.1 is the layout of R059: release 1.0's routed and filled database of R058 with the
+up_clk duty-cycle restore added by `eco/up_clk_duty.tcl`, as the RTL patch in `eco/`
+describes it, built by the commit that carries this note (the ECO's scripts are those of
+commit 2d7158f). The restore is an AND of the up_clk pad's output and a copy of it delayed by
+two delay cells, ahead of the up_clk test mux, and logically a buffer. It delays up_clk's
+rising edge by 1.015 ns at slow and 0.440 ns at fast and its falling edge by 0.100 and
+0.033 ns, which gives back most of the low phase that the input pad takes.
+
+| Target of the change | Limit | Measured (R059) | Result |
+|---|---|---|---|
+| up_tx_clk at the pin into 10 pF, each phase, simulation with the layout's delays | >= 4.5 ns at slow and fast | 5.022 high, 4.978 low at slow; 5.111 high, 4.889 low at fast (release 1.0: no pulse at slow, 4.487 low at fast) | met |
+| Rate switch with the layout's delays, upstream | every status record right at slow and fast | every record right at both corners (release 1.0: none at slow) | met |
+| up_clk skew | <= 0.5 ns | 0.159 ns at slow, 0.082 ns at fast | met |
+| up_clk tree at fast (plan), from the restore's output | < 0.8 ns | 0.653 to 0.735 ns; 1.139 to 1.221 ns from the pad with the restore | met |
+| Upstream receive hold at fast, setup at slow | >= 0 | +1.369 ns (release 1.0 +1.820 ns), +1.881 ns (+0.954 ns) | met |
+| Upstream transmit setup at slow, hold at fast | >= 0 | +0.460 ns, +0.099 ns, as release 1.0 | met |
+| Frozen against release 1.0 | ports, pins, pin order, outline, placement kept | all kept; 3 cells added, none moved, resized or removed; 4 nets routed again (sign-off counts 5) | met |
+| Equivalence | ECO netlist equal to the synthesized patched RTL | proved by sign-off's equiv check and by `make eco-equivalence` | met |
+
+The full sign-off run of release 1.1's configuration, from a clean clone, ended:
+
+    SIGNOFF PASS petrolina_vbi_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+(the lock check has nothing to compare outside the project's own folder, and passes in it).
+Every figure of the table under Status stays as in R058 except up_clk's: setup, hold, power,
+IR drop, DRC, LVS and the bench figures are the same, 76,165 cells are placed, and branch
+coverage of the patched RTL is 98.45 %. The project's own scripts pass on release 1.1's
+layout, views and pin order included, except the two rate-switch runs with delays, whose
+core_clk part stays listed as in release 1.0.
+
+The phase goals have no figure in the sign-off command's run, which does not simulate the
+pads with delays, so the project's scripts `eco-upstream-clock-slow` and
+`eco-upstream-clock-fast` hold them, and `eco-upstream-clock-selftest` shows that they fail
+on release 1.0's layout. The ECO script times all nine scenes before and after the change
+and stops if the change brings any endpoint below zero; none went below zero, so no repair
+ran. The restore's phases hold for up_clk edges of 0.4 to 1.5 ns at the pin (the
+constraints assume 1.0 ns). Closed by 1.1: the upstream half of the rate switch with delays.
+Open in 1.1: core_clk's low phase with delays (about 2.0 ns at slow and 2.4 ns at fast at its
+sinks, from the clk_a and clk_b pads), which a restore of its own would cure only by adding
+about 1.0 ns to an insertion of 3.432 ns against 3.5 ns. A steady 150 MHz clock that loses
+any duty cycle cannot give both of its phases 3.333 ns, half its period, so the
+requirement that core_clk have no pulse shorter than 3.333 ns stays unmet with the
+layout's delays, and the two runs stay listed misses. The
+three restore cells are not reached by scan, since the test mux takes spi_clk in shift.
+
+The flow's own extraction had read clock wires at half of sign-off's delay: the platform's RC
+script leaves 2 ohm vias in every database of the flow, against the LEF's 20 ohm. The ECO
+extracts with the LEF's values (`flow/extraction.tcl`), and R059 gives the flow's clock
+figures beside sign-off's. Release 1.0's flow keeps its 2 ohm vias, since it must rebuild R058.
+
+### Building 1.0 and 1.1
+
+`make gds` builds release 1.0's layout (`build/pnr/5_final.*`) from the RTL and flow of this
+checkout, which are release 1.0's. `make eco-gds` then builds release 1.1 on it: `make
+eco-src` applies `eco/` to a copy of the sources under `build/eco/src`, and `make eco-layout`
+runs the ECO script on `build/pnr/5_final.odb` into `build/eco/pnr/6_eco.*`. `make signoff`
+does both from scratch and runs both sign-off configurations (`signoff/petrolina_vbi.toml`,
+`signoff/petrolina_vbi_eco.toml`) and the project's scripts of each; `make eco-views` writes
+release 1.1's hand-off views into `build/eco/views`.
 
 ## RTL changes after freeze
 
@@ -142,7 +212,8 @@ constraint checks on the synthesized and placed design, the layout flow at full 
 detailed routing, the routed ECO and the filler cells, the sign-off command's placement, routing and timing checks on
 that layout (failing on any item that `signoff/pending` does not list), the equivalence of the
 flow's last netlist with the RTL, the floorplan and scan check, the pin order, and the
-netlist simulations. The layout runs on 8 threads, the count of the recorded runs, because
+netlist simulations, and release 1.1's ECO on the flow's layout with its equivalence and
+frozen checks. The layout runs on 8 threads, the count of the recorded runs, because
 placement differs between counts. On this machine the layout flow takes about 25 minutes, of
 which detailed routing takes 5 (R058).
 
@@ -162,7 +233,9 @@ case PC13 with all 24 links and every status-bank word read back, about 10 s), `
 | `make connectivity` | the block and cut tables of the placed design |
 | `make checks` | the project's own scripts on the final layout, the exhaustive check of the calibration multiplier's RTL, and the proof that a sending link never counts past its frame |
 | `make views`, `make pin-order` | the hand-off views and the pin order, under `build/views/` |
-| `make signoff` | rebuilds from a clean checkout to GDS, runs `signoff run signoff/petrolina_vbi.toml --record` and the project's own scripts |
+| `make eco-src`, `make eco-synth`, `make eco-layout`, `make eco-gds` | release 1.1's ECO: the patched sources, their synthesis, the ECO on release 1.0's final database, its GDS |
+| `make eco-checks`, `make eco-rate-switch-slow`, `make eco-upstream-clock-slow` (and `-fast`), `make eco-upstream-clock-selftest`, `make eco-equivalence`, `make eco-views` | the project's own scripts on release 1.1's layout |
+| `make signoff` | rebuilds from a clean checkout to GDS, runs `signoff run signoff/petrolina_vbi.toml --record` and the project's own scripts, then builds release 1.1 and runs `signoff run signoff/petrolina_vbi_eco.toml --record` and its scripts |
 
 The build needs the machine's `signoff` command (sign-off, version 1.6d), the IHP SG13G2 PDK
 under `$PDK_ROOT`, OpenROAD and KLayout, and the synthesis, layout, simulation and
@@ -179,7 +252,8 @@ of those tools lies in `tools/`. `build/` holds every output and is never commit
 | `constraints/` | the SDC for the modes func_a, func_b, shift and the flow |
 | `flow/` | the layout stages in Tcl, from floorplan to GDS |
 | `scripts/` | the project's own checks, the connectivity tables, views and pin order |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.0 and of the ECO of release 1.1, the locked limits and the pending list |
+| `eco/` | release 1.1's ECO: the RTL and test patches, its constraint and the layout script |
 | `doc/` | specification, interface, integration notes, design review, protocol model, block connectivity and cut lines |
 | `runs/` | the run table, the sign-off figures and a record of each run that decided something |
 | `tools/` | tool commands, synthesis script, versions, log excerpts |
