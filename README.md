@@ -27,9 +27,10 @@ pads shorten every core_clk low phase (see the open items). Both release notes a
 Figures come from R058: the layout that the flow of commit 68ef098 builds on 8 threads,
 the full `signoff run` on it (`runs/signoff.csv`) and the project's own scripts on the same
 layout. A rebuild of that commit from an empty build folder gives the same placed, routed
-and final DEF and netlist. Later commits change only documents, the testbench and a proof
-added to `make checks` (R057), the pending list and the run records; the bench and mutant
-figures below are those of the sign-off run, before R057's checks. The run records in `runs/` give the history, and R056 the figures
+and final DEF and netlist. Later commits leave that layout as it is: they change documents,
+the testbench and a proof added to `make checks` (R057), the pending list and the run
+records, and add release 1.1's ECO beside it; the bench and mutant figures below are those
+of the sign-off run, before R057's checks. The run records in `runs/` give the history, and R056 the figures
 of the previous layout on this outline. Release 1.1 (R059) keeps every figure of this table
 except up_clk's, which its own table under Release 1.1 gives.
 
