@@ -352,7 +352,7 @@ worked at the slow and fast corners.
        from the pad with the stage, and stating the stage apart hides that.
      - medium
      - Both figures are stated. From the pad the up_clk registers lie 1.139 to
-       1.221 ns at fast, and from the restore's output 0.653 to 0.735 ns. The
+       1.221 ns at fast, and from the restore's output 0.632 to 0.714 ns. The
        figure protects receive hold, which keeps +1.369 ns through the hold
        delay cells.
      - check-clock-tree and receive hold on R059

@@ -990,8 +990,8 @@ check of up_tx_clk's duty cycle would find it.
 
 The stage moves every up_clk sink and up_tx_clk by its rising delay, so
 up_clk skew is unchanged (0.159 ns at slow). At fast the up_clk registers
-lie 1.139 to 1.221 ns after the pad on R059, of which 0.486 ns is pad and
-restore, so the tree from the restore's output takes 0.653 to 0.735 ns,
+lie 1.139 to 1.221 ns after the pad on R059, of which 0.507 ns is pad and
+restore, so the tree from the restore's output takes 0.632 to 0.714 ns,
 under the 0.8 ns of the plan. Upstream receive hold at fast then keeps
 +1.369 ns through the six hold delay cells on each input, against +1.820 ns
 on release 1.0, and receive setup at slow goes from +0.954 ns to +1.881 ns
@@ -2513,7 +2513,7 @@ corner with 5 % OCV and hold at every corner, on the sign-off extraction.
      - R058, R059
    * - up_clk skew, slow; tree at fast from the restore
      - 0.5 ns; 0.8 ns
-     - 0.159 ns; 0.653 to 0.735 ns
+     - 0.159 ns; 0.632 to 0.714 ns
      - R059
    * - up_tx_clk phases at the pin with delays, slow and fast
      - >= 4.5 ns

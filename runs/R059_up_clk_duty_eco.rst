@@ -148,6 +148,8 @@ transmit setup, slow / hold, fast          +0.460 / +0.099            +0.460 / +
 =========================================  =========================  =========================
 
 The receive and transmit figures are from a timer session on sign-off's SPEF with 5 % OCV.
+In the same session the restore's output rises 0.507 ns after the up_clk pin at fast, so the
+tree below it takes 0.632 to 0.714 ns, under the plan's 0.8 ns.
 Equivalence of the ECO's netlist with the synthesized patched RTL is proved (make
 eco-equivalence). The patched RTL synthesizes to 58,776 cells against 58,813, since
 synthesis sizes the netlist anew, and the ECO's netlist is compared with that netlist.

@@ -99,7 +99,7 @@ timing is the flat timing.
 - Margins are thin on three clock figures: core_clk skew 0.585 ns against 0.6 ns,
   insertion 3.432 ns against 3.5 ns (tap 4's tree, six levels deep for 497 clock pins, and
   0.375 ns of balancing buffers on tap 4's branch at the latest sink), and the up_clk tree
-  at fast 0.770 ns against the plan's 0.8 ns (0.735 ns from the restore's output in release
+  at fast 0.770 ns against the plan's 0.8 ns (0.714 ns from the restore's output in release
   1.1). The specification's clock tree latency section gives the stage table and the budget
   that the latest path overruns. Building the taps as trees of the least depth is the next
   step for margin, in a later release. On the flow's own extraction, with its port nets,
@@ -142,7 +142,7 @@ rising edge by 1.015 ns at slow and 0.440 ns at fast and its falling edge by 0.1
 | up_tx_clk at the pin into 10 pF, each phase, simulation with the layout's delays | >= 4.5 ns at slow and fast | 5.022 high, 4.978 low at slow; 5.111 high, 4.889 low at fast (release 1.0: no pulse at slow, 4.487 low at fast) | met |
 | Rate switch with the layout's delays, upstream | every status record right at slow and fast | every record right at both corners (release 1.0: none at slow) | met |
 | up_clk skew | <= 0.5 ns | 0.159 ns at slow, 0.082 ns at fast | met |
-| up_clk tree at fast (plan), from the restore's output | < 0.8 ns | 0.653 to 0.735 ns; 1.139 to 1.221 ns from the pad with the restore | met |
+| up_clk tree at fast (plan), from the restore's output | < 0.8 ns | 0.632 to 0.714 ns; 1.139 to 1.221 ns from the pad with the restore | met |
 | Upstream receive hold at fast, setup at slow | >= 0 | +1.369 ns (release 1.0 +1.820 ns), +1.881 ns (+0.954 ns) | met |
 | Upstream transmit setup at slow, hold at fast | >= 0 | +0.460 ns, +0.099 ns, as release 1.0 | met |
 | Frozen against release 1.0 | ports, pins, pin order, outline, placement kept | all kept; 3 cells added, none moved, resized or removed; 4 nets routed again (sign-off counts 5) | met |
