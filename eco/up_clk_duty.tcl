@@ -276,6 +276,10 @@ dict for {key slack} $routed_misses {
 foreach miss [lrange $moved_misses 0 19] {
   puts "eco_duty: moved by the change: $miss"
 }
+# Stop where the change moved an endpoint below zero. A hold repair limited to such endpoints
+# (repair_timing with every other net and cell held) was tried with a hold margin of 1.4 ns,
+# which drew in the upstream receive inputs: it added 13 delay cells at 6 endpoints and broke
+# receive setup at slow by 0.32 ns, so a moved endpoint is left to be mended by hand (R059).
 if {[llength $moved_misses] > 0} {
   fail "[llength $moved_misses] endpoints miss timing after the change that did not before"
 }

@@ -186,7 +186,14 @@ self-tests, the views and pin order are written and read back, and equivalence i
 Not checked
 -----------
 
-The ECO script has no repair step to run: it stops when the change moves an endpoint below
-zero, which did not happen. A transistor-level run of the output pad was not made. The
+The ECO script repairs nothing: it stops when the change moves an endpoint below zero, which
+did not happen. A hold repair limited to the moved endpoints was tried on a copy of the script
+(repair_timing with every other net and every cell of the start held, the new delay cells
+legalized with the start locked, 15 nets routed with no violation). Run with a hold margin of
+1.4 ns, so that the change's 0.45 ns off the upstream receive hold at fast drew those inputs
+in, it added 13 delay cells at 6 endpoints, raised the worst receive hold at fast only to
++1.427 ns, and left receive setup at slow at -0.316 ns (from +1.741 ns). At 1.5 ns it added
+27 cells and left -0.232 ns. Why the repair spends so much setup at slow was not traced. The repair was therefore not kept, and
+an endpoint that a later change moves below zero is to be mended by hand. A transistor-level run of the output pad was not made. The
 arm controller's edge rate and the phase it needs are not in the requirements. No scan
 pattern reaches the three new cells.

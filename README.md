@@ -163,8 +163,9 @@ The phase goals have no figure in the sign-off command's run, which does not sim
 pads with delays, so the project's scripts `eco-upstream-clock-slow` and
 `eco-upstream-clock-fast` hold them, and `eco-upstream-clock-selftest` shows that they fail
 on release 1.0's layout. The ECO script times all nine scenes before and after the change
-and stops if the change brings any endpoint below zero; none went below zero, so no repair
-ran. The restore's phases hold for up_clk edges of 0.4 to 1.5 ns at the pin (the
+and stops if the change brings any endpoint below zero; none went below zero. A hold repair
+limited to the moved endpoints was tried and not kept, because at a trial margin it bought
+hold at fast with setup at slow (R059), so the script repairs nothing. The restore's phases hold for up_clk edges of 0.4 to 1.5 ns at the pin (the
 constraints assume 1.0 ns). Closed by 1.1: the upstream half of the rate switch with delays.
 Open in 1.1: core_clk's low phase with delays (about 2.0 ns at slow and 2.4 ns at fast at its
 sinks, from the clk_a and clk_b pads), which a restore of its own would cure only by adding
