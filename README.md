@@ -131,8 +131,9 @@ at slow and fast, SDC of the three modes), and the integration notes give its fi
 
 Version 1.1 is the layout of R059: release 1.0's routed and filled database of R058 with the
 up_clk duty-cycle restore added by `eco/up_clk_duty.tcl`, as the RTL patch in `eco/`
-describes it, built by the commit that carries this note (the ECO's scripts are those of
-commit 2d7158f). The restore is an AND of the up_clk pad's output and a copy of it delayed by
+describes it, built by the commit that carries this note. The ECO's layout is that of
+commit 2d7158f, whose sign-off run is recorded; later commits change only comments of its
+script, which give the same DEF, and the documents. The restore is an AND of the up_clk pad's output and a copy of it delayed by
 two delay cells, ahead of the up_clk test mux, and logically a buffer. It delays up_clk's
 rising edge by 1.015 ns at slow and 0.440 ns at fast and its falling edge by 0.100 and
 0.033 ns, which gives back most of the low phase that the input pad takes.
