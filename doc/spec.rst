@@ -918,8 +918,9 @@ buffer. It stands ahead of the test mux, so shift, where the mux takes
 spi_clk, is unchanged. The chain was chosen from the kit's Liberty so that
 the phase given back lies near the middle of the window in which both
 phases of up_tx_clk at the pin stay at least 4.5 ns at slow and at fast
-(0.42 to 1.41 ns at slow, 0.02 to 1.01 ns at fast). One sd3 cell gives too
-little at slow, and two give too much.
+(0.42 to 1.41 ns at slow, 0.02 to 1.01 ns at fast). From Liberty, one sd3
+cell would leave 0.22 ns of margin to that window at slow and two sd3 cells
+0.15 ns, while an sd3 and an sd2 leave at least 0.44 ns at both corners.
 
 .. list-table:: up_clk restore, R059 layout, func_a, sign-off extraction, 1.0 ns pin transition
    :header-rows: 1
