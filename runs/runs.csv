@@ -77,3 +77,4 @@ R056,RTL LINKS=24 c5de2f5 (22 supply pads),signoff,0.228,0.00,-0.012,no overflow
 R057,RTL LINKS=24 c5de2f5,bench,,,,,,,,"mutant survivors of R056 traced: none of the 8 changes a pin without delays or assertions; testbench checks added (halted blocks and COUNT1 past 16, reply faults and LINK_STATE on all 24 links, rst_n in test mode, lnk_tx edges on clock edges) and a proof of the transmit frame bound; sign-off draw 26/30 and 16/20; third draw 25/30 and 13/20 to 28/30 and 16/20; bench 30.8 s of simulation"
 R058,RTL LINKS=24 68ef098 (22 supply pads),signoff,0.395,0.00,0.038,no overflow,0,1395542,69.1,tree buffers settled at the middle of their loads after the tree builder had moved them up to 850 um; far registers of a leaf on a leaf of their own; routed ECO repairs slew and load and binds its scenes to each round's extraction (two rounds); SIGNOFF run: setup and hold met in every mode and corner; core_clk 2.847-3.432 ns skew 0.585 ns at slow; no slew or load pin over; hold buffers 1.479 %; IR 0.37/0.44 %
 R059,"RTL LINKS=24 68ef098 + eco/ (release 1.1, ECO 2d7158f)",signoff,0.395,0.00,0.038,no overflow,0,1395582,69.1,"up_clk duty-cycle restore (AND of the pad and a two-cell delayed copy) as a functional ECO on R058: 3 cells added, none moved, 4 nets routed again, 2 minutes; SIGNOFF PASS of its own configuration from a clean clone (frozen ports, pins, pin order, outline, placement); with the layout delays up_tx_clk 5.022/4.978 ns at slow and 5.111/4.889 ns at fast, every status record back; up_clk +1.015 ns at slow and +0.440 ns at fast, skew 0.159 ns; receive hold +1.369 ns at fast; flow extraction now takes the LEF via resistance (2 ohm vias before)"
+R060,"RTL LINKS=24 68ef098 + eco/ (9ec7379, clean clone)",signoff,0.395,0.00,0.038,no overflow,0,1395582,69.1,"make signoff from a clean clone with an empty build folder: release 1.0 rebuilt and SIGNOFF PASS, ECO rebuilt with the same DEF and SIGNOFF PASS of its configuration, every recorded figure equal; own scripts of both pass except the four listed rate-switch runs with delays; 3 h 38 min"

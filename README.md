@@ -21,6 +21,10 @@ configuration of its own with the same limits, which holds release 1.0's ports, 
 order, outline and placement. One requirement stays open outside the sign-off command in
 both releases: the rate switch simulated with the layout's delays, where the clock input
 pads shorten every core_clk low phase (see the open items). Both release notes are below.
+`make signoff` from a clean clone of commit 9ec7379 rebuilt both releases from the RTL in
+3 hours 38 minutes and ended both sign-off configurations with SIGNOFF PASS, every figure
+that `runs/signoff.csv` holds unchanged; the only failing runs were the four listed
+rate-switch runs with the layout's delays (R060).
 
 ## Status
 
@@ -154,6 +158,8 @@ The full sign-off run of release 1.1's configuration, from a clean clone, ended:
     SIGNOFF PASS petrolina_vbi_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
 (the lock check has nothing to compare outside the project's own folder, and passes in it).
+The combined `make signoff` of R060, from a clean clone of 9ec7379 with an empty build
+folder, rebuilt release 1.0 and this ECO on it and ended the same way, with the same DEF.
 Every figure of the table under Status stays as in R058 except up_clk's: setup, hold, power,
 IR drop, DRC, LVS and the bench figures are the same, 76,165 cells are placed, and branch
 coverage of the patched RTL is 98.45 %. The project's own scripts pass on release 1.1's
