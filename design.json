@@ -3,6 +3,7 @@
   "files": [
     "rtl/vbi_pkg.sv",
     "rtl/cg_cell.sv",
+    "rtl/clk_duty_restore.sv",
     "rtl/clk_mux.sv",
     "rtl/dly_elem.sv",
     "rtl/frec.sv",

@@ -77,6 +77,12 @@ if {$functional} {
         -combinational [get_ports up_tx_clk]
 }
 
+# Time up_clk through the duty-cycle restore's delay chain alone. Both inputs of its AND carry
+# up_clk, and the output rises only when the delayed input B rises, so a rising edge through
+# input A is false. With both arcs the timer would take the early edge through A and the late
+# one through B, and charge every up_clk register pair with the chain delay as pessimism.
+set_disable_timing -from A -to X [inner cells $clkrst.u_upclk_restore.u_and]
+
 # In the flow, spi_clk also enters every root through the test muxes. Name that branch scan_clk,
 # so that only the test muxes make it exclusive with the functional clocks, and the SPI slave's
 # own spi_clk keeps its crossings with core_clk.

@@ -18,6 +18,13 @@ proc read_constraints {} {
   if {$sdc_file ne ""} {
     puts "constraints: $sdc_file"
     read_sdc $sdc_file
+    # Hold the up_clk duty-cycle restore as drawn, since its delay chain sets up_clk's low
+    # phase and a resized or buffered chain would change it
+    set restore_cells [get_cells -quiet *u_upclk_restore.u_*]
+    if {[llength $restore_cells] > 0} {
+      set_dont_touch $restore_cells
+      set_dont_touch [get_nets -quiet {*u_upclk_restore.* *up_clk_restored}]
+    }
     return
   }
   set root [get_pins -quiet -hierarchical *u_core_tmux*/X]

@@ -31,6 +31,7 @@ module vbi_clkrst (
   logic clk_selected;
   logic up_request_n;
   logic up_reset_in_n;
+  logic up_clk_restored;
 
   // pass spi_clk to the roots in test mode
   clk_mux u_clka_tmux (
@@ -47,8 +48,14 @@ module vbi_clkrst (
     .clk_out (clk_b_root)
   );
 
+  // restore up_clk's duty cycle after its pad
+  clk_duty_restore u_upclk_restore (
+    .clk     (up_clk),
+    .clk_out (up_clk_restored)
+  );
+
   clk_mux u_upclk_tmux (
-    .clk0    (up_clk),
+    .clk0    (up_clk_restored),
     .clk1    (spi_clk),
     .sel     (test_mode),
     .clk_out (up_clk_root)

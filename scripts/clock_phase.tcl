@@ -53,10 +53,13 @@ if {![file exists $spef_file]} {
 puts "$tag parasitics from $spef_file"
 read_spef $spef_file
 
-# Arrival of the late rising and falling transition at a pin, in ns
+# Arrival of the late rising and the falling transition at a pin, in ns. The falling edge is the
+# late one, or the early one where fall_arrival is min.
+set fall_arrival max
 proc arrivals {pin} {
+  global fall_arrival
   set rise [get_property $pin arrival_max_rise]
-  set fall [get_property $pin arrival_max_fall]
+  set fall [get_property $pin arrival_${fall_arrival}_fall]
   if {![string is double -strict $rise] || ![string is double -strict $fall] || abs($rise) > 1e6 || abs($fall) > 1e6} {
     fail "no clock arrival at [get_full_name $pin]"
   }
@@ -173,10 +176,12 @@ set core_fixed [list \
   gate $clkrst.u_gate_$core_side/GCLK \
   select $clkrst.u_clk_or/X \
   root $clkrst.u_core_tmux.u_mux/X]
-set up_fixed [list \
-  port up_clk \
-  pad u_pad_up_clk/p2c \
-  root $clkrst.u_upclk_tmux.u_mux/X]
+set up_restore $clkrst.u_upclk_restore.u_and/X
+set up_fixed [list port up_clk pad u_pad_up_clk/p2c]
+if {[llength [get_pins -quiet $up_restore]] == 1} {
+  lappend up_fixed restore $up_restore
+}
+lappend up_fixed root $clkrst.u_upclk_tmux.u_mux/X
 
 # Sinks of each tree, by the arrival of the rising edge
 proc sinks_of {clock_name} {
@@ -255,6 +260,10 @@ proc report_chain {name fixed period sinks} {
 
 set core_sinks [sinks_of core_clk]
 set core_picked [report_chain core_clk $core_fixed $core_period $core_sinks]
+# Take up_clk's falling edge on its early path. The restore's AND falls with its direct input and
+# rises with its delayed one, so the late falling edge through the delay chain never reaches the
+# tree. Every other stage of up_clk has one path, where both arrivals are equal without derates.
+set fall_arrival min
 set up_sinks [sinks_of up_clk]
 set up_picked [report_chain up_clk $up_fixed $up_period $up_sinks]
 
@@ -345,6 +354,9 @@ if {$probe_file ne ""} {
       puts $channel "`define $macro [verilog_name $pin]"
       puts $channel "`define ${macro}_NAME \"[get_full_name $pin]\""
     }
+  }
+  if {[llength [get_pins -quiet $up_restore]] == 1} {
+    puts $channel "`define RATE_UP_RESTORE [verilog_name [get_pins $up_restore]]"
   }
   close $channel
   puts "$tag probes written to $probe_file"
