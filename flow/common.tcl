@@ -314,6 +314,12 @@ proc set_corner_rc {{corners {}}} {
       if {[lindex $words 0] ni {set_layer_rc set_wire_rc}} {
         continue
       }
+      # Keep the technology LEF's via resistance. The platform's RC script gives vias 2 ohm,
+      # which the layout tool writes into the technology's cut layers, so every later database
+      # and extraction priced a via at a tenth of the LEF's 20 ohm that sign-off uses (R059).
+      if {[lsearch -exact $words -via] >= 0} {
+        continue
+      }
       set index [lsearch -exact $words -capacitance]
       if {$index >= 0} {
         lset words [expr {$index + 1}] [expr {[lindex $words [expr {$index + 1}]] * $scale}]
@@ -326,17 +332,82 @@ proc set_corner_rc {{corners {}}} {
   }
 }
 
-# Write a copy of an extracted SPEF for each corner with its capacitance unit scaled, and
-# return the copies by corner
+# Write a copy of an extracted SPEF for each corner with its capacitance unit scaled and
+# without the port nets, and return the copies by corner. A port net is a bond pad abutting
+# its pad cell's pin with no routed wire. The extractor reads those shapes as about 1.6 pF,
+# where the pad cell's Liberty already holds its pin and the constraints give the board's
+# transition and load at the bond pad, so sign-off leaves these nets out as well.
 proc write_corner_spefs {spef {corners {slow typical fast}}} {
   global corner_cap_scale
   set copies [dict create]
   foreach corner $corners {
     set copy "[file rootname $spef]_$corner.spef"
     set scale [dict get $corner_cap_scale $corner]
-    exec sed "0,/^\\*C_UNIT .*/s//*C_UNIT $scale PF/" $spef > $copy
+    exec awk -v scale=$scale -v count_file=$copy.count {
+      !unit && /^\*C_UNIT / { print "*C_UNIT " scale " PF"; unit = 1; next }
+      /^\*D_NET / { inside = 1; port = 0; count = 0 }
+      inside {
+        lines[++count] = $0
+        if ($1 == "*P") port = 1
+        if ($1 == "*END") {
+          if (port) dropped++
+          else for (i = 1; i <= count; i++) print lines[i]
+          inside = 0
+        }
+        next
+      }
+      { print }
+      END { print dropped + 0 > count_file }
+    } $spef > $copy
+    set channel [open $copy.count]
+    set dropped [string trim [read $channel]]
+    close $channel
+    file delete $copy.count
+    puts "extraction: $copy without $dropped port nets"
     dict set copies $corner $copy
   }
   return $copies
 }
 
+# Walk a clock net down through buffers. Return the register clock pins that it reaches
+# directly, and the clock gates and macros that it reaches.
+proc walk_tree {net} {
+  set registers {}
+  set gates {}
+  set macros {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        lappend macros $iterm
+      } elseif {[string match *lgcp* [$master getName]]} {
+        lappend gates $inst
+      } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+        lappend pending [[$inst getFirstOutput] getNet]
+      } else {
+        lappend registers $iterm
+      }
+    }
+  }
+  return [list $registers $gates $macros]
+}
+
+# Return the latest arrival over clock pins
+proc latest_arrival {iterms} {
+  set latest -1e9
+  foreach iterm $iterms {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}

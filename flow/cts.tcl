@@ -119,9 +119,14 @@ foreach mux [find_insts $cts_select_muxes] {
     -buffer_name select_clock -net_name select_clock_net
 }
 
-# Put a strong buffer beside each clock gate that branches off the trunk, so that the gate
-# drives a short wire and its tree starts at the gate
-foreach gate [find_insts $cts_branch_gates] {
+# Put a strong buffer beside each clock gate of more than eight loads, so that the gate
+# drives a short wire and its tree starts at the gate. Without one the upstream
+# transmitter's gate drove its tree's top level, and its registers ended 0.8 ns after
+# the other up_clk registers.
+foreach gate [find_insts {*u_cg.u_icg}] {
+  if {[llength [clock_loads [[$gate findITerm GCLK] getNet]]] <= 8} {
+    continue
+  }
   lassign [mean_location [list $gate]] x y
   insert_buffer -net [[[$gate findITerm GCLK] getNet] getName] -buffer_cell $cts_root_buffer \
     -location [list $x $y] -buffer_name gated_clock_root -net_name gated_clock_root_net
@@ -209,8 +214,10 @@ proc point_at {points distance} {
 # name and its loads. The first point is where the driver stands. The buffers stand at
 # most the trunk spacing apart and never on a macro: where a step ends on one, the buffer
 # goes back to the macro's near edge, or past its far edge where the near edge gives no
-# headway. The wire over a macro runs on Metal5.
-proc lay_buffers {net points name} {
+# headway. The wire over a macro runs on Metal5. A branch puts no buffer at its last
+# point, where one would drive only the loads beside it: on the first trees built by
+# size, the buffer at each gate took 0.12 ns for 6 fF.
+proc lay_buffers {net points name {end_buffer 1}} {
   global cts_trunk_buffer cts_trunk_spacing
   set total 0.0
   foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
@@ -220,7 +227,8 @@ proc lay_buffers {net points name} {
   set spacing [expr {$total / $steps}]
   set placed 0.0
   set count 0
-  while {$placed < $total - 1.0} {
+  set last [expr {$end_buffer ? $total - 1.0 : $total - $spacing + 1.0}]
+  while {$placed < $last} {
     set at [expr {min($total, $placed + $spacing)}]
     set back $at
     while {$back > $placed + 10.0 && [blocked {*}[point_at $points $back]]} {
@@ -276,10 +284,13 @@ set trunk_buffers [find_insts {core_clk_root* core_clk_trunk_*}]
 # way from the select, then a branch of buffers to their middle. A trunk buffer that drives
 # eight loads takes no more, because the kit's fanout limit binds the tree too. Return the
 # net that drives the loads.
-proc branch {pins x y name} {
-  global block trunk_buffers start_x start_y cts_trunk_buffer
+proc branch {pins x y name {from_mux 0}} {
+  global block trunk_buffers start_x start_y cts_trunk_buffer core_mux
   set nearest ""
   foreach buffer $trunk_buffers {
+    if {$from_mux && ![string match core_clk_root* [$buffer getName]]} {
+      continue
+    }
     if {[llength [[[$buffer findITerm X] getNet] getITerms]] > 8} {
       continue
     }
@@ -296,18 +307,34 @@ proc branch {pins x y name} {
   set split [$block findInst [get_full_name $split]]
   set input [$split findITerm A]
   $input disconnect
-  $input connect [[$nearest findITerm X] getNet]
+  if {$from_mux} {
+    $input connect [[$core_mux findITerm X] getNet]
+  } else {
+    $input connect [[$nearest findITerm X] getNet]
+  }
   set net [[$split findITerm X] getNet]
-  set count [lay_buffers $net [route_points [list $tap_x $tap_y] [list $x $y]] $name]
+  set count [lay_buffers $net [route_points [list $tap_x $tap_y] [list $x $y]] $name 0]
   puts [format "cts: branch %s of %d buffers from %s to %.0f %.0f" $name [expr {$count + 1}] [$nearest getName] $x $y]
   return $net
 }
 
-# Branch to each link group's clock gate
+# Branch to each link group's clock gate. The gate furthest from the select takes its
+# branch from the core test mux itself, ahead of the root buffer, since its registers end
+# last: on the first trees built by size that was link group 1's, 0.27 ns after the next.
+set furthest ""
+set furthest_distance -1
+foreach gate $tap_gates {
+  lassign [mean_location [list $gate]] gate_x gate_y
+  set distance [expr {abs($gate_x - $start_x) + abs($gate_y - $start_y)}]
+  if {$distance > $furthest_distance} {
+    set furthest $gate
+    set furthest_distance $distance
+  }
+}
 set index 0
 foreach gate $tap_gates {
   lassign [mean_location [list $gate]] gate_x gate_y
-  branch [get_pins "[$gate getName]/CLK"] $gate_x $gate_y core_clk_branch_$index
+  branch [get_pins "[$gate getName]/CLK"] $gate_x $gate_y core_clk_branch_$index [expr {$gate eq $furthest}]
   incr index
 }
 
@@ -372,9 +399,9 @@ foreach group $members center $centers {
 # tree builder legalizes, which would push them out of the region
 adopt_region_cells
 
-# List the nets that get trees: the taps, every gated branch and the other clocks' roots
+# List the nets that get trees: the taps, the output of every clock gate (after the buffer
+# beside it, where there is one) and the up_clk root
 set tree_nets $tap_nets
-set own_trees {}
 foreach gate [find_insts {*u_cg.u_icg}] {
   set net [[$gate findITerm GCLK] getNet]
   foreach iterm [$net getITerms] {
@@ -382,23 +409,55 @@ foreach gate [find_insts {*u_cg.u_icg}] {
       set net [[[$iterm getInst] findITerm X] getNet]
     }
   }
-  if {[lsearch -exact [find_insts $cts_own_tree_gates] $gate] >= 0} {
-    lappend own_trees $net
-  } else {
-    lappend tree_nets $net
+  lappend tree_nets $net
+}
+set up_mux [find_one_inst $cts_up_mux]
+lassign [mean_location [list $up_mux]] x y
+insert_buffer -net [[[$up_mux findITerm X] getNet] getName] -buffer_cell $cts_root_buffer -location [list $x $y] \
+  -buffer_name up_clk_root -net_name up_clk_root_net
+set up_root_buffer [find_one_inst up_clk_root*]
+lappend tree_nets [[$up_root_buffer findITerm X] getNet]
+
+# The trees under these gates end last, so their buffers are sized for a lower slew
+set fast_nets {}
+foreach gate [find_insts $cts_fast_tree_gates] {
+  set net [[$gate findITerm GCLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[string match gated_clock_root* [[$iterm getInst] getName]]} {
+      set net [[[$iterm getInst] findITerm X] getNet]
+    }
   }
+  lappend fast_nets $net
 }
-foreach pattern $cts_other_roots {
-  lassign $pattern inst_pattern pin
-  foreach inst [find_insts [list $inst_pattern]] {
-    lappend tree_nets [[$inst findITerm $pin] getNet]
+
+# Give the SPI slave's registers a root of their own off the spi_clk pad's net, so that the
+# test muxes stay on the pad's net and the slave's tree can be delayed alone
+set spi_net [[[$block findInst u_pad_spi_clk] findITerm p2c] getNet]
+set slave_pins {}
+set slave_insts {}
+foreach iterm [$spi_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isOutputSignal]} {
+    continue
   }
+  set test_mux 0
+  foreach pattern $cts_test_muxes {
+    if {[string match $pattern [plain_name [$inst getName]]]} {
+      set test_mux 1
+    }
+  }
+  if {$test_mux} {
+    continue
+  }
+  lappend slave_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+  lappend slave_insts $inst
 }
-set tree_names {}
-foreach net $tree_nets {
-  lappend tree_names [$net getName]
-}
-puts "cts: trees on [llength $tree_names] nets"
+lassign [mean_location $slave_insts] x y
+insert_buffer -load_pins $slave_pins -buffer_cell $cts_root_buffer -location [list $x $y] \
+  -buffer_name spi_clk_root -net_name spi_clk_root_net
+set spi_root [find_one_inst spi_clk_root*]
+lappend tree_nets [[$spi_root findITerm X] getNet]
+puts "cts: trees on [llength $tree_nets] nets, [llength $slave_pins] SPI slave clock pins on their own root"
 
 # Note a box as taken on every row that it covers
 proc settle_take {takenVar x0 y0 x1 y1 row_ys row_height} {
@@ -634,7 +693,7 @@ proc settle_tree_buffers {insts} {
 # tap 1 their slew and spread the arrivals.
 proc legalize_added_cells {} {
   set held {}
-  foreach inst [find_insts {core_clk_* select_clock* spi_up_delay_*}] {
+  foreach inst [find_insts {core_clk_* select_clock* spi_clk_*}] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus FIRM
       lappend held $inst
@@ -652,156 +711,90 @@ proc legalize_added_cells {} {
   }
 }
 
-# Build the trees of the link groups' gates as balanced trees of at most eight loads a
-# buffer, split by place. The tree builder gave these 2,328 registers five levels under
-# its own root, 300 um from the buffer beside the gate, where four levels are enough.
+# Build a balanced tree of at most eight loads a buffer under every tap, gate and root, split
+# by place, so that each has the least number of levels for its clock pins. The tree
+# builder had built tap 4 six levels deep for 497 pins, where three reach them (R058).
+# Above the leaves a buffer takes seven, which leaves room for an SRAM pin or a gate that
+# is moved up to it below, within the fanout limit of eight.
 source [file join [file dirname [info script]] fanout_trees.tcl]
-set own_master [[ord::get_db] findMaster $cts_own_tree_buffer]
+set tree_master [[ord::get_db] findMaster $cts_root_buffer]
+set fast_prefixes {}
 set index 0
-foreach net $own_trees {
+foreach net $tree_nets {
   set loads [expr {[llength [$net getITerms]] - 1}]
-  lassign [build_fanout_tree $net $own_master clkbuf_group_$index] removed buffers levels
-  puts "cts: own tree on [plain_name [$net getName]], $loads loads, $buffers buffers in $levels levels"
+  if {[lsearch -exact $fast_nets $net] >= 0} {
+    lappend fast_prefixes clkbuf_tree_${index}_*
+  }
+  lassign [build_fanout_tree $net $tree_master clkbuf_tree_$index CLOCK 7] removed buffers levels
+  puts "cts: tree on [plain_name [$net getName]], $loads loads, $buffers buffers in $levels levels"
   incr index
 }
-
-# The tree builder moves the clock buffers that stand before it runs, the own trees' too:
-# it had put 1,521 tree buffers over 50 um from their loads' middle, a leaf buffer of
-# eight registers up to 850 um (R056). The own trees' buffers go back to where they were
-# built, and are settled there with the rest.
-set own_places {}
-foreach inst [find_insts {clkbuf_group_*}] {
-  lappend own_places [list $inst {*}[$inst getLocation]]
-}
-
-# Build the trees below the trunk
-clock_tree_synthesis -clk_nets $tree_names -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_size 8 -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew
-foreach place $own_places {
-  lassign $place inst x y
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-puts "cts: [llength $own_places] own tree buffers put back where they were built"
-
-# Give the registers that a leaf of the tree builder reaches far from its others a leaf
-# of their own beside them, on the same parent. A leaf of tap 1 drove six registers and
-# two more 280 um away, and its clock pins took 205 ps of slew at typical against 150 ps.
-set far_leaves 0
-foreach leaf [find_insts {clkbuf_leaf_*}] {
-  set net [[$leaf getFirstOutput] getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads [list $iterm {*}[$iterm getAvgXY]]
-    }
-  }
-  if {[llength $loads] < 2} {
-    continue
-  }
-  set middle_x [lindex [lsort -integer [lmap load $loads {lindex $load 2}]] [expr {[llength $loads] / 2}]]
-  set middle_y [lindex [lsort -integer [lmap load $loads {lindex $load 3}]] [expr {[llength $loads] / 2}]]
-  set far {}
-  foreach load $loads {
-    lassign $load iterm found x y
-    if {(abs($x - $middle_x) + abs($y - $middle_y)) / $dbu > $cts_leaf_reach} {
-      lappend far $load
-    }
-  }
-  set parent_net [[$leaf findITerm A] getNet]
-  set parent_loads 0
-  foreach iterm [$parent_net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      incr parent_loads
-    }
-  }
-  if {[llength $far] == 0 || [llength $far] == [llength $loads] || $parent_loads >= 8} {
-    continue
-  }
-  set name [$leaf getName]_far
-  set sibling [odb::dbInst_create $block [$leaf getMaster] $name]
-  set sibling_net [odb::dbNet_create $block ${name}_net]
-  $sibling_net setSigType [$net getSigType]
-  [$sibling findITerm X] connect $sibling_net
-  [$sibling findITerm A] connect $parent_net
-  set x 0
-  set y 0
-  foreach load $far {
-    lassign $load iterm found load_x load_y
-    $iterm disconnect
-    $iterm connect $sibling_net
-    incr x $load_x
-    incr y $load_y
-  }
-  $sibling setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
-  $sibling setPlacementStatus PLACED
-  puts "cts: [llength $far] far registers of [$leaf getName] on a leaf of their own"
-  incr far_leaves
-}
-puts "cts: $far_leaves leaves split"
 legalize_added_cells
 
-# Feed the upstream test mux straight from the spi_clk pad. The tree builder delays the
-# spi_clk tree to the core_clk taps, which holds the SPI slave and the select flops near
-# the core tree in shift, but the up_clk tree behind that delay ended 1.8 ns after the
-# core tree's mean.
-set spi_net [[[$block findInst u_pad_spi_clk] findITerm p2c] getNet]
-set up_mux [find_one_inst $cts_up_mux]
-set up_test_pin [$up_mux findITerm A1]
-$up_test_pin disconnect
-$up_test_pin connect $spi_net
-
-# Delay spi_clk to the up_clk test mux alone, which leaves up_clk as it is. Straight from
-# the pad the up_clk registers ended 1.3 ns before the core tree's mean in shift.
-lassign [mean_location [list $up_mux]] x y
-for {set index 0} {$index < $cts_up_test_delays} {incr index} {
-  insert_buffer -load_pins [get_pins "[$up_mux getName]/A1"] -buffer_cell $cts_up_test_delay_cell \
-    -location [list $x $y] -buffer_name spi_up_delay_$index -net_name spi_up_delay_${index}_net
-}
-
-# Walk a clock net down through buffers. Return the register clock pins that it reaches
-# directly, and the clock gates and macros that it reaches.
-proc walk_tree {net} {
-  set registers {}
-  set gates {}
-  set macros {}
-  set pending [list $net]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock]} {
-        lappend macros $iterm
-      } elseif {[string match *lgcp* [$master getName]]} {
-        lappend gates $inst
-      } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
-        lappend pending [[$inst getFirstOutput] getNet]
-      } else {
-        lappend registers $iterm
-      }
+# Size every tree buffer for its load, from the leaves up, as the smallest buffer whose
+# output slew at the slow corner stays under the tree's limit. Every level first stood as a
+# sg13g2_buf_16, which took 37.8 of the clock network's 60.3 mW at typical (R061) to drive
+# eight registers a leaf. The clocks are propagated first, since the timer leaves the wire
+# load out of an ideal clock net.
+proc tree_level {inst} {
+  set level 0
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match clkbuf_tree_* [$load getName]]} {
+      set level [expr {max($level, [tree_level $load])}]
     }
   }
-  return [list $registers $gates $macros]
+  return [expr {$level + 1}]
 }
-
-# Return the latest arrival over clock pins
-proc latest_arrival {iterms} {
-  set latest -1e9
-  foreach iterm $iterms {
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival] && $arrival > $latest} {
-      set latest $arrival
+proc net_load {net} {
+  with_output_to_variable report { report_net -digits 5 [get_full_name [get_nets [$net getName]]] }
+  if {![regexp {Total capacitance: ([0-9.eE+-]+)(?:-([0-9.eE+-]+))?} $report -> low high]} {
+    error "cts: no load in the report of [$net getName]"
+  }
+  return [expr {$high ne "" ? $high : $low}]
+}
+proc size_tree_buffers {} {
+  global cts_size_loads cts_size_loads_fast fast_prefixes fast_roots
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set sized [dict create]
+  set by_level {}
+  foreach inst [find_insts {clkbuf_tree_* gated_clock_root*}] {
+    lappend by_level [list $inst [tree_level $inst]]
+  }
+  foreach entry [lsort -integer -index 1 $by_level] {
+    set inst [lindex $entry 0]
+    set table $cts_size_loads
+    foreach pattern [concat $fast_prefixes $fast_roots] {
+      if {[string match $pattern [$inst getName]]} {
+        set table $cts_size_loads_fast
+      }
+    }
+    set load [net_load [[$inst getFirstOutput] getNet]]
+    set choice [lindex $table end-1]
+    foreach {cell limit} $table {
+      if {$load <= $limit} {
+        set choice $cell
+        break
+      }
+    }
+    if {[[$inst getMaster] getName] ne $choice} {
+      $inst swapMaster [[ord::get_db] findMaster $choice]
+    }
+    dict incr sized $choice
+  }
+  puts "cts: tree buffers sized by load: [dict get $sized]"
+}
+set fast_roots {}
+foreach gate [find_insts $cts_fast_tree_gates] {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[string match gated_clock_root* [[$iterm getInst] getName]]} {
+      lappend fast_roots [[$iterm getInst] getName]
     }
   }
-  return $latest
 }
+size_tree_buffers
+
 
 # Move a clock pin one buffer up the tree, so that it is clocked one stage earlier. A pin
 # never moves onto the output of a mux or a gate: the SRAM pin that the up_clk test mux
@@ -814,6 +807,9 @@ proc pull_up {iterm} {
   set upper [[[$driver getInst] findITerm A] getNet]
   set upper_driver [$upper getFirstOutput]
   if {$upper_driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$upper_driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  if {[llength [$upper getITerms]] > 8} {
     return 0
   }
   $iterm disconnect
@@ -876,24 +872,38 @@ for {set round 1} {$round <= $cts_balance_rounds} {incr round} {
   }
 }
 
-# Move the upstream transmitter's gate up the up_clk tree while its registers end last
-set up_root [[[find_one_inst $cts_up_mux] findITerm X] getNet]
+# Hang the upstream transmitter's gate on the up_clk root, since its gate and the buffer
+# beside it put two stages ahead of its registers, then delay the other up_clk registers
+# until both end within half a step. Moved up the tree alone, the gated registers still
+# ended 0.65 ns after the others.
+set up_root [[$up_root_buffer findITerm X] getNet]
+foreach gate [lindex [walk_tree $up_root] 1] {
+  while {[pull_up [$gate findITerm CLK]]} {}
+}
+lassign [mean_location [list $up_root_buffer]] x y
 for {set round 1} {$round <= $cts_balance_rounds} {incr round} {
   estimate_parasitics -placement
   lassign [walk_tree $up_root] registers gates
   set tree_end [latest_arrival $registers]
-  set moved 0
+  set gate_end $tree_end
+  set gate_pins {}
   foreach gate $gates {
     lassign [walk_tree [[$gate findITerm GCLK] getNet]] gate_registers
-    set gate_end [latest_arrival $gate_registers]
-    if {$gate_end > $tree_end + $cts_balance_step / 2} {
-      incr moved [pull_up [$gate findITerm CLK]]
-    }
+    set gate_end [expr {max($gate_end, [latest_arrival $gate_registers])}]
+    lappend gate_pins [$gate findITerm CLK]
   }
   puts [format "cts: up_clk round %d, registers end at %.3f ns, gated registers at %.3f ns" $round $tree_end $gate_end]
-  if {$moved == 0} {
+  if {$gate_end <= $tree_end + $cts_balance_step / 2} {
     break
   }
+  set pins {}
+  foreach iterm [$up_root getITerms] {
+    if {![$iterm isOutputSignal] && [lsearch -exact $gate_pins $iterm] < 0} {
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  insert_buffer -load_pins $pins -buffer_cell $cts_trunk_buffer -location [list $x $y] \
+    -buffer_name up_clk_delay -net_name up_clk_delay_net
 }
 
 # Clock each SRAM a stage ahead of its capture flops, because its read path is tight.
@@ -917,6 +927,77 @@ foreach macro [find_insts $cts_early_macros] {
     }
   }
 }
+# Size the tree buffers again, since the moves above changed their loads
+size_tree_buffers
+
+# Delay the SPI slave's tree to the core tree's shift arrival, where every register runs on
+# spi_clk. A core register's shift arrival is its core_clk arrival less that at the core test
+# mux's functional input plus that at its test input, since the tree below the mux is shared.
+proc mean_arrival {iterms} {
+  set sum 0.0
+  set count 0
+  foreach iterm $iterms {
+    set arrival [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "cts: no clock arrival at any of [llength $iterms] clock pins"
+  }
+  return [expr {$sum / $count}]
+}
+proc shift_arrival {mux registers} {
+  set test_in [get_property [get_pins "[$mux getName]/A1"] arrival_max_rise]
+  set func_in [get_property [get_pins "[$mux getName]/A0"] arrival_max_rise]
+  return [expr {[mean_arrival $registers] - max($test_in, $func_in) + $test_in}]
+}
+set core_registers {}
+foreach net $tap_nets {
+  lappend core_registers {*}[lindex [walk_tree $net] 0]
+}
+foreach gate $tap_gates {
+  lappend core_registers {*}[lindex [walk_tree [[$gate findITerm GCLK] getNet]] 0]
+}
+set spi_root [find_one_inst spi_clk_root*]
+lassign [mean_location [list $spi_root]] x y
+for {set round 1} {$round <= $cts_balance_rounds} {incr round} {
+  estimate_parasitics -placement
+  set core_shift [shift_arrival $core_mux $core_registers]
+  set slave [mean_arrival [lindex [walk_tree [[$spi_root findITerm X] getNet]] 0]]
+  puts [format "cts: shift round %d, core registers at %.3f ns, SPI slave at %.3f ns" $round $core_shift $slave]
+  if {$slave >= $core_shift - $cts_balance_step} {
+    break
+  }
+  set cell [expr {$core_shift - $slave > 0.5 ? $cts_test_delay_cell : $cts_trunk_buffer}]
+  insert_buffer -load_pins [get_pins "[$spi_root getName]/A"] -buffer_cell $cell -location [list $x $y] \
+    -buffer_name spi_clk_delay -net_name spi_clk_delay_net
+}
+
+# Delay spi_clk at the test input of the clk_a, clk_b and up_clk test muxes in the same way,
+# which leaves the functional clocks as they are. Straight from the pad the select's flops
+# would be clocked about 2 ns before the core registers in shift, and the up_clk registers
+# 1.3 ns before (R043).
+foreach pattern $cts_shift_muxes {
+  set mux [find_one_inst $pattern]
+  set mux_registers [lindex [walk_tree [[$mux findITerm X] getNet]] 0]
+  lassign [mean_location [list $mux]] x y
+  for {set round 1} {$round <= $cts_balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set core_shift [shift_arrival $core_mux $core_registers]
+    set mux_shift [shift_arrival $mux $mux_registers]
+    puts [format "cts: shift round %d, core registers at %.3f ns, %d registers behind %s at %.3f ns" \
+      $round $core_shift [llength $mux_registers] [plain_name [$mux getName]] $mux_shift]
+    if {$mux_shift >= $core_shift - $cts_balance_step} {
+      break
+    }
+    set cell [expr {$core_shift - $mux_shift > 0.5 ? $cts_test_delay_cell : $cts_trunk_buffer}]
+    insert_buffer -load_pins [get_pins "[$mux getName]/A1"] -buffer_cell $cell -location [list $x $y] \
+      -buffer_name spi_clk_test_delay -net_name spi_clk_test_delay_net
+  }
+}
+
 legalize_added_cells
 
 # Read the constraints again now that the tree stands, so that port budgets follow it
@@ -938,7 +1019,7 @@ report_worst_slack -min -digits 3
 # inputs. Without the first step the setup repair ended worse than it began and was taken
 # back.
 # The tree's cells are held as built, so that repair cannot trade its balance for slack.
-set tree_cells [get_cells {core_clk_* up_clk_* select_clock* spi_up_delay_* gated_clock_root* clkbuf_* *u_cg.u_icg}]
+set tree_cells [get_cells {core_clk_* up_clk_* select_clock* spi_clk_* gated_clock_root* clkbuf_* *u_cg.u_icg}]
 set_dont_touch $tree_cells
 repair_design
 repair_timing -setup

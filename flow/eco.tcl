@@ -78,12 +78,134 @@ proc net_pins {net} {
 }
 
 # Repair slew and load, setup and hold on the routed chip. Setup repair sizes and buffers
-# on the extracted wires, keeping 0.05 ns for the new wires. Slew and load were left to the
+# on the extracted wires up to 0.25 ns of slack, the 0.2 ns that release 1.2 holds at slow
+# in func_a and 0.05 ns for the new wires. Slew and load were left to the
 # route stage while the recorders' south-east band was crowded (below); with that band
 # kept clear, R056 left 7 slew and 13 load pins that the route stage did not repair.
 set eco_design_repair 1
 set eco_setup_repair 1
-set eco_setup_margin 0.05
+set eco_setup_margin 0.25
+
+# Return the roots of the core_clk branches: each tap's net, which its tree hangs on, and
+# the clock pin of each gate that has a branch of its own
+proc branch_roots {} {
+  global cts_branch_gates
+  set roots {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^core_clk_tap_\d+_net} [$net getName]]} {
+      lappend roots [list tap $net]
+    }
+  }
+  foreach pattern $cts_branch_gates {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match $pattern [plain_name [$inst getName]]]} {
+        lappend roots [list gate [$inst findITerm CLK]]
+      }
+    }
+  }
+  return $roots
+}
+
+# Return the delay buffers in front of a root, nearest first
+proc root_delays {kind object} {
+  set net [expr {$kind eq "tap" ? $object : [$object getNet]}]
+  set delays {}
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match core_clk_delay* [[$driver getInst] getName]]} {
+      return $delays
+    }
+    lappend delays [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# Take a delay buffer out, joining its input net to its loads. A tap's net keeps its name,
+# so the buffer's driver moves onto it.
+proc remove_delay {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  set driver [$in_net getFirstOutput]
+  [$inst findITerm A] disconnect
+  [$inst findITerm X] disconnect
+  odb::dbInst_destroy $inst
+  if {[regexp {^core_clk_tap_\d+_net} [$out_net getName]]} {
+    $driver disconnect
+    $driver connect $out_net
+    odb::dbNet_destroy $in_net
+  } else {
+    foreach iterm [$out_net getITerms] {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+    odb::dbNet_destroy $out_net
+  }
+}
+
+# Balance the core_clk branches on the extracted wires, at the slow corner in func_a. The
+# latest that any branch can end is its arrival without its own delay buffers, so the
+# latest such figure is the target: a branch that ends after it loses delay buffers, and
+# one that ends more than a step before it gets more. Balanced on placement estimates,
+# the taps' long nets read up to 0.3 ns later once routed (R058) and the first routed tree
+# of release 1.2 had 0.732 ns of skew.
+proc balance_clock_branches {} {
+  global cts_balance_step cts_trunk_buffer
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set_mode func_a
+  set figures {}
+  set target 0.0
+  foreach root [branch_roots] {
+    lassign $root kind object
+    set net [expr {$kind eq "tap" ? $object : [$object getNet]}]
+    set registers [lindex [walk_tree [expr {$kind eq "tap" ? $net : [[[$object getInst] findITerm GCLK] getNet]}]] 0]
+    set arrival [latest_arrival $registers]
+    set saved 0.0
+    set delays [root_delays $kind $object]
+    foreach inst $delays {
+      set step [expr {[get_property [get_pins "[$inst getName]/X"] arrival_max_rise] - \
+        [get_property [get_pins "[$inst getName]/A"] arrival_max_rise]}]
+      set saved [expr {$saved + $step}]
+    }
+    set floor [expr {$arrival - $saved}]
+    set target [expr {max($target, $floor)}]
+    lappend figures [list $kind $object $arrival $floor $delays]
+  }
+  set removed 0
+  set added 0
+  foreach entry $figures {
+    lassign $entry kind object arrival floor delays
+    set name [expr {$kind eq "tap" ? [$object getName] : [plain_name [[$object getInst] getName]]}]
+    set before $arrival
+    foreach inst $delays {
+      set step [expr {[get_property [get_pins "[$inst getName]/X"] arrival_max_rise] - \
+        [get_property [get_pins "[$inst getName]/A"] arrival_max_rise]}]
+      if {$arrival - $step < $target - $cts_balance_step} {
+        break
+      }
+      set arrival [expr {$arrival - $step}]
+      remove_delay $inst
+      incr removed
+    }
+    while {$arrival < $target - $cts_balance_step} {
+      if {$kind eq "tap"} {
+        set driver [[$object getFirstOutput] getInst]
+        lassign [$driver getLocation] x y
+        insert_buffer -net [$object getName] -buffer_cell $cts_trunk_buffer \
+          -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name core_clk_delay -net_name core_clk_delay_net
+      } else {
+        set gate [$object getInst]
+        lassign [$gate getLocation] x y
+        insert_buffer -load_pins [get_pins "[$gate getName]/CLK"] -buffer_cell $cts_trunk_buffer \
+          -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name core_clk_delay -net_name core_clk_delay_net
+      }
+      set arrival [expr {$arrival + 0.1}]
+      incr added
+    }
+    puts [format "eco: branch %s ends at %.3f ns, %.3f ns without its %d delay buffers, now about %.3f ns" \
+      $name $before $floor [llength $delays] $arrival]
+  }
+  puts [format "eco: core_clk branches balanced to %.3f ns, %d delay buffers taken out, %d added" $target $removed $added]
+}
 
 # Repair, legalize, route and extract, in as many rounds as set. A net that the
 # incremental route leads round a crowded area can come back over its slew or load limit,
@@ -106,6 +228,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # missed, then hold. Before the band in front of recorders 6 and 7 was kept clear, the
   # 237 buffers that repair_design put into that crowded band left 775 router violations.
   global_route -start_incremental
+  balance_clock_branches
   puts "eco: [hold_clock_networks 1] clock network cells held"
   if {$eco_design_repair} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin

@@ -53,7 +53,7 @@ proc split_by_place {points limit} {
 # Rebuild the buffers behind one net as a balanced tree: take out the plain buffers that
 # earlier steps put on it, split the loads by place into groups of at most eight, drive
 # each group from a buffer at its middle, and repeat on the buffers.
-proc build_fanout_tree {root_net buffer_master prefix} {
+proc build_fanout_tree {root_net buffer_master prefix {sig_type SIGNAL} {upper_limit 8}} {
   set block [ord::get_db_block]
   $root_net setDoNotTouch 0
 
@@ -98,14 +98,16 @@ proc build_fanout_tree {root_net buffer_master prefix} {
   # build the tree from the loads up
   set level 0
   set buffers 0
-  while {[llength $sinks] > 8} {
+  set limit 8
+  while {[llength $sinks] > $limit} {
     incr level
     set drivers {}
     set index 0
-    foreach group [split_by_place $sinks 8] {
+    foreach group [split_by_place $sinks $limit] {
       set name ${prefix}_${level}_$index
       set buffer [odb::dbInst_create $block $buffer_master $name]
       set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType $sig_type
       [$buffer findITerm X] connect $net
       set x_sum 0
       set y_sum 0
@@ -124,6 +126,7 @@ proc build_fanout_tree {root_net buffer_master prefix} {
       incr buffers
     }
     set sinks $drivers
+    set limit $upper_limit
   }
   foreach sink $sinks {
     set iterm [lindex $sink 0]

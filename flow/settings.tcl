@@ -163,34 +163,35 @@ set cts_select_cells {
   *u_clkrst.u_gate_a *u_clkrst.u_gate_b *u_clkrst.u_clk_or *u_clkrst.gate_?_q*
   *u_clkrst.u_sync_a.* *u_clkrst.u_sync_b.* *u_clkrst.u_rst_a.* *u_clkrst.u_rst_b.*}
 set cts_select_muxes {*u_clkrst.u_clka_tmux.u_mux *u_clkrst.u_clkb_tmux.u_mux}
+# Test muxes whose spi_clk input is delayed to the core registers' arrival in shift
+set cts_shift_muxes {*u_clkrst.u_clka_tmux.u_mux *u_clkrst.u_clkb_tmux.u_mux *u_clkrst.u_upclk_tmux.u_mux}
 set cts_select_offset 40.0
 set cts_select_buffer sg13g2_buf_4
 set cts_core_mux *u_clkrst.u_core_tmux.u_mux
-set cts_select_upsize {*u_clkrst.u_core_tmux.u_mux sg13g2_mux2_2}
+set cts_select_upsize {*u_clkrst.u_core_tmux.u_mux sg13g2_mux2_2 *u_clkrst.u_clka_tmux.u_mux sg13g2_mux2_2
+  *u_clkrst.u_clkb_tmux.u_mux sg13g2_mux2_2 *u_clkrst.u_upclk_tmux.u_mux sg13g2_mux2_2}
 set cts_trunk_buffer sg13g2_buf_16
 set cts_trunk_spacing 900.0
 set cts_branch_gates {*g_grp*.u_cg.u_icg *u_gather.u_mult.u_cg.u_icg}
-# The link groups' gates drive balanced trees of their own, at most eight loads a buffer
-set cts_own_tree_gates {*g_grp*.u_cg.u_icg}
-set cts_own_tree_buffer sg13g2_buf_16
 set cts_tap_starts {0.17 0.17 0.5 0.17 0.83 0.17 0.17 0.5 0.5 0.5 0.83 0.5 0.17 0.83 0.5 0.83 0.83 0.83}
 set cts_up_mux *u_clkrst.u_upclk_tmux.u_mux
-set cts_up_test_delays 2
-set cts_up_test_delay_cell sg13g2_dlygate4sd3_1
+set cts_test_delay_cell sg13g2_dlygate4sd3_1
 set cts_balance_rounds 16
 set cts_balance_step 0.15
 set cts_early_macros {*u_macro}
 set cts_macro_lead 1
 set cts_gate_lead 8
-set cts_other_roots {{u_pad_spi_clk p2c} {*u_clkrst.u_upclk_tmux.u_mux X}}
 set cts_root_buffer sg13g2_buf_16
-set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
-set cts_cluster_diameter 60
-# Registers further than this from the middle of their leaf get a leaf of their own
-set cts_leaf_reach 100.0
-# At 500 um the tree builder put levels into the taps' trees that covered no distance
-set cts_buffer_distance 1000
-set cts_max_skew 0.5
+# The test muxes stay on the spi_clk pad's net, ahead of the SPI slave's own root
+set cts_test_muxes {*u_clkrst.u_clka_tmux.u_mux *u_clkrst.u_clkb_tmux.u_mux *u_clkrst.u_core_tmux.u_mux
+  *u_clkrst.u_upclk_tmux.u_mux}
+# Largest load (pF) that each tree buffer drives with 0.12 ns of output slew at the slow
+# corner, from the kit's transition tables at a 0.1 ns input slew. Leaves of eight
+# registers carry 35 to 45 fF.
+set cts_size_loads {sg13g2_buf_4 0.060 sg13g2_buf_8 0.130 sg13g2_buf_16 1.0}
+# The link groups' trees end last, so they are sized for 0.08 ns
+set cts_fast_tree_gates {*g_grp*.u_cg.u_icg}
+set cts_size_loads_fast {sg13g2_buf_4 0.034 sg13g2_buf_8 0.075 sg13g2_buf_16 1.0}
 set hold_margin 0.1
 
 # Routing
