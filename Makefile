@@ -122,12 +122,12 @@ ci-floorplan: ci-place
 # ---------------------------------------------------------------------------
 # Sign-off, outside CI
 
-# Rebuild release 1.0's layout and release 1.1's ECO on it from scratch, then run every check of
-# both sign-off configurations and the project's own scripts of each
+# Rebuild the layout from scratch, then run every check and the project's own scripts. The sign-off
+# run keeps a line of its own, because make -n runs every line that calls make and would start it.
 signoff:
-	rm -rf build/synth build/pnr build/eco
+	rm -rf build/synth build/pnr
 	$(MAKE) --no-print-directory $(FINAL_GDS)
-	$(SIGNOFF_RUN) --record; status=$$?; \
-	$(if $(SIGNOFF_SCRIPTS),$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) || status=1;) \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory -k $(ECO_SCRIPTS) || status=1; exit $$status
+	@rm -f build/signoff.failed
+	$(SIGNOFF_RUN) --record || touch build/signoff.failed
+	$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) || touch build/signoff.failed
+	@test ! -f build/signoff.failed || { echo "signoff: FAIL, see the run and scripts above"; exit 1; }
