@@ -12,6 +12,12 @@ synth = "build/synth/petrolina_vbi.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
+# Release 1.1's final layout, as make release-1.1 builds it from its commit. A new layout keeps its
+# ports, pad ring and outline, and places its cells afresh.
+[frozen]
+start = "build/releases/1.1/build/eco/pnr/6_eco.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
 # Kit views, with the pad ring's beside the standard cells
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
