@@ -18,6 +18,25 @@ gds = "$layout.gds"
 start = "build/releases/1.1/build/eco/pnr/6_eco.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
+# Goals of release 1.2 beside the locked limits. The core_clk insertion of at most 3.2 ns and skew of
+# at most 0.45 ns at slow, the hold-buffer share and the up_clk figures have no figure in this run;
+# the project's clock-tree and hold-buffer checks hold them.
+[[goal]]
+figure = "clock_power_mw"
+max = 48.0                      # clock network at typical on test=workload_a (release 1.1: 60.3)
+
+[[goal]]
+figure = "power_mw"
+max = 138.0                     # all of the chip on the same run (release 1.1: 150.2)
+
+[[goal]]
+figure = "setup_slack_func_a_slow_1p08V_125C_ns"
+min = 0.2                       # 3 % of the 6.666 ns period in func_a at slow
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0                       # every mode and corner
+
 # Kit views, with the pad ring's beside the standard cells
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
