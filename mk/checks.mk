@@ -35,9 +35,10 @@ CHECK_KIT_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT
 	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
 	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 CHECK_BENCH_MODELS := tb/vbi_tb_pkg.sv tb/submodule_model.sv tb/arm_model.sv tb/spi_master.sv
-# Rate-switch testbench and phase report, which an ECO can take from its own patched copy
-RATE_TB ?= tests/netlist/rate_switch_tb.sv
-PHASE_SCRIPT ?= scripts/clock_phase.tcl
+# Rate-switch testbench, phase report and SDF script
+RATE_TB := tests/netlist/rate_switch_tb.sv
+PHASE_SCRIPT := scripts/clock_phase.tcl
+SDF_SCRIPT := scripts/write_sdf.tcl
 
 # $(call check_layout,SCRIPT,LOG): run a layout script on the layout tool, its output in LOG
 check_layout = $(PNR_TOOL) -threads $(CHECK_THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1
@@ -213,6 +214,11 @@ RATE_PHASE_LINES := : (port|pad|test_mux|gate|select|root)  |sinks, low phase|tr
 .PHONY: $(RATE_TIMED)
 SIGNOFF_SCRIPTS += $(RATE_TIMED)
 
+# $(call rate_inputs,CORNER): stamp of the layout, netlist, constraints, scripts, testbench and extraction
+# that a timed run reads, which the run leaves beside its log
+rate_inputs = sha256sum $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_SDC) $(SDF_SCRIPT) $(PHASE_SCRIPT) $(RATE_TB) \
+	$(CHECK_SPEF_DIR)/$(RATE_CORNER_$(1)).spef 2>/dev/null | sha256sum
+
 # $(call check_files_timed,NAME,NETLIST,TESTBENCH FILES): the file list of a netlist simulation with the
 # cells' specify blocks in force
 check_files_timed = mkdir -p $(CHECK_DIR)/$(1) && \
@@ -228,12 +234,13 @@ $(RATE_TIMED): check-rate-switch-%:
 	@$(call check_input,$(CHECK_DEF),$@)
 	@$(call check_input,$(CHECK_NETLIST),$@)
 	@$(call check_input,$(CHECK_SPEF_DIR)/$(RATE_CORNER_$*).spef,$@)
-	@mkdir -p $(CHECK_DIR)/$@ && rm -f $(CHECK_DIR)/$@/*.sdf $(CHECK_DIR)/$@/violations.txt $(CHECK_DIR)/$@/probes.svh
+	@mkdir -p $(CHECK_DIR)/$@ && rm -f $(CHECK_DIR)/$@/*.sdf $(CHECK_DIR)/$@/violations.txt $(CHECK_DIR)/$@/probes.svh \
+		$(CHECK_DIR)/$@/inputs.sha256
 	@log=$(CHECK_DIR)/$@/write_sdf.log; start=$$(date +%s); status=0; \
 	echo "$@: SDF of $(CHECK_DEF) at $(RATE_CORNER_$*)"; \
 	SDF_CORNER=$(RATE_CORNER_$*) SDF_DEF=$(CURDIR)/$(CHECK_DEF) SDF_SPEF=$(CURDIR)/$(CHECK_SPEF_DIR)/$(RATE_CORNER_$*).spef \
 		SDF_FILE=$(CURDIR)/$(CHECK_DIR)/$@/$(RATE_CORNER_$*).sdf \
-		$(call check_layout,scripts/write_sdf.tcl,$$log) || status=$$?; \
+		$(call check_layout,$(SDF_SCRIPT),$$log) || status=$$?; \
 	grep -E '^write_sdf:' $$log; \
 	if [ $$status -ne 0 ] || ! test -s $(CHECK_DIR)/$@/$(RATE_CORNER_$*).sdf; then \
 		echo "$@: FAIL no SDF (exit $$status), see $$log"; exit 1; fi; \
@@ -255,6 +262,7 @@ $(RATE_TIMED): check-rate-switch-%:
 	$(call run_sim_sdf,$$dir/files.f,rate_switch_tb,1,$$dir/$(RATE_CORNER_$*).sdf,rate_switch_tb.dut,$(RATE_TRIPLE_$*),$$dir/violations.txt,$$dir/run.log) \
 		|| status=$$?; \
 	echo "$@: simulated in $$(( $$(date +%s) - start )) s"; \
+	$(call rate_inputs,$*) > $$dir/inputs.sha256; \
 	$(call sim_sdf_summary,$$dir/run.log); \
 	grep -E '$(RATE_LINES)' $$dir/run.log | head -40; \
 	violations=$$($(call sim_tchk_count,$$dir/run.log)); \
@@ -264,6 +272,58 @@ $(RATE_TIMED): check-rate-switch-%:
 	if ! $(call sim_sdf_complete,$$dir/run.log); then echo "$@: FAIL the SDF was not annotated in full"; exit 1; fi; \
 	if [ $$status -ne 0 ] || ! grep -q '^RATE SWITCH PASS' $$dir/run.log; then \
 		echo "$@: FAIL (exit $$status), see $$dir/run.log"; exit 1; fi; echo "$@: PASS"
+
+# ---------------------------------------------------------------------------
+# Upstream forwarded clock with the layout's delays: every status record back and both phases of
+# up_tx_clk at the pin at least 4.5 ns, read from the timed rate-switch run's own verdict line.
+# core_clk's short phases do not count here.
+
+UPSTREAM_CHECKS := upstream-clock-slow upstream-clock-fast
+RESTORE_AND := u_core\\.u_clkrst\\.u_upclk_restore\\.u_and
+RELEASE_1.0_LAYOUT = $(RELEASE_DIR)/1.0/build/pnr/5_final
+UPSTREAM_SELFTEST_DIR := $(CHECK_DIR)/upstream_clock_selftest
+
+.PHONY: $(UPSTREAM_CHECKS) upstream-clock-selftest
+SIGNOFF_SCRIPTS += $(UPSTREAM_CHECKS) upstream-clock-selftest
+
+# Run the rate switch again only where the stamp of its last run differs from the present inputs.
+# The restore's AND must also keep its arc from A to X in the SDF: the timing constraint turns that
+# arc off, but the falling edge of up_clk passes through it.
+$(UPSTREAM_CHECKS): upstream-clock-%:
+	@dir=$(CHECK_DIR)/check-rate-switch-$*; \
+	if [ "$$($(call rate_inputs,$*))" != "$$(cat $$dir/inputs.sha256 2>/dev/null)" ]; then \
+		echo "$@: no run of check-rate-switch-$* on these inputs, running it"; \
+		$(MAKE) --no-print-directory check-rate-switch-$* || true; fi
+	@dir=$(CHECK_DIR)/check-rate-switch-$*; status=0; \
+	test -s $$dir/run.log || { echo "$@: FAIL no run log in $$dir"; exit 1; }; \
+	grep -E '^RATE UPSTREAM|phases at up_tx_clk pin' $$dir/run.log; \
+	grep -q '^RATE UPSTREAM PASS' $$dir/run.log || status=1; \
+	if ! grep -A4 'INSTANCE $(RESTORE_AND))' $$dir/$(RATE_CORNER_$*).sdf 2>/dev/null | grep -q 'IOPATH A X'; then \
+		echo "$@: FAIL the SDF has no arc from A to X on the restore's AND"; status=1; fi; \
+	if [ $$status -ne 0 ]; then echo "$@: FAIL"; exit 1; fi; echo "$@: PASS"
+
+# Judge release 1.0's layout at the fast corner, whose up_tx_clk low phase of 4.487 ns at the pin and
+# missing restore must fail both parts. It takes release 1.0's build and the sign-off extraction of
+# its layout, so it runs in make signoff and not in CI. The layout is timed with its own constraints,
+# which do not name the restore, and its SDF is written by release 1.0's copy of the SDF script,
+# because that script reads the constraints of the tree it lies in.
+RELEASE_1.0_SDC = $(RELEASE_DIR)/1.0/constraints/petrolina_vbi.sdc
+
+upstream-clock-selftest: release-1.0
+	@mkdir -p $(UPSTREAM_SELFTEST_DIR)
+	@echo "$@: sign-off extraction of $(RELEASE_1.0_LAYOUT).def"
+	@$(SIGNOFF_RUN) --only parasitics -D layout=$(RELEASE_1.0_LAYOUT) -D sdc=$(RELEASE_1.0_SDC) \
+		--out $(UPSTREAM_SELFTEST_DIR)/signoff > $(UPSTREAM_SELFTEST_DIR)/signoff.log 2>&1 || \
+		{ tail -5 $(UPSTREAM_SELFTEST_DIR)/signoff.log; echo "$@: FAIL no extraction of release 1.0"; exit 1; }
+	@echo "$@: upstream-clock-fast on release 1.0"; mkdir -p $(UPSTREAM_SELFTEST_DIR); status=0; \
+	$(MAKE) --no-print-directory upstream-clock-fast CHECK_DEF=$(RELEASE_1.0_LAYOUT).def \
+		CHECK_NETLIST=$(RELEASE_1.0_LAYOUT).v CHECK_SDC=$(RELEASE_1.0_SDC) SDF_SCRIPT=$(RELEASE_DIR)/1.0/scripts/write_sdf.tcl \
+		CHECK_SPEF_DIR=$(UPSTREAM_SELFTEST_DIR)/signoff/parasitics CHECK_DIR=$(UPSTREAM_SELFTEST_DIR) \
+		> $(UPSTREAM_SELFTEST_DIR)/check.log 2>&1 || status=$$?; \
+	echo $$status > $(UPSTREAM_SELFTEST_DIR)/check.status
+	@log=$(UPSTREAM_SELFTEST_DIR)/check.log; grep -E '^RATE UPSTREAM|phases at up_tx_clk pin|^upstream-clock-fast: FAIL' $$log | awk '!seen[$$0]++'; \
+	if ! grep -q "no arc from A to X" $$log; then echo "$@: FAIL the arc check passed on release 1.0"; exit 1; fi; \
+	$(call expect_fault,upstream-clock,$$log,$$(cat $(UPSTREAM_SELFTEST_DIR)/check.status),RATE UPSTREAM FAIL)
 
 # ---------------------------------------------------------------------------
 # Calibration multiplier in carry-save form: every multiplicand against every value of each

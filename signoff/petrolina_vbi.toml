@@ -3,9 +3,11 @@
 include = "signoff/petrolina_vbi.limits.toml"
 design = "design.json"
 
-# The layout judged; -D layout=build/pnr/2_place judges an earlier stage with --only
+# The layout judged; -D layout=build/pnr/2_place judges an earlier stage with --only. An older
+# layout is timed with its own constraints, -D sdc=build/releases/1.0/constraints/petrolina_vbi.sdc.
 [vars]
 layout = "build/pnr/5_final"
+sdc = "constraints/petrolina_vbi.sdc"
 
 [files]
 synth = "build/synth/petrolina_vbi.v"
@@ -42,17 +44,17 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # Modes, one constraint file with the mode as a variable
 [[mode]]
 name = "func_a"
-sdc = ["constraints/petrolina_vbi.sdc"]
+sdc = ["$sdc"]
 vars = { SDC_MODE = "func_a" }
 
 [[mode]]
 name = "func_b"
-sdc = ["constraints/petrolina_vbi.sdc"]
+sdc = ["$sdc"]
 vars = { SDC_MODE = "func_b" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/petrolina_vbi.sdc"]
+sdc = ["$sdc"]
 vars = { SDC_MODE = "shift" }
 
 # Kit memories
