@@ -794,6 +794,54 @@ Note these properties of the views:
   phases inside the die are given under Duty cycle inside the die.
 
 
+Releases
+========
+
+Each signed-off release is built from its own commit, in a tree of its own
+under ``build/releases``, so later changes to the sources leave it as it was
+signed off. ``make release-1.0`` and ``make release-1.1`` extract the commit
+with ``git archive``, run its flow there on 8 threads and compare the MD5
+checksum of the final DEF with the one below. The target fails on any
+difference, and it does nothing when the DEF is already built and matches.
+The build log is ``build.log`` at the top of the release's tree. Neither
+target runs in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 10 16 34 22
+
+   * - Release
+     - Run
+     - Commit
+     - Target
+     - Final DEF and GDS
+     - MD5 of the DEF
+   * - 1.0
+     - R058
+     - 68ef098
+     - ``make release-1.0``
+     - ``build/releases/1.0/build/pnr/5_final.def``, ``5_final.gds``
+     - be347b8f2c40387dd9b1ba75af74e16f
+   * - 1.1
+     - R059
+     - 4147526
+     - ``make release-1.1``
+     - ``build/releases/1.1/build/eco/pnr/6_eco.def``, ``6_eco.gds``
+     - 80b57326efc1387f3c1196441d6a6064
+
+Commit 4147526 holds release 1.0's flow and the up_clk restore as an ECO, so
+its build (``make eco-gds``) lays out release 1.0 under ``build/pnr`` of its
+tree and then adds the restore on that routed layout. Each tree is a full
+copy of its commit, so you can run that commit's own targets inside it.
+
+The present sources hold the restore as ordinary RTL and constraints, and
+their flow lays out release 1.1's design afresh into ``build/pnr``. ``make
+signoff`` builds release 1.1 first, because the sign-off command holds the
+new layout to its ports, pins, pin order and outline. It also builds release
+1.0, whose up_tx_clk low phase at the pin at the fast corner (4.487 ns, R058)
+must fail the upstream clock check (``make upstream-clock-selftest``).
+
+
 Figures from the layout
 =======================
 
