@@ -11,10 +11,13 @@ SCAN_REPORT ?= build/pnr/2_place.log
 CHECK_DIR := build/checks
 CHECK_THREADS := 3
 
-# Targets from the requirements (Targets, Risks) and the kit's rule TM2.bR
-CLOCK_INSERTION_NS := 3.5
-CORE_SKEW_NS := 0.6
+# Targets from the requirements (Targets, Risks) and the kit's rule TM2.bR. The core_clk figures are
+# release 1.2's goals, inside the requirements' 3.5 ns of insertion and 0.6 ns of skew, and the
+# up_clk tree below the duty-cycle restore is held under 0.7 ns at fast, inside the plan's 0.8 ns.
+CLOCK_INSERTION_NS := 3.2
+CORE_SKEW_NS := 0.45
 UP_SKEW_NS := 0.5
+UP_TREE_FAST_NS := 0.7
 HOLD_LIMIT_PCT := 2.0
 # The resizer names each hold buffer hold<N>
 HOLD_PREFIX ?= hold
@@ -74,7 +77,7 @@ checks-selftest: $(CHECKS:%=%-selftest)
 # Clock trees: insertion delay, skew and clock-path transition, each mode and corner
 
 CLOCK_ENV = CHECK_DEF=$(CURDIR)/$(CHECK_DEF) CHECK_SDC=$(CURDIR)/$(CHECK_SDC) CHECK_INSERTION_NS=$(CLOCK_INSERTION_NS) \
-	CHECK_CORE_SKEW_NS=$(CORE_SKEW_NS) CHECK_UP_SKEW_NS=$(UP_SKEW_NS)
+	CHECK_CORE_SKEW_NS=$(CORE_SKEW_NS) CHECK_UP_SKEW_NS=$(UP_SKEW_NS) CHECK_UP_TREE_NS=$(UP_TREE_FAST_NS)
 
 check-clock-tree:
 	@$(call check_input,$(CHECK_DEF),$@)
@@ -101,6 +104,11 @@ check-clock-tree-selftest:
 		CHECK_SPEF=$(CURDIR)/$(CHECK_SPEF_DIR)/slow_1p08V_125C.spef \
 		$(call check_layout,scripts/clock_tree_check.tcl,$$log) || status=$$?; \
 	$(call expect_fault,check-clock-tree,$$log,$$status,FAIL transition)
+	@log=$(CHECK_DIR)/clock_tree/selftest_up_tree.log; status=0; \
+	$(CLOCK_ENV) CHECK_MODE=func_a CHECK_CORNER=fast_1p32V_m40C \
+		CHECK_SPEF=$(CURDIR)/$(CHECK_SPEF_DIR)/fast_1p32V_m40C.spef CHECK_EDIT=$(CURDIR)/tests/faults/up_clk_tree_delay.tcl \
+		$(call check_layout,scripts/clock_tree_check.tcl,$$log) || status=$$?; \
+	$(call expect_fault,check-clock-tree,$$log,$$status,FAIL up_clk tree below the restore)
 
 # ---------------------------------------------------------------------------
 # Hold buffers: the cells that hold repair added, against the standard-cell area

@@ -9,6 +9,7 @@ set sdc_file $::env(CHECK_SDC)
 set insertion_limit $::env(CHECK_INSERTION_NS)
 set core_skew_limit $::env(CHECK_CORE_SKEW_NS)
 set up_skew_limit $::env(CHECK_UP_SKEW_NS)
+set up_tree_limit $::env(CHECK_UP_TREE_NS)
 set tag "clock_tree: $mode $corner:"
 set misses 0
 
@@ -162,6 +163,18 @@ if {$mode in {func_a func_b}} {
     if {$clock eq "core_clk" && [lindex $high 0] > $insertion_limit} {
       miss [format "core_clk insertion %.3f ns from the %s pad at %s, over %.3f ns" \
         [lindex $high 0] $source_pad [lindex $high 1] $insertion_limit]
+    }
+
+    # Give up_clk's tree from the duty-cycle restore's output, whose rising edge the registers use
+    set restore [get_pins -quiet -hierarchical *u_upclk_restore.u_and/X]
+    if {$clock eq "up_clk" && [llength $restore] == 1} {
+      set start [get_property $restore arrival_max_rise]
+      set tree_high [expr {[lindex $high 0] - $start}]
+      puts [format "%s up_clk tree below the restore %.3f to %.3f ns, restore output at %.3f ns (limit at fast %.3f)" \
+        $tag [expr {[lindex $low 0] - $start}] $tree_high $start $up_tree_limit]
+      if {[string match fast* $corner] && $tree_high > $up_tree_limit} {
+        miss [format "up_clk tree below the restore %.3f ns at fast, over %.3f ns" $tree_high $up_tree_limit]
+      }
     }
 
     # Report macro clock pins on their own, because they tap the tree ahead of their capture flops
