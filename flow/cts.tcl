@@ -715,7 +715,9 @@ proc legalize_added_cells {} {
 # by place, so that each has the least number of levels for its clock pins. The tree
 # builder had built tap 4 six levels deep for 497 pins, where three reach them (R058).
 # Above the leaves a buffer takes seven, which leaves room for an SRAM pin or a gate that
-# is moved up to it below, within the fanout limit of eight.
+# is moved up to it below, within the fanout limit of eight. A leaf's registers lie within
+# a span, since a leaf of tap 4 that drove registers on both sides of the macro column
+# gave three of them 218 ps of slew at typical on R062's first sign-off run.
 source [file join [file dirname [info script]] fanout_trees.tcl]
 set tree_master [[ord::get_db] findMaster $cts_root_buffer]
 set fast_prefixes {}
@@ -725,7 +727,8 @@ foreach net $tree_nets {
   if {[lsearch -exact $fast_nets $net] >= 0} {
     lappend fast_prefixes clkbuf_tree_${index}_*
   }
-  lassign [build_fanout_tree $net $tree_master clkbuf_tree_$index CLOCK 7] removed buffers levels
+  lassign [build_fanout_tree $net $tree_master clkbuf_tree_$index CLOCK 7 [expr {$cts_leaf_span * $dbu}]] \
+    removed buffers levels
   puts "cts: tree on [plain_name [$net getName]], $loads loads, $buffers buffers in $levels levels"
   incr index
 }
@@ -798,8 +801,9 @@ size_tree_buffers
 
 # Move a clock pin one buffer up the tree, so that it is clocked one stage earlier. A pin
 # never moves onto the output of a mux or a gate: the SRAM pin that the up_clk test mux
-# drove over 1.2 mm of wire slowed its whole tree by 0.6 ns.
-proc pull_up {iterm} {
+# drove over 1.2 mm of wire slowed its whole tree by 0.6 ns. Within a tree, it moves only
+# onto a buffer of the tree.
+proc pull_up {iterm {within_tree 0}} {
   set driver [[$iterm getNet] getFirstOutput]
   if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
     return 0
@@ -810,6 +814,9 @@ proc pull_up {iterm} {
     return 0
   }
   if {[llength [$upper getITerms]] > 8} {
+    return 0
+  }
+  if {$within_tree && ![string match clkbuf_tree_* [[$upper_driver getInst] getName]]} {
     return 0
   }
   $iterm disconnect
@@ -907,12 +914,13 @@ for {set round 1} {$round <= $cts_balance_rounds} {incr round} {
 }
 
 # Clock each SRAM a stage ahead of its capture flops, because its read path is tight.
-# A gate that clocks a macro alone is moved up its tree as far as it goes.
+# A gate that clocks a macro alone is moved up its tree as far as it goes, but not onto a
+# branch: on a tap's branch net three recorder gates took 0.6 ns of slew at typical.
 foreach gate [find_insts {*u_cg.u_icg}] {
   lassign [walk_tree [[$gate findITerm GCLK] getNet]] gate_registers
   if {[llength $gate_registers] == 0} {
     for {set level 0} {$level < $cts_gate_lead} {incr level} {
-      pull_up [$gate findITerm CLK]
+      pull_up [$gate findITerm CLK] 1
     }
   }
 }

@@ -207,6 +207,37 @@ proc balance_clock_branches {} {
   puts [format "eco: core_clk branches balanced to %.3f ns, %d delay buffers taken out, %d added" $target $removed $added]
 }
 
+# Size up each tree buffer whose clock pins see more than the routed slew limit at the slow
+# corner, one step a round. The trees were sized on placement estimates.
+proc size_up_tree_buffers {} {
+  global cts_routed_slew
+  set_mode func_a
+  set next [dict create sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
+  set upsized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_tree_* [$inst getName]] && ![string match gated_clock_root* [$inst getName]]} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+      if {[string is double -strict $slew]} {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    set master [[$inst getMaster] getName]
+    if {$worst > $cts_routed_slew && [dict exists $next $master]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $next $master]]
+      puts [format "eco: %s (%s) drives %.3f ns of slew at slow, now %s" [$inst getName] $master $worst [dict get $next $master]]
+      incr upsized
+    }
+  }
+  puts "eco: $upsized tree buffers sized up for slew"
+}
+
 # Repair, legalize, route and extract, in as many rounds as set. A net that the
 # incremental route leads round a crowded area can come back over its slew or load limit,
 # and a further round repairs what the last one's wires left.
@@ -229,6 +260,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # 237 buffers that repair_design put into that crowded band left 775 router violations.
   global_route -start_incremental
   balance_clock_branches
+  size_up_tree_buffers
   puts "eco: [hold_clock_networks 1] clock network cells held"
   if {$eco_design_repair} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin

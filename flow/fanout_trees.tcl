@@ -26,24 +26,27 @@ proc high_fanout_nets {limit} {
 }
 
 # Split located pins into groups of at most limit, cutting across the wider side each
-# time in the ratio that leaves the fewest groups
-proc split_by_place {points limit} {
+# time in the ratio that leaves the fewest groups. Where a span is given, a group whose
+# width and height add up to more is cut in two as well.
+proc split_by_place {points limit {span 0}} {
   set groups [list $points]
   set done {}
   while {[llength $groups] > 0} {
     set group [lindex $groups 0]
     set groups [lrange $groups 1 end]
-    if {[llength $group] <= $limit} {
+    set xs [lmap point $group {lindex $point 1}]
+    set ys [lmap point $group {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set wide [expr {$span > 0 && $width + $height > $span && [llength $group] > 1}]
+    if {[llength $group] <= $limit && !$wide} {
       lappend done $group
       continue
     }
-    set xs [lmap point $group {lindex $point 1}]
-    set ys [lmap point $group {lindex $point 2}]
-    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
-      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set axis [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -integer -index $axis $group]
     set count [llength $sorted]
-    set parts [expr {($count + $limit - 1) / $limit}]
+    set parts [expr {max(2, ($count + $limit - 1) / $limit)}]
     set cut [expr {int(round(double($count) * ($parts / 2) / $parts))}]
     lappend groups [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]
   }
@@ -53,7 +56,7 @@ proc split_by_place {points limit} {
 # Rebuild the buffers behind one net as a balanced tree: take out the plain buffers that
 # earlier steps put on it, split the loads by place into groups of at most eight, drive
 # each group from a buffer at its middle, and repeat on the buffers.
-proc build_fanout_tree {root_net buffer_master prefix {sig_type SIGNAL} {upper_limit 8}} {
+proc build_fanout_tree {root_net buffer_master prefix {sig_type SIGNAL} {upper_limit 8} {leaf_span 0}} {
   set block [ord::get_db_block]
   $root_net setDoNotTouch 0
 
@@ -103,7 +106,7 @@ proc build_fanout_tree {root_net buffer_master prefix {sig_type SIGNAL} {upper_l
     incr level
     set drivers {}
     set index 0
-    foreach group [split_by_place $sinks $limit] {
+    foreach group [split_by_place $sinks $limit [expr {$level == 1 ? $leaf_span : 0}]] {
       set name ${prefix}_${level}_$index
       set buffer [odb::dbInst_create $block $buffer_master $name]
       set net [odb::dbNet_create $block ${name}_net]

@@ -189,6 +189,9 @@ set cts_test_muxes {*u_clkrst.u_clka_tmux.u_mux *u_clkrst.u_clkb_tmux.u_mux *u_c
 # corner, from the kit's transition tables at a 0.1 ns input slew. Leaves of eight
 # registers carry 35 to 45 fF.
 set cts_size_loads {sg13g2_buf_4 0.060 sg13g2_buf_8 0.130 sg13g2_buf_16 1.0}
+# A leaf's registers lie within this width plus height (um), as the tree builder's leaves did
+# with its 100 um reach from their middle
+set cts_leaf_span 200.0
 # The link groups' trees end last, so they are sized for 0.08 ns
 set cts_fast_tree_gates {*g_grp*.u_cg.u_icg}
 set cts_size_loads_fast {sg13g2_buf_4 0.034 sg13g2_buf_8 0.075 sg13g2_buf_16 1.0}
@@ -221,6 +224,8 @@ set eco_cap_margin 5
 # so the hold margin covers that 0.053 ns difference.
 set eco_hold_margin 0.06
 set eco_rounds 2
+# The sign-off clocks check allows 150 ps at the clock pins at typical, about 0.2 ns at slow
+set cts_routed_slew 0.19
 
 # Finish
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
