@@ -6,8 +6,9 @@ The plan of Petrolina-VBI was reviewed against the requirements before design
 work started, by working concrete cases through it. The first table holds
 the eleven findings of that review and how each was closed. The second holds
 six further cases found in a second review of the corrected plan, the third
-the review of floorplan three, which changed the plan's floorplan, and the
-fourth the review of the plan of release 1.1's ECO.
+the review of floorplan three, which changed the plan's floorplan, the
+fourth the review of the plan of release 1.1's ECO, and the fifth the review
+of release 1.2's clock plan.
 
 The last column names the test or run that covers each case and its present
 result. Testbench runs are named as ``test=NAME``, layout runs by their
@@ -304,7 +305,10 @@ Release 1.1: up_clk duty-cycle restore
 The plan of release 1.1's ECO (a restore of up_clk's duty cycle ahead of its
 test mux) was reviewed from the requirements, the specification's clocking and
 upstream sections and the plan alone, before it was built. Each case below was
-worked at the slow and fast corners.
+worked at the slow and fast corners. The make targets that this table names
+are those of release 1.1's commit. From release 1.2 the restore is part of the
+RTL, and the same runs are ``upstream-clock-slow``, ``upstream-clock-fast``
+and ``check-rate-switch-slow`` and ``-fast`` on the main layout.
 
 .. list-table::
    :header-rows: 1
@@ -371,3 +375,110 @@ worked at the slow and fast corners.
      - None in the layout. The cells are listed as not covered by production
        test in the specification and the README.
      - none
+
+
+Release 1.2: clock tree, gating and extraction
+==============================================
+
+The plan of release 1.2 (trees of the least depth under every tap and gate,
+sized by load, balancing by delay buffers at the roots of early branches, the
+branch of the furthest link group taken ahead of the root buffer, spi_clk's
+slave tree and test inputs delayed to the core tree in shift, no change of the
+RTL's gating, and the flow's extraction with the LEF's via resistance and
+without the port nets) was reviewed from the requirements, the
+specification's clocking sections and the plan alone. The first trial trees
+(R062's clock tree stage runs) came before the review, and the layouts of
+R062 and R063 after it. Each case was worked at the slow and fast corners and in the
+three modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by, and result
+   * - C1
+     - Link group 1's branch taken from the core test mux's output: a mux2_2
+       driving the branch's first leg of 300 to 900 um would take 0.40 to
+       0.66 ns with up to 0.44 ns of slew at typical, and slow every other
+       sink.
+     - high
+     - None needed in the layout: the branch's first buffer stands beside the
+       mux, so the mux drives two buffer inputs over 21 um. Its delay rose by
+       0.059 ns for every sink, and link group 1 saved the root buffer's
+       0.23 ns.
+     - ``make clock-stages`` on R063: core test mux 0.265 ns, link groups end
+       at 2.899 to 2.953 ns; sign-off clocks check (clock-pin slew)
+   * - C2
+     - The 3.137 ns of the latest branch at clock tree synthesis is a
+       placement estimate with 63 ps to the 3.2 ns goal, and routing with
+       20 ohm vias can add more.
+     - medium
+     - The routed ECO balances the branches on its own extraction, and the
+       goal is checked on both extractions after routing.
+     - ``check-clock-tree`` and ``clock-agreement`` on R063: 2.953 ns
+       (sign-off) and 2.980 ns (flow) at slow in func_a, 2.893 and 2.918 ns
+       in func_b
+   * - C3
+     - Balance done on placement estimates alone: on R058 routing moved two
+       branches 0.37 ns apart, which would take the skew to about 0.63 ns.
+     - high
+     - The routed ECO takes delay buffers off branches that end after the
+       latest branch could without its own, and adds them to branches that end
+       more than 0.15 ns early. The first routed tree of release 1.2 read
+       0.732 ns of skew before this step.
+     - ``check-clock-tree`` on R063: core_clk skew 0.385 ns at slow, 0.289 ns
+       at typical, 0.226 ns at fast
+   * - C4
+     - A buf_4 leaf sized for 60 fF on the estimate passes 150 ps of slew at
+       typical if routing adds 38 % to its load.
+     - high
+     - The case held, from another cause than load: on R062 a buf_16 leaf
+       whose registers lay on both sides of the macro column gave three of
+       them 217 ps at typical, and the clocks check failed. A leaf's registers
+       now lie within a span of 200 um, and the routed ECO sizes up a tree
+       buffer whose clock pins see over 0.19 ns at slow.
+     - sign-off clocks check: fails on R062 (3 pins over 150 ps), passes on
+       R063 (worst 76 ps at typical, none over 150 ps)
+   * - C5
+     - Every tree was full at eight loads a buffer, so each SRAM clock pin or
+       recorder gate moved up a level gave its new parent a ninth load.
+     - medium
+     - A buffer above the leaves takes seven loads, and a pin is moved up only
+       onto a buffer with room. Taps 4 and 8 took one level more than the
+       least for it.
+     - sign-off electrical check on R062 and R063: no fanout over 8 (the
+       first routed trial had 5)
+   * - C6
+     - core_clk's low phase stays about 2.0 ns at slow and 2.4 ns at fast at
+       its sinks, from the clk_a and clk_b input pads, on every cycle.
+     - medium
+     - None in release 1.2: the tree's own share is under 0.2 ns and a restore
+       like up_clk's would add about 1.0 ns of insertion. It stays a listed
+       miss.
+     - ``check-rate-switch-slow`` and ``-fast``: fail on core_clk, listed
+   * - C7
+     - With the test muxes on spi_clk's pad net, the select's flops would be
+       clocked about 2.1 ns before the core registers in shift, and the two
+       delay cells ahead of the up_clk test mux were sized for R043's tree.
+     - medium
+     - The test inputs of the clk_a, clk_b and up_clk muxes and the SPI
+       slave's root are delayed until their registers' mean arrival in shift
+       lies within 0.15 ns of the core registers'.
+     - clock tree stage of R062 (select flops 2.534 and 2.544 ns against
+       2.661 ns); sign-off clocks check (port registers in shift) and shift
+       hold on R063 (port registers within 0.391 ns of their mean in shift
+       against 1.2 ns; hold +0.093 ns at fast in shift)
+   * - C8
+     - The up_clk tree below the restore, through the transmitter's gate and
+       the buffer beside it, uses 0.44 ns of its 0.7 ns at fast in cells
+       alone.
+     - medium
+     - The gate hangs on the up_clk root, and the other up_clk registers are
+       delayed to it. The check now gives the tree from the restore's output
+       and fails it over 0.7 ns at fast.
+     - ``check-clock-tree`` on R063: 0.479 to 0.563 ns at fast
+

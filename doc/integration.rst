@@ -17,12 +17,15 @@ ring as R046, which replaced the 2645 um die of 25 sites per side (R035).
 Release 1.0 is the layout of R058, which passes every sign-off check.
 Release 1.1 is release 1.0 with one change made as an ECO on its routed
 layout (R059): a duty-cycle restore on up_clk ahead of its tree, so that the
-forwarded clock up_tx_clk keeps both phases above 4.5 ns at the pin. Release
-1.1 leaves the pad ring, the placement of every cell of release 1.0 and
-every figure that does not involve up_clk as they are. A figure that depends
-on the layout names the run that made it. They come from R058, or from R059
-where release 1.1 moves them, except the low phase against the transition at
-the pin of the clk_a pad, for which the figures of R042 (on the 2645 um
+forwarded clock up_tx_clk keeps both phases above 4.5 ns at the pin.
+Release 1.2 (R063) is a new layout of release 1.1's design, with the restore
+in the RTL, new clock trees and the same outline, pad ring and pin order as
+release 1.1, which its sign-off run holds. Its core_clk tree ends at most
+2.96 ns after the clock pad instead of 3.43 ns, and the clock network takes
+about 38 mW at typical instead of 60 mW. A figure that depends on the layout
+names the run that made it. They come from R063 where release 1.2 moves them,
+and otherwise from R058 and R059, except the low phase against the transition
+at the pin of the clk_a pad, for which the figures of R042 (on the 2645 um
 layout of R035) stand. The figures are collected under Figures from the
 layout, and what you must still allow for is listed under Open items.
 
@@ -767,9 +770,8 @@ checks.
 
 To rebuild the views, run ``make signoff``, which rebuilds the layout from a
 clean checkout, or run ``make views`` once ``build/pnr`` holds the final
-layout. ``make eco-views`` writes the same set for release 1.1 from the
-ECO's layout into ``build/eco/views``, with the restore's constraint in the
-constraint files. ``make pin-order`` writes and checks the pin order alone from the
+layout. The views of releases 1.0 and 1.1 are built from their own commits
+(see Releases). ``make pin-order`` writes and checks the pin order alone from the
 placed layout.
 
 Note these properties of the views:
@@ -828,6 +830,12 @@ target runs in CI.
      - ``make release-1.1``
      - ``build/releases/1.1/build/eco/pnr/6_eco.def``, ``6_eco.gds``
      - 80b57326efc1387f3c1196441d6a6064
+   * - 1.2
+     - R063
+     - c31bf03
+     - ``make gds`` in this checkout
+     - ``build/pnr/5_final.def``, ``5_final.gds``
+     - fba22eef1ba9c3f1e6d25d0474a4ffa0
 
 Commit 4147526 holds release 1.0's flow and the up_clk restore as an ECO, so
 its build (``make eco-gds``) lays out release 1.0 under ``build/pnr`` of its
@@ -845,9 +853,9 @@ must fail the upstream clock check (``make upstream-clock-selftest``).
 Figures from the layout
 =======================
 
-Each figure names its run. The rows of R058 come from the routed 2625.5 um
-layout with the sign-off extraction at each corner, and its simulations use
-the delays of that extraction. A figure that R058 has no report for is
+Each figure names its run. The rows of R063 (release 1.2) and R058 come from
+the routed 2625.5 um layouts with the sign-off extraction at each corner, and
+their simulations use the delays of that extraction. A figure that R058 has no report for is
 marked with its older run.
 
 .. list-table::
@@ -859,28 +867,29 @@ marked with its older run.
      - Result
      - Run
    * - core_clk insertion delay from its pad, func_a and func_b
-     - at most 3.5 ns
-     - 2.847 to 3.432 ns in func_a and 2.799 to 3.384 ns in func_b at slow,
-       1.258 to 1.566 ns in func_a and 1.244 to 1.552 ns in func_b at fast
-     - R058
+     - at most 3.5 ns (release 1.2: 3.2 ns)
+     - 2.568 to 2.953 ns in func_a and 2.508 to 2.893 ns in func_b at slow,
+       1.104 to 1.330 ns in func_a at fast
+     - R063
    * - core_clk skew
-     - at most 0.6 ns
-     - 0.585 ns at slow, 0.413 ns typical, 0.308 ns fast
-     - R058
-   * - up_clk skew, and insertion delay at the fast corner
-     - at most 0.5 ns, under 0.8 ns
-     - 0.159 ns at slow (insertion 1.776 to 1.935 ns), 0.688 to 0.770 ns at
-       fast
-     - R058
+     - at most 0.6 ns (release 1.2: 0.45 ns)
+     - 0.385 ns at slow, 0.289 ns typical, 0.226 ns fast
+     - R063
+   * - up_clk skew, and the tree below the duty-cycle restore at the fast
+       corner
+     - at most 0.5 ns, under 0.7 ns
+     - 0.187 ns at slow (insertion 2.385 to 2.571 ns from the pad), 0.479 to
+       0.563 ns at fast (0.998 to 1.082 ns from the pad)
+     - R063
    * - setup and hold slack in func_a, func_b and shift at every corner,
        extracted parasitics
      - at least 0
-     - setup is met in every mode at every corner, by 0.395 ns in func_a
-       and 0.974 ns in func_b at slow, and recovery by 0.316 ns in func_a at
-       slow. Hold is met in every mode at every corner, by 0.103 ns in
-       func_a and func_b at fast and by 0.039 ns in shift at fast (a scan
-       hop from the multiplier into the status gather). Removal is met
-     - R058
+     - setup is met in every mode at every corner, by 0.468 ns in func_a
+       and 2.085 ns in func_b at slow, and recovery by 0.978 ns at slow.
+       Hold is met in every mode at every corner, by 0.096 ns on registers
+       in func_a and func_b at fast and by 0.093 ns in shift at fast (a scan
+       hop within link group 1). Removal is met
+     - R063
    * - lnk_tx after the rising edge at the clock pad, func_a and func_b
      - 2.0 ns to 12 ns
      - 2.77 ns at the earliest (fast), 10.06 ns at the latest (slow)
@@ -888,9 +897,9 @@ marked with its older run.
    * - up_tx_d and up_tx_v after the rising edge of up_tx_clk, func_a and
        func_b
      - 1.0 ns to 5.7 ns
-     - the late limit is met with 0.489 ns to spare at slow (up_tx_d[0]) and
-       the early limit with 0.116 ns at fast (up_tx_d[1])
-     - R058
+     - the late limit is met with 0.687 ns to spare at slow (up_tx_d[3]) and
+       the early limit with 0.071 ns at fast (up_tx_d[2])
+     - R063
    * - up_rx_d and up_rx_v against up_clk
      - 1.0 ns to 4.5 ns after the edge
      - setup met with 0.974 ns to spare at slow, hold with 1.832 ns at
@@ -898,20 +907,20 @@ marked with its older run.
      - R058
    * - power at the typical corner, mode A workload
      -
-     - 150.2 mW, of which 60.3 mW in the clock network, 70.0 mW in the
+     - 126.6 mW, of which 37.1 mW in the clock network, 69.7 mW in the
        registers, 0.5 mW in the SRAMs, 0.4 mW in the other logic and
        19.0 mW in the pad cells. The activity comes from a simulation
        without cell delays, so glitch power is left out
-     - R058
+     - R063
    * - static IR drop, VDD and VSS
      - at most 3 % of each rail
-     - VDD 0.37 % (4.4 mV), VSS 0.44 % (5.3 mV) at 131.2 mW in the core,
-       without the pads' own current
-     - R058
+     - VDD 0.41 % (4.98 mV), VSS 0.37 % (4.46 mV), without the pads' own
+       current
+     - R063
    * - hold buffers, share of the standard-cell area
      - under 2 %
-     - 1.479 % (1,787 cells, 20,637 um2)
-     - R058
+     - 1.763 % (1,947 cells, 23,950 um2)
+     - R063
    * - scan chain lengths
      -
      - 6,085 and 6,084 flops, 4 lockup latches. The shift simulation of the
@@ -920,13 +929,14 @@ marked with its older run.
    * - rate switch, routed netlist without delays
      - no core_clk pulse under 3.333 ns, no frame lost
      - passes, 288 frames, shortest phase 3.333 ns
-     - R058
+     - R063
    * - rate switch with the layout's delays
      - as above
-     - fails: core_clk low phase 2.065 ns at the root at slow and 2.403 ns
-       at fast (1.979 ns and 2.361 ns at the registers). At slow none of
-       the six status records returns, and at fast all six are right
-     - R058
+     - fails: core_clk low phase 2.031 ns at the root at slow and 2.391 ns
+       at fast (1.996 ns and 2.366 ns at the registers). All six status
+       records are right at both corners, with up_tx_clk 4.918 ns high and
+       5.082 ns low at the pin at slow, 5.097 and 4.903 ns at fast
+     - R063
    * - low phase at the input pad's output against the transition at the pin
      -
      - the table under Duty cycle inside the die
@@ -935,42 +945,44 @@ marked with its older run.
      - no violation, no waiver
      - DRC finds 0 violations in 863 rules and the density rules, and LVS
        passes. Both take the SRAM and pad cells as black boxes
-     - R058
+     - R063
    * - supply pads of each side, and bond pad centres
      -
      - the 2625.5 um ring under Pad ring and pin order
-     - R056, R058
+     - R056, R058, R063
 
 
 Open items
 ==========
 
-These items are open on the routed layout of R058, and each of them can
-change what the board sees.
+These items are open on the routed layout of release 1.2 (R063), and each of
+them can change what the board sees.
 
 * Duty cycle. With a 50 % clock at the pads the core_clk low phase is
-  2.065 ns at slow and 2.403 ns at fast at the root, and down to 1.979 ns
-  and 2.361 ns at the registers, against the 3.333 ns that the
-  specification asks (R058). The requirement is unmet, and the rate-switch
+  2.031 ns at slow and 2.391 ns at fast at the root, and down to 1.996 ns
+  and 2.366 ns at the registers, against the 3.333 ns that the
+  specification asks (R063; 2.065 and 2.403 ns at the root on R058). The requirement is unmet, and the rate-switch
   simulation with the layout's delays stays a listed miss. The input pad's
   1.12 ns (slow) and 0.87 ns (fast) cannot be removed inside the die, and no
   duty cycle of the board's clock meets 3.333 ns at both corners. A faster
   board edge reduces the loss, as the table of R042 under Duty cycle inside
-  the die shows, and the clock select and tree, which take up to 0.20 ns
-  more at slow (R058), are to be balanced.
+  the die shows. The tree's own share is under 0.2 ns.
 * Forwarded clock at the slow corner, release 1.0. up_tx_clk loses its
   pulses in its 30 mA output pad into 10 pF at the slow corner, so the
   upstream transmit link of release 1.0 does not work there. The pad's fall
   of 3.91 ns is longer than the 3.90 ns low phase at its input, and the
   simulation with the slow corner's delays saw no pulse at the pin and no
-  status record (R058). Release 1.1 closes this item (R059): both phases
-  stay above 4.5 ns at the pin for up_clk edges of 0.4 to 1.5 ns. Drive
+  status record (R058). Releases 1.1 and 1.2 close this item (R059, R063):
+  both phases stay above 4.5 ns at the pin (4.903 ns at the least on R063),
+  for up_clk edges of 0.4 to 1.5 ns (R059). Drive
   up_clk with an edge in that range. The output delays of the table under
   Upstream link are unchanged.
-* Sign-off. The sign-off run of R058 passes every check (SIGNOFF PASS):
-  timing in every mode and corner, slew, load and fanout, the clock-pin
-  slew at the typical corner (95 ps at the worst of 12,173 clock pins,
-  against 150 ps), the IR drop, DRC of the GDS with its fill, and LVS. The
+* Sign-off. The sign-off run of R063 passes every check (SIGNOFF PASS) with
+  release 1.2's goals: timing in every mode and corner, slew, load and
+  fanout, the clock-pin slew at the typical corner (76 ps at the worst of
+  12,173 clock pins, against 150 ps), the IR drop, DRC of the GDS with its
+  fill, LVS, and the frozen ports, pins, pin order and outline of release
+  1.1. R058 and R059 passed likewise. The
   34 pad pins that face the board are held to the range of their delay
   tables, and their slew is not judged. The die is still not signed off,
   because the project's rate-switch simulation with the layout's delays

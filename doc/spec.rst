@@ -889,11 +889,12 @@ timing. After reset the select chooses clk_a.
 
 The core_clk tree is one tree for both modes, with at most 3.5 ns of
 insertion delay from the clk_a or clk_b pad and 0.6 ns of skew at the slow
-corner after routing. The up_clk tree has at most 0.5 ns of skew, and it is
+corner after routing. Release 1.2 holds it to 3.2 ns and 0.45 ns, on the
+flow's extraction and on sign-off's. The up_clk tree has at most 0.5 ns of skew, and it is
 kept under 0.8 ns at the fast corner because upstream receive hold is the
 tight side. From release 1.1 the tree is counted from the output of the
 up_clk duty-cycle restore (below), which adds its own delay ahead of the tree
-on purpose.
+on purpose, and release 1.2 holds it under 0.7 ns at fast.
 
 up_clk duty-cycle restore
 -------------------------
@@ -972,7 +973,7 @@ Timing sees the stage through the delay chain alone. Both AND inputs carry
 up_clk, and with both arcs the timer would take the early rising edge
 through A, which never makes the output rise, and the late one through B,
 and charge every up_clk register pair with the chain delay as pessimism. The
-ECO's constraints therefore disable the arc from A to X, with that reason.
+constraints therefore disable the arc from A to X, with that reason.
 The rising edge, which every up_clk register, macro port and the forwarded
 clock use, is then exact. The falling edge reads about 1.0 ns late at slow
 in timing, and no up_clk register or clock gate uses it. The phases above
@@ -990,10 +991,12 @@ waveform, 4.088 ns of low phase at the pin at slow, and only a functional
 check of up_tx_clk's duty cycle would find it.
 
 The stage moves every up_clk sink and up_tx_clk by its rising delay, so
-up_clk skew is unchanged (0.159 ns at slow). At fast the up_clk registers
-lie 1.139 to 1.221 ns after the pad on R059, of which 0.507 ns is pad and
-restore, so the tree from the restore's output takes 0.632 to 0.714 ns,
-under the 0.8 ns of the plan. Upstream receive hold at fast then keeps
+up_clk skew is unchanged by it (0.159 ns at slow on R059). At fast the up_clk
+registers lie 1.139 to 1.221 ns after the pad on R059, of which 0.507 ns is
+pad and restore, so the tree from the restore's output takes 0.632 to
+0.714 ns, under the 0.8 ns of the plan. Release 1.2's tree takes 0.479 to
+0.563 ns from the restore's output at fast (R063), with 0.187 ns of skew at
+slow. Upstream receive hold at fast then keeps
 +1.369 ns through the six hold delay cells on each input, against +1.820 ns
 on release 1.0, and receive setup at slow goes from +0.954 ns to +1.881 ns
 (sign-off extraction, 5 % OCV, R059).
@@ -1005,198 +1008,217 @@ Clock tree latency
 ------------------
 
 The table follows the latest and the earliest core_clk register clock pin of
-the routed chip of R058 in func_a at the slow corner, on the sign-off
-extraction. Arrivals are in ns from the clk_a pad. A stage's delay includes
-the wire out of it to the next stage, and its wire column gives the routed
-length of that net. The rise column is the rising edge, which every register
-uses. The fall column is the falling edge, counted from the falling edge at
-the pad, which the clock pad delays by 1.316 ns against 0.138 ns for a rise
-(see the integration notes). func_b differs only in the clk_b side of the
-select and ends 48 ps earlier.
+the routed chip of R063 in func_a at the slow corner, on the sign-off
+extraction (``make clock-stages``). Arrivals are in ns from the clk_a pad, on
+the rising edge, which every register uses. A stage's delay includes the wire
+out of it to the next stage, and its wire column gives the routed length of
+that net. func_b differs only in the clk_b side of the select and ends 60 ps
+earlier.
 
-.. list-table:: core_clk stages of R058, func_a, slow corner, latest sink
-   ``u_spi.u_regs.launch_delay[0]`` (3.432 ns)
+.. list-table:: core_clk stages of R063, func_a, slow corner, latest sink
+   ``u_core.g_grp[0].u_grp.g_link[5].u_link.frame_q[116]`` (2.953 ns)
    :header-rows: 1
-   :widths: 40 14 12 12 12
+   :widths: 46 14 14 14
 
    * - Stage (cell)
      - Wire (um)
-     - Rise (ns)
-     - Fall (ns)
-     - Arrival, rise
+     - Delay (ns)
+     - Arrival (ns)
    * - clk_a pad (IOPadIn)
-     - 207
+     - 189
      - 0.138
-     - 1.316
      - 0.138
-   * - test mux ``u_clka_tmux`` (mux2_1)
-     - 21
-     - 0.219
-     - 0.272
-     - 0.357
+   * - test mux ``u_clka_tmux`` (mux2_2)
+     - 129
+     - 0.256
+     - 0.394
    * - select gate ``u_gate_a`` (lgcp_1)
-     - 53
-     - 0.194
-     - 0.171
-     - 0.551
+     - 14
+     - 0.176
+     - 0.570
    * - OR ``u_clk_or`` (or2_1)
-     - 5
-     - 0.136
-     - 0.181
-     - 0.687
-   * - core test mux ``u_core_tmux`` (mux2_2)
-     - 9
-     - 0.208
-     - 0.255
-     - 0.895
+     - 26
+     - 0.131
+     - 0.701
+   * - core test mux ``u_core_tmux`` (mux2_2), with the root buffer and link
+       group 1's branch on its output
+     - 21
+     - 0.265
+     - 0.966
    * - root buffer (buf_16), 8 loads
-     - 710
-     - 0.218
-     - 0.222
-     - 1.113
-   * - trunk buffer (buf_16), 7 loads
-     - 799
-     - 0.234
-     - 0.227
-     - 1.347
-   * - tap 4 branch, three buffers (buf_16)
-     - 274, 480, 4
-     - 0.484
-     - 0.491
-     - 1.831
-   * - three balancing buffers ``core_clk_delay`` (buf_16)
-     - 1,371, 9, 32
-     - 0.375
-     - 0.391
-     - 2.206
-   * - tap 4 root (buf_16), 3 loads
-     - 1,960
-     - 0.305
-     - 0.309
-     - 2.511
-   * - level 2 (buf_16)
-     - 8
-     - 0.234
-     - 0.242
-     - 2.745
-   * - level 3 (buf_8)
-     - 186
-     - 0.141
-     - 0.145
-     - 2.886
-   * - level 4 (buf_16)
-     - 161
-     - 0.136
-     - 0.140
-     - 3.022
-   * - level 5 (buf_16)
-     - 1,017
-     - 0.227
-     - 0.230
-     - 3.249
-   * - leaf (buf_8), 2 registers
-     - 27
-     - 0.183
-     - 0.189
-     - 3.432
+     - 921
+     - 0.221
+     - 1.187
+   * - link group 0's branch, four buffers (buf_16)
+     - 715, 233, 826, 325
+     - 0.657
+     - 1.844
+   * - clock gate (slgcp_1)
+     - 12
+     - 0.223
+     - 2.068
+   * - buffer beside the gate (buf_16), 6 loads
+     - 1,170
+     - 0.250
+     - 2.317
+   * - tree level 3 (buf_16), 7 loads
+     - 568
+     - 0.224
+     - 2.541
+   * - tree level 2 (buf_8), 7 loads
+     - 195
+     - 0.200
+     - 2.741
+   * - leaf (buf_4), 8 registers
+     - 78
+     - 0.212
+     - 2.953
 
-The earliest register, ``g_grp[1].u_grp.cmd_data_q[5]`` at 2.847 ns (fall
-7.540 ns, 4.207 ns after its falling edge), shares the path up to the root
-buffer. Its branch to tap 2 leaves the root net at 1.087 ns and takes
-0.876 ns in five buffers (902, 715, 910, 167 and 11 um) and 0.210 ns in two
-balancing buffers. Tap 2's tree then takes 0.674 ns in five levels (569, 327,
-242, 235 and 40 um). The earliest macro clock pin, recorder 4's, is at
-2.269 ns by design, one buffer ahead of its capture flops.
-
-The late path spends its time in tap 4's tree, which the tree builder built
-six levels deep for 497 clock pins where three would reach them at a fanout
-of 8, and whose root drives 1,960 um of wire to its three children. The
-branches are balanced on placement estimates, where tap 4 ended at 3.124 ns
-and link group 1 at 3.204 ns. Routed, tap 4's long nets read 0.31 ns later
-and link group 1 ends at 3.141 ns. The registers of each link group end
-within 0.11 ns of each other, since their own trees have the least number
-of levels and every buffer stands at the middle of its loads.
-
-The budget below is for the rising edge at the slow corner, in both modes.
-A tap has no clock gate, so its tree takes the gate's share as well.
+The earliest register, ``u_core.u_gather.vmin5_q[2]`` in tap 7 at 2.568 ns,
+shares the path up to the root buffer. Its branch leaves through the first
+trunk buffer and takes two buffers to the tap (0.586 ns in all with the
+trunk buffer), two balancing buffers (0.229 ns) and tap 7's tree of three
+levels (0.521 ns). The link groups end at 2.899 to 2.953 ns without any
+balancing buffer, and every tap after its balancing buffers ends within
+0.10 ns of them.
 
 .. list-table:: core_clk insertion budget, slow corner
    :header-rows: 1
-   :widths: 50 16 16
+   :widths: 46 18 18 18
 
    * - Stage
      - R058, latest (ns)
+     - R063, latest (ns)
      - Budget (ns)
    * - clk_a or clk_b pad
+     - 0.138
      - 0.138
      - 0.12
    * - clock select and core test mux
      - 0.757
-     - 0.78
+     - 0.828
+     - 0.83
    * - root buffer
      - 0.218
+     - 0.221
      - 0.22
    * - trunk and branch to the tap or the group's gate, balancing included
      - 1.093
+     - 0.657
      - 1.05
    * - clock gate
      - none
+     - 0.223
      - 0.22
    * - tree below the tap or the gate, and the wire to the register
      - 1.226
-     - 0.85
+     - 0.886
+     - 0.90
    * - reserve for routing
      -
-     - 0.06
+     -
+     - 0.05
    * - total
      - 3.432
-     - 3.30
+     - 2.953
+     - 3.20
 
-The latest sink meets the insertion target of 3.5 ns but overruns the
-budget by 0.13 ns, in tap 4's tree. Building the taps as trees of the least
-depth, as the link groups' trees are built, is the next step where more
-margin is needed.
+The latest sink meets release 1.2's goal of 3.2 ns with 0.25 ns to spare, and
+the requirement of 3.5 ns with 0.55 ns. The select and test mux take 0.07 ns
+more than in R058, because the core test mux drives link group 1's branch as
+well as the root buffer and the clk_a test mux is larger, which the shorter
+branches (no balancing buffer on the latest path) and the shallower trees pay
+back.
+
+.. list-table:: Clock figures of R063 on the two extractions (``make clock-agreement``), register clock pins, ns
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Clock, mode, corner
+     - Flow extraction
+     - Sign-off extraction
+   * - core_clk, func_a, slow
+     - 2.585 to 2.980, skew 0.395
+     - 2.568 to 2.953, skew 0.385
+   * - core_clk, func_a, typical
+     - 1.646 to 1.929, skew 0.283
+     - 1.637 to 1.926, skew 0.289
+   * - core_clk, func_a, fast
+     - 1.109 to 1.329, skew 0.221
+     - 1.104 to 1.330, skew 0.226
+   * - core_clk, func_b, slow
+     - 2.523 to 2.918, skew 0.395
+     - 2.508 to 2.893, skew 0.385
+   * - up_clk, slow
+     - 2.401 to 2.596, skew 0.195
+     - 2.385 to 2.571, skew 0.187
+   * - up_clk, fast
+     - 1.003 to 1.092, skew 0.089
+     - 0.998 to 1.082, skew 0.084
+   * - up_clk tree below the restore, fast
+     - 0.482 to 0.571
+     - 0.479 to 0.563
+
+The two extractions agree within 1.0 % on every latest insertion and within
+10 ps on every skew. Before release 1.2 they did not: the flow's databases
+held the platform's 2 ohm vias against the LEF's 20 ohm, and its SPEF held
+the 74 port nets that sign-off leaves out (R059). The flow now keeps the
+LEF's via resistance in every database and leaves the port nets out. A port
+net is a bond pad (70 x 70 um on Metal2 to TopMetal2, with the port's Metal5
+shape on top of it) abutting its pad cell's pin (70 x 3 um on the same
+layers), with no routed wire between them. The extractor gave clk_a's net
+1.62 pF, of which 0.93 pF on the pad cell's pin, 0.31 pF on the bond pad's
+shapes and 0.38 pF on the port shape. The pad cell's Liberty already holds
+its pad pin (0.22 pF for the input pad), the port shape and the bond pad's
+Metal5 are one piece of metal counted twice, and the constraints give the
+board's 1.0 ns transition and 10 pF load at the pin, which is the bond pad.
+The flow therefore counted a load that sign-off rightly leaves out. What
+neither side counts is the bond pad's own metal to the substrate, a few
+tenths of a pF at most beside the board's 10 pF on an output, which moves
+up_tx_clk's phases at the pin by less than 0.01 ns.
 
 Tree structure
 --------------
 
-The clock tree stage builds the top of the core_clk tree itself. The select,
+The clock tree stage builds every clock tree of the chip itself. The select,
 its synchronizers and the test muxes are moved beside the clock pads, and the
-core test mux (a mux2_2, sized up by the stage) drives a ``sg13g2_buf_16``
-root buffer. A trunk of ``sg13g2_buf_16`` runs from the root down the west
-strip to the channel nearest the middle of the free registers and east along
-it to the east strip. Each link group's clock gate stands at the middle of its
-registers with a ``sg13g2_buf_16`` beside it. The other registers and the
-macros are split by place into nine taps. Every gate and tap gets a branch
-from the trunk buffer, or the root, that gives it the shortest way from the
-select. Branch and trunk buffers stand at most 900 um apart and never on a
-macro's keep-out. Their north-south legs stay in the strips, because the
-column blocks Metal2 and Metal4, while east-west legs cross the column on
+clk_a, clk_b, core and up_clk test muxes are sized up to ``sg13g2_mux2_2``.
+The core test mux drives a ``sg13g2_buf_16`` root buffer. A trunk of
+``sg13g2_buf_16`` runs from the root down the west strip to the channel
+nearest the middle of the free registers and east along it to the east strip.
+The other registers and the macros are split by place into nine taps. Every
+link group's gate, the multiplier's gate and every tap gets a branch from the
+trunk buffer, or the root, that gives it the shortest way from the select.
+Branch and trunk buffers stand at most 900 um apart and never on a macro's
+keep-out. A branch has no buffer at its last point, since one there would
+drive only the gate's pin. The link group furthest from the select (link
+group 1, in the south-east) takes its branch from the core test mux output
+ahead of the root buffer. The branch's first buffer stands beside the mux, so
+the mux drives two buffer inputs over a short wire, and the latest branch
+saves the root buffer's stage. North-south legs stay in the strips, because
+the column blocks Metal2 and Metal4, while east-west legs cross the column on
 Metal5. Buffers that stand in a placement region join its group, and all of
-them are fixed once placed, so no later step can pull a branch into the
-region of its gate.
+them are fixed once placed.
 
-Under each link group's gate the stage builds a balanced tree of
-``sg13g2_buf_16`` with at most eight loads a buffer, split by place. The tree
-builder builds the trees of the taps, of the multiplier's and the upstream
-transmitter's gates, and of up_clk and spi_clk, with a buffer at most every
-1,000 um of its own wire. The tree builder moves every clock buffer that
-stands when it runs to rows with room, so the own trees' buffers are put back
-afterwards. Every tree buffer is then placed, from the leaves up, on the free
-site nearest the middle of its loads and held there, and the logic is
-legalized around it. Registers that lie more than 100 um from the middle of
-their leaf get a leaf of their own on the same parent. Branches and taps that end early then get a
-``sg13g2_buf_16`` at their own root, on propagated clocks, until each ends
-within 0.15 ns of the latest. Last, every SRAM clock pin is moved one buffer
-up its tree, ahead of its capture flops, and each recorder gate as far up as
-it goes, but never onto the output of a mux or a gate.
+Below every tap, every clock gate of more than eight loads (after a buffer
+beside the gate), the up_clk root and the SPI slave's root, the stage builds
+a balanced tree, split by place, with at most eight loads on a leaf buffer and
+seven on a buffer above the leaves. The free place above the leaves takes an
+SRAM clock pin or a recorder gate that is moved up the tree later, within the
+Liberty fanout limit of eight. A leaf's registers lie within 200 um of width
+plus height, as the open tree builder's did within 100 um of their middle: on
+R062 a leaf of tap 4 drove registers on both sides of the macro column, and
+three of them saw 217 ps of slew at typical. Each buffer is then sized from the leaves up as
+the smallest of ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``
+whose output slew at the slow corner stays at or below 0.12 ns for its load
+on the placement estimate (buf_4 up to 60 fF, buf_8 up to 130 fF, from the
+kit's transition tables at a 0.1 ns input slew). The link groups' trees end
+last, so they are sized for 0.08 ns (buf_4 up to 34 fF, buf_8 up to 75 fF).
+Sizing is repeated after the moves below, since they change the loads. The
+stage places every tree buffer, from the leaves up, on the free site nearest
+the middle of its loads and holds it there, and legalizes the logic around it.
 
-The Liberty fanout limit of 8 sets the least number of buffer levels that
-reach N clock pins from one buffer, ``ceil(log8(N))``. The link groups' own
-trees have exactly that. Under the other gates the tree builder puts a root of
-its own behind the buffer that stands beside the gate, which costs one level.
-
-.. list-table:: Buffer levels under each root (clock tree stage of R043)
+.. list-table:: Tree levels below each root (clock tree stage of R063)
    :header-rows: 1
    :widths: 40 14 16 16
 
@@ -1204,75 +1226,71 @@ its own behind the buffer that stands beside the gate, which costs one level.
      - Clock pins
      - Least levels
      - Levels built
-   * - each link group's gate
+   * - each link group's gate, after its buffer
      - 2,328
      - 4
-     - 4, the buffer beside the gate first
-   * - multiplier's gate
-     - 80
+     - 4 (the buffer and three levels)
+   * - multiplier's gate, after its buffer
+     - 128
      - 3
-     - 4
-   * - upstream transmitter's gate
+     - 3
+   * - upstream transmitter's gate, after its buffer
      - 165
      - 3
-     - 4
-   * - taps 0 to 8
-     - 90 to 1,183
-     - 3 or 4
-     - 4 to 6, and 2 to macro pins
-   * - up_clk test mux
-     - 307
      - 3
-     - 2 to 5
+   * - taps 0 to 8, from the branch's last buffer
+     - 291 to 871
+     - 3 or 4
+     - 3 or 4; taps 1, 2, 4 and 8 (291 to 446 pins) one over, since a buffer
+       above the leaves takes seven and a leaf's span is bounded
+   * - up_clk root buffer
+     - 143
+     - 3
+     - 3
+   * - SPI slave's root buffer
+     - 189
+     - 3
+     - 3
 
-In shift the tree builder delays the spi_clk tree to the core_clk taps, which
-it builds in the same call. That brings the SPI slave and the clock select's
-flops, which spi_clk reaches through that tree, to the core tree's mean. The
-up_clk test mux takes spi_clk straight from its pad, so that its own tree does
-not come on top of that delay. From the pad they ended 1.30 ns before the core
-tree's mean (R043), so two delay cells (``sg13g2_dlygate4sd3_1``) now come
-before that input, which leaves up_clk itself as it is. At the clock tree
-stage every register then lies within 0.48 ns of the mean in shift (R043, on
-the estimate, not yet routed). The sign-off clocks check holds every register
-in shift within 1.2 ns of the mean, 3 % of the 40 ns period, because the SRAM
-clock pins join the set.
+Branches and taps that end early then get a ``sg13g2_buf_16`` at their own
+root, on propagated clocks at the slow corner, until each ends within 0.15 ns
+of the latest. Nothing is added on the latest branch. Every SRAM clock pin is
+moved one buffer up its tree, ahead of its capture flops, and each recorder
+gate as far up as it goes within its tap's tree, never onto the output of a
+mux or a gate, never onto a branch and never onto a buffer that already drives
+eight loads. On a branch, three recorder gates of R062 saw 0.6 ns of slew at
+typical. With these limits the recorder macros are clocked 2.420 to 2.889 ns
+after the pad, so recorders 3 and 6 no longer lead their capture flops; their
+read paths still meet setup in every mode.
 
-.. list-table:: core_clk and up_clk trees, slow corner unless stated
-   :header-rows: 1
-   :widths: 40 20 20 20
+The placement estimate misjudges the long nets of the taps' branches and the
+short ones of the link groups' trees in opposite directions. On R062, the first
+layout of release 1.2, the routed taps read up to 0.17 ns later than the
+estimate that balanced them, and the link groups up to 0.19 ns earlier. The routed ECO therefore balances the branches again on its
+own extraction, at the slow corner in func_a, before it repairs. The latest
+arrival that a branch could reach without its own delay buffers is the
+target. A branch that ends after it loses delay buffers, and one that ends
+more than 0.15 ns before it gets more. On R063 this took 14 delay buffers
+out in two rounds and added none. The same step sizes up a tree buffer whose
+clock pins see more than 0.19 ns of slew at slow (about 0.14 ns at
+typical, against the 150 ps of the sign-off clocks check), one step a round.
 
-   * - Figure
-     - R035, routed, sign-off extraction
-     - R043, routed, flow extraction
-     - R043, routed, sign-off extraction
-   * - core_clk insertion, func_a
-     - 3.171 to 3.959 ns
-     - 2.787 to 3.295 ns
-     - 2.897 to 3.465 ns
-   * - core_clk insertion, func_b
-     - 3.165 to 3.953 ns
-     - 2.846 to 3.353 ns
-     - 2.959 to 3.526 ns
-   * - core_clk skew
-     - 0.788 ns
-     - 0.507 ns
-     - 0.567 ns
-   * - up_clk tree at fast, skew at slow
-     - 0.67 to 0.81 ns, 0.28 ns
-     - 0.614 to 0.678 ns, 0.163 ns
-     - 0.622 to 0.685 ns, 0.155 ns
-   * - spi_clk port skew in shift
-     - 2.63 ns
-     -
-     - 1.30 ns
+The up_clk test mux drives a ``sg13g2_buf_16`` root buffer. The upstream
+transmitter's gate hangs on that root, since its gate and the buffer beside
+it are two stages ahead of its registers, and the other up_clk registers get
+``sg13g2_buf_16`` delay buffers ahead of their tree until both end within
+0.075 ns.
 
-The tree meets the skew limit in both modes and the insertion limit in func_a.
-In func_b its latest register, a tap register of link group 0, ends 26 ps over
-3.5 ns, because the taps are balanced to the latest register under the link
-groups' gates and the clk_b side of the select is 0.06 ns slower than the clk_a
-side. Eight register clock pins under link group 1's tree have a 184.6 ps
-transition at the typical corner, against the 150 ps that the clocks check
-allows.
+In shift, spi_clk reaches every register through a test mux. The SPI slave's
+registers, which spi_clk clocks in every mode, get a root buffer of their own
+off the pad's net, and the test muxes stay on the pad's net. The slave's root
+and the test inputs of the clk_a, clk_b and up_clk muxes are delayed (by a
+``sg13g2_dlygate4sd3_1`` while the gap is over 0.5 ns, then by
+``sg13g2_buf_16``) until the mean arrival of their registers in shift lies
+within 0.15 ns of the core registers'. A core register's arrival in shift is
+its core_clk arrival, less the arrival at the core test mux's functional
+input, plus the arrival at its test input, because the tree below the mux is
+shared. The core test mux itself takes spi_clk straight from the pad.
 
 Crossings
 ---------
@@ -2485,53 +2503,59 @@ Results so far
 
 Release 1.0 is the routed chip of R058, which passes every check of the full
 sign-off run. Release 1.1 (R059) adds the up_clk duty-cycle restore as an
-ECO on that layout and passes its own sign-off run. Setup is at the slow
-corner with 5 % OCV and hold at every corner, on the sign-off extraction.
+ECO on that layout and passes its own sign-off run. Release 1.2 (R063) is a
+new layout of release 1.1's design with the trees above, and passes the full
+sign-off run with its goals. Setup is at the slow corner with 5 % OCV and hold
+at every corner, on the sign-off extraction.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 22 24 14
+   :widths: 34 18 24 24
 
    * - Figure
      - Target
-     - Result
-     - Run
+     - Release 1.0 and 1.1 (R058, R059)
+     - Release 1.2 (R063)
    * - router violations
      - 0
      - 0
-     - R058, R059
+     - 0
    * - setup, func_a and func_b
-     - >= 0
+     - >= 0 (1.2: +0.2 ns in func_a)
      - +0.395 ns and +0.974 ns
-     - R058
+     - +0.468 ns and +2.085 ns
    * - hold, func_a and func_b; shift
      - >= 0
-     - +0.103 ns at fast; +0.038 ns at fast
-     - R058
+     - +0.103 ns; +0.038 ns at fast
+     - +0.071 ns (an output); +0.093 ns at fast
    * - core_clk insertion and skew, slow
-     - 3.5 ns, 0.6 ns
+     - 3.5 ns, 0.6 ns (1.2: 3.2 ns, 0.45 ns)
      - 2.847 to 3.432 ns, 0.585 ns
-     - R058, R059
+     - 2.568 to 2.953 ns, 0.385 ns
    * - up_clk skew, slow; tree at fast from the restore
-     - 0.5 ns; 0.8 ns
+     - 0.5 ns; 0.8 ns (1.2: 0.7 ns)
      - 0.159 ns; 0.632 to 0.714 ns
-     - R059
+     - 0.187 ns; 0.479 to 0.563 ns
    * - up_tx_clk phases at the pin with delays, slow and fast
      - >= 4.5 ns
      - 4.978 ns and 4.889 ns at the least
-     - R059
+     - 4.918 ns and 4.903 ns at the least
+   * - clock network and total power, typical, test=workload_a
+     - 1.2: 48 mW, 138 mW
+     - 60.3 mW, 150.2 mW
+     - 37.0 mW, 126.6 mW
    * - static IR drop, VDD and VSS
      - 3 %
      - 0.37 % and 0.44 %
-     - R058
+     - 0.41 % and 0.37 %
    * - hold buffers
      - < 2 %
      - 1.479 %
-     - R058
+     - 1.763 %
    * - equivalence, routed netlist
      - equal
      - proved
-     - R058, R059
+     - proved
 
 Test
 ====

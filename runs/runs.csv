@@ -78,3 +78,5 @@ R057,RTL LINKS=24 c5de2f5,bench,,,,,,,,"mutant survivors of R056 traced: none of
 R058,RTL LINKS=24 68ef098 (22 supply pads),signoff,0.395,0.00,0.038,no overflow,0,1395542,69.1,tree buffers settled at the middle of their loads after the tree builder had moved them up to 850 um; far registers of a leaf on a leaf of their own; routed ECO repairs slew and load and binds its scenes to each round's extraction (two rounds); SIGNOFF run: setup and hold met in every mode and corner; core_clk 2.847-3.432 ns skew 0.585 ns at slow; no slew or load pin over; hold buffers 1.479 %; IR 0.37/0.44 %
 R059,"RTL LINKS=24 68ef098 + eco/ (release 1.1, ECO 2d7158f)",signoff,0.395,0.00,0.038,no overflow,0,1395582,69.1,"up_clk duty-cycle restore (AND of the pad and a two-cell delayed copy) as a functional ECO on R058: 3 cells added, none moved, 4 nets routed again, 2 minutes; SIGNOFF PASS of its own configuration from a clean clone (frozen ports, pins, pin order, outline, placement); with the layout delays up_tx_clk 5.022/4.978 ns at slow and 5.111/4.889 ns at fast, every status record back; up_clk +1.015 ns at slow and +0.440 ns at fast, skew 0.159 ns; receive hold +1.369 ns at fast; flow extraction now takes the LEF via resistance (2 ohm vias before)"
 R060,"RTL LINKS=24 68ef098 + eco/ (9ec7379, clean clone)",signoff,0.395,0.00,0.038,no overflow,0,1395582,69.1,"make signoff from a clean clone with an empty build folder: release 1.0 rebuilt and SIGNOFF PASS, ECO rebuilt with the same DEF and SIGNOFF PASS of its configuration, every recorded figure equal; own scripts of both pass except the four listed rate-switch runs with delays; 3 h 38 min"
+R062,"RTL LINKS=24 4d15838 (release 1.2, first layout)",signoff,0.301,0.00,0.042,no overflow,0,1350188,67.9,"WNS and hold from the routed ECO's extraction; trees of least depth under every tap and gate, sized by load (778 buf_4, 874 buf_8, 218 buf_16 against 1,270 buf_16 and 1,082 buf_8); branches balanced again on the routed ECO's extraction; LEF via resistance and no port nets in the flow's SPEF; core_clk 2.550-2.959 ns skew 0.409 ns at slow; clock network 37.2 mW, total 126.7 mW; sign-off FAIL clocks: 3 clock pins at 217 ps at typical under a leaf spanning the macro column; run stopped before DRC, IR, mutants and netlist bench"
+R063,"RTL LINKS=24 c31bf03 (release 1.2)",signoff,0.468,0.00,0.071,no overflow,0,1358202,68.1,"leaves within 200 um, recorder gates kept inside their tap's tree, routed ECO sizes up tree buffers over 0.19 ns of slew; SIGNOFF PASS with goals (clock network 37.0 mW, total 126.6 mW, setup +0.468 ns); core_clk 2.568-2.953 ns skew 0.385 ns at slow, flow's extraction within 1.0 % and 10 ps; up_clk tree below the restore 0.479-0.563 ns at fast; hold buffers 1.763 %; IR 0.41/0.37 %; clean clone rebuilt the same DEF"
