@@ -907,7 +907,7 @@ marked with its older run.
      - R058
    * - power at the typical corner, mode A workload
      -
-     - 126.6 mW, of which 37.1 mW in the clock network, 69.7 mW in the
+     - 126.6 mW, of which 37.0 mW in the clock network, 69.7 mW in the
        registers, 0.5 mW in the SRAMs, 0.4 mW in the other logic and
        19.0 mW in the pad cells. The activity comes from a simulation
        without cell delays, so glitch power is left out

@@ -19,7 +19,7 @@ up_clk, so that the forwarded clock up_tx_clk keeps every pulse with the layout'
 Release 1.2 (R063) is a new layout of release 1.1's design with the restore in the RTL, the
 same outline, pad ring and pin order, and new clock trees: core_clk ends at most 2.953 ns after
 its pad instead of 3.432 ns, with 0.385 ns of skew instead of 0.585 ns, and the clock network
-takes 37.1 mW instead of 60.3 mW. Its sign-off run ends SIGNOFF PASS with every goal of its
+takes 37.0 mW instead of 60.3 mW. Its sign-off run ends SIGNOFF PASS with every goal of its
 configuration met. One requirement stays open outside the sign-off command in every release:
 the rate switch simulated with the layout's delays, where the clock input pads shorten every
 core_clk low phase (see the open items). The release notes are below.
@@ -53,7 +53,7 @@ layout. Later commits change documents only, and remove a procedure that no stag
 | Flow's and sign-off's extraction agree (release 1.2) | 3 % on insertion, 30 ps on skew | 3.1 % and 24 ps at slow (R059) | within 1.0 % and 10 ps for both clocks, both modes, three corners | met |
 | Clock-pin slew at typical, port-register skew in every mode | sign-off `clocks` | 95 ps worst, none over 150 ps | worst clock-pin slew 76 ps at typical, none of 12,173 over 150 ps; port registers within 0.116 ns of their mean in func_a and func_b, 0.391 ns in shift | met |
 | Slew, capacitance, fanout | kit limits, fanout 8 on clocks too | no pin over a limit | no pin over a limit at any corner | met |
-| Clock network power, typical, test=workload_a (release 1.2) | <= 48 mW | 60.3 mW | 37.1 mW | met |
+| Clock network power, typical, test=workload_a (release 1.2) | <= 48 mW | 60.3 mW | 37.0 mW | met |
 | Power, same run (release 1.2) | <= 138 mW | 150.2 mW | 126.6 mW | met |
 | Status latency, CRC-good to status bank | <= 12 cycles | 9 | 9 | met |
 | Control cycle, mode A / mode B | <= 50 us | 35,257 ns / 39,607 ns | 35,257 ns / 39,607 ns | met |
@@ -167,7 +167,7 @@ order:
   the core registers' arrival in shift.
 
 Closed by 1.2: core_clk insertion 2.953 ns and skew 0.385 ns at slow (goals 3.2 and 0.45 ns),
-clock network 37.1 mW and total 126.6 mW (goals 48 and 138 mW), setup +0.468 ns at slow in
+clock network 37.0 mW and total 126.6 mW (goals 48 and 138 mW), setup +0.468 ns at slow in
 func_a (goal +0.2 ns), the up_clk tree below the restore 0.563 ns at fast (goal 0.7 ns), and
 the agreement of the flow's and sign-off's clock figures. Open in 1.2: core_clk's half of the
 rate switch with delays, as in 1.0 and 1.1, and the items above. The plan was reviewed before
