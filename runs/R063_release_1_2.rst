@@ -51,8 +51,13 @@ The full sign-off run on this layout passed every check and every goal of the co
             hold_slack_ns | 0.071334 (at least 0)
     SIGNOFF PASS petrolina_vbi: 30 passed; not applicable: rebuilt, levels, faults, record
 
-A clean clone of commit c31bf03 rebuilt the same final DEF (MD5
-fba22eef1ba9c3f1e6d25d0474a4ffa0) under ``make signoff``.
+``make signoff`` from a clean clone of commit c31bf03 in the project's folder, with an empty
+build folder, took 2 h 57 min. It rebuilt release 1.1 (6_eco.def 80b57326...) and release
+1.0 (5_final.def be347b8f...) from their commits, rebuilt the same final DEF as this run (MD5
+fba22eef1ba9c3f1e6d25d0474a4ffa0), ended ``SIGNOFF PASS petrolina_vbi: 30 passed`` with the
+lock compared against the locked files, and ran the project's scripts: every one passed, and
+every self-test failed on its bad input, except the two listed rate-switch runs with the
+layout's delays, which fail on core_clk as before.
 
 Results
 -------

@@ -92,6 +92,12 @@ simulations, the upstream clock at slow and fast with the layout's delays, the t
 bound proof, the views and the pin order, and every self-test fails on its bad input. The two
 rate-switch runs with the layout's delays fail on core_clk, as listed in `signoff/pending`.
 
+`make signoff` from a clean clone of commit c31bf03 in the project's folder, with an empty
+build folder, took 2 hours 57 minutes: it rebuilt release 1.1 (and release 1.0 for the upstream
+self-test) with their released DEFs, rebuilt release 1.2 with the same final DEF as R063 (MD5
+fba22eef...), ended `SIGNOFF PASS petrolina_vbi: 30 passed` with every goal met, and ran every
+project script as above; it exits non-zero only on the two listed rate-switch runs.
+
 The chip is one level, laid out flat, so no separate flat-timing run is needed: sign-off
 timing is the flat timing.
 
