@@ -12,7 +12,9 @@ if {$mode ni {func_a func_b shift flow}} {
 }
 set functional [expr {$mode ne "shift"}]
 
-set clk_a_period 6.666
+# Release 1.3 is the 180 MHz grade of mode A (60 Mbaud links oversampled three times). Mode B,
+# up_clk and spi_clk keep their periods. Release 1.2's commit builds the 150 MHz grade.
+set clk_a_period 5.555
 set clk_b_period 8.333
 set up_period 10.0
 set spi_period 40.0
@@ -138,9 +140,10 @@ if {$mode in {func_a func_b}} {
 # ---------------------------------------------------------------------------
 # Uncertainty and derates
 
-# Set setup uncertainty to 3 % of the period, to the nearest 10 ps
+# Set setup uncertainty to 3 % of the period, to the nearest 10 ps, and never below the 0.2 ns
+# that the sign-off limits give clk_a and core_clk (3 % of 150 MHz; 3.6 % of the 180 MHz grade)
 proc setup_uncertainty {period} {
-    return [expr {round(3.0 * $period) / 100.0}]
+    return [expr {max(0.2, round(3.0 * $period) / 100.0)}]
 }
 
 # Apply uncertainty
@@ -190,10 +193,17 @@ if {$functional} {
     set_output_delay -clock up_tx_clk -max 4.0 $up_outputs
     set_output_delay -clock up_tx_clk -min -1.0 $up_outputs
 
-    # Count link transmit from the clock pad, so the select's own delay lies inside the 12 ns.
+    # Count link transmit from the clock pad, so the select's own delay lies inside the budget:
+    # 12 ns in mode B (8.333 - 12), and in mode A the sign-off limits' output delay of -5.334 ns,
+    # which is 12 ns at 150 MHz and holds the 180 MHz grade to 5.555 + 5.334 = 10.889 ns.
     # The hold side sits 2 ns early, since sign-off restates it from core_clk's source, which lies
     # about 1.3 ns after the pad at the slow corner, and there it must not exceed 0.
-    set_output_delay -clock $core_master -max [expr {$core_period - 12.0}] [get_ports {lnk_tx[*]}]
+    if {$mode eq "func_b"} {
+        set lnk_tx_max [expr {$core_period - 12.0}]
+    } else {
+        set lnk_tx_max -5.334
+    }
+    set_output_delay -clock $core_master -max $lnk_tx_max [get_ports {lnk_tx[*]}]
     set_output_delay -clock $core_master -min -2.0 [get_ports {lnk_tx[*]}]
 }
 

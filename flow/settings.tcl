@@ -35,7 +35,7 @@ set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_d
 set design petrolina_vbi
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth/petrolina_vbi.v"}]
 set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : ""}]
-set core_period 6.666
+set core_period 5.555
 
 # Floorplan
 set die_size 2625.5
