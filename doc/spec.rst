@@ -364,7 +364,8 @@ Control-cycle timeline
 All link timing counts core cycles. The figures below use LINKS = 32, at most
 1.0 us of one-way fiber and transceiver delay, and the register values of
 each rate given under Rate change (turnaround, arrive and timeout are 150,
-150 and 600 in mode A, and 120, 120 and 480 in mode B).
+150 and 600 in mode A, 120, 120 and 480 in mode B, and 180, 180 and 720 in
+mode A of the 180 MHz grade).
 
 Attempt
 -------
@@ -384,23 +385,24 @@ ended. The attempt ends when every launched link is done.
    one link, cycles after the first chip could leave (5 cycles after the
    launch strobe at the group)
 
-                    mode A (1 cycle = 6.666 ns)   mode B (1 cycle = 8.333 ns)
-   offset, d = 1.0 us          0                            0
-   command frame sent          0 to 576                     0 to 576
-   end reaches submodule       726                          696
-   status frame starts         876                          816
-   status frame at the pin     1026 to 1986                 936 to 1896
-   sync at the receiver        1122                         1032
-   window open                 576 to 1176                  576 to 1056
-   done, good reply            1986                         1896
-   done, no reply              1176                         1056
-   done, sync at window end    2040 + offset                1920 + offset
+                               mode A           mode B           mode A, 180 MHz
+                               (6.666 ns)       (8.333 ns)       (5.555 ns)
+   offset, d = 1.0 us          0                0                0
+   command frame sent          0 to 576         0 to 576         0 to 576
+   end reaches submodule       726              696              756
+   status frame starts         876              816              936
+   status frame at the pin     1026 to 1986     936 to 1896      1116 to 2076
+   sync at the receiver        1122             1032             1212
+   window open                 576 to 1176      576 to 1056      576 to 1296
+   done, good reply            1986             1896             2076
+   done, no reply              1176             1056             1296
+   done, sync at window end    2040 + offset    1920 + offset    2160 + offset
 
 The latest sync of a conforming reply comes ``2d + turnaround + 96`` cycles
-after the window opens (546 in mode A, 456 in mode B). The timeouts leave 54
-and 24 cycles beyond that, several chips of margin for the turnaround
-tolerance of one chip. The receiver's own sync delay is folded into the 96
-cycles of preamble and delimiter (``RX_FIXED`` is 0).
+after the window opens (546 in mode A, 456 in mode B and 636 at 180 MHz). The
+timeouts leave 54, 24 and 84 cycles beyond that, several chips of margin for
+the turnaround tolerance of one chip. The receiver's own sync delay is folded
+into the 96 cycles of preamble and delimiter (``RX_FIXED`` is 0).
 
 An attempt therefore lasts
 
@@ -411,7 +413,8 @@ An attempt therefore lasts
 
 because a frame that syncs in the last cycle of its window still takes its
 remaining 144 bits (864 cycles). The first line is 1986 cycles in mode A and
-1896 in mode B, and the second 2190 and 2040.
+1896 in mode B, and the second 2190 and 2040. At 180 MHz they are 2076 and
+2340 cycles.
 
 Budget
 ------
@@ -427,7 +430,7 @@ not measured.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 16 12 12 12 12
+   :widths: 28 12 10 10 10 10 10 10
 
    * - Step
      - Cycles
@@ -435,8 +438,12 @@ not measured.
      - A late (us)
      - B conforming (us)
      - B late (us)
+     - A 180 MHz conforming (us)
+     - A 180 MHz late (us)
    * - command block on the upstream
      - 528 up_clk
+     - 5.28
+     - 5.28
      - 5.28
      - 5.28
      - 5.28
@@ -447,50 +454,68 @@ not measured.
      - 0.07
      - 0.08
      - 0.08
+     - 0.06
+     - 0.06
    * - command copy and fetch, within launch_delay
      - 135
      - 0.90
      - 0.90
      - 1.12
      - 1.12
+     - 0.75
+     - 0.75
    * - attempt 0
      - see Attempt
      - 13.24
      - 14.60
      - 15.80
      - 17.00
+     - 11.53
+     - 13.00
    * - retry decision
      - about 4
      - 0.03
      - 0.03
      - 0.03
      - 0.03
+     - 0.02
+     - 0.02
    * - attempt 1
      - see Attempt
      - 13.24
      - 14.60
      - 15.80
      - 17.00
+     - 11.53
+     - 13.00
    * - gather of the last 32 frames
      - 4 per frame
      - 0.85
      - 0.85
      - 1.07
      - 1.07
+     - 0.71
+     - 0.71
    * - no-reply pass, link records, summary
      - 5 per link, plus 2
      - 1.08
      - 1.08
      - 1.35
      - 1.35
+     - 0.90
+     - 0.90
    * - record copy into the transmit buffer
      - 4 x (2 + LINKS) + 2 x (32 - LINKS) + 6
      - 0.95
      - 0.95
      - 1.18
      - 1.18
+     - 0.79
+     - 0.79
    * - count crossing and first read
      - about 5 up_clk
+     - 0.05
+     - 0.05
      - 0.05
      - 0.05
      - 0.05
@@ -501,28 +526,37 @@ not measured.
      - 5.44
      - 5.44
      - 5.44
+     - 5.44
+     - 5.44
    * - total
      -
      - 41.12
      - 43.84
      - 47.21
      - 49.61
+     - 37.06
+     - 40.00
 
-Both cases fit 50 us in both modes. The tightest is the late case in mode B,
-with 0.39 us to spare at LINKS = 32. It needs submodules that reply more than
-24 cycles later than the turnaround allows, in both attempts.
+Both cases fit 50 us in both modes and at 180 MHz. The tightest is the late
+case in mode B, with 0.39 us to spare at LINKS = 32. It needs submodules that
+reply more than 24 cycles later than the turnaround allows, in both attempts.
+At 180 MHz the late case leaves 10.0 us, and at LINKS = 24 the two cases take
+36.57 us and 39.51 us.
 
 The testbench runs ``test=workload_a`` and ``test=workload_b`` print
 ``FIGURE cycle_a_ns`` and ``FIGURE cycle_b_ns``. They leave attempt 0
 unanswered, so that attempt ends at the timeout (1176 cycles in mode A, 1056
 in mode B). The same derivation gives 35.72 us and 40.21 us for them at
 LINKS = 32, and 35.13 us and 39.48 us at LINKS = 24. The locked limit on both
-figures is 50,000 ns.
+figures is 50,000 ns. The project's own test of the 180 MHz grade (``make
+grade-rtl`` and ``make grade-netlist``) runs the same workload with its own
+register values, where attempt 0 ends after 1296 cycles, and the derivation
+gives 32.73 us at LINKS = 32 and 32.24 us at LINKS = 24.
 
 The scheduler is busy from the cycle start (acceptance or flywheel) until the
-status record is in the transmit buffer, at most 33.0 us in mode A and
-38.8 us in mode B in the late case. A block sent on time, 50 us after the
-last, therefore never meets a running cycle.
+status record is in the transmit buffer, at most 33.0 us in mode A, 38.8 us in
+mode B and 29.2 us at 180 MHz in the late case. A block sent on time, 50 us
+after the last, therefore never meets a running cycle.
 
 
 Units and latencies
@@ -1672,29 +1706,63 @@ so they are measured again before compensated launches resume.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 24 11 11 14 40
 
    * - Field
      - Mode A
      - Mode B
+     - Mode A, 180 MHz
+     - Time that the count holds
    * - TIMING0.flywheel_len
      - 7500
      - 6000
+     - 9000
+     - the control cycle of 50 us
    * - TIMING0.flywheel_margin
      - 75
      - 60
+     - 90
+     - 0.5 us, 1 % of the control cycle
    * - TIMING0.launch_delay
      - 135
      - 135
+     - 135
+     - none, 135 core cycles for the command copy and fetch
    * - TIMING0.turnaround
      - 150
      - 120
+     - 180
+     - the submodule turnaround of 1.0 us
    * - TIMING1.timeout
      - 600
      - 480
+     - 720
+     - a receive window of 4.0 us
    * - TIMING1.arrive
      - 150
      - 120
+     - 180
+     - the longest one-way fiber delay of 1.0 us
+
+Every field but launch_delay holds a time that the fibers, the submodules or
+the control cycle fix, so its count follows the clock. The counts are those
+times at the nominal 150, 120 and 180 MHz. The receive window of 4.0 us holds
+the latest conforming sync, which is two fiber delays, the turnaround and the
+96 cycles of preamble and delimiter, with the margins given under Attempt.
+launch_delay counts the command copy and the fetch, which take core cycles,
+so it stays 135 and its time scales with the period (0.90 us, 1.12 us and
+0.75 us). Every value fits its 16-bit field. At 180 MHz the longest
+conforming round trip of 636 cycles stays far below the round-trip count's
+saturation at 4095, and the flywheel limit of 9090 below that of its 17-bit
+counter. The rules under Minimum lengths count core_clk edges inside fixed
+times, so they hold at 180 MHz with more time to spare.
+
+A chip of the 180 MHz grade runs mode A from a 180 MHz clk_a and mode B as
+before. TIMING0 and TIMING1 reset to the mode A values at 150 MHz, so software
+writes the 180 MHz column before it first sets CTRL.run, and again after
+every switch back to clk_a. The acceptance and the launch delay count core
+cycles, so commands reach the submodules at one common instant only among
+chips that run at the same rate, and the chips of one arm must run one rate.
 
 The select closes the old gate at a falling edge of the old source and opens
 the new one at a falling edge of the new source, so core_clk has no pulse
@@ -2497,6 +2565,95 @@ The constraints hold these exceptions, each with its reason:
 * Case analysis on the gate enable pins of the clock select, and on
   test_mode and scan_en, in func_a and func_b. In shift only test_mode is
   set.
+
+Speed grades
+------------
+
+Release 1.3 adds a 180 MHz grade of mode A for 60 Mbaud submodules, with
+clk_a and core_clk at 5.555 ns, and keeps the 150 MHz grade. One layout
+serves both. It is signed off with clk_a at 5.555 ns, and every constraint
+either keeps its value on both grades or scales with the clk_a period, so
+each check at 6.666 ns is at least as loose as the same check at 5.555 ns.
+The table goes through the constraints in their order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Constraint
+     - 150 MHz grade
+     - 180 MHz grade
+     - Kind
+   * - clk_a and core_clk period, func_a
+     - 6.666 ns
+     - 5.555 ns
+     - scales, and with it every setup and clock-gating check of these
+       clocks
+   * - clk_b, up_clk, up_tx_clk and spi_clk periods, and core_clk in func_b
+       and shift
+     - 8.333, 10, 10 and 40 ns
+     - the same
+     - absolute
+   * - case analysis, disabled arcs, the generated clocks
+     - the same
+     - the same
+     - no time
+   * - setup uncertainty of clk_a and core_clk
+     - 0.20 ns
+     - 0.20 ns
+     - absolute (3 % of 5.555 ns is below the 0.2 ns floor)
+   * - hold uncertainty, derates, input transition, load, fanout
+     - the same
+     - the same
+     - absolute. Hold checks compare one edge with itself, so the period
+       does not enter them
+   * - upstream and SPI input and output delays
+     - the same
+     - the same
+     - absolute
+   * - lnk_tx output delay, func_a
+     - -5.334 ns max (12 ns from the clock pad), -2.0 ns min
+     - -5.334 ns max (10.889 ns), -2.0 ns min
+     - absolute delay, so the setup budget shrinks with the period
+   * - lnk_tx output delay, func_b
+     - 8.333 ns less 12 ns
+     - the same
+     - absolute
+   * - maximum delay on every crossing, and on rst_n into the reset
+       synchronizers, func_a and func_b
+     - 6.666 ns
+     - 5.555 ns
+     - scales with the clk_a period in both modes
+   * - maximum delay on lnk_rx
+     - 6.666 ns (func_a)
+     - 5.555 ns (func_a)
+     - scales with the core_clk period
+   * - maximum delay on rst_n into the SPI slave
+     - 40 ns
+     - 40 ns
+     - absolute
+   * - maximum delay on fault_n, three clk_a periods
+     - 19.998 ns
+     - 16.665 ns
+     - scales
+   * - hold cuts on crossings, lnk_rx, rst_n and fault_n, scan data pins
+       disabled
+     - the same
+     - the same
+     - no time
+   * - two-cycle path from the recorder macros
+     - 13.332 ns
+     - 11.110 ns
+     - scales
+
+Every path between core_clk or clk_a and another clock is held by one of the
+maximum delays above or cut, so no check depends on how the edges of two
+different periods line up, which a change of period could move either way.
+A layout that meets these constraints therefore also meets those of the
+150 MHz grade in func_a, func_b and shift, at every corner. Note that the
+converse does not hold: release 1.2 was signed off at 6.666 ns and says
+nothing about 5.555 ns. Power and IR drop rise with the clock, so a figure
+measured at 180 MHz also bounds the 150 MHz grade.
 
 Results so far
 --------------
