@@ -72,6 +72,8 @@ module grade_tb;
   int    seed;
   int    links;
   int    errors;
+  string vcd_file;
+  int    vcd_depth;
 
   // Submodule settings and logs, sized for 32 links
   logic              active [MODULES];
@@ -308,6 +310,10 @@ module grade_tb;
     void'($value$plusargs("arrive=%d", arrive));
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("vcd=%s", vcd_file))
+      vcd_file = "";
+    if (!$value$plusargs("vcd_depth=%d", vcd_depth))
+      vcd_depth = 0;
   endtask
 
   // Read ID and bring the models up on the links that exist
@@ -528,6 +534,26 @@ module grade_tb;
     finish_cycle(1'b0, 80.0);
   endtask
 
+  // ---------------------------------------------------------------- activity window
+
+  // The dump covers the dut from the first block to the last record, and stops there
+  task automatic window_open();
+    $display("FIGURE activity_start_ns %0.3f", $realtime);
+    if (vcd_file != "") begin
+      note($sformatf("dumping the dut to %s, depth %0d", vcd_file, vcd_depth));
+      $dumpfile(vcd_file);
+      $dumpvars(vcd_depth, dut);
+    end
+  endtask
+
+  task automatic window_close();
+    $display("FIGURE activity_end_ns %0.3f", $realtime);
+    if (vcd_file != "") begin
+      $dumpflush;
+      $dumpoff;
+    end
+  endtask
+
   // ---------------------------------------------------------------- workload
 
   // Sustained traffic on every link, each retried once
@@ -558,6 +584,7 @@ module grade_tb;
     note("cycle 1 measures the round trips, and link 0 is retried");
     set_plans(REPLY_GOOD, REPLY_GOOD);
     plan0[0] = REPLY_NONE;
+    window_open();
     block_cycle(0);
 
     // The background reads stop during the third cycle, so that the next block
@@ -597,6 +624,7 @@ module grade_tb;
     end
     set_plans(REPLY_GOOD, REPLY_GOOD);
     block_cycle(3);
+    window_close();
     block_end_ps = cmd_end_ps[0][cmd_snap[0] % 8];
 
     // status latency and the arm register after the last cycle
