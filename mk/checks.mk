@@ -25,6 +25,10 @@ TM2_WIDTH_UM := 5.0
 TM2_SPACE_UM := 5.0
 TM2_RUN_UM := 50.0
 SCAN_CHAINS := 2
+# Sign-off's clocks check holds register clock pins to 150 ps of slew at typical (its limit
+# clock_slew_ps). The clock-tree check holds every clock gate's and macro's clock pin to the same.
+CLOCK_PIN_SLEW_NS := 0.150
+CLOCK_PIN_SLEW_CORNER := typ_1p20V_25C
 
 CHECK_MODES := func_a func_b shift
 CHECK_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -74,10 +78,12 @@ checks: $(CHECKS)
 checks-selftest: $(CHECKS:%=%-selftest)
 
 # ---------------------------------------------------------------------------
-# Clock trees: insertion delay, skew and clock-path transition, each mode and corner
+# Clock trees: insertion delay, skew and clock-path transition, each mode and corner, and the slew at
+# every clock gate's and macro's clock pin at typical
 
 CLOCK_ENV = CHECK_DEF=$(CURDIR)/$(CHECK_DEF) CHECK_SDC=$(CURDIR)/$(CHECK_SDC) CHECK_INSERTION_NS=$(CLOCK_INSERTION_NS) \
-	CHECK_CORE_SKEW_NS=$(CORE_SKEW_NS) CHECK_UP_SKEW_NS=$(UP_SKEW_NS) CHECK_UP_TREE_NS=$(UP_TREE_FAST_NS)
+	CHECK_CORE_SKEW_NS=$(CORE_SKEW_NS) CHECK_UP_SKEW_NS=$(UP_SKEW_NS) CHECK_UP_TREE_NS=$(UP_TREE_FAST_NS) \
+	CHECK_PIN_SLEW_NS=$(CLOCK_PIN_SLEW_NS) CHECK_PIN_SLEW_CORNER=$(CLOCK_PIN_SLEW_CORNER)
 
 check-clock-tree:
 	@$(call check_input,$(CHECK_DEF),$@)

@@ -299,6 +299,166 @@ if {[llength $clock_slew_limits] == 0} {
   }
 }
 
+# Hold the clock pins of gates and macros to the clock-pin slew limit at its corner. The gates
+# are the cells that the Liberty marks as integrated clock gates, and any logic cell on a tree
+# that takes one input from the tree and another from outside it. The macros' BIST clock pins
+# are tied off, so only A_CLK and B_CLK are held.
+set pin_slew_limit $::env(CHECK_PIN_SLEW_NS)
+set pin_slew_corner $::env(CHECK_PIN_SLEW_CORNER)
+set macro_clock_ports {A_CLK B_CLK}
+set judged [expr {$corner eq $pin_slew_corner}]
+
+# List register clock pins
+set register_pins {}
+foreach pin [all_registers -clock_pins] {
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+    lappend register_pins [get_full_name $pin]
+  }
+}
+
+# Find the clock gate cells and their clock inputs in the Liberty
+set gate_ports [dict create]
+foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
+  set lib_cell [get_lib_cells -quiet */$master]
+  if {[llength $lib_cell] == 1 && [get_property $lib_cell is_clock_gate]} {
+    foreach port [get_lib_pins -of_objects $lib_cell] {
+      if {[get_property $port direction] eq "input" && [get_property $port is_clock]} {
+        dict lappend gate_ports $master [get_property $port name]
+      }
+    }
+    if {![dict exists $gate_ports $master]} {
+      miss "clock gate cell $master has no clock input in its Liberty"
+    }
+  }
+}
+
+# List the clock pins of integrated gates and macros
+set gate_pins {}
+set macro_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[dict exists $gate_ports [$master getName]]} {
+    foreach port [dict get $gate_ports [$master getName]] {
+      lappend gate_pins "[$inst getName]/$port"
+    }
+  } elseif {[$master isBlock]} {
+    foreach port $macro_clock_ports {
+      if {[$inst findITerm $port] ne "NULL"} {
+        lappend macro_pins "[$inst getName]/$port"
+      }
+    }
+  }
+}
+set integrated [llength $gate_pins]
+
+# Find discrete gates from the inputs that the clock trees reach
+set tree_inputs [dict create]
+foreach port {clk_a clk_b up_clk spi_clk} {
+  foreach name [tree_pins $port] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && [get_property $pin direction] eq "input"} {
+      dict set tree_inputs [get_full_name $pin] 1
+    }
+  }
+}
+set discrete 0
+foreach cell [lsort -unique [lmap name [dict keys $tree_inputs] {get_full_name [get_cells -of_objects [get_pins $name]]}]] {
+  set lib_cell [get_property [get_cells $cell] liberty_cell]
+  set inst [$block findInst $cell]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {$lib_cell eq "" || [get_property $lib_cell is_sequential] || [get_property $lib_cell is_buffer]
+      || [get_property $lib_cell is_inverter] || [get_property $lib_cell is_clock_gate]} {
+    continue
+  }
+  set on_tree {}
+  set off_tree 0
+  foreach pin [get_pins -of_objects [get_cells $cell] -filter "direction == input"] {
+    if {[dict exists $tree_inputs [get_full_name $pin]]} {
+      lappend on_tree [get_full_name $pin]
+    } else {
+      incr off_tree
+    }
+  }
+  if {[llength $on_tree] == 1 && $off_tree > 0} {
+    lappend gate_pins [lindex $on_tree 0]
+    incr discrete
+  }
+}
+
+# Return the pins' slews, worst first, and the pins that were never measured: unknown to the
+# timer, without a slew or without a clock
+proc pin_slews {names} {
+  set slews {}
+  set unmeasured {}
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      lappend unmeasured "$name is unknown to the timer"
+      continue
+    }
+    set name [get_full_name $pin]
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= 0.0 || $slew > 1e6} {
+      lappend unmeasured "$name has no slew figure"
+    } elseif {[llength $clocks] == 0} {
+      lappend unmeasured [format "%s carries no clock (slew %.3f ns)" $name $slew]
+    } else {
+      lappend slews [list $slew $name [join $clocks ,]]
+    }
+  }
+  return [list [lsort -real -decreasing -index 0 $slews] $unmeasured]
+}
+
+# Report the worst pins of each class, and judge gates and macros
+foreach {class names held} [list register $register_pins 0 gate $gate_pins 1 macro $macro_pins 1] {
+  lassign [pin_slews $names] slews unmeasured
+  set text [format "%s %s clock pins: %d, %d measured" $tag $class [llength $names] [llength $slews]]
+  if {$class eq "gate"} {
+    append text " ($integrated integrated, $discrete discrete)"
+  }
+  if {[llength $slews] > 0} {
+    lassign [lindex $slews 0] worst worst_name
+    append text [format ", worst %.3f ns at %s" $worst $worst_name]
+  }
+  if {!$held} {
+    append text ", held by sign-off's clocks check"
+  } elseif {$judged} {
+    append text [format ", limit %.3f ns" $pin_slew_limit]
+  } else {
+    append text ", held at $pin_slew_corner only"
+  }
+  puts $text
+  if {!$judged} {
+    continue
+  }
+  foreach entry [lrange $slews 0 4] {
+    lassign $entry slew name clocks
+    puts [format "%s   %s %.3f ns at %s (%s)" $tag $class $slew $name $clocks]
+  }
+  if {!$held} {
+    foreach text $unmeasured {
+      puts "$tag note: register clock pin $text"
+    }
+    continue
+  }
+  if {[llength $names] == 0} {
+    miss "no $class clock pin found"
+  }
+  foreach text $unmeasured {
+    miss "$class clock pin $text"
+  }
+  foreach entry $slews {
+    lassign $entry slew name
+    if {$slew > $pin_slew_limit} {
+      miss [format "%s clock pin %s slew %.3f ns, over %.3f ns" $class $name $slew $pin_slew_limit]
+    }
+  }
+}
+
 if {$misses > 0} {
   puts "$tag FAIL $misses misses"
   exit 1
