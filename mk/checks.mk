@@ -66,7 +66,8 @@ expect_fault = if [ $(3) -ne 0 ] && grep -q '$(4)' $(2); then echo "$(1)-selftes
 .PHONY: checks checks-selftest check-clock-tree check-hold-buffers check-tm2-spacing check-scan-shift check-xprop \
 	check-rate-switch check-clock-tree-selftest check-hold-buffers-selftest check-tm2-spacing-selftest \
 	check-scan-shift-selftest check-xprop-selftest check-rate-switch-selftest ci-netlist-checks \
-	check-multiplier check-multiplier-selftest check-frame-bound check-frame-bound-selftest
+	check-multiplier check-multiplier-selftest check-frame-bound check-frame-bound-selftest \
+	check-clock-pin-selftest ci-clock-pin-selftest
 
 CHECKS := check-clock-tree check-hold-buffers check-tm2-spacing check-scan-shift check-xprop check-rate-switch \
 	check-multiplier check-frame-bound
@@ -115,6 +116,47 @@ check-clock-tree-selftest:
 		CHECK_SPEF=$(CURDIR)/$(CHECK_SPEF_DIR)/fast_1p32V_m40C.spef CHECK_EDIT=$(CURDIR)/tests/faults/up_clk_tree_delay.tcl \
 		$(call check_layout,scripts/clock_tree_check.tcl,$$log) || status=$$?; \
 	$(call expect_fault,check-clock-tree,$$log,$$status,FAIL up_clk tree below the restore)
+	@$(MAKE) --no-print-directory check-clock-pin-selftest
+
+# The clock-pin slew limit on planted faults, on the typical extraction: one gate's and one macro's
+# clock nets with every resistance and capacitance eight times over, then an open macro clock pin
+# and a register clocked through an AND under a limit of 1 ps. The routed ECO's own extraction
+# stands in where sign-off has not extracted the layout, as in CI. Each run reads a fresh copy,
+# because the check extracts the layout itself from an extraction older than the layout, and the
+# edited layout cannot be extracted.
+CLOCK_PIN_SPEF = $(firstword $(wildcard $(CHECK_SPEF_DIR)/$(CLOCK_PIN_SLEW_CORNER).spef) $(PNR_DIR)/4_eco_typical.spef)
+CLOCK_PIN_PLANTED := u_core.u_frec.g_rec[2].u_cg.u_icg/CLK u_core.u_sched.u_queue.u_macro/A_CLK
+CLOCK_PIN_FAULT_DIR := $(CHECK_DIR)/clock_tree
+
+check-clock-pin-selftest:
+	@$(call check_input,$(CHECK_DEF),$@)
+	@$(call check_input,$(CLOCK_PIN_SPEF),$@)
+	@mkdir -p $(CLOCK_PIN_FAULT_DIR)
+	@echo "$@: scaling the clock nets of $(CLOCK_PIN_PLANTED) in $(CLOCK_PIN_SPEF)"
+	@$(CHECK_PYTHON) tests/faults/clock_net_scale.py $(CLOCK_PIN_SPEF) $(CLOCK_PIN_FAULT_DIR)/selftest_pin_slew.spef \
+		--factor 8 $(CLOCK_PIN_PLANTED) || { echo "$@: FAIL no planted extraction"; exit 1; }
+	@log=$(CLOCK_PIN_FAULT_DIR)/selftest_pin_slew.log; status=0; \
+	$(CLOCK_ENV) CHECK_MODE=func_a CHECK_CORNER=$(CLOCK_PIN_SLEW_CORNER) \
+		CHECK_SPEF=$(abspath $(CLOCK_PIN_FAULT_DIR)/selftest_pin_slew.spef) \
+		$(call check_layout,scripts/clock_tree_check.tcl,$$log) || status=$$?; \
+	grep -E 'FAIL (gate|macro) clock pin' $$log; \
+	$(call expect_fault,check-clock-tree,$$log,$$status,FAIL gate clock pin u_core.u_frec.g_rec.2..u_cg.u_icg/CLK slew); \
+	$(call expect_fault,check-clock-tree,$$log,$$status,FAIL macro clock pin u_core.u_sched.u_queue.u_macro/A_CLK slew)
+	@rm -f $(CLOCK_PIN_FAULT_DIR)/selftest_pin_slew.spef
+	@cp $(CLOCK_PIN_SPEF) $(CLOCK_PIN_FAULT_DIR)/selftest_pin_open.spef
+	@log=$(CLOCK_PIN_FAULT_DIR)/selftest_pin_open.log; status=0; \
+	$(CLOCK_ENV) CHECK_PIN_SLEW_NS=0.001 CHECK_MODE=func_a CHECK_CORNER=$(CLOCK_PIN_SLEW_CORNER) \
+		CHECK_SPEF=$(abspath $(CLOCK_PIN_FAULT_DIR)/selftest_pin_open.spef) CHECK_EDIT=$(CURDIR)/tests/faults/clock_pin_open.tcl \
+		$(call check_layout,scripts/clock_tree_check.tcl,$$log) || status=$$?; \
+	grep -E 'FAIL (gate clock pin planted_gate|macro clock pin .*(figure|clock .slew))' $$log; \
+	$(call expect_fault,check-clock-tree,$$log,$$status,FAIL gate clock pin planted_gate/A slew); \
+	$(call expect_fault,check-clock-tree,$$log,$$status,FAIL macro clock pin u_core.u_sched.u_queue.u_macro/A_CLK \(has no slew figure\|carries no clock\))
+	@rm -f $(CLOCK_PIN_FAULT_DIR)/selftest_pin_open.spef
+
+CI_EXTRA += ci-clock-pin-selftest
+
+ci-clock-pin-selftest: ci-route
+	@$(call step,check-clock-pin-selftest,ci-route)
 
 # ---------------------------------------------------------------------------
 # Hold buffers: the cells that hold repair added, against the standard-cell area
