@@ -88,6 +88,14 @@ if {$spef_file ne "" && [file exists $spef_file] && [file mtime $spef_file] >= [
   if {$routed && !$estimate} {
     puts "$tag no sign-off parasitics for this corner, so the layout is extracted at nominal RC"
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+
+    # Read the extraction back through a SPEF file. The timer does not take it from the
+    # extractor directly: on R063 it then gave the recorder gates 0.021 ns of slew at
+    # typical, against 0.274 ns from the same extraction read back.
+    close [file tempfile own_spef clock_tree.spef]
+    write_spef $own_spef
+    read_spef $own_spef
+    file delete $own_spef
   } elseif {$estimate} {
     puts "$tag note: parasitics estimated from placement, as asked"
     source $rc_script
