@@ -69,10 +69,17 @@ module rate_switch_tb;
   wire up_root = dut.\u_core.u_clkrst.u_upclk_tmux.u_mux .X;
   wire up_tx_clk_pad = dut.u_pad_up_tx_clk.c2p;
 
-  localparam real CLK_A_NS = 6.666;
+  // clk_a at the 180 MHz grade. Half of 5.555 ns would round to 2.778 ns at the 1 ps
+  // resolution and stretch the period to 5.556 ns, so the phases are 2.778 and 2.777 ns.
+  localparam longint CLK_A_PS = 5555;
+  localparam longint CLK_A_HIGH_PS = (CLK_A_PS + 1) / 2;
+  localparam longint CLK_A_LOW_PS = CLK_A_PS - CLK_A_HIGH_PS;
+  localparam real CLK_A_NS = CLK_A_PS / 1000.0;
   localparam real CLK_B_NS = 8.333;
-  localparam real SHORTEST_PULSE_NS = CLK_A_NS / 2.0;
-  localparam longint SHORTEST_PULSE_PS = longint'(SHORTEST_PULSE_NS * 1000.0);
+  // No core_clk phase may be shorter than half a clk_a period, 2.7775 ns. The 1 ps grid holds
+  // no such phase, so the limit is the shorter clk_a phase, 2.777 ns.
+  localparam longint SHORTEST_PULSE_PS = CLK_A_LOW_PS;
+  localparam real SHORTEST_PULSE_NS = SHORTEST_PULSE_PS / 1000.0;
   localparam real UP_TX_PHASE_NS = 4.5;
   localparam longint UP_TX_PHASE_PS = longint'(UP_TX_PHASE_NS * 1000.0);
   localparam int  CYCLES_PER_RATE = 2;
@@ -197,7 +204,7 @@ module rate_switch_tb;
           shortest_high_ps = width_ps;
         if (core_clk == 1'b1 && width_ps < shortest_low_ps)
           shortest_low_ps = width_ps;
-        if (width_ps < longint'(SHORTEST_PULSE_NS * 1000.0)) begin
+        if (width_ps < SHORTEST_PULSE_PS) begin
           // Show the first few short pulses only, so that the other misses stay in view
           short_pulses++;
           if (short_pulses <= SHOWN_PULSES)
@@ -326,16 +333,21 @@ module rate_switch_tb;
     end
   endtask
 
-  // Timing registers of the rate in use. The flywheel is set to its longest, so that
-  // every cycle of this test is started by a block.
+  // Timing registers of the rate in use: mode A at 180 MHz, mode B at 120 MHz. Each block
+  // follows the last record within about 30 us, so the flywheel never starts a cycle here.
   task automatic write_timing();
+    logic [63:0] timing0;
+    logic [63:0] timing1;
     if (mode_b) begin
-      reg_write(REG_TIMING0, {16'd120, 16'd135, 32'hFFFF_FFFF});
-      reg_write(REG_TIMING1, {16'h0, 8'd5, 8'd15, 16'd120, 16'd480});
+      timing0 = {16'd120, 16'd135, 16'd60, 16'd6000};
+      timing1 = {16'h0, 8'd5, 8'd15, 16'd120, 16'd480};
     end else begin
-      reg_write(REG_TIMING0, {16'd150, 16'd135, 32'hFFFF_FFFF});
-      reg_write(REG_TIMING1, {16'h0, 8'd5, 8'd15, 16'd150, 16'd600});
+      timing0 = {16'd180, 16'd135, 16'd90, 16'd9000};
+      timing1 = {16'h0, 8'd5, 8'd15, 16'd180, 16'd720};
     end
+    note($sformatf("TIMING0 %h, TIMING1 %h for mode %s", timing0, timing1, mode_b ? "B" : "A"));
+    reg_write(REG_TIMING0, timing0);
+    reg_write(REG_TIMING1, timing1);
     chip_ps = mode_b ? int'(3000.0 * CLK_B_NS) : int'(3000.0 * CLK_A_NS);
   endtask
 
@@ -533,7 +545,10 @@ module rate_switch_tb;
     fork
       begin
         #(phase_a);
-        forever #(CLK_A_NS / 2.0) clk_a = ~clk_a;
+        forever begin
+          #(CLK_A_LOW_PS / 1000.0) clk_a = 1'b1;
+          #(CLK_A_HIGH_PS / 1000.0) clk_a = 1'b0;
+        end
       end
       begin
         #(phase_b);
