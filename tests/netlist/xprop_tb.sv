@@ -49,8 +49,11 @@ module xprop_tb;
     .scan_out  (scan_out)
   );
 
-  // Clock periods in ns
-  localparam real CLK_A_NS = 6.666;
+  // Clock periods in ns. clk_a runs at the 180 MHz grade, split into phases of 2.777 and
+  // 2.778 ns, because half of 5.555 ns would round to 2.778 ns at the 1 ps resolution.
+  localparam real CLK_A_NS = 5.555;
+  localparam real CLK_A_LOW_NS = 2.777;
+  localparam real CLK_A_HIGH_NS = CLK_A_NS - CLK_A_LOW_NS;
   localparam real CLK_B_NS = 8.333;
   localparam real UP_NS = 10.0;
   localparam real SPI_NS = 40.0;
@@ -100,7 +103,10 @@ module xprop_tb;
   initial begin
     clk_a = 1'b0;
     #(1.3);
-    forever #(CLK_A_NS / 2.0) clk_a = ~clk_a;
+    forever begin
+      #(CLK_A_LOW_NS) clk_a = 1'b1;
+      #(CLK_A_HIGH_NS) clk_a = 1'b0;
+    end
   end
 
   initial begin
