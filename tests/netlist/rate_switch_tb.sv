@@ -71,11 +71,15 @@ module rate_switch_tb;
 
   // clk_a at the 180 MHz grade. Half of 5.555 ns would round to 2.778 ns at the 1 ps
   // resolution and stretch the period to 5.556 ns, so the phases are 2.778 and 2.777 ns.
+  // clk_b is split the same way, 4.167 and 4.166 ns.
   localparam longint CLK_A_PS = 5555;
   localparam longint CLK_A_HIGH_PS = (CLK_A_PS + 1) / 2;
   localparam longint CLK_A_LOW_PS = CLK_A_PS - CLK_A_HIGH_PS;
   localparam real CLK_A_NS = CLK_A_PS / 1000.0;
-  localparam real CLK_B_NS = 8.333;
+  localparam longint CLK_B_PS = 8333;
+  localparam longint CLK_B_HIGH_PS = (CLK_B_PS + 1) / 2;
+  localparam longint CLK_B_LOW_PS = CLK_B_PS - CLK_B_HIGH_PS;
+  localparam real CLK_B_NS = CLK_B_PS / 1000.0;
   // No core_clk phase may be shorter than half a clk_a period, 2.7775 ns. The 1 ps grid holds
   // no such phase, so the limit is the shorter clk_a phase, 2.777 ns.
   localparam longint SHORTEST_PULSE_PS = CLK_A_LOW_PS;
@@ -552,7 +556,10 @@ module rate_switch_tb;
       end
       begin
         #(phase_b);
-        forever #(CLK_B_NS / 2.0) clk_b = ~clk_b;
+        forever begin
+          #(CLK_B_LOW_PS / 1000.0) clk_b = 1'b1;
+          #(CLK_B_HIGH_PS / 1000.0) clk_b = 1'b0;
+        end
       end
     join_none
     up_clock_on = 1'b1;
