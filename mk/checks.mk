@@ -70,7 +70,7 @@ expect_fault = if [ $(3) -ne 0 ] && grep -q '$(4)' $(2); then echo "$(1)-selftes
 	check-clock-pin-selftest ci-clock-pin-selftest
 
 CHECKS := check-clock-tree check-hold-buffers check-tm2-spacing check-scan-shift check-xprop check-rate-switch \
-	check-multiplier check-frame-bound
+	check-multiplier check-frame-bound check-pulse-width
 SIGNOFF_SCRIPTS += $(CHECKS) $(CHECKS:%=%-selftest)
 CI_EXTRA += ci-netlist-checks
 
@@ -434,3 +434,71 @@ check-frame-bound-selftest:
 		$(FRAME_BOUND_SBY) > $(CHECK_DIR)/$@/frame_bound.sby; \
 	$(call frame_bound_proof,$@,$(CHECK_DIR)/$@/frame_bound.sby); \
 	$(call expect_fault,check-frame-bound,$(CHECK_DIR)/$@/run.log,$$status,DONE .FAIL)
+
+# ---------------------------------------------------------------------------
+# Pulse width and period at every clock pin against the kit's Liberty, in func_a on the layout with
+# its sign-off extraction, at slow and fast
+
+PULSE_MODE := func_a
+PULSE_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+PULSE_WORST := 5
+PULSE_DIR := $(CHECK_DIR)/pulse_width
+PULSE_LINES := ^pulse_width: .*(\((MET|VIOLATED)\)$$|worst|period check|FAIL|PASS)
+
+.PHONY: check-pulse-width check-pulse-width-selftest
+
+# $(call pulse_width,CORNER,SPEF,LOG,SETTINGS): run the pulse width script, its output in LOG
+pulse_width = PULSE_MODE=$(PULSE_MODE) PULSE_CORNER=$(1) PULSE_DEF=$(CURDIR)/$(CHECK_DEF) PULSE_SDC=$(CURDIR)/$(CHECK_SDC) \
+	PULSE_SPEF=$(2) PULSE_WORST=$(PULSE_WORST) $(4) $(call check_layout,scripts/pulse_width.tcl,$(3))
+
+check-pulse-width:
+	@$(call check_input,$(CHECK_DEF),$@)
+	@mkdir -p $(PULSE_DIR)
+	@status=0; for corner in $(PULSE_CORNERS); do \
+		log=$(PULSE_DIR)/$(PULSE_MODE)_$$corner.log; spef=$(CHECK_SPEF_DIR)/$$corner.spef; \
+		echo "$@: $(PULSE_MODE) at $$corner"; \
+		if ! test -s $$spef; then echo "$@: FAIL $$spef is missing"; status=1; continue; fi; \
+		$(call pulse_width,$$corner,$(CURDIR)/$$spef,$$log) || status=1; \
+		grep -E '$(PULSE_LINES)' $$log || { echo "$@: FAIL no result in $$log"; tail -5 $$log; status=1; }; \
+		grep -q '^pulse_width: .*: PASS ' $$log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "$@: FAIL"; exit 1; fi; echo "$@: PASS"
+
+# Planted faults at slow: the clock net of the recorder gate with the least margin, every resistance
+# and capacitance doubled, so that its clock pin's slew asks for a longer low pulse than it gets
+# (1.897 ns against 1.391 ns on release 1.2); a copy of the cells' Liberty that gives the scan flop a minimum period longer than core_clk's;
+# and constraints without clocks, which leave the timer no pulse width check to report.
+PULSE_FAULT_CORNER := slow_1p08V_125C
+PULSE_FAULT_SPEF = $(CHECK_SPEF_DIR)/$(PULSE_FAULT_CORNER).spef
+PULSE_PLANTED := u_core.u_frec.g_rec[1].u_cg.u_icg/CLK
+
+check-pulse-width-selftest:
+	@$(call check_input,$(CHECK_DEF),$@)
+	@$(call check_input,$(PULSE_FAULT_SPEF),$@)
+	@mkdir -p $(PULSE_DIR)
+	@echo "$@: scaling the clock net of $(PULSE_PLANTED) in $(PULSE_FAULT_SPEF)"
+	@$(CHECK_PYTHON) tests/faults/clock_net_scale.py $(PULSE_FAULT_SPEF) $(PULSE_DIR)/selftest_slew.spef \
+		--factor 2 $(PULSE_PLANTED) || { echo "$@: FAIL no planted extraction"; exit 1; }
+	@log=$(PULSE_DIR)/selftest_slew.log; status=0; \
+	$(call pulse_width,$(PULSE_FAULT_CORNER),$(abspath $(PULSE_DIR)/selftest_slew.spef),$$log) || status=$$?; \
+	grep -E '^pulse_width: .* FAIL' $$log | head -5; \
+	$(call expect_fault,check-pulse-width,$$log,$$status,FAIL u_core.u_frec.g_rec.1..u_cg.u_icg/CLK low pulse)
+	@rm -f $(PULSE_DIR)/selftest_slew.spef
+	@lib=$(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(PULSE_FAULT_CORNER).lib; \
+	$(call check_input,$$lib,$@); \
+	echo "$@: minimum period of 6.0 ns on sg13g2_sdfrbpq_1 in a copy of $$lib"; \
+	sed -f tests/faults/pulse_width_min_period.sed $$lib > $(PULSE_DIR)/selftest_period.lib; \
+	if cmp -s $$lib $(PULSE_DIR)/selftest_period.lib; then \
+		echo "$@: FAIL tests/faults/pulse_width_min_period.sed changed nothing"; exit 1; fi
+	@log=$(PULSE_DIR)/selftest_period.log; status=0; \
+	$(call pulse_width,$(PULSE_FAULT_CORNER),$(CURDIR)/$(PULSE_FAULT_SPEF),$$log,PULSE_CELL_LIB=$(abspath $(PULSE_DIR)/selftest_period.lib)) \
+		|| status=$$?; \
+	grep -E '^pulse_width: .*(FAIL|worst period)' $$log | head -3; \
+	$(call expect_fault,check-pulse-width,$$log,$$status,FAIL .* clock period 5.555 ns. shorter than the 6.000 ns)
+	@rm -f $(PULSE_DIR)/selftest_period.lib
+	@log=$(PULSE_DIR)/selftest_no_clock.log; status=0; \
+	echo "$@: constraints without clocks"; \
+	$(call pulse_width,$(PULSE_FAULT_CORNER),$(CURDIR)/$(PULSE_FAULT_SPEF),$$log,PULSE_SDC=$(CURDIR)/tests/faults/pulse_width_no_clock.sdc) \
+		|| status=$$?; \
+	grep -E '^pulse_width: .*FAIL' $$log | head -3; \
+	$(call expect_fault,check-pulse-width,$$log,$$status,FAIL the timer reports no pulse width check)
