@@ -122,10 +122,11 @@ ci-floorplan: ci-place
 # ---------------------------------------------------------------------------
 # Sign-off, outside CI
 
-# Build release 1.1, the reference of the frozen check, then rebuild the layout from scratch and run
-# every check and the project's own scripts. The sign-off run keeps a line of its own, because make -n
-# runs every line that calls make and would start it.
+# Build release 1.2, the reference of the frozen check, and release 1.1, then rebuild the layout from
+# scratch and run every check and the project's own scripts. The sign-off run keeps a line of its own,
+# because make -n runs every line that calls make and would start it.
 signoff:
+	$(MAKE) --no-print-directory release-1.2
 	$(MAKE) --no-print-directory release-1.1
 	rm -rf build/synth build/pnr
 	$(MAKE) --no-print-directory $(FINAL_GDS)

@@ -2,7 +2,7 @@
 
 RELEASE_DIR := build/releases
 RELEASE_THREADS := 8
-RELEASES := 1.0 1.1
+RELEASES := 1.0 1.1 1.2
 
 # Release 1.0 (R058): the flow and RTL of its layout
 RELEASE_COMMIT_1.0 := 68ef098
@@ -17,6 +17,13 @@ RELEASE_GOAL_1.1 := eco-gds
 RELEASE_DEF_1.1 := build/eco/pnr/6_eco.def
 RELEASE_GDS_1.1 := build/eco/pnr/6_eco.gds
 RELEASE_MD5_1.1 := 80b57326efc1387f3c1196441d6a6064
+
+# Release 1.2 (R063): a new layout of release 1.1's design, with the restore in the RTL
+RELEASE_COMMIT_1.2 := c31bf03
+RELEASE_GOAL_1.2 := build/pnr/5_final.gds
+RELEASE_DEF_1.2 := build/pnr/5_final.def
+RELEASE_GDS_1.2 := build/pnr/5_final.gds
+RELEASE_MD5_1.2 := fba22eef1ba9c3f1e6d25d0474a4ffa0
 
 .PHONY: $(RELEASES:%=release-%)
 

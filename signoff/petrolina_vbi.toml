@@ -14,10 +14,10 @@ synth = "build/synth/petrolina_vbi.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
-# Release 1.1's final layout, as make release-1.1 builds it from its commit. A new layout keeps its
+# Release 1.2's final layout, as make release-1.2 builds it from its commit. A new layout keeps its
 # ports, pad ring and outline, and places its cells afresh.
 [frozen]
-start = "build/releases/1.1/build/eco/pnr/6_eco.def"
+start = "build/releases/1.2/build/pnr/5_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # Goals of release 1.2 beside the locked limits. The core_clk insertion of at most 3.2 ns and skew of
