@@ -23,6 +23,11 @@ run_view = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_splash -exit $(1) > $(2) 2
 SIM_TOOL ?= poppy
 run_sim = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) $(4) > $(5) 2>&1
 
+# Simulation that also writes the switching activity of one scope as SAIF, over the whole run:
+# $(call run_sim_activity,FILE_LIST,TOP,SEED,PLUSARGS,SCOPE,SAIF,LOG). The SAIF holds the nets of the
+# scope and of its modules below, but not the pins of kit cells, which are marked celldefine.
+run_sim_activity = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) $(4) --activity $(6) --activity-scope $(5) > $(7) 2>&1
+
 # Simulation with SDF delays and timing checks, each violation a row of VIOLATIONS:
 # $(call run_sim_sdf,FILE_LIST,TOP,SEED,SDF,SCOPE,MIN_TYP_MAX,VIOLATIONS,LOG).
 # Negative limits stay in force, because the kit's flops carry delayed copies of clock and data for them.
