@@ -18,6 +18,11 @@ proc read_constraints {} {
   if {$sdc_file ne ""} {
     puts "constraints: $sdc_file"
     read_sdc $sdc_file
+
+    # Hold data nets to the flow's slew limit, well inside Liberty's 2.5 ns
+    global flow_max_transition
+    set_max_transition $flow_max_transition [current_design]
+
     # Hold the up_clk duty-cycle restore as drawn, since its delay chain sets up_clk's low
     # phase and a resized or buffered chain would change it
     set restore_cells [get_cells -quiet *u_upclk_restore.u_*]

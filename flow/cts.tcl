@@ -92,9 +92,29 @@ foreach {pattern cell} $cts_select_upsize {
   puts "cts: [plain_name [$inst getName]] is now $cell"
 }
 
-# Place each clock gate at the middle of its registers. A gate of one macro stays by it.
+# Place each clock gate at the middle of its registers, and a gate of one macro outside the
+# macro's edge nearest its clock pin. Left where placement put it, recorder 7's gate drove its
+# pin over 249 um of wire with 0.289 ns of slew at typical (R069), and put on the pin itself,
+# inside the macro, legalization took it 400 um away (R074, 0.367 ns).
 foreach gate [find_insts {*u_cg.u_icg}] {
   set loads [clock_loads [[$gate findITerm GCLK] getNet]]
+  if {[llength $loads] == 1} {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isOutputSignal] && [[$iterm getInst] isBlock]} {
+        lassign [$iterm getAvgXY] found x y
+        set box [[$iterm getInst] getBBox]
+        set out [expr {round(($macro_halo + 5.0) * $dbu)}]
+        set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $out}] $y] \
+          [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $out}] $y] \
+          [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $out}]] \
+          [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $out}]]]
+        lassign [lindex [lsort -real -index 0 $edges] 0] depth x y
+        $gate setLocation [expr {round($x)}] [expr {round($y)}]
+        puts [format "cts: gate %s beside its macro's clock pin, %.0f %.0f" [plain_name [$gate getName]] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+      }
+    }
+    continue
+  }
   if {[llength $loads] < 2} {
     continue
   }
@@ -102,6 +122,11 @@ foreach gate [find_insts {*u_cg.u_icg}] {
   $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   puts [format "cts: gate %s at %.0f %.0f for %d loads" [plain_name [$gate getName]] $x $y [llength $loads]]
 }
+
+# Let a gate that now stands in a placement region join its group, since legalization moves a
+# cell outside the group out of the region: recorder 7's gate went 500 um from the link
+# group's region in front of its macro (R075)
+adopt_region_cells
 detailed_placement
 
 # Give the select flops on clk_a and clk_b a buffer of their own, so that each test mux
@@ -819,6 +844,19 @@ proc pull_up {iterm {within_tree 0}} {
   if {$within_tree && ![string match clkbuf_tree_* [[$upper_driver getInst] getName]]} {
     return 0
   }
+
+  # Stop below a tree buffer further from the pin than a leaf spans. On R063 the top buffers
+  # of tap 4 drove two recorder gates 369 and 477 um away, which saw 0.285 and 0.214 ns of
+  # slew at typical where the placement estimate gave 0.073 and 0.111 ns.
+  if {$within_tree} {
+    global cts_leaf_span
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] found x y
+    lassign [[$upper_driver getInst] getLocation] upper_x upper_y
+    if {abs($x - $upper_x) + abs($y - $upper_y) > $cts_leaf_span * $dbu} {
+      return 0
+    }
+  }
   $iterm disconnect
   $iterm connect $upper
   return 1
@@ -913,28 +951,193 @@ for {set round 1} {$round <= $cts_balance_rounds} {incr round} {
     -buffer_name up_clk_delay -net_name up_clk_delay_net
 }
 
-# Clock each SRAM a stage ahead of its capture flops, because its read path is tight.
-# A gate that clocks a macro alone is moved up its tree as far as it goes, but not onto a
-# branch: on a tap's branch net three recorder gates took 0.6 ns of slew at typical.
-foreach gate [find_insts {*u_cg.u_icg}] {
-  lassign [walk_tree [[$gate findITerm GCLK] getNet]] gate_registers
-  if {[llength $gate_registers] == 0} {
-    for {set level 0} {$level < $cts_gate_lead} {incr level} {
-      pull_up [$gate findITerm CLK] 1
+# Feed a clock pin over a branch of its own from the given net, or from the latest net up its
+# tree that is expected to bring the pin's clock by the target, or else the one expected
+# earliest, starting from beside that net's driver, so that the tree net takes only a short
+# stub and the pin a short wire. The walk stays below the root buffer, since three SRAM
+# branches on the core test mux's output slowed every core_clk sink by 0.23 ns (R069).
+# Return the branch's buffer count, or 0 where the pin keeps its leaf.
+proc is_tree_buffer {inst} {
+  return [expr {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] &&
+    [regexp {^(core_clk_|clkbuf_tree_)} [$inst getName]]}]
+}
+proc feed_pin {inst pin target name {source ""}} {
+  global block dbu cts_trunk_buffer cts_feed_delay cts_feed_delay_per_mm
+  set iterm [$inst findITerm $pin]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set pin_x [expr {$pin_x / $dbu}]
+  set pin_y [expr {$pin_y / $dbu}]
+  set net [$iterm getNet]
+
+  # Gather the nets with room in the pin's own tree above its leaf
+  set candidates {}
+  set driver [$net getFirstOutput]
+  while {1} {
+    set buffer [$driver getInst]
+    set upper [[$buffer findITerm A] getNet]
+    set upper_driver [$upper getFirstOutput]
+    if {$upper_driver eq "NULL" || ![is_tree_buffer [$upper_driver getInst]]} {
+      break
+    }
+    lappend candidates [list $upper [get_pins "[$buffer getName]/A"]]
+    set driver $upper_driver
+  }
+
+  # Take the latest net expected to bring the pin's clock by the target, else the earliest
+  set chosen ""
+  set early ""
+  if {$source ne ""} {
+    set candidates [list [list $source [get_pins "[[[$source getFirstOutput] getInst] getName]/X"]]]
+  }
+  foreach candidate $candidates {
+    lassign $candidate upper load_pin
+    if {[llength [$upper getITerms]] > 8} {
+      continue
+    }
+    set upper_arrival [get_property $load_pin arrival_max_rise]
+    lassign [mean_location [list [[$upper getFirstOutput] getInst]]] from_x from_y
+    set distance [expr {abs($from_x - $pin_x) + abs($from_y - $pin_y)}]
+    set upper_expected [expr {$upper_arrival + $cts_feed_delay + $cts_feed_delay_per_mm * $distance / 1000.0}]
+    if {$upper_expected <= $target && ($chosen eq "" || $upper_expected > [lindex $chosen 2])} {
+      set chosen [list $upper $upper_arrival $upper_expected]
+    }
+    if {$early eq "" || $upper_expected < [lindex $early 2]} {
+      set early [list $upper $upper_arrival $upper_expected]
     }
   }
+  if {$chosen eq ""} {
+    set chosen $early
+  }
+  if {$chosen ne ""} {
+    lassign $chosen net arrival expected
+  }
+  set pin_name [plain_name [$inst getName]]/$pin
+  if {$net eq [$iterm getNet]} {
+    puts "cts: $pin_name keeps its leaf, no net above has room"
+    return 0
+  }
+  lassign [mean_location [list [[$net getFirstOutput] getInst]]] from_x from_y
+  set feed [insert_buffer -load_pins [get_pins "[$inst getName]/$pin"] -buffer_cell $cts_trunk_buffer \
+    -location [list $from_x $from_y] -buffer_name $name -net_name ${name}_net]
+  set feed [$block findInst [get_full_name $feed]]
+  [$feed findITerm A] disconnect
+  [$feed findITerm A] connect $net
+  set count [lay_buffers [[$feed findITerm X] getNet] [route_points [list $from_x $from_y] [list $pin_x $pin_y]] $name 1]
+  puts [format "cts: %s fed over %d buffers from %s, %.3f ns there, %.3f ns expected at the pin against a target of %.3f ns" \
+    $pin_name [expr {$count + 1}] [$net getName] $arrival $expected $target]
+  return [expr {$count + 1}]
 }
-foreach macro [find_insts $cts_early_macros] {
+proc tree_root {inst} {
+  while {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+    set upper [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$upper eq "NULL"} {
+      break
+    }
+    set inst [$upper getInst]
+  }
+  return [$inst getName]
+}
+
+# Give each SRAM that is read into flops of the next core_clk edge a branch of its own, fed
+# from where the tree arrives the lead ahead of the earliest capture flop. Its clock-to-data
+# of about 5.5 ns at slow left none of the 5.555 ns period, and hung on the tree itself the
+# pins took the tree's long upper wires (R066).
+proc capture_arrival {macro port} {
+  set earliest ""
   foreach iterm [$macro getITerms] {
-    if {[$iterm isClocked] || [string match *CLK [[$iterm getMTerm] getName]]} {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "POWER"} {
-        for {set level 0} {$level < $cts_macro_lead} {incr level} {
-          pull_up $iterm
-        }
+    if {![string match ${port}_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {[$load isOutputSignal] || [$inst isBlock] || [$inst findITerm CLK] eq "NULL"} {
+        continue
+      }
+      set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+      if {[string is double -strict $arrival] && ($earliest eq "" || $arrival < $earliest)} {
+        set earliest $arrival
       }
     }
   }
+  return $earliest
 }
+# The SRAMs' branches start from a root buffer of their own beside the core test mux, so
+# that the mux drives one more buffer input where three branches had slowed every core_clk
+# sink by 0.23 ns (R069), and no tap's balancing buffers lie above them. Fed from the taps'
+# and the trunk's nets instead, the SRAMs lost up to 0.45 ns of their lead when the routed
+# ECO took balancing buffers off the capture flops' taps (R072), and piled on the trunk's
+# last net they slowed it by 0.4 ns (R073).
+lassign [mean_location [list $core_mux]] mux_x mux_y
+set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster $cts_trunk_buffer] macro_clock_root]
+set macro_root_net [odb::dbNet_create $block macro_clock_root_net]
+$macro_root_net setSigType CLOCK
+[$macro_root findITerm A] connect [[$core_mux findITerm X] getNet]
+[$macro_root findITerm X] connect $macro_root_net
+$macro_root setLocation [expr {round($mux_x * $dbu)}] [expr {round($mux_y * $dbu)}]
+$macro_root setPlacementStatus PLACED
+estimate_parasitics -placement
+set feed_index 0
+set fed_pins {}
+foreach macro [find_insts $cts_early_macros] {
+  foreach port {A B} {
+    set iterm [$macro findITerm ${port}_CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]] || [string match *upclk* [tree_root [$driver getInst]]]} {
+      continue
+    }
+    set capture [capture_arrival $macro $port]
+    if {$capture eq ""} {
+      continue
+    }
+    set target [expr {$capture - $cts_macro_lead}]
+    if {[feed_pin $macro ${port}_CLK $target macro_clock_$feed_index $macro_root_net]} {
+      lappend fed_pins [list "[$macro getName]/${port}_CLK" $capture]
+      incr feed_index
+    }
+  }
+}
+
+# Feed each gate that clocks one SRAM alone (the recorders, read over two cycles) the same
+# way, to arrive by a fixed target. Moved up the tap's tree instead, two recorder gates took
+# 0.21 and 0.27 ns of slew at typical from buffers 369 and 477 um away (R063), and held
+# below a leaf's span the recorder macros were clocked up to 3.357 ns after the pad (R069).
+foreach gate [find_insts {*u_cg.u_icg}] {
+  lassign [walk_tree [[$gate findITerm GCLK] getNet]] gate_registers
+  set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+  if {[llength $gate_registers] > 0 || $driver eq "NULL" || ![is_tree_buffer [$driver getInst]] ||
+      [string match *upclk* [tree_root [$driver getInst]]]} {
+    continue
+  }
+  if {[feed_pin $gate CLK $cts_gate_arrival gate_clock_$feed_index]} {
+    lappend fed_pins [list "[$gate getName]/CLK" ""]
+    incr feed_index
+  }
+}
+estimate_parasitics -placement
+foreach fed $fed_pins {
+  lassign $fed pin capture
+  set arrival [get_property [get_pins $pin] arrival_max_rise]
+  if {$capture eq ""} {
+    puts [format "cts: %s clocked at %.3f ns" [plain_name $pin] $arrival]
+  } else {
+    puts [format "cts: %s clocked at %.3f ns, %.3f ns ahead of its earliest capture flop" [plain_name $pin] \
+      $arrival [expr {$capture - $arrival}]]
+  }
+}
+
+# Take the forwarded clock up_tx_clk from one level above its leaf. Behind the delay buffers
+# that bring up_clk's other loads to the transmitter's gated registers, the pad's clock came
+# 0.064 ns later than on R063, and upstream transmit output hold missed by 0.016 ns at fast
+# (R074).
+if {[pull_up [[find_pad up_tx_clk] findITerm c2p]]} {
+  puts "cts: up_tx_clk's pad moved one level up the up_clk tree"
+} else {
+  puts "cts: up_tx_clk's pad keeps its leaf"
+}
+
 # Size the tree buffers again, since the moves above changed their loads
 size_tree_buffers
 
@@ -1029,7 +1232,7 @@ report_worst_slack -min -digits 3
 # The tree's cells are held as built, so that repair cannot trade its balance for slack.
 set tree_cells [get_cells {core_clk_* up_clk_* select_clock* spi_clk_* gated_clock_root* clkbuf_* *u_cg.u_icg}]
 set_dont_touch $tree_cells
-repair_design
+repair_design -max_wire_length $flow_max_wire_length
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup

@@ -141,7 +141,7 @@ puts "place: [llength $reset_pins] reset synchronizer pins fed from reset_sync_r
 adopt_load_groups
 global_placement -incremental -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $flow_max_wire_length
 
 # Report the scan enable tree
 set level_nets [list [[[[ord::get_db_block] findInst u_pad_scan_en] findITerm p2c] getNet]]

@@ -60,9 +60,15 @@ if {$overflow && !$route_continue_on_overflow} {
 # router follows the changed nets incrementally once the new cells are legal.
 global_route -start_incremental
 puts "route: [hold_clock_networks 1] clock network cells held"
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -max_wire_length $flow_max_wire_length
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
+
+# Repair slew and setup once more. The first round's setup and hold buffers leave long nets
+# that one more pass of repair_design mends: on R066 it took the worst path at global route
+# from -1.716 to -0.112 ns, where a 0.536 pF net of a bank's capture flop had 3.15 ns of slew.
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -max_wire_length $flow_max_wire_length
+repair_timing -setup -setup_margin $route_setup_margin
 
 # Legalize the new cells where the repair put them. A new cell joins a link group only
 # where it stands in its region. Drawn into the group of its loads, as in placement, it

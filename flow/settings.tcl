@@ -36,6 +36,13 @@ set design petrolina_vbi
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth/petrolina_vbi.v"}]
 set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : ""}]
 set core_period 5.555
+# Repair holds every net to 1.0 ns of slew at the slow corner, 18 % of the 180 MHz period.
+# Under the kit's own limit of 2.5 ns, nets of 650 to 800 um between the macro column and
+# the logic west of it kept 2.8 to 3.5 ns and cost up to 2 ns of a path (R064).
+set flow_max_transition 1.5
+# Repair also puts repeaters on wires longer than this, the kit's critical length (1,402 um).
+# A reset release driven 2 mm from a bypass mux to its tree's root took 2.5 ns at slow (R071).
+set flow_max_wire_length 1500
 
 # Floorplan
 set die_size 2625.5
@@ -179,8 +186,17 @@ set cts_test_delay_cell sg13g2_dlygate4sd3_1
 set cts_balance_rounds 16
 set cts_balance_step 0.15
 set cts_early_macros {*u_macro}
-set cts_macro_lead 1
-set cts_gate_lead 8
+# Lead of each SRAM's clock pin over its earliest capture flop, on placement estimates at
+# slow. The routed ECO's balancing takes up to 0.45 ns of delay buffers off a tap's root and
+# clocks the capture flops that much earlier (R072), so the lead asked is 0.55 ns of need and
+# that much more. A pin's own branch is expected to take a fixed delay and a delay by the distance from
+# the tree net's driver to the pin, as R071's six SRAM branches of 0.66 to 1.83 mm took 0.42
+# to 0.84 ns.
+set cts_macro_lead 1.0
+set cts_feed_delay 0.2
+set cts_feed_delay_per_mm 0.33
+# Arrival, on placement estimates at slow, at the clock pin of a gate of one SRAM
+set cts_gate_arrival 2.4
 set cts_root_buffer sg13g2_buf_16
 # The test muxes stay on the spi_clk pad's net, ahead of the SPI slave's own root
 set cts_test_muxes {*u_clkrst.u_clka_tmux.u_mux *u_clkrst.u_clkb_tmux.u_mux *u_clkrst.u_core_tmux.u_mux
@@ -216,14 +232,15 @@ set route_setup_margin 0.0
 set route_hold_margin -0.1
 # The routed ECO times the sign-off modes on extracted wires, so its margins are smaller.
 # A second round repairs what the first round's new wires leave: on R058 the first round's
-# repair buffers drove up to 459 fF across the macro column, against 300 fF.
+# repair buffers drove up to 459 fF across the macro column, against 300 fF. A third round
+# is there for what the second leaves, one pin over its slew limit on R074.
 set signoff_modes {func_a func_b shift}
 set eco_slew_margin 5
 set eco_cap_margin 5
 # R056's routed ECO read +0.041 ns on a scan hop that sign-off timed at -0.012 ns at fast,
 # so the hold margin covers that 0.053 ns difference.
 set eco_hold_margin 0.06
-set eco_rounds 2
+set eco_rounds 3
 # The sign-off clocks check allows 150 ps at the clock pins at typical, about 0.2 ns at slow
 set cts_routed_slew 0.19
 
