@@ -8,14 +8,16 @@ set mode $::env(SDC_MODE)
 set out $::env(CLASS_REPORT)
 set limit [expr {[info exists ::env(CLASS_SLACK)] ? $::env(CLASS_SLACK) : 0.0}]
 
-# Load the stage at the slow corner on its global routes, or on placement before them
+# Load the stage at the slow corner on an extraction, its global routes, or placement before them
 read_design_views
 read_db $pnr_dir/$stage.odb
 read_constraints
 set_corner_rc
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_propagated_clock [all_clocks]
-if {[catch {estimate_parasitics -global_routing}]} {
+if {[info exists ::env(CLASS_SPEF)]} {
+  read_spef $::env(CLASS_SPEF)
+} elseif {[catch {estimate_parasitics -global_routing}]} {
   puts "path_classes: no global routes in $stage, placement parasitics"
   estimate_parasitics -placement
 }
