@@ -6,6 +6,7 @@ POWER_RUN ?= build/signoff/petrolina_vbi
 POWER_FIGURES := scripts/power_figures.tcl
 
 .PHONY: power-mode-b power-grade power-calibrate power-workload-selftest
+SIGNOFF_SCRIPTS += power-mode-b power-grade power-calibrate power-workload-selftest
 
 # ---------------------------------------------------------------------------
 # Mode B: sign-off's power check in func_b on test=workload_b
@@ -88,10 +89,15 @@ $(CALIBRATE_SDC):
 	@mkdir -p $(dir $@)
 	git show $(CALIBRATE_COMMIT):$(WORKLOAD_SDC) > $@.part && mv $@.part $@
 
+# The 180 MHz grade's targets: the chip and its clock network at typical
+GRADE_POWER_MW := 160
+GRADE_CLOCK_POWER_MW := 48
+
 power-grade: $(GRADE_VCD)
 	@$(call check_input,$(WORKLOAD_SPEF),$@)
 	@echo "$@: func_a at typical, $(WORKLOAD_DEF), activity $(GRADE_VCD)"
-	@$(call workload_power,grade,$(GRADE_VCD),grade_tb/dut,$(WORKLOAD_SDC),func_a)
+	@export POWER_MAX_MW=$(GRADE_POWER_MW) CLOCK_POWER_MAX_MW=$(GRADE_CLOCK_POWER_MW); \
+		$(call workload_power,grade,$(GRADE_VCD),grade_tb/dut,$(WORKLOAD_SDC),func_a)
 	@echo "$@: PASS"
 
 power-calibrate: $(CALIBRATE_SAIF) $(CALIBRATE_SDC)

@@ -433,4 +433,14 @@ if {$total_power <= 0.0} {
 puts ""
 note [format "total %s mW, clock network %s mW, %s over %.3f us" [mw $total_power] [mw $clock_power] \
   [format "%.1f nJ" [expr {$total_power * $seconds * 1e9}]] [expr {$seconds * 1e6}]]
+
+# Hold the figures to their limits where the run gives them
+foreach {name figure variable} [list total $total_power POWER_MAX_MW clock $clock_power CLOCK_POWER_MAX_MW] {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    if {$figure * 1e3 > $::env($variable)} {
+      fail [format "%s power %s mW, over %s mW" $name [mw $figure] $::env($variable)]
+    }
+    note [format "%s power %s mW, at most %s mW" $name [mw $figure] $::env($variable)]
+  }
+}
 note "done"
