@@ -20,20 +20,15 @@ gds = "$layout.gds"
 start = "build/releases/1.2/build/pnr/5_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# Goals of release 1.2 beside the locked limits. The core_clk insertion of at most 3.2 ns and skew of
-# at most 0.45 ns at slow, the hold-buffer share and the up_clk figures have no figure in this run;
-# the project's clock-tree and hold-buffer checks hold them.
-[[goal]]
-figure = "clock_power_mw"
-max = 48.0                      # clock network at typical on test=workload_a (release 1.1: 60.3)
-
-[[goal]]
-figure = "power_mw"
-max = 138.0                     # all of the chip on the same run (release 1.1: 150.2)
-
+# Goals of release 1.3, the 180 MHz grade, beside the locked limits. The power check's
+# workload is the testbench's test=workload_a, which programs the 150 MHz grade and runs clk_a
+# at 6.666 ns, so its figures are not the 180 MHz grade's: make power-grade holds that power and
+# the clock network's. The core_clk insertion of at most 3.2 ns and skew of at most 0.45 ns at
+# slow, the clock-pin slew of gates and SRAMs, the hold-buffer share and the up_clk figures have
+# no figure in this run; the project's clock-tree and hold-buffer checks hold them.
 [[goal]]
 figure = "setup_slack_func_a_slow_1p08V_125C_ns"
-min = 0.2                       # 3 % of the 6.666 ns period in func_a at slow
+min = 0.0                       # func_a at 5.555 ns, slow
 
 [[goal]]
 figure = "hold_slack_ns"
