@@ -18,11 +18,14 @@ set reports $pnr_dir/reports
 file mkdir $reports
 set block [ord::get_db_block]
 
-# Route again every signal net that the detailed router's last report names, with its wires
-# taken off, where the route stage left violations
-set faulty [dict create]
-if {[file exists $reports/4_2_route_drc.rpt]} {
-  set channel [open $reports/4_2_route_drc.rpt]
+# Return the signal and clock nets that a router report names
+proc faulty_nets {report} {
+  global block
+  set faulty [dict create]
+  if {![file exists $report]} {
+    return $faulty
+  }
+  set channel [open $report]
   while {[gets $channel line] >= 0} {
     if {![regexp {^\s*srcs:} $line]} {
       continue
@@ -35,21 +38,31 @@ if {[file exists $reports/4_2_route_drc.rpt]} {
     }
   }
   close $channel
+  return $faulty
 }
-if {[dict size $faulty] > 0} {
+
+# Take the wires off the given nets and route them again
+proc route_again {nets name} {
+  global route_layer_adjustments reports route_threads route_end_iterations
   foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental
-  dict for {id net} $faulty {
+  dict for {id net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental -congestion_report_file $reports/4_eco_faulty_congestion.rpt
+  global_route -end_incremental -congestion_report_file $reports/4_eco_${name}_congestion.rpt
   set_thread_count $route_threads
-  detailed_route -output_drc $reports/4_eco_faulty_drc.rpt -droute_end_iter $route_end_iterations -verbose 1
+  detailed_route -output_drc $reports/4_eco_${name}_drc.rpt -droute_end_iter $route_end_iterations -verbose 1
+}
+
+# Route again every net that the route stage's last report names, where it left violations
+set faulty [faulty_nets $reports/4_2_route_drc.rpt]
+if {[dict size $faulty] > 0} {
+  route_again $faulty faulty
   puts "eco: [dict size $faulty] nets that detailed routing left in violation routed again"
 }
 
@@ -85,6 +98,8 @@ proc net_pins {net} {
 set eco_design_repair 1
 set eco_setup_repair 1
 set eco_setup_margin 0.25
+# Passes that route a round's nets in violation again
+set eco_route_retries 3
 
 # Return the roots of the core_clk branches: each tap's net, which its tree hangs on, and
 # the clock pin of each gate that has a branch of its own
@@ -362,6 +377,23 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     exit 1
   }
   puts "eco: round $round routed $rerouted nets again, $violations router violations"
+
+  # Route the nets in violation again, with their wires off. R076's first round left 20
+  # violations among 2,776 nets routed again, which stopped the extraction.
+  for {set retry 1} {$violations > 0 && $retry <= $eco_route_retries} {incr retry} {
+    set faulty [faulty_nets $reports/4_eco_check.rpt]
+    route_again $faulty retry
+    detailed_route -check_only -output_drc $reports/4_eco_check.rpt
+    set violations 0
+    set channel [open $reports/4_eco_check.rpt]
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^\s*violation type} $line]} {
+        incr violations
+      }
+    }
+    close $channel
+    puts "eco: round $round routed [dict size $faulty] nets in violation again, $violations router violations"
+  }
 
   # Save the design
   write_db $pnr_dir/4_eco.odb
