@@ -40,7 +40,7 @@ GRADE_BENCH ?= tests/grade/grade_tb.sv
 CALIBRATE_COMMIT := c31bf03
 CALIBRATE_TOLERANCE_PCT := 1.0
 
-GRADE_VCD := $(WORKLOAD_DIR)/grade/activity.vcd
+GRADE_ACTIVITY := $(WORKLOAD_DIR)/grade/activity.vcd
 CALIBRATE_SAIF := $(WORKLOAD_DIR)/calibrate/activity.saif
 CALIBRATE_SDC := $(WORKLOAD_DIR)/calibrate/release_1_2.sdc
 
@@ -67,7 +67,7 @@ workload_power = log=$(WORKLOAD_DIR)/$(1)/power.log; status=0; \
 
 # The grade's test writes the VCD of the flat netlist's top level from its first block to its last
 # record. The simulator's own SAIF output runs this bench at a small fraction of its speed.
-$(GRADE_VCD): $(WORKLOAD_NETLIST) $(GRADE_BENCH)
+$(GRADE_ACTIVITY): $(WORKLOAD_NETLIST) $(GRADE_BENCH)
 	@$(call check_input,$(GRADE_BENCH),$@)
 	@$(call workload_files,grade,$(GRADE_BENCH))
 	@test -n '$(value run_sim)' || { echo "$@: FAIL the tools include defines no run_sim"; exit 1; }
@@ -93,11 +93,11 @@ $(CALIBRATE_SDC):
 GRADE_POWER_MW := 160
 GRADE_CLOCK_POWER_MW := 48
 
-power-grade: $(GRADE_VCD)
+power-grade: $(GRADE_ACTIVITY)
 	@$(call check_input,$(WORKLOAD_SPEF),$@)
-	@echo "$@: func_a at typical, $(WORKLOAD_DEF), activity $(GRADE_VCD)"
+	@echo "$@: func_a at typical, $(WORKLOAD_DEF), activity $(GRADE_ACTIVITY)"
 	@export POWER_MAX_MW=$(GRADE_POWER_MW) CLOCK_POWER_MAX_MW=$(GRADE_CLOCK_POWER_MW); \
-		$(call workload_power,grade,$(GRADE_VCD),grade_tb/dut,$(WORKLOAD_SDC),func_a)
+		$(call workload_power,grade,$(GRADE_ACTIVITY),grade_tb/dut,$(WORKLOAD_SDC),func_a)
 	@echo "$@: PASS"
 
 power-calibrate: $(CALIBRATE_SAIF) $(CALIBRATE_SDC)
