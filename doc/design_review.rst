@@ -482,3 +482,118 @@ three modes.
        and fails it over 0.7 ns at fast.
      - ``check-clock-tree`` on R063: 0.479 to 0.563 ns at fast
 
+
+Release 1.3: the 180 MHz grade
+==============================
+
+The plan of release 1.3 (mode A at 5.555 ns with release 1.2's uncertainty and link
+transmit budget, the SRAMs read at the next edge clocked ahead of their capture flops over
+branches of their own, the flow's slew limit and a second repair round for the long nets of
+R064, no RTL change, the 180 MHz register values and a test of the project's own) was
+reviewed from the requirements, the specification's clocking and timing sections, the run
+record R064 and the plan alone, before the routed layouts R069 to R076. Each case was worked
+at the slow and fast corners, in the three modes and across the switch between 180 and
+120 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by, and result
+   * - D1
+     - A lead of 0.55 ns leaves the command queue and the receive buffer 0.10
+       to 0.25 ns short at slow, since they need 0.65 to 0.80 ns.
+     - high
+     - The stage asks 1.0 ns of lead, 0.55 ns of need and 0.45 ns for the
+       routed ECO's balancing, from a root of the SRAMs' own beside the core
+       test mux.
+     - clock tree stage of R076 (leads below); sign-off slack on the final
+       layout (SRAM access paths, below)
+   * - D2
+     - The lead has no ceiling and costs the macros' input paths as much;
+       bank 0's write data had 0.53 ns in R064. Hold from DOUT at fast is not
+       quoted.
+     - high
+     - The one root bounds the lead (1.0 to 1.3 ns at the clock tree stage).
+       Bank 0's 0.53 ns came from a 3.5 ns slew on its write-data net, which
+       the slew limit mends.
+     - SRAM input slack on the final layout (below); sign-off hold in every
+       mode and corner
+   * - D3
+     - A tap point 0.7 ns ahead of the flops lies on a tap's branch, above
+       its balancing buffers, and the routed ECO moves the flops but not the
+       macro.
+     - high
+     - Confirmed by R072 (tap 7 from 3.226 to 2.880 ns after the ECO, its
+       SRAMs' lead with it). The SRAM root lies above every tap and its
+       balancing buffers, and the lead allows 0.45 ns for them.
+     - R070 to R074 run record; leads measured again after the ECO on the
+       final layout (below)
+   * - D4
+     - Minimum period and low pulse width are not checked; the pad leaves
+       about 1.44 ns of low phase at slow.
+     - medium
+     - The kit's Liberty gives no minimum period. The SRAMs limit only the
+       high phase (0.40 ns at slow), flops ask 0.21 ns low at most.
+     - ``check-pulse-width`` at slow and fast on the final layout (below),
+       with its self-test
+   * - D5
+     - No rate-switch run at 180 MHz; the low phase of about 1.44 ns at slow
+       against half a clk_a period (2.78 ns) is not listed.
+     - high
+     - The rate-switch testbench runs clk_a at 5.555 ns with the 180 MHz
+       register values. Its runs with the layout's delays stay listed misses
+       with this grade's figures.
+     - ``check-rate-switch`` (zero delay) passes; ``check-rate-switch-slow``
+       and ``-fast`` fail on core_clk's low phase, listed
+   * - D6
+     - Sign-off's power check cannot run the 180 MHz workload, and static IR
+       drop is missing from the plan.
+     - high
+     - Sign-off's power check runs test=workload_a at 6.666 ns and passes
+       with a note, its figures the 150 MHz workload's; the project's own
+       power run holds the 180 MHz grade to 160 mW and 48 mW, calibrated
+       against sign-off's power check within 0.1 %. IR drop stays sign-off's,
+       at that check's power.
+     - ``make power-grade`` and ``power-calibrate`` on the final layout;
+       sign-off ir (below)
+   * - D7
+     - The reset release has no passing trial and no fallback, and the second
+       repair round ends with setup repair after hold repair.
+     - high
+     - Repair puts repeaters on wires over 1,500 um, which mended the reset
+       release that a bypass mux drove 2 mm to its tree's root (R071). The
+       routed ECO repairs hold after setup in each of its rounds.
+     - sign-off slack (recovery and removal) and hold in every mode and
+       corner on the final layout
+   * - D8
+     - The TIMING0 write strobe (-0.89 ns) and the gather bus from link group 1
+       (-0.80 ns) have no fix, and a pipeline stage on the gather bus would
+       break the status latency.
+     - high
+     - Both are long wires with a late launch, which repair and the routed
+       ECO mend. No RTL change.
+     - path classes on the routed layouts (R074: 21 endpoints under +0.15 ns,
+       neither of these); sign-off slack
+   * - D9
+     - The plan's workload figures (32.35 and 36.18 us) differ from the
+       derivation (32.73 and 32.24 us).
+     - medium
+     - The test runs at LINKS = 24, whose derivation is 32.24 us for the
+       cycles after the first. The first cycle (36.18 us) is the one that
+       measures the round trips and launches every link at offset 0, which
+       the derivation leaves out. RTL and netlist give the same figures.
+     - ``make grade-rtl`` and ``grade-netlist``: 36,177 / 32,347 ns, status
+       latency 9, on both
+   * - D10
+     - The skew basis is not stated; over the SRAM pins core_clk's skew would
+       read about 1.1 ns.
+     - low
+     - Skew is taken over register clock pins. The SRAM pins are given in
+       rows of their own with their leads.
+     - ``check-clock-tree`` on the final layout: register and macro pins in
+       separate rows

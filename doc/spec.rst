@@ -878,7 +878,7 @@ Clocks and modes
      - Loads
    * - clk_a
      - pad, north-west corner
-     - 6.666 ns
+     - 5.555 ns (6.666 ns in the 150 MHz grade)
      - the select flops on its side
    * - clk_b
      - pad, north-west corner
@@ -886,7 +886,7 @@ Clocks and modes
      - the select flops on its side
    * - core_clk
      - clock select, then the test mux
-     - 6.666 or 8.333 ns
+     - 5.555 (or 6.666) or 8.333 ns
      - links, scheduler, gather, recorder, register file, 12 single-port
        macros and one port of each two-port macro
    * - up_clk
@@ -904,7 +904,8 @@ Clocks and modes
 
 The chip has three modes:
 
-* ``func_a``: core_clk from clk_a at 150 MHz, test_mode and scan_en at 0.
+* ``func_a``: core_clk from clk_a at 180 MHz (150 MHz in the slower grade), test_mode and
+  scan_en at 0.
 * ``func_b``: core_clk from clk_b at 120 MHz, test_mode and scan_en at 0.
 * ``shift``: test_mode at 1, spi_clk reaches every flop through the test
   muxes at 25 MHz and the resets are bypassed. scan_en opens every clock gate
@@ -923,8 +924,9 @@ timing. After reset the select chooses clk_a.
 
 The core_clk tree is one tree for both modes, with at most 3.5 ns of
 insertion delay from the clk_a or clk_b pad and 0.6 ns of skew at the slow
-corner after routing. Release 1.2 holds it to 3.2 ns and 0.45 ns, on the
-flow's extraction and on sign-off's. The up_clk tree has at most 0.5 ns of skew, and it is
+corner after routing. Releases 1.2 and 1.3 hold it to 3.2 ns and 0.45 ns,
+on the flow's extraction and on sign-off's, over the register clock pins. The
+SRAM clock pins are clocked ahead of them on purpose (see Tree structure). The up_clk tree has at most 0.5 ns of skew, and it is
 kept under 0.8 ns at the fast corner because upstream receive hold is the
 tight side. From release 1.1 the tree is counted from the output of the
 up_clk duty-cycle restore (below), which adds its own delay ahead of the tree
@@ -1288,14 +1290,33 @@ the middle of its loads and holds it there, and legalizes the logic around it.
 
 Branches and taps that end early then get a ``sg13g2_buf_16`` at their own
 root, on propagated clocks at the slow corner, until each ends within 0.15 ns
-of the latest. Nothing is added on the latest branch. Every SRAM clock pin is
-moved one buffer up its tree, ahead of its capture flops, and each recorder
-gate as far up as it goes within its tap's tree, never onto the output of a
-mux or a gate, never onto a branch and never onto a buffer that already drives
-eight loads. On a branch, three recorder gates of R062 saw 0.6 ns of slew at
-typical. With these limits the recorder macros are clocked 2.420 to 2.889 ns
-after the pad, so recorders 3 and 6 no longer lead their capture flops; their
-read paths still meet setup in every mode.
+of the latest. Nothing is added on the latest branch.
+
+The six SRAMs that are read into flops at the next core_clk edge (the two
+status banks, the calibration table, the command queue, the core port of the
+upstream receive buffer and the transmit buffer's core port) take their clock
+from a ``sg13g2_buf_16`` of their own beside the core test mux
+(``macro_clock_root``), each over a branch of ``sg13g2_buf_16`` that starts
+beside that root and is laid like the trunk's branches to the macro's clock
+pin. Their clock-to-data leaves none of the 5.555 ns period, so each is asked
+to lead its earliest capture flop by 1.0 ns on the placement estimate: 0.55 ns
+that the read needs and 0.45 ns that the routed ECO may take off the capture
+flops' tap when it removes balancing buffers. The root lies above every tap and
+its balancing buffers. Fed from the taps' own nets, the SRAMs lost their lead
+to that balancing (R072), and hung on the trunk or the core test mux's output
+they slowed every sink (R069, R073).
+
+Each recorder gate clocks one recorder alone, which is read over two cycles.
+It stands 15 um outside its macro's edge nearest the clock pin, joins the
+placement region it stands in, and takes its clock over a branch of its own
+from the latest net up its tap's tree that is expected to bring it by 2.4 ns.
+Moved up the tree instead, two gates of R063 drove their macros' pins with 0.21
+and 0.27 ns of slew at typical from buffers 369 and 477 um away. A branch's
+delay is expected as 0.2 ns and 0.33 ns for each millimetre from the source
+net's driver to the pin, from R071's six SRAM branches. The forwarded clock
+up_tx_clk leaves the up_clk tree one level above its leaf, since behind the
+up_clk balancing buffers its pad's clock came 0.064 ns later than on R063 and
+upstream transmit output hold missed at fast (R074).
 
 The placement estimate misjudges the long nets of the taps' branches and the
 short ones of the link groups' trees in opposite directions. On R062, the first
@@ -2497,8 +2518,9 @@ Timing budgets
 ==============
 
 All figures are for the slow corner (1.08 V, 125 C) with 5 % OCV unless
-stated. Setup uncertainty is 3 % of each period (0.20 ns, 0.25 ns, 0.30 ns
-and 1.20 ns) and hold uncertainty 50 ps.
+stated. Setup uncertainty is 3 % of each period and never less than 0.20 ns
+(0.20 ns on clk_a and core_clk in both grades, 0.25 ns, 0.30 ns and 1.20 ns)
+and hold uncertainty 50 ps.
 
 .. list-table::
    :header-rows: 1
@@ -2507,10 +2529,13 @@ and 1.20 ns) and hold uncertainty 50 ps.
    * - Path
      - Budget
    * - SRAM read
-     - Clock-to-data of 5.15 ns to 5.30 ns leaves about 0.6 ns of the
-       6.666 ns period after setup and uncertainty. The capture flop sits at
-       the pins, and the macro clock pins tap the tree ahead of their capture
-       flops. The recorder's shared read register has two cycles.
+     - Clock-to-data of 5.47 to 5.57 ns with the late derate and 0.32 ns of
+       setup at the capture flop leave nothing of the 5.555 ns period, and
+       about 0.6 ns of 6.666 ns. The capture flop sits at the pins. The six
+       SRAMs read at the next edge are clocked about 1 ns ahead of their
+       capture flops from a root of their own (see Tree structure), which
+       their input paths afford. The recorder's shared read register has two
+       cycles.
    * - gather bus
      - Two registered stages, the 8:1 in the link group near its pads and
        the 4:1 at the gather, so no path crosses more than half the die in
@@ -2551,7 +2576,8 @@ Hold buffers stay under 2 % of the cell area.
 The constraints hold these exceptions, each with its reason:
 
 * A maximum delay of one clk_a period on every clock-domain crossing, one
-  core_clk period on lnk_rx and 20 ns on fault_n, in func_a and func_b.
+  core_clk period on lnk_rx and three clk_a periods on fault_n (16.665 ns
+  at 180 MHz), in func_a and func_b.
   rst_n is held to one clk_a period to the functional clocks and one
   spi_clk period to the SPI slave, whose flops it resets directly.
 * A two-cycle multicycle path from the recorder macros to the recorder's
