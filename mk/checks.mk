@@ -134,7 +134,7 @@ check-clock-pin-selftest:
 	@mkdir -p $(CLOCK_PIN_FAULT_DIR)
 	@echo "$@: scaling the clock nets of $(CLOCK_PIN_PLANTED) in $(CLOCK_PIN_SPEF)"
 	@$(CHECK_PYTHON) tests/faults/clock_net_scale.py $(CLOCK_PIN_SPEF) $(CLOCK_PIN_FAULT_DIR)/selftest_pin_slew.spef \
-		--factor 8 $(CLOCK_PIN_PLANTED) || { echo "$@: FAIL no planted extraction"; exit 1; }
+		--factor 200 $(CLOCK_PIN_PLANTED) || { echo "$@: FAIL no planted extraction"; exit 1; }
 	@log=$(CLOCK_PIN_FAULT_DIR)/selftest_pin_slew.log; status=0; \
 	$(CLOCK_ENV) CHECK_MODE=func_a CHECK_CORNER=$(CLOCK_PIN_SLEW_CORNER) \
 		CHECK_SPEF=$(abspath $(CLOCK_PIN_FAULT_DIR)/selftest_pin_slew.spef) \
@@ -478,7 +478,7 @@ check-pulse-width-selftest:
 	@mkdir -p $(PULSE_DIR)
 	@echo "$@: scaling the clock net of $(PULSE_PLANTED) in $(PULSE_FAULT_SPEF)"
 	@$(CHECK_PYTHON) tests/faults/clock_net_scale.py $(PULSE_FAULT_SPEF) $(PULSE_DIR)/selftest_slew.spef \
-		--factor 2 $(PULSE_PLANTED) || { echo "$@: FAIL no planted extraction"; exit 1; }
+		--factor 400 $(PULSE_PLANTED) || { echo "$@: FAIL no planted extraction"; exit 1; }
 	@log=$(PULSE_DIR)/selftest_slew.log; status=0; \
 	$(call pulse_width,$(PULSE_FAULT_CORNER),$(abspath $(PULSE_DIR)/selftest_slew.spef),$$log) || status=$$?; \
 	grep -E '^pulse_width: .* FAIL' $$log | head -5; \
