@@ -511,8 +511,9 @@ at the slow and fast corners, in the three modes and across the switch between 1
      - The stage asks 1.0 ns of lead, 0.55 ns of need and 0.45 ns for the
        routed ECO's balancing, from a root of the SRAMs' own beside the core
        test mux.
-     - clock tree stage of R076 (leads below); sign-off slack on the final
-       layout (SRAM access paths, below)
+     - R076: leads 0.995 to 1.282 ns at the clock tree stage; SRAM reads
+       +0.116 ns at the worst on sign-off's slow extraction (bank 0), sign-off
+       slack passes in every mode and corner
    * - D2
      - The lead has no ceiling and costs the macros' input paths as much;
        bank 0's write data had 0.53 ns in R064. Hold from DOUT at fast is not
@@ -521,8 +522,8 @@ at the slow and fast corners, in the three modes and across the switch between 1
      - The one root bounds the lead (1.0 to 1.3 ns at the clock tree stage).
        Bank 0's 0.53 ns came from a 3.5 ns slew on its write-data net, which
        the slew limit mends.
-     - SRAM input slack on the final layout (below); sign-off hold in every
-       mode and corner
+     - R076: the SRAMs' input paths +1.31 to +2.35 ns at slow on the routed
+       ECO's extraction; sign-off hold passes in every mode and corner
    * - D3
      - A tap point 0.7 ns ahead of the flops lies on a tap's branch, above
        its balancing buffers, and the routed ECO moves the flops but not the
@@ -531,16 +532,17 @@ at the slow and fast corners, in the three modes and across the switch between 1
      - Confirmed by R072 (tap 7 from 3.226 to 2.880 ns after the ECO, its
        SRAMs' lead with it). The SRAM root lies above every tap and its
        balancing buffers, and the lead allows 0.45 ns for them.
-     - R070 to R074 run record; leads measured again after the ECO on the
-       final layout (below)
+     - R070 to R074 run record; R076 after the ECO: SRAM pins 1.603 to
+       2.552 ns against registers from 2.585 ns, reads +0.116 ns or more
    * - D4
      - Minimum period and low pulse width are not checked; the pad leaves
        about 1.44 ns of low phase at slow.
      - medium
      - The kit's Liberty gives no minimum period. The SRAMs limit only the
        high phase (0.40 ns at slow), flops ask 0.21 ns low at most.
-     - ``check-pulse-width`` at slow and fast on the final layout (below),
-       with its self-test
+     - ``check-pulse-width`` on R076: worst a register's low pulse, 1.368 ns
+       against 0.381 ns at slow and 1.746 ns against 0.204 ns at fast; its
+       self-test fails on its three bad inputs
    * - D5
      - No rate-switch run at 180 MHz; the low phase of about 1.44 ns at slow
        against half a clk_a period (2.78 ns) is not listed.
@@ -559,8 +561,8 @@ at the slow and fast corners, in the three modes and across the switch between 1
        power run holds the 180 MHz grade to 160 mW and 48 mW, calibrated
        against sign-off's power check within 0.1 %. IR drop stays sign-off's,
        at that check's power.
-     - ``make power-grade`` and ``power-calibrate`` on the final layout;
-       sign-off ir (below)
+     - ``make power-grade`` on R076: 156.7 mW, clock network 46.3 mW;
+       ``make power-mode-b``: 93.6 mW; sign-off ir passes
    * - D7
      - The reset release has no passing trial and no fallback, and the second
        repair round ends with setup repair after hold repair.
@@ -568,8 +570,8 @@ at the slow and fast corners, in the three modes and across the switch between 1
      - Repair puts repeaters on wires over 1,500 um, which mended the reset
        release that a bypass mux drove 2 mm to its tree's root (R071). The
        routed ECO repairs hold after setup in each of its rounds.
-     - sign-off slack (recovery and removal) and hold in every mode and
-       corner on the final layout
+     - R076 sign-off slack passes (recovery and removal included) in every
+       mode and corner; hold buffers 1.226 %
    * - D8
      - The TIMING0 write strobe (-0.89 ns) and the gather bus from link group 1
        (-0.80 ns) have no fix, and a pipeline stage on the gather bus would
@@ -578,7 +580,7 @@ at the slow and fast corners, in the three modes and across the switch between 1
      - Both are long wires with a late launch, which repair and the routed
        ECO mend. No RTL change.
      - path classes on the routed layouts (R074: 21 endpoints under +0.15 ns,
-       neither of these); sign-off slack
+       R076: 5, neither of these); R076 sign-off slack passes
    * - D9
      - The plan's workload figures (32.35 and 36.18 us) differ from the
        derivation (32.73 and 32.24 us).
@@ -595,5 +597,5 @@ at the slow and fast corners, in the three modes and across the switch between 1
      - low
      - Skew is taken over register clock pins. The SRAM pins are given in
        rows of their own with their leads.
-     - ``check-clock-tree`` on the final layout: register and macro pins in
-       separate rows
+     - ``check-clock-tree`` on R076: core_clk registers 2.585 to 3.023 ns,
+       skew 0.438 ns; SRAM pins 1.603 to 2.552 ns, in rows of their own

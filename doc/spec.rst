@@ -1792,19 +1792,22 @@ the new source, because the new side needs two synchronizer edges to see the
 old gate closed, one edge to set its gate flop and one for its first pulse.
 The testbench run ``test=rate_switch`` halts traffic, switches A to B and
 back, resumes traffic, and checks the shortest pulse and that no frame is lost
-or corrupted. It passes on the RTL. The project's own rate-switch check runs
-the same sequence on a netlist with zero delays. On the placed netlist of
-R010 it passed 288 frames, none lost, and the shortest core_clk phase was
-3.333 ns, half a clk_a period. On the routed netlist of R046 it passes the
-same way, and that run without delays is the rate-switch result of the
-hand-off. With the layout's delays the same sequence fails at both corners,
-because the clock input pad shortens every low phase (R042, R046). Release
-1.1 restores up_clk's duty cycle, and with the layout's delays every status
-record then returns at both corners with both phases of up_tx_clk above
-4.5 ns at the pin (R059). core_clk keeps a low phase of about 2.0 ns at slow
-and 2.4 ns at fast at its sinks. A restore there would add about 1.0 ns to
-an insertion of 3.432 ns against the limit of 3.5 ns, so that part of the
-run stays a listed miss.
+or corrupted. It passes on the RTL at the 150 MHz grade. The project's own
+rate-switch check runs the same sequence at the 180 MHz grade (clk_a at
+5.555 ns, each rate's TIMING values written on its switch) on the routed
+netlist. Without delays it passes on R076 with 288 frames, none lost, and a
+shortest core_clk phase of 2.777 ns, half a clk_a period on the simulator's
+1 ps grid; that run is the rate-switch result of the hand-off. With the
+layout's delays the same sequence fails at both corners, because the clock
+input pad shortens every low phase (R042, R046): on R076, core_clk's low phase
+is 1.473 ns at its sinks at slow and 1.811 ns at fast (1.656 and 1.905 ns
+already at the clk_a pad's output), against 2.777 ns. Every status record
+returns with the layout's delays, with both phases of up_tx_clk above 4.5 ns
+at the pin (4.887 ns at the least), since release 1.1 restores up_clk's duty
+cycle. Every register's and SRAM's minimum pulse width is met with at least
+0.98 ns to spare at slow. A restore on core_clk would add about 1.0 ns to an
+insertion of 3.023 ns against release 1.3's goal of 3.2 ns, so that part of
+the run stays a listed miss.
 
 
 Error cases
@@ -2680,6 +2683,56 @@ A layout that meets these constraints therefore also meets those of the
 converse does not hold: release 1.2 was signed off at 6.666 ns and says
 nothing about 5.555 ns. Power and IR drop rise with the clock, so a figure
 measured at 180 MHz also bounds the 150 MHz grade.
+
+Pulse widths at 180 MHz
+-----------------------
+
+At the 180 MHz grade each core_clk phase is 2.7775 ns at the clk_a pin, and
+the clock input pad leaves a low phase of about 1.5 ns at the sinks at slow
+(see Rate change). The kit's Liberty gives a minimum pulse width for every
+sequential cell and macro on core_clk and no minimum period. The SRAMs limit
+only their high phase. The flops' and gates' limits grow with the transition
+at their clock pin, so the check reads each pin at its own transition.
+
+.. list-table:: Minimum pulse width from the kit's Liberty at the least transition, ns
+   :header-rows: 1
+   :widths: 46 12 14 14 14
+
+   * - Cell (pin)
+     - Phase
+     - slow
+     - typical
+     - fast
+   * - SRAMs (A_CLK, B_CLK)
+     - high
+     - 0.400
+     - 0.210
+     - 0.120
+   * - ``sg13g2_sdfrbpq_1`` (CLK)
+     - high, low
+     - 0.121, 0.208
+     - 0.077, 0.131
+     - 0.054, 0.086
+   * - ``sg13g2_sdfrbpq_2`` (CLK)
+     - high, low
+     - 0.147, 0.208
+     - 0.093, 0.128
+     - 0.064, 0.083
+   * - ``sg13g2_slgcp_1``, ``sg13g2_lgcp_1`` (CLK)
+     - high, low
+     - 0.362, 0.160
+     - 0.230, 0.102
+     - 0.150, 0.067
+   * - ``sg13g2_dllrq_1`` lockup latch (GATE_N)
+     - low
+     - 0.166
+     - 0.109
+     - 0.070
+
+On R076, with sign-off's extraction (``make check-pulse-width``), every pin
+meets its limit. The tightest is a register's low phase, 1.368 ns against
+0.381 ns at slow and 1.746 ns against 0.204 ns at fast
+(``u_frec.g_write[2].we_q``).
 
 Results so far
 --------------

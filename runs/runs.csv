@@ -80,3 +80,16 @@ R059,"RTL LINKS=24 68ef098 + eco/ (release 1.1, ECO 2d7158f)",signoff,0.395,0.00
 R060,"RTL LINKS=24 68ef098 + eco/ (9ec7379, clean clone)",signoff,0.395,0.00,0.038,no overflow,0,1395582,69.1,"make signoff from a clean clone with an empty build folder: release 1.0 rebuilt and SIGNOFF PASS, ECO rebuilt with the same DEF and SIGNOFF PASS of its configuration, every recorded figure equal; own scripts of both pass except the four listed rate-switch runs with delays; 3 h 38 min"
 R062,"RTL LINKS=24 4d15838 (release 1.2, first layout)",signoff,0.301,0.00,0.042,no overflow,0,1350188,67.9,"WNS and hold from the routed ECO's extraction; trees of least depth under every tap and gate, sized by load (778 buf_4, 874 buf_8, 218 buf_16 against 1,270 buf_16 and 1,082 buf_8); branches balanced again on the routed ECO's extraction; LEF via resistance and no port nets in the flow's SPEF; core_clk 2.550-2.959 ns skew 0.409 ns at slow; clock network 37.2 mW, total 126.7 mW; sign-off FAIL clocks: 3 clock pins at 217 ps at typical under a leaf spanning the macro column; run stopped before DRC, IR, mutants and netlist bench"
 R063,"RTL LINKS=24 c31bf03 (release 1.2)",signoff,0.468,0.00,0.071,no overflow,0,1358202,68.1,"leaves within 200 um, recorder gates kept inside their tap's tree, routed ECO sizes up tree buffers over 0.19 ns of slew; SIGNOFF PASS with goals (clock network 37.0 mW, total 126.6 mW, setup +0.468 ns); core_clk 2.568-2.953 ns skew 0.385 ns at slow, flow's extraction within 1.0 % and 10 ps; up_clk tree below the restore 0.479-0.563 ns at fast; hold buffers 1.763 %; IR 0.41/0.37 %; clean clone rebuilt the same DEF"
+R064,"RTL LINKS=24 644ac5e at 5.555 ns (081ffd4 constraints)",global route,-0.964,-164.89,-0.002,no overflow,,1341275,67.7,"release 1.2's design and flow at 180 MHz, measured before any change: 476 failing endpoints in func_a at slow, SRAM access 320 (-0.559 ns), reset recovery 153 (-1.203 ns), upstream 3 (-1.000 ns); multiplier, CRC and scheduler pass"
+R065,"RTL LINKS=24, flow trial",global route,-0.343,-6.25,-0.002,overflow,,1399118,69.2,"data nets held to 1.0 ns of slew, SRAM pins pulled up three tree levels; 6,000 more cells overflowed global routing west of the gather banks"
+R066,"RTL LINKS=24, flow trial",global route,-1.333,-10.24,0.024,no overflow,,1366693,68.3,"slew limit 1.5 ns; a bank's capture flop left at 3.15 ns of slew; a second repair pass on its database took -1.716 to -0.112 ns"
+R067,"RTL LINKS=24, flow trial",global route,-1.070,-80.58,-0.070,no overflow,,1369442,68.4,"second repair round; each SRAM pin on a buffer of its own hung on an upper tree net: bank 1 clocked at 3.430 ns over a 1.55 ns slew"
+R068,"RTL LINKS=24, flow trial",global route,-1.219,-21.91,-0.060,no overflow,,,,"SRAM pins fed over branches of their own, leads 0.39 to 0.56 ns against 0.55 ns asked"
+R069,"RTL LINKS=24, flow trial",routed ECO,0.064,0.00,0.014,no overflow,0,1357186,68.1,"WNS and hold from the routed ECO's extraction; clock-tree check fails: core_clk 3.222 ns (three SRAM branches on the core test mux), recorder 7's macro pin 0.289 ns at typical"
+R070,"RTL LINKS=24, flow trial",routed ECO,-0.401,,0.001,no overflow,0,,,"SRAM branches below the root buffer, recorder gates fed over branches; transmit buffer's lead 0.367 ns over a six-buffer branch"
+R071,"RTL LINKS=24, flow trial",routed ECO,,,,no overflow,58,,,"setup repair to 0.2 ns at every stage; the routed ECO left 58 router violations and stopped"
+R072,"RTL LINKS=24, flow trial",routed ECO,,,,no overflow,37,,,"repeaters over 1,500 um; branches from the net expected earliest; the ECO added 904 buffers on SRAM paths and stopped at 37 router violations"
+R073,"RTL LINKS=24, flow trial",route,-1.144,-61.61,-0.181,no overflow,0,,,"SRAM and gate branches on the trunk slowed its last net by 0.4 ns; stopped before the ECO"
+R074,"RTL LINKS=24, flow trial on 7 threads",routed ECO,0.047,0.00,-0.016,no overflow,0,,,"SRAM root beside the core test mux, leads 1.0 to 1.28 ns; recorder 7's macro pin 0.367 ns at typical; up_tx_d[2] output hold -0.016 ns at fast"
+R075,"RTL LINKS=24, flow trial",routed ECO,0.050,0.00,0.060,no overflow,0,,,"up_tx_clk's pad one level up its tree, third ECO round; partial sign-off: slack and clocks pass, electrical fails on recorder 7's macro clock pin (0.636 ns against 0.595 ns at slow)"
+R076,"RTL LINKS=24 f399617 (release 1.3, 180 MHz)",signoff,0.067,0.00,0.065,no overflow,0,1385893,68.8,"release 1.3: mode A at 5.555 ns; SRAM root beside the core test mux, recorder gates beside their macros and joined to their region, routed ECO routes its violations again; SIGNOFF PASS with goals and frozen against release 1.2; core_clk 2.585-3.023 ns skew 0.438 ns at slow; clock pins at typical 118/103/105 ps; 180 MHz power 156.7 mW, clock network 46.3 mW (make power-grade); mode B 93.6 mW; hold buffers 1.226 %; IR 0.38 %; clean clone rebuilt the same DEF"

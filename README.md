@@ -5,98 +5,105 @@ IHP SG13G2. It drives up to 24 Manchester-coded submodule fibers of a modular mu
 converter and talks to the arm controller over a 4-bit upstream link. In every 50 us control
 cycle it takes a block of commands, launches each submodule's command so that all of them
 receive it at the same instant, gathers and calibrates their 128-bit status frames, reissues
-what was lost, and returns one status record. The core runs at 150 MHz (mode A, 50 Mbaud
-submodules) or 120 MHz (mode B, 40 Mbaud), with 14 SRAM macros, full scan and clock gating,
-on a 2625.5 um square die with a pad ring.
+what was lost, and returns one status record. In mode A the core runs at 180 MHz for 60 Mbaud
+submodules (release 1.3), or at 150 MHz for 50 Mbaud (release 1.2, and any 1.3 die clocked at
+150 MHz); mode B runs at 120 MHz for 40 Mbaud. The chip has 14 SRAM macros, full scan and
+clock gating, on a 2625.5 um square die with a pad ring.
 
 ![Routed layout](doc/images/petrolina_vbi_layout.png)
 
 The chip is placed and routed on the freeze outline (a 2625.5 um die with 24 pad sites a
 side), with no router violation, filled, streamed to GDS with its pad ring and seal ring.
-Three releases are signed off. Release 1.0 (R058) passes its full sign-off run. Release 1.1
-(R059) is release 1.0 with one functional ECO on its routed database, a duty-cycle restore on
-up_clk, so that the forwarded clock up_tx_clk keeps every pulse with the layout's delays.
-Release 1.2 (R063) is a new layout of release 1.1's design with the restore in the RTL, the
-same outline, pad ring and pin order, and new clock trees: core_clk ends at most 2.953 ns after
-its pad instead of 3.432 ns, with 0.385 ns of skew instead of 0.585 ns, and the clock network
-takes 37.0 mW instead of 60.3 mW. Its sign-off run ends SIGNOFF PASS with every goal of its
-configuration met. One requirement stays open outside the sign-off command in every release:
+Four releases are signed off. Release 1.0 (R058) passes its full sign-off run. Release 1.1
+(R059) adds a duty-cycle restore on up_clk by an ECO on release 1.0's routed database.
+Release 1.2 (R063) is a new layout with that restore in the RTL and new clock trees, at
+150 MHz. Release 1.3 (R076) is a faster speed grade of the same design on release 1.2's
+outline, pad ring and pin order: clk_a and core_clk run at 5.555 ns (180 MHz) in mode A, with
+the sign-off limits' uncertainty and link transmit budget. No RTL changed. The six SRAMs that
+are read at the next core_clk edge are clocked about 1 ns ahead of their capture flops over
+branches of their own, the flow puts repeaters on long nets, and the routed ECO routes its
+violations again. One requirement stays open outside the sign-off command in every release:
 the rate switch simulated with the layout's delays, where the clock input pads shorten every
 core_clk low phase (see the open items). The release notes are below.
 
 ## Status
 
-Figures come from R063: the layout that the flow of commit c31bf03 builds on 8 threads, the
-full `signoff run` on it (`runs/signoff.csv`) and the project's own scripts on the same
-layout. Later commits change documents only, and remove a procedure that no stage calls. Release
-1.1's figures (R058, and R059 where its ECO moved them) stand beside them. The run records in
-`runs/` give the history.
+Figures come from R076: the layout that the flow of commit f399617 builds on 8 threads (final
+DEF MD5 657478e619b7d01c3ca9c727762ef584), the full `signoff run` on it (`runs/signoff.csv`)
+and the project's own scripts on the same layout. Later commits change documents, the power
+scripts' file names and the pending list. Release 1.2's figures (R063, at 150 MHz) stand
+beside them. The run records in `runs/` give the history.
 
-| Target (requirements) | Limit | Release 1.1 (R058, R059) | Release 1.2 (R063) | Result |
+| Target (requirements) | Limit | Release 1.2 (R063), 150 MHz | Release 1.3 (R076), 180 MHz | Result |
 |---|---|---|---|---|
-| Die | square, at most 6,900,000 um2 (freeze outline) | 2625.5 x 2625.5 um | 2625.5 x 2625.5 um, outline, ports, pins and pin order held against release 1.1 by sign-off's frozen check | met |
-| Starting utilization | 62 % | 63.8 % (69.1 % final) | 63.8 % (68.1 % final) | met within 2 points |
+| Die | square, at most 6,900,000 um2 (freeze outline) | 2625.5 x 2625.5 um | 2625.5 x 2625.5 um; outline, ports, pins and pin order held against release 1.2's final DEF by sign-off's frozen check | met |
+| Starting utilization | 62 % | 63.8 % (68.1 % final) | 63.6 % (68.8 % final) | met within 2 points |
 | SRAM macros | 14, 1.268 mm2 | 14, R0 and MX only | 14, 1,268,008 um2, R0 and MX only | met |
-| Cells (estimate 100,000, ceiling 200,000) | estimate | 58,813 synthesized; 76,165 placed | 58,776 synthesized, pads and macros aside; 75,960 placed with scan, tree, repair and hold cells | |
+| Cells (estimate 100,000, ceiling 200,000) | estimate | 58,776 synthesized, pads and macros aside; 75,960 placed | 57,917 synthesized, pads and macros aside; 78,710 in the final layout with scan, trees, repair and hold cells | |
 | Routing | Metal1 to Metal5, no violation | 0 router violations | 0 router violations | met |
-| Setup, func_a, core_clk 150 MHz, slow, 5 % OCV | >= 0 (release 1.2: >= +0.2 ns) | +0.395 ns | +0.468 ns (goal met) | met |
-| Setup, func_b, core_clk 120 MHz | >= 0 | +0.974 ns | +2.085 ns | met |
-| Setup, shift, 25 MHz | >= 0 | +5.256 ns | +5.475 ns (the scan_out[0] output; registers +14.365 ns) | met |
-| Upstream transmit | 4.0 ns max and -1.0 ns min against up_tx_clk, 10 pF | output setup +0.489 ns at slow, output hold +0.116 ns at fast | output setup +0.687 ns at slow, output hold +0.071 ns at fast | met |
-| Link transmit, recovery | clock-to-out at most 12 ns; >= 0 | +1.735 ns against its bound; recovery +0.316 ns | every output's setup at least +0.687 ns at slow; recovery +0.978 ns | met |
-| Hold, all three modes | >= 0 at slow, typical and fast | +0.103 ns func_a and func_b, +0.038 ns shift, at fast | func_a and func_b +0.096 ns at fast (output hold on up_tx_d +0.071 ns); shift +0.093 ns at fast | met |
-| Uncertainty | setup 3 %, hold 50 ps | in the constraints; sign-off `sdc` passes | in the constraints; sign-off `sdc` passes | met |
-| core_clk insertion delay from its pad, slow | <= 3.5 ns (release 1.2: <= 3.2 ns on both extractions) | 2.847 to 3.432 ns (flow's extraction 3.538 ns) | 2.568 to 2.953 ns in func_a, 2.508 to 2.893 ns in func_b (flow's extraction 2.980 ns) | met |
-| Skew, core_clk | <= 0.6 ns (release 1.2: <= 0.45 ns) | 0.585 ns slow, 0.413 typical, 0.308 fast | 0.385 ns slow, 0.289 typical, 0.226 fast (flow's extraction 0.395 ns at slow) | met |
-| Skew, up_clk | <= 0.5 ns | 0.159 ns at slow | 0.187 ns at slow | met |
-| up_clk tree at fast below the restore (plan < 0.8 ns; release 1.2: <= 0.7 ns) | | 0.632 to 0.714 ns | 0.479 to 0.563 ns | met |
-| Flow's and sign-off's extraction agree (release 1.2) | 3 % on insertion, 30 ps on skew | 3.1 % and 24 ps at slow (R059) | within 1.0 % and 10 ps for both clocks, both modes, three corners | met |
-| Clock-pin slew at typical, port-register skew in every mode | sign-off `clocks` | 95 ps worst, none over 150 ps | worst clock-pin slew 76 ps at typical, none of 12,173 over 150 ps; port registers within 0.116 ns of their mean in func_a and func_b, 0.391 ns in shift | met |
-| Slew, capacitance, fanout | kit limits, fanout 8 on clocks too | no pin over a limit | no pin over a limit at any corner | met |
-| Clock network power, typical, test=workload_a (release 1.2) | <= 48 mW | 60.3 mW | 37.0 mW | met |
-| Power, same run (release 1.2) | <= 138 mW | 150.2 mW | 126.6 mW | met |
-| Status latency, CRC-good to status bank | <= 12 cycles | 9 | 9 | met |
-| Control cycle, mode A / mode B | <= 50 us | 35,257 ns / 39,607 ns | 35,257 ns / 39,607 ns | met |
-| Hold buffers | < 2 % of cell area | 1.479 % | 1.763 % | met |
-| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | 0 pairs too close | 0 pairs too close | met |
-| DRC and LVS | no waiver, with fill | DRC clean (main deck, extra rules, density); LVS 26 of 26 | DRC: the kit's deck (863 rules) and the density rules pass on the filled GDS; LVS passes, 26 of 26 | met |
-| Static IR drop | <= 3 % per rail | VDD 0.37 %, VSS 0.44 % | VDD 0.41 %, VSS 0.37 % | met |
-| up_tx_clk phases at the pin with the layout's delays | >= 4.5 ns, every status record right | 5.022/4.978 ns slow, 5.111/4.889 ns fast | 4.918/5.082 ns slow, 5.097/4.903 ns fast, every record right | met |
-| Rate switch, routed netlist | no core_clk pulse < 3.333 ns, no frame lost | passes without delays; with delays core_clk low phase about 2.0 ns slow, 2.4 ns fast | passes without delays (288 frames, shortest phase 3.333 ns); with delays core_clk low phase 1.996 ns slow, 2.366 ns fast | open |
-| Scan | full scan, two chains | 2 chains of 6,085 and 6,084 flops, 4 lockup latches | the same chains; shift simulation of the routed netlist passes | met |
-| Four-state reset | no control output unknown | passes | passes on the routed netlist | met |
-| Testbench, coverage, mutants | every run passes; 90 % lines and branches; 26/30 and 14/20 | 18 of 18; 99.41 % lines, 98.17 % branches; 26/30 and 16/20 | sign-off bench 18 of 18; 99.41 % lines, 98.45 % branches; 26/30 and 16/20; bench on the routed netlist passes (24 of 24) | met |
-| Equivalence | routed netlist equal to the RTL | proved | proved (scan_en held at 0) in the sign-off run | met |
+| Setup, func_a, slow, 5 % OCV | >= 0 (1.2: >= +0.2 ns at 6.666 ns) | +0.468 ns at 6.666 ns | +0.067 ns at 5.555 ns (goal met) | met |
+| Setup, func_b, core_clk 120 MHz | >= 0 | +2.085 ns | +0.499 ns | met |
+| Setup, shift, 25 MHz | >= 0 | +5.475 ns | +5.007 ns | met |
+| SRAM reads at the next edge, func_a, slow | >= 0 | about +0.6 ns at 6.666 ns | +0.116 ns at the worst (bank 0), the SRAMs clocked 1.60 to 2.55 ns after the pad against registers at 2.59 to 3.02 ns | met |
+| Upstream transmit | 4.0 ns max and -1.0 ns min against up_tx_clk, 10 pF | output setup +0.687 ns at slow, hold +0.071 ns at fast | output setup +0.477 ns at slow, hold +0.052 ns at fast (up_tx_d[2]) | met |
+| Link transmit | clock-to-out from the clock pad at most 12 ns; in func_a the limits' output delay of -5.334 ns (10.889 ns at 180 MHz) | every output +0.687 ns or more at slow | every output +0.862 ns or more at slow against -5.334 ns | met |
+| Upstream receive | 1.0 ns to 4.5 ns after up_clk | setup +0.974 ns, hold +1.832 ns (R058) | setup +2.370 ns at slow | met |
+| Hold, all three modes | >= 0 at slow, typical and fast | +0.071 ns (an output), shift +0.093 ns | func_a and func_b +0.065 ns at fast, shift +0.090 ns at fast | met |
+| Uncertainty | setup 3 %, at least the limits' 0.2 ns on clk_a and core_clk; hold 50 ps | in the constraints | 0.2 ns on clk_a and core_clk (3.6 % of 5.555 ns); sign-off `sdc` passes | met |
+| core_clk insertion delay from its pad, slow | <= 3.5 ns (1.2 and 1.3: <= 3.2 ns on both extractions) | 2.568 to 2.953 ns (flow 2.980 ns) | 2.585 to 3.023 ns in func_a, to 3.044 ns in func_b (flow 3.033 and 3.055 ns), over register clock pins | met |
+| Skew, core_clk | <= 0.6 ns (1.2 and 1.3: <= 0.45 ns) | 0.385 ns slow, 0.289 typical, 0.226 fast | 0.438 ns slow, 0.354 typical, 0.287 fast (flow 0.430 ns at slow) | met |
+| Skew, up_clk; up_clk tree at fast below the restore | <= 0.5 ns; <= 0.7 ns | 0.187 ns; 0.479 to 0.563 ns | 0.109 ns at slow; 0.519 to 0.575 ns | met |
+| Flow's and sign-off's extraction agree | 3 % on insertion, 30 ps on skew | within 1.0 % and 10 ps | within 1.1 % and 8 ps for both clocks, both modes, three corners | met |
+| Clock-pin slew at typical: registers (sign-off `clocks`), and every gate and SRAM (project check, from 1.3) | 150 ps | registers 76 ps; gates 0.27 ns and macros 0.21 ns (not checked then) | registers 118 ps, gates 103 ps, SRAMs 105 ps | met |
+| Minimum pulse width, core_clk sinks at 180 MHz | Liberty | not checked | worst a register's low pulse, 1.368 ns against 0.381 ns at slow (1.746 against 0.204 ns at fast); the kit gives no minimum period | met |
+| Slew, capacitance, fanout | kit limits, fanout 8 on clocks too | no pin over a limit | no pin over a limit at any corner (sign-off `electrical`) | met |
+| Power at typical, mode A workload | 1.2: <= 138 mW at 150 MHz; 1.3: <= 160 mW at 180 MHz | 126.6 mW (sign-off) | 156.7 mW at 180 MHz (`make power-grade`; sign-off's check gives 128.2 mW on the 150 MHz workload) | met |
+| Clock network power, same runs | <= 48 mW | 37.0 mW | 46.3 mW at 180 MHz (sign-off, 150 MHz workload: 38.6 mW) | met |
+| Power, mode B workload at typical | given | not measured | 93.6 mW, clock network 27.1 mW (`make power-mode-b`) | given |
+| Status latency, CRC-good to status bank | <= 12 cycles | 9 | 9 (the 180 MHz test, RTL and routed netlist) | met |
+| Control cycle, mode A / mode B | <= 50 us | 35,257 ns / 39,607 ns | 36,177 ns for the first cycle and 32,347 ns after it at 180 MHz; mode B as in 1.2 | met |
+| Hold buffers | < 2 % of cell area | 1.763 % | 1.226 % | met |
+| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | 0 pairs too close | 0 pairs too close (307 TopMetal2 polygons) | met |
+| DRC and LVS | no waiver, with fill | DRC clean; LVS 26 of 26 | DRC: the kit's deck, its extra rules and the density rules pass on the filled GDS (0 violations); LVS passes, 26 of 26 | met |
+| Static IR drop | <= 3 % per rail | VDD 0.41 %, VSS 0.37 % | 0.38 % (4.55 mV) on the worse rail at sign-off's power on the 150 MHz workload | met |
+| up_tx_clk phases at the pin with the layout's delays | >= 4.5 ns, every status record right | 4.918/5.082 ns slow, 5.097/4.903 ns fast | 4.968/5.032 ns slow, 5.113/4.887 ns fast, every record right | met |
+| Rate switch, routed netlist | no core_clk pulse under half a clk_a period (2.777 ns at 180 MHz), no frame lost | passes without delays; with delays low phase 1.996 ns slow, 2.366 ns fast | passes without delays (288 frames, shortest phase 2.777 ns); with delays core_clk low phase 1.473 ns slow, 1.811 ns fast | open |
+| Scan | full scan, two chains | 2 chains, 4 lockup latches | the same chains; shift simulation of the routed netlist passes | met |
+| Four-state reset | no control output unknown | passes | passes on the routed netlist at 5.555 ns | met |
+| Testbench, coverage, mutants | every run passes; 90 % lines and branches; 26/30 and 14/20 | 18 of 18; 99.41 %, 98.45 %; 26/30 and 16/20 | sign-off bench 18 of 18; 99.41 % lines, 98.45 % branches; 26/30 and 16/20; gate simulation 24 of 24 | met |
+| Function at 180 MHz | every status record right, both cycles within 50 us | | the project's 180 MHz test (`make grade-rtl`, `grade-netlist`) passes on the RTL and the routed netlist | met |
+| Equivalence | routed netlist equal to the RTL | proved | proved in the sign-off run | met |
 
-The sign-off power check gives 126.6 mW at the typical corner on the bench's mode A workload
-(`test=workload_a`), from a run without cell delays, so glitch power is left out. `make
-clock-power` splits it (R063 beside R061's measurement of release 1.1):
+The sign-off power check runs the testbench's `test=workload_a`, which programs mode A's
+150 MHz values, at clk_a's 6.666 ns, and passes with the note that func_a signs off at
+5.555 ns; its figures (128.2 mW, clock network 38.6 mW) are therefore the 150 MHz
+workload's on this layout. The 180 MHz figures come from the project's own power run (`make
+power-grade`), which simulates the routed netlist with the 180 MHz test and reads sign-off's
+typical extraction the way sign-off's check does; on `test=workload_a` at 6.666 ns it agrees
+with sign-off's check within 0.1 % (`make power-calibrate`). Neither counts glitch power:
 
-| Part, mW | Release 1.1 | Release 1.2 |
-|---|---|---|
-| Clock network: tree buffers' internal power | 37.8 | 18.3 |
-| Clock network: switching of the clock nets | 22.5 | 18.7 |
-| Registers (almost all clock-pin internal power) | 70.0 | 69.7 |
-| Pad cells | 19.0 | 19.0 |
-| SRAMs and other logic | 0.9 | 0.9 |
-| Total | 150.2 | 126.6 |
+| Part, mW, typical | Release 1.2, 150 MHz (sign-off) | Release 1.3, 180 MHz (`power-grade`) | Release 1.3, mode B (`power-mode-b`) |
+|---|---|---|---|
+| Clock network | 37.0 | 46.3 | 27.1 |
+| Registers | 69.7 | 81.2 | 47.3 |
+| Pad cells | 19.0 | 26.9 | 18.4 |
+| SRAMs | 0.5 | 1.0 | 0.5 |
+| Other logic | 0.4 | 1.2 | 0.3 |
+| Total | 126.6 | 156.7 | 93.6 |
 
 The full run ended:
 
     SIGNOFF PASS petrolina_vbi: 30 passed; not applicable: rebuilt, levels, faults, record
 
 The project's own scripts pass on the same layout: the clock-tree check in every mode and
-corner at release 1.2's goals, the agreement of the two extractions, the hold-buffer share,
-the TopMetal2 spacing, the scan shift, four-state, multiplier and zero-delay rate-switch
-simulations, the upstream clock at slow and fast with the layout's delays, the transmit frame
-bound proof, the views and the pin order, and every self-test fails on its bad input. The two
-rate-switch runs with the layout's delays fail on core_clk, as listed in `signoff/pending`.
-
-`make signoff` from a clean clone of commit c31bf03 in the project's folder, with an empty
-build folder, took 2 hours 57 minutes: it rebuilt release 1.1 (and release 1.0 for the upstream
-self-test) with their released DEFs, rebuilt release 1.2 with the same final DEF as R063 (MD5
-fba22eef...), ended `SIGNOFF PASS petrolina_vbi: 30 passed` with every goal met, and ran every
-project script as above; it exits non-zero only on the two listed rate-switch runs.
+corner (every register, gate and SRAM clock pin), the agreement of the two extractions, the
+pulse widths, the hold-buffer share, the TopMetal2 spacing, the scan shift, four-state,
+multiplier and zero-delay rate-switch simulations, the 180 MHz test on the RTL and the routed
+netlist, the upstream clock at slow and fast with the layout's delays, the transmit frame
+bound proof, the power of the 180 MHz grade and of mode B, the views and the pin order; every
+self-test fails on its bad input. The two rate-switch runs with the layout's delays fail on
+core_clk, as listed in `signoff/pending`. A clean clone of commit f399617 under CI rebuilt the
+same final DEF (657478e6...) and passed the sign-off command's timing on it.
 
 The chip is one level, laid out flat, so no separate flat-timing run is needed: sign-off
 timing is the flat timing.
@@ -104,20 +111,25 @@ timing is the flat timing.
 ### Open items
 
 - Rate switch with delays. The clk_a and clk_b input pads delay a falling edge about 1.1 ns
-  more than a rising one at the board's 1.0 ns transition (0.9 ns at fast), so every
-  core_clk low phase is about 2.0 ns at slow and 2.4 ns at fast, steady or switching (2.21
-  and 2.46 ns already at the clk_a pad's output). The tree's own share is under 0.2 ns. A
-  steady 150 MHz clock that loses any duty cycle cannot give both of its phases 3.333 ns, so
-  the requirement that core_clk have no pulse shorter than half a clk_a period stays unmet
-  with the layout's delays. A restore like up_clk's would add about 1.0 ns to an insertion
-  that now has 0.55 ns to the 3.5 ns limit and 0.25 ns to release 1.2's goal. The run without
-  delays is the hand-off result for core_clk; the two delay runs stay listed misses.
-- The link groups' clock gates are open for the whole mode-A workload (R061), so they save no
-  power there, and the registers' 69.7 mW of clock-pin power is untouched by release 1.2. No
-  register bank was gated further, because the clock targets were met by the trees alone.
-- Two recorder gates' clock pins see 0.21 and 0.27 ns of slew at typical on the flow's
-  extraction, at the top of tap 4's tree where they are moved to clock their macros early.
-  The clocks check counts register clock pins only, and the cell's Liberty allows it.
+  more than a rising one at the board's 1.0 ns transition (0.9 ns at fast), so every core_clk
+  low phase is about 1.5 ns at slow and 1.8 ns at fast at 180 MHz (1.656 and 1.905 ns already
+  at the clk_a pad's output), steady or switching. The requirement that core_clk have no pulse
+  shorter than half a clk_a period (2.777 ns at 180 MHz, 3.333 ns at 150 MHz) stays unmet with
+  the layout's delays in every release. Every register's and SRAM's minimum pulse width is
+  met with at least 0.98 ns to spare. A restore like up_clk's would add about 1.0 ns to an
+  insertion that has 0.18 ns to release 1.3's goal. The run without delays is the hand-off
+  result for core_clk; the two delay runs stay listed misses.
+- Sign-off's power check cannot run the 180 MHz workload: the testbench programs the 150 MHz
+  grade, and at 5.555 ns its `test=workload_a` fails. The check counts spi_clk as the clock
+  with the most registers in func_a (12,187 against clk_a's 11,687), although the case
+  analysis on test_mode keeps spi_clk at the test muxes, so it holds spi_clk to its period and
+  lets clk_a run at 6.666 ns, and passes. A pending row cannot stand under a check that
+  passes, so the item is listed here: `make power-grade` stands in for the 180 MHz figures.
+- The 180 MHz margins are thin: SRAM reads +0.116 ns and the worst endpoint +0.060 ns at slow,
+  core_clk skew 0.438 ns against 0.45 ns, the 180 MHz power 156.7 mW against 160 mW and its
+  clock network 46.3 mW against 48 mW.
+- The link groups' clock gates are open for the whole mode-A workload (R061), so the registers'
+  clock-pin power is untouched; no register bank was gated further.
 - The recorder's write sets 3 and 4 are left to placement and do not stand beside recorders
   6 and 7 (R052). Eight mutants of R058's sign-off draw survived, above both bars (R057).
 - No scan pattern reaches the three restore cells, since the test mux takes spi_clk in shift.
@@ -180,15 +192,49 @@ rate switch with delays, as in 1.0 and 1.1, and the items above. The plan was re
 the layout of R063, and its eight findings are in the design review (C1 to C8). `make views`
 and `make pin-order` build and read back its hand-off views.
 
-### Building 1.0, 1.1 and 1.2
+### Release 1.3
 
-`make gds` builds release 1.2's layout (`build/pnr/5_final.*`) from this checkout. `make
-release-1.0` and `make release-1.1` extract commits 68ef098 and 4147526 into
-`build/releases/1.0` and `build/releases/1.1`, build each there on 8 threads and check the MD5
-of its final DEF against the released one (be347b8f... and 80b57326...). `make signoff` builds
-release 1.1 (the reference of the frozen check), rebuilds release 1.2 from scratch, runs
-`signoff run signoff/petrolina_vbi.toml --record` and the project's own scripts, whose
-upstream clock self-test builds release 1.0 as its bad input.
+Version 1.3 is the layout of R076, which the flow of commit f399617 builds, with the documents
+of the commit that carries this note. It is the 180 MHz grade of mode A for 60 Mbaud
+submodules, with the RTL, outline, pad ring and pin order of release 1.2. A die of this
+release also runs the 150 MHz grade: every constraint keeps its value or scales with the clk_a
+period (the specification's Speed grades section). Your software writes the 180 MHz timing
+registers (TIMING0 and TIMING1, flywheel 9000, margin 90, launch delay 135, turnaround 180,
+timeout 720, arrive 180) after reset, whose values are mode A's at 150 MHz.
+
+- Constraints: clk_a and core_clk at 5.555 ns in func_a, setup uncertainty held at the limits'
+  0.2 ns, link transmit at the limits' output delay of -5.334 ns (10.889 ns from the pad).
+- Clock tree: the six SRAMs read at the next edge take their clock from a root of their own
+  beside the core test mux, over branches laid like the trunk's, about 1 ns ahead of their
+  capture flops; each recorder gate stands beside its macro's clock pin and is fed over a
+  branch of its own; up_tx_clk leaves its tree one level above its leaf.
+- Repair: data nets held to 1.5 ns of slew, repeaters on wires over 1,500 um, a second repair
+  round at global route, and a routed ECO that routes its violations again and runs up to
+  three rounds.
+- Checks: the clock-tree check holds every gate's and SRAM's clock pin to 150 ps at typical;
+  a pulse-width check; the project's 180 MHz test on the RTL and the routed netlist; the rate
+  switch and four-state runs at 5.555 ns; the power of the 180 MHz grade (calibrated against
+  sign-off's power check within 0.1 %) and of mode B.
+
+Closed by 1.3: setup at 5.555 ns in func_a with every SRAM read, every mode and corner in hold,
+the link transmit budget, core_clk insertion and skew within release 1.2's goals, every gate's
+and SRAM's clock pin within 150 ps at typical (two recorder gates had 0.21 and 0.27 ns in 1.2),
+the 180 MHz power within 160 mW and 48 mW, and mode B's power. Open in 1.3: core_clk's half of
+the rate switch with delays (now 1.47 ns of low phase at slow against 2.78 ns), as in every
+release, and the items above. The plan was reviewed before the layout, and its ten findings
+are in the design review (D1 to D10). `make views` and `make pin-order` build and read back its
+hand-off views.
+
+### Building each release
+
+`make gds` builds release 1.3's layout (`build/pnr/5_final.*`) from this checkout. `make
+release-1.0`, `make release-1.1` and `make release-1.2` extract commits 68ef098, 4147526 and
+c31bf03 into `build/releases/`, build each there on 8 threads and check the MD5 of its final
+DEF against the released one (be347b8f..., 80b57326... and fba22eef...; release 1.2 built in
+16 min 15 s). `make signoff` builds release 1.2 (the reference of the frozen check) and release
+1.1, rebuilds release 1.3 from scratch, runs `signoff run signoff/petrolina_vbi.toml --record`
+and the project's own scripts, whose upstream clock self-test builds release 1.0 as its bad
+input.
 
 ## RTL changes after freeze
 
@@ -204,6 +250,10 @@ both control cycles, and is proved equal to its netlist; each is recorded in `ru
 | R056 | the calibration multiplier's first stage in carry-save form, with an exhaustive check of both bytes (`make check-multiplier`) | R046's 13 endpoints in the multiplier, -0.452 ns |
 | R056 | a buffer at the end of each upstream transmit delay element | the last delay cell drove the pad's wire, -0.76 ns of output setup on the calibrated global routes |
 | R062 | the up_clk duty-cycle restore (`clk_duty_restore`, three kit cells ahead of the up_clk test mux) as ordinary RTL | release 1.1's ECO of R059, folded into the sources of release 1.2 |
+
+Release 1.3 changes no RTL. The failing classes of release 1.2's design at 180 MHz (R064) were
+SRAM reads, a reset release and long nets between units, none of them logic depth, and the
+clock tree and the repair closed them.
 
 The supply pad count follows the freeze outline's 96 sites.
 
@@ -238,8 +288,10 @@ case PC13 with all 24 links and every status-bank word read back, about 10 s), `
 | `make clock-agreement`, `make clock-flow-extraction` | the clock-tree check on the routed ECO's own extraction, and each clock's insertion and skew against sign-off's (within 3 % and 30 ps) |
 | `make clock-power`, `make clock-stages` | the clock network's power by part, clock, unit and gate on the sign-off run's activity, and each core_clk tap's and gate's earliest and latest stages |
 | `make upstream-clock-slow`, `make upstream-clock-fast`, `make upstream-clock-selftest` | up_tx_clk's phases at the pin and every status record with the layout's delays; the self-test runs on release 1.0 |
-| `make release-1.0`, `make release-1.1` | each release built from its own commit under `build/releases/`, its final DEF checked against the released MD5 (outside CI) |
-| `make signoff` | builds release 1.1, rebuilds release 1.2 from a clean checkout to GDS, runs `signoff run signoff/petrolina_vbi.toml --record` and the project's own scripts |
+| `make release-1.0`, `make release-1.1`, `make release-1.2` | each release built from its own commit under `build/releases/`, its final DEF checked against the released MD5 (outside CI) |
+| `make grade-rtl`, `make grade-netlist` | the 180 MHz grade's mode A workload with its own register values, on the RTL and on the routed netlist |
+| `make power-grade`, `make power-mode-b`, `make power-calibrate` | the 180 MHz grade's power from its test's activity, mode B's from sign-off's power check in func_b, and the own power run checked against sign-off's |
+| `make signoff` | builds releases 1.2 and 1.1, rebuilds release 1.3 from a clean checkout to GDS, runs `signoff run signoff/petrolina_vbi.toml --record` and the project's own scripts |
 
 The build needs the machine's `signoff` command (sign-off, version 1.6d), the IHP SG13G2 PDK
 under `$PDK_ROOT`, OpenROAD and KLayout, and the synthesis, layout, simulation and
@@ -256,7 +308,7 @@ of those tools lies in `tools/`. `build/` holds every output and is never commit
 | `constraints/` | the SDC for the modes func_a, func_b, shift and the flow |
 | `flow/` | the layout stages in Tcl, from floorplan to GDS |
 | `scripts/` | the project's own checks, the connectivity tables, views and pin order |
-| `signoff/` | the sign-off configuration with release 1.2's goals and frozen table, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration with release 1.3's goals and frozen table, mode B's power configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review, protocol model, block connectivity and cut lines |
 | `runs/` | the run table, the sign-off figures and a record of each run that decided something |
 | `tools/` | tool commands, synthesis script, versions, log excerpts |
