@@ -559,7 +559,7 @@ at the slow and fast corners, in the three modes and across the switch between 1
      - Sign-off's power check runs test=workload_a at 6.666 ns and passes
        with a note, its figures the 150 MHz workload's; the project's own
        power run holds the 180 MHz grade to 160 mW and 48 mW, calibrated
-       against sign-off's power check within 0.1 %. IR drop stays sign-off's,
+       against sign-off's power check within 0.13 % on R076. IR drop stays sign-off's,
        at that check's power.
      - ``make power-grade`` on R076: 156.7 mW, clock network 46.3 mW;
        ``make power-mode-b``: 93.6 mW; sign-off ir passes

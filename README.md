@@ -80,7 +80,8 @@ The sign-off power check runs the testbench's `test=workload_a`, which programs 
 workload's on this layout. The 180 MHz figures come from the project's own power run (`make
 power-grade`), which simulates the routed netlist with the 180 MHz test and reads sign-off's
 typical extraction the way sign-off's check does; on `test=workload_a` at 6.666 ns it agrees
-with sign-off's check within 0.1 % (`make power-calibrate`). Neither counts glitch power:
+with sign-off's check within 0.13 % (`make power-calibrate` on R076: 128.03 against 128.16 mW,
+and 38.66 against 38.61 mW for the clock network). Neither counts glitch power:
 
 | Part, mW, typical | Release 1.2, 150 MHz (sign-off) | Release 1.3, 180 MHz (`power-grade`) | Release 1.3, mode B (`power-mode-b`) |
 |---|---|---|---|
@@ -103,7 +104,10 @@ netlist, the upstream clock at slow and fast with the layout's delays, the trans
 bound proof, the power of the 180 MHz grade and of mode B, the views and the pin order; every
 self-test fails on its bad input. The two rate-switch runs with the layout's delays fail on
 core_clk, as listed in `signoff/pending`. A clean clone of commit f399617 under CI rebuilt the
-same final DEF (657478e6...) and passed the sign-off command's timing on it.
+same final DEF (657478e6...) and passed the sign-off command's timing on it. `make
+release-1.2` built release 1.2 from its commit to its released DEF, and the upstream clock
+self-test rebuilt release 1.0 to its own. `make signoff` from a clean clone, which does all of
+this in one run of about four hours, has not yet been run for release 1.3.
 
 The chip is one level, laid out flat, so no separate flat-timing run is needed: sign-off
 timing is the flat timing.
@@ -214,7 +218,7 @@ timeout 720, arrive 180) after reset, whose values are mode A's at 150 MHz.
 - Checks: the clock-tree check holds every gate's and SRAM's clock pin to 150 ps at typical;
   a pulse-width check; the project's 180 MHz test on the RTL and the routed netlist; the rate
   switch and four-state runs at 5.555 ns; the power of the 180 MHz grade (calibrated against
-  sign-off's power check within 0.1 %) and of mode B.
+  sign-off's power check within 0.13 % on R076) and of mode B.
 
 Closed by 1.3: setup at 5.555 ns in func_a with every SRAM read, every mode and corner in hold,
 the link transmit budget, core_clk insertion and skew within release 1.2's goals, every gate's
