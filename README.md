@@ -30,8 +30,9 @@ core_clk low phase (see the open items). The release notes are below.
 
 Figures come from R076: the layout that the flow of commit f399617 builds on 8 threads (final
 DEF MD5 657478e619b7d01c3ca9c727762ef584), the full `signoff run` on it (`runs/signoff.csv`)
-and the project's own scripts on the same layout. Later commits change documents, the power
-scripts' file names and the pending list. Release 1.2's figures (R063, at 150 MHz) stand
+and the project's own scripts on the same layout. Later commits change documents, the pending
+list, a file name of the power runs and the planted faults of two self-tests, none of them the
+layout. Release 1.2's figures (R063, at 150 MHz) stand
 beside them. The run records in `runs/` give the history.
 
 | Target (requirements) | Limit | Release 1.2 (R063), 150 MHz | Release 1.3 (R076), 180 MHz | Result |
