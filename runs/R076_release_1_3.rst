@@ -97,6 +97,31 @@ and 400 times (the 8- and 2-fold nets of release 1.2's layout no longer broke th
 this one). A clean clone of commit f399617 under CI rebuilt the same final DEF and passed
 sign-off's placement, routing and timing checks on it.
 
+Worst path of each mode and corner in sign-off's timing reports:
+
+=======  ======  =======  ==============================================================================
+Mode     Corner  Slack    Worst path
+=======  ======  =======  ==============================================================================
+func_a   slow    +0.067   setup: lnk_rx[1] into its synchronizer in link group 0, link 1 (max-delay bound)
+func_a   slow    +0.300   hold: ``u_uplink.u_rx.buf_wdata[26]`` into the receive buffer's write port
+func_a   typ     +1.840   setup: lnk_rx[1] into its synchronizer
+func_a   typ     +0.209   hold: ``u_frec.g_write[0].addr_q[4]`` into recorder 1
+func_a   fast    +2.856   setup: lnk_rx[1] into its synchronizer
+func_a   fast    +0.065   hold: ``u_uplink.u_tx.tx_d[2]`` to the pin up_tx_d[2]
+func_b   slow    +0.499   setup: ``u_uplink.u_tx.tx_v`` to the pin up_tx_v
+func_b   slow    +0.300   hold: ``u_uplink.u_rx.buf_wdata[26]`` into the receive buffer's write port
+func_b   typ     +2.474   setup: ``u_uplink.u_tx.tx_v`` to the pin up_tx_v
+func_b   typ     +0.209   hold: ``u_frec.g_write[0].addr_q[4]`` into recorder 1
+func_b   fast    +3.263   setup: ``u_clkrst.gate_a_q`` to the lockup latch ``scan_lockup_1_3``
+func_b   fast    +0.065   hold: ``u_uplink.u_tx.tx_d[2]`` to the pin up_tx_d[2]
+shift    slow    +5.007   setup: ``u_gather.tripped`` to the pin fault_n
+shift    slow    +0.289   hold: a scan hop in link group 1 (``frame_q[118]`` to ``sel_data_q[39]``)
+shift    typ     +10.278  setup: ``u_gather.tripped`` to the pin fault_n
+shift    typ     +0.177   hold: ``u_gather.vmin7_q[14]`` to ``u_mult.product_q[31]``
+shift    fast    +13.026  setup: ``u_frec.g_write[0].wdata_q[49]`` to the pin scan_out[0]
+shift    fast    +0.090   hold: ``launch_en_q[0]`` to ``attempt_q`` in link group 2, link 7
+=======  ======  =======  ==============================================================================
+
 Not met
 -------
 
