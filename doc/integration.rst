@@ -22,12 +22,26 @@ Release 1.2 (R063) is a new layout of release 1.1's design, with the restore
 in the RTL, new clock trees and the same outline, pad ring and pin order as
 release 1.1, which its sign-off run holds. Its core_clk tree ends at most
 2.96 ns after the clock pad instead of 3.43 ns, and the clock network takes
-about 38 mW at typical instead of 60 mW. A figure that depends on the layout
-names the run that made it. They come from R063 where release 1.2 moves them,
-and otherwise from R058 and R059, except the low phase against the transition
-at the pin of the clk_a pad, for which the figures of R042 (on the 2645 um
-layout of R035) stand. The figures are collected under Figures from the
-layout, and what you must still allow for is listed under Open items.
+about 38 mW at typical instead of 60 mW.
+
+Release 1.3 (R076) is the 180 MHz grade of mode A, for 60 Mbaud submodules.
+It is a new layout of release 1.2's design, with no change to the RTL, on
+release 1.2's outline, pad ring and pin order, which sign-off's frozen check
+holds against release 1.2's final DEF. Its clock tree gives the six SRAMs
+that are read at the next edge new clock feeds, a root and branches of their
+own that clock them about 1 ns ahead of their capture flops. The 150 MHz
+grade is release 1.2, which ``make release-1.2`` builds from commit c31bf03.
+The layout of release 1.3 is signed off at 5.555 ns and serves 150 MHz as
+well (see the Petrolina-VBI specification, section Speed grades), so a die of
+release 1.3 can also run mode A from a 150 MHz clk_a.
+
+A figure that depends on the layout names the run that made it. Release
+1.3's figures come from R076. Release 1.2's come from R063 where release 1.2
+moves them, and otherwise from R058 and R059, except the low phase against
+the transition at the pin of the clk_a pad, for which the figures of R042
+(on the 2645 um layout of R035) stand. The figures are collected under
+Figures from the layout, and what you must still allow for is listed under
+Open items.
 
 
 Supplies
@@ -305,9 +319,10 @@ Clocks
      - Frequency
      - What the board must provide
    * - clk_a
-     - 150 MHz
+     - 180 MHz (release 1.3)
      - Oscillator, within 100 ppm. It must run whenever rst_n is released,
-       because core_clk starts from it.
+       because core_clk starts from it. The 150 MHz grade takes a 150 MHz
+       oscillator, with a die of release 1.2 or of release 1.3.
    * - clk_b
      - 120 MHz
      - Oscillator, within 100 ppm, for mode B. It may be absent while mode
@@ -321,6 +336,10 @@ Clocks
      - up to 25 MHz
      - From the SPI master. It may stop between frames, and it must be low
        and stopped around the release of rst_n.
+
+With a 180 MHz clk_a, the timing registers take the values of the 180 MHz
+column under Rate switch. All chips of one arm must run at one rate, because
+the acceptance of a block and the launch delay count core cycles.
 
 The clock pads sit at the west end of the north side, and spi_clk near the
 north end of the west side. clk_a, clk_b and up_clk are asynchronous to each
@@ -419,9 +438,12 @@ two switches and steady mode B (R058).
 The register of the shortest low phase is in the status gather at both
 corners, a bit of the arbiter's grant spacing counter
 (``u_core.u_gather.u_arb.space_q[1]``). The specification asks that core_clk
-have no pulse shorter than half a clk_a period (3.333 ns). With a 50 % clock
-at the pads this is not met at either corner, and the rate switch adds no
-shorter pulse than steady operation. Every input pad of the kit has the same
+have no pulse shorter than half a clk_a period (3.333 ns at 150 MHz, 2.777 ns
+at 180 MHz). With a 50 % clock at the pads this is not met at either corner,
+and the rate switch adds no shorter pulse than steady operation. With the
+layout of release 1.3 and clk_a at 180 MHz, the clk_a pad's output is low for
+1.656 ns at slow and 1.905 ns at fast, and core_clk for 1.473 ns and
+1.811 ns at the sinks (R076). Every input pad of the kit has the same
 receiver, so the die cannot take the pad's share out, and a faster edge only
 reduces it.
 
@@ -541,8 +563,9 @@ below ensures by halting traffic first.
 Rate switch
 ===========
 
-The die runs in mode A (core_clk from clk_a at 150 MHz, 50 Mbaud submodules)
-after reset, and in mode B (core_clk from clk_b at 120 MHz, 40 Mbaud
+The die runs in mode A after reset, with core_clk from clk_a at 180 MHz for
+60 Mbaud submodules in release 1.3, or at 150 MHz for 50 Mbaud submodules in
+the 150 MHz grade. It runs in mode B (core_clk from clk_b at 120 MHz, 40 Mbaud
 submodules) once software selects clk_b. The rate is changed with traffic
 halted, and the round trips are measured again afterwards, because they
 count core cycles. Software performs these steps over SPI:
@@ -563,56 +586,78 @@ carry the wanted values of clk_sel, trip_en and the soft resets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Field
-     - Mode A
+     - Mode A, 150 MHz
+     - Mode A, 180 MHz
      - Mode B
    * - TIMING0.flywheel_len
      - 7500
+     - 9000
      - 6000
    * - TIMING0.flywheel_margin
      - 75
+     - 90
      - 60
    * - TIMING0.launch_delay
      - 135
      - 135
+     - 135
    * - TIMING0.turnaround
      - 150
+     - 180
      - 120
    * - TIMING1.timeout
      - 600
+     - 720
      - 480
    * - TIMING1.arrive
      - 150
+     - 180
      - 120
    * - TIMING0 word
      - 0x0096_0087_004B_1D4C
+     - 0x00B4_0087_005A_2328
      - 0x0078_0087_003C_1770
    * - TIMING1 word, with health_up 15 and health_down 5
      - 0x0000_050F_0096_0258
+     - 0x0000_050F_00B4_02D0
      - 0x0000_050F_0078_01E0
 
-The mode A values are the reset values. On the board the switch needs only
-that clk_b runs before the switch to mode B and clk_a before the switch
-back. core_clk pauses for up to about four periods of the new source (its
-longest phase in the switch from A to B is 26.9 ns at slow and 28.4 ns at
-fast in R058). The select closes the old gate and opens the new one
-each in a low phase, so the switch itself makes no pulse shorter than those
+The values of mode A at 150 MHz are the reset values. With a 180 MHz clk_a,
+software writes the 180 MHz column before it first sets CTRL.run, and again
+after every switch back to clk_a. On the board the switch needs only that
+clk_b runs before the switch to mode B and clk_a before the switch back.
+core_clk pauses for up to about four periods of the new source (its longest
+phase in the switch from A to B is 26.9 ns at slow and 28.4 ns at fast in
+R058). The select closes the old gate and opens the new one each in a low
+phase, so the switch itself makes no pulse shorter than those
 of steady operation, which are given under Duty cycle inside the die.
 
 The netlist simulation of the hand-off halts traffic, switches A to B and
-back, and resumes traffic. On the routed netlist of R058 without delays it
-passes with 288 frames and no core_clk phase under 3.333 ns. With the
-layout's delays it fails at both corners because of the short low phases
-(R058). At the fast corner all six status records return with 24 frames
-each and no wrong word, but the core_clk sinks see low phases down to
-2.361 ns. At the slow corner none of the six status records returns within
-80 us, because up_tx_clk carries no pulse, and the core_clk sinks see low
-phases down to 1.979 ns. The simulation's timing checks flag 456 setup
+back, and resumes traffic. For release 1.3 it runs clk_a at 5.555 ns and
+writes the 180 MHz values on every switch to clk_a, so no core_clk phase may
+be shorter than 2.777 ns, half a clk_a period on the simulator's 1 ps grid.
+On the routed netlist of R076 without delays it passes with 288 frames, and
+the shortest core_clk phase is 2.777 ns. With the layout's delays every
+status record is right at both corners, but the run fails on the short low
+phases: core_clk is low for 1.473 ns at the sinks and 1.504 ns at the root at
+slow, and for 1.811 ns and 1.850 ns at fast (R076). up_tx_clk is 4.968 ns
+high and 5.032 ns low at the pin at slow, and 5.113 ns high and 4.887 ns low
+at fast.
+
+Release 1.0 was simulated at 150 MHz. On the routed netlist of R058 without
+delays the run passed with 288 frames and no core_clk phase under 3.333 ns.
+With the layout's delays it failed at both corners because of the short low
+phases (R058). At the fast corner all six status records returned with 24
+frames each and no wrong word, but the core_clk sinks saw low phases down to
+2.361 ns. At the slow corner none of the six status records returned within
+80 us, because up_tx_clk carried no pulse, and the core_clk sinks saw low
+phases down to 1.979 ns. The simulation's timing checks flagged 456 setup
 violations on 131 instances at slow and 3 at fast. 343 of those at slow and
-all 3 at fast lie on synchronizer flops, and the other 113 fall within the
-first 9 ns of the run, while rst_n is still low. See Open items.
+all 3 at fast lay on synchronizer flops, and the other 113 fell within the
+first 9 ns of the run, while rst_n was still low. See Open items.
 
 
 Upstream link
@@ -682,14 +727,14 @@ Fiber links
 ===========
 
 Each link drives its transmitter from lnk_tx and receives on lnk_rx, with
-Manchester coding at 3 core cycles per chip (20 ns in mode A, 25 ns in mode
-B). lnk_tx comes from one flop on core_clk. It changes 2.0 ns to 12 ns after
-the rising edge at the active clock pad (clk_a or clk_b), into 10 pF, and
-stays 0 while the link is disabled or in reset. lnk_rx is asynchronous and
-passes a two-flop synchronizer. The receiver tolerates an error of one sample
-(a third of a chip) on every interval between transitions, which must cover
-the distortion of the transceiver and the fiber. The line must idle at 0
-between frames.
+Manchester coding at 3 core cycles per chip (20 ns in mode A at 150 MHz,
+16.665 ns at 180 MHz and 25 ns in mode B). lnk_tx comes from one flop on
+core_clk. It changes 2.0 ns to 12 ns after the rising edge at the active
+clock pad (clk_a or clk_b), into 10 pF, and stays 0 while the link is
+disabled or in reset. lnk_rx is asynchronous and passes a two-flop
+synchronizer. The receiver tolerates an error of one sample (a third of a
+chip) on every interval between transitions, which must cover the distortion
+of the transceiver and the fiber. The line must idle at 0 between frames.
 
 The die times the command launches so that every submodule of the arm
 receives the end of its command at the same instant. Each link measures its
@@ -770,9 +815,9 @@ checks.
 
 To rebuild the views, run ``make signoff``, which rebuilds the layout from a
 clean checkout, or run ``make views`` once ``build/pnr`` holds the final
-layout. The views of releases 1.0 and 1.1 are built from their own commits
-(see Releases). ``make pin-order`` writes and checks the pin order alone from the
-placed layout.
+layout, which is release 1.3's. The views of releases 1.0, 1.1 and 1.2 are
+built from their own commits (see Releases). ``make pin-order`` writes and
+checks the pin order alone from the placed layout.
 
 Note these properties of the views:
 
@@ -799,18 +844,21 @@ Note these properties of the views:
 Releases
 ========
 
-Each signed-off release is built from its own commit, in a tree of its own
-under ``build/releases``, so later changes to the sources leave it as it was
-signed off. ``make release-1.0`` and ``make release-1.1`` extract the commit
-with ``git archive``, run its flow there on 8 threads and compare the MD5
-checksum of the final DEF with the one below. The target fails on any
-difference, and it does nothing when the DEF is already built and matches.
-The build log is ``build.log`` at the top of the release's tree. Neither
-target runs in CI.
+Each signed-off release before release 1.3 is built from its own commit, in
+a tree of its own under ``build/releases``, so later changes to the sources
+leave it as it was signed off. ``make release-1.0``, ``make release-1.1`` and
+``make release-1.2`` extract the commit with ``git archive``, run its flow
+there on 8 threads and compare the MD5 checksum of the final DEF with the one
+below. The target fails on any difference, and it does nothing when the DEF
+is already built and matches. The build log is ``build.log`` at the top of
+the release's tree. ``make release-1.2`` rebuilt the DEF of R063 in 16 min
+15 s. None of these targets runs in CI. Release 1.3 is the layout that the
+present sources build with ``make gds`` in this checkout, and a clean clone
+of commit f399617 rebuilt the same final DEF (R076).
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 8 10 16 34 22
+   :widths: 9 7 13 15 34 22
 
    * - Release
      - Run
@@ -833,54 +881,88 @@ target runs in CI.
    * - 1.2
      - R063
      - c31bf03
-     - ``make gds`` in this checkout
-     - ``build/pnr/5_final.def``, ``5_final.gds``
+     - ``make release-1.2``
+     - ``build/releases/1.2/build/pnr/5_final.def``, ``5_final.gds``
      - fba22eef1ba9c3f1e6d25d0474a4ffa0
+   * - 1.3
+     - R076
+     - this checkout (the flow of f399617)
+     - ``make gds``
+     - ``build/pnr/5_final.def``, ``5_final.gds``
+     - 657478e619b7d01c3ca9c727762ef584
 
 Commit 4147526 holds release 1.0's flow and the up_clk restore as an ECO, so
 its build (``make eco-gds``) lays out release 1.0 under ``build/pnr`` of its
 tree and then adds the restore on that routed layout. Each tree is a full
 copy of its commit, so you can run that commit's own targets inside it.
 
-The present sources hold the restore as ordinary RTL and constraints, and
-their flow lays out release 1.1's design afresh into ``build/pnr``. ``make
-signoff`` builds release 1.1 first, because the sign-off command holds the
-new layout to its ports, pins, pin order and outline. It also builds release
-1.0, whose up_tx_clk low phase at the pin at the fast corner (4.487 ns, R058)
-must fail the upstream clock check (``make upstream-clock-selftest``).
+The present sources hold release 1.2's design, with the restore as ordinary
+RTL, and the constraints and flow of the 180 MHz grade, and their flow lays
+it out afresh into ``build/pnr``. ``make signoff`` builds release 1.2 first,
+because the sign-off command holds the new layout to the ports, pins, pin
+order and outline of release 1.2's final DEF. It then builds release 1.1,
+and release 1.0, whose up_tx_clk low phase at the pin at the fast corner
+(4.487 ns, R058) must fail the upstream clock check (``make
+upstream-clock-selftest``).
 
 
 Figures from the layout
 =======================
 
-Each figure names its run. The rows of R063 (release 1.2) and R058 come from
-the routed 2625.5 um layouts with the sign-off extraction at each corner, and
-their simulations use the delays of that extraction. A figure that R058 has no report for is
-marked with its older run.
+Each figure names its run. Release 1.3's figures come from R076 and release
+1.2's from R063, or from R058 where R063 has no report, and a figure with no
+report on either layout is marked with its older run. Every layout is the
+routed 2625.5 um die with the sign-off extraction at each corner, and the
+simulations use the delays of that extraction. Release 1.3 is timed with
+clk_a and core_clk at 5.555 ns in func_a, and release 1.2 at 6.666 ns.
+
+Sign-off's power check runs the testbench's mode A workload, which programs
+the 150 MHz grade and runs clk_a at 6.666 ns, so on R076 it gives the power
+of release 1.3's die at 150 MHz. The power of the 180 MHz grade comes from
+the project's own run, ``make power-grade``, which simulates the routed
+netlist with the 180 MHz grade's test and reads its activity at the typical
+corner on the sign-off extraction. Mode B's comes from ``make
+power-mode-b``, which runs sign-off's power check in func_b on the
+testbench's mode B workload. Every power figure takes its activity from a
+simulation without cell delays, so glitch power is left out.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 16 42 12
+   :widths: 22 15 27 8 28
 
    * - Figure
      - Limit
-     - Result
+     - Release 1.2
      - Run
-   * - core_clk insertion delay from its pad, func_a and func_b
-     - at most 3.5 ns (release 1.2: 3.2 ns)
+     - Release 1.3 (R076)
+   * - core_clk insertion delay from its pad at the register clock pins,
+       func_a and func_b
+     - at most 3.5 ns (releases 1.2 and 1.3: 3.2 ns)
      - 2.568 to 2.953 ns in func_a and 2.508 to 2.893 ns in func_b at slow,
        1.104 to 1.330 ns in func_a at fast
      - R063
-   * - core_clk skew
-     - at most 0.6 ns (release 1.2: 0.45 ns)
+     - 2.585 to 3.023 ns in func_a and up to 3.044 ns in func_b at slow,
+       1.110 to 1.397 ns in func_a at fast. The SRAM clock pins lie 1.603
+       to 2.552 ns after the pad at slow, ahead of the registers on purpose
+   * - core_clk skew over the register clock pins
+     - at most 0.6 ns (releases 1.2 and 1.3: 0.45 ns)
      - 0.385 ns at slow, 0.289 ns typical, 0.226 ns fast
      - R063
+     - 0.438 ns at slow, 0.354 ns typical, 0.287 ns fast
    * - up_clk skew, and the tree below the duty-cycle restore at the fast
        corner
      - at most 0.5 ns, under 0.7 ns
      - 0.187 ns at slow (insertion 2.385 to 2.571 ns from the pad), 0.479 to
        0.563 ns at fast (0.998 to 1.082 ns from the pad)
      - R063
+     - 0.109 ns at slow, 0.519 to 0.575 ns at fast
+   * - clock pin slew at the typical corner
+     - at most 150 ps
+     - 76 ps at the worst of 12,173 clock pins
+     - R063
+     - 118 ps at the worst register, 103 ps at the worst clock gate (the
+       up_tx gate) and 105 ps at the worst macro, in the project's
+       clock-tree check
    * - setup and hold slack in func_a, func_b and shift at every corner,
        extracted parasitics
      - at least 0
@@ -890,46 +972,82 @@ marked with its older run.
        in func_a and func_b at fast and by 0.093 ns in shift at fast (a scan
        hop within link group 1). Removal is met
      - R063
+     - setup is met in every mode at every corner, by 0.067 ns in func_a
+       and 0.499 ns in func_b at slow, and by 5.007 ns in shift. Hold is
+       met in every mode at every corner, by 0.065 ns in func_a and func_b
+       at fast and by 0.090 ns in shift at fast
    * - lnk_tx after the rising edge at the clock pad, func_a and func_b
-     - 2.0 ns to 12 ns
+     - 2.0 ns to 12 ns, and at most 10.889 ns in func_a at 5.555 ns
      - 2.77 ns at the earliest (fast), 10.06 ns at the latest (slow)
      - R058
+     - the late limit is met with 0.862 ns to spare at slow in func_a. The
+       earliest change was not taken
    * - up_tx_d and up_tx_v after the rising edge of up_tx_clk, func_a and
        func_b
      - 1.0 ns to 5.7 ns
      - the late limit is met with 0.687 ns to spare at slow (up_tx_d[3]) and
        the early limit with 0.071 ns at fast (up_tx_d[2])
      - R063
+     - the late limit is met with 0.477 ns to spare at slow in func_a and
+       the early limit with 0.052 ns at fast (up_tx_d[2])
    * - up_rx_d and up_rx_v against up_clk
      - 1.0 ns to 4.5 ns after the edge
      - setup met with 0.974 ns to spare at slow, hold with 1.832 ns at
        fast, in func_a and func_b
      - R058
-   * - power at the typical corner, mode A workload
+     - setup met with 2.370 ns to spare at slow in func_a. The hold figure
+       was not taken
+   * - power at the typical corner, the testbench's mode A workload
+       (``test=workload_a``) at 150 MHz, sign-off's power check
      -
      - 126.6 mW, of which 37.0 mW in the clock network, 69.7 mW in the
        registers, 0.5 mW in the SRAMs, 0.4 mW in the other logic and
-       19.0 mW in the pad cells. The activity comes from a simulation
-       without cell delays, so glitch power is left out
+       19.0 mW in the pad cells
      - R063
+     - 128.15 mW, of which 38.61 mW in the clock network, 69.65 mW in the
+       registers, 0.51 mW in the SRAMs, 0.37 mW in the other logic and
+       19.02 mW in the pad cells
+   * - power at the typical corner, the 180 MHz grade's workload, ``make
+       power-grade``
+     - release 1.3: at most 160 mW, of which at most 48 mW in the clock
+       network
+     - not recorded
+     -
+     - 156.686 mW, of which 46.320 mW in the clock network, 81.243 mW in
+       the registers, 1.010 mW in the SRAMs, 1.229 mW in the other logic
+       and 26.894 mW in the pad cells
+   * - power at the typical corner, mode B workload (``test=workload_b``),
+       ``make power-mode-b``
+     -
+     - not recorded
+     -
+     - 93.574 mW, of which 27.064 mW in the clock network, 47.270 mW in the
+       registers, 0.484 mW in the SRAMs and 18.435 mW in the pad cells
    * - static IR drop, VDD and VSS
      - at most 3 % of each rail
      - VDD 0.41 % (4.98 mV), VSS 0.37 % (4.46 mV), without the pads' own
        current
      - R063
+     - 0.38 % (4.55 mV) on the worse rail, at the power of sign-off's power
+       check. The drop at the 180 MHz grade's power was not taken
    * - hold buffers, share of the standard-cell area
      - under 2 %
      - 1.763 % (1,947 cells, 23,950 um2)
      - R063
+     - 1.226 % (1,426 cells, 16,995 um2)
    * - scan chain lengths
      -
      - 6,085 and 6,084 flops, 4 lockup latches. The shift simulation of the
        routed netlist passes
      - R058
+     - the shift simulation of the routed netlist passes. The chain lengths
+       were not taken
    * - rate switch, routed netlist without delays
-     - no core_clk pulse under 3.333 ns, no frame lost
+     - no core_clk pulse under half a clk_a period (3.333 ns at 150 MHz,
+       2.777 ns at 180 MHz), no frame lost
      - passes, 288 frames, shortest phase 3.333 ns
      - R063
+     - passes, 288 frames, shortest phase 2.777 ns
    * - rate switch with the layout's delays
      - as above
      - fails: core_clk low phase 2.031 ns at the root at slow and 2.391 ns
@@ -937,57 +1055,84 @@ marked with its older run.
        records are right at both corners, with up_tx_clk 4.918 ns high and
        5.082 ns low at the pin at slow, 5.097 and 4.903 ns at fast
      - R063
+     - fails: core_clk low phase 1.504 ns at the root at slow and 1.850 ns
+       at fast (1.473 ns and 1.811 ns at the sinks). Every status record is
+       right at both corners, with up_tx_clk 4.968 ns high and 5.032 ns low
+       at the pin at slow, 5.113 and 4.887 ns at fast
    * - low phase at the input pad's output against the transition at the pin
      -
      - the table under Duty cycle inside the die
      - R042
+     - not taken
    * - DRC and LVS of the GDS with its fill
      - no violation, no waiver
      - DRC finds 0 violations in 863 rules and the density rules, and LVS
        passes. Both take the SRAM and pad cells as black boxes
      - R063
+     - DRC finds 0 violations in the kit's deck, its extra rules and the
+       density rules, and LVS passes (26 of 26)
    * - supply pads of each side, and bond pad centres
      -
      - the 2625.5 um ring under Pad ring and pin order
      - R056, R058, R063
+     - the same ring, held against release 1.2's final DEF by sign-off's
+       frozen check. The pin order that ``make views`` wrote has 96 sites,
+       none different from the table
 
 
 Open items
 ==========
 
-These items are open on the routed layout of release 1.2 (R063), and each of
-them can change what the board sees.
+These items are open or leave little margin on the routed layout of release
+1.3 (R076), and each of them can change what the board sees. Where release
+1.2 differs, its figure from R063 is given beside.
 
-* Duty cycle. With a 50 % clock at the pads the core_clk low phase is
-  2.031 ns at slow and 2.391 ns at fast at the root, and down to 1.996 ns
-  and 2.366 ns at the registers, against the 3.333 ns that the
-  specification asks (R063; 2.065 and 2.403 ns at the root on R058). The requirement is unmet, and the rate-switch
-  simulation with the layout's delays stays a listed miss. The input pad's
-  1.12 ns (slow) and 0.87 ns (fast) cannot be removed inside the die, and no
-  duty cycle of the board's clock meets 3.333 ns at both corners. A faster
+* Duty cycle. With a 50 % clock at the pads and clk_a at 180 MHz, the
+  core_clk low phase is 1.504 ns at slow and 1.850 ns at fast at the root,
+  and down to 1.473 ns and 1.811 ns at the sinks, against the 2.777 ns that
+  the specification asks at 180 MHz (R076). Release 1.2 at 150 MHz gives
+  2.031 ns and 2.391 ns at the root and 1.996 ns and 2.366 ns at the
+  registers, against 3.333 ns (R063). The requirement is unmet in both
+  grades, and the rate-switch simulation with the layout's delays stays a
+  listed miss. The input pad's 1.12 ns (slow) and 0.87 ns (fast) cannot be
+  removed inside the die. The two phases add up to the period, so a clock
+  that loses any of its duty cycle cannot give both of them half a period,
+  and no duty cycle of the board's clock meets the requirement. A faster
   board edge reduces the loss, as the table of R042 under Duty cycle inside
-  the die shows. The tree's own share is under 0.2 ns.
+  the die shows. The die's own share after the pad is under 0.2 ns.
+* Margins at 180 MHz. Release 1.3 meets setup in func_a at 5.555 ns by
+  0.067 ns at slow, and upstream transmit output hold by 0.052 ns at fast
+  (up_tx_d[2]) (R076). The tightest paths in the project's report of path
+  classes are the lnk_rx bound into its synchronizer and the SRAM reads
+  (0.116 ns at status bank 0).
+* Figures not taken on R076. The static IR drop at the 180 MHz grade's
+  power, upstream receive hold, the earliest lnk_tx change, the scan chain
+  lengths and the low phase against the transition at the pin have no report
+  on R076. Figures from the layout gives the older run's figure where one
+  exists.
 * Forwarded clock at the slow corner, release 1.0. up_tx_clk loses its
   pulses in its 30 mA output pad into 10 pF at the slow corner, so the
   upstream transmit link of release 1.0 does not work there. The pad's fall
   of 3.91 ns is longer than the 3.90 ns low phase at its input, and the
   simulation with the slow corner's delays saw no pulse at the pin and no
-  status record (R058). Releases 1.1 and 1.2 close this item (R059, R063):
-  both phases stay above 4.5 ns at the pin (4.903 ns at the least on R063),
-  for up_clk edges of 0.4 to 1.5 ns (R059). Drive
-  up_clk with an edge in that range. The output delays of the table under
-  Upstream link are unchanged.
-* Sign-off. The sign-off run of R063 passes every check (SIGNOFF PASS) with
-  release 1.2's goals: timing in every mode and corner, slew, load and
-  fanout, the clock-pin slew at the typical corner (76 ps at the worst of
-  12,173 clock pins, against 150 ps), the IR drop, DRC of the GDS with its
-  fill, LVS, and the frozen ports, pins, pin order and outline of release
-  1.1. R058 and R059 passed likewise. The
-  34 pad pins that face the board are held to the range of their delay
-  tables, and their slew is not judged. The die is still not signed off,
-  because the project's rate-switch simulation with the layout's delays
-  fails at both corners (see Duty cycle above). DRC and LVS treat the SRAM
-  and pad cells as black boxes. The 1,151 markers where a bond pad meets
-  its I/O cell lie inside those cells and are not counted. The fill keeps
-  at least 1 um clear of the SRAM and pad cells, so none of it lies inside
-  their outlines.
+  status record (R058). Releases 1.1, 1.2 and 1.3 close this item (R059,
+  R063, R076). Both phases stay above 4.5 ns at the pin (4.887 ns at the
+  least on R076 and 4.903 ns on R063) for up_clk edges of 0.4 to 1.5 ns
+  (R059). Drive up_clk with an edge in that range. The output delays of the
+  table under Upstream link are unchanged.
+* Sign-off. The sign-off run of R076 passes every check (SIGNOFF PASS, 30
+  passed) with release 1.3's goals, 9 of 9: timing in every mode and
+  corner, slew, load and fanout, the clock checks (27 of 27), the IR drop,
+  DRC of the GDS with its fill, LVS, and the frozen ports, pins, pin order
+  and outline of release 1.2's final DEF. R058, R059 and R063 passed
+  likewise with their own goals. The run's power check takes the 150 MHz
+  workload, so ``make power-grade`` holds the power of the 180 MHz grade,
+  and it passes with 156.686 mW against 160 mW and 46.320 mW in the clock
+  network against 48 mW (R076). The 34 pad pins that face the board are
+  held to the range of their delay tables, and their slew is not judged.
+  The die is still not signed off, because the project's rate-switch
+  simulation with the layout's delays fails at both corners (see Duty cycle
+  above). DRC and LVS treat the SRAM and pad cells as black boxes. On R063
+  the 1,151 markers where a bond pad meets its I/O cell lay inside those
+  cells and were not counted. The fill keeps at least 1 um clear of the
+  SRAM and pad cells, so none of it lies inside their outlines.

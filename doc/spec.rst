@@ -2688,18 +2688,28 @@ Release 1.0 is the routed chip of R058, which passes every check of the full
 sign-off run. Release 1.1 (R059) adds the up_clk duty-cycle restore as an
 ECO on that layout and passes its own sign-off run. Release 1.2 (R063) is a
 new layout of release 1.1's design with the trees above, and passes the full
-sign-off run with its goals. Setup is at the slow corner with 5 % OCV and hold
-at every corner, on the sign-off extraction.
+sign-off run with its goals. Release 1.3 (R076) is a new layout of release
+1.2's design, with no change to the RTL, for the 180 MHz grade. It keeps
+release 1.2's outline, pad ring and pin order, clocks the six SRAMs read at
+the next edge from a root of their own, and is timed with clk_a and core_clk
+at 5.555 ns in func_a. Its full sign-off run passes every check with release
+1.3's goals (setup at least 0 in func_a at 5.555 ns and hold at least 0
+everywhere). Sign-off's power check runs the testbench's mode A workload at
+150 MHz, so the 180 MHz grade's power comes from ``make power-grade``. Setup
+is at the slow corner with 5 % OCV and hold at every corner, on the sign-off
+extraction.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 18 24 24
+   :widths: 27 17 19 19 18
 
    * - Figure
      - Target
      - Release 1.0 and 1.1 (R058, R059)
      - Release 1.2 (R063)
+     - Release 1.3 (R076)
    * - router violations
+     - 0
      - 0
      - 0
      - 0
@@ -2707,36 +2717,52 @@ at every corner, on the sign-off extraction.
      - >= 0 (1.2: +0.2 ns in func_a)
      - +0.395 ns and +0.974 ns
      - +0.468 ns and +2.085 ns
+     - +0.067 ns (at 5.555 ns) and +0.499 ns
    * - hold, func_a and func_b; shift
      - >= 0
      - +0.103 ns; +0.038 ns at fast
      - +0.071 ns (an output); +0.093 ns at fast
+     - +0.052 ns (an output); +0.090 ns at fast
    * - core_clk insertion and skew, slow
-     - 3.5 ns, 0.6 ns (1.2: 3.2 ns, 0.45 ns)
+     - 3.5 ns, 0.6 ns (1.2 and 1.3: 3.2 ns, 0.45 ns)
      - 2.847 to 3.432 ns, 0.585 ns
      - 2.568 to 2.953 ns, 0.385 ns
+     - 2.585 to 3.023 ns, 0.438 ns
    * - up_clk skew, slow; tree at fast from the restore
-     - 0.5 ns; 0.8 ns (1.2: 0.7 ns)
+     - 0.5 ns; 0.8 ns (1.2 and 1.3: 0.7 ns)
      - 0.159 ns; 0.632 to 0.714 ns
      - 0.187 ns; 0.479 to 0.563 ns
+     - 0.109 ns; 0.519 to 0.575 ns
    * - up_tx_clk phases at the pin with delays, slow and fast
      - >= 4.5 ns
      - 4.978 ns and 4.889 ns at the least
      - 4.918 ns and 4.903 ns at the least
-   * - clock network and total power, typical, test=workload_a
+     - 4.968 ns and 4.887 ns at the least
+   * - clock network and total power, typical, test=workload_a at 150 MHz
      - 1.2: 48 mW, 138 mW
      - 60.3 mW, 150.2 mW
      - 37.0 mW, 126.6 mW
+     - 38.61 mW, 128.15 mW
+   * - clock network and total power, typical, the 180 MHz grade's workload
+       (``make power-grade``)
+     - 1.3: 48 mW, 160 mW
+     - not recorded
+     - not recorded
+     - 46.320 mW, 156.686 mW
    * - static IR drop, VDD and VSS
      - 3 %
      - 0.37 % and 0.44 %
      - 0.41 % and 0.37 %
+     - 0.38 % on the worse rail at 128.15 mW. Not taken at the 180 MHz
+       grade's power
    * - hold buffers
      - < 2 %
      - 1.479 %
      - 1.763 %
+     - 1.226 %
    * - equivalence, routed netlist
      - equal
+     - proved
      - proved
      - proved
 
