@@ -989,7 +989,7 @@ simulation without cell delays, so glitch power is left out.
        the early limit with 0.071 ns at fast (up_tx_d[2])
      - R063
      - the late limit is met with 0.477 ns to spare at slow in func_a and
-       the early limit with 0.052 ns at fast (up_tx_d[2])
+       the early limit with 0.065 ns at fast (up_tx_d[2], sign-off)
    * - up_rx_d and up_rx_v against up_clk
      - 1.0 ns to 4.5 ns after the edge
      - setup met with 0.974 ns to spare at slow, hold with 1.832 ns at
@@ -1101,7 +1101,7 @@ These items are open or leave little margin on the routed layout of release
   board edge reduces the loss, as the table of R042 under Duty cycle inside
   the die shows. The die's own share after the pad is under 0.2 ns.
 * Margins at 180 MHz. Release 1.3 meets setup in func_a at 5.555 ns by
-  0.067 ns at slow, and upstream transmit output hold by 0.052 ns at fast
+  0.067 ns at slow, and upstream transmit output hold by 0.065 ns at fast
   (up_tx_d[2]) (R076). The tightest paths in the project's report of path
   classes are the lnk_rx bound into its synchronizer and the SRAM reads
   (0.116 ns at status bank 0).

@@ -2775,7 +2775,7 @@ extraction.
      - >= 0
      - +0.103 ns; +0.038 ns at fast
      - +0.071 ns (an output); +0.093 ns at fast
-     - +0.052 ns (an output); +0.090 ns at fast
+     - +0.065 ns (an output); +0.090 ns at fast
    * - core_clk insertion and skew, slow
      - 3.5 ns, 0.6 ns (1.2 and 1.3: 3.2 ns, 0.45 ns)
      - 2.847 to 3.432 ns, 0.585 ns

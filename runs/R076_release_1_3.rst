@@ -45,11 +45,12 @@ At the clock tree stage the SRAMs' leads over their earliest capture flops were 
 Timing
 ------
 
-With sign-off's slow extraction in func_a, the worst endpoint is an lnk_rx bound into its
-synchronizer (+0.060 ns), the worst SRAM read +0.116 ns (bank 0), link transmit +0.862 ns
-against its output delay of -5.334 ns, upstream transmit +0.477 ns and upstream receive
-+2.370 ns. Upstream transmit output hold keeps +0.052 ns at fast (up_tx_d[2]), where R074 had
-missed by 0.016 ns on the flow's extraction. Hold buffers take 1.226 % of the cell area.
+With sign-off's slow extraction in func_a, read by the flow's timer
+(``scripts/path_classes.tcl``), the worst endpoint is an lnk_rx bound into its synchronizer
+(+0.060 ns; sign-off's own run gives +0.067 ns), the worst SRAM read +0.116 ns (bank 0), link
+transmit +0.862 ns against its output delay of -5.334 ns, upstream transmit +0.477 ns and
+upstream receive +2.370 ns. Upstream transmit output hold is sign-off's worst hold, +0.065 ns
+at fast (up_tx_d[2]), where R074 had missed by 0.016 ns on the flow's extraction. Hold buffers take 1.226 % of the cell area.
 
 Sign-off
 --------

@@ -46,8 +46,8 @@ beside them. The run records in `runs/` give the history.
 | Setup, func_b, core_clk 120 MHz | >= 0 | +2.085 ns | +0.499 ns | met |
 | Setup, shift, 25 MHz | >= 0 | +5.475 ns | +5.007 ns | met |
 | SRAM reads at the next edge, func_a, slow | >= 0 | about +0.6 ns at 6.666 ns | +0.116 ns at the worst (bank 0), the SRAMs clocked 1.60 to 2.55 ns after the pad against registers at 2.59 to 3.02 ns | met |
-| Upstream transmit | 4.0 ns max and -1.0 ns min against up_tx_clk, 10 pF | output setup +0.687 ns at slow, hold +0.071 ns at fast | output setup +0.477 ns at slow, hold +0.052 ns at fast (up_tx_d[2]) | met |
-| Link transmit | clock-to-out from the clock pad at most 12 ns; in func_a the limits' output delay of -5.334 ns (10.889 ns at 180 MHz) | every output +0.687 ns or more at slow | every output +0.862 ns or more at slow against -5.334 ns | met |
+| Upstream transmit | 4.0 ns max and -1.0 ns min against up_tx_clk, 10 pF | output setup +0.687 ns at slow, hold +0.071 ns at fast | output setup +0.477 ns at slow, hold +0.065 ns at fast (up_tx_d[2], sign-off's worst hold) | met |
+| Link transmit | clock-to-out from the clock pad at most 12 ns; in func_a the limits' output delay of -5.334 ns (10.889 ns at 180 MHz) | every output +0.687 ns or more at slow | every output +0.862 ns or more at slow against -5.334 ns (the flow's timer on sign-off's extraction) | met |
 | Upstream receive | 1.0 ns to 4.5 ns after up_clk | setup +0.974 ns, hold +1.832 ns (R058) | setup +2.370 ns at slow | met |
 | Hold, all three modes | >= 0 at slow, typical and fast | +0.071 ns (an output), shift +0.093 ns | func_a and func_b +0.065 ns at fast, shift +0.090 ns at fast | met |
 | Uncertainty | setup 3 %, at least the limits' 0.2 ns on clk_a and core_clk; hold 50 ps | in the constraints | 0.2 ns on clk_a and core_clk (3.6 % of 5.555 ns); sign-off `sdc` passes | met |
@@ -130,7 +130,7 @@ timing is the flat timing.
   analysis on test_mode keeps spi_clk at the test muxes, so it holds spi_clk to its period and
   lets clk_a run at 6.666 ns, and passes. A pending row cannot stand under a check that
   passes, so the item is listed here: `make power-grade` stands in for the 180 MHz figures.
-- The 180 MHz margins are thin: SRAM reads +0.116 ns and the worst endpoint +0.060 ns at slow,
+- The 180 MHz margins are thin: SRAM reads +0.116 ns and the worst endpoint +0.067 ns at slow,
   core_clk skew 0.438 ns against 0.45 ns, the 180 MHz power 156.7 mW against 160 mW and its
   clock network 46.3 mW against 48 mW.
 - The link groups' clock gates are open for the whole mode-A workload (R061), so the registers'
