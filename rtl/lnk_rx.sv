@@ -12,7 +12,7 @@ module lnk_rx (
   output logic       code_error
 );
 
-  // samples since the last mid-bit transition
+  // samples since the last mid-bit transition (count_q) and since the last transition (quiet_q)
   localparam logic [3:0] MID_EARLIEST = 4'd5;
   localparam logic [3:0] MID_MISSING = 4'd9;
   localparam logic [3:0] LINE_IDLE = 4'd15;
@@ -21,6 +21,7 @@ module lnk_rx (
   logic       sample;
   logic       sample_q;
   logic [3:0] count_q;
+  logic [3:0] quiet_q;
   logic       bit_valid_q;
   logic [3:0] match_q;
   logic       in_frame_q;
@@ -53,6 +54,7 @@ module lnk_rx (
     if (!rst_n) begin
       sample_q <= 1'b0;
       count_q <= LINE_IDLE;
+      quiet_q <= LINE_IDLE;
       bit_valid_q <= 1'b0;
     end else begin
       sample_q <= sample;
@@ -62,6 +64,12 @@ module lnk_rx (
       end else if (count_q != LINE_IDLE) begin
         count_q <= count_q + 4'd1;
       end
+      // a boundary transition is no bit, but the line is not quiet
+      if (transition) begin
+        quiet_q <= 4'd1;
+      end else if (quiet_q != LINE_IDLE) begin
+        quiet_q <= quiet_q + 4'd1;
+      end
     end
   end
 
@@ -69,7 +77,7 @@ module lnk_rx (
   assign bit_valid = bit_valid_q;
   assign bit_value = sample_q;
   assign missing = (count_q == MID_MISSING);
-  assign line_idle = (count_q == LINE_IDLE);
+  assign line_idle = (quiet_q == LINE_IDLE);
 
   // track the sync pattern 1010_1010_1011
   assign expected = (match_q == 4'd11) ? 1'b1 : ~match_q[0];
@@ -114,7 +122,7 @@ module lnk_rx (
       if (bit_valid_q && (bit_count_q == LAST_BIT)) begin
         in_frame_q <= 1'b0;
       end
-      // end a truncated frame once the line has gone quiet
+      // end a truncated frame once the line has had no transition for 15 samples
       if (line_idle) begin
         in_frame_q <= 1'b0;
       end

@@ -81,6 +81,7 @@ module sched #(
   cycle_t           state_q;
   logic [2:0]       accepted_slot_q;
   logic [2:0]       good_slot_q;
+  logic [7:0]       good_seq_q;
   logic             have_block_q;
   logic [16:0]      flywheel_count_q;
   logic [16:0]      flywheel_limit;
@@ -190,6 +191,7 @@ module sched #(
         cycle <= cycle + 8'd1;
         stale <= 1'b1;
         flywheel <= 1'b1;
+        seq <= good_seq_q;
       end
     end
   end
@@ -222,11 +224,14 @@ module sched #(
   end
 
   // A slot is used only after its copy has finished, so a copy cut short by up_reset never reaches a link.
+  // Its block's seq is kept beside it for the flywheel cycles that reuse the slot.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       good_slot_q <= 3'd0;
+      good_seq_q <= 8'd0;
     end else if (copy_commit) begin
       good_slot_q <= blk_slot;
+      good_seq_q <= seq;
     end
   end
 
@@ -354,10 +359,12 @@ module sched #(
     end
   end
 
-  // fetch one command per cycle; the copier's writes always win the port
+  // fetch one command per cycle; the copier's writes always win the port. The window waits while
+  // the copier writes the slot and while the fetch reads it, so that no window write lands between
+  // the two.
   assign fetch_issue = (state_q == CYCLE_FETCH) && !fetch_issued_q && !q_we;
   assign window_want = (window_q == WINDOW_IDLE) && window_req_q;
-  assign window_pick = window_want && !q_we && (state_q != CYCLE_FETCH);
+  assign window_pick = window_want && !q_we && (state_q != CYCLE_COPY) && (state_q != CYCLE_FETCH);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -29,6 +29,10 @@ module spi_slave
   logic [15:0] addr_q;
   logic [63:0] word_in;
   logic        ack_sync;
+  logic        ack_q;
+  logic        ack_new;
+  logic        answered_q;
+  logic        issue;
   logic        ready;
   logic        answer_load;
   logic        answer_shift;
@@ -57,6 +61,8 @@ module spi_slave
   end
 
   // Hold each request until the next one, because the core samples it only after the toggle has crossed.
+  assign issue = (count_q == ADDR_LAST && opcode_q == SPI_READ) || (count_q == WRITE_LAST && opcode_q == SPI_WRITE);
+
   always_ff @(posedge spi_clk or negedge rst_n) begin
     if (!rst_n) begin
       req_toggle <= 1'b0;
@@ -86,7 +92,26 @@ module spi_slave
     .q     (ack_sync)
   );
 
-  assign ready = (ack_sync == req_toggle);
+  // The core flips its answer toggle once for each request that it answers. A request is answered
+  // when the toggle has flipped to the request's value since the request was issued: equality alone
+  // would also hold for every second request while the core does not answer.
+  assign ack_new = (ack_sync != ack_q) && (ack_sync == req_toggle);
+
+  always_ff @(posedge spi_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_q <= 1'b0;
+      answered_q <= 1'b1;
+    end else begin
+      ack_q <= ack_sync;
+      if (issue) begin
+        answered_q <= 1'b0;
+      end else if (ack_new) begin
+        answered_q <= 1'b1;
+      end
+    end
+  end
+
+  assign ready = answered_q || ack_new;
 
   // One register shifts MOSI in and, after the gap of a read, the answer out.
   assign answer_load = (opcode_q == SPI_READ) & (count_q == GAP_LAST);
