@@ -22,6 +22,8 @@ run_view = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_splash -exit $(1) > $(2) 2
 # Simulation, four-state, at most three threads: $(call run_sim,FILE_LIST,TOP,SEED,PLUSARGS,LOG)
 SIM_TOOL ?= poppy
 run_sim = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) $(4) > $(5) 2>&1
+# A parameter of the simulation's top, for the PLUSARGS of run_sim: $(call sim_top_param,NAME=VALUE)
+sim_top_param = -G $(1)
 
 # Simulation that also writes the switching activity of one scope as SAIF, over the whole run:
 # $(call run_sim_activity,FILE_LIST,TOP,SEED,PLUSARGS,SCOPE,SAIF,LOG). The SAIF holds the nets of the
@@ -42,6 +44,10 @@ sim_sdf_complete = grep -qE '^\[sdf\].* \(0 not found, 0 CELLTYPE mismatch\);.* 
 
 # Timing-check violations from the simulator's closing summary, empty where the summary is missing
 sim_tchk_count = sed -n 's/^\[tchk\] timing checks ([^)]*): \([0-9][0-9]*\) violation(s).*/\1/p' $(1) | tail -1
+# Time unit of the violation rows, from the same summary
+sim_tchk_unit = sed -n 's/^\[tchk\] timing checks ([^)]*unit \([0-9.]*[fpnum]*s\)):.*/\1/p' $(1) | tail -1
+# Columns of the violation rows, as NAME=COLUMN for the judge of the timed checks
+SIM_TCHK_COLUMNS := time=t instance=instance check=check reference=t_ref event=t_event limit=limit
 
 # Equivalence of the flow's last netlist with the RTL. eqcheck refuses paths through the
 # build link and inputs in its working folder, so it runs in the link's real folder with
