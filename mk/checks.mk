@@ -275,6 +275,21 @@ SIGNOFF_SCRIPTS += $(RATE_TIMED)
 rate_inputs = sha256sum $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_SDC) $(SDF_SCRIPT) $(PHASE_SCRIPT) $(RATE_TB) \
 	$(CHECK_SPEF_DIR)/$(RATE_CORNER_$(1)).spef 2>/dev/null | sha256sum
 
+# $(call tchk_judge,VIOLATIONS,LOG,SDF,MIN_TYP_MAX,COUNT,UNIT): sort every timing-check violation of a
+# timed run into the synchronizer first flops that the crossing table names, rst_n's low time and the
+# rest, and fail on the rest or on any input that it cannot read
+TCHK_JUDGE := scripts/tchk_judge.py
+TCHK_EXCUSED := constraints/synchronizer_first_flops.txt
+TCHK_CROSSINGS := doc/spec.rst
+RATE_SCOPE := rate_switch_tb.dut
+tchk_judge = $(CHECK_PYTHON) $(TCHK_JUDGE) --violations $(1) --log $(2) --sdf $(3) --triple $(4) --count "$(5)" \
+	--unit "$(6)" --scope $(RATE_SCOPE) --columns '$(SIM_TCHK_COLUMNS)' --excused $(TCHK_EXCUSED) \
+	--crossings $(TCHK_CROSSINGS)
+# $(call rate_judge,CORNER,LOG): the judge on the last timed run of the corner
+rate_judge = dir=$(CHECK_DIR)/check-rate-switch-$(1); \
+	$(call tchk_judge,$$dir/violations.txt,$$dir/run.log,$$dir/$(RATE_CORNER_$(1)).sdf,$(RATE_TRIPLE_$(1)),$$($(call sim_tchk_count,$$dir/run.log)),$$($(call sim_tchk_unit,$$dir/run.log))) \
+		> $(2) 2>&1
+
 # $(call check_files_timed,NAME,NETLIST,TESTBENCH FILES): the file list of a netlist simulation with the
 # cells' specify blocks in force
 check_files_timed = mkdir -p $(CHECK_DIR)/$(1) && \
@@ -282,9 +297,11 @@ check_files_timed = mkdir -p $(CHECK_DIR)/$(1) && \
 	> $(CHECK_DIR)/$(1)/files.f
 
 # Write the corner's SDF and the timer's clock phases, then run the rate-switch testbench on it. The
-# phase report of func_a also names the sinks that the testbench watches on this layout. The verdict is
-# the testbench's, and every timing-check violation is counted and the first ones shown. The extraction
-# is matched to the layout by its nets, in the SDF script, not by file age.
+# phase report of func_a also names the sinks that the testbench watches on this layout. The check
+# passes on the testbench's verdict and the judge's. The simulator leaves a flop's value alone on a
+# timing-check violation, so the judge must fail every violation outside the synchronizer first flops
+# and rst_n's low time. The extraction is matched to the layout by its nets, in the SDF script, not by
+# file age.
 $(RATE_TIMED): check-rate-switch-%:
 	@test -n '$(value run_sim_sdf)' || { echo "$@: FAIL the tools include defines no run_sim_sdf"; exit 1; }
 	@$(call check_input,$(CHECK_DEF),$@)
@@ -315,24 +332,26 @@ $(RATE_TIMED): check-rate-switch-%:
 	@$(call check_files_timed,$@,$(CHECK_NETLIST),$(CHECK_DIR)/$@/probes.svh $(CHECK_BENCH_MODELS) $(RATE_TB))
 	@dir=$(CHECK_DIR)/$@; start=$$(date +%s); status=0; \
 	echo "$@: rate_switch_tb on $(CHECK_NETLIST), $(RATE_TRIPLE_$*) delays of $(RATE_CORNER_$*)"; \
-	$(call run_sim_sdf,$$dir/files.f,rate_switch_tb,1,$$dir/$(RATE_CORNER_$*).sdf,rate_switch_tb.dut,$(RATE_TRIPLE_$*),$$dir/violations.txt,$$dir/run.log) \
+	$(call run_sim_sdf,$$dir/files.f,rate_switch_tb,1,$$dir/$(RATE_CORNER_$*).sdf,$(RATE_SCOPE),$(RATE_TRIPLE_$*),$$dir/violations.txt,$$dir/run.log) \
 		|| status=$$?; \
 	echo "$@: simulated in $$(( $$(date +%s) - start )) s"; \
 	$(call rate_inputs,$*) > $$dir/inputs.sha256; \
 	$(call sim_sdf_summary,$$dir/run.log); \
 	grep -E '$(RATE_LINES)' $$dir/run.log | head -40; \
-	violations=$$($(call sim_tchk_count,$$dir/run.log)); \
-	if [ -z "$$violations" ]; then echo "$@: FAIL the run gives no count of timing-check violations"; exit 1; fi; \
-	echo "$@: $$violations timing-check violations"; \
-	if [ "$$violations" -gt 0 ]; then head -6 $$dir/violations.txt; fi; \
-	if ! $(call sim_sdf_complete,$$dir/run.log); then echo "$@: FAIL the SDF was not annotated in full"; exit 1; fi; \
+	failed=0; echo "$@: judging the timing-check violations"; \
+	$(call rate_judge,$*,$$dir/tchk_judge.log) || failed=1; \
+	cat $$dir/tchk_judge.log; \
+	if ! grep -q '^tchk_judge: PASS' $$dir/tchk_judge.log; then failed=1; fi; \
+	if ! $(call sim_sdf_complete,$$dir/run.log); then echo "$@: FAIL the SDF was not annotated in full"; failed=1; fi; \
 	if [ $$status -ne 0 ] || ! grep -q '^RATE SWITCH PASS' $$dir/run.log; then \
-		echo "$@: FAIL (exit $$status), see $$dir/run.log"; exit 1; fi; echo "$@: PASS"
+		echo "$@: FAIL the testbench (exit $$status), see $$dir/run.log"; failed=1; fi; \
+	if [ $$failed -ne 0 ]; then echo "$@: FAIL"; exit 1; fi; echo "$@: PASS"
 
 # ---------------------------------------------------------------------------
 # Upstream forwarded clock with the layout's delays: every status record back and both phases of
-# up_tx_clk at the pin at least 4.5 ns, read from the timed rate-switch run's own verdict line.
-# core_clk's short phases do not count here.
+# up_tx_clk at the pin at least 4.5 ns, read from the timed rate-switch run's own verdict line, and
+# the same run's timing-check violations judged as the rate switch judges them. core_clk's short
+# phases do not count here.
 
 UPSTREAM_CHECKS := upstream-clock-slow upstream-clock-fast
 RESTORE_AND := u_core\\.u_clkrst\\.u_upclk_restore\\.u_and
@@ -354,6 +373,10 @@ $(UPSTREAM_CHECKS): upstream-clock-%:
 	test -s $$dir/run.log || { echo "$@: FAIL no run log in $$dir"; exit 1; }; \
 	grep -E '^RATE UPSTREAM|phases at up_tx_clk pin' $$dir/run.log; \
 	grep -q '^RATE UPSTREAM PASS' $$dir/run.log || status=1; \
+	mkdir -p $(CHECK_DIR)/$@; judge=$(CHECK_DIR)/$@/tchk_judge.log; \
+	$(call rate_judge,$*,$$judge) || status=1; \
+	grep -E '^tchk_judge: (.* violations in|at a synchronizer|crossing row|other:|FAIL|PASS)' $$judge; \
+	grep -q '^tchk_judge: PASS' $$judge || status=1; \
 	if ! grep -A4 'INSTANCE $(RESTORE_AND))' $$dir/$(RATE_CORNER_$*).sdf 2>/dev/null | grep -q 'IOPATH A X'; then \
 		echo "$@: FAIL the SDF has no arc from A to X on the restore's AND"; status=1; fi; \
 	if [ $$status -ne 0 ]; then echo "$@: FAIL"; exit 1; fi; echo "$@: PASS"
@@ -380,6 +403,53 @@ upstream-clock-selftest: release-1.0
 	@log=$(UPSTREAM_SELFTEST_DIR)/check.log; grep -E '^RATE UPSTREAM|phases at up_tx_clk pin|^upstream-clock-fast: FAIL' $$log | awk '!seen[$$0]++'; \
 	if ! grep -q "no arc from A to X" $$log; then echo "$@: FAIL the arc check passed on release 1.0"; exit 1; fi; \
 	$(call expect_fault,upstream-clock,$$log,$$(cat $(UPSTREAM_SELFTEST_DIR)/check.status),RATE UPSTREAM FAIL)
+
+# ---------------------------------------------------------------------------
+# The timing-check judge on planted inputs: reports of the simulator's form, an SDF that holds each
+# listed flop and logs of the testbench's form. It reads the committed list and the specification's
+# crossing table, and needs no layout.
+
+TCHK_FAULTS := tools/faults/tchk_judge
+TCHK_SELFTEST_DIR := $(CHECK_DIR)/tchk_judge_selftest
+
+.PHONY: check-tchk-judge-selftest ci-tchk-judge-selftest
+SIGNOFF_SCRIPTS += check-tchk-judge-selftest
+CI_EXTRA += ci-tchk-judge-selftest
+
+# $(call tchk_planted,NAME,WHAT,REPORT,LOG,COUNT): the judge on planted inputs, its output in NAME.log
+tchk_planted = echo "check-tchk-judge-selftest: $(2)"; log=$(TCHK_SELFTEST_DIR)/$(1).log; status=0; \
+	$(call tchk_judge,$(3),$(4),$(TCHK_FAULTS)/layout.sdf,max,$(5),1ps) > $$log 2>&1 || status=$$?; \
+	grep -E '^tchk_judge: (at a|other: [0-9]|FAIL|PASS)' $$log
+# $(call tchk_rows,REPORT): the rows of a report below its header
+tchk_rows = $$(( $$(wc -l < $(1)) - 1 ))
+
+check-tchk-judge-selftest:
+	@mkdir -p $(TCHK_SELFTEST_DIR) && rm -f $(TCHK_SELFTEST_DIR)/missing.txt
+	@$(call tchk_planted,excused,excused rows only,$(TCHK_FAULTS)/excused.txt,$(TCHK_FAULTS)/run.log,$(call tchk_rows,$(TCHK_FAULTS)/excused.txt)); \
+	if [ $$status -ne 0 ] || ! grep -q '^tchk_judge: PASS 7 violations' $$log; then \
+		echo "$@: FAIL the judge did not pass a report of excused rows only, see $$log"; exit 1; fi; \
+	echo "$@: the judge passed the excused rows"
+	@$(call tchk_planted,plain_flop,flop outside any synchronizer,$(TCHK_FAULTS)/plain_flop.txt,$(TCHK_FAULTS)/run.log,$(call tchk_rows,$(TCHK_FAULTS)/plain_flop.txt)); \
+	$(call expect_fault,check-tchk-judge,$$log,$$status,other: .* u_core.u_gather.vmax5_q.1.* pin D)
+	@$(call tchk_planted,second_stage,second stage of a synchronizer,$(TCHK_FAULTS)/second_stage.txt,$(TCHK_FAULTS)/run.log,$(call tchk_rows,$(TCHK_FAULTS)/second_stage.txt)); \
+	$(call expect_fault,check-tchk-judge,$$log,$$status,other: .*u_rx.u_sync.sync_q.1.* pin D)
+	@$(call tchk_planted,scan_pin,scan data pin of a first flop,$(TCHK_FAULTS)/scan_pin.txt,$(TCHK_FAULTS)/run.log,$(call tchk_rows,$(TCHK_FAULTS)/scan_pin.txt)); \
+	$(call expect_fault,check-tchk-judge,$$log,$$status,other: .*u_rx.u_sync.sync_q.0.* pin SCD)
+	@$(call tchk_planted,recovery_sync,recovery at a data synchronizer,$(TCHK_FAULTS)/recovery_sync.txt,$(TCHK_FAULTS)/run.log,$(call tchk_rows,$(TCHK_FAULTS)/recovery_sync.txt)); \
+	$(call expect_fault,check-tchk-judge,$$log,$$status,other: .*u_sync_a.sync_q.0.* pin RESET_B)
+	@$(call tchk_planted,bad_row,row cut short,$(TCHK_FAULTS)/bad_row.txt,$(TCHK_FAULTS)/run.log,$(call tchk_rows,$(TCHK_FAULTS)/bad_row.txt)); \
+	$(call expect_fault,check-tchk-judge,$$log,$$status,FAIL .*bad_row.txt:4 not understood)
+	@$(call tchk_planted,no_count,no count in the log,$(TCHK_FAULTS)/excused.txt,$(TCHK_FAULTS)/run.log,$$($(call sim_tchk_count,$(TCHK_FAULTS)/run.log))); \
+	$(call expect_fault,check-tchk-judge,$$log,$$status,FAIL the run gives no count)
+	@$(call tchk_planted,count_differs,count unlike the rows,$(TCHK_FAULTS)/excused.txt,$(TCHK_FAULTS)/run.log,8); \
+	$(call expect_fault,check-tchk-judge,$$log,$$status,FAIL the simulator counted 8 violations)
+	@$(call tchk_planted,no_report,no report,$(TCHK_SELFTEST_DIR)/missing.txt,$(TCHK_FAULTS)/run.log,0); \
+	$(call expect_fault,check-tchk-judge,$$log,$$status,FAIL violation report .* is missing)
+	@$(call tchk_planted,no_reset,no rst_n line,$(TCHK_FAULTS)/excused.txt,$(TCHK_FAULTS)/no_reset.log,$(call tchk_rows,$(TCHK_FAULTS)/excused.txt)); \
+	$(call expect_fault,check-tchk-judge,$$log,$$status,FAIL .* gives no rst_n low time)
+
+ci-tchk-judge-selftest:
+	@$(call target,check-tchk-judge-selftest)
 
 # ---------------------------------------------------------------------------
 # Calibration multiplier in carry-save form: every multiplicand against every value of each

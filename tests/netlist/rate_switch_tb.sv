@@ -501,11 +501,13 @@ module rate_switch_tb;
     int seed;
     real phase_a;
     real phase_b;
+    real reset_start;
     logic [63:0] data;
 
     clk_a = 1'b0;
     clk_b = 1'b0;
     rst_n = 1'b0;
+    reset_start = $realtime;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = 2'b00;
@@ -567,6 +569,7 @@ module rate_switch_tb;
     // Reset, then watch core_clk from the first edge after the release
     #(100.0);
     rst_n = 1'b1;
+    note($sformatf("rst_n low from %0d ps to %0d ps", longint'(reset_start * 1000.0), longint'($realtime * 1000.0)));
     @(posedge clk_a);
     pulses_armed = 1'b1;
     #(40.0);
