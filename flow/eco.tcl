@@ -90,14 +90,34 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# Return the worst setup and hold slack over every scene, in ns
+proc worst_scene_slacks {} {
+  set worst [dict create max 1e9 min 1e9]
+  foreach scene $::scene_names {
+    foreach kind {max min} {
+      foreach path [find_timing_paths -scene $scene -path_delay $kind -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$slack < [dict get $worst $kind]} {
+          dict set worst $kind $slack
+        }
+      }
+    }
+  }
+  return [list [dict get $worst max] [dict get $worst min]]
+}
+
 # Repair slew and load, setup and hold on the routed chip. Setup repair sizes and buffers
-# on the extracted wires up to 0.25 ns of slack, the 0.2 ns that release 1.2 holds at slow
-# in func_a and 0.05 ns for the new wires. Slew and load were left to the
+# on the extracted wires up to 0.1 ns of slack. Release 1.3's goal in func_a at 5.555 ns is
+# 0 ns, and the margin covers the wires of the repair's own buffers and sign-off's extraction,
+# which gave R076's clock insertion within 1.1 % (about 35 ps) of the flow's. At 0.25 ns the
+# first round added 1,373 cells on R077 and routed 4,430 nets again, and the status banks' west
+# mouth was left with 3,563 router violations; at 0.1 ns it added 334 and routed 971 (R078).
+# Slew and load were left to the
 # route stage while the recorders' south-east band was crowded (below); with that band
 # kept clear, R056 left 7 slew and 13 load pins that the route stage did not repair.
 set eco_design_repair 1
 set eco_setup_repair 1
-set eco_setup_margin 0.25
+set eco_setup_margin 0.1
 # Passes that route a round's nets in violation again
 set eco_route_retries 3
 
@@ -413,7 +433,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
   set counts [report_stage_figures "eco: round $round" $reports/4_eco_limits.rpt]
-  if {$violations > 0 || [dict get $counts slew] + [dict get $counts capacitance] == 0} {
+  # Go on to the next round while a pin is over its limit or a scene misses setup or hold.
+  # A trial layout left -0.254 ns of setup after one round, on a path whose new wires came
+  # after the round's repair, and the loop had ended on slew and load alone (R079).
+  lassign [worst_scene_slacks] worst_setup worst_hold
+  puts [format "eco: round %d: worst setup %.3f ns, worst hold %.3f ns over the scenes" $round $worst_setup $worst_hold]
+  if {$violations > 0 || ([dict get $counts slew] + [dict get $counts capacitance] == 0 &&
+                          $worst_setup >= 0.0 && $worst_hold >= 0.0)} {
     break
   }
 }

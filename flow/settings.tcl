@@ -36,7 +36,7 @@ set design petrolina_vbi
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth/petrolina_vbi.v"}]
 set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : ""}]
 set core_period 5.555
-# Repair holds every net to 1.0 ns of slew at the slow corner, 18 % of the 180 MHz period.
+# Repair holds every net to 1.5 ns of slew at the slow corner, 27 % of the 180 MHz period.
 # Under the kit's own limit of 2.5 ns, nets of 650 to 800 um between the macro column and
 # the logic west of it kept 2.8 to 3.5 ns and cost up to 2 ns of a path (R064).
 set flow_max_transition 1.5
