@@ -1,8 +1,8 @@
 # Tests of four RTL rules on the RTL, at LINKS = 24 and 32, clk_a at 5.555 ns with the 180 MHz values
-#   defect-queue-window   a window write to the command queue reaches only a later flywheel cycle
-#   defect-spi-ready      a read that the core does not answer returns ready 0 and data 0
-#   defect-rx-quiet       a status frame ends only after 15 samples with no transition at all
-#   defect-flywheel-seq   a flywheel cycle reports the seq of the block whose commands it sends
+#   defect-queue_window   a window write to the command queue reaches only a later flywheel cycle
+#   defect-spi_ready      a read that the core does not answer returns ready 0 and data 0
+#   defect-rx_quiet       a status frame ends only after 15 samples with no transition at all
+#   defect-flywheel_seq   a flywheel cycle reports the seq of the block whose commands it sends
 # Each runs tests/defects/NAME_tb.sv with the locked testbench's models. defect-selftest runs the same
 # tests on the RTL of DEFECT_OLD_COMMIT, which breaks all four rules, and passes when each test fails
 # there with its own message.
