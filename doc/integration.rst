@@ -570,8 +570,9 @@ submodules) once software selects clk_b. The rate is changed with traffic
 halted, and the round trips are measured again afterwards, because they
 count core cycles. Software performs these steps over SPI:
 
-#. Clear CTRL.run and wait until STATUS.idle reads 1. The arm controller may
-   go on sending blocks, which are dropped without a count.
+#. Clear CTRL.run and wait until STATUS.idle reads 1. Blocks that arrive
+   before STATUS.idle reads 1 are dropped and counted in COUNT0, later ones
+   without a count.
 #. Write CTRL.clk_sel (1 for clk_b) with run still 0, and wait until
    STATUS.clk_b_active shows the new source. The source to be selected must
    be running.

@@ -27,7 +27,10 @@ Pins
    * - clk_a
      - in
      - sg13g2_IOPadIn
-     - 150 MHz (6.666 ns), within 100 ppm
+     - 180 MHz (5.555 ns) in release 1.3, 150 MHz (6.666 ns) in the 150 MHz
+       grade, within 100 ppm. The reset values of TIMING0 and TIMING1 are the
+       150 MHz ones, so at 180 MHz write the values of the specification's
+       Rate change table before you set CTRL.run
      -
    * - clk_b
      - in
@@ -134,8 +137,10 @@ and gives the bit, one 1 to 4 samples later is a bit boundary and is
 ignored, and 9 samples without a mid-bit transition are a code error inside
 a frame. Every interval between transitions may therefore be off its nominal
 length by one sample (a third of a chip), and no more. A frame ends after
-its 144th bit after sync, or when the line has been quiet for 15 samples.
-The line must idle at 0 between frames.
+its 144th bit after sync, or when the line has had no transition at all for
+15 samples. The receiver then hunts for sync at once, so the rest of a frame
+that stopped for 15 samples can close a retry window, as a late attempt-0
+frame can. The line must idle at 0 between frames.
 
 
 Reset timing
@@ -157,7 +162,9 @@ Reset timing
    * - CTRL.link_reset and CTRL.up_reset
      - set for at least 1 us
    * - link front ends after CTRL.link_reset clears
-     - out of reset 2 core cycles after the bit clears
+     - out of reset 2 core cycles after the bit clears. They hunt for sync at
+       once, so the rest of a frame already on the line can close the first
+       window, and that link is retried
    * - TIMING0.turnaround, TIMING1.arrive and CTRL.rtt_clear
      - written at least 3 core cycles before a launch strobe
 
@@ -165,9 +172,9 @@ The specification derives these figures under Resets and Launch alignment.
 While rst_n is low core_clk is stopped. The core takes its first request
 within 54 ns after rst_n rises, and every unit is out of reset within
 67 ns. A frame that starts 40 ns after the rise issues its first request on
-edge 24, long after that. A command block already
-running on up_rx_v when the upstream receiver leaves reset is ignored,
-because its start was not seen.
+edge 24, long after that. The upstream receiver takes a block whose first
+nibble is sampled on the fourth up_clk edge after rst_n rises or the clear of
+CTRL.up_reset lands, or later. A block that starts earlier is ignored.
 
 
 SPI
@@ -375,13 +382,15 @@ wanted values when you pulse a W1P field.
      - 15:0
      - flywheel_len
      - 7500
-     - RW. core cycles
+     - RW. core cycles. A write acts on the running count at once. When the
+       count has passed the new sum, the flywheel starts within 4 core cycles
    * -
      -
      - 31:16
      - flywheel_margin
      - 75
-     - RW. core cycles
+     - RW. core cycles. A write acts on the running count at once. When the
+       count has passed the new sum, the flywheel starts within 4 core cycles
    * -
      -
      - 47:32
@@ -411,13 +420,13 @@ wanted values when you pulse a W1P field.
      - 39:32
      - health_up
      - 15
-     - RW. good attempts to set link_up
+     - RW. good attempts to set link_up. 0 acts as 1
    * -
      -
      - 47:40
      - health_down
      - 5
-     - RW. failed attempts to clear link_up
+     - RW. failed attempts to clear link_up. 0 acts as 1
    * - 0x05
      - LINK_EN
      - LINKS-1:0
@@ -594,7 +603,8 @@ record and the two summary words are packed as follows.
      - cycle
    * -
      - 55:48
-     - flags ``{5'b0, tripped, flywheel, stale}``
+     - flags ``{5'b0, tripped, flywheel, stale}``. tripped is STATUS.tripped
+       when the summary is written
    * -
      - 47:40
      - count of modules summed
@@ -648,7 +658,7 @@ Requests that meet
    * - A block arriving while a cycle runs
      - The block is dropped, counted in COUNT0 and restarts the flywheel
        count. The running cycle is not affected.
-   * - A block arriving while CTRL.run is 0
+   * - A block arriving while CTRL.run is 0 and no cycle runs
      - The block is dropped without counting.
    * - A block arriving while CTRL.link_reset is set
      - The block waits, and is accepted when the bit is cleared, if CTRL.run
@@ -705,7 +715,9 @@ Requests that meet
    * - rtt_clear during a cycle
      - rtt_valid clears two core cycles after the write lands. A link
        launched 3 or more core cycles after the clear uses offset 0, and its
-       next good attempt 0 measures the round trip again.
+       next good attempt 0 measures the round trip again. A good attempt-0
+       frame that ends after the clear measures the round trip again, also
+       on a link launched before the clear.
    * - TIMING0.turnaround, TIMING1.arrive or CTRL.rtt_clear less than 3
        core cycles before a launch strobe
      - The offset of that launch may be formed from old and new values

@@ -354,7 +354,8 @@ Status record, chip to arm controller (68 words, 2176 bits, 5.44 us):
 
 The flags are ``{5'b0, tripped, flywheel, stale}``. ``flywheel`` is set when
 the cycle was started by the flywheel and ``stale`` when no good block
-supplied its commands. The processed words of modules at or above LINKS are
+supplied its commands. ``tripped`` is STATUS.tripped when the summary is
+written. The processed words of modules at or above LINKS are
 zero.
 
 
@@ -579,7 +580,8 @@ one frame. Without a sync the link is done ``timeout`` cycles after the window
 opens. A frame with a CRC or code error, truncated frames included, counts as
 a CRC error in the link record. Every other frame that the link does not keep
 counts as dropped: a sync outside the window, after the one frame, or while
-the link is disabled, and a good frame with a wrong echo. Both counts saturate
+the link is disabled, and a good frame with a wrong echo. A frame that syncs
+outside the window counts as dropped, whatever its CRC. Both counts saturate
 at 31 and restart at every attempt-0 launch. The round trip is taken only from
 a good frame of attempt 0, and it saturates at 4095 cycles. ``RX_FIXED`` is 0
 because the receiver's sync comes 96 cycles after the first chip of the frame
@@ -587,7 +589,8 @@ reaches the pin.
 
 link_up is set after TIMING1.health_up consecutive attempts with a good reply
 and cleared after TIMING1.health_down consecutive attempts without one. It is
-for information only and changes nothing in the scheduling.
+for information only and changes nothing in the scheduling. An attempt that
+a LINK_EN write cuts short is not counted.
 
 A disabled link (LINK_EN bit 0) is not launched, reads as done, never
 requests the gather, and its lnk_tx stays 0. A link disabled during a cycle
@@ -619,9 +622,9 @@ restarts the flywheel count. A block offered while CTRL.run is 0 is dropped
 without counting, and a block offered while CTRL.link_reset is set waits until
 the bit is cleared. The flywheel counts from the last cycle start or counted
 drop and starts a cycle ``flywheel_len + flywheel_margin + 1`` edges later, if
-a block has been accepted and copied since CTRL.run was last set. It uses the
-commands of the last slot whose copy finished, keeps the last seq and sets
-stale and flywheel. A block and a flywheel start in the same cycle give a
+a block has been accepted and copied since CTRL.run last changed from 0 to 1.
+It uses the commands of the last slot whose copy finished, reports the seq of
+the block whose commands it uses and sets stale and flywheel. A block and a flywheel start in the same cycle give a
 block start.
 
 Status gather
@@ -700,8 +703,8 @@ Trip
 
 The chip trips when a gathered module has a fault, its TRIP_MASK bit is set
 and CTRL.trip_en is set. STATUS.tripped is set at edge 8 of that frame, and
-``fault_n`` goes low. The fault recorder freezes after the last write of the
-trip cycle, which is the last no-reply pattern of the pass, and STATUS holds
+``fault_n`` goes low. The fault recorder freezes when the trip cycle's
+summary words are written, at the end of its no-reply pass, and STATUS holds
 the trip cycle's number. The control cycles go on running, because the arm
 controller, not this chip, acts on a trip. CTRL.fault_clear clears the trip,
 unfreezes the recorder and cancels a freeze still pending in the current
@@ -1404,8 +1407,10 @@ Crossings
      - static in func_a and func_b
      - case analysis
 
-Every crossing is bounded by a maximum delay of one clk_a period (6.666 ns)
-in func_a and func_b, lnk_rx by one core_clk period and fault_n by 20 ns. In
+Every crossing is bounded by a maximum delay of one clk_a period in func_a
+and func_b, lnk_rx by one core_clk period and fault_n by three clk_a periods.
+In release 1.3 these are 5.555 ns and 16.665 ns, in the 150 MHz grade
+6.666 ns and 20 ns. In
 shift every flop runs on spi_clk and these paths are timed as ordinary paths.
 The Gray count of the receive buffer advances by one per good
 block, not by the block length, so only one bit changes per step and the
@@ -1545,9 +1550,9 @@ behind it is in reset.
        the scheduler's cycle, fetch and flywheel, and the gather's
        arbiter, pipeline, pass and cycle sums. A frame being sent is cut
        short and ``lnk_tx`` returns to 0 after the next core_clk edge. The
-       running cycle is
-       abandoned. No block is accepted, no launch or grant happens while it
-       is set
+       running cycle is abandoned, and the flywheel is disarmed until a
+       block has been accepted and copied. No block is accepted, no launch
+       or grant happens while it is set
      - registers, counters, cycle number, LAT_MAX, the trip, the recorder
        freeze, the upstream unit and every memory
    * - CTRL.up_reset
@@ -1713,8 +1718,9 @@ Rate change
 The rate is changed with traffic halted. The round trips count core cycles,
 so they are measured again before compensated launches resume.
 
-#. Clear CTRL.run and wait until STATUS.idle reads 1. The arm controller
-   may go on sending blocks, which are dropped without counting.
+#. Clear CTRL.run and wait until STATUS.idle reads 1. Blocks that arrive
+   before STATUS.idle reads 1 are dropped and counted in COUNT0, later ones
+   without a count.
 #. Write CTRL.clk_sel (1 for clk_b) with run still 0. Wait until
    STATUS.clk_b_active shows the new source. The source to be selected must
    be running.
