@@ -3,9 +3,9 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
 
-# Load the routed design after its ECO
+# Load the routed design after its ECO and the clock balance
 read_design_views
-read_db $pnr_dir/4_eco.odb
+read_db $pnr_dir/4_skew.odb
 
 # Fill the rows. Decap cells are left out, because they break the kit's rule M1.b.
 filler_placement $filler_cells

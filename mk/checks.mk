@@ -124,7 +124,7 @@ check-clock-tree-selftest:
 # stands in where sign-off has not extracted the layout, as in CI. Each run reads a fresh copy,
 # because the check extracts the layout itself from an extraction older than the layout, and the
 # edited layout cannot be extracted.
-CLOCK_PIN_SPEF = $(firstword $(wildcard $(CHECK_SPEF_DIR)/$(CLOCK_PIN_SLEW_CORNER).spef) $(PNR_DIR)/4_eco_typical.spef)
+CLOCK_PIN_SPEF = $(firstword $(wildcard $(CHECK_SPEF_DIR)/$(CLOCK_PIN_SLEW_CORNER).spef) $(PNR_DIR)/4_skew_typical.spef)
 CLOCK_PIN_PLANTED := u_core.u_frec.g_rec[2].u_cg.u_icg/CLK u_core.u_sched.u_queue.u_macro/A_CLK
 CLOCK_PIN_FAULT_DIR := $(CHECK_DIR)/clock_tree
 

@@ -13,7 +13,7 @@ SIGNOFF_SCRIPTS += clock-agreement clock-agreement-selftest
 clock-flow-extraction: $(FINAL_DEF)
 	@mkdir -p $(FLOW_CLOCK_DIR)/parasitics
 	@for pair in slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C; do \
-		spef=$(PNR_DIR)/4_eco_$${pair%%:*}.spef; \
+		spef=$(PNR_DIR)/4_skew_$${pair%%:*}.spef; \
 		test -s $$spef || { echo "$@: FAIL $$spef is missing"; exit 1; }; \
 		cp $$spef $(FLOW_CLOCK_DIR)/parasitics/$${pair#*:}.spef; done
 	@$(MAKE) --no-print-directory check-clock-tree CHECK_SPEF_DIR=$(FLOW_CLOCK_DIR)/parasitics CHECK_DIR=$(FLOW_CLOCK_DIR)
