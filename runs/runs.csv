@@ -93,3 +93,7 @@ R073,"RTL LINKS=24, flow trial",route,-1.144,-61.61,-0.181,no overflow,0,,,"SRAM
 R074,"RTL LINKS=24, flow trial on 7 threads",routed ECO,0.047,0.00,-0.016,no overflow,0,,,"SRAM root beside the core test mux, leads 1.0 to 1.28 ns; recorder 7's macro pin 0.367 ns at typical; up_tx_d[2] output hold -0.016 ns at fast"
 R075,"RTL LINKS=24, flow trial",routed ECO,0.050,0.00,0.060,no overflow,0,,,"up_tx_clk's pad one level up its tree, third ECO round; partial sign-off: slack and clocks pass, electrical fails on recorder 7's macro clock pin (0.636 ns against 0.595 ns at slow)"
 R076,"RTL LINKS=24 f399617 (release 1.3, 180 MHz)",signoff,0.067,0.00,0.065,no overflow,0,1385893,68.8,"release 1.3: mode A at 5.555 ns; SRAM root beside the core test mux, recorder gates beside their macros and joined to their region, routed ECO routes its violations again; SIGNOFF PASS with goals and frozen against release 1.2; core_clk 2.585-3.023 ns skew 0.438 ns at slow; clock pins at typical 118/103/105 ps; 180 MHz power 156.7 mW, clock network 46.3 mW (make power-grade); mode B 93.6 mW; hold buffers 1.226 %; IR 0.38 %; clean clone rebuilt the same DEF"
+R077,"RTL LINKS=24 7c00915 (the four mends), R076's flow",routed ECO,-0.716,-14.51,-0.016,no overflow,3563,,68.4,"first ECO round at a 0.25 ns setup margin added 1,373 cells and routed 4,430 nets again; 3,563 router violations in the status banks' west mouth, 5,875 after routing them again, then a congestion stop"
+R078,"RTL LINKS=24, R077's route",routed ECO,0.027,0.00,0.058,no overflow,0,,,"ECO alone at a 0.1 ns setup margin: 334 and 82 new cells in two rounds, 971 and 267 nets routed again, 0 router violations"
+R079,"RTL LINKS=24, flow trial",routed ECO,-0.083,,0.062,no overflow,0,,,"status banks' west mouth of 150 um at 50 % density, margin 0.1 ns; routed -0.613 ns; one ECO round left -0.254 ns, three rounds -0.083 ns; not kept"
+R080,"RTL LINKS=24 e43e92b",signoff (partial),0.027,0.00,0.058,no overflow,0,,,"clean rebuild of R077 and R078 (final DEF 353443ea...); sign-off slack passed; project clock-tree check: core_clk skew 0.545 ns at slow against 0.45 ns, tap 7 2.481 to 2.775 ns; run stopped for R081"
