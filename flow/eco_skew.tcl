@@ -10,10 +10,9 @@ set skew_goal 0.40
 # Delay of one trunk buffer at the root of a branch, at slow
 set delay_step 0.1
 
-# Load the ECO's design and time it on the ECO's own extraction. The ECO's rounds time the nets
-# that an incremental route touched on its estimates, and on R080 they read tap 7 about 0.2 ns
-# later than its extraction, so its balance took out the delay buffers that tap 7 needed. This
-# stage reads the extraction afresh.
+# Load the ECO's design and time it on the ECO's own extraction. Within the ECO's process tap 7
+# read about 0.2 ns later on R080 than the same extraction read afresh, so its balance took out
+# the delay buffers that tap 7 needed. This stage reads the extraction in a process of its own.
 set corner_names [read_scene_views]
 read_db $pnr_dir/4_eco.odb
 set_corner_rc
