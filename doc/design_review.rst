@@ -511,9 +511,11 @@ at the slow and fast corners, in the three modes and across the switch between 1
      - The stage asks 1.0 ns of lead, 0.55 ns of need and 0.45 ns for the
        routed ECO's balancing, from a root of the SRAMs' own beside the core
        test mux.
-     - R076: leads 0.995 to 1.282 ns at the clock tree stage; SRAM reads
-       +0.116 ns at the worst on sign-off's slow extraction (bank 0), sign-off
-       slack passes in every mode and corner
+     - R076: leads 0.995 to 1.282 ns at the clock tree stage. R081: SRAM
+       clock pins 1.577 to 2.473 ns against registers from 2.688 ns at slow;
+       SRAM reads +0.254 ns at the worst (the transmit buffer into the record
+       reader) on the flow's timer with sign-off's slow extraction; sign-off
+       setup in func_a +0.048 ns
    * - D2
      - The lead has no ceiling and costs the macros' input paths as much;
        bank 0's write data had 0.53 ns in R064. Hold from DOUT at fast is not
@@ -522,8 +524,9 @@ at the slow and fast corners, in the three modes and across the switch between 1
      - The one root bounds the lead (1.0 to 1.3 ns at the clock tree stage).
        Bank 0's 0.53 ns came from a 3.5 ns slew on its write-data net, which
        the slew limit mends.
-     - R076: the SRAMs' input paths +1.31 to +2.35 ns at slow on the routed
-       ECO's extraction; sign-off hold passes in every mode and corner
+     - R081: the SRAMs' input paths +0.506 ns at the worst at slow on the
+       flow's timer with sign-off's extraction; sign-off's worst hold
+       +0.095 ns (shift, fast; func_a and func_b +0.104 ns at fast)
    * - D3
      - A tap point 0.7 ns ahead of the flops lies on a tap's branch, above
        its balancing buffers, and the routed ECO moves the flops but not the
@@ -532,16 +535,17 @@ at the slow and fast corners, in the three modes and across the switch between 1
      - Confirmed by R072 (tap 7 from 3.226 to 2.880 ns after the ECO, its
        SRAMs' lead with it). The SRAM root lies above every tap and its
        balancing buffers, and the lead allows 0.45 ns for them.
-     - R070 to R074 run record; R076 after the ECO: SRAM pins 1.603 to
-       2.552 ns against registers from 2.585 ns, reads +0.116 ns or more
+     - R070 to R074 run record; R081 after the ECO and the clock balance:
+       SRAM pins 1.577 to 2.473 ns against registers from 2.688 ns, reads
+       +0.254 ns or more
    * - D4
      - Minimum period and low pulse width are not checked; the pad leaves
        about 1.44 ns of low phase at slow.
      - medium
      - The kit's Liberty gives no minimum period. The SRAMs limit only the
        high phase (0.40 ns at slow), flops ask 0.21 ns low at most.
-     - ``check-pulse-width`` on R076: worst a register's low pulse, 1.368 ns
-       against 0.381 ns at slow and 1.746 ns against 0.204 ns at fast; its
+     - ``check-pulse-width`` on R081: worst a register's low pulse, 1.369 ns
+       against 0.345 ns at slow and 1.752 ns against 0.136 ns at fast; its
        self-test fails on its three bad inputs
    * - D5
      - No rate-switch run at 180 MHz; the low phase of about 1.44 ns at slow
@@ -550,8 +554,10 @@ at the slow and fast corners, in the three modes and across the switch between 1
      - The rate-switch testbench runs clk_a at 5.555 ns with the 180 MHz
        register values. Its runs with the layout's delays stay listed misses
        with this grade's figures.
-     - ``check-rate-switch`` (zero delay) passes; ``check-rate-switch-slow``
-       and ``-fast`` fail on core_clk's low phase, listed
+     - ``check-rate-switch`` (zero delay) passes on R081;
+       ``check-rate-switch-slow`` and ``-fast`` fail on core_clk's low phase
+       (1.507 and 1.835 ns at the sinks), and ``-slow`` also on one
+       timing-check violation at a scan data pin, listed
    * - D6
      - Sign-off's power check cannot run the 180 MHz workload, and static IR
        drop is missing from the plan.
@@ -559,10 +565,11 @@ at the slow and fast corners, in the three modes and across the switch between 1
      - Sign-off's power check runs test=workload_a at 6.666 ns and passes
        with a note, its figures the 150 MHz workload's; the project's own
        power run holds the 180 MHz grade to 160 mW and 48 mW, calibrated
-       against sign-off's power check within 0.13 % on R076. IR drop stays sign-off's,
-       at that check's power.
-     - ``make power-grade`` on R076: 156.7 mW, clock network 46.3 mW;
-       ``make power-mode-b``: 93.6 mW; sign-off ir passes
+       against sign-off's power check (``make power-calibrate`` on R081:
+       129.26 against 129.38 mW, and 39.20 against 39.15 mW for the clock network). IR drop stays sign-off's, at that check's power.
+     - ``make power-grade`` on R081: 158.2 mW, clock network 47.0 mW;
+       ``make power-mode-b``: 94.3 mW; sign-off ir 0.45 % (5.44 mV) on the worse
+       rail
    * - D7
      - The reset release has no passing trial and no fallback, and the second
        repair round ends with setup repair after hold repair.
@@ -570,8 +577,9 @@ at the slow and fast corners, in the three modes and across the switch between 1
      - Repair puts repeaters on wires over 1,500 um, which mended the reset
        release that a bypass mux drove 2 mm to its tree's root (R071). The
        routed ECO repairs hold after setup in each of its rounds.
-     - R076 sign-off slack passes (recovery and removal included) in every
-       mode and corner; hold buffers 1.226 %
+     - R081: sign-off setup in func_a +0.048 ns and worst hold
+       +0.095 ns (shift, fast; func_a and func_b +0.104 ns at fast); reset release +0.371 ns at slow on the flow's timer
+       with sign-off's extraction; hold buffers 1.392 %
    * - D8
      - The TIMING0 write strobe (-0.89 ns) and the gather bus from link group 1
        (-0.80 ns) have no fix, and a pipeline stage on the gather bus would
@@ -580,7 +588,9 @@ at the slow and fast corners, in the three modes and across the switch between 1
      - Both are long wires with a late launch, which repair and the routed
        ECO mend. No RTL change.
      - path classes on the routed layouts (R074: 21 endpoints under +0.15 ns,
-       R076: 5, neither of these); R076 sign-off slack passes
+       R076: 5, neither of these); R081: the worst class an lnk_rx bound into
+       its synchronizer, +0.043 ns on the flow's timer with sign-off's
+       extraction; sign-off setup in func_a +0.048 ns
    * - D9
      - The plan's workload figures (32.35 and 36.18 us) differ from the
        derivation (32.73 and 32.24 us).
@@ -590,12 +600,12 @@ at the slow and fast corners, in the three modes and across the switch between 1
        measures the round trips and launches every link at offset 0, which
        the derivation leaves out. RTL and netlist give the same figures.
      - ``make grade-rtl`` and ``grade-netlist``: 36,177 / 32,347 ns, status
-       latency 9, on both
+       latency 9, on both (the mended RTL and R081's netlist)
    * - D10
      - The skew basis is not stated; over the SRAM pins core_clk's skew would
        read about 1.1 ns.
      - low
      - Skew is taken over register clock pins. The SRAM pins are given in
        rows of their own with their leads.
-     - ``check-clock-tree`` on R076: core_clk registers 2.585 to 3.023 ns,
-       skew 0.438 ns; SRAM pins 1.603 to 2.552 ns, in rows of their own
+     - ``check-clock-tree`` on R081: core_clk registers 2.688 to 3.025 ns,
+       skew 0.337 ns; SRAM pins 1.577 to 2.473 ns, in rows of their own

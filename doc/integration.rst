@@ -24,24 +24,49 @@ release 1.1, which its sign-off run holds. Its core_clk tree ends at most
 2.96 ns after the clock pad instead of 3.43 ns, and the clock network takes
 about 38 mW at typical instead of 60 mW.
 
-Release 1.3 (R076) is the 180 MHz grade of mode A, for 60 Mbaud submodules.
-It is a new layout of release 1.2's design, with no change to the RTL, on
-release 1.2's outline, pad ring and pin order, which sign-off's frozen check
-holds against release 1.2's final DEF. Its clock tree gives the six SRAMs
-that are read at the next edge new clock feeds, a root and branches of their
-own that clock them about 1 ns ahead of their capture flops. The 150 MHz
-grade is release 1.2, which ``make release-1.2`` builds from commit c31bf03.
-The layout of release 1.3 is signed off at 5.555 ns and serves 150 MHz as
-well (see the Petrolina-VBI specification, section Speed grades), so a die of
-release 1.3 can also run mode A from a 150 MHz clk_a.
+Release 1.3 (R081) is the 180 MHz grade of mode A, for 60 Mbaud submodules.
+It is a new layout on release 1.2's outline, pad ring and pin order, which
+sign-off's frozen check holds against release 1.2's final DEF. Its clock
+tree gives the six SRAMs that are read at the next edge new clock feeds, a
+root and branches of their own that clock them about 1 ns ahead of their
+capture flops. After the routed ECO, a clock balance stage reads the ECO's
+database and extraction in a process of its own and adds delay buffers at
+the root of each branch whose earliest register is more than 0.40 ns ahead
+of the latest register (two at tap 7 on R081). The 150 MHz grade is release
+1.2, which ``make release-1.2`` builds from commit c31bf03. The layout of
+release 1.3 is timed at 5.555 ns and serves 150 MHz as well (see the
+Petrolina-VBI specification, section Speed grades), so a die of release 1.3
+can also run mode A from a 150 MHz clk_a.
+
+The RTL of release 1.3 is release 1.2's with four mends, after which the die
+keeps these rules of the Petrolina-VBI interface:
+
+* An SPI access to the command queue through the memory window waits until
+  the scheduler has finished both the copy of a block's commands and the
+  fetch, so a window write never reaches the command frames of the running
+  cycle.
+* A read frame whose request the core has not answered returns ready 0, also
+  while core_clk is stopped.
+* A status frame ends on a quiet line only after 15 samples with no
+  transition at all. Transitions at bit boundaries restart the count, so a
+  code error does not end a frame that is still on the line.
+* A flywheel cycle reports the seq of the block whose commands it sends, the
+  last block whose copy finished.
+
+The timed rate-switch and upstream-clock runs also judge every timing-check
+violation of the simulation. Each must lie at the first flop of a
+synchronizer that the specification's crossing table names, or within
+rst_n's low time. On R081 one violation remains, at the slow corner (see Rate
+switch).
 
 A figure that depends on the layout names the run that made it. Release
-1.3's figures come from R076. Release 1.2's come from R063 where release 1.2
-moves them, and otherwise from R058 and R059, except the low phase against
-the transition at the pin of the clk_a pad, for which the figures of R042
-(on the 2645 um layout of R035) stand. The figures are collected under
-Figures from the layout, and what you must still allow for is listed under
-Open items.
+1.3's figures come from R081, or from R076 where R081 has no report. R076 is
+release 1.3's first layout, built before the four mends. Release 1.2's
+figures come from R063 where release 1.2 moves them, and otherwise from R058
+and R059, except the low phase against the transition at the pin of the
+clk_a pad, for which the figures of R042 (on the 2645 um layout of R035)
+stand. The figures are collected under Figures from the layout, and what you
+must still allow for is listed under Open items.
 
 
 Supplies
@@ -442,8 +467,8 @@ have no pulse shorter than half a clk_a period (3.333 ns at 150 MHz, 2.777 ns
 at 180 MHz). With a 50 % clock at the pads this is not met at either corner,
 and the rate switch adds no shorter pulse than steady operation. With the
 layout of release 1.3 and clk_a at 180 MHz, the clk_a pad's output is low for
-1.656 ns at slow and 1.905 ns at fast, and core_clk for 1.473 ns and
-1.811 ns at the sinks (R076). Every input pad of the kit has the same
+1.656 ns at slow and 1.905 ns at fast, and core_clk for 1.507 ns and
+1.835 ns at the sinks (R081). Every input pad of the kit has the same
 receiver, so the die cannot take the pad's share out, and a faster edge only
 reduces it.
 
@@ -640,13 +665,26 @@ The netlist simulation of the hand-off halts traffic, switches A to B and
 back, and resumes traffic. For release 1.3 it runs clk_a at 5.555 ns and
 writes the 180 MHz values on every switch to clk_a, so no core_clk phase may
 be shorter than 2.777 ns, half a clk_a period on the simulator's 1 ps grid.
-On the routed netlist of R076 without delays it passes with 288 frames, and
+On the routed netlist of R081 without delays it passes with 288 frames, and
 the shortest core_clk phase is 2.777 ns. With the layout's delays every
 status record is right at both corners, but the run fails on the short low
-phases: core_clk is low for 1.473 ns at the sinks and 1.504 ns at the root at
-slow, and for 1.811 ns and 1.850 ns at fast (R076). up_tx_clk is 4.968 ns
-high and 5.032 ns low at the pin at slow, and 5.113 ns high and 4.887 ns low
+phases: core_clk is low for 1.507 ns at the sinks and 1.506 ns at the root at
+slow, and for 1.835 ns and 1.850 ns at fast (R081). up_tx_clk is 4.969 ns
+high and 5.031 ns low at the pin at slow, and 5.111 ns high and 4.889 ns low
 at fast.
+
+The run with the layout's delays also judges every violation in the
+simulator's timing-check report, and so do the upstream-clock runs on the
+same simulation. A violation passes only at the first flop of a synchronizer
+that the specification's crossing table names, or within rst_n's low time.
+On R081 the slow corner has 573 violations: 571 within rst_n's low time, 1
+at the first flop of the SPI request's synchronizer, and 1 other. That one
+is a setup check on the scan data pin of ``u_clkrst.u_rst_a.sync_q[0]`` at
+283.549 us. Scan chain 1's lockup latch drives the pin and follows a
+core_clk flop, while with scan_en at 0 the flop takes D. It fails
+check-rate-switch-slow and upstream-clock-slow. At the fast corner all 485
+violations lie at the first flop of the lnk_rx synchronizer of link 0 in link
+group 0.
 
 Release 1.0 was simulated at 150 MHz. On the routed netlist of R058 without
 delays the run passed with 288 frames and no core_clk phase under 3.333 ns.
@@ -845,17 +883,17 @@ Note these properties of the views:
 Releases
 ========
 
-Each signed-off release before release 1.3 is built from its own commit, in
-a tree of its own under ``build/releases``, so later changes to the sources
-leave it as it was signed off. ``make release-1.0``, ``make release-1.1`` and
+Each release before release 1.3 is built from its own commit, in a tree of
+its own under ``build/releases``, so later changes to the sources leave it as
+it was released. ``make release-1.0``, ``make release-1.1`` and
 ``make release-1.2`` extract the commit with ``git archive``, run its flow
 there on 8 threads and compare the MD5 checksum of the final DEF with the one
 below. The target fails on any difference, and it does nothing when the DEF
 is already built and matches. The build log is ``build.log`` at the top of
-the release's tree. ``make release-1.2`` rebuilt the DEF of R063 in 16 min
-15 s. None of these targets runs in CI. Release 1.3 is the layout that the
-present sources build with ``make gds`` in this checkout, and a clean clone
-of commit f399617 rebuilt the same final DEF (R076).
+the release's tree. For the sign-off run of R081, ``make release-1.2``
+rebuilt the DEF of R063 in 9 min 52 s. None of these targets runs in CI.
+Release 1.3 is the layout of R081, which the flow of commit 78793f3 builds
+with ``make gds`` in this checkout.
 
 .. list-table::
    :header-rows: 1
@@ -886,39 +924,39 @@ of commit f399617 rebuilt the same final DEF (R076).
      - ``build/releases/1.2/build/pnr/5_final.def``, ``5_final.gds``
      - fba22eef1ba9c3f1e6d25d0474a4ffa0
    * - 1.3
-     - R076
-     - this checkout (the flow of f399617)
+     - R081
+     - this checkout (the flow of 78793f3)
      - ``make gds``
      - ``build/pnr/5_final.def``, ``5_final.gds``
-     - 657478e619b7d01c3ca9c727762ef584
+     - 9a99ec127e4aeeb0ed0684cf0e1f8cf1
 
 Commit 4147526 holds release 1.0's flow and the up_clk restore as an ECO, so
 its build (``make eco-gds``) lays out release 1.0 under ``build/pnr`` of its
 tree and then adds the restore on that routed layout. Each tree is a full
 copy of its commit, so you can run that commit's own targets inside it.
 
-The present sources hold release 1.2's design, with the restore as ordinary
-RTL, and the constraints and flow of the 180 MHz grade, and their flow lays
-it out afresh into ``build/pnr``. ``make signoff`` builds release 1.2 first,
-because the sign-off command holds the new layout to the ports, pins, pin
-order and outline of release 1.2's final DEF. It then builds release 1.1,
-and release 1.0, whose up_tx_clk low phase at the pin at the fast corner
-(4.487 ns, R058) must fail the upstream clock check (``make
-upstream-clock-selftest``).
+The present sources hold release 1.2's design with the restore as ordinary
+RTL and the four interface mends, and the constraints and flow of the
+180 MHz grade, and their flow lays it out afresh into ``build/pnr``. ``make
+signoff`` builds release 1.2 first, because the sign-off command holds the
+new layout to the ports, pins, pin order and outline of release 1.2's final
+DEF. It then builds release 1.1, and release 1.0, whose up_tx_clk low phase
+at the pin at the fast corner (4.487 ns, R058) must fail the upstream clock
+check (``make upstream-clock-selftest``).
 
 
 Figures from the layout
 =======================
 
-Each figure names its run. Release 1.3's figures come from R076 and release
+Each figure names its run. Release 1.3's figures come from R081 and release
 1.2's from R063, or from R058 where R063 has no report, and a figure with no
-report on either layout is marked with its older run. Every layout is the
-routed 2625.5 um die with the sign-off extraction at each corner, and the
-simulations use the delays of that extraction. Release 1.3 is timed with
+report on either layout is marked with its older run (R076 for release 1.3).
+Every layout is the routed 2625.5 um die with the sign-off extraction at
+each corner, and the simulations use the delays of that extraction. Release 1.3 is timed with
 clk_a and core_clk at 5.555 ns in func_a, and release 1.2 at 6.666 ns.
 
 Sign-off's power check runs the testbench's mode A workload, which programs
-the 150 MHz grade and runs clk_a at 6.666 ns, so on R076 it gives the power
+the 150 MHz grade and runs clk_a at 6.666 ns, so on R081 it gives the power
 of release 1.3's die at 150 MHz. The power of the 180 MHz grade comes from
 the project's own run, ``make power-grade``, which simulates the routed
 netlist with the 180 MHz grade's test and reads its activity at the typical
@@ -935,34 +973,35 @@ simulation without cell delays, so glitch power is left out.
      - Limit
      - Release 1.2
      - Run
-     - Release 1.3 (R076)
+     - Release 1.3 (R081)
    * - core_clk insertion delay from its pad at the register clock pins,
        func_a and func_b
      - at most 3.5 ns (releases 1.2 and 1.3: 3.2 ns)
      - 2.568 to 2.953 ns in func_a and 2.508 to 2.893 ns in func_b at slow,
        1.104 to 1.330 ns in func_a at fast
      - R063
-     - 2.585 to 3.023 ns in func_a and up to 3.044 ns in func_b at slow,
-       1.110 to 1.397 ns in func_a at fast. The SRAM clock pins lie 1.603
-       to 2.552 ns after the pad at slow, ahead of the registers on purpose
+     - 2.688 to 3.025 ns in func_a and func_b at slow (3.041 and 3.038 ns
+       at the latest on the flow's extraction), 1.110 to 1.397 ns in func_a
+       at fast (R076). The SRAM clock pins lie 1.577 to 2.473 ns after the
+       pad at slow, ahead of the registers on purpose
    * - core_clk skew over the register clock pins
      - at most 0.6 ns (releases 1.2 and 1.3: 0.45 ns)
      - 0.385 ns at slow, 0.289 ns typical, 0.226 ns fast
      - R063
-     - 0.438 ns at slow, 0.354 ns typical, 0.287 ns fast
+     - 0.337 ns at slow, 0.263 ns typical, 0.227 ns fast
    * - up_clk skew, and the tree below the duty-cycle restore at the fast
        corner
      - at most 0.5 ns, under 0.7 ns
      - 0.187 ns at slow (insertion 2.385 to 2.571 ns from the pad), 0.479 to
        0.563 ns at fast (0.998 to 1.082 ns from the pad)
      - R063
-     - 0.109 ns at slow, 0.519 to 0.575 ns at fast
+     - 0.103 ns at slow, 0.539 to 0.582 ns at fast
    * - clock pin slew at the typical corner
      - at most 150 ps
      - 76 ps at the worst of 12,173 clock pins
      - R063
-     - 118 ps at the worst register, 103 ps at the worst clock gate (the
-       up_tx gate) and 105 ps at the worst macro, in the project's
+     - 104 ps at the worst register, 118 ps at the worst clock gate (the
+       up_tx gate) and 65 ps at the worst macro, in the project's
        clock-tree check
    * - setup and hold slack in func_a, func_b and shift at every corner,
        extracted parasitics
@@ -973,30 +1012,31 @@ simulation without cell delays, so glitch power is left out.
        in func_a and func_b at fast and by 0.093 ns in shift at fast (a scan
        hop within link group 1). Removal is met
      - R063
-     - setup is met in every mode at every corner, by 0.067 ns in func_a
-       and 0.499 ns in func_b at slow, and by 5.007 ns in shift. Hold is
-       met in every mode at every corner, by 0.065 ns in func_a and func_b
-       at fast and by 0.090 ns in shift at fast
+     - setup +0.048 ns in func_a, +0.377 ns in func_b (the up_tx_d[0]
+       output) and +5.097 ns in shift at slow. The worst hold is
+       +0.095 ns (shift, fast; func_a and func_b +0.104 ns at fast)
    * - lnk_tx after the rising edge at the clock pad, func_a and func_b
      - 2.0 ns to 12 ns, and at most 10.889 ns in func_a at 5.555 ns
      - 2.77 ns at the earliest (fast), 10.06 ns at the latest (slow)
      - R058
-     - the late limit is met with 0.862 ns to spare at slow in func_a. The
-       earliest change was not taken
+     - the late limit is met with 0.724 ns to spare at slow in func_a, on
+       the flow's timer with sign-off's extraction. The earliest change was
+       not taken
    * - up_tx_d and up_tx_v after the rising edge of up_tx_clk, func_a and
        func_b
      - 1.0 ns to 5.7 ns
      - the late limit is met with 0.687 ns to spare at slow (up_tx_d[3]) and
        the early limit with 0.071 ns at fast (up_tx_d[2])
      - R063
-     - the late limit is met with 0.477 ns to spare at slow in func_a and
-       the early limit with 0.065 ns at fast (up_tx_d[2], sign-off)
+     - the late limit is met with 0.356 ns to spare at slow in func_a. The
+       early limit was met with 0.065 ns at fast on R076 (up_tx_d[2],
+       sign-off)
    * - up_rx_d and up_rx_v against up_clk
      - 1.0 ns to 4.5 ns after the edge
      - setup met with 0.974 ns to spare at slow, hold with 1.832 ns at
        fast, in func_a and func_b
      - R058
-     - setup met with 2.370 ns to spare at slow in func_a. The hold figure
+     - setup met with 2.359 ns to spare at slow in func_a. The hold figure
        was not taken
    * - power at the typical corner, the testbench's mode A workload
        (``test=workload_a``) at 150 MHz, sign-off's power check
@@ -1005,37 +1045,34 @@ simulation without cell delays, so glitch power is left out.
        registers, 0.5 mW in the SRAMs, 0.4 mW in the other logic and
        19.0 mW in the pad cells
      - R063
-     - 128.15 mW, of which 38.61 mW in the clock network, 69.65 mW in the
-       registers, 0.51 mW in the SRAMs, 0.37 mW in the other logic and
-       19.02 mW in the pad cells
+     - 129.4 mW, of which 39.2 mW in the clock network
    * - power at the typical corner, the 180 MHz grade's workload, ``make
        power-grade``
      - release 1.3: at most 160 mW, of which at most 48 mW in the clock
        network
      - not recorded
      -
-     - 156.686 mW, of which 46.320 mW in the clock network, 81.243 mW in
-       the registers, 1.010 mW in the SRAMs, 1.229 mW in the other logic
-       and 26.894 mW in the pad cells
+     - 158.20 mW, of which 46.98 mW in the clock network, 82.08 mW in the
+       registers, 1.01 mW in the SRAMs, 1.25 mW in the other logic and
+       26.89 mW in the pad cells
    * - power at the typical corner, mode B workload (``test=workload_b``),
        ``make power-mode-b``
      -
      - not recorded
      -
-     - 93.574 mW, of which 27.064 mW in the clock network, 47.270 mW in the
-       registers, 0.484 mW in the SRAMs and 18.435 mW in the pad cells
+     - 94.341 mW, of which 27.402 mW in the clock network
    * - static IR drop, VDD and VSS
      - at most 3 % of each rail
      - VDD 0.41 % (4.98 mV), VSS 0.37 % (4.46 mV), without the pads' own
        current
      - R063
-     - 0.38 % (4.55 mV) on the worse rail, at the power of sign-off's power
-       check. The drop at the 180 MHz grade's power was not taken
+     - 0.45 % (5.44 mV) on the worse rail, at the power of sign-off's power check.
+       The drop at the 180 MHz grade's power was not taken
    * - hold buffers, share of the standard-cell area
      - under 2 %
      - 1.763 % (1,947 cells, 23,950 um2)
      - R063
-     - 1.226 % (1,426 cells, 16,995 um2)
+     - 1.392 %
    * - scan chain lengths
      -
      - 6,085 and 6,084 flops, 4 lockup latches. The shift simulation of the
@@ -1056,10 +1093,11 @@ simulation without cell delays, so glitch power is left out.
        records are right at both corners, with up_tx_clk 4.918 ns high and
        5.082 ns low at the pin at slow, 5.097 and 4.903 ns at fast
      - R063
-     - fails: core_clk low phase 1.504 ns at the root at slow and 1.850 ns
-       at fast (1.473 ns and 1.811 ns at the sinks). Every status record is
-       right at both corners, with up_tx_clk 4.968 ns high and 5.032 ns low
-       at the pin at slow, 5.113 and 4.887 ns at fast
+     - fails: core_clk low phase 1.506 ns at the root at slow and 1.850 ns
+       at fast (1.507 ns and 1.835 ns at the sinks), and at slow one
+       timing-check violation on a scan data pin (see Rate switch). Every
+       status record is right at both corners, with up_tx_clk 4.969 ns high
+       and 5.031 ns low at the pin at slow, 5.111 and 4.889 ns at fast
    * - low phase at the input pad's output against the transition at the pin
      -
      - the table under Duty cycle inside the die
@@ -1070,28 +1108,27 @@ simulation without cell delays, so glitch power is left out.
      - DRC finds 0 violations in 863 rules and the density rules, and LVS
        passes. Both take the SRAM and pad cells as black boxes
      - R063
-     - DRC finds 0 violations in the kit's deck, its extra rules and the
-       density rules, and LVS passes (26 of 26)
+     - DRC: the kit's deck, its extra rules and the density rules pass on the filled GDS (0 violations); LVS passes, 26 of 26
    * - supply pads of each side, and bond pad centres
      -
      - the 2625.5 um ring under Pad ring and pin order
      - R056, R058, R063
      - the same ring, held against release 1.2's final DEF by sign-off's
-       frozen check. The pin order that ``make views`` wrote has 96 sites,
-       none different from the table
+       frozen check. The pin order that ``make views`` wrote equals the
+       table at every site
 
 
 Open items
 ==========
 
 These items are open or leave little margin on the routed layout of release
-1.3 (R076), and each of them can change what the board sees. Where release
+1.3 (R081), and each of them can change what the board sees. Where release
 1.2 differs, its figure from R063 is given beside.
 
 * Duty cycle. With a 50 % clock at the pads and clk_a at 180 MHz, the
-  core_clk low phase is 1.504 ns at slow and 1.850 ns at fast at the root,
-  and down to 1.473 ns and 1.811 ns at the sinks, against the 2.777 ns that
-  the specification asks at 180 MHz (R076). Release 1.2 at 150 MHz gives
+  core_clk low phase is 1.506 ns at slow and 1.850 ns at fast at the root,
+  and 1.507 ns and 1.835 ns at the sinks, against the 2.777 ns that the
+  specification asks at 180 MHz (R081). Release 1.2 at 150 MHz gives
   2.031 ns and 2.391 ns at the root and 1.996 ns and 2.366 ns at the
   registers, against 3.333 ns (R063). The requirement is unmet in both
   grades, and the rate-switch simulation with the layout's delays stays a
@@ -1101,39 +1138,52 @@ These items are open or leave little margin on the routed layout of release
   and no duty cycle of the board's clock meets the requirement. A faster
   board edge reduces the loss, as the table of R042 under Duty cycle inside
   the die shows. The die's own share after the pad is under 0.2 ns.
-* Margins at 180 MHz. Release 1.3 meets setup in func_a at 5.555 ns by
-  0.067 ns at slow, and upstream transmit output hold by 0.065 ns at fast
-  (up_tx_d[2]) (R076). The tightest paths in the project's report of path
-  classes are the lnk_rx bound into its synchronizer and the SRAM reads
-  (0.116 ns at status bank 0).
-* Figures not taken on R076. The static IR drop at the 180 MHz grade's
+* Timing checks at the slow corner. In the timed runs at slow one violation
+  lies neither at a synchronizer's first flop nor in rst_n's low time. It is
+  a setup check on the scan data pin of the clk_a side's reset synchronizer,
+  whose flop takes D in func_a (see Rate switch), and check-rate-switch-slow
+  and upstream-clock-slow stay listed misses for it (R081).
+* Margins at 180 MHz. Setup in func_a at 5.555 ns has +0.048 ns of
+  slack at slow, and the worst hold is +0.095 ns (shift, fast; func_a and func_b +0.104 ns at fast) (R081). In the
+  project's report of path classes the tightest path is an lnk_rx bound into
+  its synchronizer (+0.043 ns), then the upstream paths (+0.154 ns), the
+  scheduler queue (+0.173 ns), the CRC (+0.181 ns) and the SRAM reads
+  (+0.254 ns, the transmit buffer into the record reader), on the flow's
+  timer with sign-off's slow extraction (R081).
+* Figures not taken on R081. The static IR drop at the 180 MHz grade's
   power, upstream receive hold, the earliest lnk_tx change, the scan chain
   lengths and the low phase against the transition at the pin have no report
-  on R076. Figures from the layout gives the older run's figure where one
-  exists.
+  on R081 or R076. core_clk's insertion at fast and the upstream transmit
+  output hold are given from R076. Figures from the layout gives the older
+  run's figure where one exists.
 * Forwarded clock at the slow corner, release 1.0. up_tx_clk loses its
   pulses in its 30 mA output pad into 10 pF at the slow corner, so the
   upstream transmit link of release 1.0 does not work there. The pad's fall
   of 3.91 ns is longer than the 3.90 ns low phase at its input, and the
   simulation with the slow corner's delays saw no pulse at the pin and no
   status record (R058). Releases 1.1, 1.2 and 1.3 close this item (R059,
-  R063, R076). Both phases stay above 4.5 ns at the pin (4.887 ns at the
-  least on R076 and 4.903 ns on R063) for up_clk edges of 0.4 to 1.5 ns
+  R063, R081). Both phases stay above 4.5 ns at the pin (4.889 ns at the
+  least on R081 and 4.903 ns on R063) for up_clk edges of 0.4 to 1.5 ns
   (R059). Drive up_clk with an edge in that range. The output delays of the
   table under Upstream link are unchanged.
-* Sign-off. The sign-off run of R076 passes every check (SIGNOFF PASS, 30
-  passed) with release 1.3's goals, 9 of 9: timing in every mode and
-  corner, slew, load and fanout, the clock checks (27 of 27), the IR drop,
-  DRC of the GDS with its fill, LVS, and the frozen ports, pins, pin order
-  and outline of release 1.2's final DEF. R058, R059 and R063 passed
-  likewise with their own goals. The run's power check takes the 150 MHz
-  workload, so ``make power-grade`` holds the power of the 180 MHz grade,
-  and it passes with 156.686 mW against 160 mW and 46.320 mW in the clock
-  network against 48 mW (R076). The 34 pad pins that face the board are
-  held to the range of their delay tables, and their slew is not judged.
-  The die is still not signed off, because the project's rate-switch
-  simulation with the layout's delays fails at both corners (see Duty cycle
-  above). DRC and LVS treat the SRAM and pad cells as black boxes. On R063
-  the 1,151 markers where a bond pad meets its I/O cell lay inside those
-  cells and were not counted. The fill keeps at least 1 um clear of the
-  SRAM and pad cells, so none of it lies inside their outlines.
+* Sign-off. The sign-off run of R081 took release 1.2's final DEF, rebuilt
+  by ``make release-1.2``, as the reference of the frozen check, and ended::
+
+      SIGNOFF PASS petrolina_vbi: 30 passed; not applicable: rebuilt, levels, faults, record
+
+  R058, R059 and R063 passed their own sign-off runs with their own goals.
+  The project's scripts pass on R081 except check-rate-switch-slow,
+  check-rate-switch-fast and upstream-clock-slow, which are listed misses.
+  Sign-off's power check takes the 150 MHz workload, so ``make power-grade``
+  holds the power of the 180 MHz grade, and it passes with 158.2 mW against
+  160 mW and 47.0 mW in the clock network against 48 mW (R081). The 34 pad
+  pins that face the board are held to the range of their delay tables, and
+  their slew is not judged. No release is signed off by the requirements'
+  rule, one ``make signoff`` run with SIGNOFF PASS and the project's scripts
+  passing. The rate-switch simulation with the layout's delays fails in
+  every release (see Duty cycle above), and ``make signoff`` has not been
+  run as one run for release 1.3. DRC and LVS treat the SRAM and pad cells
+  as black boxes. On R063 the 1,151 markers where a bond pad meets its I/O
+  cell lay inside those cells and were not counted. The fill keeps at least
+  1 um clear of the SRAM and pad cells, so none of it lies inside their
+  outlines.

@@ -1333,6 +1333,17 @@ out in two rounds and added none. The same step sizes up a tree buffer whose
 clock pins see more than 0.19 ns of slew at slow (about 0.14 ns at
 typical, against the 150 ps of the sign-off clocks check), one step a round.
 
+Within the ECO's process, tap 7 read about 0.2 ns later on R080 than the same
+extraction read in a process of its own (the cause was not traced), so the
+balance took out delay buffers that tap 7 needed and core_clk's skew ended at
+0.545 ns. A stage after the ECO therefore reads the
+ECO's database and extraction in a process of its own and adds delay buffers
+at the root of each branch whose earliest register is more than 0.40 ns ahead
+of the latest register, as long as the branch's latest register stays ahead of
+it. It leaves every other cell in place and routes only the nets on the new
+buffers' pins. On R081 it added two at tap 7, and the skew at slow is 0.337 ns
+on sign-off's extraction.
+
 The up_clk test mux drives a ``sg13g2_buf_16`` root buffer. The upstream
 transmitter's gate hangs on that root, since its gate and the buffer beside
 it are two stages ahead of its registers, and the other up_clk registers get
@@ -1801,19 +1812,23 @@ back, resumes traffic, and checks the shortest pulse and that no frame is lost
 or corrupted. It passes on the RTL at the 150 MHz grade. The project's own
 rate-switch check runs the same sequence at the 180 MHz grade (clk_a at
 5.555 ns, each rate's TIMING values written on its switch) on the routed
-netlist. Without delays it passes on R076 with 288 frames, none lost, and a
+netlist. Without delays it passes on R081 with 288 frames, none lost, and a
 shortest core_clk phase of 2.777 ns, half a clk_a period on the simulator's
 1 ps grid; that run is the rate-switch result of the hand-off. With the
 layout's delays the same sequence fails at both corners, because the clock
-input pad shortens every low phase (R042, R046): on R076, core_clk's low phase
-is 1.473 ns at its sinks at slow and 1.811 ns at fast (1.656 and 1.905 ns
+input pad shortens every low phase (R042, R046): on R081, core_clk's low phase
+is 1.507 ns at its sinks at slow and 1.835 ns at fast (1.656 and 1.905 ns
 already at the clk_a pad's output), against 2.777 ns. Every status record
 returns with the layout's delays, with both phases of up_tx_clk above 4.5 ns
-at the pin (4.887 ns at the least), since release 1.1 restores up_clk's duty
+at the pin (4.889 ns at the least), since release 1.1 restores up_clk's duty
 cycle. Every register's and SRAM's minimum pulse width is met with at least
-0.98 ns to spare at slow. A restore on core_clk would add about 1.0 ns to an
-insertion of 3.023 ns against release 1.3's goal of 3.2 ns, so that part of
-the run stays a listed miss.
+1.0 ns to spare at slow. A restore on core_clk would add about 1.0 ns to an
+insertion of 3.025 ns against release 1.3's goal of 3.2 ns, so that part of
+the run stays a listed miss. The run also fails on every timing-check
+violation that is neither at the first flop of a synchronizer in the
+Crossings table nor in rst_n's low time. On R081 one remains at slow, a setup
+check on the scan data pin of the clk_a side's reset synchronizer, which a
+scan lockup latch drives while scan_en is 0.
 
 
 Error cases
@@ -2735,10 +2750,10 @@ at their clock pin, so the check reads each pin at its own transition.
      - 0.109
      - 0.070
 
-On R076, with sign-off's extraction (``make check-pulse-width``), every pin
-meets its limit. The tightest is a register's low phase, 1.368 ns against
-0.381 ns at slow and 1.746 ns against 0.204 ns at fast
-(``u_frec.g_write[2].we_q``).
+On R081, with sign-off's extraction (``make check-pulse-width``), every pin
+meets its limit. The tightest is a register's low phase, 1.369 ns against
+0.345 ns at slow and 1.752 ns against 0.136 ns at fast
+(``sel_data_q`` registers of link group 2).
 
 Results so far
 --------------
@@ -2747,11 +2762,12 @@ Release 1.0 is the routed chip of R058, which passes every check of the full
 sign-off run. Release 1.1 (R059) adds the up_clk duty-cycle restore as an
 ECO on that layout and passes its own sign-off run. Release 1.2 (R063) is a
 new layout of release 1.1's design with the trees above, and passes the full
-sign-off run with its goals. Release 1.3 (R076) is a new layout of release
-1.2's design, with no change to the RTL, for the 180 MHz grade. It keeps
-release 1.2's outline, pad ring and pin order, clocks the six SRAMs read at
-the next edge from a root of their own, and is timed with clk_a and core_clk
-at 5.555 ns in func_a. Its full sign-off run passes every check with release
+sign-off run with its goals. Release 1.3 (R081) is a new layout of release
+1.2's design for the 180 MHz grade, with four mends of interface rules in the
+RTL (R081; R076 was its first layout, before the mends). It keeps release
+1.2's outline, pad ring and pin order, clocks the six SRAMs read at the next
+edge from a root of their own, and is timed with clk_a and core_clk at
+5.555 ns in func_a. Its full sign-off run passes every check with release
 1.3's goals (setup at least 0 in func_a at 5.555 ns and hold at least 0
 everywhere). Sign-off's power check runs the testbench's mode A workload at
 150 MHz, so the 180 MHz grade's power comes from ``make power-grade``. Setup
@@ -2766,7 +2782,7 @@ extraction.
      - Target
      - Release 1.0 and 1.1 (R058, R059)
      - Release 1.2 (R063)
-     - Release 1.3 (R076)
+     - Release 1.3 (R081)
    * - router violations
      - 0
      - 0
@@ -2776,49 +2792,49 @@ extraction.
      - >= 0 (1.2: +0.2 ns in func_a)
      - +0.395 ns and +0.974 ns
      - +0.468 ns and +2.085 ns
-     - +0.067 ns (at 5.555 ns) and +0.499 ns
+     - +0.048 ns (at 5.555 ns) and +0.377 ns
    * - hold, func_a and func_b; shift
      - >= 0
      - +0.103 ns; +0.038 ns at fast
      - +0.071 ns (an output); +0.093 ns at fast
-     - +0.065 ns (an output); +0.090 ns at fast
+     - +0.104 ns (a recorder write); +0.095 ns at fast
    * - core_clk insertion and skew, slow
      - 3.5 ns, 0.6 ns (1.2 and 1.3: 3.2 ns, 0.45 ns)
      - 2.847 to 3.432 ns, 0.585 ns
      - 2.568 to 2.953 ns, 0.385 ns
-     - 2.585 to 3.023 ns, 0.438 ns
+     - 2.688 to 3.025 ns, 0.337 ns
    * - up_clk skew, slow; tree at fast from the restore
      - 0.5 ns; 0.8 ns (1.2 and 1.3: 0.7 ns)
      - 0.159 ns; 0.632 to 0.714 ns
      - 0.187 ns; 0.479 to 0.563 ns
-     - 0.109 ns; 0.519 to 0.575 ns
+     - 0.103 ns; 0.539 to 0.582 ns
    * - up_tx_clk phases at the pin with delays, slow and fast
      - >= 4.5 ns
      - 4.978 ns and 4.889 ns at the least
      - 4.918 ns and 4.903 ns at the least
-     - 4.968 ns and 4.887 ns at the least
+     - 4.969 ns and 4.889 ns at the least
    * - clock network and total power, typical, test=workload_a at 150 MHz
      - 1.2: 48 mW, 138 mW
      - 60.3 mW, 150.2 mW
      - 37.0 mW, 126.6 mW
-     - 38.61 mW, 128.15 mW
+     - 39.2 mW, 129.4 mW
    * - clock network and total power, typical, the 180 MHz grade's workload
        (``make power-grade``)
      - 1.3: 48 mW, 160 mW
      - not recorded
      - not recorded
-     - 46.320 mW, 156.686 mW
+     - 46.980 mW, 158.199 mW
    * - static IR drop, VDD and VSS
      - 3 %
      - 0.37 % and 0.44 %
      - 0.41 % and 0.37 %
-     - 0.38 % on the worse rail at 128.15 mW. Not taken at the 180 MHz
+     - 0.45 % (5.44 mV) on the worse rail at 129.4 mW. Not taken at the 180 MHz
        grade's power
    * - hold buffers
      - < 2 %
      - 1.479 %
      - 1.763 %
-     - 1.226 %
+     - 1.392 %
    * - equivalence, routed netlist
      - equal
      - proved

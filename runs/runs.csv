@@ -96,4 +96,4 @@ R076,"RTL LINKS=24 f399617 (release 1.3, 180 MHz)",signoff,0.067,0.00,0.065,no o
 R077,"RTL LINKS=24 7c00915 (the four mends), R076's flow",routed ECO,-0.716,-14.51,-0.016,no overflow,3563,,68.4,"first ECO round at a 0.25 ns setup margin added 1,373 cells and routed 4,430 nets again; 3,563 router violations in the status banks' west mouth, 5,875 after routing them again, then a congestion stop"
 R078,"RTL LINKS=24, R077's route",routed ECO,0.027,0.00,0.058,no overflow,0,,,"ECO alone at a 0.1 ns setup margin: 334 and 82 new cells in two rounds, 971 and 267 nets routed again, 0 router violations"
 R079,"RTL LINKS=24, flow trial",routed ECO,-0.083,,0.062,no overflow,0,,,"status banks' west mouth of 150 um at 50 % density, margin 0.1 ns; routed -0.613 ns; one ECO round left -0.254 ns, three rounds -0.083 ns; not kept"
-R080,"RTL LINKS=24 e43e92b",signoff (partial),0.027,0.00,0.058,no overflow,0,,,"clean rebuild of R077 and R078 (final DEF 353443ea...); sign-off slack passed; project clock-tree check: core_clk skew 0.545 ns at slow against 0.45 ns, tap 7 2.481 to 2.775 ns; run stopped for R081"
+R080,"RTL LINKS=24 b5440fe",signoff (partial),0.027,0.00,0.058,no overflow,0,,,"clean rebuild of R077 and R078 (final DEF 353443ea...); sign-off slack passed; project clock-tree check: core_clk skew 0.545 ns at slow against 0.45 ns, tap 7 2.481 to 2.775 ns; run stopped for R081"

@@ -14,84 +14,89 @@ clock gating, on a 2625.5 um square die with a pad ring.
 
 The chip is placed and routed on the freeze outline (a 2625.5 um die with 24 pad sites a
 side), with no router violation, filled, streamed to GDS with its pad ring and seal ring.
-Four releases are signed off. Release 1.0 (R058) passes its full sign-off run. Release 1.1
-(R059) adds a duty-cycle restore on up_clk by an ECO on release 1.0's routed database.
-Release 1.2 (R063) is a new layout with that restore in the RTL and new clock trees, at
-150 MHz. Release 1.3 (R076) is a faster speed grade of the same design on release 1.2's
-outline, pad ring and pin order: clk_a and core_clk run at 5.555 ns (180 MHz) in mode A, with
-the sign-off limits' uncertainty and link transmit budget. No RTL changed. The six SRAMs that
-are read at the next core_clk edge are clocked about 1 ns ahead of their capture flops over
-branches of their own, the flow puts repeaters on long nets, and the routed ECO routes its
-violations again. One requirement stays open outside the sign-off command in every release:
-the rate switch simulated with the layout's delays, where the clock input pads shorten every
-core_clk low phase (see the open items). The release notes are below.
+No release is signed off. The requirements sign a design off when one `make signoff` run
+gives SIGNOFF PASS at every level and the project's own scripts pass. Every release passes
+the sign-off command, but the rate switch simulated with the layout's delays, which the
+hand-off needs, fails in every release: the clock input pads shorten every core_clk low phase
+(see the open items and `signoff/pending`). For release 1.3, `make signoff` has not been run
+as one run either; its parts were run one by one. Release 1.0 (R058) is the first layout on
+the freeze outline. Release 1.1 (R059) adds a duty-cycle restore on up_clk by an ECO on
+release 1.0's routed database. Release 1.2 (R063) is a new layout with that restore in the RTL
+and new clock trees, at 150 MHz. Release 1.3 is a faster speed grade of the same design on
+release 1.2's outline, pad ring and pin order: clk_a and core_clk run at 5.555 ns (180 MHz) in
+mode A, with the sign-off limits' uncertainty and link transmit budget. Its layout (R081)
+carries four RTL mends of interface rules (see RTL changes after freeze), laid out once on a
+new layout in place of R076's. The six SRAMs that are read at the next core_clk edge are
+clocked about 1 ns ahead of their capture flops over branches of their own, the flow puts
+repeaters on long nets, the routed ECO routes its violations again, and a last stage delays
+the core_clk branches that end early. The release notes are below.
 
 ## Status
 
-Figures come from R076: the layout that the flow of commit f399617 builds on 8 threads (final
-DEF MD5 657478e619b7d01c3ca9c727762ef584), the full `signoff run` on it (`runs/signoff.csv`)
-and the project's own scripts on the same layout. Later commits change documents, the pending
-list, a file name of the power runs and the planted faults of two self-tests, none of them the
-layout. Release 1.2's figures (R063, at 150 MHz) stand
-beside them. The run records in `runs/` give the history.
+Figures come from R081: the layout that the flow of commit 78793f3 builds on 8 threads (final
+DEF MD5 9a99ec127e4aeeb0ed0684cf0e1f8cf1), the full `signoff run` on it (`runs/signoff.csv`)
+and the project's own scripts on the same layout. Later commits change documents, run records,
+the pending list and one comment of the flow, not the layout. Release 1.2's figures (R063, at 150 MHz) stand beside
+them. The run records in `runs/` give the history.
 
-| Target (requirements) | Limit | Release 1.2 (R063), 150 MHz | Release 1.3 (R076), 180 MHz | Result |
+| Target (requirements) | Limit | Release 1.2 (R063), 150 MHz | Release 1.3 (R081), 180 MHz | Result |
 |---|---|---|---|---|
 | Die | square, at most 6,900,000 um2 (freeze outline) | 2625.5 x 2625.5 um | 2625.5 x 2625.5 um; outline, ports, pins and pin order held against release 1.2's final DEF by sign-off's frozen check | met |
-| Starting utilization | 62 % | 63.8 % (68.1 % final) | 63.6 % (68.8 % final) | met within 2 points |
+| Starting utilization | 62 % | 63.8 % (68.1 % final) | 63.8 % (68.9 % final) | met within 2 points |
 | SRAM macros | 14, 1.268 mm2 | 14, R0 and MX only | 14, 1,268,008 um2, R0 and MX only | met |
-| Cells (estimate 100,000, ceiling 200,000) | estimate | 58,776 synthesized, pads and macros aside; 75,960 placed | 57,917 synthesized, pads and macros aside; 78,710 in the final layout with scan, trees, repair and hold cells | |
+| Cells (estimate 100,000, ceiling 200,000) | estimate | 58,776 synthesized, pads and macros aside; 75,960 placed | 58,235 synthesized, pads and macros aside; 78,543 in the final layout with scan, trees, repair and hold cells | |
 | Routing | Metal1 to Metal5, no violation | 0 router violations | 0 router violations | met |
-| Setup, func_a, slow, 5 % OCV | >= 0 (1.2: >= +0.2 ns at 6.666 ns) | +0.468 ns at 6.666 ns | +0.067 ns at 5.555 ns (goal met) | met |
-| Setup, func_b, core_clk 120 MHz | >= 0 | +2.085 ns | +0.499 ns | met |
-| Setup, shift, 25 MHz | >= 0 | +5.475 ns | +5.007 ns | met |
-| SRAM reads at the next edge, func_a, slow | >= 0 | about +0.6 ns at 6.666 ns | +0.116 ns at the worst (bank 0), the SRAMs clocked 1.60 to 2.55 ns after the pad against registers at 2.59 to 3.02 ns | met |
-| Upstream transmit | 4.0 ns max and -1.0 ns min against up_tx_clk, 10 pF | output setup +0.687 ns at slow, hold +0.071 ns at fast | output setup +0.477 ns at slow, hold +0.065 ns at fast (up_tx_d[2], sign-off's worst hold) | met |
-| Link transmit | clock-to-out from the clock pad at most 12 ns; in func_a the limits' output delay of -5.334 ns (10.889 ns at 180 MHz) | every output +0.687 ns or more at slow | every output +0.862 ns or more at slow against -5.334 ns (the flow's timer on sign-off's extraction) | met |
-| Upstream receive | 1.0 ns to 4.5 ns after up_clk | setup +0.974 ns, hold +1.832 ns (R058) | setup +2.370 ns at slow | met |
-| Hold, all three modes | >= 0 at slow, typical and fast | +0.071 ns (an output), shift +0.093 ns | func_a and func_b +0.065 ns at fast, shift +0.090 ns at fast | met |
+| Setup, func_a, slow, 5 % OCV | >= 0 (1.2: >= +0.2 ns at 6.666 ns) | +0.468 ns at 6.666 ns | +0.048 ns at 5.555 ns (goal met) | met |
+| Setup, func_b, core_clk 120 MHz | >= 0 | +2.085 ns | +0.377 ns | met |
+| Setup, shift, 25 MHz | >= 0 | +5.475 ns | +5.097 ns | met |
+| SRAM reads at the next edge, func_a, slow | >= 0 | about +0.6 ns at 6.666 ns | +0.254 ns at the worst (transmit buffer into the record reader), the SRAMs clocked 1.58 to 2.47 ns after the pad against registers at 2.69 to 3.03 ns | met |
+| Upstream transmit | 4.0 ns max and -1.0 ns min against up_tx_clk, 10 pF | output setup +0.687 ns at slow, hold +0.071 ns at fast | output setup +0.356 ns at slow, hold +0.104 ns or more at fast (func_a's worst hold at fast is a recorder write) | met |
+| Link transmit | clock-to-out from the clock pad at most 12 ns; in func_a the limits' output delay of -5.334 ns (10.889 ns at 180 MHz) | every output +0.687 ns or more at slow | every output +0.724 ns or more at slow against -5.334 ns (the flow's timer on sign-off's extraction) | met |
+| Upstream receive | 1.0 ns to 4.5 ns after up_clk | setup +0.974 ns, hold +1.832 ns (R058) | setup +2.359 ns at slow | met |
+| Hold, all three modes | >= 0 at slow, typical and fast | +0.071 ns (an output), shift +0.093 ns | func_a and func_b +0.104 ns at fast (a recorder write set's data into recorder 0), shift +0.095 ns at fast | met |
 | Uncertainty | setup 3 %, at least the limits' 0.2 ns on clk_a and core_clk; hold 50 ps | in the constraints | 0.2 ns on clk_a and core_clk (3.6 % of 5.555 ns); sign-off `sdc` passes | met |
-| core_clk insertion delay from its pad, slow | <= 3.5 ns (1.2 and 1.3: <= 3.2 ns on both extractions) | 2.568 to 2.953 ns (flow 2.980 ns) | 2.585 to 3.023 ns in func_a, to 3.044 ns in func_b (flow 3.033 and 3.055 ns), over register clock pins | met |
-| Skew, core_clk | <= 0.6 ns (1.2 and 1.3: <= 0.45 ns) | 0.385 ns slow, 0.289 typical, 0.226 fast | 0.438 ns slow, 0.354 typical, 0.287 fast (flow 0.430 ns at slow) | met |
-| Skew, up_clk; up_clk tree at fast below the restore | <= 0.5 ns; <= 0.7 ns | 0.187 ns; 0.479 to 0.563 ns | 0.109 ns at slow; 0.519 to 0.575 ns | met |
-| Flow's and sign-off's extraction agree | 3 % on insertion, 30 ps on skew | within 1.0 % and 10 ps | within 1.1 % and 8 ps for both clocks, both modes, three corners | met |
-| Clock-pin slew at typical: registers (sign-off `clocks`), and every gate and SRAM (project check, from 1.3) | 150 ps | registers 76 ps; gates 0.27 ns and macros 0.21 ns (not checked then) | registers 118 ps, gates 103 ps, SRAMs 105 ps | met |
-| Minimum pulse width, core_clk sinks at 180 MHz | Liberty | not checked | worst a register's low pulse, 1.368 ns against 0.381 ns at slow (1.746 against 0.204 ns at fast); the kit gives no minimum period | met |
+| core_clk insertion delay from its pad, slow | <= 3.5 ns (1.2 and 1.3: <= 3.2 ns on both extractions) | 2.568 to 2.953 ns (flow 2.980 ns) | 2.688 to 3.025 ns in func_a and func_b (flow 3.041 and 3.038 ns), over register clock pins | met |
+| Skew, core_clk | <= 0.6 ns (1.2 and 1.3: <= 0.45 ns) | 0.385 ns slow, 0.289 typical, 0.226 fast | 0.337 ns slow, 0.263 typical, 0.227 fast (flow 0.325 ns at slow) | met |
+| Skew, up_clk; up_clk tree at fast below the restore | <= 0.5 ns; <= 0.7 ns | 0.187 ns; 0.479 to 0.563 ns | 0.103 ns at slow; 0.539 to 0.582 ns | met |
+| Flow's and sign-off's extraction agree | 3 % on insertion, 30 ps on skew | within 1.0 % and 10 ps | within 0.6 % and 12 ps for both clocks, both modes, three corners | met |
+| Clock-pin slew at typical: registers (sign-off `clocks`), and every gate and SRAM (project check, from 1.3) | 150 ps | registers 76 ps; gates 0.27 ns and macros 0.21 ns (not checked then) | registers 104 ps, gates 118 ps, SRAMs 65 ps | met |
+| Minimum pulse width, core_clk sinks at 180 MHz | Liberty | not checked | worst a register's low pulse, 1.369 ns against 0.345 ns at slow (1.752 against 0.136 ns at fast); the kit gives no minimum period | met |
 | Slew, capacitance, fanout | kit limits, fanout 8 on clocks too | no pin over a limit | no pin over a limit at any corner (sign-off `electrical`) | met |
-| Power at typical, mode A workload | 1.2: <= 138 mW at 150 MHz; 1.3: <= 160 mW at 180 MHz | 126.6 mW (sign-off) | 156.7 mW at 180 MHz (`make power-grade`; sign-off's check gives 128.2 mW on the 150 MHz workload) | met |
-| Clock network power, same runs | <= 48 mW | 37.0 mW | 46.3 mW at 180 MHz (sign-off, 150 MHz workload: 38.6 mW) | met |
-| Power, mode B workload at typical | given | not measured | 93.6 mW, clock network 27.1 mW (`make power-mode-b`) | given |
+| Power at typical, mode A workload | 1.2: <= 138 mW at 150 MHz; 1.3: <= 160 mW at 180 MHz | 126.6 mW (sign-off) | 158.2 mW at 180 MHz (`make power-grade`; sign-off's check gives 129.4 mW on the 150 MHz workload) | met |
+| Clock network power, same runs | <= 48 mW | 37.0 mW | 47.0 mW at 180 MHz (sign-off, 150 MHz workload: 39.2 mW) | met |
+| Power, mode B workload at typical | given | not measured | 94.3 mW, clock network 27.4 mW (`make power-mode-b`) | given |
 | Status latency, CRC-good to status bank | <= 12 cycles | 9 | 9 (the 180 MHz test, RTL and routed netlist) | met |
-| Control cycle, mode A / mode B | <= 50 us | 35,257 ns / 39,607 ns | 36,177 ns for the first cycle and 32,347 ns after it at 180 MHz; mode B as in 1.2 | met |
-| Hold buffers | < 2 % of cell area | 1.763 % | 1.226 % | met |
-| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | 0 pairs too close | 0 pairs too close (307 TopMetal2 polygons) | met |
+| Control cycle, mode A / mode B | <= 50 us | 35,257 ns / 39,607 ns | 36,177 ns for the first cycle and 32,347 ns after it at 180 MHz; mode B 39,608 ns | met |
+| Hold buffers | < 2 % of cell area | 1.763 % | 1.392 % | met |
+| TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | 0 pairs too close | 0 pairs too close | met |
 | DRC and LVS | no waiver, with fill | DRC clean; LVS 26 of 26 | DRC: the kit's deck, its extra rules and the density rules pass on the filled GDS (0 violations); LVS passes, 26 of 26 | met |
-| Static IR drop | <= 3 % per rail | VDD 0.41 %, VSS 0.37 % | 0.38 % (4.55 mV) on the worse rail at sign-off's power on the 150 MHz workload | met |
-| up_tx_clk phases at the pin with the layout's delays | >= 4.5 ns, every status record right | 4.918/5.082 ns slow, 5.097/4.903 ns fast | 4.968/5.032 ns slow, 5.113/4.887 ns fast, every record right | met |
-| Rate switch, routed netlist | no core_clk pulse under half a clk_a period (2.777 ns at 180 MHz), no frame lost | passes without delays; with delays low phase 1.996 ns slow, 2.366 ns fast | passes without delays (288 frames, shortest phase 2.777 ns); with delays core_clk low phase 1.473 ns slow, 1.811 ns fast | open |
+| Static IR drop | <= 3 % per rail | VDD 0.41 %, VSS 0.37 % | 0.45 % (5.44 mV) on the worse rail at sign-off's power on the 150 MHz workload | met |
+| up_tx_clk phases at the pin with the layout's delays | >= 4.5 ns, every status record right | 4.918/5.082 ns slow, 5.097/4.903 ns fast | 4.969/5.031 ns slow, 5.111/4.889 ns fast, every record right; at slow one timing-check violation outside the excused flops (below) | open |
+| Rate switch, routed netlist | no core_clk pulse under half a clk_a period (2.777 ns at 180 MHz), no frame lost; every timing-check violation at a synchronizer's first flop or in rst_n's low time | passes without delays; with delays low phase 1.996 ns slow, 2.366 ns fast | passes without delays (288 frames, shortest phase 2.777 ns); with delays core_clk low phase 1.507 ns slow, 1.835 ns fast, and at slow one violation on a scan data pin (573 in all: 1 at a synchronizer, 571 in reset); at fast 485, all at one lnk_rx synchronizer | open |
 | Scan | full scan, two chains | 2 chains, 4 lockup latches | the same chains; shift simulation of the routed netlist passes | met |
 | Four-state reset | no control output unknown | passes | passes on the routed netlist at 5.555 ns | met |
-| Testbench, coverage, mutants | every run passes; 90 % lines and branches; 26/30 and 14/20 | 18 of 18; 99.41 %, 98.45 %; 26/30 and 16/20 | sign-off bench 18 of 18; 99.41 % lines, 98.45 % branches; 26/30 and 16/20; gate simulation 24 of 24 | met |
+| Testbench, coverage, mutants | every run passes; 90 % lines and branches; 26/30 and 14/20 | 18 of 18; 99.41 %, 98.45 %; 26/30 and 16/20 | sign-off bench 18 of 18; 99.42 % lines, 98.47 % branches; 26/30 and 16/20; gate simulation 24 of 24 | met |
+| Interface rules of the four mends | each rule's test passes, and fails on the RTL before the mend | | `make defect-queue_window`, `-spi_ready`, `-rx_quiet`, `-flywheel_seq` pass at LINKS 24 and 32; `make defect-selftest` sees each fail on the RTL of a0f9479 | met |
 | Function at 180 MHz | every status record right, both cycles within 50 us | | the project's 180 MHz test (`make grade-rtl`, `grade-netlist`) passes on the RTL and the routed netlist | met |
-| Equivalence | routed netlist equal to the RTL | proved | proved in the sign-off run | met |
+| Equivalence | routed netlist equal to the RTL | proved | proved in the sign-off run and by `make equivalence` | met |
 
 The sign-off power check runs the testbench's `test=workload_a`, which programs mode A's
 150 MHz values, at clk_a's 6.666 ns, and passes with the note that func_a signs off at
-5.555 ns; its figures (128.2 mW, clock network 38.6 mW) are therefore the 150 MHz
+5.555 ns; its figures (129.4 mW, clock network 39.2 mW) are therefore the 150 MHz
 workload's on this layout. The 180 MHz figures come from the project's own power run (`make
 power-grade`), which simulates the routed netlist with the 180 MHz test and reads sign-off's
 typical extraction the way sign-off's check does; on `test=workload_a` at 6.666 ns it agrees
-with sign-off's check within 0.13 % (`make power-calibrate` on R076: 128.03 against 128.16 mW,
-and 38.66 against 38.61 mW for the clock network). Neither counts glitch power:
+with sign-off's check within 0.12 % (`make power-calibrate` on R081: 129.26 against 129.38 mW, and 39.20 against 39.15 mW for the clock network).
+Neither counts glitch power:
 
 | Part, mW, typical | Release 1.2, 150 MHz (sign-off) | Release 1.3, 180 MHz (`power-grade`) | Release 1.3, mode B (`power-mode-b`) |
 |---|---|---|---|
-| Clock network | 37.0 | 46.3 | 27.1 |
-| Registers | 69.7 | 81.2 | 47.3 |
+| Clock network | 37.0 | 47.0 | 27.4 |
+| Registers | 69.7 | 82.1 | 47.7 |
 | Pad cells | 19.0 | 26.9 | 18.4 |
 | SRAMs | 0.5 | 1.0 | 0.5 |
-| Other logic | 0.4 | 1.2 | 0.3 |
-| Total | 126.6 | 156.7 | 93.6 |
+| Other logic | 0.4 | 1.3 | 0.3 |
+| Total | 126.6 | 158.2 | 94.3 |
 
 The full run ended:
 
@@ -101,14 +106,15 @@ The project's own scripts pass on the same layout: the clock-tree check in every
 corner (every register, gate and SRAM clock pin), the agreement of the two extractions, the
 pulse widths, the hold-buffer share, the TopMetal2 spacing, the scan shift, four-state,
 multiplier and zero-delay rate-switch simulations, the 180 MHz test on the RTL and the routed
-netlist, the upstream clock at slow and fast with the layout's delays, the transmit frame
-bound proof, the power of the 180 MHz grade and of mode B, the views and the pin order; every
-self-test fails on its bad input. The two rate-switch runs with the layout's delays fail on
-core_clk, as listed in `signoff/pending`. A clean clone of commit f399617 under CI rebuilt the
-same final DEF (657478e6...) and passed the sign-off command's timing on it. `make
-release-1.2` built release 1.2 from its commit to its released DEF, and the upstream clock
-self-test rebuilt release 1.0 to its own. `make signoff` from a clean clone, which does all of
-this in one run of about four hours, has not yet been run for release 1.3.
+netlist, the four interface-rule tests and their self-test, the transmit frame bound proof,
+the power of the 180 MHz grade and of mode B, the views and the pin order; every self-test
+fails on its bad input. Three fail, as listed in `signoff/pending`: the two rate-switch runs
+with the layout's delays, on core_clk's low phase and, at slow, on one timing-check violation,
+and the upstream clock at slow, on that same violation. `make release-1.2` built release 1.2
+from its commit to its released DEF, and the upstream clock self-test rebuilt release 1.0 to
+its own. A clean clone of the layout's commit under CI (CI=true, empty HOME) rebuilt the same final
+DEF (9a99ec12...) and passed: `ci: 15 passed, 0 failed, 0 skipped` in 51 min. `make signoff`, which does all of this in one run of about four hours,
+has not been run for release 1.3.
 
 The chip is one level, laid out flat, so no separate flat-timing run is needed: sign-off
 timing is the flat timing.
@@ -121,18 +127,39 @@ timing is the flat timing.
   at the clk_a pad's output), steady or switching. The requirement that core_clk have no pulse
   shorter than half a clk_a period (2.777 ns at 180 MHz, 3.333 ns at 150 MHz) stays unmet with
   the layout's delays in every release. Every register's and SRAM's minimum pulse width is
-  met with at least 0.98 ns to spare. A restore like up_clk's would add about 1.0 ns to an
+  met with at least 1.0 ns to spare. A restore like up_clk's would add about 1.0 ns to an
   insertion that has 0.18 ns to release 1.3's goal. The run without delays is the hand-off
   result for core_clk; the two delay runs stay listed misses.
+- Timing checks of the timed runs. The rate-switch and upstream-clock checks fail on every
+  timing-check violation that is neither at the first flop of a synchronizer that the
+  specification's crossing table names nor in rst_n's low time. At slow one such violation
+  remains: a setup check on the scan data pin of the clk_a side's reset synchronizer
+  (`u_clkrst.u_rst_a.sync_q[0]`, at 283.549 us), which scan chain 1's lockup latch drives.
+  In func_a scan_en is 0, so the flop takes D, but the latch follows a core_clk flop and the
+  kit's model checks the scan data pin whatever scan_en is. It fails check-rate-switch-slow
+  and upstream-clock-slow (`signoff/pending`).
 - Sign-off's power check cannot run the 180 MHz workload: the testbench programs the 150 MHz
   grade, and at 5.555 ns its `test=workload_a` fails. The check counts spi_clk as the clock
-  with the most registers in func_a (12,187 against clk_a's 11,687), although the case
+  with the most registers in func_a (12,293 against clk_a's 11,791), although the case
   analysis on test_mode keeps spi_clk at the test muxes, so it holds spi_clk to its period and
   lets clk_a run at 6.666 ns, and passes. A pending row cannot stand under a check that
   passes, so the item is listed here: `make power-grade` stands in for the 180 MHz figures.
-- The 180 MHz margins are thin: SRAM reads +0.116 ns and the worst endpoint +0.067 ns at slow,
-  core_clk skew 0.438 ns against 0.45 ns, the 180 MHz power 156.7 mW against 160 mW and its
-  clock network 46.3 mW against 48 mW.
+- The 180 MHz margins are thin: the worst endpoint +0.048 ns at slow (an lnk_rx bound
+  into its synchronizer), SRAM reads +0.254 ns, the 180 MHz power 158.2 mW against 160 mW and its clock network
+  47.0 mW against 48 mW.
+- Within the routed ECO's process, tap 7 read about 0.2 ns later on R080 than the same
+  extraction read in a process of its own; the cause was not traced. The clock balance after
+  the ECO (`flow/eco_skew.tcl`) reads the extraction afresh and mends the skew, but the
+  rounds' own balance and setup repair may work on such figures.
+- The interface says that with CTRL.clk_sel set while the other source is not running "only
+  rst_n restarts" core_clk from clk_a. The RTL also resumes core_clk from clk_b when clk_b
+  starts later, which `make defect-spi_ready` relies on for its late-answer sweep.
+- Test gaps of the interface-rule tests: `defect-rx_quiet` never saw the old receiver take the
+  branch that counts the frame's tail as dropped, so its dropped-0 check has not failed on a
+  bad input; `defect-flywheel_seq` does not cover a copy cut short by link_reset; in
+  `defect-spi_ready` a mutant that forms ready from the registered flag alone (one spi_clk
+  edge later) survives, and a read that trails an unanswered request with core_clk running
+  cannot be made at the pins at 25 MHz.
 - The link groups' clock gates are open for the whole mode-A workload (R061), so the registers'
   clock-pin power is untouched; no register bank was gated further.
 - The recorder's write sets 3 and 4 are left to placement and do not stand beside recorders
@@ -199,36 +226,49 @@ and `make pin-order` build and read back its hand-off views.
 
 ### Release 1.3
 
-Version 1.3 is the layout of R076, which the flow of commit f399617 builds, with the documents
+Version 1.3 is the layout of R081, which the flow of commit 78793f3 builds, with the documents
 of the commit that carries this note. It is the 180 MHz grade of mode A for 60 Mbaud
-submodules, with the RTL, outline, pad ring and pin order of release 1.2. A die of this
-release also runs the 150 MHz grade: every constraint keeps its value or scales with the clk_a
-period (the specification's Speed grades section). Your software writes the 180 MHz timing
-registers (TIMING0 and TIMING1, flywheel 9000, margin 90, launch delay 135, turnaround 180,
-timeout 720, arrive 180) after reset, whose values are mode A's at 150 MHz.
+submodules, with the outline, pad ring and pin order of release 1.2. A die of this release
+also runs the 150 MHz grade: every constraint keeps its value or scales with the clk_a period
+(the specification's Speed grades section). Your software writes the 180 MHz timing registers
+(TIMING0 and TIMING1, flywheel 9000, margin 90, launch delay 135, turnaround 180, timeout 720,
+arrive 180) after reset, whose values are mode A's at 150 MHz.
 
+- RTL: four interface rules mended (see RTL changes after freeze): the command queue's window
+  waits through the copy and the fetch, the SPI slave answers ready 1 only for a request that
+  the core answered, a status frame ends on a quiet line only after 15 samples with no
+  transition, and a flywheel cycle reports the seq of the block whose commands it sends. Each
+  has a test of its own in `tests/defects/`.
 - Constraints: clk_a and core_clk at 5.555 ns in func_a, setup uncertainty held at the limits'
   0.2 ns, link transmit at the limits' output delay of -5.334 ns (10.889 ns from the pad).
 - Clock tree: the six SRAMs read at the next edge take their clock from a root of their own
   beside the core test mux, over branches laid like the trunk's, about 1 ns ahead of their
   capture flops; each recorder gate stands beside its macro's clock pin and is fed over a
-  branch of its own; up_tx_clk leaves its tree one level above its leaf.
+  branch of its own; up_tx_clk leaves its tree one level above its leaf. After the routed ECO
+  a stage of its own (`flow/eco_skew.tcl`) delays the branches that end early, on the ECO's
+  extraction read afresh.
 - Repair: data nets held to 1.5 ns of slew, repeaters on wires over 1,500 um, a second repair
-  round at global route, and a routed ECO that routes its violations again and runs up to
-  three rounds.
+  round at global route, and a routed ECO that repairs setup up to 0.1 ns of slack, routes its
+  violations again and runs up to three rounds while a pin is over its limit or a scene misses
+  setup or hold.
 - Checks: the clock-tree check holds every gate's and SRAM's clock pin to 150 ps at typical;
   a pulse-width check; the project's 180 MHz test on the RTL and the routed netlist; the rate
-  switch and four-state runs at 5.555 ns; the power of the 180 MHz grade (calibrated against
-  sign-off's power check within 0.13 % on R076) and of mode B.
+  switch and four-state runs at 5.555 ns with 180 MHz register values; the timed rate-switch
+  and upstream-clock runs judge every timing-check violation; the power of the 180 MHz grade
+  (calibrated against sign-off's power check) and of mode B.
 
 Closed by 1.3: setup at 5.555 ns in func_a with every SRAM read, every mode and corner in hold,
 the link transmit budget, core_clk insertion and skew within release 1.2's goals, every gate's
-and SRAM's clock pin within 150 ps at typical (two recorder gates had 0.21 and 0.27 ns in 1.2),
-the 180 MHz power within 160 mW and 48 mW, and mode B's power. Open in 1.3: core_clk's half of
-the rate switch with delays (now 1.47 ns of low phase at slow against 2.78 ns), as in every
-release, and the items above. The plan was reviewed before the layout, and its ten findings
-are in the design review (D1 to D10). `make views` and `make pin-order` build and read back its
-hand-off views.
+and SRAM's clock pin within 150 ps at typical, the 180 MHz power within 160 mW and 48 mW, mode
+B's power, and the four interface rules. Open in 1.3: core_clk's half of the rate switch with
+delays (1.51 ns of low phase at slow against 2.78 ns), as in every release, one timing-check
+violation on a scan data pin in the slow timed run, and the items above. The plan was reviewed
+before the first 180 MHz layout, and its ten findings are in the design review (D1 to D10).
+`make views` and `make pin-order` build and read back its hand-off views.
+
+R076, the first layout of release 1.3 and the one before the four mends, is built by the flow
+of commit f399617 (final DEF MD5 657478e619b7d01c3ca9c727762ef584). No ECO script or patch was
+made for it, so nothing of it is left outside the build.
 
 ### Building each release
 
@@ -236,7 +276,7 @@ hand-off views.
 release-1.0`, `make release-1.1` and `make release-1.2` extract commits 68ef098, 4147526 and
 c31bf03 into `build/releases/`, build each there on 8 threads and check the MD5 of its final
 DEF against the released one (be347b8f..., 80b57326... and fba22eef...; release 1.2 built in
-16 min 15 s). `make signoff` builds release 1.2 (the reference of the frozen check) and release
+9 min 52 s for R081's sign-off run). `make signoff` builds release 1.2 (the reference of the frozen check) and release
 1.1, rebuilds release 1.3 from scratch, runs `signoff run signoff/petrolina_vbi.toml --record`
 and the project's own scripts, whose upstream clock self-test builds release 1.0 as its bad
 input.
@@ -244,8 +284,10 @@ input.
 ## RTL changes after freeze
 
 The RTL was frozen at commit 6f5ab17. Each change since then has a report line of a routed
-layout as its reason, passes the bench and the mutant bars, keeps the status latency and
-both control cycles, and is proved equal to its netlist; each is recorded in `runs/`.
+layout or a broken interface rule as its reason, passes the bench and the mutant bars, keeps
+the status latency and both control cycles, and is proved equal to its netlist; each is
+recorded in `runs/`. A mend of an interface rule comes with a test of its own in
+`tests/defects/`, which fails on the RTL before it (`make defect-selftest`).
 
 | Run | Change | Reason |
 |---|---|---|
@@ -255,10 +297,17 @@ both control cycles, and is proved equal to its netlist; each is recorded in `ru
 | R056 | the calibration multiplier's first stage in carry-save form, with an exhaustive check of both bytes (`make check-multiplier`) | R046's 13 endpoints in the multiplier, -0.452 ns |
 | R056 | a buffer at the end of each upstream transmit delay element | the last delay cell drove the pad's wire, -0.76 ns of output setup on the calibrated global routes |
 | R062 | the up_clk duty-cycle restore (`clk_duty_restore`, three kit cells ahead of the up_clk test mux) as ordinary RTL | release 1.1's ECO of R059, folded into the sources of release 1.2 |
+| R080 | the scheduler's memory window waits through the command copy as well as the fetch (`make defect-queue_window`) | a window write to the running cycle's slot reached its command frames, against the interface's Requests that meet |
+| R080 | the SPI slave's ready needs the answer toggle to flip to the request's value after the request (`make defect-spi_ready`) | with core_clk stopped every second read answered ready 1 with the last answer's data, against the interface's Read frame |
+| R080 | the link receiver ends a frame on a quiet line only after 15 samples with no transition at all (`make defect-rx_quiet`) | a code error with bit boundaries ended the frame early, and its tail closed the retry window and lost the good retry reply |
+| R080 | a flywheel cycle reports the seq of the block whose copy finished, kept beside its slot (`make defect-flywheel_seq`) | after a copy abandoned by up_reset the flywheel cycle reported the abandoned block's seq in STATUS, the record header and word 0xA0 |
 
-Release 1.3 changes no RTL. The failing classes of release 1.2's design at 180 MHz (R064) were
-SRAM reads, a reset release and long nets between units, none of them logic depth, and the
-clock tree and the repair closed them.
+The 180 MHz grade itself changed no RTL. The failing classes of release 1.2's design at
+180 MHz (R064) were SRAM reads, a reset release and long nets between units, none of them
+logic depth, and the clock tree and the repair closed them. The four mends of R080 add 106
+flops and keep the status latency, both control cycles and the memory window's answer time:
+a queue read issued anywhere in the copy and the fetch answers ready 1 (`make
+defect-queue_window`).
 
 The supply pad count follows the freeze outline's 96 sites.
 
@@ -267,7 +316,7 @@ The supply pad count follows the freeze outline's 96 sites.
 The test command is `make ci`, which `.ci/run` calls on a clean clone. It runs the sign-off
 command's lock, design, bench and coverage checks and its mutants, synthesis, the early
 constraint checks on the synthesized and placed design, the layout flow at full size through
-detailed routing, the routed ECO and the filler cells, the sign-off command's placement, routing and timing checks on
+detailed routing, the routed ECO, the clock balance after it and the filler cells, the sign-off command's placement, routing and timing checks on
 that layout (failing on any item that `signoff/pending` does not list), the equivalence of the
 flow's last netlist with the RTL, the floorplan and scan check, the pin order, and the
 netlist simulations. The layout runs on 8 threads, the count of the recorded runs, because
@@ -286,13 +335,15 @@ case PC13 with all 24 links and every status-bank word read back, about 10 s), `
 | `make ci` | the CI run above |
 | `make bench` | every testbench run in the simulator, the three long ones included |
 | `make model` | the two protocol models and their broken variants (outside CI, needs rumur) |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make gds` | the layout flow stage by stage, under `build/`; `eco` is the routed repair of slew, load, setup and hold |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make skew`, `make gds` | the layout flow stage by stage, under `build/`; `eco` is the routed repair of slew, load, setup and hold, `skew` the clock balance after it |
 | `make connectivity` | the block and cut tables of the placed design |
 | `make checks` | the project's own scripts on the final layout, the exhaustive check of the calibration multiplier's RTL, and the proof that a sending link never counts past its frame |
 | `make views`, `make pin-order` | the hand-off views and the pin order, under `build/views/` |
 | `make clock-agreement`, `make clock-flow-extraction` | the clock-tree check on the routed ECO's own extraction, and each clock's insertion and skew against sign-off's (within 3 % and 30 ps) |
 | `make clock-power`, `make clock-stages` | the clock network's power by part, clock, unit and gate on the sign-off run's activity, and each core_clk tap's and gate's earliest and latest stages |
-| `make upstream-clock-slow`, `make upstream-clock-fast`, `make upstream-clock-selftest` | up_tx_clk's phases at the pin and every status record with the layout's delays; the self-test runs on release 1.0 |
+| `make check-rate-switch-slow`, `make check-rate-switch-fast`, `make check-tchk-judge-selftest` | the rate switch on the routed netlist with the layout's delays, every timing-check violation judged against the synchronizer first flops of `constraints/synchronizer_first_flops.txt` and rst_n's low time; the judge's self-test on planted reports |
+| `make upstream-clock-slow`, `make upstream-clock-fast`, `make upstream-clock-selftest` | up_tx_clk's phases at the pin, every status record and the same run's timing checks with the layout's delays; the self-test runs on release 1.0 |
+| `make defects`, `make defect-selftest` | the tests of the four mended interface rules at LINKS 24 and 32, and the same tests on the RTL before the mends, where each must fail |
 | `make release-1.0`, `make release-1.1`, `make release-1.2` | each release built from its own commit under `build/releases/`, its final DEF checked against the released MD5 (outside CI) |
 | `make grade-rtl`, `make grade-netlist` | the 180 MHz grade's mode A workload with its own register values, on the RTL and on the routed netlist |
 | `make power-grade`, `make power-mode-b`, `make power-calibrate` | the 180 MHz grade's power from its test's activity, mode B's from sign-off's power check in func_b, and the own power run checked against sign-off's |
