@@ -1,5 +1,5 @@
 R077 to R079 The mended RTL on release 1.3's flow, and the routed ECO's setup margin
-==================================================================================
+====================================================================================
 
 Four RTL rules were mended in one change set (the scheduler's window and flywheel seq, the SPI
 slave's ready, the link receiver's quiet line), which adds 106 flops, 96 of them the link
