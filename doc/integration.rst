@@ -352,7 +352,7 @@ Clocks
      - 120 MHz
      - Oscillator, within 100 ppm, for mode B. It may be absent while mode
        A is used, but it must run before CTRL.clk_sel is set, or core_clk
-       stops until the next rst_n.
+       stops until clk_b runs.
    * - up_clk
      - 100 MHz
      - Forwarded by the arm controller with up_rx_d and up_rx_v. The die

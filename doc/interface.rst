@@ -679,7 +679,8 @@ Requests that meet
        timeout counts core cycles. Halt traffic first, as the specification
        describes under Rate change.
    * - CTRL.clk_sel set while the other source is not running
-     - core_clk stops, and only rst_n restarts it from clk_a.
+     - core_clk stops until the selected source runs, and then runs from it.
+       rst_n restarts it from clk_a.
    * - fault_clear in the trip cycle
      - fault_clear clears STATUS.tripped, fault_n rises, and the freeze that
        was pending for the end of the cycle is cancelled. A masked fault

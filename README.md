@@ -151,9 +151,6 @@ timing is the flat timing.
   extraction read in a process of its own; the cause was not traced. The clock balance after
   the ECO (`flow/eco_skew.tcl`) reads the extraction afresh and mends the skew, but the
   rounds' own balance and setup repair may work on such figures.
-- The interface says that with CTRL.clk_sel set while the other source is not running "only
-  rst_n restarts" core_clk from clk_a. The RTL also resumes core_clk from clk_b when clk_b
-  starts later, which `make defect-spi_ready` relies on for its late-answer sweep.
 - Test gaps of the interface-rule tests: `defect-rx_quiet` never saw the old receiver take the
   branch that counts the frame's tail as dropped, so its dropped-0 check has not failed on a
   bad input; `defect-flywheel_seq` does not cover a copy cut short by link_reset; in
