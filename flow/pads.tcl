@@ -162,8 +162,11 @@ make_fake_io_site -name IOLibCSite -width $pad_depth -height $pad_depth
 make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite -offset $ring_offset_die
 
 # Place the pads of each side. Rows run west to east and south to north, so the
-# clockwise lists of the east and south sides are reversed. Supply pads that abut get
-# a 1 um filler between them, taken from the slack at the side's ends.
+# clockwise lists of the east and south sides are reversed. A supply pad never abuts
+# another pad: a 1 um I/O filler stands between them, taken from the slack at the side's
+# ends. The kit's VDD and IOVDD pads draw contacts 0.085 um from an edge, and every pad
+# draws them 0.09 um or more from its edges, so two abutting pads may have contacts
+# 0.175 um apart, below the contact space of 0.18 um (Cnt.b).
 set side_start [expr {$ring_offset_die + $pad_depth}]
 set side_length [expr {$die_size - 2.0 * $side_start}]
 set pad_spacer 1.0
@@ -174,7 +177,7 @@ foreach side {north east south west} row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
   }
   set spacers 0
   for {set index 1} {$index < [llength $order]} {incr index} {
-    if {[lindex $order $index 0] eq "supply" && [lindex $order [expr {$index - 1}] 0] eq "supply"} {
+    if {[lindex $order $index 0] eq "supply" || [lindex $order [expr {$index - 1}] 0] eq "supply"} {
       incr spacers
     }
   }
@@ -186,7 +189,7 @@ foreach side {north east south west} row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
   set previous ""
   foreach entry $order {
     lassign $entry kind pad
-    if {$kind eq "supply" && $previous eq "supply"} {
+    if {$previous ne "" && ($kind eq "supply" || $previous eq "supply")} {
       set position [expr {$position + $pad_spacer}]
     }
     place_pad -row $row -location $position $pad

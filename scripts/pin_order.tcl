@@ -88,15 +88,16 @@ foreach side {north east south west} {
     "[join [lrange $counts 0 1] { and }] on the $side side, at least one of each"
 }
 
-# Check that no two supply pads abut. The kit's supply pads break its rules side by side,
-# so the pad script leaves an I/O filler between them.
+# Check that no supply pad abuts another pad. The kit's VDD and IOVDD pads draw contacts
+# 0.085 um from an edge and break the contact space beside another pad, so the pad script
+# leaves an I/O filler beside every supply pad.
 set abutting {}
 set previous {}
 foreach row $rows {
   lassign $row side site signal cell x y
   lassign $previous last_side last_site last_signal last_cell last_x last_y
   set supply [regexp {^(IO)?V(DD|SS)$} $signal]
-  if {$previous ne "" && $side eq $last_side && $supply && [regexp {^(IO)?V(DD|SS)$} $last_signal]} {
+  if {$previous ne "" && $side eq $last_side && ($supply || [regexp {^(IO)?V(DD|SS)$} $last_signal])} {
     set pitch [expr {abs($x - $last_x) + abs($y - $last_y)}]
     if {$pitch < $pad_width + 0.5} {
       lappend abutting "$side $last_site and $site"
@@ -105,7 +106,7 @@ foreach row $rows {
   set previous $row
 }
 verdict supply_spacers [expr {[llength $abutting] == 0}] \
-  "[llength $abutting] pairs of supply pads abut[expr {[llength $abutting] ? ": [join $abutting {, }]" : ""}]"
+  "[llength $abutting] pairs of pads with a supply pad abut[expr {[llength $abutting] ? ": [join $abutting {, }]" : ""}]"
 
 # Read the pad table of the integration notes
 set doc_path $::env(PIN_ORDER_DOC)
