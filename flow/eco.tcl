@@ -156,17 +156,22 @@ proc root_delays {kind object} {
 }
 
 # Take a delay buffer out, joining its input net to its loads. A tap's net keeps its name,
-# so the buffer's driver moves onto it.
+# so the buffer's driver and every other pin on the input net (a clock feed taken off the
+# delay chain, say) move onto it.
 proc remove_delay {inst} {
   set in_net [[$inst findITerm A] getNet]
   set out_net [[$inst findITerm X] getNet]
-  set driver [$in_net getFirstOutput]
   [$inst findITerm A] disconnect
   [$inst findITerm X] disconnect
   odb::dbInst_destroy $inst
   if {[regexp {^core_clk_tap_\d+_net} [$out_net getName]]} {
-    $driver disconnect
-    $driver connect $out_net
+    if {[llength [$in_net getBTerms]] > 0} {
+      error "eco: the delay buffer's input net [$in_net getName] holds a port"
+    }
+    foreach iterm [$in_net getITerms] {
+      $iterm disconnect
+      $iterm connect $out_net
+    }
     odb::dbNet_destroy $in_net
   } else {
     foreach iterm [$out_net getITerms] {
@@ -175,6 +180,39 @@ proc remove_delay {inst} {
     }
     odb::dbNet_destroy $out_net
   }
+}
+
+# Return the cells' input pins on no net, and the nets with loads and no driver: neither an
+# output pin nor a port
+proc undriven_nets {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driven 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driven 1
+        break
+      }
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {!$driven && $loads > 0} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
 }
 
 # Balance the core_clk branches on the extracted wires, at the slow corner in func_a. The
@@ -240,6 +278,10 @@ proc balance_clock_branches {} {
       $name $before $floor [llength $delays] $arrival]
   }
   puts [format "eco: core_clk branches balanced to %.3f ns, %d delay buffers taken out, %d added" $target $removed $added]
+  set undriven [undriven_nets]
+  if {[llength $undriven] > 0} {
+    error "eco: the clock balance left [llength $undriven] input pins or nets with no driver: [lrange $undriven 0 9]"
+  }
 }
 
 # Size up each tree buffer whose clock pins see more than the routed slew limit at the slow
