@@ -70,7 +70,7 @@ expect_fault = if [ $(3) -ne 0 ] && grep -q '$(4)' $(2); then echo "$(1)-selftes
 	check-clock-pin-selftest ci-clock-pin-selftest
 
 CHECKS := check-clock-tree check-hold-buffers check-tm2-spacing check-scan-shift check-xprop check-rate-switch \
-	check-multiplier check-frame-bound check-pulse-width
+	check-multiplier check-frame-bound check-pulse-width check-pad-ring-drc
 SIGNOFF_SCRIPTS += $(CHECKS) $(CHECKS:%=%-selftest)
 CI_EXTRA += ci-netlist-checks
 
@@ -199,6 +199,56 @@ check-tm2-spacing-selftest:
 	@log=$(CHECK_DIR)/tm2/selftest.log; status=0; \
 	$(CHECK_PYTHON) scripts/tm2_spacing_check.py $(TM2_ARGS) $(CHECK_DIR)/tm2/close_straps.gds > $$log 2>&1 || status=$$?; \
 	$(call expect_fault,check-tm2-spacing,$$log,$$status,FAIL gap 4.000 um)
+
+# ---------------------------------------------------------------------------
+# The kit's rule decks inside and between the pad cells, on the pad ring cut out of the final GDS.
+# Sign-off's drc takes the kit's pads as black boxes, so rules broken across abutting pads are
+# judged here: the main deck and its extra rules (sg13g2_maximal), without density, which
+# sign-off judges on the whole die. The band is the die's edge to the core (seal ring, bond pads,
+# pads and the core margin, 330 um); the cut reaches 20 um further in.
+
+PAD_RING_BAND_UM := 330
+PAD_RING_HALO_UM := 20
+PAD_RING_MP := 4
+PAD_RING_DIR := $(CHECK_DIR)/pad_ring
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+KIT_IO_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds
+
+# $(call pad_ring_drc,GDS,TOP,DIR,BAND,LOG): cut the band out of GDS, run the kit's decks on it and
+# judge the markers; the exit status is the judge's, or the cut's or the decks' where they failed
+pad_ring_drc = rm -rf $(3) && mkdir -p $(3) && \
+	$(CHECK_PYTHON) scripts/pad_ring_drc.py cut $(1) --top $(2) --out $(3)/ring.gds --band $(4) \
+		--halo $(PAD_RING_HALO_UM) > $(5) 2>&1 && \
+	$(CHECK_PYTHON) $(KIT_DRC) --path=$(3)/ring.gds --topcell=$(2)_ring --run_dir=$(3)/run \
+		--mp=$(PAD_RING_MP) --no_density > $(3)/decks.log 2>&1; \
+	grep -E 'Violated rules|DRC Check (Passed|Failed)' $(3)/decks.log | sed 's/^.*| //' >> $(5); \
+	$(CHECK_PYTHON) scripts/pad_ring_drc.py judge $(3)/ring.gds --run-dir $(3)/run --band $(4) \
+		--deck full >> $(5) 2>&1
+
+check-pad-ring-drc:
+	@$(call check_input,$(CHECK_GDS),$@)
+	@status=0; $(call pad_ring_drc,$(CHECK_GDS),petrolina_vbi,$(PAD_RING_DIR),$(PAD_RING_BAND_UM),$(PAD_RING_DIR).log) \
+		|| status=1; \
+	grep -E '^pad_ring_drc: (cut|wrote|halo|FAIL|PASS)|Violated|DRC Check' $(PAD_RING_DIR).log | head -40; \
+	grep -q '^pad_ring_drc: PASS' $(PAD_RING_DIR).log || status=1; \
+	grep -q 'DRC errors for maximum rule set' $(PAD_RING_DIR)/decks.log || \
+		{ echo "$@: FAIL the extra rules (sg13g2_maximal) gave no count"; status=1; }; \
+	if [ $$status -ne 0 ]; then echo "$@: FAIL, see $(PAD_RING_DIR).log"; exit 1; fi; echo "$@: PASS"
+
+# Bad input: the kit's VDD and IOVDD pads abutting other pads, as in release 1.3's pad ring (R081)
+check-pad-ring-drc-selftest:
+	@mkdir -p $(CHECK_DIR)
+	@$(CHECK_PYTHON) tests/faults/pad_abut.py $(KIT_IO_GDS) $(CHECK_DIR)/pad_abut.gds
+	@log=$(PAD_RING_DIR)_selftest.log; status=0; \
+	$(call pad_ring_drc,$(CHECK_DIR)/pad_abut.gds,pad_abut,$(PAD_RING_DIR)_selftest,200,$$log) || status=$$?; \
+	grep -E '^pad_ring_drc: FAIL' $$log | head -5; \
+	$(call expect_fault,check-pad-ring-drc,$$log,$$status,FAIL Cnt.b: 82 markers)
+
+ci-pad-ring-drc-selftest:
+	@$(call step,check-pad-ring-drc-selftest)
+
+CI_EXTRA += ci-pad-ring-drc-selftest
+.PHONY: check-pad-ring-drc check-pad-ring-drc-selftest ci-pad-ring-drc-selftest
 
 # ---------------------------------------------------------------------------
 # Netlist simulations: scan shift, four-state reset, rate switch
