@@ -38,6 +38,17 @@ release 1.3 is timed at 5.555 ns and serves 150 MHz as well (see the
 Petrolina-VBI specification, section Speed grades), so a die of release 1.3
 can also run mode A from a 150 MHz clk_a.
 
+Releases 1.0 to 1.3 share one pad ring, in which supply pads abut other
+pads. The kit's VDD and IOVDD pads draw contacts 0.085 um from an edge, so
+such a pair breaks the kit's contact space (Cnt.b, 0.18 um). Sign-off's DRC takes the kit's pads as black boxes and does
+not see these faults; ``make check-pad-ring-drc`` runs the kit's decks on
+the pad ring cut out of the GDS (see Figures from the layout). Do not make a
+die from the GDS of release 1.0, 1.1, 1.2 or 1.3. The layout of this
+revision, R082, is release 1.3's design with a 1 um I/O filler beside every
+supply pad. The order of the pads is that of the releases, and each bond
+pad lies up to 8 um from its place in them (see Pad ring and pin order).
+R082 is not a release; what it meets and misses is under Layout R082.
+
 The RTL of release 1.3 is release 1.2's with four mends, after which the die
 keeps these rules of the Petrolina-VBI interface:
 
@@ -95,15 +106,15 @@ Supplies
 The ranges are those of the two timing corners, slow (1.08 V, 3.0 V, 125 C)
 and fast (1.32 V, 3.6 V, -40 C), and the die is timed only inside them. The
 22 supply pads are shared between the four supplies so that every side has at
-least one VDD and one VSS pad and each supply has at least two pads. Two
-supply pads never abut without an I/O filler between them. The table gives
-the split of the routed layouts of R056 and R058, which share their pad ring,
-and the site of every pad is given under Pad ring and pin order. You must
+least one VDD and one VSS pad and each supply has at least two pads. No
+supply pad abuts another pad: a 1 um I/O filler stands beside each one. The
+table gives the split of the routed layout of R082, the same as that of R056
+and R058, and the site of every pad is given under Pad ring and pin order. You must
 connect every supply pad, because the core grid and the IR-drop figure assume
 all of them, and decouple each supply pair close to the die. The static IR
 drop inside the die is allowed 3 % of each rail.
 
-.. list-table:: Supply pads of the 2625.5 um die, layouts of R056 and R058
+.. list-table:: Supply pads of the 2625.5 um die, layouts of R056, R058 and R082
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
@@ -118,31 +129,31 @@ drop inside the die is allowed 3 % of each rail.
      - 4
      - 1
      - 1
-     - R056, R058
+     - R056, R058, R082
    * - east
      - 1
      - 1
      - 1
      - 1
-     - R056, R058
+     - R056, R058, R082
    * - south
      - 1
      - 1
      - 1
      - 1
-     - R056, R058
+     - R056, R058, R082
    * - west
      - 2
      - 1
      - 1
      - 1
-     - R056, R058
+     - R056, R058, R082
    * - all sides
      - 7
      - 7
      - 4
      - 4
-     - R056, R058
+     - R056, R058, R082
 
 The die has no power-on reset. Hold rst_n low until both supplies are stable
 and clk_a is running (see Reset).
@@ -151,7 +162,8 @@ and clk_a is running (see Reset).
 Pad ring and pin order
 ======================
 
-Each side has 24 pad sites at an 80 um pitch between the corner cells. The
+Each side has 24 pad sites between the corner cells, each pad 80 um wide,
+with a 1 um I/O filler beside every supply pad. The
 26 signal pads that are not links and the 48 link pads are placed in a fixed
 order, and the 22 sites left over carry the supply pads, spread between the
 signal pads of each side.
@@ -182,117 +194,118 @@ signal pads of each side.
 The links run clockwise from the north end of the east side, each receive
 pad followed by its transmit pad. Link m of the die is module m of the
 command block and of the status record. Route each fiber transceiver to its
-own pair of pads. In R056 and R058 the east side holds links 0 to 9, the
+own pair of pads. In R082, as in R056 and R058, the east side holds links 0 to 9, the
 south side links 10 to 19 and the west side links 20 to 23.
 
 The table below gives every site clockwise within its side, with the centre
 of its 70 um bond pad in um from the lower left corner of the die. It is the
-pin order that ``make pin-order`` wrote from the placed layout of R056, and
-it is the same as that of R046 at every site. The pin order that ``make
-views`` wrote from the final layout of R058 equals this table at every site.
-``make pin-order`` also compares the placed layout with this table, site by
-site.
+pin order that ``make pin-order`` wrote from the placed layout of R082. Each
+site holds the same signal and pad cell as in R046, R056 and R058, whose bond
+pads lay on an 80 um pitch with no filler beside the supply pads, up to 8 um
+from where they lie in R082. ``make pin-order`` also compares the placed
+layout with this table, site by site, and checks that no supply pad abuts
+another pad.
 
-.. csv-table:: Pad sites at LINKS = 24, layouts of R056 and R058 (2625.5 um die)
+.. csv-table:: Pad sites at LINKS = 24, layout of R082 (2625.5 um die)
    :header: "Side", "Site", "Signal", "Pad cell", "x (um)", "y (um)"
    :widths: 12, 8, 20, 28, 16, 16
 
-   north, 1, clk_a, sg13g2_IOPadIn, 392.0, 2520.0
-   north, 2, VDD, sg13g2_IOPadVdd, 472.0, 2520.0
-   north, 3, clk_b, sg13g2_IOPadIn, 552.0, 2520.0
-   north, 4, up_clk, sg13g2_IOPadIn, 632.0, 2520.0
-   north, 5, VSS, sg13g2_IOPadVss, 712.0, 2520.0
-   north, 6, up_rx_v, sg13g2_IOPadIn, 792.0, 2520.0
-   north, 7, up_rx_d[3], sg13g2_IOPadIn, 872.0, 2520.0
-   north, 8, IOVDD, sg13g2_IOPadIOVdd, 952.0, 2520.0
-   north, 9, up_rx_d[2], sg13g2_IOPadIn, 1032.0, 2520.0
-   north, 10, up_rx_d[1], sg13g2_IOPadIn, 1112.0, 2520.0
-   north, 11, IOVSS, sg13g2_IOPadIOVss, 1192.0, 2520.0
+   north, 1, clk_a, sg13g2_IOPadIn, 384.0, 2520.0
+   north, 2, VDD, sg13g2_IOPadVdd, 465.0, 2520.0
+   north, 3, clk_b, sg13g2_IOPadIn, 546.0, 2520.0
+   north, 4, up_clk, sg13g2_IOPadIn, 626.0, 2520.0
+   north, 5, VSS, sg13g2_IOPadVss, 707.0, 2520.0
+   north, 6, up_rx_v, sg13g2_IOPadIn, 788.0, 2520.0
+   north, 7, up_rx_d[3], sg13g2_IOPadIn, 868.0, 2520.0
+   north, 8, IOVDD, sg13g2_IOPadIOVdd, 949.0, 2520.0
+   north, 9, up_rx_d[2], sg13g2_IOPadIn, 1030.0, 2520.0
+   north, 10, up_rx_d[1], sg13g2_IOPadIn, 1110.0, 2520.0
+   north, 11, IOVSS, sg13g2_IOPadIOVss, 1191.0, 2520.0
    north, 12, up_rx_d[0], sg13g2_IOPadIn, 1272.0, 2520.0
-   north, 13, VDD, sg13g2_IOPadVdd, 1352.0, 2520.0
-   north, 14, fault_n, sg13g2_IOPadOut4mA, 1432.0, 2520.0
-   north, 15, up_tx_clk, sg13g2_IOPadOut30mA, 1512.0, 2520.0
-   north, 16, VSS, sg13g2_IOPadVss, 1592.0, 2520.0
-   north, 17, up_tx_v, sg13g2_IOPadOut30mA, 1672.0, 2520.0
-   north, 18, up_tx_d[3], sg13g2_IOPadOut30mA, 1752.0, 2520.0
-   north, 19, VSS, sg13g2_IOPadVss, 1832.0, 2520.0
-   north, 20, up_tx_d[2], sg13g2_IOPadOut30mA, 1912.0, 2520.0
-   north, 21, up_tx_d[1], sg13g2_IOPadOut30mA, 1992.0, 2520.0
-   north, 22, VDD, sg13g2_IOPadVdd, 2072.0, 2520.0
-   north, 23, up_tx_d[0], sg13g2_IOPadOut30mA, 2152.0, 2520.0
-   north, 24, VSS, sg13g2_IOPadVss, 2232.0, 2520.0
-   east, 1, lnk_rx[0], sg13g2_IOPadIn, 2520.0, 2232.0
-   east, 2, lnk_tx[0], sg13g2_IOPadOut16mA, 2520.0, 2152.0
-   east, 3, lnk_rx[1], sg13g2_IOPadIn, 2520.0, 2072.0
-   east, 4, lnk_tx[1], sg13g2_IOPadOut16mA, 2520.0, 1992.0
-   east, 5, VSS, sg13g2_IOPadVss, 2520.0, 1912.0
-   east, 6, lnk_rx[2], sg13g2_IOPadIn, 2520.0, 1832.0
-   east, 7, lnk_tx[2], sg13g2_IOPadOut16mA, 2520.0, 1752.0
-   east, 8, lnk_rx[3], sg13g2_IOPadIn, 2520.0, 1672.0
-   east, 9, lnk_tx[3], sg13g2_IOPadOut16mA, 2520.0, 1592.0
-   east, 10, lnk_rx[4], sg13g2_IOPadIn, 2520.0, 1512.0
-   east, 11, lnk_tx[4], sg13g2_IOPadOut16mA, 2520.0, 1432.0
-   east, 12, VDD, sg13g2_IOPadVdd, 2520.0, 1352.0
+   north, 13, VDD, sg13g2_IOPadVdd, 1353.0, 2520.0
+   north, 14, fault_n, sg13g2_IOPadOut4mA, 1434.0, 2520.0
+   north, 15, up_tx_clk, sg13g2_IOPadOut30mA, 1514.0, 2520.0
+   north, 16, VSS, sg13g2_IOPadVss, 1595.0, 2520.0
+   north, 17, up_tx_v, sg13g2_IOPadOut30mA, 1676.0, 2520.0
+   north, 18, up_tx_d[3], sg13g2_IOPadOut30mA, 1756.0, 2520.0
+   north, 19, VSS, sg13g2_IOPadVss, 1837.0, 2520.0
+   north, 20, up_tx_d[2], sg13g2_IOPadOut30mA, 1918.0, 2520.0
+   north, 21, up_tx_d[1], sg13g2_IOPadOut30mA, 1998.0, 2520.0
+   north, 22, VDD, sg13g2_IOPadVdd, 2079.0, 2520.0
+   north, 23, up_tx_d[0], sg13g2_IOPadOut30mA, 2160.0, 2520.0
+   north, 24, VSS, sg13g2_IOPadVss, 2241.0, 2520.0
+   east, 1, lnk_rx[0], sg13g2_IOPadIn, 2520.0, 2236.0
+   east, 2, lnk_tx[0], sg13g2_IOPadOut16mA, 2520.0, 2156.0
+   east, 3, lnk_rx[1], sg13g2_IOPadIn, 2520.0, 2076.0
+   east, 4, lnk_tx[1], sg13g2_IOPadOut16mA, 2520.0, 1996.0
+   east, 5, VSS, sg13g2_IOPadVss, 2520.0, 1915.0
+   east, 6, lnk_rx[2], sg13g2_IOPadIn, 2520.0, 1834.0
+   east, 7, lnk_tx[2], sg13g2_IOPadOut16mA, 2520.0, 1754.0
+   east, 8, lnk_rx[3], sg13g2_IOPadIn, 2520.0, 1674.0
+   east, 9, lnk_tx[3], sg13g2_IOPadOut16mA, 2520.0, 1594.0
+   east, 10, lnk_rx[4], sg13g2_IOPadIn, 2520.0, 1514.0
+   east, 11, lnk_tx[4], sg13g2_IOPadOut16mA, 2520.0, 1434.0
+   east, 12, VDD, sg13g2_IOPadVdd, 2520.0, 1353.0
    east, 13, lnk_rx[5], sg13g2_IOPadIn, 2520.0, 1272.0
    east, 14, lnk_tx[5], sg13g2_IOPadOut16mA, 2520.0, 1192.0
    east, 15, lnk_rx[6], sg13g2_IOPadIn, 2520.0, 1112.0
    east, 16, lnk_tx[6], sg13g2_IOPadOut16mA, 2520.0, 1032.0
    east, 17, lnk_rx[7], sg13g2_IOPadIn, 2520.0, 952.0
    east, 18, lnk_tx[7], sg13g2_IOPadOut16mA, 2520.0, 872.0
-   east, 19, IOVSS, sg13g2_IOPadIOVss, 2520.0, 792.0
-   east, 20, lnk_rx[8], sg13g2_IOPadIn, 2520.0, 712.0
-   east, 21, lnk_tx[8], sg13g2_IOPadOut16mA, 2520.0, 632.0
-   east, 22, lnk_rx[9], sg13g2_IOPadIn, 2520.0, 552.0
-   east, 23, lnk_tx[9], sg13g2_IOPadOut16mA, 2520.0, 472.0
-   east, 24, IOVDD, sg13g2_IOPadIOVdd, 2520.0, 392.0
-   south, 1, lnk_rx[10], sg13g2_IOPadIn, 2232.0, 105.0
-   south, 2, lnk_tx[10], sg13g2_IOPadOut16mA, 2152.0, 105.0
-   south, 3, lnk_rx[11], sg13g2_IOPadIn, 2072.0, 105.0
-   south, 4, lnk_tx[11], sg13g2_IOPadOut16mA, 1992.0, 105.0
-   south, 5, IOVDD, sg13g2_IOPadIOVdd, 1912.0, 105.0
-   south, 6, lnk_rx[12], sg13g2_IOPadIn, 1832.0, 105.0
-   south, 7, lnk_tx[12], sg13g2_IOPadOut16mA, 1752.0, 105.0
-   south, 8, lnk_rx[13], sg13g2_IOPadIn, 1672.0, 105.0
-   south, 9, lnk_tx[13], sg13g2_IOPadOut16mA, 1592.0, 105.0
-   south, 10, lnk_rx[14], sg13g2_IOPadIn, 1512.0, 105.0
-   south, 11, lnk_tx[14], sg13g2_IOPadOut16mA, 1432.0, 105.0
-   south, 12, VSS, sg13g2_IOPadVss, 1352.0, 105.0
+   east, 19, IOVSS, sg13g2_IOPadIOVss, 2520.0, 791.0
+   east, 20, lnk_rx[8], sg13g2_IOPadIn, 2520.0, 710.0
+   east, 21, lnk_tx[8], sg13g2_IOPadOut16mA, 2520.0, 630.0
+   east, 22, lnk_rx[9], sg13g2_IOPadIn, 2520.0, 550.0
+   east, 23, lnk_tx[9], sg13g2_IOPadOut16mA, 2520.0, 470.0
+   east, 24, IOVDD, sg13g2_IOPadIOVdd, 2520.0, 389.0
+   south, 1, lnk_rx[10], sg13g2_IOPadIn, 2236.0, 105.0
+   south, 2, lnk_tx[10], sg13g2_IOPadOut16mA, 2156.0, 105.0
+   south, 3, lnk_rx[11], sg13g2_IOPadIn, 2076.0, 105.0
+   south, 4, lnk_tx[11], sg13g2_IOPadOut16mA, 1996.0, 105.0
+   south, 5, IOVDD, sg13g2_IOPadIOVdd, 1915.0, 105.0
+   south, 6, lnk_rx[12], sg13g2_IOPadIn, 1834.0, 105.0
+   south, 7, lnk_tx[12], sg13g2_IOPadOut16mA, 1754.0, 105.0
+   south, 8, lnk_rx[13], sg13g2_IOPadIn, 1674.0, 105.0
+   south, 9, lnk_tx[13], sg13g2_IOPadOut16mA, 1594.0, 105.0
+   south, 10, lnk_rx[14], sg13g2_IOPadIn, 1514.0, 105.0
+   south, 11, lnk_tx[14], sg13g2_IOPadOut16mA, 1434.0, 105.0
+   south, 12, VSS, sg13g2_IOPadVss, 1353.0, 105.0
    south, 13, lnk_rx[15], sg13g2_IOPadIn, 1272.0, 105.0
    south, 14, lnk_tx[15], sg13g2_IOPadOut16mA, 1192.0, 105.0
    south, 15, lnk_rx[16], sg13g2_IOPadIn, 1112.0, 105.0
    south, 16, lnk_tx[16], sg13g2_IOPadOut16mA, 1032.0, 105.0
    south, 17, lnk_rx[17], sg13g2_IOPadIn, 952.0, 105.0
    south, 18, lnk_tx[17], sg13g2_IOPadOut16mA, 872.0, 105.0
-   south, 19, VDD, sg13g2_IOPadVdd, 792.0, 105.0
-   south, 20, lnk_rx[18], sg13g2_IOPadIn, 712.0, 105.0
-   south, 21, lnk_tx[18], sg13g2_IOPadOut16mA, 632.0, 105.0
-   south, 22, lnk_rx[19], sg13g2_IOPadIn, 552.0, 105.0
-   south, 23, lnk_tx[19], sg13g2_IOPadOut16mA, 472.0, 105.0
-   south, 24, IOVSS, sg13g2_IOPadIOVss, 392.0, 105.0
-   west, 1, lnk_rx[20], sg13g2_IOPadIn, 105.0, 392.0
-   west, 2, lnk_tx[20], sg13g2_IOPadOut16mA, 105.0, 472.0
-   west, 3, lnk_rx[21], sg13g2_IOPadIn, 105.0, 552.0
-   west, 4, lnk_tx[21], sg13g2_IOPadOut16mA, 105.0, 632.0
-   west, 5, lnk_rx[22], sg13g2_IOPadIn, 105.0, 712.0
-   west, 6, lnk_tx[22], sg13g2_IOPadOut16mA, 105.0, 792.0
-   west, 7, VDD, sg13g2_IOPadVdd, 105.0, 872.0
-   west, 8, lnk_rx[23], sg13g2_IOPadIn, 105.0, 952.0
-   west, 9, lnk_tx[23], sg13g2_IOPadOut16mA, 105.0, 1032.0
-   west, 10, scan_out[1], sg13g2_IOPadOut4mA, 105.0, 1112.0
-   west, 11, scan_in[1], sg13g2_IOPadIn, 105.0, 1192.0
-   west, 12, IOVSS, sg13g2_IOPadIOVss, 105.0, 1272.0
+   south, 19, VDD, sg13g2_IOPadVdd, 791.0, 105.0
+   south, 20, lnk_rx[18], sg13g2_IOPadIn, 710.0, 105.0
+   south, 21, lnk_tx[18], sg13g2_IOPadOut16mA, 630.0, 105.0
+   south, 22, lnk_rx[19], sg13g2_IOPadIn, 550.0, 105.0
+   south, 23, lnk_tx[19], sg13g2_IOPadOut16mA, 470.0, 105.0
+   south, 24, IOVSS, sg13g2_IOPadIOVss, 389.0, 105.0
+   west, 1, lnk_rx[20], sg13g2_IOPadIn, 105.0, 388.0
+   west, 2, lnk_tx[20], sg13g2_IOPadOut16mA, 105.0, 468.0
+   west, 3, lnk_rx[21], sg13g2_IOPadIn, 105.0, 548.0
+   west, 4, lnk_tx[21], sg13g2_IOPadOut16mA, 105.0, 628.0
+   west, 5, lnk_rx[22], sg13g2_IOPadIn, 105.0, 708.0
+   west, 6, lnk_tx[22], sg13g2_IOPadOut16mA, 105.0, 788.0
+   west, 7, VDD, sg13g2_IOPadVdd, 105.0, 869.0
+   west, 8, lnk_rx[23], sg13g2_IOPadIn, 105.0, 950.0
+   west, 9, lnk_tx[23], sg13g2_IOPadOut16mA, 105.0, 1030.0
+   west, 10, scan_out[1], sg13g2_IOPadOut4mA, 105.0, 1110.0
+   west, 11, scan_in[1], sg13g2_IOPadIn, 105.0, 1190.0
+   west, 12, IOVSS, sg13g2_IOPadIOVss, 105.0, 1271.0
    west, 13, scan_out[0], sg13g2_IOPadOut4mA, 105.0, 1352.0
    west, 14, scan_in[0], sg13g2_IOPadIn, 105.0, 1432.0
    west, 15, scan_en, sg13g2_IOPadIn, 105.0, 1512.0
-   west, 16, IOVDD, sg13g2_IOPadIOVdd, 105.0, 1592.0
-   west, 17, test_mode, sg13g2_IOPadIn, 105.0, 1672.0
-   west, 18, spi_miso, sg13g2_IOPadOut4mA, 105.0, 1752.0
-   west, 19, spi_mosi, sg13g2_IOPadIn, 105.0, 1832.0
-   west, 20, VSS, sg13g2_IOPadVss, 105.0, 1912.0
-   west, 21, spi_cs_n, sg13g2_IOPadIn, 105.0, 1992.0
-   west, 22, spi_clk, sg13g2_IOPadIn, 105.0, 2072.0
-   west, 23, rst_n, sg13g2_IOPadIn, 105.0, 2152.0
-   west, 24, VDD, sg13g2_IOPadVdd, 105.0, 2232.0
+   west, 16, IOVDD, sg13g2_IOPadIOVdd, 105.0, 1593.0
+   west, 17, test_mode, sg13g2_IOPadIn, 105.0, 1674.0
+   west, 18, spi_miso, sg13g2_IOPadOut4mA, 105.0, 1754.0
+   west, 19, spi_mosi, sg13g2_IOPadIn, 105.0, 1834.0
+   west, 20, VSS, sg13g2_IOPadVss, 105.0, 1915.0
+   west, 21, spi_cs_n, sg13g2_IOPadIn, 105.0, 1996.0
+   west, 22, spi_clk, sg13g2_IOPadIn, 105.0, 2076.0
+   west, 23, rst_n, sg13g2_IOPadIn, 105.0, 2156.0
+   west, 24, VDD, sg13g2_IOPadVdd, 105.0, 2237.0
 
 
 Pad cells
@@ -1108,14 +1121,43 @@ simulation without cell delays, so glitch power is left out.
      - DRC finds 0 violations in 863 rules and the density rules, and LVS
        passes. Both take the SRAM and pad cells as black boxes
      - R063
-     - DRC: the kit's deck, its extra rules and the density rules pass on the filled GDS (0 violations); LVS passes, 26 of 26
+     - DRC: the kit's deck, its extra rules and the density rules pass on the filled GDS (0 violations); LVS passes, 26 of 26.
+       Inside and between the pad cells, which sign-off does not read, the
+       kit's main deck finds 82 Cnt.b markers where a VDD or IOVDD pad abuts
+       another pad (``make check-pad-ring-drc`` on R081); the other markers
+       there are those listed under Layout R082
    * - supply pads of each side, and bond pad centres
      -
      - the 2625.5 um ring under Pad ring and pin order
      - R056, R058, R063
-     - the same ring, held against release 1.2's final DEF by sign-off's
-       frozen check. The pin order that ``make views`` wrote equals the
-       table at every site
+     - release 1.2's ring, held against release 1.2's final DEF by
+       sign-off's frozen check. R082 keeps the order of every site and moves
+       bond pads by up to 8 um (the table under Pad ring and pin order)
+
+
+Layout R082
+-----------
+
+R082 is release 1.3's design on the pad ring with a 1 um I/O filler beside
+every supply pad, built by the flow of this revision (final DEF MD5
+954c1568eccbce6f950da79b9e7c9ba7). It is not a release. Its full sign-off run gives
+SIGNOFF FAIL, 29 passed, failed: frozen and clocks, run before these two
+items were listed as pending; with them listed, a run of those two checks
+reports both as open. These items fail, each listed with its figure:
+
+* Pin shapes against release 1.2's final DEF (sign-off's frozen check): the
+  bond pads of 58 signal ports lie up to 8 um from their places in release
+  1.2, as the fillers need. The pin order, the ports and the outline are
+  kept.
+* Clock-pin slew at typical: 162.38 ps at one register,
+  ``u_core.g_grp[2].u_grp.cmd_data_q[7]``, against 150 ps. The other 12,278 register clock pins that sign-off
+  checks are within it.
+* The kit's decks on the pad ring: no Cnt.b marker (82 on R081), and 1997 markers of the kit's own cells in 9 rules, as on R081: the recommended rules of the bond pad where it meets the I/O cells and fillers (Pad.fR on Metal2 to TopMetal2, 1151; Pad.kR, 576; Pad.d1R, 258) and Metal1 pin shapes off the 5 nm grid inside the kit's clamp cells (metal1_pin_Offgrid, 12). Sign-off notes the Pad.fR markers and does not count them.
+
+Everything else that sign-off judges passes on R082. Setup in func_a at
+5.555 ns at slow, release 1.3's goal, has +0.032 ns on sign-off's extraction
+(-0.097 ns on the flow's own), and hold +0.090 ns. Its DRC and LVS give DRC 0 violations (the kit's deck, its extra rules and the density rules; 1151 Pad.fR markers where a bond pad meets its I/O cell noted and not counted), LVS 26 of 26. The other figures of this section are release 1.3's (R081)
+and were not measured again on R082.
 
 
 Open items

@@ -1979,9 +1979,12 @@ The 26 other signal pads and the 2 x LINKS link pads leave
 7 VSS, 4 IOVDD and 4 IOVSS. The pad script shares the links between the three
 sides so that each keeps about the same number of free sites, and deals the
 supply pads so that every side gets a VDD and a VSS pad before any side gets a
-second one. Supply pads are spread between the signal pads, and where two
-abut the script puts a 1 um I/O filler between them. At LINKS = 24 no two
-abut.
+second one. Supply pads are spread between the signal pads, and the script
+puts a 1 um I/O filler beside every supply pad, so that none abuts another
+pad. The kit's VDD and IOVDD pads draw contacts 0.085 um from an edge and
+every pad draws them 0.09 um or more from its edges, so an abutting pair can
+break the contact space of 0.18 um (Cnt.b). The fillers come out of the slack
+at the ends of each side, and every side still holds 24 pads.
 
 .. list-table:: Pad ring at LINKS = 24 (floorplan of R041)
    :header-rows: 1

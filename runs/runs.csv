@@ -98,3 +98,4 @@ R078,"RTL LINKS=24, R077's route",routed ECO,0.027,0.00,0.058,no overflow,0,,,"E
 R079,"RTL LINKS=24, flow trial",routed ECO,-0.083,,0.062,no overflow,0,,,"status banks' west mouth of 150 um at 50 % density, margin 0.1 ns; routed -0.613 ns; one ECO round left -0.254 ns, three rounds -0.083 ns; not kept"
 R080,"RTL LINKS=24 b5440fe",signoff (partial),0.027,0.00,0.058,no overflow,0,,,"clean rebuild of R077 and R078 (final DEF 353443ea...); sign-off slack passed; project clock-tree check: core_clk skew 0.545 ns at slow against 0.45 ns, tap 7 2.481 to 2.775 ns; run stopped for R081"
 R081,"RTL LINKS=24 78793f3 (release 1.3, 180 MHz, the four mends)",signoff,0.048,0.00,0.095,no overflow,0,1387890,68.9,"R080 plus the clock balance after the ECO (two delay buffers at tap 7); SIGNOFF PASS with goals and frozen against release 1.2; core_clk 2.688-3.025 ns skew 0.337 ns at slow; clock pins at typical 104/118/65 ps; 180 MHz power 158.2 mW, clock network 47.0 mW (make power-grade); mode B 94.3 mW; hold buffers 1.392 %; IR 0.45 %; timed rate switch: one timing-check violation outside the excused flops at slow (scan data pin); clean clone under CI rebuilt the same DEF"
+R082,"RTL LINKS=24 78793f3 RTL, this commit's flow",signoff,0.032,0.00,0.090,no overflow,0,1393189,69.0,"pad ring with a 1 um I/O filler beside every supply pad (Cnt.b where VDD and IOVDD pads abutted other pads, unseen by sign-off); ECO balance keeps pins on a removed delay buffer's input net; final DEF 954c1568...; SIGNOFF FAIL 29 passed: frozen pins (58 ports moved up to 8 um) and clock-pin slew 162.38 ps at one register listed; flow setup -0.097 ns at 5.555 ns; core_clk skew 0.351 ns (flow)"

@@ -31,13 +31,51 @@ clocked about 1 ns ahead of their capture flops over branches of their own, the 
 repeaters on long nets, the routed ECO routes its violations again, and a last stage delays
 the core_clk branches that end early. The release notes are below.
 
-## Status
+Releases 1.0 to 1.3 share one pad ring, in which supply pads abut other pads, and the GDS of
+each breaks the kit's contact space (Cnt.b, 0.18 um) where a VDD or IOVDD pad abuts another
+pad: those pads draw contacts 0.085 um from their edge. Sign-off's DRC takes the kit's pads as
+black boxes and does not see it; `make check-pad-ring-drc` runs the kit's rule decks on the pad
+ring cut out of the GDS. Do not make a die from the GDS of any release. The layout of this
+commit, R082, is release 1.3's design with a 1 um I/O filler beside every supply pad, the same
+pin order and bond pads up to 8 um from their places in the releases. It is not a release:
+see Layout R082 below for what it meets and misses.
+
+## Layout R082
+
+R082 is the layout that the flow of this commit builds on 8 threads (final DEF MD5
+954c1568eccbce6f950da79b9e7c9ba7). Its figures come from the full `signoff run` on it and from the project's
+scripts named here; the other scripts of the status table below were not run on it.
+
+| Item | Limit | R082 | Result |
+|---|---|---|---|
+| Pad ring DRC, inside and between the pad cells (`make check-pad-ring-drc`) | no marker | no Cnt.b marker (82 on R081); 1997 markers of the kit's bond pad against its I/O cells and fillers (Pad.fR 1151, Pad.kR 576, Pad.d1R 258) and inside the kit's clamp cells (metal1_pin_Offgrid 12), as on R081 | Cnt.b met; open (kit pad markers, listed) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 29 passed, failed: frozen and clocks, run before their rows were in `signoff/pending`; with the rows, `--only frozen,clocks` reports both as open | open |
+| Pin shapes against release 1.2 (sign-off `frozen`) | kept | 58 ports' bond pads moved by up to 8 um, as the fillers need; pin order, ports and outline kept | open (listed) |
+| Clock-pin slew at typical, registers (sign-off `clocks`) | 150 ps | 162.38 ps at one register, `u_core.g_grp[2].u_grp.cmd_data_q[7]`, which CTS hung on a leaf buffer (`clkbuf_tree_1_1_38`, sg13g2_buf_16) about 150 um away beside recorder write set 2; every other register within the limit | open (listed) |
+| Setup, func_a at 5.555 ns (180 MHz goal), slow | >= 0 | +0.032 ns on sign-off's extraction (-0.097 ns on the flow's); sign-off's goals 9 of 9 | met |
+| Setup and hold at the locked limits, every mode and corner (sign-off `slack`) | >= 0 | 63 of 63 items pass; at slow func_a +0.032 ns at 5.555 ns, func_b +0.478 ns, shift +5.274 ns; hold +0.090 ns (shift, fast), func_a and func_b +0.104 ns | met |
+| core_clk skew at slow (flow's extraction) | <= 0.45 ns | 0.351 ns, registers 2.651 to 3.001 ns | met |
+| Structure, equivalence, crossings, electrical, power, IR, bench, coverage, gate simulation | as for R081 | every item passes | met |
+| DRC and LVS (sign-off) | no violation | DRC 0 violations (the kit's deck, its extra rules and the density rules; 1151 Pad.fR markers where a bond pad meets its I/O cell noted and not counted), LVS 26 of 26 | met |
+
+The flow's own extraction reads three endpoints short at 5.555 ns on R082, where sign-off's
+reads +0.032 ns: the upstream copier's bad-block count
+(`u_uplink.u_copier.bad_blocks[15]` from its synchronizer, -0.097 ns on the flow's extraction),
+link group 1's selected data into the gatherer's frame (`u_gather.frame_q[44]`, -0.091 ns) and
+the SPI register file's launch delay (`u_spi.u_regs.launch_delay[6]`, -0.091 ns): with the
+moved pads the placement differs from R081's, whose worst endpoint had +0.048 ns on sign-off's
+extraction and +0.027 ns on the flow's. The routed ECO left them within 0.1 ns on its own
+extraction. The project's own scripts other than the
+pad ring DRC and the pin order (clock tree, hold buffers, TopMetal2, the netlist simulations
+with the layout's delays, power of the 180 MHz grade and of mode B, views) were not run on
+R082.
+
+## Status of release 1.3
 
 Figures come from R081: the layout that the flow of commit 78793f3 builds on 8 threads (final
 DEF MD5 9a99ec127e4aeeb0ed0684cf0e1f8cf1), the full `signoff run` on it (`runs/signoff.csv`)
-and the project's own scripts on the same layout. Later commits change documents, run records,
-the pending list and one comment of the flow, not the layout. Release 1.2's figures (R063, at 150 MHz) stand beside
-them. The run records in `runs/` give the history.
+and the project's own scripts on the same layout. Release 1.2's figures (R063, at 150 MHz)
+stand beside them. The run records in `runs/` give the history.
 
 | Target (requirements) | Limit | Release 1.2 (R063), 150 MHz | Release 1.3 (R081), 180 MHz | Result |
 |---|---|---|---|---|
@@ -69,7 +107,7 @@ them. The run records in `runs/` give the history.
 | Control cycle, mode A / mode B | <= 50 us | 35,257 ns / 39,607 ns | 36,177 ns for the first cycle and 32,347 ns after it at 180 MHz; mode B 39,608 ns | met |
 | Hold buffers | < 2 % of cell area | 1.763 % | 1.392 % | met |
 | TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | 0 pairs too close | 0 pairs too close | met |
-| DRC and LVS | no waiver, with fill | DRC clean; LVS 26 of 26 | DRC: the kit's deck, its extra rules and the density rules pass on the filled GDS (0 violations); LVS passes, 26 of 26 | met |
+| DRC and LVS | no waiver, with fill | sign-off's DRC clean; LVS 26 of 26; the same pad ring as 1.3 | sign-off: the kit's deck, its extra rules and the density rules pass on the filled GDS (0 violations); LVS passes, 26 of 26. Inside and between the pad cells, which sign-off does not read, the kit's main deck finds 82 Cnt.b markers where VDD and IOVDD pads abut other pads (`make check-pad-ring-drc` on R081) | open, mended in R082 |
 | Static IR drop | <= 3 % per rail | VDD 0.41 %, VSS 0.37 % | 0.45 % (5.44 mV) on the worse rail at sign-off's power on the 150 MHz workload | met |
 | up_tx_clk phases at the pin with the layout's delays | >= 4.5 ns, every status record right | 4.918/5.082 ns slow, 5.097/4.903 ns fast | 4.969/5.031 ns slow, 5.111/4.889 ns fast, every record right; at slow one timing-check violation outside the excused flops (below) | open |
 | Rate switch, routed netlist | no core_clk pulse under half a clk_a period (2.777 ns at 180 MHz), no frame lost; every timing-check violation at a synchronizer's first flop or in rst_n's low time | passes without delays; with delays low phase 1.996 ns slow, 2.366 ns fast | passes without delays (288 frames, shortest phase 2.777 ns); with delays core_clk low phase 1.507 ns slow, 1.835 ns fast, and at slow one violation on a scan data pin (573 in all: 1 at a synchronizer, 571 in reset); at fast 485, all at one lnk_rx synchronizer | open |
@@ -121,6 +159,23 @@ timing is the flat timing.
 
 ### Open items
 
+- Pad ring of the releases. In releases 1.0 to 1.3 VDD and IOVDD pads abut other pads and break
+  Cnt.b inside the pad cells, where sign-off's DRC does not look (82 markers on R081). R082
+  mends it, but is not yet a release (the three misses below).
+- R082's misses, listed in `signoff/pending`: the clock-pin slew of one register at typical
+  (162.38 ps against 150 ps), which needs a mend at the tree stage or the routed ECO, and the
+  pin shapes that sign-off's frozen check holds against release 1.2, which the fillers move
+  by design. Setup in func_a at 5.555 ns at slow is +0.032 ns on sign-off's extraction and
+  -0.097 ns on the flow's own.
+- The kit's own pad markers. On the pad ring of both R081 and R082 the kit's decks find
+  markers that no pad ring of the kit's cells avoids as drawn: the recommended exit length
+  of the bond pad's metal (Pad.fR on Metal2 to TopMetal2) and two more recommended bond pad
+  rules (Pad.kR, Pad.d1R), where the flow platform's 70 um bond pad meets the I/O cell, and
+  Metal1 pin shapes off the 5 nm grid inside the kit's clamp cells of the output pads
+  (metal1_pin_Offgrid). Sign-off notes Pad.fR and does not count it. `check-pad-ring-drc`
+  fails on them and is listed in `signoff/pending`; a bond pad with its own 7 um of exit
+  metal would meet Pad.fR and was not drawn.
+- `make signoff` as one run has not been run on R082; its parts were run one by one.
 - Rate switch with delays. The clk_a and clk_b input pads delay a falling edge about 1.1 ns
   more than a rising one at the board's 1.0 ns transition (0.9 ns at fast), so every core_clk
   low phase is about 1.5 ns at slow and 1.8 ns at fast at 180 MHz (1.656 and 1.905 ns already
@@ -269,7 +324,7 @@ made for it, so nothing of it is left outside the build.
 
 ### Building each release
 
-`make gds` builds release 1.3's layout (`build/pnr/5_final.*`) from this checkout. `make
+`make gds` builds R082's layout (`build/pnr/5_final.*`) from this checkout; release 1.3 (R081) is commit 78793f3. `make
 release-1.0`, `make release-1.1` and `make release-1.2` extract commits 68ef098, 4147526 and
 c31bf03 into `build/releases/`, build each there on 8 threads and check the MD5 of its final
 DEF against the released one (be347b8f..., 80b57326... and fba22eef...; release 1.2 built in
@@ -336,6 +391,7 @@ case PC13 with all 24 links and every status-bank word read back, about 10 s), `
 | `make connectivity` | the block and cut tables of the placed design |
 | `make checks` | the project's own scripts on the final layout, the exhaustive check of the calibration multiplier's RTL, and the proof that a sending link never counts past its frame |
 | `make views`, `make pin-order` | the hand-off views and the pin order, under `build/views/` |
+| `make check-pad-ring-drc`, `make check-pad-ring-drc-selftest` | the kit's rule decks (main and extra rules, without density) on the pad ring cut out of the final GDS, which sign-off's DRC takes as black boxes; the self-test on abutting kit pads |
 | `make clock-agreement`, `make clock-flow-extraction` | the clock-tree check on the routed ECO's own extraction, and each clock's insertion and skew against sign-off's (within 3 % and 30 ps) |
 | `make clock-power`, `make clock-stages` | the clock network's power by part, clock, unit and gate on the sign-off run's activity, and each core_clk tap's and gate's earliest and latest stages |
 | `make check-rate-switch-slow`, `make check-rate-switch-fast`, `make check-tchk-judge-selftest` | the rate switch on the routed netlist with the layout's delays, every timing-check violation judged against the synchronizer first flops of `constraints/synchronizer_first_flops.txt` and rst_n's low time; the judge's self-test on planted reports |
