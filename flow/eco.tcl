@@ -315,6 +315,133 @@ proc size_up_tree_buffers {} {
   puts "eco: $upsized tree buffers sized up for slew"
 }
 
+# Move a register clock pin whose slew stays over the routed slew limit under the largest tree
+# buffer onto a nearer leaf of the same branch. The tree stage groups a leaf's sinks by their
+# places, not by the routes between them, and on R082 it hung one register below a pair of
+# frame recorders on a buf_16 above them: its wire went about 1,100 um round the macro column
+# and read 162 ps of slew at typical. A leaf takes the pin when it hangs on the same tap or
+# gate, drives fewer than its fanout limit, stands within reach of the pin, reads its own worst
+# clock pin slew well inside the limit, and its output's arrival lies within the given step of
+# the old leaf's; the nearest such leaf is taken. Tap 1's leaves end 2.68 to 2.87 ns after the
+# root at slow on R082, so a step of 0.12 ns keeps the pin inside its branch's own spread.
+# Setup and hold repair follow in the same round.
+set eco_rehang_reach 80.0
+set eco_rehang_arrival 0.12
+set eco_rehang_fanout 8
+
+# Return the net at the top of a clock net's run of buffers: a tap's net, or a gate's or the
+# trunk's output
+proc branch_top {net} {
+  while {![regexp {^core_clk_tap_\d+_net} [$net getName]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+# Return the worst slew over a net's input pins at the loaded scenes, in ns
+proc worst_sink_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {[string is double -strict $slew]} {
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
+proc rehang_far_clock_sinks {} {
+  global cts_routed_slew eco_rehang_reach eco_rehang_arrival eco_rehang_fanout
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set_mode func_a
+  # Leaves of the trees: nets driven by a tree buffer, with their driver's place and arrival
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_tree_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst getFirstOutput] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lappend leaves [list $inst $net]
+  }
+  set moved 0
+  set stuck 0
+  foreach leaf $leaves {
+    lassign $leaf inst net
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      if {[regexp {^sg13g2_buf_} [[$sink getMaster] getName]]} {
+        continue
+      }
+      set pin_name "[$sink getName]/[[$iterm getMTerm] getName]"
+      set slew [get_property [get_pins $pin_name] slew_max]
+      if {![string is double -strict $slew] || $slew <= $cts_routed_slew} {
+        continue
+      }
+      lassign [$sink getLocation] sx sy
+      set top [branch_top $net]
+      set arrival [get_property [get_pins "[$inst getName]/X"] arrival_max_rise]
+      set best ""
+      set best_distance 1e9
+      foreach other $leaves {
+        lassign $other other_inst other_net
+        if {$other_net eq $net || [branch_top $other_net] ne $top} {
+          continue
+        }
+        set loads 0
+        foreach other_iterm [$other_net getITerms] {
+          if {![$other_iterm isOutputSignal]} {
+            incr loads
+          }
+        }
+        if {$loads >= $eco_rehang_fanout} {
+          continue
+        }
+        lassign [$other_inst getLocation] ox oy
+        set distance [expr {(abs($ox - $sx) + abs($oy - $sy)) / $dbu}]
+        if {$distance > $eco_rehang_reach || $distance >= $best_distance} {
+          continue
+        }
+        set other_arrival [get_property [get_pins "[$other_inst getName]/X"] arrival_max_rise]
+        if {abs($other_arrival - $arrival) > $eco_rehang_arrival ||
+            [worst_sink_slew $other_net] > 0.75 * $cts_routed_slew} {
+          continue
+        }
+        set best $other
+        set best_distance $distance
+      }
+      if {$best eq ""} {
+        puts [format "eco: %s reads %.3f ns of clock slew at slow and no leaf of its branch can take it" \
+          $pin_name $slew]
+        incr stuck
+        continue
+      }
+      lassign $best other_inst other_net
+      $iterm disconnect
+      $iterm connect $other_net
+      puts [format "eco: %s read %.3f ns of clock slew at slow on %s, now on %s %.1f um away" \
+        $pin_name $slew [$inst getName] [$other_inst getName] $best_distance]
+      incr moved
+    }
+  }
+  puts "eco: $moved register clock pins moved to a nearer leaf, $stuck left where they were"
+}
+
 # Repair, legalize, route and extract, in as many rounds as set. A net that the
 # incremental route leads round a crowded area can come back over its slew or load limit,
 # and a further round repairs what the last one's wires left.
@@ -337,6 +464,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # 237 buffers that repair_design put into that crowded band left 775 router violations.
   global_route -start_incremental
   balance_clock_branches
+  rehang_far_clock_sinks
   size_up_tree_buffers
   puts "eco: [hold_clock_networks 1] clock network cells held"
   if {$eco_design_repair} {
