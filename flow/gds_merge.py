@@ -3,6 +3,7 @@
 # Run as: klayout -zz -r flow/gds_merge.py -rd def_file=D -rd output=G -rd lefs="L1 L2"
 #         -rd gds_files="G1 G2" -rd map_file=M -rd top=T
 
+import os
 import sys
 
 import klayout.db as db
@@ -12,14 +13,15 @@ for name in ("def_file", "output", "lefs", "gds_files", "map_file", "top"):
         print(f"gds_merge: FAIL missing -rd {name}")
         sys.exit(1)
 
-# Read the DEF, taking every cell's layout from the kit's GDS files
+# Read the DEF, taking every cell's layout from the kit's GDS files and the project's bond pad.
+# The reader takes a relative path from the DEF's folder, so every path is made absolute here.
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
 config.map_file = map_file
 config.read_lef_with_def = False
-config.lef_files = lefs.split()
+config.lef_files = [os.path.abspath(path) for path in lefs.split()]
 config.macro_resolution_mode = 2
-config.macro_layout_files = gds_files.split()
+config.macro_layout_files = [os.path.abspath(path) for path in gds_files.split()]
 config.produce_net_names = True
 layout = db.Layout()
 print(f"gds_merge: reading {def_file}")

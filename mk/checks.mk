@@ -70,7 +70,7 @@ expect_fault = if [ $(3) -ne 0 ] && grep -q '$(4)' $(2); then echo "$(1)-selftes
 	check-clock-pin-selftest ci-clock-pin-selftest
 
 CHECKS := check-clock-tree check-hold-buffers check-tm2-spacing check-scan-shift check-xprop check-rate-switch \
-	check-multiplier check-frame-bound check-pulse-width check-pad-ring-drc
+	check-multiplier check-frame-bound check-pulse-width check-pad-ring-drc check-bondpad-drc
 SIGNOFF_SCRIPTS += $(CHECKS) $(CHECKS:%=%-selftest)
 CI_EXTRA += ci-netlist-checks
 
@@ -249,6 +249,49 @@ ci-pad-ring-drc-selftest:
 
 CI_EXTRA += ci-pad-ring-drc-selftest
 .PHONY: check-pad-ring-drc check-pad-ring-drc-selftest ci-pad-ring-drc-selftest
+
+# The bond pad's layout (flow/bondpad.py) against the kit's pad rules (Pad.*, the main deck and
+# its recommended rules in sg13g2_maximal), on a row of every pad kind that the chip uses, each
+# with its bond pad as the pad script places it (tests/pad_sample.py). The other rules on the pads
+# are judged on the chip's pad ring by check-pad-ring-drc. The self-test runs the same row with
+# the flow platform's bond pad, whose TopVia2 stands under the passivation opening (Pad.kR).
+PLATFORM_BONDPAD_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds
+BONDPAD_DIR := $(CHECK_DIR)/bondpad
+
+# $(call bondpad_drc,BONDPAD GDS,DIR,LOG): the row with the given bond pad, the kit's decks, the judge
+bondpad_drc = rm -rf $(2) && mkdir -p $(2) && \
+	$(CHECK_PYTHON) tests/pad_sample.py $(KIT_IO_GDS) $(1) $(2)/pad_sample.gds > $(3) 2>&1 && \
+	$(CHECK_PYTHON) $(KIT_DRC) --path=$(2)/pad_sample.gds --topcell=pad_sample --run_dir=$(2)/run \
+		--mp=2 --no_density > $(2)/decks.log 2>&1; \
+	grep -E 'Violated rules|DRC Check (Passed|Failed)' $(2)/decks.log | sed 's/^.*| //' >> $(3); \
+	grep -q 'DRC errors for maximum rule set' $(2)/decks.log || echo "pad_ring_drc: FAIL the extra rules gave no count" >> $(3); \
+	$(CHECK_PYTHON) scripts/pad_ring_drc.py judge $(2)/pad_sample.gds --run-dir $(2)/run --band 400 \
+		--deck full --rule Pad. >> $(3) 2>&1
+
+check-bondpad-drc:
+	@$(MAKE) --no-print-directory $(BONDPAD_GDS)
+	@mkdir -p $(CHECK_DIR)
+	@status=0; $(call bondpad_drc,$(BONDPAD_GDS),$(BONDPAD_DIR),$(BONDPAD_DIR).log) || status=1; \
+	grep -E '^pad_(sample|ring_drc): (wrote|other|FAIL|PASS)' $(BONDPAD_DIR).log | head -20; \
+	if grep -q '^pad_ring_drc: FAIL' $(BONDPAD_DIR).log || ! grep -q '^pad_ring_drc: PASS' $(BONDPAD_DIR).log; then status=1; fi; \
+	if [ $$status -ne 0 ]; then echo "$@: FAIL, see $(BONDPAD_DIR).log"; exit 1; fi; echo "$@: PASS"
+
+check-bondpad-drc-selftest:
+	@mkdir -p $(CHECK_DIR)
+	@log=$(BONDPAD_DIR)_selftest.log; status=0; \
+	$(call bondpad_drc,$(PLATFORM_BONDPAD_GDS),$(BONDPAD_DIR)_selftest,$$log) || status=$$?; \
+	grep -E '^pad_ring_drc: FAIL' $$log | head -5; \
+	$(call expect_fault,check-bondpad-drc,$$log,$$status,FAIL Pad.kR)
+
+ci-bondpad-drc:
+	@$(call step,check-bondpad-drc)
+
+ci-bondpad-drc-selftest:
+	@$(call step,check-bondpad-drc-selftest)
+
+
+CI_EXTRA += ci-bondpad-drc ci-bondpad-drc-selftest
+.PHONY: check-bondpad-drc check-bondpad-drc-selftest ci-bondpad-drc ci-bondpad-drc-selftest
 
 # ---------------------------------------------------------------------------
 # Netlist simulations: scan shift, four-state reset, rate switch

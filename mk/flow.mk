@@ -126,14 +126,23 @@ FLOW_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 GDS_LEFS := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef $(FLOW_PLATFORM)/lef/sg13g2_io.lef \
 	$(FLOW_PLATFORM)/lef/bondpad_70x70.lef $(FLOW_PLATFORM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
 	$(FLOW_PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+BONDPAD_GDS := $(PNR_DIR)/bondpad_70x70.gds
 GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_io/gds/sg13g2_io.gds \
-	$(FLOW_PLATFORM)/gds/bondpad_70x70.gds \
+	$(BONDPAD_GDS) \
 	$(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
 		$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
 
 gds: $(FINAL_GDS)
 
-$(FINAL_GDS): $(FINAL_DEF) flow/gds_merge.py flow/fill.py
+# The bond pad's layout behind the platform's 70 x 70 um abstract: the kit's bondpad cell with
+# a 7 um exit band towards the I/O cell (see flow/bondpad.py)
+$(BONDPAD_GDS): flow/bondpad.py
+	@mkdir -p $(dir $@)
+	@PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r flow/bondpad.py -rd output=$@ \
+		> $(PNR_DIR)/bondpad.log 2>&1 && test -s $@ || { tail -5 $(PNR_DIR)/bondpad.log; rm -f $@; exit 1; }
+	@grep "^bondpad:" $(PNR_DIR)/bondpad.log
+
+$(FINAL_GDS): $(FINAL_DEF) $(BONDPAD_GDS) flow/gds_merge.py flow/fill.py
 	@echo "gds: merge"
 	@$(KLAYOUT) -zz -r flow/gds_merge.py -rd def_file=$(FINAL_DEF) -rd output=$(PNR_DIR)/5_final_core.gds \
 		-rd lefs="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd map_file=$(FLOW_PLATFORM)/sg13g2.map \

@@ -8,13 +8,15 @@
 # judges every marker.
 #
 #   pad_ring_drc.py cut   GDS --out RING.gds [--top NAME] --band UM --halo UM
-#   pad_ring_drc.py judge RING.gds --run-dir DIR --band UM
+#   pad_ring_drc.py judge RING.gds --run-dir DIR --band UM [--rule PREFIX ...]
 #
 # The cut keeps the band of BAND um from the die's edge (seal ring, bond pads, pad cells,
 # corners, fillers and the core margin) and HALO um more inside it, so that no rule on the band
 # meets the cut's own edge. Markers that lie wholly inside the halo are counted and printed, not
 # judged: the cut makes them, and sign-off's drc judges that area on the whole die. Any other
-# marker fails, and so does a missing, empty or unreadable report.
+# marker fails, and so does a missing, empty or unreadable report. With --rule, only the rules
+# whose names start with a given prefix are judged, and the markers of the others are counted
+# and printed as not judged by that run.
 
 import argparse
 import glob
@@ -154,6 +156,7 @@ def judge(args):
             return 1
     judged = {}
     halo = {}
+    other = {}
     places = {}
     for path in reports:
         try:
@@ -173,6 +176,9 @@ def judge(args):
         for item in items.findall("item"):
             rule = (item.findtext("category") or "").strip().strip("'")
             cell = (item.findtext("cell") or "").strip()
+            if args.rule and not any(rule.startswith(prefix) for prefix in args.rule):
+                other[rule] = other.get(rule, 0) + 1
+                continue
             try:
                 boxes = marker_boxes(item)
                 where = placements(cell)
@@ -191,6 +197,8 @@ def judge(args):
         print(f"pad_ring_drc: read {os.path.basename(path)}")
     for rule in sorted(halo):
         print(f"pad_ring_drc: halo {rule}: {halo[rule]} markers wholly inside the halo, not judged")
+    for rule in sorted(other):
+        print(f"pad_ring_drc: other {rule}: {other[rule]} markers of a rule that this run does not judge")
     for rule in sorted(judged):
         shown = ", ".join(places[rule][:args.limit])
         more = "" if len(places[rule]) <= args.limit else f" and {len(places[rule]) - args.limit} more"
@@ -199,8 +207,9 @@ def judge(args):
         print(f"pad_ring_drc: FAIL {sum(judged.values())} markers in {len(judged)} rules on the band of "
               f"{args.band} um, in {len(reports)} reports")
         return 1
+    judged_rules = f", rules {' '.join(prefix + '*' for prefix in args.rule)} judged" if args.rule else ""
     print(f"pad_ring_drc: PASS no marker on the band of {args.band} um, in {len(reports)} reports "
-          f"({', '.join(sorted(decks))})")
+          f"({', '.join(sorted(decks))}){judged_rules}")
     return 0
 
 
@@ -219,6 +228,7 @@ def main():
     judge_parser.add_argument("--band", type=float, required=True)
     judge_parser.add_argument("--deck", action="append", default=[], help="a deck whose report must be there")
     judge_parser.add_argument("--limit", type=int, default=5, help="places printed for each rule")
+    judge_parser.add_argument("--rule", action="append", default=[], help="judge only rules with this prefix")
     args = parser.parse_args()
     try:
         return cut(args) if args.step == "cut" else judge(args)

@@ -34,12 +34,14 @@ min = 0.0                       # func_a at 5.555 ns, slow
 figure = "hold_slack_ns"
 min = 0.0                       # every mode and corner
 
-# Kit views, with the pad ring's beside the standard cells
+# Kit views, with the pad ring's beside the standard cells. The bond pad's layout is the
+# project's (flow/bondpad.py: the kit's bondpad cell with an exit band), behind the flow
+# platform's abstract.
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
-       "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+       "build/pnr/bondpad_70x70.gds"]
 netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
 
 # Pad timing beside the standard cells at each corner
