@@ -44,10 +44,12 @@ such a pair breaks the kit's contact space (Cnt.b, 0.18 um). Sign-off's DRC take
 not see these faults; ``make check-pad-ring-drc`` runs the kit's decks on
 the pad ring cut out of the GDS (see Figures from the layout). Do not make a
 die from the GDS of release 1.0, 1.1, 1.2 or 1.3. The layout of this
-revision, R082, is release 1.3's design with a 1 um I/O filler beside every
-supply pad. The order of the pads is that of the releases, and each bond
-pad lies up to 8 um from its place in them (see Pad ring and pin order).
-R082 is not a release; what it meets and misses is under Layout R082.
+revision, R083, is release 1.3's design with a 1 um I/O filler beside every
+supply pad, as R082 was, and a bond pad layout of the project's own that
+meets the kit's pad rules. The order of the pads is that of the releases,
+and each bond pad lies up to 8 um from its place in them (see Pad ring and
+pin order). R083 is not a release; what it meets and misses is under Layout
+R083.
 
 The RTL of release 1.3 is release 1.2's with four mends, after which the die
 keeps these rules of the Petrolina-VBI interface:
@@ -199,14 +201,15 @@ south side links 10 to 19 and the west side links 20 to 23.
 
 The table below gives every site clockwise within its side, with the centre
 of its 70 um bond pad in um from the lower left corner of the die. It is the
-pin order that ``make pin-order`` wrote from the placed layout of R082. Each
+pin order that ``make pin-order`` wrote from the placed layout of R082; R083
+has the same ring and passes the same comparison. Each
 site holds the same signal and pad cell as in R046, R056 and R058, whose bond
 pads lay on an 80 um pitch with no filler beside the supply pads, up to 8 um
 from where they lie in R082. ``make pin-order`` also compares the placed
 layout with this table, site by site, and checks that no supply pad abuts
 another pad.
 
-.. csv-table:: Pad sites at LINKS = 24, layout of R082 (2625.5 um die)
+.. csv-table:: Pad sites at LINKS = 24, layouts of R082 and R083 (2625.5 um die)
    :header: "Side", "Site", "Signal", "Pad cell", "x (um)", "y (um)"
    :widths: 12, 8, 20, 28, 16, 16
 
@@ -1124,40 +1127,49 @@ simulation without cell delays, so glitch power is left out.
      - DRC: the kit's deck, its extra rules and the density rules pass on the filled GDS (0 violations); LVS passes, 26 of 26.
        Inside and between the pad cells, which sign-off does not read, the
        kit's main deck finds 82 Cnt.b markers where a VDD or IOVDD pad abuts
-       another pad (``make check-pad-ring-drc`` on R081); the other markers
-       there are those listed under Layout R082
+       another pad (``make check-pad-ring-drc`` on R081); on R083 see
+       Layout R083
    * - supply pads of each side, and bond pad centres
      -
      - the 2625.5 um ring under Pad ring and pin order
      - R056, R058, R063
      - release 1.2's ring, held against release 1.2's final DEF by
-       sign-off's frozen check. R082 keeps the order of every site and moves
+       sign-off's frozen check. R082 and R083 keep the order of every site and move
        bond pads by up to 8 um (the table under Pad ring and pin order)
 
 
-Layout R082
+Layout R083
 -----------
 
-R082 is release 1.3's design on the pad ring with a 1 um I/O filler beside
+R083 is release 1.3's design on the pad ring with a 1 um I/O filler beside
 every supply pad, built by the flow of this revision (final DEF MD5
-954c1568eccbce6f950da79b9e7c9ba7). It is not a release. Its full sign-off run gives
-SIGNOFF FAIL, 29 passed, failed: frozen and clocks, run before these two
-items were listed as pending; with them listed, a run of those two checks
-reports both as open. These items fail, each listed with its figure:
+13f08dc20c6c7f8949a150a22361a24d). It is not a release. Its full sign-off run
+ends::
+
+    SIGNOFF OPEN petrolina_vbi (not signed off): 29 passed; open: frozen; not applicable: rebuilt, levels, faults, record
+
+These items fail, each listed with its figure:
 
 * Pin shapes against release 1.2's final DEF (sign-off's frozen check): the
   bond pads of 58 signal ports lie up to 8 um from their places in release
   1.2, as the fillers need. The pin order, the ports and the outline are
   kept.
-* Clock-pin slew at typical: 162.38 ps at one register,
-  ``u_core.g_grp[2].u_grp.cmd_data_q[7]``, against 150 ps. The other 12,278 register clock pins that sign-off
-  checks are within it.
-* The kit's decks on the pad ring: no Cnt.b marker (82 on R081), and 1997 markers of the kit's own cells in 9 rules, as on R081: the recommended rules of the bond pad where it meets the I/O cells and fillers (Pad.fR on Metal2 to TopMetal2, 1151; Pad.kR, 576; Pad.d1R, 258) and Metal1 pin shapes off the 5 nm grid inside the kit's clamp cells (metal1_pin_Offgrid, 12). Sign-off notes the Pad.fR markers and does not count them.
+* The kit's decks on the pad ring: no Cnt.b marker (82 on R081) and no marker of the bond pad rules (Pad.fR, Pad.kR and Pad.d1R, 1,985 on R082), since the bond pad's layout is now the project's (see the Petrolina-VBI specification, Pad ring, Output pad types). Twelve markers of one rule remain, inside the kit's own 30 mA output pad: Metal1 pin shapes off the 5 nm grid in its clamp cells (metal1_pin_Offgrid). The kit's cells are used as drawn.
+* The rate switch with the layout's delays at slow and at fast (see Open
+  items).
 
-Everything else that sign-off judges passes on R082. Setup in func_a at
-5.555 ns at slow, release 1.3's goal, has +0.032 ns on sign-off's extraction
-(-0.097 ns on the flow's own), and hold +0.090 ns. Its DRC and LVS give DRC 0 violations (the kit's deck, its extra rules and the density rules; 1151 Pad.fR markers where a bond pad meets its I/O cell noted and not counted), LVS 26 of 26. The other figures of this section are release 1.3's (R081)
-and were not measured again on R082.
+Everything else that sign-off judges passes on R083. Setup in func_a at
+5.555 ns at slow, release 1.3's goal, has +0.086 ns on sign-off's extraction
+(-0.002 ns on the flow's own), and hold +0.090 ns (shift, fast). Every
+register clock pin is within 150 ps at typical (132.9 ps at the worst): the
+routed ECO moved the one register that R082 left at 162.38 ps to a leaf
+33.5 um away. DRC finds 0 violations, reading the bond pads inside, and LVS
+passes 26 of 26. The project's scripts pass on R083 except the two rate-switch
+runs with delays; the timing-check judge excuses every violation of the timed
+runs, and upstream-clock-slow passes. The 180 MHz grade takes 158.155 mW
+(limit 160 mW), 46.956 mW of it in the clock network (limit 48 mW). The
+other figures of this section are release 1.3's (R081) and were not measured
+again on R083.
 
 
 Open items
@@ -1224,8 +1236,9 @@ These items are open or leave little margin on the routed layout of release
   rule, one ``make signoff`` run with SIGNOFF PASS and the project's scripts
   passing. The rate-switch simulation with the layout's delays fails in
   every release (see Duty cycle above), and ``make signoff`` has not been
-  run as one run for release 1.3. DRC and LVS treat the SRAM and pad cells
-  as black boxes. On R063 the 1,151 markers where a bond pad meets its I/O
-  cell lay inside those cells and were not counted. The fill keeps at least
+  run as one run for release 1.3. DRC and LVS treat the SRAM and the kit's
+  pad cells as black boxes. On R063 to R082 the 1,151 markers where the flow
+  platform's bond pad meets its I/O cell lay inside those cells and were not
+  counted; on R083 the bond pad is the project's and is read inside. The fill keeps at least
   1 um clear of the SRAM and pad cells, so none of it lies inside their
   outlines.

@@ -2087,6 +2087,26 @@ Each signal port is declared on its bond pad's Metal5 shape. The bond pad cell
 carries the stack up to TopMetal2 for the bond wire, and no signal of the chip
 is routed above Metal5.
 
+The bond pad is placed from the flow platform's 70 x 70 um abstract
+(bondpad_70x70, Metal2 to TopMetal2), and its layout is the project's: the
+kit's bondpad cell, square and stacked from Metal2 to TopMetal2, 70 um wide
+and 63 um deep on the die's side, with Metal2 to TopMetal1 drawn over the
+whole cell (the kit's cell draws them as a frame round the opening, which
+left the die's global Metal2 density at 33.2 % against at least 35 %), and
+the same metals, Metal2 to TopMetal2, over the 7 um towards the pad cell with
+no via. Each metal therefore leaves the pad (dfpad) over its full width for
+7 um before
+it meets the pad cell's metal (the kit's recommended exit length, Pad.fR),
+the passivation opening ends 9.1 um from the pad cell's outer edge and more
+than 11.2 um from the pad cell's Activ, which starts 6 um inside that edge
+(Pad.d1R), and TopVia2 stands only where the kit's cell puts it, never under
+the opening (Pad.kR). The cell fills the abstract on every layer that the
+abstract names. ``make check-bondpad-drc`` runs the kit's decks on a row of
+every pad kind that the chip uses with its bond pad and judges the pad
+rules (Pad.*); with the flow platform's own bond pad layout, which puts
+TopVia2 under the opening and ends its metals at the pad cell's edge, the
+same row fails (its self-test).
+
 Connectivity
 ------------
 

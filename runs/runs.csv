@@ -99,3 +99,4 @@ R079,"RTL LINKS=24, flow trial",routed ECO,-0.083,,0.062,no overflow,0,,,"status
 R080,"RTL LINKS=24 b5440fe",signoff (partial),0.027,0.00,0.058,no overflow,0,,,"clean rebuild of R077 and R078 (final DEF 353443ea...); sign-off slack passed; project clock-tree check: core_clk skew 0.545 ns at slow against 0.45 ns, tap 7 2.481 to 2.775 ns; run stopped for R081"
 R081,"RTL LINKS=24 78793f3 (release 1.3, 180 MHz, the four mends)",signoff,0.048,0.00,0.095,no overflow,0,1387890,68.9,"R080 plus the clock balance after the ECO (two delay buffers at tap 7); SIGNOFF PASS with goals and frozen against release 1.2; core_clk 2.688-3.025 ns skew 0.337 ns at slow; clock pins at typical 104/118/65 ps; 180 MHz power 158.2 mW, clock network 47.0 mW (make power-grade); mode B 94.3 mW; hold buffers 1.392 %; IR 0.45 %; timed rate switch: one timing-check violation outside the excused flops at slow (scan data pin); clean clone under CI rebuilt the same DEF"
 R082,"RTL LINKS=24 78793f3 RTL, this commit's flow",signoff,0.032,0.00,0.090,no overflow,0,1393189,69.0,"pad ring with a 1 um I/O filler beside every supply pad (Cnt.b where VDD and IOVDD pads abutted other pads, unseen by sign-off); ECO balance keeps pins on a removed delay buffer's input net; final DEF 954c1568...; SIGNOFF FAIL 29 passed: frozen pins (58 ports moved up to 8 um) and clock-pin slew 162.38 ps at one register listed; flow setup -0.097 ns at 5.555 ns; core_clk skew 0.351 ns (flow)"
+R083,"RTL LINKS=24 78793f3 RTL, this commit's flow",signoff,0.086,0.00,0.090,no overflow,0,1393831,69.0,"R082 plus: routed ECO moves a register clock pin over the routed slew limit under a buf_16 to a nearer leaf of its branch (cmd_data_q[7], 162.38 ps typ on R082, now 132.9 ps worst); own bond pad layout (kit bondpad cell, full Metal2-TopMetal1, 7 um exit band) clear of Pad.fR/kR/d1R; final DEF 13f08dc2...; SIGNOFF OPEN 29 passed, frozen pins listed; flow setup -0.002 ns at 5.555 ns; core_clk skew 0.318 ns (flow); upstream-clock-slow passes (no timing-check violation outside the excused flops)"

@@ -36,39 +36,33 @@ each breaks the kit's contact space (Cnt.b, 0.18 um) where a VDD or IOVDD pad ab
 pad: those pads draw contacts 0.085 um from their edge. Sign-off's DRC takes the kit's pads as
 black boxes and does not see it; `make check-pad-ring-drc` runs the kit's rule decks on the pad
 ring cut out of the GDS. Do not make a die from the GDS of any release. The layout of this
-commit, R082, is release 1.3's design with a 1 um I/O filler beside every supply pad, the same
-pin order and bond pads up to 8 um from their places in the releases. It is not a release:
-see Layout R082 below for what it meets and misses.
+commit, R083, is release 1.3's design with a 1 um I/O filler beside every supply pad, the same
+pin order and bond pads up to 8 um from their places in the releases, a bond pad layout of the
+project's own that meets the kit's pad rules, and every register clock pin within the slew
+limit. It is not a release: see Layout R083 below for what it meets and misses.
 
-## Layout R082
+## Layout R083
 
-R082 is the layout that the flow of this commit builds on 8 threads (final DEF MD5
-954c1568eccbce6f950da79b9e7c9ba7). Its figures come from the full `signoff run` on it and from the project's
-scripts named here; the other scripts of the status table below were not run on it.
+R083 is the layout that the flow of this commit builds on 8 threads (final DEF MD5
+13f08dc20c6c7f8949a150a22361a24d, 79,521 cells). Its figures come from the full `signoff run`
+on it and from the project's scripts of the `make signoff` list, each run on it (run record
+R083). `make signoff` itself, which also rebuilds releases 1.1 and 1.2 and the layout from an
+empty build folder, was not run as one run.
 
-| Item | Limit | R082 | Result |
+| Item | Limit | R083 | Result |
 |---|---|---|---|
-| Pad ring DRC, inside and between the pad cells (`make check-pad-ring-drc`) | no marker | no Cnt.b marker (82 on R081); 1997 markers of the kit's bond pad against its I/O cells and fillers (Pad.fR 1151, Pad.kR 576, Pad.d1R 258) and inside the kit's clamp cells (metal1_pin_Offgrid 12), as on R081 | Cnt.b met; open (kit pad markers, listed) |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 29 passed, failed: frozen and clocks, run before their rows were in `signoff/pending`; with the rows, `--only frozen,clocks` reports both as open | open |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 29 passed, open: frozen (listed) | open |
 | Pin shapes against release 1.2 (sign-off `frozen`) | kept | 58 ports' bond pads moved by up to 8 um, as the fillers need; pin order, ports and outline kept | open (listed) |
-| Clock-pin slew at typical, registers (sign-off `clocks`) | 150 ps | 162.38 ps at one register, `u_core.g_grp[2].u_grp.cmd_data_q[7]`, which CTS hung on a leaf buffer (`clkbuf_tree_1_1_38`, sg13g2_buf_16) about 150 um away beside recorder write set 2; every other register within the limit | open (listed) |
-| Setup, func_a at 5.555 ns (180 MHz goal), slow | >= 0 | +0.032 ns on sign-off's extraction (-0.097 ns on the flow's); sign-off's goals 9 of 9 | met |
-| Setup and hold at the locked limits, every mode and corner (sign-off `slack`) | >= 0 | 63 of 63 items pass; at slow func_a +0.032 ns at 5.555 ns, func_b +0.478 ns, shift +5.274 ns; hold +0.090 ns (shift, fast), func_a and func_b +0.104 ns | met |
-| core_clk skew at slow (flow's extraction) | <= 0.45 ns | 0.351 ns, registers 2.651 to 3.001 ns | met |
-| Structure, equivalence, crossings, electrical, power, IR, bench, coverage, gate simulation | as for R081 | every item passes | met |
-| DRC and LVS (sign-off) | no violation | DRC 0 violations (the kit's deck, its extra rules and the density rules; 1151 Pad.fR markers where a bond pad meets its I/O cell noted and not counted), LVS 26 of 26 | met |
-
-The flow's own extraction reads three endpoints short at 5.555 ns on R082, where sign-off's
-reads +0.032 ns: the upstream copier's bad-block count
-(`u_uplink.u_copier.bad_blocks[15]` from its synchronizer, -0.097 ns on the flow's extraction),
-link group 1's selected data into the gatherer's frame (`u_gather.frame_q[44]`, -0.091 ns) and
-the SPI register file's launch delay (`u_spi.u_regs.launch_delay[6]`, -0.091 ns): with the
-moved pads the placement differs from R081's, whose worst endpoint had +0.048 ns on sign-off's
-extraction and +0.027 ns on the flow's. The routed ECO left them within 0.1 ns on its own
-extraction. The project's own scripts other than the
-pad ring DRC and the pin order (clock tree, hold buffers, TopMetal2, the netlist simulations
-with the layout's delays, power of the 180 MHz grade and of mode B, views) were not run on
-R082.
+| Pad ring DRC, inside and between the pad cells (`make check-pad-ring-drc`) | no marker | no Cnt.b marker (82 on R081) and no bond pad marker (Pad.fR, Pad.kR, Pad.d1R: 1,985 on R082); 12 markers inside the kit's 30 mA output pad (metal1_pin_Offgrid: Metal1 pin shapes off the 5 nm grid in its clamp cells) | open (kit cell markers, listed) | |
+| Bond pad against the kit's pad rules (`make check-bondpad-drc`) | no Pad.* marker | none, on a row of every pad kind of the chip; the flow platform's bond pad layout fails there (Pad.kR, Pad.d1R, Pad.fR) | met |
+| Clock-pin slew at typical, registers (sign-off `clocks`) | 150 ps | 132.9 ps, 0 of 12,279 pins over (R082: 162.38 ps at one register) | met |
+| Setup, func_a at 5.555 ns (180 MHz goal), slow | >= 0 | +0.086 ns on sign-off's extraction (-0.002 ns on the flow's); sign-off's goals 9 of 9 | met |
+| Setup and hold at the locked limits, every mode and corner (sign-off `slack`) | >= 0 | 63 of 63 items pass; at slow func_b +0.478 ns, shift +5.275 ns; hold +0.090 ns (shift, fast), func_a and func_b +0.104 ns | met |
+| core_clk skew at slow | <= 0.45 ns | 0.318 ns on the flow's extraction, 0.311 ns on sign-off's | met |
+| DRC and LVS (sign-off) | no violation | DRC 0 violations (the kit's deck, its extra rules and the density rules; the bond pad is read inside), LVS 26 of 26 | met |
+| Structure, equivalence, crossings, electrical, power, IR, bench, coverage, mutants, gate simulation | as for R081 | every item passes; power 129.34 mW on the 150 MHz workload, clock network 39.13 mW; IR 0.42 % | met |
+| Project scripts (`make signoff` list) | pass | all pass and every self-test fails on its bad input, except the two rate-switch runs with delays (listed, below) and the pad ring DRC above; upstream-clock-slow now passes | open (listed) |
+| 180 MHz grade power (`make power-grade`) | 160 mW, clock 48 mW | 158.155 mW, clock network 46.956 mW | met |
 
 ## Status of release 1.3
 
@@ -107,7 +101,7 @@ stand beside them. The run records in `runs/` give the history.
 | Control cycle, mode A / mode B | <= 50 us | 35,257 ns / 39,607 ns | 36,177 ns for the first cycle and 32,347 ns after it at 180 MHz; mode B 39,608 ns | met |
 | Hold buffers | < 2 % of cell area | 1.763 % | 1.392 % | met |
 | TopMetal2 spacing (TM2.bR) | 5 um where wider than 5 um over 50 um | 0 pairs too close | 0 pairs too close | met |
-| DRC and LVS | no waiver, with fill | sign-off's DRC clean; LVS 26 of 26; the same pad ring as 1.3 | sign-off: the kit's deck, its extra rules and the density rules pass on the filled GDS (0 violations); LVS passes, 26 of 26. Inside and between the pad cells, which sign-off does not read, the kit's main deck finds 82 Cnt.b markers where VDD and IOVDD pads abut other pads (`make check-pad-ring-drc` on R081) | open, mended in R082 |
+| DRC and LVS | no waiver, with fill | sign-off's DRC clean; LVS 26 of 26; the same pad ring as 1.3 | sign-off: the kit's deck, its extra rules and the density rules pass on the filled GDS (0 violations); LVS passes, 26 of 26. Inside and between the pad cells, which sign-off does not read, the kit's main deck finds 82 Cnt.b markers where VDD and IOVDD pads abut other pads (`make check-pad-ring-drc` on R081) | open, mended in R082 and R083 |
 | Static IR drop | <= 3 % per rail | VDD 0.41 %, VSS 0.37 % | 0.45 % (5.44 mV) on the worse rail at sign-off's power on the 150 MHz workload | met |
 | up_tx_clk phases at the pin with the layout's delays | >= 4.5 ns, every status record right | 4.918/5.082 ns slow, 5.097/4.903 ns fast | 4.969/5.031 ns slow, 5.111/4.889 ns fast, every record right; at slow one timing-check violation outside the excused flops (below) | open |
 | Rate switch, routed netlist | no core_clk pulse under half a clk_a period (2.777 ns at 180 MHz), no frame lost; every timing-check violation at a synchronizer's first flop or in rst_n's low time | passes without delays; with delays low phase 1.996 ns slow, 2.366 ns fast | passes without delays (288 frames, shortest phase 2.777 ns); with delays core_clk low phase 1.507 ns slow, 1.835 ns fast, and at slow one violation on a scan data pin (573 in all: 1 at a synchronizer, 571 in reset); at fast 485, all at one lnk_rx synchronizer | open |
@@ -160,25 +154,15 @@ timing is the flat timing.
 ### Open items
 
 - Pad ring of the releases. In releases 1.0 to 1.3 VDD and IOVDD pads abut other pads and break
-  Cnt.b inside the pad cells, where sign-off's DRC does not look (82 markers on R081). R082
-  mends it, but is not yet a release (the three misses below).
-- R082's misses, listed in `signoff/pending`: the clock-pin slew of one register at typical
-  (162.38 ps against 150 ps), which needs a mend at the tree stage or the routed ECO, and the
-  pin shapes that sign-off's frozen check holds against release 1.2, which the fillers move
-  by design. Setup in func_a at 5.555 ns at slow is +0.032 ns on sign-off's extraction and
-  -0.097 ns on the flow's own.
-- The kit's own pad markers. On the pad ring of both R081 and R082 the kit's decks find
-  markers that no pad ring of the kit's cells avoids as drawn: the recommended exit length
-  of the bond pad's metal (Pad.fR on Metal2 to TopMetal2) and two more recommended bond pad
-  rules (Pad.kR, Pad.d1R), where the flow platform's 70 um bond pad meets the I/O cell, and
-  Metal1 pin shapes off the 5 nm grid inside the kit's clamp cells of the output pads
-  (metal1_pin_Offgrid). Sign-off notes Pad.fR and does not count it. `check-pad-ring-drc`
-  fails on them and is listed in `signoff/pending`; a bond pad with its own 7 um of exit
-  metal would meet Pad.fR and was not drawn.
-- `make signoff` as one run has not been run on R082; its parts were run one by one.
+  Cnt.b inside the pad cells, where sign-off's DRC does not look (82 markers on R081). R082 and
+  R083 mend it, but neither is a release.
+- Pin shapes. Sign-off's frozen check holds the pin shapes against release 1.2; the fillers
+  move 58 bond pads by up to 8 um by design (listed in `signoff/pending`).
+- The kit's own pad markers. On R083's pad ring the kit's decks find 12 markers of one rule, all inside the kit's own sg13g2_IOPadOut30mA (the six upstream transmit pads): Metal1 pin shapes of its clamp cells lie off the 5 nm grid (metal1_pin_Offgrid). The kit's cells are used as drawn, so `check-pad-ring-drc` fails on them and is listed in `signoff/pending`. The bond pad markers of R081 and R082 (Pad.fR, Pad.kR, Pad.d1R) are gone with the project's bond pad layout.
+- `make signoff` as one run has not been run on R083; its parts were run one by one.
 - Rate switch with delays. The clk_a and clk_b input pads delay a falling edge about 1.1 ns
   more than a rising one at the board's 1.0 ns transition (0.9 ns at fast), so every core_clk
-  low phase is about 1.5 ns at slow and 1.8 ns at fast at 180 MHz (1.656 and 1.905 ns already
+  low phase is about 1.5 ns at slow and 1.8 ns at fast at 180 MHz (R083: 1.665 and 1.907 ns already
   at the clk_a pad's output), steady or switching. The requirement that core_clk have no pulse
   shorter than half a clk_a period (2.777 ns at 180 MHz, 3.333 ns at 150 MHz) stays unmet with
   the layout's delays in every release. Every register's and SRAM's minimum pulse width is
@@ -187,12 +171,13 @@ timing is the flat timing.
   result for core_clk; the two delay runs stay listed misses.
 - Timing checks of the timed runs. The rate-switch and upstream-clock checks fail on every
   timing-check violation that is neither at the first flop of a synchronizer that the
-  specification's crossing table names nor in rst_n's low time. At slow one such violation
-  remains: a setup check on the scan data pin of the clk_a side's reset synchronizer
-  (`u_clkrst.u_rst_a.sync_q[0]`, at 283.549 us), which scan chain 1's lockup latch drives.
-  In func_a scan_en is 0, so the flop takes D, but the latch follows a core_clk flop and the
-  kit's model checks the scan data pin whatever scan_en is. It fails check-rate-switch-slow
-  and upstream-clock-slow (`signoff/pending`).
+  specification's crossing table names nor in rst_n's low time. On R081 one such violation
+  stood at slow: a setup check on the scan data pin of the clk_a side's reset synchronizer
+  (`u_clkrst.u_rst_a.sync_q[0]`), which scan chain 1's lockup latch drives; in func_a the flop
+  takes D, but the kit's model checks the scan data pin whatever scan_en is. On R083 the
+  judge excuses all 1,590 violations at slow and finds none at fast, and upstream-clock-slow
+  passes. Nothing in the design keeps that path away from the scan data pin's check, so it
+  may come back on another layout.
 - Sign-off's power check cannot run the 180 MHz workload: the testbench programs the 150 MHz
   grade, and at 5.555 ns its `test=workload_a` fails. The check counts spi_clk as the clock
   with the most registers in func_a (12,293 against clk_a's 11,791), although the case
@@ -324,7 +309,7 @@ made for it, so nothing of it is left outside the build.
 
 ### Building each release
 
-`make gds` builds R082's layout (`build/pnr/5_final.*`) from this checkout; release 1.3 (R081) is commit 78793f3. `make
+`make gds` builds R083's layout (`build/pnr/5_final.*`) from this checkout; release 1.3 (R081) is commit 78793f3. `make
 release-1.0`, `make release-1.1` and `make release-1.2` extract commits 68ef098, 4147526 and
 c31bf03 into `build/releases/`, build each there on 8 threads and check the MD5 of its final
 DEF against the released one (be347b8f..., 80b57326... and fba22eef...; release 1.2 built in
@@ -392,6 +377,7 @@ case PC13 with all 24 links and every status-bank word read back, about 10 s), `
 | `make checks` | the project's own scripts on the final layout, the exhaustive check of the calibration multiplier's RTL, and the proof that a sending link never counts past its frame |
 | `make views`, `make pin-order` | the hand-off views and the pin order, under `build/views/` |
 | `make check-pad-ring-drc`, `make check-pad-ring-drc-selftest` | the kit's rule decks (main and extra rules, without density) on the pad ring cut out of the final GDS, which sign-off's DRC takes as black boxes; the self-test on abutting kit pads |
+| `make check-bondpad-drc`, `make check-bondpad-drc-selftest` | the bond pad's layout (`flow/bondpad.py`) against the kit's pad rules (Pad.*) on a row of every pad kind of the chip; the self-test with the flow platform's bond pad layout (both in CI) |
 | `make clock-agreement`, `make clock-flow-extraction` | the clock-tree check on the routed ECO's own extraction, and each clock's insertion and skew against sign-off's (within 3 % and 30 ps) |
 | `make clock-power`, `make clock-stages` | the clock network's power by part, clock, unit and gate on the sign-off run's activity, and each core_clk tap's and gate's earliest and latest stages |
 | `make check-rate-switch-slow`, `make check-rate-switch-fast`, `make check-tchk-judge-selftest` | the rate switch on the routed netlist with the layout's delays, every timing-check violation judged against the synchronizer first flops of `constraints/synchronizer_first_flops.txt` and rst_n's low time; the judge's self-test on planted reports |
